@@ -1,0 +1,88 @@
+# Tool commands of the implementation flow
+#
+# Synthesis runs in gatesyn, placement and routing in laypnr on the OpenROAD flow
+# scripts, and equivalence in eqcheck. The Makefile calls the macros below.
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+EQUIV_EXE ?= eqcheck
+SYNTH_EFFORT ?= medium
+
+# The constraints source the sign-off helper for port budgets
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+# $(call level_setting,LEVEL,NAME): one setting of the level's flow configuration
+level_setting = $(shell $(MAKE) --no-print-directory -s -f $(ROOT)/flow/common/show.mk \
+	CONFIG=$(ROOT)/flow/$(1)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(ROOT) \
+	BUILD_DIR=$(BUILD) show-$(2))
+
+# $(call synthesize,LEVEL,RTL FILES,OUT STEM)
+define synthesize
+	mkdir -p $(dir $(3)) $(BUILD)/synth_cache
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT=$(3) \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_LIBS="$(call level_setting,$(1),SLOW_LIB_FILES)" \
+	SYNTH_DONT_USE="$(call level_setting,$(1),SYNTH_DONT_USE)" \
+	SYNTH_BLACKBOXES="$(call level_setting,$(1),SYNTH_BLACKBOXES)" \
+	SYNTH_RTL="$(2)" \
+	SYNTH_SDC=$(ROOT)/constraints/$(1)_func.sdc \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_CACHE=$(BUILD)/synth_cache \
+	TMPDIR=/tmp \
+	$(SYNTH_EXE) $(ROOT)/tools/synth.tcl > $(3).log 2>&1 \
+		|| { tail -30 $(3).log; exit 1; }
+	grep -E '^(Warning|Error|Note: \[FLOW-04[0-9]\])' $(3).log || true
+endef
+
+# $(call orfs,LEVEL): the OpenROAD flow scripts on one level, with laypnr as the engine
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD)/$(1) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	PROJECT_ROOT=$(ROOT) \
+	BUILD_DIR=$(BUILD) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(call level_setting,$(1),FLOW_DONT_USE)"
+
+# $(call orfs_stage,LEVEL,TARGETS,FIRST RESULT): run flow targets afresh from one step
+# on. Results before that step are marked old, so that file dates never redo them.
+define orfs_stage
+	mkdir -p $(call results,$(1))
+	cd $(call results,$(1)) && old=$$(for file in *; do \
+		case $$file in [0-9]*) [ "$$file" \< "$(3)" ] || { rm -f $$file; continue; };; esac; \
+		[ -e "$$file" ] && echo "-o $$PWD/$$file"; done); \
+	cd $(ROOT) && $(call orfs,$(1)) $$old $(2) > $(BUILD)/$(1)/$(firstword $(2)).log 2>&1 \
+		|| { tail -40 $(BUILD)/$(1)/$(firstword $(2)).log; exit 1; }
+endef
+
+# $(call pnr_script,LEVEL,SCRIPT,LOG,SETTINGS): one of the flow's own scripts in laypnr,
+# in the environment of the flow
+define pnr_script
+	$(call orfs,$(1)) $(4) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) run \
+		> $(BUILD)/$(1)/$(3).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(3).log; exit 1; }
+endef
+
+# $(call write_abstract,LEVEL): LEF and one Liberty view a corner, each corner in a
+# session of its own, from constraints without the driving cells
+define write_abstract
+	mkdir -p $(BUILD)/$(1)/abstract
+	grep -v '^ *set_driving_cell' $(ROOT)/constraints/$(1)_func.sdc > $(BUILD)/$(1)/abstract/$(1)_views.sdc
+	$(foreach corner,$(ABSTRACT_CORNERS),
+	$(call pnr_script,$(1),$(ROOT)/flow/common/abstract.tcl,abstract_$(corner),\
+		CORNERS=$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(BUILD)/$(1)/abstract \
+		ABSTRACT_SDC=$(BUILD)/$(1)/abstract/$(1)_views.sdc))
+	ls -l $(BUILD)/$(1)/abstract
+endef
+ABSTRACT_CORNERS ?= slow fast typical
+
+# $(call picture,LEVEL,STEM,PNG): the layout drawn by OpenROAD from the DEF, off screen
+define picture
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call results,$(1))/$(2).def PICTURE_PNG=$(3) \
+		PICTURE_LEFS="$(call level_setting,$(1),TECH_LEF) $(call level_setting,$(1),SC_LEF) $(call level_setting,$(1),ADDITIONAL_LEFS)" \
+		openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+endef
