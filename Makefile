@@ -1,0 +1,111 @@
+# Kumara-MLFQ implementation flow
+#
+# make setup | synth-LEVEL | floorplan-LEVEL | place-LEVEL | abstract-LEVEL | picture-LEVEL
+# Each level reads flow/LEVEL/config.mk, its scripts in flow/LEVEL/ and
+# constraints/LEVEL_func.sdc. A stage is redone when the content of its inputs
+# changes: settings under a "## Stage" heading of config.mk, flow/LEVEL/place*.tcl for
+# placement and the other flow/LEVEL/*.tcl for the floorplan.
+
+SHELL := /bin/bash
+ROOT := $(CURDIR)
+BUILD ?= $(ROOT)/build
+RTL_DIR ?= rtl
+THREADS ?= 8
+LEVELS := mlfq_partition mlfq_demoter
+FLOW_HOME ?= /opt/orfs/flow
+
+# Kit copy, without the withdrawn two-clock register file
+PLATFORM := asap7
+PLATFORM_SOURCE := $(FLOW_HOME)/platforms/$(PLATFORM)
+PLATFORM_DIR := $(BUILD)/platform/$(PLATFORM)
+WITHDRAWN_MACROS := fakeregfile_128x64
+
+KEY := flow/common/key.sh
+
+# Database that the views are written from: 3_place, or 2_floorplan for an early start
+ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_STAGE := $(if $(filter 2_%,$(ABSTRACT_SOURCE)),floorplan,place)
+results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
+
+include tools/flow.mk
+
+.PHONY: all setup FORCE
+all: place-mlfq_partition
+
+setup: $(PLATFORM_DIR)/.ready
+
+$(BUILD)/keys/platform.key: FORCE
+	@$(KEY) $@ $(PLATFORM_SOURCE) flow/common/platform.sh =$(WITHDRAWN_MACROS)
+
+$(PLATFORM_DIR)/.ready: $(BUILD)/keys/platform.key
+	flow/common/platform.sh $(PLATFORM_SOURCE) $(PLATFORM_DIR) $(WITHDRAWN_MACROS)
+	cp $< $@
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) timing-$(1)
+
+# Synthesis
+$(BUILD)/$(1)/keys/synth.key: FORCE $(PLATFORM_DIR)/.ready
+	@$(KEY) $$@ $(PLATFORM_DIR)/.ready flow/$(1)/config.mk@Design,Synthesis \
+		constraints/$(1)_func.sdc tools/synth.tcl $$$$(flow/common/rtl_files.py $(1) --rtl $(RTL_DIR) \
+		$$(foreach module,$$(call level_setting,$(1),SYNTH_BLACKBOXES),--blackbox $$(module)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/keys/synth.key
+	@echo "synth-$(1): synthesis"
+	$$(call synthesize,$(1),$$(shell flow/common/rtl_files.py $(1) --rtl $(RTL_DIR) \
+		$$(foreach module,$$(call level_setting,$(1),SYNTH_BLACKBOXES),--blackbox $$(module))),$(BUILD)/$(1)/synth/$(1))
+	grep -A3 "cells" $(BUILD)/$(1)/synth/results.rpt || true
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+
+# Floorplan, macros, pins, taps, power grid and scan flops
+$(BUILD)/$(1)/keys/floorplan.key: FORCE $(BUILD)/$(1)/synth/$(1).v
+	@$(KEY) $$@ $(BUILD)/$(1)/synth/$(1).v $(PLATFORM_DIR)/.ready flow/$(1)/config.mk@Design,Floorplan \
+		constraints/$(1)_func.sdc flow/common/scan_swap.tcl \
+		$$(filter-out flow/$(1)/place%,$$(wildcard flow/$(1)/*.tcl))
+
+$(BUILD)/$(1)/done/floorplan: $(BUILD)/$(1)/keys/floorplan.key
+	@echo "floorplan-$(1): floorplan"
+	$$(call orfs_stage,$(1),floorplan,1)
+	$$(call pnr_script,$(1),$(ROOT)/flow/common/write_def.tcl,2_floorplan_def,DEF_STEM=2_floorplan)
+	mkdir -p $$(@D) && cp $$< $$@
+
+floorplan-$(1): $(BUILD)/$(1)/done/floorplan
+
+# Placement, scan stitching and timing repair
+$(BUILD)/$(1)/keys/place.key: FORCE $(BUILD)/$(1)/done/floorplan
+	@$(KEY) $$@ $(BUILD)/$(1)/done/floorplan flow/$(1)/config.mk@Design,Placement \
+		flow/common/scan_stitch.tcl $$(wildcard flow/$(1)/place*.tcl)
+
+$(BUILD)/$(1)/done/place: $(BUILD)/$(1)/keys/place.key
+	@echo "place-$(1): placement"
+	$$(call orfs_stage,$(1),place,3)
+	$$(call pnr_script,$(1),$(ROOT)/flow/common/write_def.tcl,3_place_def,DEF_STEM=3_place)
+	$$(call pnr_script,$(1),$(ROOT)/flow/common/report_timing.tcl,3_place_timing,REPORT_STEM=3_place)
+	cp $$< $$@
+
+place-$(1): $(BUILD)/$(1)/done/place
+
+timing-$(1):
+	$$(call pnr_script,$(1),$(ROOT)/flow/common/report_timing.tcl,3_place_timing,REPORT_STEM=3_place)
+
+# Views for the level above, one corner per session
+$(BUILD)/$(1)/keys/abstract.key: FORCE $(BUILD)/$(1)/done/$(ABSTRACT_STAGE)
+	@$(KEY) $$@ $(BUILD)/$(1)/done/$(ABSTRACT_STAGE) =$(ABSTRACT_SOURCE) \
+		flow/common/abstract.tcl constraints/$(1)_func.sdc
+
+$(BUILD)/$(1)/done/abstract: $(BUILD)/$(1)/keys/abstract.key
+	@echo "abstract-$(1): views from $$(ABSTRACT_SOURCE)"
+	$$(call write_abstract,$(1))
+	cp $$< $$@
+
+abstract-$(1): $(BUILD)/$(1)/done/abstract
+
+# Layout picture
+$(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/done/place flow/common/picture.tcl
+	$$(call picture,$(1),3_place,$$@)
+
+picture-$(1): $(BUILD)/$(1)/$(1)_placed.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -1,0 +1,52 @@
+# Flow partition, scan shift mode
+
+# Shift clock
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift mode: every scan flop takes its scan input, and the test mode holds the
+# internal reset inactive and opens the clock gates.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The register file macros have only a typical view, so their delays carry 10% either way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Port drivers and loads
+set inputs [get_ports {desc_* thr_* epoch_* cfg_* final_hold core_rst_n scan_in*}]
+set outputs [get_ports {result_* final_valid final_class* final_size* stat_* scan_out*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports core_clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $inputs
+set_load 4 $inputs
+set_load 10 $outputs
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Scan chains
+set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Functional ports keep their functional budgets
+set_input_delay {*}$outside -max 420 [get_ports desc_*]
+set_input_delay {*}$outside -min 0 [get_ports desc_*]
+set_output_delay {*}$outside -max 525 [get_ports result_*]
+set_output_delay {*}$outside -min 0 [get_ports result_*]
+set from_top [get_ports {thr_* epoch_* cfg_* final_hold core_rst_n}]
+set to_top [get_ports {final_valid final_class* final_size* stat_*}]
+set_input_delay {*}$outside -max 362 $from_top
+set_input_delay {*}$outside -min 0 $from_top
+set_output_delay {*}$outside -max 362 $to_top
+set_output_delay {*}$outside -min 0 $to_top
