@@ -1,0 +1,208 @@
+===================================
+Kumara-MLFQ demoter design review
+===================================
+
+The plan (Kumara-MLFQ demoter architecture) was read against the requirements
+(Kumara-MLFQ: block and partition hand-off) by reviewers who had no part in
+writing it, in separate passes over ordinary operation, over limits, errors
+and mode changes, and over the budgets. Every finding comes with a case that
+fails, worked step by step, and the plan was fixed before design work started.
+
+The table gives each finding, its fix or the reason for none, and the test or
+run that covers it. Test names are the testbench runs (``+test=NAME``), and
+layout and timing rows name the flow or sign-off run. The table says what
+covers a row, not that it passed. The results are kept in runs/.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 33 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - serious
+     - A sweep chose its way at P6, before the write of the operation one
+       stage ahead. If that operation was a FIN on the same expired way, or a
+       miss that took it, the sweep sent the count a second time or evicted
+       the flow just allocated.
+     - The sweep checks its way again in front of P7, on the entry overlaid
+       with the record of the operation ahead, and does nothing if the way is
+       no longer a candidate.
+     - aging (a hit, a FIN and a miss taking the expired way one cycle ahead
+       of a sweep)
+   * - R2
+     - serious
+     - With final_hold at 4 of 8 FIFO entries, 8 to 10 sweeps were past the
+       point of no return when the hold reached the partition. With all four
+       partitions sweeping, 3 or more swept sizes were dropped at every
+       release.
+     - The FIFO has 16 entries, the hold rises at 8, and the sweep checks the
+       registered final_hold at P7. The specification derives the loop
+       (5 edges, shorter than the 7 edges between sweeps), so sweeps alone
+       never drop a size.
+     - drain
+   * - R3
+     - serious
+     - Stamps are whole epochs, so every way of a busy full set ties. With the
+       lowest index winning, each new flow was the next victim: A, B and C
+       missing back to back, C evicted A.
+     - Ties go to the smallest index rotated from a start index that a
+       free-running counter advances every cycle.
+     - flows
+   * - R4
+     - serious
+     - A FIN hit invalidated the entry. The last ACK of the close then missed,
+       allocated a one-packet flow and later sent a 64-byte final size, which
+       doubled the flow count of the TCP classes.
+     - FIN or RST marks the entry finished (bit 61, with the tag cut to 21
+       bits). Later packets still hit. The entry leaves by the sweep once the
+       epoch has moved on, or as a preferred victim, with all its bytes.
+     - flows (a TCP close with trailing ACKs gives one final size)
+   * - R5
+     - serious
+     - The 6-bit stamp wrapped before a slow or starved sweep reached the last
+       expired ways of a set (eight ways expiring together at
+       idle_epochs 31, visits five epochs apart), so an idle flow looked
+       fresh.
+     - The sweep pointer stays on a set while it holds a candidate, each
+       partition pulses stat_sweep_pass when its pointer wraps, and epoch_id
+       advances only after every partition has finished a pass. An age never
+       passes idle_epochs + 1. The histograms and thresholds follow the epoch
+       timer (see S1).
+     - stamps
+   * - R6
+     - serious
+     - The histogram SRAMs start random and were never cleared. The first
+       scans read garbage and overflowed a 32-bit sum, and a reset during a
+       scan left old counts in service.
+     - After every core reset the top clears all 256 words of the eight SRAMs
+       in 256 cycles while final_hold is high. The running sum is 40 bits.
+     - reset_core (a core reset during a scan), aging (the first thresholds
+       against the model)
+   * - R7
+     - serious
+     - Gated registers, such as the threshold sets, saw no clock edge while
+       their enable was low during reset, and kept their power-up values,
+       also after shift mode.
+     - Every clock gate opens while its domain's reset is asserted.
+     - aging (the first swap gives the reset thresholds), reset_core
+   * - R8
+     - serious
+     - The 256x32 SRAMs are 42 um tall and the strip was 25 um. Turned on
+       their side, their M4 pins lay on a horizontal edge and their supply
+       stripes ran along the M5 straps.
+     - The strip is about 46 um with the SRAMs upright, and the block about
+       460 x 228 um (2.02:1).
+     - top placement run, with the floorplan check of outline, orientation
+       and pin sides
+   * - R9
+     - serious
+     - With 45% of the period on each side of the registered
+       partition-to-top interface, 95 ps remained for 30 ps of uncertainty,
+       setup, derate and skew. Each level passed alone and the flat timing
+       failed by about 18 ps.
+     - 38% on each side, and at most 60 ps of skew between the top's
+       interface registers and the partitions' port registers.
+     - flat timing (not yet run)
+   * - R10
+     - serious
+     - The rule that sets WAYS from the first synthesis can change the macro
+       count (72 as placed) and the capacity to follow a cell estimate.
+     - None. The requirements accept 4 to 10 ways and say how capacity and
+       cells follow. The rule stands, and the specification states the macro
+       count, capacity and planned size for the chosen WAYS in one place.
+     - capacity, partition placement run
+   * - R11
+     - minor
+     - The one-ahead exclusion also applied after an invalidation, so a miss
+       evicted a live flow while the way just freed stood empty.
+     - The exclusion applies only when the operation ahead wrote a valid
+       entry.
+     - aging (a sweep invalidation followed by a miss in the same set)
+   * - R12
+     - minor
+     - A word with a parity error stayed in its set and was reported by every
+       later packet, and by the overlaid reads after its repair.
+     - A parity-error way is the first victim, the sweep scrubs it without a
+       final size, and an overlay clears the error flag of the way it
+       replaces.
+     - parity
+   * - R13
+     - minor
+     - A binner operation that straddled the boundary wrote the new bank with
+       an old count, or met the scan's first read on a single-port SRAM.
+     - Every binner operation keeps its bank, and the scan starts at B+2,
+       after the last write to the old bank.
+     - aging (a final size binned in the last cycle before a boundary)
+   * - R14
+     - minor
+     - The one-pass scan compared against a class total that is only known
+       after bin 255.
+     - The binner counts the sizes of each class and bank (BINNED), and the
+       scan latches the total at its start.
+     - aging (thresholds against the model over several epochs)
+   * - R15
+     - minor
+     - stat_ready rose once 64 init operations had entered, before the last
+       init writes landed, so the first descriptors could read words 61 to
+       63 uninitialized.
+     - stat_ready loads 1 at e68, with the last init write, and the first
+       descriptor is accepted at e69.
+     - flows (sets 61 to 63 and 125 to 127 at the first accepted edge)
+   * - R16
+     - minor
+     - A partition budget measured from its own clock pin, without its
+       insertion, left the result output about 20 ps short.
+     - Every port delay at both levels is set against the mean clock
+       arrival.
+     - signoff timing of the partition (not yet run)
+
+Second review
+=============
+
+The fixed plan was reviewed again and two more failing cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 33 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - What the design does
+     - Covered by
+   * - S1
+     - serious
+     - Heavy misses in one partition stopped aging there and froze the
+       thresholds of all four. Partition 0 at 1.0 G descriptors/s over 64
+       flows of one set sends about 0.83 final sizes a cycle, and the binner
+       takes at most 0.5. Its FIFO stays at 8 or more, final_hold never
+       falls, and the sweep pointer sticks on the next set with an expired
+       flow. stat_sweep_pass never pulses, so under the rule that an epoch
+       waits for every pass no epoch began.
+     - The epoch timer alone runs the bank swap, the scan and the threshold
+       swap. Only epoch_id waits for the sweep passes. A sweep stopped by
+       final_hold 32 times in a row ignores it until it acts, and its size
+       may then be dropped and counted.
+     - heavymiss
+   * - S2
+     - serious
+     - The port budgets assumed the neighbours' clocks at this block's mean
+       arrival, but the parser and traffic manager clock their boundary flops
+       650 ps after their clock pins. With a tree of 450 ps on average the
+       result pins change about 550 ps after the edge, before the traffic
+       manager samples at 650 ps, while a minimum output delay of 0 shows hold
+       as met. Descriptors also arrive 200 ps later than the input budget
+       allows for.
+     - The block's constraints set the descriptor input delay to 380 ps plus
+       (650 ps minus the block's mean insertion) with a minimum of 0, and the
+       result output hold to minus (650 ps minus the mean insertion), keeping
+       475 ps for setup. The port registers need hold buffers or later
+       clocks, which the clock tree must provide.
+     - signoff timing of the block (not yet run)

@@ -1,0 +1,985 @@
+=====================================
+Kumara-MLFQ demoter specification
+=====================================
+
+.. contents::
+   :local:
+   :depth: 2
+
+The design
+==========
+
+The demoter gives every packet of one ingress pipe one of eight strict-priority
+queues. The queue is chosen from the number of bytes that the packet's flow has
+sent so far, so long flows sink to lower priority while short flows stay near
+queue 0. Four identical partitions each serve one 2x400G port pair. A partition
+keeps its flows in a set-associative flow table, adds every packet's length to
+its flow's count and compares the new count with seven thresholds of the
+packet's traffic class. The top collects the final size of every flow that
+leaves a table, bins it into log-scaled histograms and, once per epoch, turns
+configured quantiles into new thresholds for all four partitions.
+
+The block is built on ASAP7 at 1.05 GHz as two hardened levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 22
+
+   * - Level
+     - Instances
+     - Macros
+     - Planned cells
+   * - mlfq_partition
+     - u_partition0 to u_partition3
+     - 2 x WAYS fakeregfile_64x64 (16 at WAYS = 8)
+     - 63,000 each
+   * - mlfq_demoter
+     - the block itself
+     - 8 fakeram7_256x32
+     - 28,000 of its own
+
+Each partition holds WAYS x 128 flows (1,024 at WAYS = 8), so the block holds
+4,096 flows. The block contains 64 fakeregfile_64x64 and 8 fakeram7_256x32, 72
+macros in all. Every partition takes one descriptor in every cycle of
+core_clk, same-flow bursts included, which is 1.05 G descriptors/s against the
+1.0 G descriptors/s that 800 Gb/s of 80-byte frames needs.
+
+The ports, registers and formats are tabled in the Kumara-MLFQ demoter
+interface. That document also gives the outcome wherever two requests meet on
+one address or resource. This document gives the rules behind them.
+
+Parameters
+----------
+
+The package mlfq_pkg holds the sizes. The top never overrides them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Name
+     - Value
+     - Meaning
+   * - WAYS
+     - 8
+     - Ways per set. Any value from 4 to 10 is legal and the value is set
+       again after the first synthesis. Nothing depends on it being a power of
+       two, and a way index is 4 bits wide.
+   * - SETS
+     - 128
+     - Sets per partition
+   * - BANK_WORDS
+     - 64
+     - Words per depth bank. Bit 6 of the set picks the bank and bits 5 to 0
+       the word.
+   * - CLASSES
+     - 4
+     - Traffic classes
+   * - THRESHOLDS
+     - 7
+     - Thresholds per class
+   * - PARTITIONS
+     - 4
+     - Partitions in the block
+   * - BINS
+     - 256
+     - Histogram bins per class and bank
+   * - SCAN_CHAINS_PART
+     - 8
+     - Scan chains of one partition
+   * - SCAN_CHAINS
+     - 40
+     - Scan chains of the block
+
+Edges and cycles
+----------------
+
+Every rule below is counted in rising edges of core_clk. An operation "loaded
+into Pj at edge k" is held in register Pj from edge k to edge k+1. A value
+"held before edge k" is the value that the edge k samples. Register port
+timing is counted in rising edges of mgmt_clk.
+
+Partition
+=========
+
+Intake
+------
+
+A descriptor is accepted at edge k, and loaded into P1, when desc_valid is 1
+at k and the partition's stat_ready was already 1 before k. After a core reset
+that is the edge e69 of the reset timeline (see Resets) or later. A descriptor
+at an earlier edge is ignored and gives no result. Every accepted descriptor
+gives exactly one result, 12 cycles later, and a partition never stalls or
+refuses a descriptor once it is ready.
+
+When no descriptor is accepted at edge k, P1 is loaded with a sweep if the
+partition's cfg_sweep_enable input register is 1, stat_ready is 1 and no sweep
+is held in P1 to P6. Otherwise P1 holds a bubble. A sweep carries the sweep
+pointer as held before k. Because at most one sweep is in flight in a
+partition, a sweep loaded into P1 at edge k lets the next one in at edge k+7
+at the earliest.
+
+Hash
+----
+
+The flow key is taken from a CRC-32 computed exactly as Python's zlib.crc32
+does it: the reflected IEEE 802.3 polynomial 0xEDB88320, initial value
+0xFFFFFFFF and a final XOR with 0xFFFFFFFF. The CRC runs over 13 bytes in this
+order, each field most significant byte first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 20 30
+
+   * - Bytes
+     - Field
+     - Descriptor bits
+     - Example
+   * - 0 to 3
+     - source IPv4
+     - [47:16]
+     - 0A 00 00 01 (10.0.0.1)
+   * - 4 to 7
+     - destination IPv4
+     - [79:48]
+     - 0A 00 00 02 (10.0.0.2)
+   * - 8 to 9
+     - source port
+     - [95:80]
+     - 04 D2 (1234)
+   * - 10 to 11
+     - destination port
+     - [111:96]
+     - 00 50 (80)
+   * - 12
+     - protocol
+     - [119:112]
+     - 06 (TCP)
+
+The set is crc[6:0] and the tag is crc[27:7] (21 bits). A flow is identified
+by its set, class and tag. In the example the CRC is 0x280A4FBC, which gives
+set 60 and tag 0x10149F. In Python::
+
+   crc = zlib.crc32(src_ip.to_bytes(4, 'big') + dst_ip.to_bytes(4, 'big')
+                    + sport.to_bytes(2, 'big') + dport.to_bytes(2, 'big')
+                    + bytes([proto]))
+
+A packet is TCP when its protocol is 6. FIN is bit 0 of the TCP flags and RST
+is bit 2.
+
+Flow table
+----------
+
+The table has WAYS ways of 128 sets, and every entry is 64 bits. Each way is
+built from two depth banks of 64 words, one fakeregfile_64x64 each behind the
+wrapper sram_1r1w_64x64. Bank set[6] holds the set at word set[5:0]. Both the
+read and the write clock of every macro take core_clk, and the write mask is
+tied high. A lookup reads one bank of every way, so 2 x WAYS macros serve one
+partition.
+
+The macros are modelled by the team as follows. A read samples its address at
+the rising edge with ren_in high and the data stays on rdata_out until the next
+read. A write samples at the rising edge with wen_in high. When a read and a
+write meet on one word at one edge, the read returns the old word.
+
+The entry format is given in the interface document. Its parity bit makes the
+word even over all 64 bits, so an all-zero word is an invalid entry with good
+parity.
+
+Pipeline
+--------
+
+P1 to P12 are the registers from the descriptor pins to the result pins. The
+top adds no register on either side. An operation loaded into P1 at edge k is
+in Pj after edge k+j-1, so it is in P12 after edge k+11. A descriptor sampled
+at edge k therefore gives result_valid = 1 with its result on the result pins
+in the cycle after edge k+11, and the testbench sees it at edge k+12. The
+latency is 12 cycles for every descriptor, with no exception.
+
+An operation is a packet (an accepted descriptor), a sweep or a bubble. The
+init writes after reset do not travel the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Stage
+     - Loaded at
+     - Work
+   * - P1
+     - k
+     - Intake register at the north edge: descriptor, sweep or bubble.
+   * - P2
+     - k+1
+     - CRC-32 into set and tag, TCP flag decode.
+   * - P3
+     - k+2
+     - Read request beside the macros. Only bank set[6] of each way gets
+       ren_in, with word set[5:0].
+   * - P4
+     - k+3
+     - The macros sample the read at this edge. P4 is the macros' own output.
+   * - P5
+     - k+4
+     - Depth-bank mux of every way (by the operation's set[6]), WAYS entries
+       registered, parity checked. The parity flags travel with the operation.
+   * - P6
+     - k+5
+     - Overlay of the three older write records, hit per way, expiry, victim
+       ranking (best and second best), same-key flag, and the operation's
+       epoch.
+   * - P7
+     - k+6
+     - The same-flow loop: overlay of the operation one ahead, hit or miss
+       decided, saturating add, new entry with parity, sweep re-check. The
+       register holds the write record, the result fields and the final size.
+   * - P8
+     - k+7
+     - Queue from the seven active thresholds. The macros sample the write
+       at this edge.
+   * - P9 to P11
+     - k+8 to k+10
+     - Result stages toward the south edge.
+   * - P12
+     - k+11
+     - Drives result_valid and result_data.
+
+Reads, writes and overlays
+--------------------------
+
+An operation loaded into P1 at edge k reads at edge k+3 and writes at edge
+k+7, where the P7 register drives wen_in of one macro, the word address and
+the 64-bit data. A read at edge r sees every write sampled before r. A write
+sampled at r itself returns the old word. The four operations ahead of an
+operation have not written when it reads, so the logic in front of P6 and P7
+replaces their words by their write records.
+
+The write record held in P7 carries the per-macro write enable, the word
+address, the data, the set, the way and a flag for a valid entry. Two history
+registers keep the records of the two operations before it.
+
+The logic in front of P6 works on the operation in P5 (loaded at k+4). It
+overlays, by set and way, the records of operations k-4 and k-3 (the history
+registers) and k-2 (the P7 register), oldest first, so the newest wins. On the
+overlaid entries it computes:
+
+* the parity-error flag of every way, cleared for a way that an overlay
+  replaced,
+* the hit flag of every way (valid, no parity error, same class and tag),
+* the expired flag of every way,
+* the best and second-best victim,
+* the same-key flag, set when the operation one ahead (k-1, then in P6) is a
+  packet with the same set, class and tag,
+* the operation's epoch, which is the partition's current epoch as held in
+  this cycle.
+
+The logic in front of P7 works on the operation in P6 and overlays the record
+of operation k-1, now in the P7 register. This loop from the P7 register
+through the forwarding select and the adder back into P7 is the one
+single-cycle loop of the design.
+
+The table below shows, for a packet loaded at edge k, how the write of an
+older operation reaches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Cycles between the two
+     - Older operation
+     - How it is seen
+   * - 0 (back to back)
+     - k-1
+     - P7 overlay, or forwarding when the same-key flag is set
+   * - 1
+     - k-2
+     - P6 overlay from the P7 register
+   * - 2
+     - k-3
+     - P6 overlay from the first history register
+   * - 3
+     - k-4
+     - P6 overlay from the second history register. Its write is sampled at
+       k+3, the same edge as the read, which returns the old word.
+   * - 4
+     - k-5
+     - Written at k+2, read from the macro at k+3
+   * - 5 or more
+     - k-6 or older
+     - Read from the macro
+
+Hit and miss
+------------
+
+The decision in front of P7 takes the first case that applies:
+
+1. The same-key flag is set. The packet hits the way that k-1 wrote, and its
+   old entry is the entry that k-1 wrote. This is the forwarding path.
+2. P6 found a hit on way h and k-1 did not write way h of this set. The packet
+   hits h with the overlaid entry.
+3. Otherwise the packet misses. A hit way h that k-1 wrote (with another key,
+   or an invalid word) counts as a miss.
+
+A hit writes back the old entry with count = min(old count + length,
+2^32 - 1), the stamp set to the operation's epoch, finished = old finished or
+(TCP and (FIN or RST)), and tag, class and valid unchanged. new_flow is 0.
+
+A miss writes the victim way with count = length, stamp = the operation's
+epoch, finished = TCP and (FIN or RST), the packet's tag and class, and valid
+1. new_flow is 1.
+
+Parity is recomputed for every write.
+
+Victim order
+------------
+
+P6 ranks every way of the set on its overlaid entry. A lower rank is taken
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Rank
+     - Way state
+   * - 0
+     - Parity error
+   * - 1
+     - Invalid
+   * - 2
+     - Finished (valid)
+   * - 3
+     - Expired (valid, not finished)
+   * - 4
+     - Any other valid way. Among these a larger age, (epoch - stamp) mod 64,
+       is taken first.
+
+Ties (the same rank, and for rank 4 the same age) go to the smallest rotated
+index (way - start) mod WAYS. The start index comes from a rotation counter,
+which resets to 0 and advances by 1 modulo WAYS at every non-reset edge of the
+partition. An operation loaded into P1 at edge k has start index
+(k - e4) mod WAYS, where e4 is the partition's first non-reset edge. The
+rotation keeps a full set whose ways all carry one stamp from evicting the
+newest flow again and again.
+
+The miss takes P6's best way, unless that way is the one that k-1 wrote with a
+valid entry in the same set. It then takes P6's second best. A way that k-1
+invalidated is not excluded, so a sweep's freed way is reused at once.
+
+The victim's count and class are sent as a final size when its entry, after
+the overlay of k-1's record, is valid and has no parity error.
+
+An entry is expired when it is valid, has no parity error, and
+(epoch - stamp) mod 64 >= idle, where idle is cfg_idle_epochs and 0 is taken
+as 1.
+
+Finished flows
+--------------
+
+A TCP packet with FIN or RST marks its entry finished. The entry stays valid,
+so later packets of the flow (the last ACK of a close) still hit it and add
+their bytes, and the flow never restarts as a one-packet flow. A FIN or RST
+packet that misses allocates an entry that is already finished. A finished
+entry leaves the table either as a preferred victim (rank 2) or by the sweep
+once the epoch has moved past its stamp, and its final size is sent then.
+
+Sweep
+-----
+
+A sweep visits the set at the sweep pointer, a 7-bit register that resets to
+0. On the P6-overlaid entries, the candidates of the set are the ways with a
+parity error and the valid ways that are expired, or finished with a stamp
+other than the operation's epoch. The sweep picks the lowest-numbered
+candidate c and notes whether another candidate exists ("more").
+
+In front of P7 the sweep checks c again on its entry after k-1's record. It
+acts when c is still a candidate and the final_hold input register is 0, or
+when the hold override is on. Acting writes an all-zero word to way c, which
+carries good parity. If c was valid with no parity error, its count and class
+are sent as a final size. A way with a parity error is scrubbed without a
+final size.
+
+The pointer moves at the edge that loads the sweep into P7. It advances by 1
+(modulo 128) when the sweep found no candidate, or when it acted and "more"
+was 0. It stays when the sweep did nothing, or acted with "more" at 1, so the
+pointer stays on a set until the set holds no candidate. stat_sweep_pass is
+registered at the same edge and is 1 for one cycle when the pointer advances
+from 127 to 0.
+
+The hold override keeps a stopped top FIFO from freezing the sweep. A counter
+counts the sweeps in a row that were stopped by final_hold. Once 32 sweeps in
+a row were stopped, the following sweeps ignore final_hold until one of them
+acts. The counter clears when a sweep acts or finds no candidate. A final size
+sent under the override may find its FIFO full, and is then dropped and
+counted.
+
+Init and stat_ready
+-------------------
+
+After a core reset the partition writes word i (i = 0 to 63) of all 2 x WAYS
+macros at once, with data 0 and every write enable on, from a write register
+loaded at edge e4+i. The macros sample it at e5+i, so the last write lands at
+e68. stat_ready is registered and loads 1 at e68. The first descriptor can be
+accepted at e69, one edge after the last init write has landed, so a read of
+words 61 to 63 already sees it.
+
+Demote
+------
+
+Each partition holds an active and a shadow set of 4 x 7 thresholds of 32
+bits, indexed class x 7 + i. Both sets reset to threshold i = 2^(10+2i) for
+every class (1,024, 4,096, 16,384, 65,536, 262,144, 1,048,576 and 4,194,304).
+The threshold registers sit behind clock gates.
+
+The queue is the number of the class's seven active thresholds t with
+new count >= t. Queue 0 has the highest priority. The comparison uses the
+active set as held while the operation is in P7, and the queue is registered
+into P8.
+
+When the thr_valid input register is 1, thr_value is written into
+shadow[thr_index] at the next edge. When the epoch_swap input register is 1,
+the next edge copies the shadow set to the active set and loads the
+partition's current epoch from the epoch_id input register. The current epoch
+resets to 0. If the top's epoch_swap output register is 1 after edge B, the
+partition's input register is 1 after B+1 and the active set and current epoch
+change at B+2. A packet accepted at edge B-4 or later is demoted with the new
+thresholds, and one accepted at B-2 or later is stamped with the new epoch.
+
+Results
+-------
+
+The result carries the packet's handle, its queue, its class, new_flow, the
+finished bit of the entry that the packet wrote, and the table error flag. The
+table error flag is 1 when some way of the packet's set had a parity error in
+the word read at P5 and no overlay at P6 or P7 replaced that way.
+
+Parity and injection
+--------------------
+
+An entry with a parity error counts as invalid. It never hits, gives no final
+size and is the first victim of a miss. stat_parity_error is a one-cycle pulse,
+registered with the operation into P7, for every packet or sweep whose P5 read
+found a parity error in a way that no overlay replaced.
+
+To let the testbench reach this case, a pulse on cfg_inject_parity arms an
+injection flag. The next packet write (hit or miss, never a sweep write) then
+stores its parity bit inverted and disarms the flag. A second pulse while the
+flag is armed changes nothing.
+
+Top
+===
+
+Resets into the partitions
+--------------------------
+
+Both resets are released through a two-stage synchronizer (reset_sync, flops
+with an asynchronous clear) in the top. The top registers the synchronized
+core reset once for each partition (part_rst_n), so a partition sees its
+core_rst_n as a synchronous input one edge after the top.
+
+Histogram SRAMs and init
+------------------------
+
+Eight fakeram7_256x32 behind the wrapper sram_1p_256x32 hold the histograms,
+one for each class and bank. The team's model of the macro is read-first: at a
+rising edge with ce_in high it returns the old word of addr_in and writes
+wd_in when we_in is high, and rd_out holds while ce_in is low.
+
+After every core reset the top writes 0 to address a (a = 0 to 255) of all
+eight SRAMs at once, sampled at e4+a, so the last write lands at e259.
+top_ready is 1 from e260 on. While the top initializes, final_hold is 1 to
+every partition and the binner and scan are idle. The block is ready (STATUS
+bit 0) when top_ready and the four captured stat_ready bits are all 1, which
+is from e260 on. Scan shift writes the SRAMs at random, so functional use
+after shift must start with a core reset.
+
+Final sizes, FIFOs and final_hold
+---------------------------------
+
+Every partition output other than the result is a partition register, and the
+top registers it once more on arrival (the capture register). A capture
+register loads final_valid, final_class and final_size at every edge. A
+captured final size is pushed into that partition's FIFO of 16 entries at the
+next edge. If the FIFO held 16 entries before that edge, the final size is
+dropped and DROP_COUNT of the partition is incremented, even when the binner
+pops the same FIFO at that edge.
+
+final_hold to partition p is a top register. It loads 1 at an edge when the
+FIFO count held before that edge is 8 or more, or the top is initializing, and
+0 otherwise.
+
+The hold loop has this length. A final size loaded into P7 at edge k is
+captured at k+1 and pushed at k+2. The hold register sees the new count at
+k+3 and the partition's input register at k+4, so the first sweep that it can
+stop is the one loaded into P7 at k+5. Sweeps are at least 7 edges apart in a
+partition, so a count of 8 that a sweep's final size reached always stops the
+next sweep. Sweeps alone therefore never bring a FIFO above 8 entries, and the
+other 8 entries take packet victims, which cannot wait. A sweep that acts
+when loaded into P7 at edge S found a count below 8 held before S-2, and its
+own final size is pushed at S+2. Only the four operations loaded into P7 from
+S-4 to S-1, all of them packets, can push in between, so the sweep's size
+finds at most 11 entries and is not dropped. Only packet victims, and sweeps
+under the hold override, can meet a full FIFO.
+
+The binner serves one final size every two cycles, so while all four FIFOs
+hold entries each one is served at least once in 8 cycles. A FIFO that sweeps
+alone brought to 8 falls below 8 within 8 cycles, which stops at most two
+sweeps in a row, far from the 32 that start the hold override. With sweeps
+alone no final size is dropped.
+
+Binner
+------
+
+The binner takes two cycles per final size. At an issue edge E (the binner is
+idle, the top is not initializing and some FIFO held an entry before E) it
+pops the head of the next non-empty FIFO in round-robin order after the last
+one served, starting with partition 0 after reset. It keeps the final size's
+class and the bank that was active before E. The SRAM of that class and bank
+samples the read of bin(size) at E+1 and the write of that word plus one,
+saturating at 2^32 - 1, at E+2. The next issue edge is E+2 at the earliest.
+BINNED[class][bank] counts the binned sizes (32 bits, saturating) and is
+incremented at E.
+
+The bin of a size s is:
+
+* 0 when s is 0 or 1,
+* otherwise 8L + m, where L = floor(log2 s) and m is formed from the three
+  bits below the leading one, bits L-1 to L-3, with any bit below bit 0 taken
+  as 0. For L >= 3 this is m = (s >> (L-3)) & 7, and for L < 3 it is
+  m = (s << (3-L)) & 7.
+
+The smallest size of bin b is bin_low(b) = (((8 + (b & 7)) << (b >> 3)) + 7)
+>> 3, with the parentheses exactly as shown. For example bin(2) = 8,
+bin(3) = 12, bin(1500) = 83 and bin_low(83) = 1408. The largest size,
+2^32 - 1, falls in bin 255.
+
+Epochs
+------
+
+The epoch timer resets to 0 and counts up by one at every edge from e3 on. A
+boundary occurs at edge B when the timer held L - 1 or more before B, where
+L = max(EPOCH_LENGTH, 1024), and the top is not initializing. The timer loads
+0 at B. The first boundary after a reset is at e(L+2), and the boundaries
+follow every L cycles while EPOCH_LENGTH stays unchanged. Lowering
+EPOCH_LENGTH below the timer's value gives a boundary at the next edge.
+
+The timer alone starts each epoch. At a boundary edge B:
+
+* the active histogram bank toggles (bank 0 after reset),
+* EPOCH_COUNT is incremented,
+* the top's epoch_swap output register is 1 for the one cycle after B,
+* epoch_id (6 bits, reset 0) is incremented at B only when every partition
+  has finished a sweep pass since the last increment, and the partition's
+  epoch_id output carries the value that epoch_id takes at B.
+
+Four sticky flags record the passes. A flag is set by the captured
+stat_sweep_pass of its partition. A pass counts for the boundary at B when it
+was captured at an edge from the previous boundary up to B-1, and a pass
+captured at B itself counts for the next boundary. The flags are cleared at
+every increment of epoch_id.
+
+Because epoch_id waits for the passes, an entry's age never passes
+idle + 1 and its 6-bit stamp never wraps while the entry lives. A flow that
+reaches age idle at one increment is visited by a full pass before the second
+increment after it, and the pointer stays on its set until the sweep acts. A
+burst that starves the sweep therefore stretches epoch_id, while the
+histograms and thresholds still change with the timer. With the sweep
+disabled, epoch_id never moves, and flows leave the table only as victims.
+
+Scan and broadcast
+------------------
+
+The scan reads the bank that was active before B, all four classes at once.
+It starts at edge B+2, after the last binner write to that bank, and latches
+there the quantiles QUANTILE[c][i] and the totals BINNED[c][finished bank].
+For every class c and threshold i the target is
+target_i = ceil(q_i x total / 65536), with q_i in units of 1/65536.
+
+The scan takes two cycles a bin, for bins 0 to 255. It reads the bin, adds it
+to a 40-bit running sum and writes the bin back as 0. Threshold i of class c
+becomes bin_low(b) for the first bin b at which sum >= target_i. A class whose
+total is 0 keeps its thresholds. When the scan ends, BINNED[c][finished bank]
+is cleared for every class. The 40-bit sum holds 256 bins of 32 bits without
+overflow.
+
+The 28 thresholds (index 0 to 27) are then broadcast on the thr bus (thr_valid, thr_index, thr_value) one per cycle,
+and the THRESHOLD registers take the new values. They become active in the
+partitions at the next boundary. The scan takes 512 cycles from B+2 and the
+broadcast 28 more, so the whole scan and broadcast ends within 700 cycles of
+B, below the 1,024-cycle floor of an epoch. A threshold write therefore never meets
+an epoch_swap.
+
+Register file and register port
+-------------------------------
+
+The register port front end runs on mgmt_clk and nothing else does. It hands
+each request to the register file on core_clk as a level (req) through a
+two-stage synchronizer. The register file applies a write, or captures the
+read data, at the core edge at which it first sees its synchronized req high,
+and it never does so while the core domain is in reset. It answers with a
+level (ack) through a two-stage synchronizer on mgmt_clk, and holds the read
+data in a core register while ack is high, so the data is stable when the
+front end samples it. reg_ack and reg_rdata are mgmt_clk registers.
+
+The CONTROL fields reach all four partitions as cfg_sweep_enable and
+cfg_idle_epochs, and an INJECT write gives a one-cycle pulse on
+cfg_inject_parity of the chosen partitions. Every top output to a partition is
+a top register, and every partition input except desc and core_rst_n is
+registered once inside the partition before use.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 50
+
+   * - Clock
+     - func
+     - shift
+     - Reaches
+   * - core_clk
+     - 952 ps (1.05 GHz)
+     - 10 ns
+     - every flop and macro except the register port front end
+   * - mgmt_clk
+     - 8 ns (125 MHz)
+     - 10 ns
+     - the register port front end
+
+The two clocks are asynchronous in both modes. Only the register port crosses
+between them, through two-stage synchronizers (sync_2ff).
+
+Modes
+-----
+
+The block has two modes. In func, scan_en and scan_mode are 0. In shift, both
+are 1. Other combinations are not used.
+
+Every clock gate is an ICGx1_ASAP7_75t_R behind the wrapper clock_gate. Its
+test enable takes scan_en, and it also opens while its domain's reset is
+asserted, so that synchronous resets reach gated registers. In shift mode
+scan_mode holds every synchronized reset and the partitions' own reset
+inactive.
+
+The block has 40 scan chains. Chains 0 to 31 belong to the partitions
+(partition p uses chains 8p to 8p+7), chains 32 to 38 hold the top's core_clk
+flops and chain 39 the mgmt_clk flops. Chains are ordered by placement and
+hold at most about 1,200 flops each, and no chain ends on the first stage of a
+synchronizer. In the RTL every scan_out is tied low, and the block's
+scan_out[31:0] pass the partitions' own scan_out through. The chains are
+stitched after placement.
+
+Core reset
+----------
+
+core_rst_n is active low. Its assertion clears the synchronizer at once, and
+its release passes the two stages. Every other flop resets synchronously,
+because the ASAP7 scan flops have no asynchronous reset. The release follows
+this timeline, where e1 is the first rising edge at which core_rst_n is
+sampled high after being low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Event
+   * - e1
+     - The synchronizer's first stage loads 1.
+   * - e2
+     - The synchronizer's output rises. The top still resets at e2.
+   * - e3
+     - The top's first non-reset edge. part_rst_n loads 1, the epoch timer
+       starts and the top's init begins.
+   * - e4
+     - The partitions' first non-reset edge. The init write register loads
+       word 0 and the rotation counter starts.
+   * - e5 to e68
+     - The macros sample init words 0 to 63.
+   * - e68
+     - stat_ready loads 1.
+   * - e69
+     - The first edge at which a descriptor is accepted. Its result is seen
+       at e81.
+   * - e4 to e259
+     - The histogram SRAMs sample init addresses 0 to 255.
+   * - e260
+     - top_ready and STATUS bit 0 are 1 from here on.
+
+A core reset alone returns everything in the core domain to its reset state,
+the register file included, while mgmt_clk and the register port front end
+keep running. The top resets at the first edge inside the reset and the
+partitions at the second. Every operation in flight is lost and gives no
+result. A result that the partition loads into P12 at the first edge inside
+the reset still appears for that one cycle, and result_valid is 0 from the
+second edge inside the reset until the first result of a descriptor accepted
+after it. Final sizes in flight and in the FIFOs are lost, and so are the
+histograms, BINNED, the thresholds (back to 2^(10+2i)) and any scan under way.
+
+A register transfer in flight when the core reset arrives is not lost. The
+front end keeps its req high, the register file takes no action while in
+reset, and the transfer completes after the reset ends. A write lands in the
+freshly reset register file, and a read returns the value there, so a read of
+a counter gives its reset value. A transfer that the register file had already
+applied before the reset may be applied a second time after it, which leaves
+the same value for an ordinary register.
+
+The minimum low time of core_rst_n is 4 core_clk cycles. The chain of resets
+needs two edges inside the reset, because the partitions take it one edge
+after the top through part_rst_n. One edge clears every pipeline register,
+FIFO, counter and handshake register, since all of them reset synchronously,
+and the release then keeps the top in reset through e2 and the partitions
+through e3 in any case. The other two cycles are margin for an assertion that
+lands just before an edge, where the cleared synchronizer output may come too
+late for that edge to count as the first one inside the reset.
+
+Management reset
+----------------
+
+mgmt_rst_n is active low and has its own synchronizer on mgmt_clk. It resets
+only the register port front end. The core domain keeps running, so traffic
+and results are unaffected. The front end never raises reg_ack while the
+synchronized mgmt reset is low.
+
+Its release follows the same pattern as the core reset's. If m1 is the first
+mgmt edge at which mgmt_rst_n is sampled high, the synchronizer's output
+rises at m2 and m3 is the front end's first non-reset edge.
+
+A transfer cut by a mgmt reset gets no acknowledge, and its write may or may
+not have been applied, depending on whether its req had reached the register
+file. After the reset the front end accepts no request until the core's ack,
+seen through the synchronizer, is low, so the core has closed the cut
+handshake before a new one starts.
+
+The minimum low time of mgmt_rst_n is 4 mgmt_clk cycles. The front end resets
+at the first mgmt edge inside the reset and drops its req. The register file
+sees req low and drops ack within three core cycles, which is less than one
+mgmt cycle, and the ack synchronizer needs two more mgmt edges to show it. At
+4 cycles the fourth edge is spare, so ack is seen low by m3. A request raised
+in the first mgmt cycle after the release is held by the requester until
+reg_ack, and the front end takes it at m3 without further wait.
+
+Both resets
+-----------
+
+When both resets are asserted together, each domain behaves as it does alone.
+With both at their minimum lengths the core reset ends long before the mgmt
+reset, so the first request after the mgmt reset finds the register file
+running. If the core reset lasts longer, the request is held until the core
+reset ends, and then completes.
+
+Sizes
+=====
+
+All the figures in this section are the pre-synthesis estimate. The first
+synthesis will revise them, WAYS is then set within 4 to 10 to come nearest
+63,000 cells per partition, and the outline is fixed at RTL freeze. Every
+other section takes its sizes from here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Item
+     - Value
+     - Derivation
+   * - Cells per partition
+     - 63,000
+     - planned
+   * - Cells of the top's own
+     - 28,000
+     - planned
+   * - Cells in the block
+     - 280,000
+     - 4 x 63,000 + 28,000
+   * - Area per cell
+     - about 0.12 um2
+     - estimate
+   * - fakeregfile_64x64
+     - 8.36 x 28 um, 234.1 um2
+     - macro LEF
+   * - fakeram7_256x32
+     - 8.36 x 42 um, 351.1 um2
+     - macro LEF
+   * - Partition cell area
+     - 7,600 um2
+     - 63,000 x 0.12
+   * - Partition macro area
+     - 3,750 um2
+     - 16 x 234.1
+   * - Partition core area
+     - 18,000 um2
+     - (7,600 + 3,750) / 0.63
+   * - Partition outline
+     - about 105 x 172 um
+     - 18,060 um2, taller than wide (1.64:1)
+   * - Top strip
+     - 460 x 46 um, 21,200 um2
+     - SRAM height 42 um plus rows
+   * - Top strip contents
+     - about 6,200 um2
+     - 28,000 x 0.12 + 8 x 351.1
+   * - Block width
+     - 460 um
+     - 4 x 105 + 3 x 10, plus 10 um of edge margin
+   * - Block height
+     - 228 um
+     - 172 + 10 + 46
+   * - Block outline
+     - 460 x 228 um, 104,900 um2
+     - aspect 2.02:1
+   * - Channels between partitions
+     - 10 um
+     - at most 12 um allowed
+   * - Flows
+     - 1,024 per partition, 4,096 in the block
+     - WAYS x 128
+   * - Macros
+     - 72
+     - 64 fakeregfile_64x64 + 8 fakeram7_256x32
+   * - Macro power
+     - 19.2 mW per partition, 12.8 mW in the top
+     - 1.2 mW per fakeregfile_64x64, 1.6 mW per fakeram7_256x32
+
+The strip is sparse (about 29% of its area) because the SRAM height sets it.
+At WAYS = 4 the partition's cells and macros fall to about two thirds and its
+capacity halves, while throughput and latency stay as they are.
+
+Floorplan
+=========
+
+Data flows from the north edge to the south edge. The descriptor pins of
+descN stand on the block's north edge above u_partitionN, the result pins of
+resultN on the south edge below it, and the clocks, resets, register port and
+scan ports on the west edge. The four partitions stand side by side along the
+north edge, u_partition0 at the west end to u_partition3 at the east end, with
+10 um channels between them. A 10 um gap separates them from the top strip
+along the south edge.
+
+The strip holds the final-size intake, binner, scan, register file and the
+eight histogram SRAMs. The SRAMs stand upright (8.36 x 42 um) in one row with
+their pins facing the strip's logic. Their signal pins lie on one long edge on
+M4 and their supply pins are M4 stripes, so upright SRAMs have vertical pins
+and stripes that the horizontal M5 straps cross. The register port front end
+and the clock and reset pins sit at the west end of the strip. The result nets
+cross the strip to the south pins. Top-level nets cross the partitions only on
+M7, which is vertical, so every east-west top net stays in the strip.
+
+Inside a partition the intake and hash sit along the north edge, with the
+descriptor pins, and the demote and result stages along the south edge, with
+every other pin. The clock pin stands at the middle of the south edge. The
+2 x WAYS macros (8.36 x 28 um, all pins on one long edge on M4) stand between
+them in four columns, four macros high at WAYS = 8. The outer columns face
+inward and the two centre columns stand back to back, each facing a logic
+channel, so every macro's pins face logic. The two banks of one way sit in one
+row on either side of a channel, which keeps the depth-bank mux short. The
+macros block M1 to M4, so signals cross them on M5 and M6.
+
+Clock plan
+==========
+
+core_clk enters at the west edge and runs along the strip as a balanced tree
+with one tap for each partition clock pin and taps for the top's own registers
+and SRAMs. Insertion from the block's clock pin to every flop and macro clock
+pin is at most 650 ps, because the parser and the traffic manager are balanced
+to that figure. It is split into at most 250 ps from the block pin to the
+partition clock pins and at most 360 ps inside a partition, which leaves 40 ps.
+Skew is at most 120 ps across the block, split into at most 60 ps inside a
+partition and at most 30 ps of spread at the partition clock pins, with 30 ps
+left for the top. The top's interface registers and the partitions' port
+registers are within 60 ps of each other.
+
+mgmt_clk enters at the west edge and clocks only the register port front end
+at the west end of the strip. In shift mode both clocks run at 10 ns.
+
+The port registers need attention. The descriptor arrives late and the result
+must not change before the traffic manager has sampled it (see Timing
+budgets), so the clock tree gives P12 enough delay, or hold buffers are placed
+on the result path, and P1 gets as late a clock as the insertion limit allows.
+
+Power plan
+==========
+
+The partition grid is M1 and M2 rails with M5 and M6 straps, and the
+partition's supply pins are on M6. The macros' supply pins are M4 stripes, fed
+by M5 straps in a grid over the macros. The top adds M8 and M9 and joins the
+partitions' M6 pins through M7. The static IR drop is within 3% per rail,
+shared out as 1.0% inside a partition and 2.0% at the top, because the two
+levels' drops add. The drop is computed with 1.2 mW per fakeregfile_64x64 and
+1.6 mW per fakeram7_256x32.
+
+Timing budgets
+==============
+
+The slow corner is SS, 0.63 V, 100 C. Figures that rest on the macros' typical
+views are estimates. The macros' read data arrives about 218 ps after the
+clock and their pins need about 50 ps of hold at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Budget
+   * - Period
+     - core_clk 952 ps, mgmt_clk 8 ns, shift 10 ns
+   * - Uncertainty
+     - setup 30 ps, hold 8 ps, at the slow and fast corners
+   * - Derates
+     - 5% OCV, and 10% on the macros' typical-only views
+   * - Descriptor input
+     - 380 ps outside the block. With 40 ps of top wire the partition's own
+       input budget is 420 ps.
+   * - Result output
+     - 475 ps outside the block. With 50 ps of top wire the partition's own
+       output budget is 525 ps.
+   * - Partition to top
+     - registered on both sides, 38% of the period (362 ps) on each side
+   * - Interface register skew
+     - at most 60 ps between the top's interface registers and the
+       partitions' port registers
+   * - Register port
+     - 3.6 ns in and out on mgmt_clk
+   * - Insertion
+     - 650 ps block-wide, 250 ps top + 360 ps partition
+   * - Skew
+     - 120 ps block-wide, 60 ps partition + 30 ps at the partition clock pins
+   * - Static IR drop
+     - 3% per rail, 1.0% partition + 2.0% top
+   * - Vt
+     - SLVT at most 25% of cells. LVT is the first choice and gives the flops
+       and clock buffers.
+   * - Layers
+     - partitions M1 to M6 (signals M2 to M6), top M1 to M7 (signals M2 to
+       M7), power on M8 and M9
+
+Every port delay at both levels is set against the mean clock arrival at that
+level's registers, so each level's own insertion is allowed for.
+
+The partition-to-top interface gives 38% of the period to each side, 724 ps in
+all, and leaves 228 ps for uncertainty, setup, derate and the skew between the
+interface registers. At 45% a side only 95 ps would be left, and the flat
+timing would fail although each level passes alone.
+
+The neighbours clock their boundary flops 650 ps after their clock pins, while
+this block's registers see the clock at its mean insertion M (below 650 ps).
+The parser's descriptors therefore arrive 650 ps - M later than the 380 ps
+budget assumes, and the traffic manager samples the results 650 ps - M later
+than the block's edge. The block's constraints set:
+
+* the descriptor input delay to 380 ps + (650 ps - M) for setup, with a
+  minimum input delay of 0,
+* the result output delay to 475 ps for setup, and the minimum output delay to
+  -(650 ps - M), so the result must stay unchanged for 650 ps - M after the
+  block's edge.
+
+Both are tighter than the plain budgets. At M = 450 ps a result that changed
+550 ps after the edge would reach the traffic manager before its 650 ps
+sample, and a minimum output delay of 0 would hide that. The partition keeps
+its own 420 ps and 525 ps budgets, and the block's sign-off, which times the
+partitions through their timing views, checks the offset on the paths through
+the partitions' P1 and P12.
