@@ -1,0 +1,391 @@
+# Reference model unit tests
+
+import re
+import sys
+import zlib
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import mlfq_model as m  # noqa: E402
+import gen_cases as g  # noqa: E402
+
+WAYS = 8
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "mlfq_pkg.sv"
+
+
+def crc_bitwise(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ (0xEDB88320 if crc & 1 else 0)
+    return crc ^ 0xFFFFFFFF
+
+
+# hash
+FIVE_TUPLES = [
+    (0x0A000001, 0x0A000002, 1000, 80, 6),
+    (0xC0A80101, 0x08080808, 53124, 53, 17),
+    (0x00000000, 0x00000000, 0, 0, 0),
+    (0xFFFFFFFF, 0xFFFFFFFF, 0xFFFF, 0xFFFF, 0xFF),
+    (0x12345678, 0x9ABCDEF0, 0x1357, 0x2468, 6),
+]
+
+
+@pytest.mark.parametrize("five_tuple", FIVE_TUPLES)
+def test_hash_matches_zlib(five_tuple):
+    src, dst, sport, dport, proto = five_tuple
+    data = bytes([src >> 24, (src >> 16) & 255, (src >> 8) & 255, src & 255,
+                  dst >> 24, (dst >> 16) & 255, (dst >> 8) & 255, dst & 255,
+                  sport >> 8, sport & 255, dport >> 8, dport & 255, proto])
+    crc = zlib.crc32(data)
+    assert crc == crc_bitwise(data)
+    assert m.flow_hash(*five_tuple) == (crc & 0x7F, (crc >> 7) & 0x1FFFFF)
+
+
+def test_hash_known_value():
+    # check value of CRC-32 on "123456789"
+    assert crc_bitwise(b"123456789") == 0xCBF43926
+    crc = zlib.crc32(bytes([10, 0, 0, 1, 10, 0, 0, 2, 0x03, 0xE8, 0x00, 0x50, 6]))
+    assert m.flow_hash(0x0A000001, 0x0A000002, 1000, 80, 6) == (crc & 127, (crc >> 7) & 0x1FFFFF)
+
+
+def test_descriptor_fields():
+    desc = m.Descriptor(0xBEEF, 0x01020304, 0x05060708, 0x090A, 0x0B0C, 6, 0x3FFF, 3, 0x11)
+    word = desc.encode()
+    assert word & 0xFFFF == 0xBEEF
+    assert (word >> 16) & 0xFFFFFFFF == 0x01020304
+    assert (word >> 120) & 0x3FFF == 0x3FFF
+    assert (word >> 134) & 3 == 3
+    assert word >> 136 == 0x11
+    back = m.Descriptor.decode(word)
+    assert back.encode() == word
+
+
+# bins
+def test_bin_values():
+    assert m.size_bin(0) == 0
+    assert m.size_bin(1) == 0
+    assert m.size_bin(2) == 8
+    assert m.size_bin(3) == 12
+    assert m.size_bin(7) == 22
+    assert m.size_bin(8) == 24
+    assert m.size_bin(1024) == 80
+    assert m.size_bin(1500) == 83
+    assert m.size_bin((1 << 32) - 1) == 255
+
+
+def test_bin_low_is_smallest_size():
+    assert m.bin_low(0) == 1
+    assert m.bin_low(52) == 96
+    assert m.bin_low(79) == 960
+    assert m.bin_low(255) == 0xF0000000
+    sizes = list(range(2, 5000)) + [1 << k for k in range(13, 32)] + [(1 << 32) - 1]
+    for size in sizes:
+        index = m.size_bin(size)
+        assert m.bin_low(index) <= size
+        assert m.size_bin(m.bin_low(index)) == index
+    for index in range(24, 256):
+        assert m.size_bin(m.bin_low(index)) == index
+        assert m.size_bin(m.bin_low(index) - 1) < index
+
+
+# entries
+def test_entry_parity():
+    word = m.make_entry(1234, 0x1ABCDE, 2, 17, 1)
+    assert not m.parity_bad(word)
+    assert m.parity_bad(m.make_entry(1234, 0x1ABCDE, 2, 17, 1, True))
+    assert not m.parity_bad(0)
+    assert m.entry_count(word) == 1234
+    assert m.entry_tag(word) == 0x1ABCDE
+    assert m.entry_class(word) == 2
+    assert m.entry_stamp(word) == 17
+    assert m.entry_finished(word) == 1
+    assert m.entry_valid(word) == 1
+
+
+# victim rank
+def rank_operation(entries, start, epoch=10, idle=3, cls=0, tag=5):
+    part = m.Partition(0, WAYS)
+    part.epoch = epoch
+    inputs = m.TopOutputs()
+    inputs.idle = idle
+    op = m.Operation(m.PACKET, 100, 7, start)
+    op.cls = cls
+    op.tag = tag
+    op.read = list(entries)
+    part.operations[100] = op
+    part.decide_early(op, inputs)
+    return op
+
+
+def fresh(tag, stamp=10, finished=0):
+    return m.make_entry(100, tag, 1, stamp, finished)
+
+
+def test_rank_classes():
+    entries = [fresh(10 + w) for w in range(WAYS)]
+    entries[6] = fresh(16, stamp=9)
+    entries[5] = fresh(15, stamp=6)
+    entries[4] = fresh(14, finished=1)
+    entries[3] = 0
+    entries[2] = m.make_entry(1, 12, 1, 10, 0, True)
+    order = []
+    for _ in range(5):
+        op = rank_operation(entries, 0)
+        order.append(op.best)
+        entries[op.best] = fresh(30 + op.best)
+    # parity error, invalid, finished, expired, oldest
+    assert order == [2, 3, 4, 5, 6]
+
+
+def test_rank_age_within_class_four():
+    entries = [fresh(10 + w, stamp=10 - (w % 3)) for w in range(WAYS)]
+    op = rank_operation(entries, 0)
+    assert op.best == 2
+    assert op.second == 5
+
+
+@pytest.mark.parametrize("start", range(WAYS))
+def test_rank_rotated_tie_break(start):
+    op = rank_operation([fresh(10 + w) for w in range(WAYS)], start)
+    assert op.best == start
+    assert op.second == (start + 1) % WAYS
+    op = rank_operation([0] * WAYS, start)
+    assert op.best == start
+
+
+def test_hit_needs_class_and_tag():
+    entries = [fresh(10 + w) for w in range(WAYS)]
+    assert rank_operation(entries, 0, cls=1, tag=13).hit == 3
+    assert rank_operation(entries, 0, cls=0, tag=13).hit is None
+    entries[3] = m.make_entry(100, 13, 1, 10, 0, True)
+    assert rank_operation(entries, 0, cls=1, tag=13).hit is None
+
+
+# block-level helpers
+def idle_lines(count, rst_n=1):
+    return [m.stim_line(rst_n, [None] * 4) for _ in range(count)]
+
+
+def packet(handle, length, flow=(0x0A000001, 0x0A000002, 1000, 80, 17), cls=0, flags=0):
+    return m.Descriptor(handle, *flow, length, cls, flags).encode()
+
+
+def test_reset_timeline_and_latency():
+    stim = idle_lines(8, 0) + idle_lines(67)
+    stim.append(m.stim_line(1, [packet(1, 100)] * 4))
+    stim.append(m.stim_line(1, [packet(2, 100)] * 4))
+    stim += idle_lines(30)
+    outputs, _ = m.run(stim, WAYS)
+    valid = [c for c, out in enumerate(outputs) if out and out[0] is not None]
+    # line 75 is sampled at e68 and ignored, line 76 at e69
+    assert valid == [88]
+    assert outputs[88][0] & 0xFFFF == 2
+    assert (outputs[88][0] >> 21) & 1 == 1
+
+
+@pytest.mark.parametrize("gap", range(6))
+def test_forwarding_at_gap(gap):
+    lengths = [900, 700, 1500, 3000, 60, 9000, 16383, 16383, 16383, 200]
+    stim = idle_lines(8, 0) + idle_lines(80)
+    for index, length in enumerate(lengths):
+        stim.append(m.stim_line(1, [packet(index, length)] + [None] * 3))
+        stim += idle_lines(gap)
+    stim += idle_lines(40)
+    outputs, _ = m.run(stim, WAYS)
+    results = [out[0] for out in outputs if out and out[0] is not None]
+    assert len(results) == len(lengths)
+    total = 0
+    for index, (result, length) in enumerate(zip(results, lengths)):
+        total += length
+        queue = sum(total >= t for t in m.RESET_THRESHOLDS[:7])
+        assert result & 0xFFFF == index
+        assert (result >> 16) & 7 == queue
+        assert (result >> 21) & 1 == (1 if index == 0 else 0)
+
+
+def test_two_flows_one_set_interleaved():
+    rng = g.Run("unit", 0, 5, WAYS)
+    first = rng.flow(set_index=9, cls=2, protocol=17)
+    second = rng.flow(set_index=9, cls=2, protocol=17)
+    rng.hold_reset(0, 8)
+    line = g.FIRST_LINE
+    for index in range(12):
+        rng.send(line, 0, first if index % 2 == 0 else second, 1000)
+        line += 1 + index % 3
+    rng.extend(line + 40)
+    _, outputs, _ = g.simulate(rng)
+    results = [out[0] for out in outputs if out and out[0] is not None]
+    queues = [(r >> 16) & 7 for r in results]
+    # counts 1000 .. 6000 per flow cross 1024 and 4096
+    assert queues == [0, 0, 1, 1, 1, 1, 1, 1, 2, 2, 2, 2]
+    assert [(r >> 21) & 1 for r in results] == [1, 1] + [0] * 10
+
+
+# sweep
+def sweep_after(entries, candidate_epoch=10, idle=2, hold=0, hold_count=0, pointer=5):
+    part = m.Partition(0, WAYS)
+    part.epoch = candidate_epoch
+    part.pointer = pointer
+    part.hold_count = hold_count
+    inputs = m.TopOutputs()
+    inputs.idle = idle
+    inputs.final_hold = hold
+    op = m.Operation(m.SWEEP, 100, pointer, 0)
+    op.read = list(entries)
+    part.operations[100] = op
+    part.decide_early(op, inputs)
+    final, pulse, error = part.decide_late(op, inputs)
+    return part, op, final, pulse
+
+
+def test_sweep_no_candidate_advances():
+    part, op, final, pulse = sweep_after([fresh(w) for w in range(WAYS)])
+    assert op.candidate is None
+    assert part.pointer == 6 and final is None and pulse == 0
+
+
+def test_sweep_single_candidate_acts_and_advances():
+    entries = [fresh(w) for w in range(WAYS)]
+    entries[4] = fresh(4, stamp=7)
+    part, op, final, pulse = sweep_after(entries)
+    assert op.candidate == 4 and not op.more
+    assert final == (1, 100)
+    assert part.records[100].way == 4 and part.records[100].data == 0
+    assert part.pointer == 6
+
+
+def test_sweep_more_candidates_stays():
+    entries = [fresh(w) for w in range(WAYS)]
+    entries[4] = fresh(4, stamp=7)
+    entries[6] = fresh(6, stamp=9, finished=1)
+    part, op, final, pulse = sweep_after(entries)
+    assert op.candidate == 4 and op.more
+    assert part.pointer == 5
+
+
+def test_sweep_finished_same_epoch_is_kept():
+    entries = [fresh(w) for w in range(WAYS)]
+    entries[1] = fresh(1, finished=1)
+    part, op, final, pulse = sweep_after(entries)
+    assert op.candidate is None
+
+
+def test_sweep_parity_scrub_without_final():
+    entries = [fresh(w) for w in range(WAYS)]
+    entries[2] = m.make_entry(55, 2, 1, 10, 0, True)
+    part, op, final, pulse = sweep_after(entries)
+    assert op.candidate == 2 and final is None
+    assert part.records[100].data == 0
+
+
+def test_sweep_hold_and_override():
+    entries = [fresh(w) for w in range(WAYS)]
+    entries[3] = fresh(3, stamp=7)
+    part, op, final, pulse = sweep_after(entries, hold=1, hold_count=0)
+    assert final is None and part.hold_count == 1 and part.pointer == 5
+    part, op, final, pulse = sweep_after(entries, hold=1, hold_count=31)
+    assert final is None and part.hold_count == 32
+    part, op, final, pulse = sweep_after(entries, hold=1, hold_count=32)
+    assert final == (1, 100) and part.hold_count == 0 and part.pointer == 6
+
+
+def test_sweep_pass_pulse_at_wrap():
+    part, op, final, pulse = sweep_after([0] * WAYS, pointer=127)
+    assert part.pointer == 0 and pulse == 1
+
+
+# scan
+def test_threshold_targets_by_hand():
+    top = m.Top()
+    sizes = [100] * 3 + [1000] * 3 + [5000] * 4
+    for size in sizes:
+        top.histogram[0][1][m.size_bin(size)] += 1
+    top.binned[0][1] = len(sizes)
+    thresholds = top.scan(1)
+    # targets ceil(10 * (i + 1) / 8) = 2, 3, 4, 5, 7, 8, 9
+    assert thresholds[:7] == [96, 96, 960, 960, 4608, 4608, 4608]
+    assert thresholds[7:] == m.RESET_THRESHOLDS[7:]
+    assert sum(top.histogram[0][1]) == 0
+
+
+def test_threshold_target_rounds_up():
+    top = m.Top()
+    top.quantile[0] = 1
+    top.histogram[0][0][m.size_bin(10)] = 1
+    top.histogram[0][0][m.size_bin(20)] = 1
+    top.binned[0][0] = 2
+    # ceil(1 * 2 / 65536) = 1, met at the first size
+    assert top.scan(0)[0] == m.bin_low(m.size_bin(10))
+
+
+# epochs
+def test_first_boundary():
+    stim = idle_lines(8, 0) + idle_lines(1100)
+    events = []
+    outputs, block = m.run(stim, WAYS, events=events)
+    boundaries = [f["edge"] for n, f in events if n == "boundary"]
+    # e3 is edge 11 and the floor length applies
+    assert boundaries == []
+    writes = {100: [(m.REG_EPOCH_LENGTH, 5)]}
+    events = []
+    outputs, block = m.run(stim, WAYS, writes, events=events)
+    boundaries = [f["edge"] for n, f in events if n == "boundary"]
+    assert boundaries == [11 + 1023]
+
+
+# comparison sees a wrong expectation
+def test_compare_catches_wrong_expectation():
+    stim = idle_lines(8, 0) + idle_lines(68) + [m.stim_line(1, [packet(7, 100)] * 4)] + idle_lines(20)
+    outputs, _ = m.run(stim, WAYS)
+    good = [m.expect_line(1 if c >= 3 else 0, out or [None] * 4) for c, out in enumerate(outputs)]
+    assert m.compare(good, good) == []
+    wrong = list(good)
+    wrong[88] ^= 1 << 16
+    misses = m.compare(wrong, good)
+    assert len(misses) == 1 and misses[0][0] == 88
+    late = list(good)
+    late[88], late[89] = good[89], good[88]
+    assert len(m.compare(late, good)) == 8
+
+
+def test_coverage_requirement_can_fail():
+    run = g.Run("unit", 0, 1, WAYS)
+    g.start(run)
+    run.extend(200)
+    run.require("a result that never comes", lambda r: r.count("forward") > 0)
+    with pytest.raises(RuntimeError, match="coverage missed"):
+        g.build(run)
+
+
+# package agreement
+def package_value(name):
+    text = PACKAGE.read_text()
+    match = re.search(rf"localparam\s+(?:int|logic\s*\[[^]]*\])\s+{name}\s*=\s*([^;]+);", text)
+    assert match, name
+    value = match.group(1).strip()
+    if "'h" in value:
+        return int(value.split("'h")[1], 16)
+    if "'d" in value:
+        return int(value.split("'d")[1])
+    return int(value)
+
+
+def test_package_agrees():
+    assert package_value("SETS") == m.SETS
+    assert package_value("BINS") == m.BINS
+    assert package_value("FINAL_FIFO_DEPTH") == m.FIFO_DEPTH
+    assert package_value("FINAL_HOLD_LEVEL") == m.HOLD_LEVEL
+    assert package_value("HOLD_OVERRIDE_SWEEPS") == m.HOLD_OVERRIDE
+    assert package_value("EPOCH_LENGTH_FLOOR") == m.EPOCH_FLOOR
+    assert package_value("EPOCH_LENGTH_RESET") == m.EPOCH_RESET
+    assert package_value("REG_STATUS") == m.REG_STATUS
+    assert package_value("REG_QUANTILE") == m.REG_QUANTILE
+    assert package_value("REG_THRESHOLD") == m.REG_THRESHOLD
+    assert package_value("REG_BINNED") == m.REG_BINNED
+    assert package_value("BLOCK_ID") == m.BLOCK_ID
+    assert package_value("WAYS") == m.package_ways()
