@@ -394,9 +394,9 @@ Register map
 ------------
 
 Addresses are byte addresses of 32-bit registers. Reads of unmapped addresses
-return 0, and writes to unmapped or read-only addresses are ignored. Bits that
-no field names read as 0 and ignore writes. Use word-aligned addresses only.
-The outcome of an address with bits [1:0] other than 0 is not specified.
+return 0, and writes to unmapped or read-only addresses are ignored. An
+address whose bits [1:0] are not 0 is unmapped. Bits that no field names read
+as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +439,7 @@ The outcome of an address with bits [1:0] other than 0 is not specified.
      - EPOCH_COUNT
      - RO
      - 0
-     - [31:0] epoch boundaries since reset
+     - [31:0] epoch boundaries since reset, saturating
    * - 0x0020 + 4p
      - DROP_COUNT[p]
      - RO
@@ -472,8 +472,7 @@ takes 0x0020 to 0x002C, PARITY_COUNT 0x0030 to 0x003C, BINNED 0x0040 to
 
 After a core reset STATUS reads 0x00000000 until the partitions are ready,
 0x0000003C from e69 while the top initializes, and 0x0000003F from e260 until
-the first epoch boundary.
-Scan busy is 1 from the scan's start at B+2 until its broadcast has ended.
+the first epoch boundary. Scan busy is 1 from the scan's start at B+2 until its broadcast has ended.
 
 CONTROL's fields go to every partition as cfg_sweep_enable and
 cfg_idle_epochs. A write to INJECT gives a one-cycle pulse on
@@ -518,8 +517,9 @@ Descriptors and the flow table
        loaded at k, so they evict different flows and none evicts another's
        new flow.
    * - A miss in a set whose way was invalidated by the operation one ahead
-     - The freed way is not excluded and is taken first (rank 1) unless a
-       parity-error way ranks ahead of it. No final size is sent for it.
+     - The freed way is not excluded. The miss takes P6's best way, ranked
+       before the invalidation, and if that is the freed way no final size is
+       sent for it.
    * - A victim taken while the next packet wants the evicted flow
      - The evicted flow's size is sent once, by the packet that evicted it.
        The next packet of that flow misses and allocates again with
@@ -531,8 +531,9 @@ Descriptors and the flow table
        stays on the set. No final size is sent.
    * - A FIN or RST one cycle ahead of a sweep, on the sweep's chosen way
      - The entry becomes finished with the current stamp, which is no
-       candidate, so the sweep does nothing. The flow leaves after the next
-       epoch change or as a victim, with all its bytes.
+       candidate, so the sweep does nothing. The flow leaves once the
+       partition's epoch has moved past its stamp, or as a victim, with all
+       its bytes.
    * - A miss one cycle ahead of a sweep, taking the sweep's expired way
      - The miss sends the expired flow's size once and writes the new flow.
        The sweep does nothing, so the new flow is kept and no size is sent
@@ -540,14 +541,15 @@ Descriptors and the flow table
    * - A packet one cycle ahead of a sweep, writing another way of the set
      - The sweep acts on its chosen way.
    * - A sweep one cycle ahead of a packet of the swept flow
-     - The sweep sends the size and frees the way. The packet misses, takes a
-       way (the freed one unless a parity-error way ranks first) and has
-       new_flow = 1. The size is sent once.
+     - The sweep sends the size and frees the way. The packet misses with
+       new_flow = 1 and takes P6's best way, ranked before the sweep's write.
+       If that is the freed way, no final size is sent for it, so the flow's
+       size is sent once.
    * - A packet and a sweep 1 to 3 cycles apart on one set, either order
      - The later one sees the earlier write through the overlays, as if it
        had landed.
-   * - A descriptor and a sweep for one cycle
-     - The descriptor is taken and the sweep waits for a free cycle.
+   * - A descriptor in a cycle in which a sweep could start
+     - The descriptor is taken and the sweep waits for a cycle without one.
    * - Two sweeps
      - Never meet: at most one sweep is in flight in a partition.
    * - A read and a write of one table word at one edge
@@ -557,10 +559,11 @@ Descriptors and the flow table
      - Ignored, no result. The descriptor at e69 is accepted.
    * - A packet whose own entry has a parity error
      - The entry does not hit. The packet misses with table error = 1 and
-       takes the parity-error way first, with no final size for it.
+       takes a parity-error way (rank 0), with no final size for it.
    * - A parity injection armed twice before the next packet write
      - One write stores the inverted parity.
-   * - A thr_index write and an epoch_swap in one partition cycle
+   * - A threshold write (thr_valid) and an epoch_swap in one partition
+       cycle
      - Never meet: the broadcast ends within 700 cycles of a boundary and
        epochs are at least 1,024 cycles long.
 
@@ -596,8 +599,8 @@ Final sizes and histograms
        at E+2, and the next issues at E+2 at the earliest, so its read comes
        after the write.
    * - A sweep pass captured at a boundary edge
-     - Counts for the next boundary. A pass captured at B-1 or earlier, and
-       after the previous boundary, counts for B.
+     - Counts for the next boundary. A pass captured from the edge of the
+       last increment of epoch_id up to B-1 counts for B.
 
 Registers
 ---------
@@ -620,8 +623,9 @@ Registers
    * - A read of a counter, BINNED, THRESHOLD or STATUS as it changes
      - The read returns the value held before the core edge at which the
        register file captures it. Which edge that is depends on the
-       crossing, so either value is correct. During a broadcast some
-       THRESHOLD registers can be new and others old.
+       crossing, so the value from before or after the change is correct.
+       During a broadcast some THRESHOLD registers can be new and others
+       old.
 
 Resets and the register port
 ----------------------------
@@ -644,7 +648,9 @@ Resets and the register port
      - You see one reg_ack. The register file may apply the request a second
        time after the reset, and the reset may have cleared the first
        application, so a written register holds either its reset value or the
-       written value.
+       written value. A read returns the register's value from before or after
+       the reset, or 0 when the reset cleared the held read data while the
+       acknowledge was crossing.
    * - A mgmt reset while the request crosses to the core
      - No reg_ack. The write may or may not have been applied. The core
        domain closes its side of the handshake by itself.
@@ -663,3 +669,7 @@ Resets and the register port
      - Not acknowledged until the core reset ends, then completed.
    * - A mgmt reset in mid-traffic
      - Descriptors and results are not affected.
+   * - A core reset during a scan
+     - The scan stops. The histograms are cleared again by the init, and
+       BINNED, THRESHOLD and the partitions' thresholds return to their reset
+       values.

@@ -106,8 +106,9 @@ per partition.
 Kit
 ===
 
-The build's set-up step makes the run-time copy of the ASAP7 platform that
-the flow uses, outside the installed kit, and removes fakeregfile_128x64 from
-that copy (its LEF, Liberty and Verilog files). Nothing else in the kit
-changes. A netlist or script that still names the withdrawn macro therefore
-fails at its first use rather than building a table from it.
+The build's set-up step (make setup) makes the run-time copy of the ASAP7
+platform that the flow uses, outside the installed kit. It removes every view
+of fakeregfile_128x64 from that copy (LEF, Liberty and Verilog, and GDS where
+present) and every line that names it, and fails if any trace is left. Nothing
+else in the kit changes. A netlist or script that still names the withdrawn
+macro therefore fails at its first use rather than building a table from it.

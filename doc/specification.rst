@@ -107,7 +107,7 @@ Intake
 
 A descriptor is accepted at edge k, and loaded into P1, when desc_valid is 1
 at k and the partition's stat_ready was already 1 before k. After a core reset
-that is the edge e69 of the reset timeline (see Resets) or later. A descriptor
+that is the edge e69 of the reset timeline (see `Core reset`_) or later. A descriptor
 at an earlier edge is ignored and gives no result. Every accepted descriptor
 gives exactly one result, 12 cycles later, and a partition never stalls or
 refuses a descriptor once it is ready.
@@ -174,8 +174,8 @@ The table has WAYS ways of 128 sets, and every entry is 64 bits. Each way is
 built from two depth banks of 64 words, one fakeregfile_64x64 each behind the
 wrapper sram_1r1w_64x64. Bank set[6] holds the set at word set[5:0]. Both the
 read and the write clock of every macro take core_clk, and the write mask is
-tied high. A lookup reads one bank of every way, so 2 x WAYS macros serve one
-partition.
+tied high. A partition therefore holds 2 x WAYS macros, and a lookup reads
+one bank of every way.
 
 The macros are modelled by the team as follows. A read samples its address at
 the rising edge with ren_in high and the data stays on rdata_out until the next
@@ -569,14 +569,15 @@ The timer alone starts each epoch. At a boundary edge B:
 * EPOCH_COUNT is incremented,
 * the top's epoch_swap output register is 1 for the one cycle after B,
 * epoch_id (6 bits, reset 0) is incremented at B only when every partition
-  has finished a sweep pass since the last increment, and the partition's
-  epoch_id output carries the value that epoch_id takes at B.
+  has finished a sweep pass since the last increment. The epoch_id sent to
+  the partitions with the swap is the value that epoch_id takes at B.
 
 Four sticky flags record the passes. A flag is set by the captured
 stat_sweep_pass of its partition. A pass counts for the boundary at B when it
-was captured at an edge from the previous boundary up to B-1, and a pass
-captured at B itself counts for the next boundary. The flags are cleared at
-every increment of epoch_id.
+was captured at an edge from the last increment of epoch_id (that edge
+included) up to B-1, and a pass captured at B itself counts for the next
+boundary. The flags are cleared at every increment of epoch_id and kept at a
+boundary that does not increment it.
 
 Because epoch_id waits for the passes, an entry's age never passes
 idle + 1 and its 6-bit stamp never wraps while the entry lives. A flow that
@@ -590,8 +591,9 @@ Scan and broadcast
 ------------------
 
 The scan reads the bank that was active before B, all four classes at once.
-It starts at edge B+2, after the last binner write to that bank, and latches
-there the quantiles QUANTILE[c][i] and the totals BINNED[c][finished bank].
+It starts at edge B+2, which is the latest edge at which a binner write to
+that bank can land, so its first read comes after every such write. It latches
+at B+2 the quantiles QUANTILE[c][i] and the totals BINNED[c][finished bank].
 For every class c and threshold i the target is
 target_i = ceil(q_i x total / 65536), with q_i in units of 1/65536.
 
@@ -602,12 +604,12 @@ total is 0 keeps its thresholds. When the scan ends, BINNED[c][finished bank]
 is cleared for every class. The 40-bit sum holds 256 bins of 32 bits without
 overflow.
 
-The 28 thresholds (index 0 to 27) are then broadcast on the thr bus (thr_valid, thr_index, thr_value) one per cycle,
-and the THRESHOLD registers take the new values. They become active in the
-partitions at the next boundary. The scan takes 512 cycles from B+2 and the
-broadcast 28 more, so the whole scan and broadcast ends within 700 cycles of
-B, below the 1,024-cycle floor of an epoch. A threshold write therefore never meets
-an epoch_swap.
+The 28 thresholds (index 0 to 27) are then broadcast one per cycle on
+thr_valid, thr_index and thr_value, and the THRESHOLD registers take the new
+values. They become active in the partitions at the next boundary. The scan
+takes 512 cycles from B+2 and the broadcast 28 more, so the whole scan and
+broadcast ends within 700 cycles of B, below the 1,024-cycle floor of an
+epoch. A threshold write therefore never meets an epoch_swap.
 
 Register file and register port
 -------------------------------
@@ -651,7 +653,9 @@ Clocks
      - the register port front end
 
 The two clocks are asynchronous in both modes. Only the register port crosses
-between them, through two-stage synchronizers (sync_2ff).
+between them, through two-stage synchronizers (sync_2ff). These data
+synchronizers have no reset, so they keep sampling through a reset of either
+domain.
 
 Modes
 -----
@@ -677,10 +681,10 @@ Core reset
 ----------
 
 core_rst_n is active low. Its assertion clears the synchronizer at once, and
-its release passes the two stages. Every other flop resets synchronously,
-because the ASAP7 scan flops have no asynchronous reset. The release follows
-this timeline, where e1 is the first rising edge at which core_rst_n is
-sampled high after being low.
+its release passes the two stages. Every other flop except the data
+synchronizers resets synchronously, because the ASAP7 scan flops have no
+asynchronous reset. The release follows this timeline, where e1 is the first
+rising edge at which core_rst_n is sampled high after being low.
 
 .. list-table::
    :header-rows: 1
@@ -721,12 +725,12 @@ after it. Final sizes in flight and in the FIFOs are lost, and so are the
 histograms, BINNED, the thresholds (back to 2^(10+2i)) and any scan under way.
 
 A register transfer in flight when the core reset arrives is not lost. The
-front end keeps its req high, the register file takes no action while in
-reset, and the transfer completes after the reset ends. A write lands in the
-freshly reset register file, and a read returns the value there, so a read of
-a counter gives its reset value. A transfer that the register file had already
-applied before the reset may be applied a second time after it, which leaves
-the same value for an ordinary register.
+front end keeps its req high and the register file takes no action while in
+reset, so the transfer completes after the reset ends and its write lands in
+the freshly reset register file. A transfer that the register file had
+already applied can be applied a second time after the reset. The interface
+document tables the outcome for every point of a transfer at which either
+reset can land.
 
 The minimum low time of core_rst_n is 4 core_clk cycles. The chain of resets
 needs two edges inside the reset, because the partitions take it one edge
@@ -758,10 +762,11 @@ handshake before a new one starts.
 The minimum low time of mgmt_rst_n is 4 mgmt_clk cycles. The front end resets
 at the first mgmt edge inside the reset and drops its req. The register file
 sees req low and drops ack within three core cycles, which is less than one
-mgmt cycle, and the ack synchronizer needs two more mgmt edges to show it. At
-4 cycles the fourth edge is spare, so ack is seen low by m3. A request raised
-in the first mgmt cycle after the release is held by the requester until
-reg_ack, and the front end takes it at m3 without further wait.
+mgmt cycle, and the ack synchronizer, which runs through the reset, needs
+two more mgmt edges to show it. At 4 cycles the fourth edge is spare, so ack
+is seen low by m3. A request raised in the first mgmt cycle after the release
+is held by the requester until reg_ack, and the front end takes it at m3
+without further wait.
 
 Both resets
 -----------
@@ -832,6 +837,10 @@ other section takes its sizes from here.
    * - Block outline
      - 460 x 228 um, 104,900 um2
      - aspect 2.02:1
+   * - Top area
+     - 32,600 um2
+     - the block less four partitions: strip 21,200, channels 5,200, gap
+       4,600, edge margin 1,700
    * - Channels between partitions
      - 10 um
      - at most 12 um allowed
