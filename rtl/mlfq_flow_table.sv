@@ -1,0 +1,85 @@
+// Flow table and read stage
+
+module mlfq_flow_table
+  import mlfq_pkg::*;
+(
+  input  logic                                 core_clk,
+
+  // read request from P3
+  input  logic [1:0]                           read_enable,
+  input  logic [WORD_BITS-1:0]                 read_address,
+
+  // op in P4
+  input  logic                                 read_bank,
+  input  logic [TAG_BITS-1:0]                  read_tag,
+  input  logic [1:0]                           read_class,
+  input  logic [EPOCH_BITS-1:0]                next_epoch,
+  input  logic [4:0]                           idle_epochs,
+
+  // write register (P7)
+  input  logic                                 write_all,
+  input  logic [WAYS-1:0]                      write_way,
+  input  logic [SET_BITS-1:0]                  write_set,
+  input  logic [ENTRY_BITS-1:0]                write_word,
+
+  // P5 views of the read entries
+  output logic [WAYS-1:0][31:0]                entry_count,
+  output logic [WAYS-1:0][1:0]                 entry_class,
+  output logic [WAYS-1:0]                      entry_valid,
+  output logic [WAYS-1:0]                      entry_finished,
+  output logic [WAYS-1:0]                      entry_error,
+  output logic [WAYS-1:0]                      entry_match,
+  output logic [WAYS-1:0]                      entry_expired,
+  output logic [WAYS-1:0]                      entry_aged,
+  output logic [WAYS-1:0][EPOCH_BITS-1:0]      entry_age
+);
+
+  logic [ENTRY_BITS-1:0] write_data;
+  logic [WAYS-1:0][1:0][ENTRY_BITS-1:0] bank_data;
+  logic [WAYS-1:0][ENTRY_BITS-1:0] read_data;
+  logic [WAYS-1:0][EPOCH_BITS-1:0] age;
+
+  // The write register holds the parity flip request in the parity bit, and the parity itself is
+  // formed here, after the register, to keep a 64-bit XOR tree out of the count loop.
+  assign write_data = {write_word[ENTRY_VALID], ^write_word, write_word[ENTRY_PARITY-1:0]};
+
+  // Macros: way w, depth bank b
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      logic write_enable;
+
+      assign write_enable = write_all | (write_way[w] & (write_set[WORD_BITS] == 1'(b)));
+
+      sram_1r1w_64x64 u_sram (
+        .clock         (core_clk),
+        .read_enable   (read_enable[b]),
+        .read_address  (read_address),
+        .read_data     (bank_data[w][b]),
+        .write_enable  (write_enable),
+        .write_address (write_set[WORD_BITS-1:0]),
+        .write_data    (write_data)
+      );
+    end
+
+    // Pick the bank of the set
+    assign read_data[w] = bank_data[w][read_bank];
+
+    assign age[w] = next_epoch - read_data[w][ENTRY_STAMP_LO +: EPOCH_BITS];
+  end
+
+  // P5: decode and check the entries as they arrive
+  always_ff @(posedge core_clk) begin
+    for (int w = 0; w < WAYS; w++) begin
+      entry_count[w] <= read_data[w][31:0];
+      entry_class[w] <= read_data[w][ENTRY_CLASS_LO +: 2];
+      entry_valid[w] <= read_data[w][ENTRY_VALID];
+      entry_finished[w] <= read_data[w][ENTRY_FINISHED];
+      entry_error[w] <= ^read_data[w];
+      entry_match[w] <= {read_data[w][ENTRY_CLASS_LO +: 2], read_data[w][ENTRY_TAG_LO +: TAG_BITS]} == {read_class, read_tag};
+      entry_expired[w] <= age[w] >= {1'b0, idle_epochs};
+      entry_aged[w] <= age[w] != '0;
+      entry_age[w] <= age[w];
+    end
+  end
+
+endmodule
