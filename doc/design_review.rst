@@ -5,7 +5,7 @@ Kumara-MLFQ demoter design review
 The plan (Kumara-MLFQ demoter architecture) was read against the requirements
 (Kumara-MLFQ: block and partition hand-off) by reviewers who had no part in
 writing it, in separate passes over ordinary operation, over limits, errors
-and mode changes, and over the budgets. Every finding comes with a case that
+and mode changes, and over the budgets. Each finding comes with a case that
 fails, worked step by step, and the plan was fixed before design work started.
 
 The table gives each finding, its fix or the reason for none, and the test or
@@ -40,7 +40,7 @@ Findings
      - serious
      - With final_hold at 4 of 8 FIFO entries, 8 to 10 sweeps were past the
        point of no return when the hold reached the partition. With all four
-       partitions sweeping, 3 or more swept sizes were dropped at every
+       partitions sweeping, 3 or more swept sizes were dropped at each
        release.
      - The FIFO has 16 entries, the hold rises at 8, and the sweep checks the
        registered final_hold at P7. The specification derives the loop
@@ -49,11 +49,11 @@ Findings
      - drain
    * - R3
      - serious
-     - Stamps are whole epochs, so every way of a busy full set ties. With the
-       lowest index winning, each new flow was the next victim: A, B and C
+     - Stamps are whole epochs, so all ways of a busy full set tie. With the
+       lowest index winning, each new flow was the next victim. Of A, B and C
        missing back to back, C evicted A.
      - Ties go to the smallest index rotated from a start index that a
-       free-running counter advances every cycle.
+       free-running counter advances each cycle.
      - flows
    * - R4
      - serious
@@ -72,7 +72,7 @@ Findings
        fresh.
      - The sweep pointer stays on a set while it holds a candidate, each
        partition pulses stat_sweep_pass when its pointer wraps, and epoch_id
-       advances only after every partition has finished a pass. An age never
+       advances only after all four partitions have finished a pass. An age never
        passes idle_epochs + 1. The histograms and thresholds follow the epoch
        timer (see S1).
      - stamps
@@ -81,7 +81,7 @@ Findings
      - The histogram SRAMs start random and were never cleared. The first
        scans read garbage and overflowed a 32-bit sum, and a reset during a
        scan left old counts in service.
-     - After every core reset the top clears all 256 words of the eight SRAMs
+     - After each core reset the top clears all 256 words of the eight SRAMs
        in 256 cycles while final_hold is high. The running sum is 40 bits.
      - reset_core (a core reset during a scan), aging (the first thresholds
        against the model)
@@ -90,7 +90,7 @@ Findings
      - Gated registers, such as the threshold sets, saw no clock edge while
        their enable was low during reset, and kept their power-up values,
        also after shift mode.
-     - Every clock gate opens while its domain's reset is asserted.
+     - Each clock gate opens while its domain's reset is asserted.
      - aging (the first swap gives the reset thresholds), reset_core
    * - R8
      - serious
@@ -127,7 +127,7 @@ Findings
      - aging (a sweep invalidation followed by a miss in the same set)
    * - R12
      - minor
-     - A word with a parity error stayed in its set and was reported by every
+     - A word with a parity error stayed in its set and was reported by each
        later packet, and by the overlaid reads after its repair.
      - A parity-error way is the first victim, the sweep scrubs it without a
        final size, and an overlay clears the error flag of the way it
@@ -137,7 +137,7 @@ Findings
      - minor
      - A binner operation that straddled the boundary wrote the new bank with
        an old count, or met the scan's first read on a single-port SRAM.
-     - Every binner operation keeps its bank, and the scan starts at B+2,
+     - Each binner operation keeps its bank, and the scan starts at B+2,
        after the last write to the old bank.
      - aging (a final size binned in the last cycle before a boundary)
    * - R14
@@ -159,7 +159,7 @@ Findings
      - minor
      - A partition budget measured from its own clock pin, without its
        insertion, left the result output about 20 ps short.
-     - Every port delay at both levels is set against the mean clock
+     - Port delays at both levels are set against the mean clock
        arrival.
      - signoff timing of the partition (not yet run)
 
@@ -185,7 +185,7 @@ The fixed plan was reviewed again and two more failing cases were found.
        takes at most 0.5. Its FIFO stays at 8 or more, final_hold never
        falls, and the sweep pointer sticks on the next set with an expired
        flow. stat_sweep_pass never pulses, so under the rule that an epoch
-       waits for every pass no epoch began.
+       waits for all passes no epoch began.
      - The epoch timer alone runs the bank swap, the scan and the threshold
        swap. Only epoch_id waits for the sweep passes. A sweep stopped by
        final_hold 32 times in a row ignores it until it acts, and its size

@@ -2,17 +2,12 @@
 Kumara-MLFQ demoter interface
 ==================================
 
-.. contents::
-   :local:
-   :depth: 2
-
 The block mlfq_demoter contains four partitions (mlfq_partition, instances
 u_partition0 to u_partition3) and the top's own logic. Descriptor port N
 drives u_partitionN directly and u_partitionN drives result port N directly,
-with no top register on either path. This document gives every port, format
-and register of both levels, and the outcome wherever two requests can meet.
-The rules behind them are in the Kumara-MLFQ demoter specification, and
-counting of edges (e1 to e260, P1 to P12) follows that document.
+with no top register on either path. The rules behind the ports and registers
+are in the Kumara-MLFQ demoter specification, and edges are counted as that
+document counts them (e1 to e260 after a reset, P1 to P12 in the pipeline).
 
 Block ports
 ===========
@@ -56,7 +51,7 @@ core_clk, and the register port on mgmt_clk.
      - in
      - 1
      - north
-     - Descriptor valid for partition N, sampled at every core_clk edge
+     - Descriptor valid for partition N, sampled at each core_clk edge
    * - desc0_data to desc3_data
      - in
      - 144
@@ -107,12 +102,12 @@ core_clk, and the register port on mgmt_clk.
      - in
      - 1
      - west
-     - Scan shift enable, also the test enable of every clock gate
+     - Scan shift enable, also the test enable of the clock gates
    * - scan_mode
      - in
      - 1
      - west
-     - Holds every synchronized reset inactive while 1
+     - Holds the synchronized resets inactive while 1
    * - scan_in
      - in
      - 40
@@ -126,16 +121,16 @@ core_clk, and the register port on mgmt_clk.
      - Scan chain outputs, in the same order. Tied low in the RTL except
        bits 31 to 0, which pass the partitions' scan_out through.
 
-The block has two modes: func (scan_en = 0, scan_mode = 0) and shift
+The block runs in func mode (scan_en = 0, scan_mode = 0) or in shift mode
 (scan_en = 1, scan_mode = 1).
 
 Partition ports
 ===============
 
-Edges are the sides of the partition outline. Every input except desc_valid,
+Edges are the sides of the partition outline. An input other than desc_valid,
 desc_data and core_rst_n passes one input register inside the partition
-before use. Every output except result_valid and result_data is a partition
-register, and the top registers it once more on arrival. Every top output to a
+before use. An output other than result_valid and result_data is a partition
+register, and the top registers it once more on arrival. Each top output to a
 partition is a top register.
 
 .. list-table::
@@ -196,8 +191,8 @@ partition is a top register.
      - in
      - 1
      - south
-     - One-cycle pulse: shadow thresholds to active, current epoch from
-       epoch_id
+     - One-cycle pulse that copies the shadow thresholds to the active set
+       and loads the current epoch from epoch_id
    * - epoch_id
      - in
      - 6
@@ -322,12 +317,12 @@ Result
    * - [20:19]
      - Class of the packet
    * - [21]
-     - New flow: the packet allocated an entry (a miss)
+     - New flow, 1 when the packet allocated an entry (a miss)
    * - [22]
-     - Flow finished: the finished bit of the entry that the packet wrote
+     - Flow finished, the finished bit of the entry that the packet wrote
    * - [23]
-     - Table error: a way of the packet's set had a parity error that no
-       overlay replaced
+     - Table error, 1 when a way of the packet's set had a parity error that
+       no overlay replaced
 
 The result of a descriptor sampled at edge k is on the result pins in the
 cycle after edge k+11 and is seen at edge k+12.
@@ -352,7 +347,7 @@ Flow table entry
    * - [61]
      - Finished
    * - [62]
-     - Parity: the XOR of bits [61:0] and bit 63, so the word is even
+     - Parity, the XOR of bits [61:0] and bit 63, which makes the word even
    * - [63]
      - Valid
 
@@ -371,7 +366,7 @@ Register port
 Protocol
 --------
 
-Every transfer is a four-phase handshake on mgmt_clk:
+A transfer is a four-phase handshake on mgmt_clk:
 
 1. You drive reg_write, reg_addr and reg_wdata and raise reg_req. They must
    stay stable while reg_req is high.
@@ -381,7 +376,7 @@ Every transfer is a four-phase handshake on mgmt_clk:
 4. The block lowers reg_ack once it has seen reg_req low.
 5. You may raise reg_req again only after you have seen reg_ack low.
 
-Every access is acknowledged, including unmapped ones. The inputs are sampled
+All accesses are acknowledged, unmapped ones included. The inputs are sampled
 and the outputs launched at rising edges of mgmt_clk, with 3.6 ns of the 8 ns
 period outside the block in each direction. The request crosses into the core
 domain and the acknowledge back through two-stage synchronizers, so the
@@ -474,7 +469,7 @@ After a core reset STATUS reads 0x00000000 until the partitions are ready,
 0x0000003C from e69 while the top initializes, and 0x0000003F from e260 until
 the first epoch boundary. Scan busy is 1 from the scan's start at B+2 until its broadcast has ended.
 
-CONTROL's fields go to every partition as cfg_sweep_enable and
+CONTROL's fields go to all partitions as cfg_sweep_enable and
 cfg_idle_epochs. A write to INJECT gives a one-cycle pulse on
 cfg_inject_parity of each partition whose bit is 1. Reset thresholds are
 1,024, 4,096, 16,384, 65,536, 262,144, 1,048,576 and 4,194,304 for i = 0 to
@@ -485,7 +480,7 @@ Requests that meet
 
 The tables below give the outcome wherever two requests can meet on one
 address or resource. Where the order is free, the table says so, and a
-testbench must accept every outcome listed.
+testbench must accept each outcome listed.
 
 Descriptors and the flow table
 ------------------------------
@@ -506,7 +501,7 @@ Descriptors and the flow table
        overlay replaces it, and at 4 or more the write has landed in the
        macro.
    * - A burst of one flow (2 to 16 packets back to back)
-     - Every packet sees the bytes of all packets before it. Only the first
+     - Each packet sees the bytes of all packets before it. Only the first
        can have new_flow = 1.
    * - Packets of different flows in one set
      - Each is decided on its own entry. A miss never takes the way that the
@@ -523,7 +518,7 @@ Descriptors and the flow table
    * - A victim taken while the next packet wants the evicted flow
      - The evicted flow's size is sent once, by the packet that evicted it.
        The next packet of that flow misses and allocates again with
-       new_flow = 1 and its own length as the count. This holds at every gap,
+       new_flow = 1 and its own length as the count. This holds at any gap,
        through the P7 check back to back and through the overlays at 1 to 3
        cycles.
    * - A packet one cycle ahead of a sweep, hitting the sweep's chosen way
@@ -551,7 +546,8 @@ Descriptors and the flow table
    * - A descriptor in a cycle in which a sweep could start
      - The descriptor is taken and the sweep waits for a cycle without one.
    * - Two sweeps
-     - Never meet: at most one sweep is in flight in a partition.
+     - They never meet, because at most one sweep is in flight in a
+       partition.
    * - A read and a write of one table word at one edge
      - The read returns the old word. This is the case of the operation four
        ahead, which the P6 overlay replaces.
@@ -564,8 +560,8 @@ Descriptors and the flow table
      - One write stores the inverted parity.
    * - A threshold write (thr_valid) and an epoch_swap in one partition
        cycle
-     - Never meet: the broadcast ends within 700 cycles of a boundary and
-       epochs are at least 1,024 cycles long.
+     - They never meet, because the broadcast ends within 700 cycles of a
+       boundary and epochs are at least 1,024 cycles long.
 
 Final sizes and histograms
 --------------------------
@@ -592,8 +588,8 @@ Final sizes and histograms
        write. One issued after B uses the new bank. The scan of the old bank
        starts at B+2, after the last such write.
    * - The binner and the scan on one SRAM
-     - Never meet: the binner uses the active bank and the scan the finished
-       one.
+     - They never meet, because the binner uses the active bank and the scan
+       the finished one.
    * - A read and a write of one histogram word
      - Never meet at one edge. Each binner operation reads at E+1 and writes
        at E+2, and the next issues at E+2 at the earliest, so its read comes

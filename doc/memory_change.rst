@@ -7,7 +7,7 @@ The new ASAP7 memory release withdraws fakeregfile_128x64, the 128-word by
 around which the flow table was first drawn with one macro per way. Each way
 now uses two fakeregfile_64x64 (64 words by 64 bits, the same read and write
 ports) as depth banks. Bit 6 of the set picks the bank and bits 5 to 0 the
-word, so every way still holds 128 sets. The capacity, the entry format and
+word, so each way still holds 128 sets. The capacity, the entry format and
 the 12-cycle latency do not change. The histogram SRAMs (fakeram7_256x32) are
 not affected.
 
@@ -88,7 +88,7 @@ to 72, which the 650 ps insertion limit has to cover.
 Effect on the design
 ====================
 
-The lookup now reads one bank of every way. The read request drives ren_in
+The lookup now reads one bank of each way. The read request drives ren_in
 only on the bank that set[6] selects, and the write from P7 drives wen_in of
 one macro. Read data from the two banks of a way passes a depth-bank mux,
 selected by the operation's set[6], before it is registered in P5. The tag

@@ -2,20 +2,16 @@
 Kumara-MLFQ demoter specification
 =====================================
 
-.. contents::
-   :local:
-   :depth: 2
-
 The design
 ==========
 
-The demoter gives every packet of one ingress pipe one of eight strict-priority
+The demoter gives each packet of one ingress pipe one of eight strict-priority
 queues. The queue is chosen from the number of bytes that the packet's flow has
 sent so far, so long flows sink to lower priority while short flows stay near
 queue 0. Four identical partitions each serve one 2x400G port pair. A partition
-keeps its flows in a set-associative flow table, adds every packet's length to
-its flow's count and compares the new count with seven thresholds of the
-packet's traffic class. The top collects the final size of every flow that
+keeps its flows in a set-associative flow table, adds each packet's length to
+the count of its flow and compares the new count with seven thresholds of the
+packet's traffic class. The top collects the final size of each flow that
 leaves a table, bins it into log-scaled histograms and, once per epoch, turns
 configured quantiles into new thresholds for all four partitions.
 
@@ -40,7 +36,7 @@ The block is built on ASAP7 at 1.05 GHz as two hardened levels.
 
 Each partition holds WAYS x 128 flows (1,024 at WAYS = 8), so the block holds
 4,096 flows. The block contains 64 fakeregfile_64x64 and 8 fakeram7_256x32, 72
-macros in all. Every partition takes one descriptor in every cycle of
+macros in all. A partition takes one descriptor in each cycle of
 core_clk, same-flow bursts included, which is 1.05 G descriptors/s against the
 1.0 G descriptors/s that 800 Gb/s of 80-byte frames needs.
 
@@ -94,7 +90,7 @@ The package mlfq_pkg holds the sizes. The top never overrides them.
 Edges and cycles
 ----------------
 
-Every rule below is counted in rising edges of core_clk. An operation "loaded
+The rules below are counted in rising edges of core_clk. An operation "loaded
 into Pj at edge k" is held in register Pj from edge k to edge k+1. A value
 "held before edge k" is the value that the edge k samples. Register port
 timing is counted in rising edges of mgmt_clk.
@@ -108,9 +104,9 @@ Intake
 A descriptor is accepted at edge k, and loaded into P1, when desc_valid is 1
 at k and the partition's stat_ready was already 1 before k. After a core reset
 that is the edge e69 of the reset timeline (see `Core reset`_) or later. A descriptor
-at an earlier edge is ignored and gives no result. Every accepted descriptor
-gives exactly one result, 12 cycles later, and a partition never stalls or
-refuses a descriptor once it is ready.
+at an earlier edge is ignored and gives no result. An accepted descriptor
+gives one result, 12 cycles later, and a ready partition does not stall or
+refuse descriptors.
 
 When no descriptor is accepted at edge k, P1 is loaded with a sweep if the
 partition's cfg_sweep_enable input register is 1, stat_ready is 1 and no sweep
@@ -122,10 +118,10 @@ at the earliest.
 Hash
 ----
 
-The flow key is taken from a CRC-32 computed exactly as Python's zlib.crc32
-does it: the reflected IEEE 802.3 polynomial 0xEDB88320, initial value
-0xFFFFFFFF and a final XOR with 0xFFFFFFFF. The CRC runs over 13 bytes in this
-order, each field most significant byte first:
+The flow key is taken from a CRC-32 computed as Python's zlib.crc32 computes
+it, with the reflected IEEE 802.3 polynomial 0xEDB88320, an initial value of
+0xFFFFFFFF and a final XOR with 0xFFFFFFFF. The CRC runs over 13 bytes in the
+order below, each field most significant byte first.
 
 .. list-table::
    :header-rows: 1
@@ -170,12 +166,12 @@ is bit 2.
 Flow table
 ----------
 
-The table has WAYS ways of 128 sets, and every entry is 64 bits. Each way is
+The table has WAYS ways of 128 sets of 64-bit entries. Each way is
 built from two depth banks of 64 words, one fakeregfile_64x64 each behind the
 wrapper sram_1r1w_64x64. Bank set[6] holds the set at word set[5:0]. Both the
-read and the write clock of every macro take core_clk, and the write mask is
+read and the write clock of each macro take core_clk, and the write mask is
 tied high. A partition therefore holds 2 x WAYS macros, and a lookup reads
-one bank of every way.
+one bank of each way.
 
 The macros are modelled by the team as follows. A read samples its address at
 the rising edge with ren_in high and the data stays on rdata_out until the next
@@ -194,7 +190,7 @@ top adds no register on either side. An operation loaded into P1 at edge k is
 in Pj after edge k+j-1, so it is in P12 after edge k+11. A descriptor sampled
 at edge k therefore gives result_valid = 1 with its result on the result pins
 in the cycle after edge k+11, and the testbench sees it at edge k+12. The
-latency is 12 cycles for every descriptor, with no exception.
+latency is 12 cycles for all descriptors, without exception.
 
 An operation is a packet (an accepted descriptor), a sweep or a bubble. The
 init writes after reset do not travel the pipeline.
@@ -208,7 +204,8 @@ init writes after reset do not travel the pipeline.
      - Work
    * - P1
      - k
-     - Intake register at the north edge: descriptor, sweep or bubble.
+     - Intake register at the north edge, holding a descriptor, a sweep or a
+       bubble.
    * - P2
      - k+1
      - CRC-32 into set and tag, TCP flag decode.
@@ -218,10 +215,10 @@ init writes after reset do not travel the pipeline.
        ren_in, with word set[5:0].
    * - P4
      - k+3
-     - The macros sample the read at this edge. P4 is the macros' own output.
+     - The macros sample the read at this edge. P4 is the output of the macros.
    * - P5
      - k+4
-     - Depth-bank mux of every way (by the operation's set[6]), WAYS entries
+     - Depth-bank mux of each way (by the operation's set[6]), WAYS entries
        registered, parity checked. The parity flags travel with the operation.
    * - P6
      - k+5
@@ -230,7 +227,7 @@ init writes after reset do not travel the pipeline.
        epoch.
    * - P7
      - k+6
-     - The same-flow loop: overlay of the operation one ahead, hit or miss
+     - The same-flow loop. Overlay of the operation one ahead, hit or miss
        decided, saturating add, new entry with parity, sweep re-check. The
        register holds the write record, the result fields and the final size.
    * - P8
@@ -249,7 +246,7 @@ Reads, writes and overlays
 
 An operation loaded into P1 at edge k reads at edge k+3 and writes at edge
 k+7, where the P7 register drives wen_in of one macro, the word address and
-the 64-bit data. A read at edge r sees every write sampled before r. A write
+the 64-bit data. A read at edge r sees the writes sampled before r. A write
 sampled at r itself returns the old word. The four operations ahead of an
 operation have not written when it reads, so the logic in front of P6 and P7
 replaces their words by their write records.
@@ -263,10 +260,10 @@ overlays, by set and way, the records of operations k-4 and k-3 (the history
 registers) and k-2 (the P7 register), oldest first, so the newest wins. On the
 overlaid entries it computes:
 
-* the parity-error flag of every way, cleared for a way that an overlay
+* the parity-error flag of each way, cleared for a way that an overlay
   replaced,
-* the hit flag of every way (valid, no parity error, same class and tag),
-* the expired flag of every way,
+* the hit flag of each way (valid, no parity error, same class and tag),
+* the expired flag of each way,
 * the best and second-best victim,
 * the same-key flag, set when the operation one ahead (k-1, then in P6) is a
   packet with the same set, class and tag,
@@ -328,12 +325,12 @@ A miss writes the victim way with count = length, stamp = the operation's
 epoch, finished = TCP and (FIN or RST), the packet's tag and class, and valid
 1. new_flow is 1.
 
-Parity is recomputed for every write.
+Parity is recomputed for each write.
 
 Victim order
 ------------
 
-P6 ranks every way of the set on its overlaid entry. A lower rank is taken
+P6 ranks the ways of the set on their overlaid entries. A lower rank is taken
 first.
 
 .. list-table::
@@ -356,7 +353,7 @@ first.
 
 Ties (the same rank, and for rank 4 the same age) go to the smallest rotated
 index (way - start) mod WAYS. The start index comes from a rotation counter,
-which resets to 0 and advances by 1 modulo WAYS at every non-reset edge of the
+which resets to 0 and advances by 1 modulo WAYS at each non-reset edge of the
 partition. An operation loaded into P1 at edge k has start index
 (k - e4) mod WAYS, where e4 is the partition's first non-reset edge. The
 rotation keeps a full set whose ways all carry one stamp from evicting the
@@ -378,7 +375,7 @@ Finished flows
 
 A TCP packet with FIN or RST marks its entry finished. The entry stays valid,
 so later packets of the flow (the last ACK of a close) still hit it and add
-their bytes, and the flow never restarts as a one-packet flow. A FIN or RST
+their bytes, and the flow does not restart as a one-packet flow. A FIN or RST
 packet that misses allocates an entry that is already finished. A finished
 entry leaves the table either as a preferred victim (rank 2) or by the sweep
 once the epoch has moved past its stamp, and its final size is sent then.
@@ -417,7 +414,7 @@ Init and stat_ready
 -------------------
 
 After a core reset the partition writes word i (i = 0 to 63) of all 2 x WAYS
-macros at once, with data 0 and every write enable on, from a write register
+macros at once, with data 0 and all write enables on, from a write register
 loaded at edge e4+i. The macros sample it at e5+i, so the last write lands at
 e68. stat_ready is registered and loads 1 at e68. The first descriptor can be
 accepted at e69, one edge after the last init write has landed, so a read of
@@ -428,7 +425,7 @@ Demote
 
 Each partition holds an active and a shadow set of 4 x 7 thresholds of 32
 bits, indexed class x 7 + i. Both sets reset to threshold i = 2^(10+2i) for
-every class (1,024, 4,096, 16,384, 65,536, 262,144, 1,048,576 and 4,194,304).
+all classes (1,024, 4,096, 16,384, 65,536, 262,144, 1,048,576 and 4,194,304).
 The threshold registers sit behind clock gates.
 
 The queue is the number of the class's seven active thresholds t with
@@ -456,9 +453,9 @@ the word read at P5 and no overlay at P6 or P7 replaced that way.
 Parity and injection
 --------------------
 
-An entry with a parity error counts as invalid. It never hits, gives no final
+An entry with a parity error counts as invalid. It does not hit, gives no final
 size and is the first victim of a miss. stat_parity_error is a one-cycle pulse,
-registered with the operation into P7, for every packet or sweep whose P5 read
+registered with the operation into P7, for each packet or sweep whose P5 read
 found a parity error in a way that no overlay replaced.
 
 To let the testbench reach this case, a pulse on cfg_inject_parity arms an
@@ -481,14 +478,14 @@ Histogram SRAMs and init
 ------------------------
 
 Eight fakeram7_256x32 behind the wrapper sram_1p_256x32 hold the histograms,
-one for each class and bank. The team's model of the macro is read-first: at a
+one for each class and bank. The team's model of the macro is read-first. At a
 rising edge with ce_in high it returns the old word of addr_in and writes
 wd_in when we_in is high, and rd_out holds while ce_in is low.
 
-After every core reset the top writes 0 to address a (a = 0 to 255) of all
+After each core reset the top writes 0 to address a (a = 0 to 255) of all
 eight SRAMs at once, sampled at e4+a, so the last write lands at e259.
 top_ready is 1 from e260 on. While the top initializes, final_hold is 1 to
-every partition and the binner and scan are idle. The block is ready (STATUS
+all partitions and the binner and scan are idle. The block is ready (STATUS
 bit 0) when top_ready and the four captured stat_ready bits are all 1, which
 is from e260 on. Scan shift writes the SRAMs at random, so functional use
 after shift must start with a core reset.
@@ -496,9 +493,9 @@ after shift must start with a core reset.
 Final sizes, FIFOs and final_hold
 ---------------------------------
 
-Every partition output other than the result is a partition register, and the
+A partition output other than the result is a partition register, and the
 top registers it once more on arrival (the capture register). A capture
-register loads final_valid, final_class and final_size at every edge. A
+register loads final_valid, final_class and final_size at each edge. A
 captured final size is pushed into that partition's FIFO of 16 entries at the
 next edge. If the FIFO held 16 entries before that edge, the final size is
 dropped and DROP_COUNT of the partition is incremented, even when the binner
@@ -549,14 +546,14 @@ The bin of a size s is:
   m = (s << (3-L)) & 7.
 
 The smallest size of bin b is bin_low(b) = (((8 + (b & 7)) << (b >> 3)) + 7)
->> 3, with the parentheses exactly as shown. For example bin(2) = 8,
+>> 3, with the parentheses as shown. For example bin(2) = 8,
 bin(3) = 12, bin(1500) = 83 and bin_low(83) = 1408. The largest size,
 2^32 - 1, falls in bin 255.
 
 Epochs
 ------
 
-The epoch timer resets to 0 and counts up by one at every edge from e3 on. A
+The epoch timer resets to 0 and counts up by one at each edge from e3 on. A
 boundary occurs at edge B when the timer held L - 1 or more before B, where
 L = max(EPOCH_LENGTH, 1024), and the top is not initializing. The timer loads
 0 at B. The first boundary after a reset is at e(L+2), and the boundaries
@@ -568,15 +565,15 @@ The timer alone starts each epoch. At a boundary edge B:
 * the active histogram bank toggles (bank 0 after reset),
 * EPOCH_COUNT is incremented,
 * the top's epoch_swap output register is 1 for the one cycle after B,
-* epoch_id (6 bits, reset 0) is incremented at B only when every partition
-  has finished a sweep pass since the last increment. The epoch_id sent to
+* epoch_id (6 bits, reset 0) is incremented at B only when all four partitions
+  have finished a sweep pass since the last increment. The epoch_id sent to
   the partitions with the swap is the value that epoch_id takes at B.
 
 Four sticky flags record the passes. A flag is set by the captured
 stat_sweep_pass of its partition. A pass counts for the boundary at B when it
 was captured at an edge from the last increment of epoch_id (that edge
 included) up to B-1, and a pass captured at B itself counts for the next
-boundary. The flags are cleared at every increment of epoch_id and kept at a
+boundary. The flags are cleared at each increment of epoch_id and kept at a
 boundary that does not increment it.
 
 Because epoch_id waits for the passes, an entry's age never passes
@@ -592,16 +589,16 @@ Scan and broadcast
 
 The scan reads the bank that was active before B, all four classes at once.
 It starts at edge B+2, which is the latest edge at which a binner write to
-that bank can land, so its first read comes after every such write. It latches
+that bank can land, so its first read comes after all such writes. It latches
 at B+2 the quantiles QUANTILE[c][i] and the totals BINNED[c][finished bank].
-For every class c and threshold i the target is
+For class c and threshold i the target is
 target_i = ceil(q_i x total / 65536), with q_i in units of 1/65536.
 
 The scan takes two cycles a bin, for bins 0 to 255. It reads the bin, adds it
 to a 40-bit running sum and writes the bin back as 0. Threshold i of class c
 becomes bin_low(b) for the first bin b at which sum >= target_i. A class whose
 total is 0 keeps its thresholds. When the scan ends, BINNED[c][finished bank]
-is cleared for every class. The 40-bit sum holds 256 bins of 32 bits without
+is cleared for all classes. The 40-bit sum holds 256 bins of 32 bits without
 overflow.
 
 The 28 thresholds (index 0 to 27) are then broadcast one per cycle on
@@ -618,15 +615,15 @@ The register port front end runs on mgmt_clk and nothing else does. It hands
 each request to the register file on core_clk as a level (req) through a
 two-stage synchronizer. The register file applies a write, or captures the
 read data, at the core edge at which it first sees its synchronized req high,
-and it never does so while the core domain is in reset. It answers with a
+and it does not do so while the core domain is in reset. It answers with a
 level (ack) through a two-stage synchronizer on mgmt_clk, and holds the read
 data in a core register while ack is high, so the data is stable when the
 front end samples it. reg_ack and reg_rdata are mgmt_clk registers.
 
 The CONTROL fields reach all four partitions as cfg_sweep_enable and
 cfg_idle_epochs, and an INJECT write gives a one-cycle pulse on
-cfg_inject_parity of the chosen partitions. Every top output to a partition is
-a top register, and every partition input except desc and core_rst_n is
+cfg_inject_parity of the chosen partitions. A top output to a partition is
+always a top register, and each partition input except desc and core_rst_n is
 registered once inside the partition before use.
 
 Clocks, resets and modes
@@ -663,26 +660,26 @@ Modes
 The block has two modes. In func, scan_en and scan_mode are 0. In shift, both
 are 1. Other combinations are not used.
 
-Every clock gate is an ICGx1_ASAP7_75t_R behind the wrapper clock_gate. Its
+Each clock gate is an ICGx1_ASAP7_75t_R behind the wrapper clock_gate. Its
 test enable takes scan_en, and it also opens while its domain's reset is
 asserted, so that synchronous resets reach gated registers. In shift mode
-scan_mode holds every synchronized reset and the partitions' own reset
-inactive.
+scan_mode holds all synchronized resets and the internal reset of the
+partitions inactive.
 
 The block has 40 scan chains. Chains 0 to 31 belong to the partitions
 (partition p uses chains 8p to 8p+7), chains 32 to 38 hold the top's core_clk
 flops and chain 39 the mgmt_clk flops. Chains are ordered by placement and
 hold at most about 1,200 flops each, and no chain ends on the first stage of a
-synchronizer. In the RTL every scan_out is tied low, and the block's
-scan_out[31:0] pass the partitions' own scan_out through. The chains are
+synchronizer. In the RTL all scan_out bits are tied low, and the block's
+scan_out[31:0] pass the scan_out of the partitions through. The chains are
 stitched after placement.
 
 Core reset
 ----------
 
 core_rst_n is active low. Its assertion clears the synchronizer at once, and
-its release passes the two stages. Every other flop except the data
-synchronizers resets synchronously, because the ASAP7 scan flops have no
+its release passes the two stages. All other flops except the data
+synchronizers reset synchronously, because the ASAP7 scan flops have no
 asynchronous reset. The release follows this timeline, where e1 is the first
 rising edge at which core_rst_n is sampled high after being low.
 
@@ -717,7 +714,7 @@ rising edge at which core_rst_n is sampled high after being low.
 A core reset alone returns everything in the core domain to its reset state,
 the register file included, while mgmt_clk and the register port front end
 keep running. The top resets at the first edge inside the reset and the
-partitions at the second. Every operation in flight is lost and gives no
+partitions at the second. Each operation in flight is lost and gives no
 result. A result that the partition loads into P12 at the first edge inside
 the reset still appears for that one cycle, and result_valid is 0 from the
 second edge inside the reset until the first result of a descriptor accepted
@@ -729,13 +726,13 @@ front end keeps its req high and the register file takes no action while in
 reset, so the transfer completes after the reset ends and its write lands in
 the freshly reset register file. A transfer that the register file had
 already applied can be applied a second time after the reset. The interface
-document tables the outcome for every point of a transfer at which either
+document tables the outcome for each point of a transfer at which either
 reset can land.
 
 The minimum low time of core_rst_n is 4 core_clk cycles. The chain of resets
 needs two edges inside the reset, because the partitions take it one edge
-after the top through part_rst_n. One edge clears every pipeline register,
-FIFO, counter and handshake register, since all of them reset synchronously,
+after the top through part_rst_n. One edge clears the pipeline registers,
+FIFOs, counters and handshake registers, since all of them reset synchronously,
 and the release then keeps the top in reset through e2 and the partitions
 through e3 in any case. The other two cycles are margin for an assertion that
 lands just before an edge, where the cleared synchronizer output may come too
@@ -746,7 +743,7 @@ Management reset
 
 mgmt_rst_n is active low and has its own synchronizer on mgmt_clk. It resets
 only the register port front end. The core domain keeps running, so traffic
-and results are unaffected. The front end never raises reg_ack while the
+and results are unaffected. The front end does not raise reg_ack while the
 synchronized mgmt reset is low.
 
 Its release follows the same pattern as the core reset's. If m1 is the first
@@ -782,8 +779,8 @@ Sizes
 
 All the figures in this section are the pre-synthesis estimate. The first
 synthesis will revise them, WAYS is then set within 4 to 10 to come nearest
-63,000 cells per partition, and the outline is fixed at RTL freeze. Every
-other section takes its sizes from here.
+63,000 cells per partition, and the outline is fixed at RTL freeze. The
+other sections take their sizes from here.
 
 .. list-table::
    :header-rows: 1
@@ -839,8 +836,8 @@ other section takes its sizes from here.
      - aspect 2.02:1
    * - Top area
      - 32,600 um2
-     - the block less four partitions: strip 21,200, channels 5,200, gap
-       4,600, edge margin 1,700
+     - the block less four partitions (strip 21,200, channels 5,200, gap
+       4,600, edge margin 1,700)
    * - Channels between partitions
      - 10 um
      - at most 12 um allowed
@@ -876,15 +873,15 @@ M4 and their supply pins are M4 stripes, so upright SRAMs have vertical pins
 and stripes that the horizontal M5 straps cross. The register port front end
 and the clock and reset pins sit at the west end of the strip. The result nets
 cross the strip to the south pins. Top-level nets cross the partitions only on
-M7, which is vertical, so every east-west top net stays in the strip.
+M7, which is vertical, so east-west top nets stay in the strip.
 
 Inside a partition the intake and hash sit along the north edge, with the
 descriptor pins, and the demote and result stages along the south edge, with
-every other pin. The clock pin stands at the middle of the south edge. The
+all other pins. The clock pin stands at the middle of the south edge. The
 2 x WAYS macros (8.36 x 28 um, all pins on one long edge on M4) stand between
 them in four columns, four macros high at WAYS = 8. The outer columns face
 inward and the two centre columns stand back to back, each facing a logic
-channel, so every macro's pins face logic. The two banks of one way sit in one
+channel, so the pins of each macro face logic. The two banks of one way sit in one
 row on either side of a channel, which keeps the depth-bank mux short. The
 macros block M1 to M4, so signals cross them on M5 and M6.
 
@@ -893,7 +890,7 @@ Clock plan
 
 core_clk enters at the west edge and runs along the strip as a balanced tree
 with one tap for each partition clock pin and taps for the top's own registers
-and SRAMs. Insertion from the block's clock pin to every flop and macro clock
+and SRAMs. Insertion from the block's clock pin to any flop or macro clock
 pin is at most 650 ps, because the parser and the traffic manager are balanced
 to that figure. It is split into at most 250 ps from the block pin to the
 partition clock pins and at most 360 ps inside a partition, which leaves 40 ps.
@@ -926,7 +923,7 @@ Timing budgets
 
 The slow corner is SS, 0.63 V, 100 C. Figures that rest on the macros' typical
 views are estimates. The macros' read data arrives about 218 ps after the
-clock and their pins need about 50 ps of hold at every corner.
+clock and their pins need about 50 ps of hold at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -966,8 +963,8 @@ clock and their pins need about 50 ps of hold at every corner.
      - partitions M1 to M6 (signals M2 to M6), top M1 to M7 (signals M2 to
        M7), power on M8 and M9
 
-Every port delay at both levels is set against the mean clock arrival at that
-level's registers, so each level's own insertion is allowed for.
+Port delays at both levels are set against the mean clock arrival at that
+level's registers, so the insertion of each level is allowed for.
 
 The partition-to-top interface gives 38% of the period to each side, 724 ps in
 all, and leaves 228 ps for uncertainty, setup, derate and the skew between the
