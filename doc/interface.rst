@@ -496,7 +496,8 @@ Descriptors and the flow table
        path. Its count includes both lengths and new_flow is 0, even when the
        first packet allocated the flow.
    * - Two packets of one flow 1 to 5 cycles apart
-     - The same as back to back. At 1 to 3 cycles the second sees the first
+     - The same as back to back, when no packet between them evicts the
+       flow. At 1 to 3 cycles the second sees the first
        through the P6 overlays, at 3 the read returns the old word and the
        overlay replaces it, and at 4 or more the write has landed in the
        macro.

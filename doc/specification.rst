@@ -403,10 +403,12 @@ pointer stays on a set until the set holds no candidate. stat_sweep_pass is
 registered at the same edge and is 1 for one cycle when the pointer advances
 from 127 to 0.
 
-The hold override keeps a stopped top FIFO from freezing the sweep. A counter
-counts the sweeps in a row that were stopped by final_hold. Once 32 sweeps in
-a row were stopped, the following sweeps ignore final_hold until one of them
-acts. The counter clears when a sweep acts or finds no candidate. A final size
+The hold override keeps a stopped top FIFO from freezing the sweep. A sweep
+is stopped by final_hold when its way is still a candidate at the re-check and
+final_hold is 1. A counter counts these sweeps. It clears when a sweep acts or
+finds no candidate, and a sweep whose re-check fails leaves it unchanged. Once
+the counter has reached 32, the following sweeps ignore final_hold until one
+of them acts. A final size
 sent under the override may find its FIFO full, and is then dropped and
 counted.
 
