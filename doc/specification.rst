@@ -463,7 +463,10 @@ found a parity error in a way that no overlay replaced.
 To let the testbench reach this case, a pulse on cfg_inject_parity arms an
 injection flag. The next packet write (hit or miss, never a sweep write) then
 stores its parity bit inverted and disarms the flag. A second pulse while the
-flag is armed changes nothing.
+flag is armed changes nothing. The injected word is seen as an error only by
+operations that read it from the macro, which are those loaded into P1 five or
+more edges after the packet that wrote it.
+The overlays and the forwarding path carry the written entry as a good one.
 
 Top
 ===
