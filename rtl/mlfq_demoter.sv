@@ -118,7 +118,7 @@ module mlfq_demoter
   logic                                  sweep_enable;
   logic [4:0]                            idle_epochs;
   logic [PARTITIONS-1:0]                 inject;
-  logic [31:0]                           epoch_length;
+  logic [31:0]                           epoch_limit;
   logic [THRESHOLD_SLOTS-1:0][15:0]      quantile;
 
   // reset synchronizers
@@ -327,7 +327,7 @@ module mlfq_demoter
     .reset_n(core_reset_n),
     .scan_en(scan_en),
     .ready(top_ready),
-    .epoch_length(epoch_length),
+    .epoch_limit(epoch_limit),
     .sweep_pass(sweep_pass),
     .boundary(boundary),
     .active_bank(active_bank),
@@ -424,7 +424,7 @@ module mlfq_demoter
     .sweep_enable(sweep_enable),
     .idle_epochs(idle_epochs),
     .inject(inject),
-    .epoch_length(epoch_length),
+    .epoch_limit(epoch_limit),
     .quantile(quantile)
   );
 

@@ -7,7 +7,7 @@ module mlfq_epoch_timer
   input  logic                  reset_n,
   input  logic                  scan_en,
   input  logic                  ready,
-  input  logic [31:0]           epoch_length,
+  input  logic [31:0]           epoch_limit,
   input  logic [PARTITIONS-1:0] sweep_pass,
   output logic                  boundary,
   output logic                  active_bank,
@@ -17,23 +17,12 @@ module mlfq_epoch_timer
 );
 
   logic [31:0]           timer;
-  logic [31:0]           limit;
   logic                  at_limit;
   logic [PARTITIONS-1:0] pass_done;
   logic [PARTITIONS-1:0] pass_seen;
   logic                  advance;
 
-  // Compare one edge ahead against the length minus two, so that the boundary is a register and an AND.
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      limit <= 32'(EPOCH_LENGTH_RESET - 2);
-    end else if (epoch_length < 32'(EPOCH_LENGTH_FLOOR)) begin
-      limit <= 32'(EPOCH_LENGTH_FLOOR - 2);
-    end else begin
-      limit <= epoch_length - 32'd2;
-    end
-  end
-
+  // A boundary at B needs the timer at max(length, 1024) - 1 before B, so at the limit (two less) one edge earlier.
   assign boundary = at_limit && ready;
 
   always_ff @(posedge clock) begin
@@ -45,7 +34,7 @@ module mlfq_epoch_timer
       at_limit <= 1'b0;
     end else begin
       timer <= timer + 32'd1;
-      at_limit <= timer >= limit;
+      at_limit <= timer >= epoch_limit;
     end
   end
 

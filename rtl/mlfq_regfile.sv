@@ -31,7 +31,7 @@ module mlfq_regfile
   output logic                                 sweep_enable,
   output logic [4:0]                           idle_epochs,
   output logic [PARTITIONS-1:0]                inject,
-  output logic [31:0]                          epoch_length,
+  output logic [31:0]                          epoch_limit,
   output logic [THRESHOLD_SLOTS-1:0][15:0]     quantile
 );
 
@@ -45,6 +45,10 @@ module mlfq_regfile
   logic [31:0] status;
   logic [31:0] small_value;
   logic [31:0] read_value;
+  logic [31:0] epoch_length;
+  logic        length_write;
+  logic [31:0] written_limit;
+  logic [31:0] limit;
 
   // Apply at the first edge that sees the request, and hold the ack until the request falls.
   sync_2ff u_request_sync (
@@ -77,12 +81,17 @@ module mlfq_regfile
 
   assign inject = (write_access && (request_address == REG_INJECT)) ? request_wdata[PARTITIONS-1:0] : '0;
 
-  // epoch length
+  // Keep max(length, 1024) - 2 beside the length. The timer compares one edge ahead against it, so that the
+  // boundary is a register, and takes a new limit at the edge that writes it.
+  assign length_write = write_access && (request_address == REG_EPOCH_LENGTH);
+  assign written_limit = (request_wdata < 32'(EPOCH_LENGTH_FLOOR)) ? 32'(EPOCH_LENGTH_FLOOR - 2) : request_wdata - 32'd2;
+  assign epoch_limit = length_write ? written_limit : limit;
+
   logic length_clock;
 
   clock_gate u_length_gate (
     .clock(clock),
-    .enable(write_access && (request_address == REG_EPOCH_LENGTH)),
+    .enable(length_write),
     .reset_n(reset_n),
     .scan_en(scan_en),
     .gated_clock(length_clock)
@@ -91,8 +100,10 @@ module mlfq_regfile
   always_ff @(posedge length_clock) begin
     if (!reset_n) begin
       epoch_length <= 32'(EPOCH_LENGTH_RESET);
+      limit <= 32'(EPOCH_LENGTH_RESET - 2);
     end else begin
       epoch_length <= request_wdata;
+      limit <= written_limit;
     end
   end
 
