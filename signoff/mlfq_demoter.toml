@@ -1,0 +1,58 @@
+# Demoter block sign-off
+include = "signoff/mlfq_demoter.limits.toml"
+design = "designs/mlfq_demoter.json"
+patience = 3
+
+[files]
+synth = "build/mlfq_demoter/synth/mlfq_demoter.v"
+def = "build/mlfq_demoter/final/mlfq_demoter.def"
+gds = "build/mlfq_demoter/final/mlfq_demoter.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mlfq_demoter_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlfq_demoter_shift.sdc"]
+
+# scan shift at 10 ns
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# histogram SRAMs
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# flow table banks inside the partitions
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# the hardened partition, placed four times
+[[macro]]
+name = "mlfq_partition"
+lef = "build/mlfq_partition/abstract/mlfq_partition.lef"
+gds = "build/mlfq_partition/final/mlfq_partition.gds"
+lib = { slow = "build/mlfq_partition/abstract/mlfq_partition_slow.lib", fast = "build/mlfq_partition/abstract/mlfq_partition_fast.lib", typical = "build/mlfq_partition/abstract/mlfq_partition_typical.lib" }
+
+# scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
