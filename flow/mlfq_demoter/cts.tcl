@@ -1,0 +1,13 @@
+# After the clock tree
+
+# Read the constraints again with the tree in place, so that the port
+# budgets count from the measured insertion
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair against the new budgets and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
