@@ -89,11 +89,11 @@ module mlfq_demoter
   logic [1:0]                            write_class;
   logic                                  write_bank;
   logic [CLASSES-1:0][1:0][31:0]         binned;
-  logic [CLASSES-1:0][31:0]              finished_total;
   logic                                  scan_read;
   logic                                  scan_write;
   logic [7:0]                            scan_address;
   logic [CLASSES-1:0][31:0]              scan_data;
+  logic [CLASSES-1:0]                    scan_bank;
   logic                                  clear_valid;
   logic                                  scan_busy;
   logic                                  broadcast_valid;
@@ -118,7 +118,7 @@ module mlfq_demoter
   logic                                  sweep_enable;
   logic [4:0]                            idle_epochs;
   logic [PARTITIONS-1:0]                 inject;
-  logic [31:0]                           epoch_limit;
+  logic                                  length_write;
   logic [THRESHOLD_SLOTS-1:0][15:0]      quantile;
 
   // reset synchronizers
@@ -299,7 +299,7 @@ module mlfq_demoter
     .write_class(write_class),
     .write_bank(write_bank),
     .clear_valid(clear_valid),
-    .clear_bank(!active_bank),
+    .clear_bank(scan_bank[0]),
     .binned(binned)
   );
 
@@ -316,7 +316,7 @@ module mlfq_demoter
     .write_bank(write_bank),
     .scan_read(scan_read),
     .scan_write(scan_write),
-    .scan_bank(!active_bank),
+    .scan_bank(scan_bank),
     .scan_address(scan_address),
     .scan_data(scan_data)
   );
@@ -327,7 +327,8 @@ module mlfq_demoter
     .reset_n(core_reset_n),
     .scan_en(scan_en),
     .ready(top_ready),
-    .epoch_limit(epoch_limit),
+    .length_write(length_write),
+    .new_length(request_wdata),
     .sweep_pass(sweep_pass),
     .boundary(boundary),
     .active_bank(active_bank),
@@ -336,18 +337,15 @@ module mlfq_demoter
     .epoch_count(epoch_count)
   );
 
-  // The scan reads the bank that was active before the boundary.
-  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_total
-    assign finished_total[class_index] = binned[class_index][!active_bank];
-  end
-
   mlfq_epoch_scan u_epoch_scan (
     .clock(core_clk),
     .reset_n(core_reset_n),
     .scan_en(scan_en),
     .boundary(boundary),
+    .active_bank(active_bank),
     .quantile(quantile),
-    .total(finished_total),
+    .binned(binned),
+    .scan_bank(scan_bank),
     .scan_read(scan_read),
     .scan_write(scan_write),
     .scan_address(scan_address),
@@ -424,7 +422,7 @@ module mlfq_demoter
     .sweep_enable(sweep_enable),
     .idle_epochs(idle_epochs),
     .inject(inject),
-    .epoch_limit(epoch_limit),
+    .length_write(length_write),
     .quantile(quantile)
   );
 

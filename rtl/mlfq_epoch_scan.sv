@@ -7,12 +7,14 @@ module mlfq_epoch_scan
   input  logic                                      reset_n,
   input  logic                                      scan_en,
   input  logic                                      boundary,
+  input  logic                                      active_bank,
 
-  // configured quantiles and the finished bank's totals
+  // configured quantiles and the sizes binned per class and bank
   input  logic [THRESHOLD_SLOTS-1:0][15:0]          quantile,
-  input  logic [CLASSES-1:0][31:0]                  total,
+  input  logic [CLASSES-1:0][1:0][31:0]             binned,
 
   // histogram
+  output logic [CLASSES-1:0]                        scan_bank,
   output logic                                      scan_read,
   output logic                                      scan_write,
   output logic [7:0]                                scan_address,
@@ -35,24 +37,31 @@ module mlfq_epoch_scan
   localparam int MULTIPLY_STEPS = THRESHOLDS * 16;
   localparam logic [31:0] ROUND_UP = 32'd65535;
 
-  logic [1:0]                              start_delay;
-  logic                                    start;
-  logic [2:0]                              phase;
-  logic [7:0]                              position;
-  logic                                    write_half;
-  logic [2:0]                              slot;
-  logic [2:0]                              next_slot;
-  logic                                    last_step;
-  logic                                    data_valid;
-  logic                                    compare_valid;
-  logic [7:0]                              compare_bin;
-  logic [31:0]                             bin_low;
-  logic [CLASSES-1:0][31:0]                product;
-  logic [CLASSES-1:0][31:0]                next_product;
-  logic [CLASSES-1:0][15:0]                multiplier;
-  logic [CLASSES-1:0][39:0]                running_sum;
+  logic [1:0]                               start_delay;
+  logic                                     start;
+  logic [2:0]                               phase;
+  logic [7:0]                               position;
+  logic                                     write_half;
+  logic [2:0]                               slot;
+  logic [2:0]                               next_slot;
+  logic                                     last_step;
+  logic [CLASSES-1:0][15:0]                 next_quantile;
+  logic [CLASSES-1:0][31:0]                 total;
+  logic [CLASSES-1:0][31:0]                 product;
+  logic [CLASSES-1:0][31:0]                 next_product;
+  logic [CLASSES-1:0][15:0]                 multiplier;
   logic [THRESHOLDS-1:0][CLASSES-1:0][31:0] target;
-  logic [CLASSES-1:0][THRESHOLDS-1:0]      found;
+  logic                                     data_valid;
+  logic                                     sum_valid;
+  logic                                     compare_valid;
+  logic [7:0]                               data_bin;
+  logic [7:0]                               sum_bin;
+  logic [7:0]                               compare_bin;
+  logic                                     last_compare;
+  logic [CLASSES-1:0][31:0]                 bin_count;
+  logic [CLASSES-1:0][39:0]                 running_sum;
+  logic [31:0]                              bin_low;
+  logic [CLASSES-1:0][THRESHOLDS-1:0]       found;
 
   // Start two edges after the boundary, once the binner's last write to the old bank has landed.
   always_ff @(posedge clock) begin
@@ -65,10 +74,30 @@ module mlfq_epoch_scan
 
   assign start = start_delay[1];
 
+  // Take the finished bank and its totals at the start. The bank is kept once per class, because each copy
+  // selects that class's read data.
+  logic total_clock;
+
+  clock_gate u_total_gate (
+    .clock(clock),
+    .enable(start),
+    .reset_n(1'b1),
+    .scan_en(scan_en),
+    .gated_clock(total_clock)
+  );
+
+  always_ff @(posedge total_clock) begin
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      scan_bank[class_index] <= !active_bank;
+      total[class_index] <= binned[class_index][!active_bank];
+    end
+  end
+
   // Step through target products, bins and the broadcast with one counter.
   assign slot = position[6:4];
   assign last_step = position[3:0] == 4'd15;
-  assign next_slot = (slot == 3'(THRESHOLDS - 1)) ? 3'd0 : slot + 3'd1;
+  assign next_slot = slot + 3'd1;
+  assign last_compare = compare_valid && (compare_bin == 8'(BINS - 1));
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -102,7 +131,7 @@ module mlfq_epoch_scan
           end
         end
         DRAIN: begin
-          if (compare_valid) begin
+          if (last_compare) begin
             phase <= BROADCAST;
           end
         end
@@ -128,6 +157,16 @@ module mlfq_epoch_scan
     assign next_product[class_index] = 32'(partial_sum >> 1);
   end
 
+  // quantile of the next slot, held in its target register until its product replaces it
+  always_comb begin
+    next_quantile = '0;
+    for (int slot_index = 1; slot_index < THRESHOLDS; slot_index++) begin
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        next_quantile[class_index] |= (next_slot == 3'(slot_index)) ? target[slot_index][class_index][15:0] : 16'd0;
+      end
+    end
+  end
+
   logic multiply_clock;
 
   clock_gate u_multiply_gate (
@@ -148,14 +187,13 @@ module mlfq_epoch_scan
       if (start) begin
         multiplier[class_index] <= quantile[class_index * THRESHOLDS];
       end else if (last_step) begin
-        multiplier[class_index] <= target[next_slot][class_index][15:0];
+        multiplier[class_index] <= next_quantile[class_index];
       end else begin
         multiplier[class_index] <= multiplier[class_index] >> 1;
       end
     end
   end
 
-  // Targets hold the quantiles from the start until each product replaces its own.
   for (genvar slot_index = 0; slot_index < THRESHOLDS; slot_index++) begin : g_target
     logic                     target_clock;
     logic [CLASSES-1:0][31:0] stored;
@@ -186,22 +224,45 @@ module mlfq_epoch_scan
   assign scan_write = (phase == PASS) && write_half;
   assign scan_address = position;
 
-  // Read data is valid in the cycle after the write half, and the sum is compared one cycle later.
+  // Read data is valid in the cycle after the write half. Register it before the add, because it
+  // arrives late from the macro, then compare the sum one cycle later.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       data_valid <= 1'b0;
+      sum_valid <= 1'b0;
       compare_valid <= 1'b0;
     end else begin
       data_valid <= scan_write;
-      compare_valid <= data_valid;
+      sum_valid <= data_valid;
+      compare_valid <= sum_valid;
     end
+  end
+
+  always_ff @(posedge clock) begin
+    data_bin <= position;
+    sum_bin <= data_bin;
+    compare_bin <= sum_bin;
+  end
+
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clock(clock),
+    .enable(data_valid),
+    .reset_n(1'b1),
+    .scan_en(scan_en),
+    .gated_clock(data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    bin_count <= scan_data;
   end
 
   logic sum_clock;
 
   clock_gate u_sum_gate (
     .clock(clock),
-    .enable(start || data_valid),
+    .enable(start || sum_valid),
     .reset_n(1'b1),
     .scan_en(scan_en),
     .gated_clock(sum_clock)
@@ -212,13 +273,10 @@ module mlfq_epoch_scan
       if (start) begin
         running_sum[class_index] <= '0;
       end else begin
-        running_sum[class_index] <= running_sum[class_index] + 40'(scan_data[class_index]);
+        running_sum[class_index] <= running_sum[class_index] + 40'(bin_count[class_index]);
       end
     end
   end
-
-  // The position has moved one bin on by the compare, and wrapped to 0 after bin 255.
-  assign compare_bin = position - 8'd1;
 
   // smallest size of the bin, ceil(((8 + m) << e) / 8)
   always_comb begin
@@ -267,10 +325,16 @@ module mlfq_epoch_scan
     end
   end
 
-  // Clear the bank's counts as the pass ends, then send the 28 thresholds in index order.
-  assign clear_valid = (phase == DRAIN) && compare_valid;
+  // Clear the bank's counts once the last bin is compared, then send the 28 thresholds in index order.
+  assign clear_valid = (phase == DRAIN) && last_compare;
   assign broadcast_valid = phase == BROADCAST;
   assign broadcast_index = position[4:0];
-  assign broadcast_value = threshold[position[4:0]];
+
+  always_comb begin
+    broadcast_value = '0;
+    for (int index = 0; index < THRESHOLD_SLOTS; index++) begin
+      broadcast_value |= (position[4:0] == 5'(index)) ? threshold[index] : 32'd0;
+    end
+  end
 
 endmodule

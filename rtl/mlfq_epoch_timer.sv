@@ -7,7 +7,8 @@ module mlfq_epoch_timer
   input  logic                  reset_n,
   input  logic                  scan_en,
   input  logic                  ready,
-  input  logic [31:0]           epoch_limit,
+  input  logic                  length_write,
+  input  logic [31:0]           new_length,
   input  logic [PARTITIONS-1:0] sweep_pass,
   output logic                  boundary,
   output logic                  active_bank,
@@ -17,12 +18,38 @@ module mlfq_epoch_timer
 );
 
   logic [31:0]           timer;
+  logic [31:0]           limit;
+  logic                  written_reached;
   logic                  at_limit;
   logic [PARTITIONS-1:0] pass_done;
   logic [PARTITIONS-1:0] pass_seen;
   logic                  advance;
 
-  // A boundary at B needs the timer at max(length, 1024) - 1 before B, so at the limit (two less) one edge earlier.
+  // A boundary at B needs the timer at max(length, 1024) - 1 before B. Compare one edge ahead against two less,
+  // so that the boundary is a register and an AND.
+  logic limit_clock;
+
+  clock_gate u_limit_gate (
+    .clock(clock),
+    .enable(length_write),
+    .reset_n(reset_n),
+    .scan_en(scan_en),
+    .gated_clock(limit_clock)
+  );
+
+  always_ff @(posedge limit_clock) begin
+    if (!reset_n) begin
+      limit <= 32'(EPOCH_LENGTH_RESET - 2);
+    end else if (new_length < 32'(EPOCH_LENGTH_FLOOR)) begin
+      limit <= 32'(EPOCH_LENGTH_FLOOR - 2);
+    end else begin
+      limit <= new_length - 32'd2;
+    end
+  end
+
+  // Compare a length written at this edge directly, so that it counts from the next edge on.
+  assign written_reached = ({1'b0, timer} + 33'd2 >= {1'b0, new_length}) && (timer >= 32'(EPOCH_LENGTH_FLOOR - 2));
+
   assign boundary = at_limit && ready;
 
   always_ff @(posedge clock) begin
@@ -34,7 +61,7 @@ module mlfq_epoch_timer
       at_limit <= 1'b0;
     end else begin
       timer <= timer + 32'd1;
-      at_limit <= timer >= epoch_limit;
+      at_limit <= length_write ? written_reached : (timer >= limit);
     end
   end
 

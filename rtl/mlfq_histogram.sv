@@ -19,7 +19,7 @@ module mlfq_histogram
   // scan of the finished bank
   input  logic                         scan_read,
   input  logic                         scan_write,
-  input  logic                         scan_bank,
+  input  logic [CLASSES-1:0]           scan_bank,
   input  logic [7:0]                   scan_address,
   output logic [CLASSES-1:0][31:0]     scan_data
 );
@@ -57,7 +57,7 @@ module mlfq_histogram
 
       assign binner_read = read_valid && (read_class == 2'(class_index)) && (read_bank == 1'(bank));
       assign binner_write = write_valid && (write_class == 2'(class_index)) && (write_bank == 1'(bank));
-      assign scan_here = scan_bank == 1'(bank);
+      assign scan_here = scan_bank[class_index] == 1'(bank);
 
       // port registers beside the macro
       always_ff @(posedge clock) begin
@@ -95,7 +95,7 @@ module mlfq_histogram
       );
     end
 
-    assign scan_data[class_index] = read_data[scan_bank];
+    assign scan_data[class_index] = read_data[scan_bank[class_index]];
   end
 
 endmodule

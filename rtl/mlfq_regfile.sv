@@ -31,7 +31,7 @@ module mlfq_regfile
   output logic                                 sweep_enable,
   output logic [4:0]                           idle_epochs,
   output logic [PARTITIONS-1:0]                inject,
-  output logic [31:0]                          epoch_limit,
+  output logic                                 length_write,
   output logic [THRESHOLD_SLOTS-1:0][15:0]     quantile
 );
 
@@ -45,10 +45,9 @@ module mlfq_regfile
   logic [31:0] status;
   logic [31:0] small_value;
   logic [31:0] read_value;
+  logic [15:0] quantile_value;
+  logic [31:0] threshold_value;
   logic [31:0] epoch_length;
-  logic        length_write;
-  logic [31:0] written_limit;
-  logic [31:0] limit;
 
   // Apply at the first edge that sees the request, and hold the ack until the request falls.
   sync_2ff u_request_sync (
@@ -81,11 +80,8 @@ module mlfq_regfile
 
   assign inject = (write_access && (request_address == REG_INJECT)) ? request_wdata[PARTITIONS-1:0] : '0;
 
-  // Keep max(length, 1024) - 2 beside the length. The timer compares one edge ahead against it, so that the
-  // boundary is a register, and takes a new limit at the edge that writes it.
+  // epoch length
   assign length_write = write_access && (request_address == REG_EPOCH_LENGTH);
-  assign written_limit = (request_wdata < 32'(EPOCH_LENGTH_FLOOR)) ? 32'(EPOCH_LENGTH_FLOOR - 2) : request_wdata - 32'd2;
-  assign epoch_limit = length_write ? written_limit : limit;
 
   logic length_clock;
 
@@ -100,10 +96,8 @@ module mlfq_regfile
   always_ff @(posedge length_clock) begin
     if (!reset_n) begin
       epoch_length <= 32'(EPOCH_LENGTH_RESET);
-      limit <= 32'(EPOCH_LENGTH_RESET - 2);
     end else begin
       epoch_length <= request_wdata;
-      limit <= written_limit;
     end
   end
 
@@ -134,7 +128,7 @@ module mlfq_regfile
   // read decode
   assign word = request_address[7:2];
   assign slot = request_address[6:2];
-  assign slot_valid = !request_address[7] && (slot < 5'(THRESHOLD_SLOTS));
+  assign slot_valid = !request_address[7];
   assign aligned = request_address[1:0] == 2'b00;
 
   assign status = {14'd0, active_bank, scan_busy, 2'd0, epoch_id, 2'd0, partition_ready, top_ready, top_ready && (partition_ready == '1)};
@@ -160,13 +154,22 @@ module mlfq_regfile
   end
 
   always_comb begin
+    quantile_value = '0;
+    threshold_value = '0;
+    for (int index = 0; index < THRESHOLD_SLOTS; index++) begin
+      quantile_value |= (slot == 5'(index)) ? quantile[index] : 16'd0;
+      threshold_value |= (slot == 5'(index)) ? threshold[index] : 32'd0;
+    end
+  end
+
+  always_comb begin
     read_value = '0;
     if (aligned && (request_address[15:8] == REG_ID[15:8])) begin
       read_value = small_value;
     end else if (aligned && slot_valid && (request_address[15:8] == REG_QUANTILE[15:8])) begin
-      read_value = {16'd0, quantile[slot]};
+      read_value = {16'd0, quantile_value};
     end else if (aligned && slot_valid && (request_address[15:8] == REG_THRESHOLD[15:8])) begin
-      read_value = threshold[slot];
+      read_value = threshold_value;
     end
   end
 
