@@ -29,7 +29,8 @@ def main():
         if name in found or name in args.blackbox:
             continue
         found.append(name)
-        text = re.sub(r"//.*|/\*.*?\*/", "", sources[name].read_text(), flags=re.S)
+        text = re.sub(r"/\*.*?\*/", "", sources[name].read_text(), flags=re.S)
+        text = re.sub(r"//.*", "", text)
         for match in instance.finditer(text):
             child = match.group(1)
             if child in sources and child not in found and not child.endswith("_pkg"):

@@ -1,0 +1,9 @@
+# Layout picture
+
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 0.1 $::env(PICTURE_PNG)
+puts "picture: $::env(PICTURE_PNG)"

@@ -1,0 +1,41 @@
+# Timing and cell report of one step
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_STEM).odb $::env(REPORT_STEM).sdc
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/$::env(REPORT_STEM)_timing.rpt
+puts "report: $report"
+
+# Worst paths by group, with the slow corner's setup and both corners' hold
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pins} -digits 1 > $report
+report_checks -path_delay min -group_path_count 3 -fields {slew cap} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# Summary
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set tns [total_negative_slack -max]
+set block [ord::get_db_block]
+set counts [dict create]
+set area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    set kind [expr {[$master isBlock] ? "macro" : [regexp {_ASAP7_75t_(\w+)$} $name -> vt] ? $vt : "other"}]
+    if {[string match TAPCELL* $name]} {
+        set kind tap
+    }
+    dict incr counts $kind
+    if {![$master isBlock]} {
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set cells [expr {[dict get $counts L] + [dict get $counts R] + ([dict exists $counts SL] ? [dict get $counts SL] : 0)}]
+set slvt [expr {[dict exists $counts SL] ? [dict get $counts SL] : 0}]
+set summary [format "summary: %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps, %d cells (%.1f%% SLVT), %.0f um2 of cells, %s" \
+    $::env(REPORT_STEM) $setup $tns $hold $cells [expr {100.0 * $slvt / $cells}] $area $counts]
+puts $summary
+set channel [open $report a]
+puts $channel $summary
+close $channel

@@ -1,0 +1,73 @@
+# Flow partition settings
+
+export DESIGN_NAME = mlfq_partition
+export DESIGN_NICKNAME = mlfq_partition
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(BUILD_DIR)/platform/asap7
+HERE := $(PROJECT_ROOT)/flow/mlfq_partition
+COMMON := $(PROJECT_ROOT)/flow/common
+
+# Netlist and constraints
+export VERILOG_FILES = $(BUILD_DIR)/mlfq_partition/synth/mlfq_partition.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mlfq_partition_func.sdc
+
+# LVT first, since it gives the flops and the clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# Register file macros, typical view at every corner
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The macros have no layout
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells barred from the flow's repairs: the platform's list without the scan flops,
+# which are swapped in after the floorplan, and the Q flop that has no scan twin
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
+
+## Synthesis
+# Flops stay LVT and plain DFFHQN, so that each has a scan twin
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* \
+	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL*
+SYNTH_BLACKBOXES =
+
+## Floorplan
+# Outline from the cell area, for a block of four partitions at 2:1
+export CORE_UTILIZATION_TARGET = 0.63
+export BLOCK_CHANNEL = 10
+export BLOCK_BELOW = 56
+export CORE_MARGIN_UM = 1.08
+export CORE_BAND_LEAST = 12
+export PRE_FLOORPLAN_TCL = $(HERE)/floorplan.tcl
+export FOOTPRINT_TCL = $(HERE)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl
+export SCAN_ENABLE_PORT = scan_en
+export MACRO_PLACEMENT_TCL = $(HERE)/macros.tcl
+export MACRO_BACK_GAP = 1.08
+export MACRO_NORTH_SHARE = 0.4
+export PDN_TCL = $(HERE)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.5 1.08
+export REMOVE_ABC_BUFFERS = 0
+
+## Placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HERE)/place_repair.tcl
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_LIMIT = 1200
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

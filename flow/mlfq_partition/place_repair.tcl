@@ -1,0 +1,11 @@
+# Setup repair at placement
+
+# Repair setup on placement parasitics, then legalize again. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+detailed_placement
+optimize_mirroring
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
