@@ -19,7 +19,7 @@ level_setting = $(shell $(MAKE) --no-print-directory -s -f $(ROOT)/flow/common/s
 # $(call synthesize,LEVEL,RTL FILES,OUT STEM)
 define synthesize
 	mkdir -p $(dir $(3)) $(BUILD)/synth_cache
-	SYNTH_TOP=$(1) \
+	@SYNTH_TOP=$(1) \
 	SYNTH_OUT=$(3) \
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -33,7 +33,7 @@ define synthesize
 	TMPDIR=/tmp \
 	$(SYNTH_EXE) $(ROOT)/tools/synth.tcl > $(3).log 2>&1 \
 		|| { tail -30 $(3).log; exit 1; }
-	grep -E '^(Warning|Error|Note: \[FLOW-04[0-9]\])' $(3).log || true
+	@grep -E '^(Warning|Error|Note: \[FLOW-04[0-9]\])' $(3).log || true
 endef
 
 # $(call orfs,LEVEL): the OpenROAD flow scripts on one level, with laypnr as the engine
@@ -52,7 +52,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # on. Results before that step are marked old, so that file dates never redo them.
 define orfs_stage
 	mkdir -p $(call results,$(1))
-	cd $(call results,$(1)) && old=$$(for file in *; do \
+	@cd $(call results,$(1)) && old=$$(for file in *; do \
 		case $$file in [0-9]*) [ "$$file" \< "$(3)" ] || { rm -f $$file; continue; };; esac; \
 		[ -e "$$file" ] && echo "-o $$PWD/$$file"; done); \
 	cd $(ROOT) && $(call orfs,$(1)) $$old $(2) > $(BUILD)/$(1)/$(firstword $(2)).log 2>&1 \
@@ -62,7 +62,7 @@ endef
 # $(call pnr_script,LEVEL,SCRIPT,LOG,SETTINGS): one of the flow's own scripts in laypnr,
 # in the environment of the flow
 define pnr_script
-	$(call orfs,$(1)) $(4) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) run \
+	@$(call orfs,$(1)) $(4) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) run \
 		> $(BUILD)/$(1)/$(3).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(3).log; exit 1; }
 endef
 
