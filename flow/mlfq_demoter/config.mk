@@ -6,8 +6,8 @@ export PLATFORM = asap7
 export SDC_FILE = $(PROJECT_ROOT)/constraints/mlfq_demoter_func.sdc
 LEVEL_DIR = $(PROJECT_ROOT)/flow/mlfq_demoter
 
-# LVT gives the flops and clock buffers
-export ASAP7_USE_VT = LVT
+# LVT gives the flops and clock buffers, and RVT the clock gate that the RTL names
+export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 
 # Partition views from the partition's own run, histogram SRAMs from the kit
@@ -34,6 +34,8 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PARTITION_CHANNEL = 10
 export STRIP_HEIGHT = 46
 export STRIP_GAP = 10
+# Rows above the partitions for the descriptor port buffers, 2 um of it halo
+export NORTH_BAND = 4.32
 export SRAM_CHANNEL = 20
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -42,6 +44,7 @@ export MAX_ROUTING_LAYER = M7
 
 ## Placement
 export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 
 ## Clock tree
 # Re-read the constraints once the tree is built, so that the port budgets

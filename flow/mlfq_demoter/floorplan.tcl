@@ -25,7 +25,7 @@ set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 
 set srams [lmap entry [lsort -dictionary -index 0 $srams] {lindex $entry 1}]
 puts "floorplan: [llength $partitions] partitions, [llength $srams] SRAMs"
 
-# Place partitions 0 to 3 from west to east, flush with the north edge of the core
+# Place partitions 0 to 3 from west to east, below the band on the north edge
 set partition_x [dict get $::block_plan partition_x0]
 set partition_y [dict get $::block_plan partition_y]
 foreach inst $partitions {
@@ -56,11 +56,15 @@ foreach {first second} $srams {
 }
 
 # Remove the rows beside the partitions, so that the top's cells stay in the
-# strip and no short row between two partitions is left without taps
-set row_limit [expr {round(($partition_y - $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
+# strip and the band above, and no short row between two partitions is left
+# without taps
+set partition_top [expr {$partition_y + [[[lindex $partitions 0] getMaster] getHeight] / double($dbu)}]
+set rows_below [expr {round(($partition_y - $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
+set rows_above [expr {round(($partition_top + $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
 set removed 0
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMax] > $row_limit} {
+    set box [$row getBBox]
+    if {[$box yMax] > $rows_below && [$box yMin] < $rows_above} {
         odb::dbRow_destroy $row
         incr removed
     }

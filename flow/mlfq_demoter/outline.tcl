@@ -28,13 +28,14 @@ if {$channel > 12.0} {
     error "outline: channel of $channel um between partitions, over 12 um"
 }
 
-# Stack the strip, the gap and the partitions from the south edge
+# Stack the strip, the gap, the partitions and the band for the descriptor
+# port buffers from the south edge
 set partition_y [expr {ceil(($margin_y + $::env(STRIP_HEIGHT) + $::env(STRIP_GAP)) / $track_step) * $track_step}]
 # Round the core up to whole sites and rows, which the floorplan would cut off
 set site_width 0.054
 set row_height 0.27
 set core_width [expr {([llength $partitions] - 1) * $partition_pitch + $partition_width}]
-set core_height [expr {$partition_y + $partition_height - $margin_y}]
+set core_height [expr {$partition_y + $partition_height + $::env(NORTH_BAND) - $margin_y}]
 set core_x1 [expr {$margin_x + ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_y1 [expr {$margin_y + ceil($core_height / $row_height - 1e-6) * $row_height}]
 set die_x1 [expr {$core_x1 + $margin_x}]

@@ -1,0 +1,11 @@
+# Setup repair at placement
+
+# Repair setup with ideal clocks, then legalize. Hold waits for the tree.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
