@@ -2,7 +2,9 @@
 # Testbench vector generator
 
 import argparse
+import copy
 import filecmp
+import gc
 import math
 import random
 import shutil
@@ -105,7 +107,7 @@ class Run:
         self.events = None
         self.outputs = None
         self.block = None
-        self.notes = []
+        self.windows = []
 
     # stimulus lines
     def extend(self, length):
@@ -116,6 +118,14 @@ class Run:
         self.extend(start + length)
         for line in range(start, start + length):
             self.lines[line][0] = 0
+
+    def clear_all(self, first, last):
+        for partition in range(m.PARTITIONS):
+            self.clear(partition, first, last)
+
+    def clear(self, partition, first, last):
+        for line in range(first, min(last, len(self.lines) - 1) + 1):
+            self.lines[line][1][partition] = None
 
     def busy(self, line, partition):
         return line < len(self.lines) and self.lines[line][1][partition] is not None
@@ -133,7 +143,7 @@ class Run:
         return handle
 
     # flows found through the hash
-    def flow(self, set_index=None, cls=None, protocol=None, distinct=True):
+    def flow(self, set_index=None, cls=None, protocol=None, distinct=True, avoid=()):
         rng = self.rng
         while True:
             proto = protocol if protocol is not None else rng.choice((6, 6, 17))
@@ -141,6 +151,8 @@ class Run:
                              rng.randrange(1024, 65536), rng.choice((80, 443, 53, 8080, rng.randrange(1, 65536))),
                              proto, cls if cls is not None else rng.randrange(m.CLASSES))
             if set_index is not None and candidate.set != set_index:
+                continue
+            if candidate.set in avoid:
                 continue
             if distinct and candidate.key in self.keys:
                 continue
@@ -194,6 +206,7 @@ def read_window(run, position):
 
 
 def simulate(run, shift=0, probes=None, events=None):
+    landing_windows(run)
     writes = {}
     for op in run.registers:
         if op.write:
@@ -213,6 +226,12 @@ def expect_words(run, outputs):
     return words
 
 
+def scan_sensitive(address):
+    return (address == m.REG_STATUS
+            or m.REG_BINNED <= address < m.REG_BINNED + 32
+            or m.REG_THRESHOLD <= address < m.REG_THRESHOLD + 4 * m.SLOTS)
+
+
 def build(run):
     """Simulate a run, settle its register reads and check its coverage."""
     landing_windows(run)
@@ -221,15 +240,9 @@ def build(run):
         if op.high + READ_MARGIN >= cycles:
             raise RuntimeError(f"{run.name}: register op at {op.low}..{op.high} "
                                f"past the end of the run ({cycles})")
-    probes = {}
-    for position, op in enumerate(run.registers):
-        if not op.write:
-            low, high = read_window(run, position)
-            for edge in range(low, high + 1):
-                probes.setdefault(edge, []).append(op.address)
 
     events = []
-    stim, outputs, block = simulate(run, 0, probes, events)
+    stim, outputs, block = simulate(run, 0, None, events)
     run.events = events
     run.outputs = outputs
     run.block = block
@@ -247,18 +260,38 @@ def build(run):
                                f"(shift {shift}: {len(misses)} misses, first at cycle "
                                f"{cycle} partition {partition})")
 
-    # settle reads
+    # A scan may change STATUS, BINNED and THRESHOLD anywhere up to 700 cycles
+    # after its boundary, so such a read is settled only when the value holds
+    # over the whole scan window as well.
     boundaries = [fields["edge"] for name, fields in events if name == "boundary"]
+    resets = [line + 1 for line, (rst_n, _) in enumerate(run.lines) if not rst_n]
+    scan_windows = []
+    for boundary in boundaries:
+        cut = [edge for edge in resets if edge > boundary]
+        scan_windows.append((boundary - 2, min([boundary + SCAN_WINDOW] + cut)))
+    windows = {}
+    probes = {}
     for position, op in enumerate(run.registers):
         if op.write:
             continue
         low, high = read_window(run, position)
-        values = {block.samples[(edge, op.address)] for edge in range(low, high + 1)}
-        busy_scan = any(b - 2 <= high and low <= b + SCAN_WINDOW for b in boundaries)
-        scan_sensitive = (op.address == m.REG_STATUS
-                          or m.REG_BINNED <= op.address < m.REG_BINNED + 32
-                          or m.REG_THRESHOLD <= op.address < m.REG_THRESHOLD + 4 * m.SLOTS)
-        if len(values) == 1 and not (busy_scan and scan_sensitive):
+        if scan_sensitive(op.address):
+            for scan_low, scan_high in scan_windows:
+                if scan_low <= high and low <= scan_high:
+                    low = min(low, scan_low)
+                    high = max(high, scan_high)
+        windows[position] = (low, high)
+        for edge in range(low, min(high, cycles - 1) + 1):
+            probes.setdefault(edge, []).append(op.address)
+    samples = {}
+    if probes:
+        _, _, probed = simulate(run, 0, probes)
+        samples = probed.samples
+
+    for position, (low, high) in windows.items():
+        op = run.registers[position]
+        values = {samples[(edge, op.address)] for edge in range(low, min(high, cycles - 1) + 1)}
+        if len(values) == 1 and high < cycles:
             op.check = True
             op.expect = values.pop()
         elif op.must:
@@ -269,6 +302,48 @@ def build(run):
         if not test(run):
             raise RuntimeError(f"{run.name}: coverage missed: {text}")
     return stim, expect
+
+
+class Stepper:
+    """Feeds a run's lines to the model as they are fixed, and looks ahead on copies."""
+
+    def __init__(self, run):
+        landing_windows(run)
+        writes = {}
+        for op in run.registers:
+            if op.write:
+                writes.setdefault(op.low, []).append((op.address, op.value))
+        self.run = run
+        self.events = []
+        self.block = m.Block(run.ways, writes, None, self.events, run.check_age)
+        self.line = 0
+
+    def advance(self, line):
+        self.run.extend(line)
+        while self.line < line:
+            rst_n, descs = self.run.lines[self.line]
+            self.block.step(rst_n, descs)
+            self.line += 1
+
+    def peek(self, lines):
+        """Model copy after feeding the run's next 'lines' lines."""
+        self.run.extend(self.line + lines)
+        block = copy.deepcopy(self.block)
+        block.events.clear()
+        for line in range(self.line, self.line + lines):
+            rst_n, descs = self.run.lines[line]
+            block.step(rst_n, descs)
+        return block
+
+
+def table_set(part, set_index):
+    """Entries of one set once every decided write has landed."""
+    words = [part.memory[way][set_index] for way in range(part.ways)]
+    for index in sorted(part.records):
+        record = part.records[index]
+        if record.set == set_index and index + 7 > part.index:
+            words[record.way] = record.data
+    return words
 
 
 def write_run(run, stim, expect, folder):
@@ -329,6 +404,540 @@ def results_of(run, partition, first_line, last_line):
         results = run.outputs[line + 12]
         found.append(results[partition] if results else None)
     return found
+
+
+def background(run, partition, first, last, load, classes=(0, 1, 2, 3), new_rate=0.06,
+               fin_rate=0.4, elephants=2, avoid=()):
+    """Mixed traffic: short and long flows, bursts, TCP closes, a few elephants."""
+    rng = run.rng
+    active = []
+    giants = [[run.flow(cls=rng.choice(classes), avoid=avoid), 0] for _ in range(elephants)]
+    line = first
+    while line <= last:
+        if rng.random() >= load or run.busy(line, partition):
+            line += 1
+            continue
+        if giants and rng.random() < 0.08:
+            giant = rng.choice(giants)
+            run.send(line, partition, giant[0], rng.randrange(9000, 16384))
+            line += 1
+            continue
+        if not active or rng.random() < new_rate:
+            flow = run.flow(cls=rng.choice(classes), avoid=avoid)
+            packets = rng.choice((1, 1, 2, 3, 4, 6, 10, 20, 40))
+            active.append([flow, packets, flow.protocol == 6 and rng.random() < fin_rate])
+        entry = rng.choice(active[-24:])
+        flow, left, closing = entry
+        burst = rng.randrange(2, 9) if rng.random() < 0.15 else 1
+        for _ in range(burst):
+            if line > last or run.busy(line, partition):
+                break
+            flags = 0x10 if flow.protocol == 6 else 0
+            if closing and entry[1] == 1:
+                flags = 0x11 if rng.random() < 0.8 else 0x14
+            run.send(line, partition, flow, lengths(rng), flags)
+            line += 1
+            entry[1] -= 1
+            if entry[1] <= 0:
+                if closing and rng.random() < 0.6:
+                    entry[1] = rng.choice((1, 2))
+                    entry[2] = False
+                else:
+                    active.remove(entry)
+                break
+        line += 1
+
+
+def binned_at_boundary(run):
+    boundaries = {f["edge"] for n, f in run.events if n == "boundary"}
+    return any(f["edge"] in boundaries for n, f in run.events if n == "binned")
+
+
+def place_quiet_reads(run, addresses, after, spacing=12, must=True):
+    """Reads, one transfer apart, from core edge 'after' on."""
+    cycle = mgmt_cycle_for(after)
+    for address in addresses:
+        run.read(cycle, address, must)
+        cycle += spacing
+
+
+# aging
+def run_aging(ways):
+    run = Run("aging", KIND_TRAFFIC, 1505, ways)
+    rng = run.rng
+    start(run)
+    run.write(10, m.REG_EPOCH_LENGTH, 1)
+    run.write(30, m.REG_CONTROL, 0x101)
+    first = FIRST_LINE
+    traffic_end = 8000
+    targets = [20, 50, 80, 110]
+    for p in range(3):
+        background(run, p, first + p * 7, traffic_end, 0.45, avoid=targets)
+
+    # partition 3: full sets that expire together, met by packets one cycle ahead of a sweep
+    groups = {}
+    line = 100
+    for target in targets:
+        groups[target] = [run.flow(set_index=target, protocol=6) for _ in range(ways)]
+        for flow in groups[target]:
+            run.send(line, 3, flow, rng.randrange(64, 1519), 0x10)
+            line += 1
+    filler = run.flow(set_index=5)
+    stepper = Stepper(run)
+    part = stepper.block.partitions[3]
+    scenarios = ["miss", "hit", "fin", "after_sweep"]
+    done = []
+    line = 400
+    while scenarios:
+        if line > traffic_end - 200:
+            raise RuntimeError("aging: sweep never met the target sets")
+        stepper.advance(line)
+        pointer = part.pointer
+        words = table_set(part, pointer)
+        idle = 1
+        expired = [w for w in range(ways) if words[w] >> 63
+                   and (part.epoch - m.entry_stamp(words[w])) % 64 >= idle]
+        if pointer not in targets or pointer in done or len(expired) != ways:
+            line += 1
+            continue
+
+        # freeze the pointer on this set with filler packets
+        kind = scenarios[0]
+        t = line + 10
+        while kind == "miss" and (t - 11) % ways != 0:
+            t += 1
+        for filler_line in range(line, t):
+            run.send(filler_line, 3, filler, 64)
+        stepper.advance(t)
+        words = table_set(part, pointer)
+        key_at = {(m.entry_class(w), m.entry_tag(w)): way for way, w in enumerate(words)}
+        victim_way = 0
+        victim = next(f for f in groups[pointer] if key_at.get((f.cls, f.tag)) == victim_way)
+        if kind == "miss":
+            run.send(t, 3, run.flow(set_index=pointer), 700)
+        elif kind == "hit":
+            run.send(t, 3, victim, 300, 0x10)
+        elif kind == "fin":
+            run.send(t, 3, victim, 64, 0x11)
+        else:
+            run.send(t + 1, 3, run.flow(set_index=pointer), 900)
+            run.send(t + 2, 3, victim, 80, 0x10)
+        for filler_line in range(t + 3, t + 12):
+            run.send(filler_line, 3, filler, 64)
+        peek = stepper.peek(30)
+        names = [(n, f.get("set")) for n, f in peek.events if f.get("partition") == 3]
+        if kind == "after_sweep":
+            if ("after_invalidate", pointer) not in names:
+                raise RuntimeError(f"aging: no miss behind a sweep in set {pointer}: {names}")
+        elif ("recheck", pointer) not in names:
+            raise RuntimeError(f"aging: {kind} one ahead of a sweep in set {pointer} "
+                               f"gave no re-check: {names}")
+        done.append(pointer)
+        scenarios.pop(0)
+        line = t + 12
+
+    # quiet end: a long last epoch lets the table drain, then the registers are read
+    run.extend(traffic_end + 1500)
+    events = []
+    simulate(run, 0, None, events)
+    last = next(f["edge"] for n, f in events if n == "boundary" and f["edge"] > traffic_end + 20)
+    run.write_at_edge(last + 150, m.REG_EPOCH_LENGTH, 4096)
+    run.extend(last + 4000)
+    events = []
+    simulate(run, 0, None, events)
+    last_final = max(f["edge"] for n, f in events if n == "binned")
+    place_quiet_reads(run, [m.REG_EPOCH_COUNT, m.REG_STATUS]
+                      + [m.REG_BINNED + 4 * i for i in range(8)]
+                      + [m.REG_THRESHOLD + 4 * i for i in range(0, m.SLOTS, 3)],
+                      max(last_final + 20, last + SCAN_WINDOW + 10), spacing=10)
+    landing_windows(run)
+    run.extend(max(op.high for op in run.registers) + 100)
+    if len(run.lines) >= last + 4096:
+        raise RuntimeError("aging: reads run into the next boundary")
+
+    run.require("a hit, a FIN and a miss one cycle ahead of a sweep",
+                lambda r: r.count("recheck", partition=3) >= 3)
+    run.require("a miss right behind a sweep invalidation",
+                lambda r: r.count("after_invalidate") >= 1)
+    run.require("finished flows swept", lambda r: r.count("sweep", finished=1) >= 10)
+    run.require("idle flows swept", lambda r: r.count("sweep", finished=0) >= 50)
+    run.require("thresholds move queues", lambda r: r.count("queue_changed") >= 50)
+    run.require("several epochs advance",
+                lambda r: sum(f["advanced"] for n, f in r.events if n == "boundary") >= 5)
+    run.require("nonzero BINNED read", lambda r: any(
+        op.check and op.expect and m.REG_BINNED <= op.address < m.REG_BINNED + 32
+        for op in r.registers))
+    run.require("a final size binned at a boundary edge", binned_at_boundary)
+    return run
+
+
+def boundaries_of(events, advanced=None):
+    return [f["edge"] for n, f in events if n == "boundary"
+            and (advanced is None or f["advanced"] == advanced)]
+
+
+# stamps
+def run_stamps(ways):
+    run = Run("stamps", KIND_TRAFFIC, 1606, ways)
+    rng = run.rng
+    start(run)
+    run.write(10, m.REG_EPOCH_LENGTH, 1024)
+    run.write(30, m.REG_CONTROL, 0x1F01)
+    first = FIRST_LINE
+    target = 77
+    together = [run.flow(set_index=target) for _ in range(ways)]
+    for index, flow in enumerate(together):
+        run.send(100 + index, 0, flow, rng.randrange(64, 1519))
+    horizon = 37000
+    for p in range(m.PARTITIONS):
+        background(run, p, first + 200 + 13 * p, horizon - 1500, 0.04,
+                   new_rate=0.3, elephants=1, avoid=(target,) if p == 0 else ())
+
+    # find the boundary at which the set expires
+    run.extend(horizon)
+    events = []
+    simulate(run, 0, None, events)
+    edges = [f["edge"] for n, f in events if n == "boundary" and f["epoch_id"] == 31]
+    if not edges:
+        raise RuntimeError("stamps: epoch 31 never reached")
+    expiry = edges[0]
+
+    # burst at one descriptor every cycle right after it
+    burst_first = expiry + 3
+    burst_last = burst_first + 2100
+    run.clear(0, burst_first, len(run.lines) - 1)
+    hot = [run.flow(avoid=(target,)) for _ in range(40)]
+    for line in range(burst_first, burst_last + 1):
+        flow = hot[line % len(hot)] if rng.random() < 0.9 else run.flow(avoid=(target,))
+        run.send(line, 0, flow, rng.randrange(64, 1519))
+    del run.lines[burst_last + 1800:]
+    run.extend(burst_last + 1800)
+    place_quiet_reads(run, [m.REG_ID], burst_last + 300)
+
+    run.require("the set's ways are swept together after the burst",
+                lambda r: r.count("sweep", partition=0, set=target) == ways)
+    run.require("the burst holds epoch_id at two boundaries or more",
+                lambda r: len([b for b in boundaries_of(r.events, False)
+                               if burst_first < b < burst_last]) >= 2)
+    run.require("ages reach idle_epochs", lambda r: r.block.partitions[0].max_age >= 31)
+    return run
+
+
+# drain
+def run_drain(ways):
+    run = Run("drain", KIND_TRAFFIC, 1707, ways)
+    rng = run.rng
+    start(run)
+    run.write(10, m.REG_EPOCH_LENGTH, 1024)
+    run.write(30, m.REG_CONTROL, 0x101)
+    first = FIRST_LINE
+    per_class = [0] * m.CLASSES
+    for p in range(m.PARTITIONS):
+        table = [[run.flow(set_index=s) for _ in range(ways)] for s in range(m.SETS)]
+        line = first
+        for slot in range(ways):
+            for s in range(m.SETS):
+                run.send(line, p, table[s][slot], rng.randrange(64, 16384))
+                per_class[table[s][slot].cls] += 1
+                line += 1
+    fill_end = first + ways * m.SETS
+
+    # stop the epochs once the table has expired, so every size lands in one bank
+    run.extend(fill_end + 3000)
+    events = []
+    simulate(run, 0, None, events)
+    expiry = boundaries_of(events, True)[0]
+    run.write_at_edge(expiry + 150, m.REG_EPOCH_LENGTH, m.EPOCH_RESET)
+    run.extend(expiry + 10000)
+    events = []
+    simulate(run, 0, None, events)
+    last_final = max(f["edge"] for n, f in events if n == "binned")
+    place_quiet_reads(run, [m.REG_DROP_COUNT + 4 * p for p in range(4)]
+                      + [m.REG_BINNED + 4 * i for i in range(8)]
+                      + [m.REG_EPOCH_COUNT, m.REG_STATUS], last_final + 20, spacing=10)
+    landing_windows(run)
+    del run.lines[max(op.high for op in run.registers) + 100:]
+
+    flows = ways * m.SETS * m.PARTITIONS
+    run.require("no final size dropped", lambda r: r.count("drop") == 0)
+    run.require("every flow binned", lambda r: r.count("binned") == flows)
+    run.require("sweeps held by final_hold", lambda r: r.count("held") > 0)
+    run.require("no hold override", lambda r: r.count("sweep", override=True) == 0)
+    run.require("BINNED totals equal the flows per class", lambda r: sorted(
+        (op.address, op.expect) for op in r.registers
+        if not op.write and m.REG_BINNED <= op.address < m.REG_BINNED + 32 and op.expect)
+        == sorted((m.REG_BINNED + 4 * (2 * c + bank), per_class[c])
+                  for c in range(m.CLASSES) for bank in [boundary_bank(r, expiry)]))
+    return run
+
+
+def boundary_bank(run, edge):
+    """Active histogram bank after the boundary at 'edge'."""
+    return len([b for b in boundaries_of(run.events) if b <= edge]) % 2
+
+
+# parity
+def run_parity(ways):
+    run = Run("parity", KIND_TRAFFIC, 1808, ways)
+    rng = run.rng
+    start(run)
+
+    # one set per partition, flows present before any injection
+    sets = [rng.randrange(m.SETS) for _ in range(m.PARTITIONS)]
+    flows = [[run.flow(set_index=sets[p]) for _ in range(4)] for p in range(m.PARTITIONS)]
+    for p in range(m.PARTITIONS):
+        for index, flow in enumerate(flows[p]):
+            run.send(100 + index, p, flow, 500)
+
+    def inject(mask, edge):
+        cycle = mgmt_cycle_for(edge)
+        run.write(cycle, m.REG_INJECT, mask)
+        return first_core_edge(cycle) + 1 + max(WRITE_SHIFTS) + 60
+
+    # partition 1: the flow's own entry corrupted, then taken by its next miss
+    at = inject(0x2, 400)
+    a1, a2, a3, _ = flows[1]
+    run.send(at, 1, a1, 300)
+    run.send(at + 10, 1, a2, 300)
+    run.send(at + 20, 1, a1, 400)
+    run.send(at + 30, 1, a3, 300)
+    run.send(at + 40, 1, a1, 100)
+
+    # partition 2: corrupted entry scrubbed by the sweep
+    at = inject(0x4, at + 200)
+    b1, b2, _, _ = flows[2]
+    run.send(at, 2, b1, 300)
+    run.send(at + 10, 2, b2, 300)
+    run.send(at + 1300, 2, b1, 300)
+    run.send(at + 1310, 2, b2, 300)
+
+    # partition 3: the error seen 1 to 8 cycles after the corrupted write
+    at = inject(0x8, at + 200)
+    c1, c2, _, _ = flows[3]
+    run.send(at, 3, c1, 300)
+    for gap in range(1, 9):
+        run.send(at + gap, 3, c2, 100)
+    run.send(at + 20, 3, c1, 200)
+
+    # partition 0: armed twice, and the corrupted word rewritten before it is read
+    at = inject(0x1, at + 200)
+    at = inject(0x1, at)
+    d1, d2, _, _ = flows[0]
+    run.send(at, 0, d1, 300)
+    run.send(at + 1, 0, d1, 300)
+    for gap in range(2, 9):
+        run.send(at + gap, 0, d2, 100)
+    run.send(at + 20, 0, d1, 300)
+    run.send(at + 30, 0, d2, 300)
+
+    end = at + 1500
+    run.extend(end)
+    place_quiet_reads(run, [m.REG_PARITY_COUNT + 4 * p for p in range(4)]
+                      + [m.REG_DROP_COUNT + 4 * p for p in range(4)], end - 900)
+    landing_windows(run)
+    run.extend(max(op.high for op in run.registers) + 100)
+
+    run.require("table error flags", lambda r: r.count("table_error") >= 4)
+    run.require("parity-error way taken by a miss",
+                lambda r: r.count("parity_victim", partition=1) >= 1
+                and r.count("parity_victim", partition=3) >= 1)
+    run.require("parity-error way scrubbed by the sweep",
+                lambda r: r.count("scrub", partition=2) == 1)
+    run.require("one injection per arming", lambda r: r.count("inject") == 4)
+    run.require("no error from the rewritten word",
+                lambda r: r.count("table_error", partition=0) == 0)
+    return run
+
+
+# heavy misses
+def run_heavymiss(ways):
+    run = Run("heavymiss", KIND_TRAFFIC, 1909, ways)
+    rng = run.rng
+    start(run)
+    run.write(10, m.REG_EPOCH_LENGTH, 1024)
+    run.write(30, m.REG_CONTROL, 0x101)
+    first = FIRST_LINE
+    for p in range(1, m.PARTITIONS):
+        background(run, p, first + p, 9000, 0.1)
+
+    # find the pointer once the first epoch has advanced
+    run.extend(3200)
+    stepper = Stepper(run)
+    part = stepper.block.partitions[0]
+    stepper.advance(200)
+    while stepper.block.top.epoch_id == 0:
+        stepper.advance(stepper.line + 1)
+    phase_a = stepper.line + 3
+    stepper.advance(phase_a)
+    pointer = part.pointer
+    hot_set = (pointer + 11) % m.SETS
+    idle_set = (hot_set + 1) % m.SETS
+
+    # expired flow ahead of the pointer, sent before the first epoch advanced
+    expired = run.flow(set_index=idle_set)
+    run.send(150, 0, expired, 1234)
+    check = Stepper(run)
+    check.advance(phase_a)
+    if check.block.partitions[0].pointer != pointer:
+        raise RuntimeError("heavymiss: the expired flow moved the sweep pointer")
+
+    # every cycle, then 19 of 20 cycles, all misses in one set
+    hot = [run.flow(set_index=hot_set) for _ in range(64)]
+    phase_b = phase_a + 3000
+    end = phase_b + 3200
+    order = []
+    for line in range(phase_a, end):
+        if line >= phase_b and (line - phase_b) % 20 == 19:
+            continue
+        if not order:
+            order = list(hot)
+            rng.shuffle(order)
+        run.send(line, 0, order.pop(), rng.randrange(64, 16384))
+    run.extend(end + 1100)
+    place_quiet_reads(run, [m.REG_DROP_COUNT, m.REG_DROP_COUNT + 4], end + 100)
+    landing_windows(run)
+    run.extend(max(op.high for op in run.registers) + 100)
+
+    run.require("partition 0 drops final sizes", lambda r: r.count("drop", partition=0) > 500)
+    run.require("the expired flow swept under the hold override",
+                lambda r: r.count("sweep", partition=0, set=idle_set, override=True) == 1)
+    run.require("epochs and thresholds go on while epoch_id waits",
+                lambda r: len([b for b in boundaries_of(r.events, False)
+                               if phase_a < b < phase_b]) >= 2
+                and r.count("queue_changed", partition=0) > 100)
+    run.require("epoch_id advances once the pass completes",
+                lambda r: len([b for b in boundaries_of(r.events, True) if b > phase_b]) >= 1)
+    return run
+
+
+SCRATCH_REGISTER = m.REG_QUANTILE + 4 * 3 * m.THRESHOLDS
+TRAFFIC_CLASSES = (0, 1, 2)
+
+
+def core_reset(run, first, length=4):
+    """Core reset in mid-traffic, with descriptors one edge before and at ready."""
+    run.hold_reset(first, length)
+    ready = ready_line(first + length - 1)
+    run.extend(ready + 1)
+    for p in range(m.PARTITIONS):
+        for line in (ready - 1, ready):
+            run.lines[line][1][p] = None
+            flow = run.flow(set_index=(61, 62, 63, 125, 126, 127)[(p + line) % 6],
+                            cls=TRAFFIC_CLASSES[p % 3])
+            run.send(line, p, flow, 200)
+    run.windows.append((first, length))
+    return ready
+
+
+def ready_edges_checked(run):
+    for first, length in run.windows:
+        ready = ready_line(first + length - 1)
+        for p in range(m.PARTITIONS):
+            if run.outputs[ready + 11][p] is not None or run.outputs[ready + 12][p] is None:
+                return False
+    return True
+
+
+def evicting(run, partition, set_index, first, last, period, flows=12):
+    """Flows that outnumber the ways of one set, so misses evict."""
+    group = [run.flow(set_index=set_index, cls=TRAFFIC_CLASSES[i % 3]) for i in range(flows)]
+    for index, line in enumerate(range(first, last, period)):
+        if not run.busy(line, partition):
+            run.send(line, partition, group[index % flows], run.rng.randrange(64, 9000))
+
+
+# core reset
+def run_reset_core(ways):
+    run = Run("reset_core", KIND_RESET_CORE, 2010, ways)
+    start(run)
+    run.write(10, m.REG_EPOCH_LENGTH, 1024)
+    run.write(30, m.REG_CONTROL, 0x101)
+    first = FIRST_LINE
+    end = 6800
+    for p in range(m.PARTITIONS):
+        background(run, p, first + p, end, 0.3, classes=TRAFFIC_CLASSES)
+        evicting(run, p, 40 + p, first, end, 9)
+
+    # first reset in mid-traffic, then the registers again and an access right after it
+    first_reset = 1500
+    ready = core_reset(run, first_reset)
+    run.read(mgmt_cycle_for(first_reset + 6), m.REG_ID, must=True)
+    run.write_at_edge(ready + 40, m.REG_EPOCH_LENGTH, 1024)
+    run.write_at_edge(ready + 140, m.REG_CONTROL, 0x101)
+
+    # second reset 100 cycles into a scan with sizes to count
+    events = []
+    simulate(run, 0, None, events)
+    later = [b for b in boundaries_of(events) if b > ready]
+    first_scan, second_scan = later[0], later[1]
+    place_quiet_reads(run, [m.REG_THRESHOLD + 4 * i for i in (0, 2, 9)],
+                      first_scan + SCAN_WINDOW + 20)
+    second_reset = second_scan + 100
+    run.clear_all(second_reset, end)
+    core_reset(run, second_reset)
+    for p in range(m.PARTITIONS):
+        background(run, p, second_reset + 80 + p, end, 0.3, classes=TRAFFIC_CLASSES)
+    place_quiet_reads(run, [m.REG_THRESHOLD + 4 * i for i in (0, 2, 9)]
+                      + [m.REG_BINNED + 4 * i for i in range(8)]
+                      + [m.REG_EPOCH_COUNT, m.REG_CONTROL], second_reset + 300)
+    landing_windows(run)
+    run.extend(max(op.high for op in run.registers) + 100)
+
+    run.require("thresholds moved before the second reset", lambda r: any(
+        op.check and op.expect != m.RESET_THRESHOLDS[(op.address - m.REG_THRESHOLD) // 4]
+        for op in r.registers if not op.write and op.low < second_reset
+        and m.REG_THRESHOLD <= op.address < m.REG_THRESHOLD + 4 * m.SLOTS))
+    run.require("thresholds back to reset values after it", lambda r: all(
+        op.check and op.expect == m.RESET_THRESHOLDS[(op.address - m.REG_THRESHOLD) // 4]
+        for op in r.registers if not op.write and op.low > second_reset
+        and m.REG_THRESHOLD <= op.address < m.REG_THRESHOLD + 4 * m.SLOTS))
+    run.require("the second reset cuts a scan with sizes", lambda r: any(
+        f["totals"] != [0, 0, 0, 0] for n, f in r.events
+        if n == "scan" and f["edge"] == second_scan + 2))
+    run.require("descriptors one edge before ready ignored, at ready taken",
+                lambda r: ready_edges_checked(r))
+    run.require("queues moved by computed thresholds", lambda r: r.count("queue_changed") > 20)
+    return run
+
+
+# management reset
+def run_reset_mgmt(ways):
+    run = Run("reset_mgmt", KIND_RESET_MGMT, 2111, ways)
+    start(run)
+    first = FIRST_LINE
+    end = 5200
+    for p in range(m.PARTITIONS):
+        background(run, p, first + p, end, 0.5, classes=TRAFFIC_CLASSES)
+        evicting(run, p, 90 + p, first, end, 11)
+    place_quiet_reads(run, [m.REG_ID, m.REG_STATUS], 400)
+    run.windows.append((700, 4000))
+    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_EPOCH_COUNT], 4800)
+    landing_windows(run)
+    run.extend(max(op.high for op in run.registers) + 100)
+    run.require("evictions in mid-traffic", lambda r: r.count("evict") > 100)
+    return run
+
+
+# both resets
+def run_reset_both(ways):
+    run = Run("reset_both", KIND_RESET_BOTH, 2212, ways)
+    start(run)
+    first = FIRST_LINE
+    end = 6000
+    for p in range(m.PARTITIONS):
+        background(run, p, first + p, end, 0.4, classes=TRAFFIC_CLASSES)
+        evicting(run, p, 100 + p, first, end, 13)
+    for index in range(10):
+        core_reset(run, 600 + 450 * index)
+    last_reset = 600 + 450 * 9
+    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_STATUS], last_reset + 400)
+    run.write_at_edge(last_reset + 700, SCRATCH_REGISTER + 4, 0x1234)
+    run.read(0, SCRATCH_REGISTER + 4, must=True)
+    landing_windows(run)
+    run.extend(max(op.high for op in run.registers) + 100)
+    run.require("every reset gives descriptors one edge before and at ready",
+                lambda r: ready_edges_checked(r))
+    return run
 
 
 # workload
@@ -628,6 +1237,14 @@ RUNS = {
     "capacity": run_capacity,
     "flows": run_flows,
     "regport": run_regport,
+    "aging": run_aging,
+    "stamps": run_stamps,
+    "drain": run_drain,
+    "parity": run_parity,
+    "heavymiss": run_heavymiss,
+    "reset_core": run_reset_core,
+    "reset_mgmt": run_reset_mgmt,
+    "reset_both": run_reset_both,
 }
 
 
@@ -638,6 +1255,11 @@ def generate(out, names, ways):
         run = RUNS[name](ways)
         stim, expect = build(run)
         run.params[0] = len(stim)
+        if run.kind in (KIND_RESET_CORE, KIND_RESET_MGMT, KIND_RESET_BOTH):
+            run.params.append(len(run.windows))
+            for first, length in run.windows:
+                run.params += [first, length]
+            run.params.append(SCRATCH_REGISTER)
         if run.params[1] == run.params[2] == 0:
             sent = [line for line, (_, descs) in enumerate(run.lines)
                     if any(d is not None for d in descs)]
@@ -653,6 +1275,8 @@ def generate(out, names, ways):
         print(f"{name:11s} {len(stim):6d} cycles  {results:6d} results  "
               f"{checked}/{len(reads)} reads checked  {time.time() - began:5.1f} s",
               flush=True)
+        del run, stim, expect
+        gc.collect()
     print(f"total {total_cycles} cycles")
 
 

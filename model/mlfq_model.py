@@ -215,6 +215,7 @@ class Partition:
         self.ways = ways
         self.events = events
         self.check_age = check_age
+        self.max_age = 0
         self.reset()
 
     def reset(self):
@@ -289,6 +290,10 @@ class Partition:
                     queue += 1
             op8.queue = queue
             op8.result = op8.result | queue << 16
+            if self.events is not None and self.active != RESET_THRESHOLDS:
+                plain = sum(op8.new_count >= t for t in RESET_THRESHOLDS[:THRESHOLDS])
+                if plain != queue:
+                    self.log("queue_changed", queue=queue, plain=plain)
 
         # macro read and write
         op4 = self.operations.get(n - 3)
@@ -353,6 +358,8 @@ class Partition:
             if not valid:
                 ranks.append((1, 0, rotated, way))
                 continue
+            if age > self.max_age:
+                self.max_age = age
             if self.check_age and age > idle + 1:
                 raise ModelError(
                     f"partition {self.number} set {operation.set} way {way}: "
@@ -427,6 +434,8 @@ class Partition:
                 if operation.hit is not None:
                     self.log("hit_rewritten", set=operation.set, way=operation.hit)
                 way = operation.best
+                if ahead is not None and not ahead.valid_entry and ahead.set == operation.set:
+                    self.log("after_invalidate", set=operation.set, freed=ahead.way, way=way)
                 if (ahead is not None and ahead.valid_entry
                         and ahead.set == operation.set and ahead.way == way):
                     way = operation.second
@@ -506,6 +515,7 @@ class Top:
 
     def reset(self):
         self.index = -1
+        self.edge = 0
         self.ready = 0
         self.control = CONTROL_RESET
         self.epoch_length = EPOCH_RESET
@@ -544,6 +554,7 @@ class Top:
     def log(self, name, **fields):
         if self.events is not None:
             fields["index"] = self.index
+            fields.setdefault("edge", self.edge)
             self.events.append((name, fields))
 
     def outputs(self):
@@ -563,6 +574,7 @@ class Top:
         return result
 
     def step(self, partitions, writes, edge):
+        self.edge = edge
         self.index += 1
         t = self.index
         initializing = not self.ready
