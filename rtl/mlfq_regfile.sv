@@ -173,23 +173,20 @@ module mlfq_regfile
     end
   end
 
-  // Hold the read data while the ack is up, so that the other domain can take it whole.
+  // Hold the read data while the ack is up, so that the other domain can take it whole. It has no reset,
+  // so a core reset while the ack crosses back leaves the data that was read.
   logic read_clock;
 
   clock_gate u_read_gate (
     .clock(clock),
     .enable(apply),
-    .reset_n(reset_n),
+    .reset_n(1'b1),
     .scan_en(scan_en),
     .gated_clock(read_clock)
   );
 
   always_ff @(posedge read_clock) begin
-    if (!reset_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= read_value;
-    end
+    read_data <= read_value;
   end
 
 endmodule
