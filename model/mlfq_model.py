@@ -445,7 +445,7 @@ class Partition:
                 if errors[way]:
                     self.log("parity_victim", set=operation.set, way=way)
                 elif old >> 63:
-                    final = (entry_class(old), entry_count(old))
+                    final = (entry_class(old), entry_count(old), "victim")
                     self.log("evict", set=operation.set, way=way,
                              cls=entry_class(old), size=entry_count(old),
                              expired=(epoch - entry_stamp(old)) % EPOCH_MOD
@@ -485,7 +485,8 @@ class Partition:
                     if errors[candidate]:
                         self.log("scrub", set=operation.set, way=candidate)
                     elif old >> 63:
-                        final = (entry_class(old), entry_count(old))
+                        final = (entry_class(old), entry_count(old),
+                                 "override" if override and inputs.final_hold else "sweep")
                         self.log("sweep", set=operation.set, way=candidate,
                                  cls=entry_class(old), size=entry_count(old),
                                  finished=entry_finished(old),
@@ -586,7 +587,7 @@ class Top:
                 p = (self.last_served + d) % PARTITIONS
                 if counts[p]:
                     break
-            cls, size = self.fifo[p].popleft()
+            cls, size, _ = self.fifo[p].popleft()
             self.last_served = p
             index = size_bin(size)
             bins = self.histogram[cls][self.bank]
@@ -602,7 +603,10 @@ class Top:
             if self.capture_final[p] is not None:
                 if counts[p] >= FIFO_DEPTH:
                     self.drop[p] = min(self.drop[p] + 1, COUNT_MAX)
-                    self.log("drop", partition=p, edge=edge)
+                    origin = self.capture_final[p][2]
+                    if origin == "sweep":
+                        raise ModelError(f"partition {p}: swept size dropped at edge {edge}")
+                    self.log("drop", partition=p, edge=edge, origin=origin)
                 else:
                     self.fifo[p].append(self.capture_final[p])
             if self.capture_parity[p]:

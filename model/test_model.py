@@ -254,7 +254,7 @@ def test_sweep_single_candidate_acts_and_advances():
     entries[4] = fresh(4, stamp=7)
     part, op, final, pulse = sweep_after(entries)
     assert op.candidate == 4 and not op.more
-    assert final == (1, 100)
+    assert final == (1, 100, "sweep")
     assert part.records[100].way == 4 and part.records[100].data == 0
     assert part.pointer == 6
 
@@ -291,7 +291,7 @@ def test_sweep_hold_and_override():
     part, op, final, pulse = sweep_after(entries, hold=1, hold_count=31)
     assert final is None and part.hold_count == 32
     part, op, final, pulse = sweep_after(entries, hold=1, hold_count=32)
-    assert final == (1, 100) and part.hold_count == 0 and part.pointer == 6
+    assert final == (1, 100, "override") and part.hold_count == 0 and part.pointer == 6
 
 
 def test_sweep_pass_pulse_at_wrap():
@@ -389,3 +389,28 @@ def test_package_agrees():
     assert package_value("REG_BINNED") == m.REG_BINNED
     assert package_value("BLOCK_ID") == m.BLOCK_ID
     assert package_value("WAYS") == m.package_ways()
+
+
+# invariants fail on bad state
+def test_age_invariant_trips():
+    entries = [fresh(w) for w in range(WAYS)]
+    entries[1] = fresh(1, stamp=5)
+    with pytest.raises(m.ModelError, match="age"):
+        rank_operation(entries, 0, epoch=10, idle=3)
+
+
+def test_swept_size_drop_trips():
+    top = m.Top()
+    top.ready = 1
+    top.index = 300
+    for _ in range(m.FIFO_DEPTH):
+        top.fifo[2].append((0, 100, "victim"))
+    top.binner_phase = 1
+    top.capture_final[2] = (1, 500, "victim")
+    quiet = [{"final": None, "pass": 0, "parity": 0, "ready": 1}] * 4
+    top.step(quiet, [], 1000)
+    assert top.drop[2] == 1
+    top.binner_phase = 1
+    top.capture_final[2] = (1, 500, "sweep")
+    with pytest.raises(m.ModelError, match="swept size dropped"):
+        top.step(quiet, [], 1001)
