@@ -3,7 +3,7 @@
 package mlfq_pkg;
 
   // table geometry
-  localparam int WAYS = 8;
+  localparam int WAYS = 10;
   localparam int SETS = 128;
   localparam int SET_BITS = 7;
   localparam int BANK_WORDS = 64;
