@@ -47,7 +47,9 @@ module mlfq_broadcast
       end
     end
 
-    logic threshold_clock;
+    logic        threshold_clock;
+    logic [4:0]  stored_index;
+    logic [31:0] stored_value;
 
     clock_gate u_clock_gate (
       .clock(clock),
@@ -58,9 +60,12 @@ module mlfq_broadcast
     );
 
     always_ff @(posedge threshold_clock) begin
-      thr_index[partition] <= broadcast_index;
-      thr_value[partition] <= broadcast_value;
+      stored_index <= broadcast_index;
+      stored_value <= broadcast_value;
     end
+
+    assign thr_index[partition] = stored_index;
+    assign thr_value[partition] = stored_value;
   end
 
 endmodule
