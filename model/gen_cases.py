@@ -648,7 +648,7 @@ def run_drain(ways):
     simulate(run, 0, None, events)
     expiry = boundaries_of(events, True)[0]
     run.write_at_edge(expiry + 150, m.REG_EPOCH_LENGTH, m.EPOCH_RESET)
-    run.extend(expiry + 10000)
+    run.extend(expiry + 16000)
     events = []
     simulate(run, 0, None, events)
     last_final = max(f["edge"] for n, f in events if n == "binned")
@@ -1091,6 +1091,7 @@ def run_flows(ways):
         line += 1 + rng.choice((0, 0, 1, 2, 5))
     line += 20
     full_set = (shared_set + 40) % m.SETS
+    newcomer_lines = []
     for round_index in range(3):
         members = [run.flow(set_index=full_set) for _ in range(ways)]
         for flow in members:
@@ -1102,11 +1103,11 @@ def run_flows(ways):
             run.send(line, 1, flow, rng.randrange(64, 1519))
             line += 1
         line += 10
+        newcomer_lines.append((line, line + len(newcomers) - 1))
         for flow in newcomers + members:
             run.send(line, 1, flow, 100)
             line += 1
         line += 30
-        # retire the set before the next round
         full_set = (full_set + 1) % m.SETS
 
     # partition 2: TCP close with trailing ACKs, RST, and a FIN that misses
@@ -1175,6 +1176,10 @@ def run_flows(ways):
     run.require("hit way rewritten by the op ahead",
                 lambda r: r.count("hit_rewritten", partition=3) >= 1)
     run.require("one-ahead exclusion", lambda r: r.count("one_ahead") >= 1)
+    run.require("back-to-back misses in a full set keep each other's flows",
+                lambda r: all(x is not None and not (x >> 21) & 1
+                              for low, high in newcomer_lines
+                              for x in results_of(r, 1, low, high)))
     run.require("finished flows swept", lambda r: r.count("sweep", partition=2, finished=1) >= 6)
     run.require("evictions in the full set", lambda r: r.count("evict", partition=1) >= 6)
     run.require("epoch advanced", lambda r: any(f["advanced"] for n, f in r.events
