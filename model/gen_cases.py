@@ -258,7 +258,7 @@ def build(run):
             cycle, partition, want, got = misses[0]
             raise RuntimeError(f"{run.name}: results depend on register write timing "
                                f"(shift {shift}: {len(misses)} misses, first at cycle "
-                               f"{cycle} partition {partition})")
+                               f"{cycle} partition {partition}: 0x{want:07x} against 0x{got:07x})")
 
     # A scan may change STATUS, BINNED and THRESHOLD anywhere up to 700 cycles
     # after its boundary, so such a read is settled only when the value holds
@@ -372,7 +372,6 @@ def write_run(run, stim, expect, folder):
 # common timing
 RESET_LINES = 8
 FIRST_LINE = RESET_LINES + 68
-TOP_READY_LINE = RESET_LINES + 260
 
 
 def ready_line(last_low):
@@ -427,7 +426,7 @@ def background(run, partition, first, last, load, classes=(0, 1, 2, 3), new_rate
             packets = rng.choice((1, 1, 2, 3, 4, 6, 10, 20, 40))
             active.append([flow, packets, flow.protocol == 6 and rng.random() < fin_rate])
         entry = rng.choice(active[-24:])
-        flow, left, closing = entry
+        flow, _, closing = entry
         burst = rng.randrange(2, 9) if rng.random() < 0.15 else 1
         for _ in range(burst):
             if line > last or run.busy(line, partition):

@@ -180,8 +180,8 @@ class TopOutputs:
 class Operation:
     __slots__ = ("kind", "index", "set", "tag", "cls", "desc", "start",
                  "read", "entries", "errors", "epoch", "hit", "best",
-                 "second", "same_key", "candidate", "more", "queue",
-                 "result", "final", "new_count")
+                 "second", "same_key", "candidate", "more",
+                 "result", "new_count")
 
     def __init__(self, kind, index, set_index, start):
         self.kind = kind
@@ -192,7 +192,6 @@ class Operation:
         self.cls = 0
         self.desc = None
         self.result = None
-        self.final = None
 
 
 class Record:
@@ -288,7 +287,6 @@ class Partition:
             for i in range(THRESHOLDS):
                 if op8.new_count >= self.active[base + i]:
                     queue += 1
-            op8.queue = queue
             op8.result = op8.result | queue << 16
             if self.events is not None and self.active != RESET_THRESHOLDS:
                 plain = sum(op8.new_count >= t for t in RESET_THRESHOLDS[:THRESHOLDS])
