@@ -40,9 +40,9 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set mgmt_reference [at_mean_arrival mgmt_clk]
 
-# Measure the core tree, at the slowest corner when the session holds several
+# Measure the core tree at each corner of the session
 if {[catch {mean_clock_arrival core_clk} core_insertion]} {
-    set core_insertion [tcl::mathfunc::max {*}[lmap corner $::env(CORNERS) {mean_clock_arrival core_clk $corner}]]
+    set core_insertion [lmap corner $::env(CORNERS) {mean_clock_arrival core_clk $corner}]
 }
 
 # The parser and the traffic manager clock their boundary flops 650 ps after
@@ -51,19 +51,25 @@ if {[catch {mean_clock_arrival core_clk} core_insertion]} {
 # (input -max 380 + 650 - m) and a result must hold until 650 - m after it
 # (output -min -(650 - m)). With ideal clocks m is 0 and no offset is taken. The
 # offset never goes below 0, so the budgets are never looser than 380 ps in and
-# 0 ps of hold out.
-set neighbour_offset 0.0
-if {[info exists ::clock_tree_built] && $::clock_tree_built && $core_insertion > 0} {
-    set neighbour_offset [expr {max(0.0, 650.0 - $core_insertion)}]
+# 0 ps of hold out. Where the session holds several corners, the input takes m
+# of the slowest and the output m of the fastest, as each corner alone would
+# give at its binding check.
+set input_offset 0.0
+set output_offset 0.0
+if {[info exists ::clock_tree_built] && $::clock_tree_built && [tcl::mathfunc::max {*}$core_insertion] > 0} {
+    set input_offset [expr {max(0.0, 650.0 - [tcl::mathfunc::max {*}$core_insertion])}]
+    set output_offset [expr {max(0.0, 650.0 - [tcl::mathfunc::min {*}$core_insertion])}]
 }
+puts [format "constraints: core_clk mean insertion %s ps, input offset %.1f ps, output offset %.1f ps" \
+    [lmap value $core_insertion {format %.1f $value}] $input_offset $output_offset]
 
 # Descriptors from the parser
-set_input_delay {*}$core_reference -max [expr {380.0 + $neighbour_offset}] [get_ports desc*]
+set_input_delay {*}$core_reference -max [expr {380.0 + $input_offset}] [get_ports desc*]
 set_input_delay {*}$core_reference -min 0 [get_ports desc*]
 
 # Results to the traffic manager
 set_output_delay {*}$core_reference -max 475 [get_ports result*]
-set_output_delay {*}$core_reference -min [expr {-$neighbour_offset}] [get_ports result*]
+set_output_delay {*}$core_reference -min [expr {-$output_offset}] [get_ports result*]
 
 # Register port
 set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]

@@ -1,13 +1,15 @@
 # After the clock tree
 
-# Read the constraints again with the tree in place, so that the port
-# budgets count from the measured insertion
+# Read the constraints again with the tree in place and wires estimated, so
+# that the port budgets count from the measured insertion
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Repair against the new budgets and legalize
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
