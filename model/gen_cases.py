@@ -467,6 +467,11 @@ def run_aging(ways):
     start(run)
     run.write(10, m.REG_EPOCH_LENGTH, 1)
     run.write(30, m.REG_CONTROL, 0x101)
+
+    # quantiles at their extremes: 0 gives bin 0, 65535 the last sized bin
+    run.write(50, m.REG_QUANTILE + 4 * 7, 0)
+    run.write(70, m.REG_QUANTILE + 4 * 13, 0xFFFF)
+    run.write(90, m.REG_QUANTILE + 4 * 17, 1)
     first = FIRST_LINE
     traffic_end = 8000
     targets = [20, 50, 80, 110]
@@ -754,7 +759,7 @@ def run_heavymiss(ways):
     rng = run.rng
     start(run)
     run.write(10, m.REG_EPOCH_LENGTH, 1024)
-    run.write(30, m.REG_CONTROL, 0x101)
+    run.write(30, m.REG_CONTROL, 0x001)
     first = FIRST_LINE
     for p in range(1, m.PARTITIONS):
         background(run, p, first + p, 9000, 0.1)
