@@ -414,3 +414,69 @@ def test_swept_size_drop_trips():
     top.capture_final[2] = (1, 500, "sweep")
     with pytest.raises(m.ModelError, match="swept size dropped"):
         top.step(quiet, [], 1001)
+
+
+# top rules
+def quiet_partitions(passes=(0, 0, 0, 0), finals=(None,) * 4):
+    return [{"final": finals[p], "pass": passes[p], "parity": 0, "ready": 1} for p in range(4)]
+
+
+def running_top(timer=0):
+    top = m.Top()
+    top.ready = 1
+    top.index = 1000
+    top.timer = timer
+    top.epoch_length = m.EPOCH_FLOOR
+    return top
+
+
+def test_lower_epoch_length_gives_next_edge_boundary():
+    top = running_top(timer=3000)
+    top.epoch_length = 8000
+    top.step(quiet_partitions(), [(m.REG_EPOCH_LENGTH, 2000)], 5000)
+    assert top.epoch_count == 0
+    top.step(quiet_partitions(), [], 5001)
+    assert top.epoch_count == 1 and top.timer == 0 and top.bank == 1
+
+
+def test_pass_captured_at_boundary_counts_next_time():
+    top = running_top(timer=m.EPOCH_FLOOR - 1)
+    top.flags = [1, 1, 1, 0]
+    # partition 3's pass is captured at the boundary edge itself
+    top.step(quiet_partitions(passes=(0, 0, 0, 1)), [], 100)
+    top.step(quiet_partitions(), [], 101)
+    assert top.epoch_count == 1 and top.epoch_id == 0
+    assert top.flags == [1, 1, 1, 1]
+    # a pass captured one edge before the boundary counts for it
+    top = running_top(timer=m.EPOCH_FLOOR - 2)
+    top.flags = [1, 1, 1, 0]
+    top.step(quiet_partitions(passes=(0, 0, 0, 1)), [], 100)
+    top.step(quiet_partitions(), [], 101)
+    assert top.epoch_count == 1 and top.epoch_id == 1 and top.flags == [0, 0, 0, 0]
+
+
+def test_binner_round_robin_and_rate():
+    top = running_top()
+    for p in (0, 2, 3):
+        for size in (10, 20):
+            top.fifo[p].append((p, size + p, "victim"))
+    top.last_served = 2
+    order = []
+    for edge in range(12):
+        before = [len(f) for f in top.fifo]
+        top.step(quiet_partitions(), [], edge)
+        after = [len(f) for f in top.fifo]
+        served = [p for p in range(4) if after[p] < before[p]]
+        order.append(served[0] if served else None)
+    # one size every two edges, round robin after the last served
+    assert order == [3, None, 0, None, 2, None, 3, None, 0, None, 2, None]
+    assert top.binned[0][0] == 2 and top.binned[3][0] == 2
+
+
+def test_hold_follows_fifo_count():
+    top = running_top()
+    top.binner_phase = 1
+    for _ in range(8):
+        top.fifo[1].append((0, 5, "victim"))
+    top.step(quiet_partitions(), [], 10)
+    assert top.hold == [0, 1, 0, 0]
