@@ -46,7 +46,7 @@ define level_rules
 
 # Synthesis
 $(BUILD)/$(1)/keys/synth.key: FORCE $(PLATFORM_DIR)/.ready
-	@$(KEY) $$@ $(PLATFORM_DIR)/.ready flow/$(1)/config.mk@Design,Synthesis \
+	@$(KEY) $$@ $(PLATFORM_DIR)/.ready =$(SYNTH_EFFORT) flow/$(1)/config.mk@Design,Synthesis \
 		constraints/$(1)_func.sdc tools/synth.tcl $$$$(flow/common/rtl_files.py $(1) --rtl $(RTL_DIR) \
 		$$(foreach module,$$(call level_setting,$(1),SYNTH_BLACKBOXES),--blackbox $$(module)))
 

@@ -5,5 +5,11 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+# Draw cells, macros and pins, without rows, supply straps or names
+save_image -resolution 0.08 \
+    -display_option {{Rows/asap7sc7p5t} false} \
+    -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} \
+    -display_option {{Misc/Instances/Names} false} \
+    $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"
