@@ -6,7 +6,7 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= eqcheck
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 # The constraints source the sign-off helper for port budgets
 SIGNOFF_SDC_DIR ?= /opt/signoff
