@@ -23,8 +23,8 @@ module mlfq_event_counter (
   always_ff @(posedge gated_clock) begin
     if (!reset_n || clear) begin
       count <= '0;
-    end else if (count != '1) begin
-      count <= count + 32'd1;
+    end else begin
+      count <= count + 32'(count != '1);
     end
   end
 

@@ -83,7 +83,7 @@ module mlfq_histogram
       end
 
       // Count up straight from the read data. The binner owns this SRAM for both edges, so no bypass is needed.
-      assign write_data = increment ? ((read_data[bank] == '1) ? read_data[bank] : read_data[bank] + 32'd1) : '0;
+      assign write_data = increment ? read_data[bank] + 32'(read_data[bank] != '1) : '0;
 
       sram_1p_256x32 u_sram (
         .clock(clock),
