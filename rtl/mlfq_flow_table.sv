@@ -10,7 +10,6 @@ module mlfq_flow_table
   input  logic [WORD_BITS-1:0]                 read_address,
 
   // op in P4
-  input  logic                                 read_bank,
   input  logic [TAG_BITS-1:0]                  read_tag,
   input  logic [1:0]                           read_class,
   input  logic [EPOCH_BITS-1:0]                next_epoch,
@@ -61,8 +60,15 @@ module mlfq_flow_table
       );
     end
 
-    // Pick the bank of the set
-    assign read_data[w] = bank_data[w][read_bank];
+    // Pick the bank of the set. Each way keeps its own copy of the select, to save a level of
+    // buffering ahead of the read data.
+    logic bank_select;
+
+    always_ff @(posedge core_clk) begin
+      bank_select <= read_enable[1];
+    end
+
+    assign read_data[w] = bank_data[w][bank_select];
 
     assign age[w] = next_epoch - read_data[w][ENTRY_STAMP_LO +: EPOCH_BITS];
   end

@@ -25,9 +25,11 @@ module mlfq_intake
   output logic [1:0]             read_enable,
   output logic [WORD_BITS-1:0]   read_address,
 
-  output logic                   p4_bank,
   output logic [TAG_BITS-1:0]    p4_tag,
   output logic [1:0]             p4_class,
+
+  output logic [4:1]             p4_set_equal,
+  output logic [4:1]             p4_key_equal,
 
   output logic                   p5_packet,
   output logic                   p5_sweep,
@@ -36,9 +38,7 @@ module mlfq_intake
   output logic [1:0]             p5_class,
   output logic [LENGTH_BITS-1:0] p5_length,
   output logic                   p5_closing,
-  output logic [15:0]            p5_handle,
-  output logic [4:1]             p5_set_equal,
-  output logic [4:1]             p5_key_equal
+  output logic [15:0]            p5_handle
 );
 
   typedef struct packed {
@@ -80,8 +80,6 @@ module mlfq_intake
 
   logic [4:1]             set_equal;
   logic [4:1]             key_equal;
-  logic [4:1]             p4_set_equal;
-  logic [4:1]             p4_key_equal;
 
   // P1: descriptor, else a sweep when none is in flight
   assign accept = desc_valid & ready;
@@ -174,11 +172,8 @@ module mlfq_intake
   always_ff @(posedge core_clk) begin
     p4_set_equal <= set_equal;
     p4_key_equal <= key_equal;
-    p5_set_equal <= p4_set_equal;
-    p5_key_equal <= p4_key_equal;
   end
 
-  assign p4_bank = p4_op.set[WORD_BITS];
   assign p4_tag = p4_op.tag;
   assign p4_class = p4_op.flow_class;
 

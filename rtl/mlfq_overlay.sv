@@ -15,8 +15,8 @@ module mlfq_overlay
   input  logic [LENGTH_BITS-1:0]               p5_length,
   input  logic                                 p5_closing,
   input  logic [15:0]                          p5_handle,
-  input  logic [4:1]                           p5_set_equal,
-  input  logic [4:1]                           p5_key_equal,
+  input  logic [4:1]                           p4_set_equal,
+  input  logic [4:1]                           p4_key_equal,
   input  logic [EPOCH_BITS-1:0]                epoch,
   input  logic [WAY_BITS-1:0]                  rank_start,
 
@@ -31,8 +31,9 @@ module mlfq_overlay
   input  logic [WAYS-1:0]                      entry_aged,
   input  logic [WAYS-1:0][EPOCH_BITS-1:0]      entry_age,
 
-  // write records of the ops two, three and four ahead
-  input  logic [4:2][WAYS-1:0]                 record_way,
+  // write records of the ops two, three and four ahead; the ways of the
+  // write register and first history record, a cycle before they move on
+  input  logic [3:2][WAYS-1:0]                 record_way,
   input  logic [4:2]                           record_valid,
   input  logic [4:2]                           record_finished,
   input  logic [4:2]                           record_expired,
@@ -93,6 +94,11 @@ module mlfq_overlay
     return {3'd4, ~age};
   endfunction
 
+  logic [2:1]                        p5_set_equal;
+  logic [4:1]                        p5_key_equal;
+  logic [4:3][WAYS-1:0]              p5_from_history;
+  logic [4:2][WAYS-1:0]              from_record;
+
   logic [4:2][KEY_BITS-1:0]          record_key;
   logic [4:2]                        record_candidate;
   logic [4:2]                        record_hit;
@@ -122,6 +128,19 @@ module mlfq_overlay
   logic [1:0]                        second_class;
   logic                              second_final;
 
+  // P5: match the two history records a cycle early, while they are still the write register and
+  // the first history record
+  always_ff @(posedge core_clk) begin
+    p5_set_equal <= p4_set_equal[2:1];
+    p5_key_equal <= p4_key_equal;
+    p5_from_history[3] <= record_way[2] & {WAYS{p4_set_equal[3]}};
+    p5_from_history[4] <= record_way[3] & {WAYS{p4_set_equal[4]}};
+  end
+
+  assign from_record[2] = record_way[2] & {WAYS{p5_set_equal[2]}};
+  assign from_record[3] = p5_from_history[3];
+  assign from_record[4] = p5_from_history[4];
+
   // Record views, shared by every way
   always_comb begin
     for (int d = 2; d <= 4; d++) begin
@@ -143,7 +162,7 @@ module mlfq_overlay
       way_count[w] = entry_count[w];
       way_class[w] = entry_class[w];
       for (int d = 4; d >= 2; d--) begin
-        if (p5_set_equal[d] & record_way[d][w]) begin
+        if (from_record[d][w]) begin
           way_key[w] = record_key[d];
           way_candidate[w] = record_candidate[d];
           way_hit[w] = record_hit[d];

@@ -53,7 +53,6 @@ module mlfq_partition
 
   logic [1:0]                           read_enable;
   logic [WORD_BITS-1:0]                 read_address;
-  logic                                 p4_bank;
   logic [TAG_BITS-1:0]                  p4_tag;
   logic [1:0]                           p4_class;
 
@@ -65,8 +64,8 @@ module mlfq_partition
   logic [LENGTH_BITS-1:0]               p5_length;
   logic                                 p5_closing;
   logic [15:0]                          p5_handle;
-  logic [4:1]                           p5_set_equal;
-  logic [4:1]                           p5_key_equal;
+  logic [4:1]                           p4_set_equal;
+  logic [4:1]                           p4_key_equal;
 
   logic [WAYS-1:0][31:0]                entry_count;
   logic [WAYS-1:0][1:0]                 entry_class;
@@ -78,7 +77,7 @@ module mlfq_partition
   logic [WAYS-1:0]                      entry_aged;
   logic [WAYS-1:0][EPOCH_BITS-1:0]      entry_age;
 
-  logic [4:2][WAYS-1:0]                 record_way;
+  logic [3:2][WAYS-1:0]                 record_way;
   logic [4:2]                           record_valid;
   logic [4:2]                           record_finished;
   logic [4:2]                           record_expired;
@@ -178,9 +177,10 @@ module mlfq_partition
     .p7_class      (write_word[ENTRY_CLASS_LO +: 2]),
     .read_enable   (read_enable),
     .read_address  (read_address),
-    .p4_bank       (p4_bank),
     .p4_tag        (p4_tag),
     .p4_class      (p4_class),
+    .p4_set_equal  (p4_set_equal),
+    .p4_key_equal  (p4_key_equal),
     .p5_packet     (p5_packet),
     .p5_sweep      (p5_sweep),
     .p5_set        (p5_set),
@@ -188,16 +188,13 @@ module mlfq_partition
     .p5_class      (p5_class),
     .p5_length     (p5_length),
     .p5_closing    (p5_closing),
-    .p5_handle     (p5_handle),
-    .p5_set_equal  (p5_set_equal),
-    .p5_key_equal  (p5_key_equal)
+    .p5_handle     (p5_handle)
   );
 
   mlfq_flow_table u_table (
     .core_clk       (core_clk),
     .read_enable    (read_enable),
     .read_address   (read_address),
-    .read_bank      (p4_bank),
     .read_tag       (p4_tag),
     .read_class     (p4_class),
     .next_epoch     (next_epoch),
@@ -228,8 +225,8 @@ module mlfq_partition
     .p5_length          (p5_length),
     .p5_closing         (p5_closing),
     .p5_handle          (p5_handle),
-    .p5_set_equal       (p5_set_equal),
-    .p5_key_equal       (p5_key_equal),
+    .p4_set_equal       (p4_set_equal),
+    .p4_key_equal       (p4_key_equal),
     .epoch              (epoch),
     .rank_start         (rank_start),
     .entry_count        (entry_count),

@@ -49,7 +49,7 @@ module mlfq_update
   output logic [ENTRY_BITS-1:0]                write_word,
 
   // write records for the overlay, two to four ops behind
-  output logic [4:2][WAYS-1:0]                 record_way,
+  output logic [3:2][WAYS-1:0]                 record_way,
   output logic [4:2]                           record_valid,
   output logic [4:2]                           record_finished,
   output logic [4:2]                           record_expired,
@@ -131,7 +131,6 @@ module mlfq_update
   logic                      history_expired;
   logic                      history_aged;
 
-  logic [WAYS-1:0]           oldest_way;
   logic                      oldest_valid;
   logic                      oldest_finished;
   logic [31:0]               oldest_count;
@@ -269,10 +268,8 @@ module mlfq_update
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       history_way <= '0;
-      oldest_way <= '0;
     end else begin
       history_way <= write_way;
-      oldest_way <= history_way;
     end
   end
 
@@ -299,7 +296,7 @@ module mlfq_update
     oldest_aged <= oldest_age_next != '0;
   end
 
-  assign record_way = {oldest_way, history_way, write_way};
+  assign record_way = {history_way, write_way};
   assign record_valid = {oldest_valid, history_valid, previous_valid};
   assign record_finished = {oldest_finished, history_finished, previous_finished};
   assign record_expired = {oldest_expired, history_expired, write_expired};
