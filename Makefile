@@ -4,7 +4,8 @@
 # Each level reads flow/LEVEL/config.mk, its scripts in flow/LEVEL/ and
 # constraints/LEVEL_func.sdc. A stage is redone when the content of its inputs
 # changes: settings under a "## Stage" heading of config.mk, flow/LEVEL/place*.tcl for
-# placement and the other flow/LEVEL/*.tcl for the floorplan.
+# placement, cts*.tcl and route*.tcl for later steps, and the other flow/LEVEL/*.tcl
+# for the floorplan.
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
@@ -62,7 +63,7 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 $(BUILD)/$(1)/keys/floorplan.key: FORCE $(BUILD)/$(1)/synth/$(1).v
 	@$(KEY) $$@ $(BUILD)/$(1)/synth/$(1).v $(PLATFORM_DIR)/.ready flow/$(1)/config.mk@Design,Floorplan \
 		constraints/$(1)_func.sdc flow/common/scan_swap.tcl \
-		$$(filter-out flow/$(1)/place%,$$(wildcard flow/$(1)/*.tcl))
+		$$(filter-out $$(addprefix flow/$(1)/,place% cts% route%),$$(wildcard flow/$(1)/*.tcl))
 
 $(BUILD)/$(1)/done/floorplan: $(BUILD)/$(1)/keys/floorplan.key
 	@echo "floorplan-$(1): floorplan"

@@ -71,3 +71,10 @@ export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+## Clock tree
+# Timing repair waits for the constraints to be read again on the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HERE)/cts.tcl
+export FUNCTIONAL_SDC = $(PROJECT_ROOT)/constraints/mlfq_partition_func.sdc
+export HOLD_SLACK_MARGIN = 10
