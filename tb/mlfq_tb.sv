@@ -426,7 +426,9 @@ module mlfq_tb;
             int sampled;
             int latency;
             sampled = offered_edge[p][result_data[p][15:0]];
-            if (sampled < 0) begin
+            if ($isunknown(result_data[p])) begin
+              fail($sformatf("result%0d_data is 0x%06h while result%0d_valid is 1", p, result_data[p], p));
+            end else if (sampled < 0) begin
               fail($sformatf("result%0d for handle 0x%04h, which was never offered", p, result_data[p][15:0]));
             end else begin
               latency = core_edge - sampled;
@@ -557,6 +559,7 @@ module mlfq_tb;
         acked = 1'b1;
         rdata = reg_rdata;
         phase = 1;
+        if (!write && $isunknown(rdata)) fail($sformatf("reg_rdata is 0x%08h for a read of 0x%04h", rdata, address));
       end else if (phase == 2 && reg_ack === 1'b0) begin
         phase = 3;
       end else if (core_rst_n === 1'b1) begin
@@ -694,7 +697,10 @@ module mlfq_tb;
     while (mgmt_item <= 2 * length && !bench_over) begin
       int cycles;
       cycles = mgmt_item == 0 ? length + 8 : 3 * length + 12;
-      if ($realtime + real'(cycles) * MGMT_PERIOD_NS > end_ns) break;
+      if ($realtime + real'(cycles) * MGMT_PERIOD_NS > end_ns) begin
+        note($sformatf("%0d mgmt reset items do not fit in the window and run after the stimulus", 2 * length + 1 - mgmt_item));
+        break;
+      end
       if (mgmt_item == 0) begin
         mgmt_reset_in_traffic();
         reg_access(1'b0, scratch_address, '0, scratch_value);
@@ -722,6 +728,7 @@ module mlfq_tb;
     bit was_cut;
     int start;
     string label;
+    string outcome;
     start = mgmt_cycle_before(line_time(window_line[index])) - stim_cut_offset(index);
     if (mgmt_edge > start + stim_cut_offset(index)) begin
       fail($sformatf("the register list ran past the reset of line %0d, so its cut transfer cannot start", window_line[index]));
@@ -738,7 +745,10 @@ module mlfq_tb;
     cut_expected = 1'b0;
     check_recovery(label);
     check_cut_value(label, scratch_reset, written, value);
-    note($sformatf("write cut by %s: %s, reads 0x%08h", label, was_cut ? "no reg_ack" : acked ? "acknowledged" : "not acknowledged", value));
+    outcome = "acknowledged";
+    if (was_cut) outcome = "no reg_ack";
+    else if (!acked) outcome = "not acknowledged";
+    note($sformatf("write cut by %s: %s, reads 0x%08h", label, outcome, value));
   endtask
 
   // first mgmt cycle of a window's bench item
@@ -938,7 +948,7 @@ module mlfq_tb;
   // watchdog over the whole run
   task automatic watchdog();
     real limit_ns;
-    limit_ns = real'(num_cycles + 40000) * core_period_ns + 100000.0;
+    limit_ns = real'(num_cycles + 40000) * core_period_ns + 20000.0;
     #(limit_ns);
     fail($sformatf("watchdog: the run did not end within %0.0f ns", limit_ns));
   endtask
