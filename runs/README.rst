@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is a run of the flow that decided something, with the record that gives its
+worst paths, the cause and the change that followed. You can repeat a partition row with
+``make place-mlfq_partition`` at the RTL commit named in its record.
+
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, 10% on the
+register files, and 30 ps setup and 8 ps hold uncertainty. Before the clock tree it rests on
+placement parasitics and ideal clocks, and hold is shown before any hold repair. Overflow is
+that of global placement until a level is routed, and the DRC count is the router's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - WAYS
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `mlfq_partition_cell_count`_
+     - partition
+     - 4, 8, 10
+     - synthesis
+     - -119 (estimate, WAYS 8)
+     - not timed
+     - not timed
+     - none
+     - none
+     - 11,531 cells at WAYS 8
+   * - `mlfq_partition_placement`_ A
+     - partition
+     - 8
+     - placement
+     - -78.7
+     - -1998
+     - +0.4
+     - not kept
+     - not routed
+     - 87.4 x 136.1 um core, 2,284 um2 of cells
+   * - `mlfq_partition_placement`_ B
+     - partition
+     - 8
+     - placement
+     - -79.5
+     - -1986
+     - not kept
+     - not kept
+     - not routed
+     - 87.4 x 136.1 um core, 2,357 um2 of cells
+   * - `mlfq_partition_placement`_ C
+     - partition
+     - 8
+     - placement
+     - +5.6
+     - 0
+     - -3.0
+     - not kept
+     - not routed
+     - 87.4 x 136.1 um core, 2,326 um2 of cells
+   * - `mlfq_partition_placement`_ D
+     - partition
+     - 10
+     - placement
+     - +46.1
+     - 0
+     - -3.4
+     - 0.099
+     - not routed
+     - 101.5 x 164.2 um core, 2,430 um2 of cells, 41% with the macros
+
+.. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
+.. _mlfq_partition_placement: mlfq_partition_placement.rst
