@@ -119,7 +119,7 @@ module mlfq_partition
   logic [SET_BITS-1:0]                  write_set;
   logic [ENTRY_BITS-1:0]                write_word;
 
-  logic                                 p7_result;
+  logic                                 p7_packet;
   logic [15:0]                          p7_handle;
   logic                                 p7_new_flow;
   logic                                 p7_table_error;
@@ -323,7 +323,7 @@ module mlfq_partition
     .record_age         (record_age),
     .record_count       (record_count),
     .record_class       (record_class),
-    .p7_result          (p7_result),
+    .p7_packet          (p7_packet),
     .p7_handle          (p7_handle),
     .p7_new_flow        (p7_new_flow),
     .p7_table_error     (p7_table_error),
@@ -349,7 +349,7 @@ module mlfq_partition
   mlfq_result_pipe u_result (
     .core_clk       (core_clk),
     .reset_n        (reset_n),
-    .p7_result      (p7_result),
+    .p7_packet      (p7_packet),
     .p7_handle      (p7_handle),
     .p7_class       (write_word[ENTRY_CLASS_LO +: 2]),
     .p7_count       (write_word[31:0]),

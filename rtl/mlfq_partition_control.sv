@@ -41,22 +41,16 @@ module mlfq_partition_control
   logic [4:0]            idle_epochs_q;
   logic [WORD_BITS:0]    init_count;
 
-  // Input registers
+  // Input registers; those that act on state are reset, the rest are not used before stat_ready
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       thr_valid_q <= 1'b0;
       epoch_swap_q <= 1'b0;
-      sweep_enable <= 1'b0;
       inject_parity <= 1'b0;
-      hold <= 1'b1;
-      idle_epochs_q <= 5'(IDLE_EPOCHS_RESET);
     end else begin
       thr_valid_q <= thr_valid;
       epoch_swap_q <= epoch_swap;
-      sweep_enable <= cfg_sweep_enable;
       inject_parity <= cfg_inject_parity;
-      hold <= final_hold;
-      idle_epochs_q <= cfg_idle_epochs;
     end
   end
 
@@ -64,6 +58,9 @@ module mlfq_partition_control
     thr_index_q <= thr_index;
     thr_value_q <= thr_value;
     epoch_id_q <= epoch_id;
+    sweep_enable <= cfg_sweep_enable;
+    hold <= final_hold;
+    idle_epochs_q <= cfg_idle_epochs;
   end
 
   // Treat an idle setting of 0 as 1

@@ -7,7 +7,7 @@ module mlfq_result_pipe
   input  logic                                        reset_n,
 
   // packet in P7
-  input  logic                                        p7_result,
+  input  logic                                        p7_packet,
   input  logic [15:0]                                 p7_handle,
   input  logic [1:0]                                  p7_class,
   input  logic [31:0]                                 p7_count,
@@ -42,7 +42,7 @@ module mlfq_result_pipe
     if (!reset_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[STAGES-2:0], p7_result};
+      stage_valid <= {stage_valid[STAGES-2:0], p7_packet};
     end
   end
 

@@ -59,7 +59,7 @@ module mlfq_update
   output logic [4:2][1:0]                      record_class,
 
   // result fields
-  output logic                                 p7_result,
+  output logic                                 p7_packet,
   output logic [15:0]                          p7_handle,
   output logic                                 p7_new_flow,
   output logic                                 p7_table_error,
@@ -212,13 +212,13 @@ module mlfq_update
     if (!reset_n) begin
       write_all <= 1'b0;
       write_way <= '0;
-      p7_result <= 1'b0;
+      p7_packet <= 1'b0;
       final_valid <= 1'b0;
       stat_parity_error <= 1'b0;
     end else begin
       write_all <= init_write;
       write_way <= way_next;
-      p7_result <= p6_packet;
+      p7_packet <= p6_packet;
       final_valid <= (new_flow & victim_final) | (act & swept_final);
       stat_parity_error <= (p6_packet | p6_sweep) & table_error;
     end
