@@ -73,6 +73,47 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0.099
      - not routed
      - 101.5 x 164.2 um core, 2,430 um2 of cells, 41% with the macros
+   * - `mlfq_demoter_placement`_ A
+     - top
+     - placeholder
+     - placement
+     - -229.4
+     - -136,612
+     - -11.5
+     - not kept
+     - not routed
+     - not kept
+   * - `mlfq_demoter_placement`_ B
+     - top
+     - placeholder
+     - placement
+     - -45.9
+     - -3,958
+     - -11.2
+     - 0.099
+     - not routed
+     - 454.1 x 237.1 um die, 2,869 um2 of cells
+   * - `mlfq_demoter_placement`_ C
+     - top
+     - 10
+     - placement
+     - -107.0
+     - -426.6
+     - -5.6
+     - 0.100
+     - not routed
+     - 449.2 x 231.1 um die, 3,238 um2 of cells
+   * - `mlfq_demoter_placement`_ D
+     - top
+     - 10
+     - placement
+     - -54.6
+     - -203.2
+     - -5.9
+     - 0.099
+     - not routed
+     - 449.2 x 231.1 um die, 3,243 um2 of cells
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
+.. _mlfq_demoter_placement: mlfq_demoter_placement.rst

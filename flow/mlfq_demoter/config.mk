@@ -2,9 +2,12 @@
 
 ## Design
 export DESIGN_NAME = mlfq_demoter
+export DESIGN_NICKNAME = mlfq_demoter
 export PLATFORM = asap7
-export SDC_FILE = $(PROJECT_ROOT)/constraints/mlfq_demoter_func.sdc
+export PLATFORM_DIR ?= $(BUILD_DIR)/platform/asap7
 LEVEL_DIR = $(PROJECT_ROOT)/flow/mlfq_demoter
+export VERILOG_FILES = $(BUILD_DIR)/mlfq_demoter/synth/mlfq_demoter.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mlfq_demoter_func.sdc
 
 # LVT gives the flops and clock buffers, and RVT the clock gate that the RTL names
 export ASAP7_USE_VT = LVT RVT
@@ -22,10 +25,19 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/mlfq_partition_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/mlfq_partition_fast.lib
 
+# The SRAMs have no layout
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells barred from the flow's repairs: the platform's list without the scan
+# flops, which are swapped in after the floorplan
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
+
 ## Synthesis
+# Flops stay LVT and plain DFFHQN, so that each has a scan twin; the reset
+# synchronizers keep their LVT flops with asynchronous clear
 SYNTH_BLACKBOXES = mlfq_partition
-SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-FLOW_DONT_USE = $(SYNTH_DONT_USE)
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* \
+	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL*
 
 ## Floorplan
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
@@ -41,9 +53,15 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export SCAN_ENABLE_PORT = scan_en
 
 ## Placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_scan.tcl
+export SCAN_CHAIN_LIMIT = 1200
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 
 ## Clock tree
