@@ -50,6 +50,7 @@ module mlfq_intake
     logic [15:0]            handle;
   } op_t;
 
+  logic [103:0]           desc_tuple;
   logic                   p1_packet;
   logic                   p1_sweep;
   logic [15:0]            p1_handle;
@@ -96,9 +97,18 @@ module mlfq_intake
     end
   end
 
+  // Order the tuple's bytes as the hash takes them
+  assign desc_tuple = {
+    desc_data[DESC_SRC_IP_LO +: 32],
+    desc_data[DESC_DST_IP_LO +: 32],
+    desc_data[DESC_SRC_PORT_LO +: 16],
+    desc_data[DESC_DST_PORT_LO +: 16],
+    desc_data[DESC_PROTOCOL_LO +: 8]
+  };
+
   always_ff @(posedge core_clk) begin
     p1_handle <= desc_data[DESC_HANDLE_LO +: 16];
-    p1_tuple <= {desc_data[DESC_SRC_IP_LO +: 32], desc_data[DESC_DST_IP_LO +: 32], desc_data[DESC_SRC_PORT_LO +: 16], desc_data[DESC_DST_PORT_LO +: 16], desc_data[DESC_PROTOCOL_LO +: 8]};
+    p1_tuple <= desc_tuple;
     p1_length <= desc_data[DESC_LENGTH_LO +: LENGTH_BITS];
     p1_class <= desc_data[DESC_CLASS_LO +: 2];
     p1_fin <= desc_data[DESC_FLAGS_LO + FLAG_FIN];

@@ -48,7 +48,7 @@ module mlfq_update
   output logic [SET_BITS-1:0]                  write_set,
   output logic [ENTRY_BITS-1:0]                write_word,
 
-  // write records for the overlay, two to four ops behind
+  // write records of the ops two to four ahead, for the overlay
   output logic [3:2][WAYS-1:0]                 record_way,
   output logic [4:2]                           record_valid,
   output logic [4:2]                           record_finished,
@@ -140,7 +140,7 @@ module mlfq_update
   logic                      oldest_expired;
   logic                      oldest_aged;
 
-  // Write of the op one ahead, if it hit this op's set
+  // Write of the op one ahead, when it landed in this op's set
   assign wrote = p6_same_set ? write_way : '0;
   assign previous_valid = write_word[ENTRY_VALID];
   assign previous_finished = write_word[ENTRY_FINISHED];
