@@ -113,6 +113,16 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0.099
      - not routed
      - 449.2 x 231.1 um die, 3,243 um2 of cells
+   * - `mlfq_demoter_placement`_ E
+     - top
+     - 10
+     - clock tree (trial)
+     - -54.9
+     - -246.4
+     - -199.6
+     - not kept
+     - not routed
+     - 449.2 x 231.1 um die, 3,684 um2 of cells
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst

@@ -74,6 +74,23 @@ its 952 ps bound. The worst path inside the top is the epoch scan's 40-bit runni
 No SLVT cell is used. Hold is -5.9 ps at the fast corner on an SRAM chip enable, which the
 hold repair after the clock tree is meant to take.
 
+E: a first clock tree
+---------------------
+
+Run E took run D's placement through the stock clock tree step, outside make, to try the
+constraints' second reading. The hook read them again on the built tree and took the
+neighbours' offset from the measured insertion, as intended::
+
+    constraints: core_clk mean insertion 835.9 475.4 ps, input offset 0.0 ps, output offset 174.6 ps
+
+The tree itself is not usable. Its latency is 750 to 856 ps, over the block's 650 ps, and the
+four leaf nets that end on the partitions' clock pins have a slew of 1,198 ps against a limit
+of 320 ps. The partition's views are written from its placed database, before its own tree,
+so their ``core_clk`` pin carries every flop of the partition (1,775 fF in the slow view).
+The top's tree has to wait for views written from the partition's built tree. That is
+probably also why the views' slow second arcs exist, but it was not shown. Hold repair
+inserted 4,378 buffers and still left -199.6 ps on the result ports at the fast corner.
+
 Results
 -------
 
@@ -120,6 +137,14 @@ Results
      - -5.9
      - 0.099
      - 17,994, 3,243 um2
+   * - E (tree)
+     - 10:32
+     - -54.9
+     - -246.4
+     - 6
+     - -199.6 (after repair)
+     - not kept
+     - 22,973, 3,684 um2
 
 Cell counts leave out the 3,294 taps. Run A had no setup repair at placement, so its figures
 show the floorplan fault and the missing repair together.
@@ -127,6 +152,6 @@ show the floorplan fault and the missing repair together.
 Not checked
 -----------
 
-No run has reached the clock tree with the partition's views, so the port budgets still
-carry no insertion offset and hold is unrepaired. The partition's arcs of the fast view were
-not read. Routing, overflow after global routing, DRC and IR drop are not run yet.
+No clock tree has been built on views that come from the partition's own tree, so the port
+budgets with the insertion offset and hold are not judged yet. The partition's fast view was
+not read arc by arc. Routing, overflow after global routing, DRC and IR drop are not run yet.
