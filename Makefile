@@ -23,6 +23,14 @@ WITHDRAWN_MACROS := fakeregfile_128x64
 
 KEY := flow/common/key.sh
 
+# RTL files of a level, below its top, without its black boxes
+level_rtl = $(shell flow/common/rtl_files.py $(1) --rtl $(RTL_DIR) \
+	$(foreach module,$(call level_setting,$(1),SYNTH_BLACKBOXES),--blackbox $(module)))
+
+# Step whose netlist the equivalence check takes: 3_place, or 1_synth once floorplanned
+EQUIV_STEM ?= 3_place
+EQUIV_STAGE := $(if $(filter 1_% 2_%,$(EQUIV_STEM)),floorplan,place)
+
 # Database that the views are written from: 3_place, or 2_floorplan for an early start
 ABSTRACT_SOURCE ?= 3_place
 ABSTRACT_STAGE := $(if $(filter 2_%,$(ABSTRACT_SOURCE)),floorplan,place)
@@ -43,18 +51,19 @@ $(PLATFORM_DIR)/.ready: $(BUILD)/keys/platform.key
 	cp $< $@
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) timing-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) timing-$(1) equiv-$(1)
 
-# Synthesis
+# Synthesis, from a copy of the RTL that the equivalence reference is also written from
 $(BUILD)/$(1)/keys/synth.key: FORCE $(PLATFORM_DIR)/.ready
 	@$(KEY) $$@ $(PLATFORM_DIR)/.ready =$(SYNTH_EFFORT) flow/$(1)/config.mk@Design,Synthesis \
-		constraints/$(1)_func.sdc tools/synth.tcl $$$$(flow/common/rtl_files.py $(1) --rtl $(RTL_DIR) \
-		$$(foreach module,$$(call level_setting,$(1),SYNTH_BLACKBOXES),--blackbox $$(module)))
+		constraints/$(1)_func.sdc tools/synth.tcl $$(call level_rtl,$(1))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/keys/synth.key
 	@echo "synth-$(1): synthesis"
-	$$(call synthesize,$(1),$$(shell flow/common/rtl_files.py $(1) --rtl $(RTL_DIR) \
-		$$(foreach module,$$(call level_setting,$(1),SYNTH_BLACKBOXES),--blackbox $$(module))),$(BUILD)/$(1)/synth/$(1))
+	rm -rf $(BUILD)/$(1)/synth/rtl && mkdir -p $(BUILD)/$(1)/synth/rtl
+	cp $$(call level_rtl,$(1)) $(BUILD)/$(1)/synth/rtl/
+	$$(call synthesize,$(1),$$(addprefix $(BUILD)/$(1)/synth/rtl/,$$(notdir $$(call level_rtl,$(1)))),$(BUILD)/$(1)/synth/$(1))
+	$$(call reference,$(1),$$(addprefix $(BUILD)/$(1)/synth/rtl/,$$(notdir $$(call level_rtl,$(1)))),$(BUILD)/$(1)/synth/$(1)_reference.v)
 	grep -A3 "cells" $(BUILD)/$(1)/synth/results.rpt || true
 
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
@@ -101,6 +110,10 @@ $(BUILD)/$(1)/done/abstract: $(BUILD)/$(1)/keys/abstract.key
 	cp $$< $$@
 
 abstract-$(1): $(BUILD)/$(1)/done/abstract
+
+# Equivalence of a step's netlist with the RTL that was synthesized
+equiv-$(1): $(BUILD)/$(1)/done/$(EQUIV_STAGE)
+	$$(call prove_equivalence,$(1),$(EQUIV_STEM))
 
 # Layout picture
 $(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/done/place flow/common/picture.tcl

@@ -37,6 +37,13 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* \
 	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL* DLL*
 SYNTH_BLACKBOXES =
 
+## Equivalence
+# Scan is off, and the scan outputs that the layout stitches are tied low in the RTL
+EQUIV_CLOCKS = core_clk
+EQUIV_CONSTANTS = scan_en: 0
+EQUIV_DROP_PORTS = scan_out
+EQUIV_REMOVE_CELLS = TAPCELL*
+
 ## Floorplan
 # Outline from the cell area, for a block of four partitions at 2:1
 export CORE_UTILIZATION_TARGET = 0.63
