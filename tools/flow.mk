@@ -36,6 +36,17 @@ define synthesize
 	@grep -E '^(Warning|Error|Note: \[FLOW-04[0-9]\])' $(3).log || true
 endef
 
+# $(call reference,LEVEL,RTL FILES,OUT): the RTL written as the reference of the
+# equivalence check, without the ports that the layout drives but the RTL ties
+define reference
+	@$(SYNTH_EXE) ref --top $(1) \
+		$(foreach lib,$(call level_setting,$(1),SLOW_LIB_FILES),--lib $(lib)) \
+		$(foreach module,$(call level_setting,$(1),SYNTH_BLACKBOXES),--blackbox $(module)) \
+		$(foreach port,$(call level_setting,$(1),EQUIV_DROP_PORTS),--remove-port $(port)) \
+		-o $(3) --findings $(3).findings $(2) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	@echo "synth-$(1): reference $(3)"
+endef
+
 # $(call orfs,LEVEL): the OpenROAD flow scripts on one level, with laypnr as the engine
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
@@ -86,3 +97,40 @@ define picture
 		openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 endef
+
+# $(call prove_equivalence,LEVEL,STEM): a step's netlist against the reference of its
+# synthesis. eqcheck refuses paths through a link and inputs in its working folder, so
+# it runs in the real build folder with the inputs one folder below.
+equiv_dir = $(realpath $(BUILD))/$(1)/equiv/$(2)
+define prove_equivalence
+	@rm -rf $(call equiv_dir,$(1),$(2)) && mkdir -p $(call equiv_dir,$(1),$(2))/in
+	@cp $(BUILD)/$(1)/synth/$(1)_reference.v $(BUILD)/$(1)/synth/$(1)_reference.v.boxes $(call equiv_dir,$(1),$(2))/in/
+	$(call pnr_script,$(1),$(ROOT)/flow/common/write_netlist.tcl,netlist_$(2),NETLIST_STEM=$(2) \
+		NETLIST_OUT=$(call equiv_dir,$(1),$(2))/in/$(1)_$(2).v \
+		NETLIST_DROP_PORTS="$(call level_setting,$(1),EQUIV_DROP_PORTS)" \
+		NETLIST_REMOVE_CELLS="$(call level_setting,$(1),EQUIV_REMOVE_CELLS)")
+	@printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/$(1)_reference.v', 'in/$(1)_reference.v.boxes']" \
+		"  - ['in/$(1)_$(2).v', 'in/$(1)_reference.v.boxes']" \
+		"verilog_design1_top: '$(1)'" \
+		"verilog_design2_top: '$(1)'" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(call level_setting,$(1),SLOW_LIB_FILES)))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: [$(subst $(space),$(comma) ,$(strip $(call level_setting,$(1),EQUIV_CLOCKS)))]" \
+		"constants: {$(call level_setting,$(1),EQUIV_CONSTANTS)}" \
+		"threads: $(THREADS)" \
+		"budget_wall_s: $(EQUIV_WALL_S)" \
+		"report_json: 'report.json'" \
+		"log_file: 'eqcheck.log'" \
+		$(if $(word 2,$(call level_setting,$(1),EQUIV_CLOCKS)),"control_rule: off") \
+		> $(call equiv_dir,$(1),$(2))/job.yaml
+	@echo "equiv-$(1): $(2) against the RTL"
+	@cd $(call equiv_dir,$(1),$(2)) && $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -h "Verdict" eqcheck.out || tail -5 eqcheck.out; exit $$status
+endef
+EQUIV_WALL_S ?= 1800
+comma := ,
+space := $(subst ,, )
