@@ -10,7 +10,7 @@ Runs A and B came before the partition had views. They used a placeholder abstra
 plan's first estimate (105.1 x 172.3 um, descriptor pins on the north edge, every other pin
 on the south edge, supply pins on M6) with invented timing arcs: 450 ps of setup on the
 descriptor pins and 420 ps from the clock to the result pins. Their slacks on partition pins
-mean nothing, and they are kept for what they showed about the floorplan. Runs C and D used
+mean nothing, and they are kept for what they showed about the floorplan. Runs C to F used
 the partition's own views, written from its placed database.
 
 A: port buffers in the strip
@@ -91,6 +91,26 @@ The top's tree has to wait for views written from the partition's built tree. Th
 probably also why the views' slow second arcs exist, but it was not shown. Hold repair
 inserted 4,378 buffers and still left -199.6 ps on the result ports at the fast corner.
 
+F: result buffers under the partition pins
+------------------------------------------
+
+In run D the top's share of the failing result path was 76 ps, against 50 ps in the budget:
+the port buffer sat at the south pin, and repair added a second buffer at the partition pin
+to drive the wire across the strip. Run F moves each result port's buffer right under its
+partition pin before the setup repair (``place_repair.tcl``), so that the partition drives a
+short stub and one buffer drives the 58 um to the pin. The share fell to 55 ps::
+
+      425.0  425.0 v u_partition3/result_data[15] (mlfq_partition)
+       30.8  455.9 v output793/Y (BUFx6f_ASAP7_75t_L)
+       23.8  479.7 v result3_data[15] (out)
+              -32.7   slack (VIOLATED)
+
+The four failing endpoints are still the view's slow arc on ``result*_data[15]``. The worst
+paths inside the top are the epoch scan's 40-bit running sum (``u_epoch_scan.bin_count`` to
+``u_epoch_scan.running_sum[159]``, +30.7 ps, a carry chain of 17 cells), the epoch timer's
+limit compare (``u_epoch_timer.at_limit``, +51.0 ps) and the 32-bit saturating counters of the
+binner and the drop counts (+63.1 ps and more).
+
 Results
 -------
 
@@ -145,8 +165,16 @@ Results
      - -199.6 (after repair)
      - not kept
      - 22,973, 3,684 um2
+   * - F
+     - 10:32
+     - -32.7
+     - -130.6
+     - 4 (``result*_data[15]``)
+     - -5.9
+     - 0.099
+     - 17,985, 3,240 um2
 
-Cell counts leave out the 3,294 taps. Run A had no setup repair at placement, so its figures
+Cell counts leave out the taps. Run A had no setup repair at placement, so its figures
 show the floorplan fault and the missing repair together.
 
 Not checked
