@@ -21,26 +21,22 @@ module mlfq_flow_table
   input  logic [SET_BITS-1:0]                  write_set,
   input  logic [ENTRY_BITS-1:0]                write_word,
 
-  // P5 views of the read entries
+  // P5 views of the read entries; key, candidate and hit hold for a word without a parity error
   output logic [WAYS-1:0][31:0]                entry_count,
   output logic [WAYS-1:0][1:0]                 entry_class,
   output logic [WAYS-1:0]                      entry_valid,
   output logic [WAYS-1:0]                      entry_finished,
   output logic [WAYS-1:0]                      entry_error,
-  output logic [WAYS-1:0]                      entry_match,
-  output logic [WAYS-1:0]                      entry_expired,
-  output logic [WAYS-1:0]                      entry_aged,
-  output logic [WAYS-1:0][EPOCH_BITS-1:0]      entry_age
+  output logic [WAYS-1:0][EPOCH_BITS+2:0]      entry_key,
+  output logic [WAYS-1:0]                      entry_candidate,
+  output logic [WAYS-1:0]                      entry_hit
 );
 
-  logic [ENTRY_BITS-1:0] write_data;
   logic [WAYS-1:0][1:0][ENTRY_BITS-1:0] bank_data;
   logic [WAYS-1:0][ENTRY_BITS-1:0] read_data;
   logic [WAYS-1:0][EPOCH_BITS-1:0] age;
-
-  // The write register holds the parity flip request in the parity bit, and the parity itself is
-  // formed here, after the register, to keep a 64-bit XOR tree out of the count loop.
-  assign write_data = {write_word[ENTRY_VALID], ^write_word, write_word[ENTRY_PARITY-1:0]};
+  logic [WAYS-1:0] expired;
+  logic [WAYS-1:0][EPOCH_BITS+2:0] key;
 
   // Macros: way w, depth bank b
   for (genvar w = 0; w < WAYS; w++) begin : g_way
@@ -56,7 +52,7 @@ module mlfq_flow_table
         .read_data     (bank_data[w][b]),
         .write_enable  (write_enable),
         .write_address (write_set[WORD_BITS-1:0]),
-        .write_data    (write_data)
+        .write_data    (write_word)
       );
     end
 
@@ -70,10 +66,20 @@ module mlfq_flow_table
 
     assign read_data[w] = bank_data[w][bank_select];
 
+    // Rank the entry as it arrives
     assign age[w] = next_epoch - read_data[w][ENTRY_STAMP_LO +: EPOCH_BITS];
+    assign expired[w] = age[w] >= {1'b0, idle_epochs};
+
+    mlfq_rank_key u_key (
+      .valid    (read_data[w][ENTRY_VALID]),
+      .finished (read_data[w][ENTRY_FINISHED]),
+      .expired  (expired[w]),
+      .age      (age[w]),
+      .key      (key[w])
+    );
   end
 
-  // P5: decode and check the entries as they arrive
+  // P5: decode and check the entries
   always_ff @(posedge core_clk) begin
     for (int w = 0; w < WAYS; w++) begin
       entry_count[w] <= read_data[w][31:0];
@@ -81,10 +87,9 @@ module mlfq_flow_table
       entry_valid[w] <= read_data[w][ENTRY_VALID];
       entry_finished[w] <= read_data[w][ENTRY_FINISHED];
       entry_error[w] <= ^read_data[w];
-      entry_match[w] <= {read_data[w][ENTRY_CLASS_LO +: 2], read_data[w][ENTRY_TAG_LO +: TAG_BITS]} == {read_class, read_tag};
-      entry_expired[w] <= age[w] >= {1'b0, idle_epochs};
-      entry_aged[w] <= age[w] != '0;
-      entry_age[w] <= age[w];
+      entry_key[w] <= key[w];
+      entry_candidate[w] <= read_data[w][ENTRY_VALID] & (expired[w] | (read_data[w][ENTRY_FINISHED] & (age[w] != '0)));
+      entry_hit[w] <= read_data[w][ENTRY_VALID] & ({read_data[w][ENTRY_CLASS_LO +: 2], read_data[w][ENTRY_TAG_LO +: TAG_BITS]} == {read_class, read_tag});
     end
   end
 

@@ -26,19 +26,17 @@ module mlfq_overlay
   input  logic [WAYS-1:0]                      entry_valid,
   input  logic [WAYS-1:0]                      entry_finished,
   input  logic [WAYS-1:0]                      entry_error,
-  input  logic [WAYS-1:0]                      entry_match,
-  input  logic [WAYS-1:0]                      entry_expired,
-  input  logic [WAYS-1:0]                      entry_aged,
-  input  logic [WAYS-1:0][EPOCH_BITS-1:0]      entry_age,
+  input  logic [WAYS-1:0][EPOCH_BITS+2:0]      entry_key,
+  input  logic [WAYS-1:0]                      entry_candidate,
+  input  logic [WAYS-1:0]                      entry_hit,
 
   // write records of the ops two, three and four ahead; the ways of the
   // write register and first history record, a cycle before they move on
   input  logic [3:2][WAYS-1:0]                 record_way,
   input  logic [4:2]                           record_valid,
   input  logic [4:2]                           record_finished,
-  input  logic [4:2]                           record_expired,
-  input  logic [4:2]                           record_aged,
-  input  logic [4:2][EPOCH_BITS-1:0]           record_age,
+  input  logic [4:2][EPOCH_BITS+2:0]           record_key,
+  input  logic [4:2]                           record_candidate,
   input  logic [4:2][31:0]                     record_count,
   input  logic [4:2][1:0]                      record_class,
 
@@ -74,36 +72,22 @@ module mlfq_overlay
 
   localparam int KEY_BITS = 3 + EPOCH_BITS;
 
-  // Rank key, lower is better: parity error, invalid, finished, expired, then the oldest stamp
-  function automatic logic [KEY_BITS-1:0] rank_key(
-    input logic                  error,
-    input logic                  valid,
-    input logic                  finished,
-    input logic                  expired,
-    input logic [EPOCH_BITS-1:0] age
-  );
-    if (error) begin
-      return {3'd0, {EPOCH_BITS{1'b0}}};
-    end else if (!valid) begin
-      return {3'd1, {EPOCH_BITS{1'b0}}};
-    end else if (finished) begin
-      return {3'd2, {EPOCH_BITS{1'b0}}};
-    end else if (expired) begin
-      return {3'd3, {EPOCH_BITS{1'b0}}};
-    end
-    return {3'd4, ~age};
-  endfunction
-
   logic [2:1]                        p5_set_equal;
   logic [4:1]                        p5_key_equal;
   logic [4:3][WAYS-1:0]              p5_from_history;
   logic [4:2][WAYS-1:0]              from_record;
 
-  logic [4:2][KEY_BITS-1:0]          record_key;
-  logic [4:2]                        record_candidate;
   logic [4:2]                        record_hit;
 
-  logic [WAYS-1:0][KEY_BITS-1:0]     way_key;
+  logic [WAYS-1:0][KEY_BITS-1:0]     base_key;
+  logic [WAYS-1:0]                   base_candidate;
+  logic [WAYS-1:0]                   base_hit;
+  logic [WAYS-1:0]                   base_final;
+  logic [WAYS-1:0]                   base_finished;
+  logic [WAYS-1:0]                   base_error;
+  logic [WAYS-1:0][31:0]             base_count;
+  logic [WAYS-1:0][1:0]              base_class;
+
   logic [WAYS-1:0]                   way_candidate;
   logic [WAYS-1:0]                   way_hit;
   logic [WAYS-1:0]                   way_final;
@@ -141,37 +125,58 @@ module mlfq_overlay
   assign from_record[3] = p5_from_history[3];
   assign from_record[4] = p5_from_history[4];
 
-  // Record views, shared by every way
+  // Record hits, shared by every way
   always_comb begin
     for (int d = 2; d <= 4; d++) begin
-      record_key[d] = rank_key(1'b0, record_valid[d], record_finished[d], record_expired[d], record_age[d]);
-      record_candidate[d] = record_valid[d] & (record_expired[d] | (record_finished[d] & record_aged[d]));
       record_hit[d] = record_valid[d] & p5_key_equal[d];
     end
   end
 
-  // Overlay the records on the read entries, oldest first
+  // Overlay the two history records on the read entries, older first
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      way_key[w] = rank_key(entry_error[w], entry_valid[w], entry_finished[w], entry_expired[w], entry_age[w]);
-      way_candidate[w] = entry_error[w] | (entry_valid[w] & (entry_expired[w] | (entry_finished[w] & entry_aged[w])));
-      way_hit[w] = entry_valid[w] & ~entry_error[w] & entry_match[w];
-      way_final[w] = entry_valid[w] & ~entry_error[w];
-      way_finished[w] = entry_finished[w];
-      way_error[w] = entry_error[w];
-      way_count[w] = entry_count[w];
-      way_class[w] = entry_class[w];
-      for (int d = 4; d >= 2; d--) begin
+      base_key[w] = entry_error[w] ? '0 : entry_key[w];
+      base_candidate[w] = entry_error[w] | entry_candidate[w];
+      base_hit[w] = ~entry_error[w] & entry_hit[w];
+      base_final[w] = entry_valid[w] & ~entry_error[w];
+      base_finished[w] = entry_finished[w];
+      base_error[w] = entry_error[w];
+      base_count[w] = entry_count[w];
+      base_class[w] = entry_class[w];
+      for (int d = 4; d >= 3; d--) begin
         if (from_record[d][w]) begin
-          way_key[w] = record_key[d];
-          way_candidate[w] = record_candidate[d];
-          way_hit[w] = record_hit[d];
-          way_final[w] = record_valid[d];
-          way_finished[w] = record_finished[d];
-          way_error[w] = 1'b0;
-          way_count[w] = record_count[d];
-          way_class[w] = record_class[d];
+          base_key[w] = record_key[d];
+          base_candidate[w] = record_candidate[d];
+          base_hit[w] = record_hit[d];
+          base_final[w] = record_valid[d];
+          base_finished[w] = record_finished[d];
+          base_error[w] = 1'b0;
+          base_count[w] = record_count[d];
+          base_class[w] = record_class[d];
         end
+      end
+    end
+  end
+
+  // Overlay the write register's record last, as late as its way is known
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (from_record[2][w]) begin
+        way_candidate[w] = record_candidate[2];
+        way_hit[w] = record_hit[2];
+        way_final[w] = record_valid[2];
+        way_finished[w] = record_finished[2];
+        way_error[w] = 1'b0;
+        way_count[w] = record_count[2];
+        way_class[w] = record_class[2];
+      end else begin
+        way_candidate[w] = base_candidate[w];
+        way_hit[w] = base_hit[w];
+        way_final[w] = base_final[w];
+        way_finished[w] = base_finished[w];
+        way_error[w] = base_error[w];
+        way_count[w] = base_count[w];
+        way_class[w] = base_class[w];
       end
     end
   end
@@ -180,10 +185,12 @@ module mlfq_overlay
   mlfq_victim_rank #(
     .KEY_BITS (KEY_BITS)
   ) u_rank (
-    .key    (way_key),
-    .start  (rank_start),
-    .best   (best),
-    .second (second)
+    .key           (base_key),
+    .record_key    (record_key[2]),
+    .record_select (from_record[2]),
+    .start         (rank_start),
+    .best          (best),
+    .second        (second)
   );
 
   // Lowest sweep candidate

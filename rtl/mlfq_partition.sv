@@ -72,17 +72,15 @@ module mlfq_partition
   logic [WAYS-1:0]                      entry_valid;
   logic [WAYS-1:0]                      entry_finished;
   logic [WAYS-1:0]                      entry_error;
-  logic [WAYS-1:0]                      entry_match;
-  logic [WAYS-1:0]                      entry_expired;
-  logic [WAYS-1:0]                      entry_aged;
-  logic [WAYS-1:0][EPOCH_BITS-1:0]      entry_age;
+  logic [WAYS-1:0][EPOCH_BITS+2:0]      entry_key;
+  logic [WAYS-1:0]                      entry_candidate;
+  logic [WAYS-1:0]                      entry_hit;
 
   logic [3:2][WAYS-1:0]                 record_way;
   logic [4:2]                           record_valid;
   logic [4:2]                           record_finished;
-  logic [4:2]                           record_expired;
-  logic [4:2]                           record_aged;
-  logic [4:2][EPOCH_BITS-1:0]           record_age;
+  logic [4:2][EPOCH_BITS+2:0]           record_key;
+  logic [4:2]                           record_candidate;
   logic [4:2][31:0]                     record_count;
   logic [4:2][1:0]                      record_class;
 
@@ -161,57 +159,56 @@ module mlfq_partition
   );
 
   mlfq_intake u_intake (
-    .core_clk      (core_clk),
-    .reset_n       (reset_n),
-    .desc_valid    (desc_valid),
-    .desc_data     (desc_data),
-    .ready         (stat_ready),
-    .sweep_enable  (sweep_enable),
-    .sweep_set     (sweep_set),
-    .p6_sweep      (p6_sweep),
-    .p6_set        (p6_set),
-    .p6_tag        (p6_tag),
-    .p6_class      (p6_class),
-    .p7_set        (write_set),
-    .p7_tag        (write_word[ENTRY_TAG_LO +: TAG_BITS]),
-    .p7_class      (write_word[ENTRY_CLASS_LO +: 2]),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .p4_tag        (p4_tag),
-    .p4_class      (p4_class),
-    .p4_set_equal  (p4_set_equal),
-    .p4_key_equal  (p4_key_equal),
-    .p5_packet     (p5_packet),
-    .p5_sweep      (p5_sweep),
-    .p5_set        (p5_set),
-    .p5_tag        (p5_tag),
-    .p5_class      (p5_class),
-    .p5_length     (p5_length),
-    .p5_closing    (p5_closing),
-    .p5_handle     (p5_handle)
+    .core_clk     (core_clk),
+    .reset_n      (reset_n),
+    .desc_valid   (desc_valid),
+    .desc_data    (desc_data),
+    .ready        (stat_ready),
+    .sweep_enable (sweep_enable),
+    .sweep_set    (sweep_set),
+    .p6_sweep     (p6_sweep),
+    .p6_set       (p6_set),
+    .p6_tag       (p6_tag),
+    .p6_class     (p6_class),
+    .p7_set       (write_set),
+    .p7_tag       (write_word[ENTRY_TAG_LO +: TAG_BITS]),
+    .p7_class     (write_word[ENTRY_CLASS_LO +: 2]),
+    .read_enable  (read_enable),
+    .read_address (read_address),
+    .p4_tag       (p4_tag),
+    .p4_class     (p4_class),
+    .p4_set_equal (p4_set_equal),
+    .p4_key_equal (p4_key_equal),
+    .p5_packet    (p5_packet),
+    .p5_sweep     (p5_sweep),
+    .p5_set       (p5_set),
+    .p5_tag       (p5_tag),
+    .p5_class     (p5_class),
+    .p5_length    (p5_length),
+    .p5_closing   (p5_closing),
+    .p5_handle    (p5_handle)
   );
 
   mlfq_flow_table u_table (
-    .core_clk       (core_clk),
-    .read_enable    (read_enable),
-    .read_address   (read_address),
-    .read_tag       (p4_tag),
-    .read_class     (p4_class),
-    .next_epoch     (next_epoch),
-    .idle_epochs    (idle_epochs),
-    .write_all      (write_all),
-    .write_way      (write_way),
-    .write_set      (write_set),
-    .write_word     (write_word),
-    .entry_count    (entry_count),
-    .entry_class    (entry_class),
-    .entry_valid    (entry_valid),
-    .entry_finished (entry_finished),
-    .entry_error    (entry_error),
-    .entry_match    (entry_match),
-    .entry_expired  (entry_expired),
-    .entry_aged     (entry_aged),
-    .entry_age      (entry_age)
+    .core_clk        (core_clk),
+    .read_enable     (read_enable),
+    .read_address    (read_address),
+    .read_tag        (p4_tag),
+    .read_class      (p4_class),
+    .next_epoch      (next_epoch),
+    .idle_epochs     (idle_epochs),
+    .write_all       (write_all),
+    .write_way       (write_way),
+    .write_set       (write_set),
+    .write_word      (write_word),
+    .entry_count     (entry_count),
+    .entry_class     (entry_class),
+    .entry_valid     (entry_valid),
+    .entry_finished  (entry_finished),
+    .entry_error     (entry_error),
+    .entry_key       (entry_key),
+    .entry_candidate (entry_candidate),
+    .entry_hit       (entry_hit)
   );
 
   mlfq_overlay u_overlay (
@@ -234,16 +231,14 @@ module mlfq_partition
     .entry_valid        (entry_valid),
     .entry_finished     (entry_finished),
     .entry_error        (entry_error),
-    .entry_match        (entry_match),
-    .entry_expired      (entry_expired),
-    .entry_aged         (entry_aged),
-    .entry_age          (entry_age),
+    .entry_key          (entry_key),
+    .entry_candidate    (entry_candidate),
+    .entry_hit          (entry_hit),
     .record_way         (record_way),
     .record_valid       (record_valid),
     .record_finished    (record_finished),
-    .record_expired     (record_expired),
-    .record_aged        (record_aged),
-    .record_age         (record_age),
+    .record_key         (record_key),
+    .record_candidate   (record_candidate),
     .record_count       (record_count),
     .record_class       (record_class),
     .p6_packet          (p6_packet),
@@ -318,9 +313,8 @@ module mlfq_partition
     .record_way         (record_way),
     .record_valid       (record_valid),
     .record_finished    (record_finished),
-    .record_expired     (record_expired),
-    .record_aged        (record_aged),
-    .record_age         (record_age),
+    .record_key         (record_key),
+    .record_candidate   (record_candidate),
     .record_count       (record_count),
     .record_class       (record_class),
     .p7_packet          (p7_packet),

@@ -52,9 +52,8 @@ module mlfq_update
   output logic [3:2][WAYS-1:0]                 record_way,
   output logic [4:2]                           record_valid,
   output logic [4:2]                           record_finished,
-  output logic [4:2]                           record_expired,
-  output logic [4:2]                           record_aged,
-  output logic [4:2][EPOCH_BITS-1:0]           record_age,
+  output logic [4:2][EPOCH_BITS+2:0]           record_key,
+  output logic [4:2]                           record_candidate,
   output logic [4:2][31:0]                     record_count,
   output logic [4:2][1:0]                      record_class,
 
@@ -93,9 +92,17 @@ module mlfq_update
 
   logic [31:0]               old_count;
   logic [LENGTH_BITS-1:0]    length;
-  logic [31:0]               sum;
+  logic                      carry_low;
+  logic [LENGTH_BITS-1:0]    sum_low;
+  logic [31-LENGTH_BITS:0]   high_same;
+  logic [31-LENGTH_BITS:0]   high_next;
+  logic                      carry_high;
+  logic [31-LENGTH_BITS:0]   sum_high;
+  logic                      high_parity;
   logic                      carry;
   logic [31:0]               new_count;
+  logic                      count_parity;
+  logic                      field_parity;
   logic                      finished;
   logic [WAYS-1:0]           packet_way;
 
@@ -116,9 +123,10 @@ module mlfq_update
   logic [ENTRY_BITS-1:0]     word_next;
   logic [WAYS-1:0]           way_next;
   logic [EPOCH_BITS-1:0]     write_age_next;
-  logic [EPOCH_BITS-1:0]     write_age;
-  logic                      write_expired;
-  logic                      write_aged;
+  logic                      write_expired_next;
+  logic [EPOCH_BITS+2:0]     write_key_next;
+  logic [EPOCH_BITS+2:0]     write_key;
+  logic                      write_candidate;
 
   logic [WAYS-1:0]           history_way;
   logic                      history_valid;
@@ -127,18 +135,20 @@ module mlfq_update
   logic [1:0]                history_class;
   logic [EPOCH_BITS-1:0]     history_stamp;
   logic [EPOCH_BITS-1:0]     history_age_next;
-  logic [EPOCH_BITS-1:0]     history_age;
-  logic                      history_expired;
-  logic                      history_aged;
+  logic                      history_expired_next;
+  logic [EPOCH_BITS+2:0]     history_key_next;
+  logic [EPOCH_BITS+2:0]     history_key;
+  logic                      history_candidate;
 
   logic                      oldest_valid;
   logic                      oldest_finished;
   logic [31:0]               oldest_count;
   logic [1:0]                oldest_class;
   logic [EPOCH_BITS-1:0]     oldest_age_next;
-  logic [EPOCH_BITS-1:0]     oldest_age;
-  logic                      oldest_expired;
-  logic                      oldest_aged;
+  logic                      oldest_expired_next;
+  logic [EPOCH_BITS+2:0]     oldest_key_next;
+  logic [EPOCH_BITS+2:0]     oldest_key;
+  logic                      oldest_candidate;
 
   // Write of the op one ahead, when it landed in this op's set
   assign wrote = p6_same_set ? write_way : '0;
@@ -164,10 +174,22 @@ module mlfq_update
   // Count loop: forward the entry of the op ahead, add the length, saturate
   assign old_count = p6_same_key ? previous_count : p6_target_count & {32{use_target}};
   assign length = p6_packet ? p6_length : '0;
-  assign {carry, sum} = {1'b0, old_count} + {{(33 - LENGTH_BITS){1'b0}}, length};
-  assign new_count = carry ? '1 : sum;
+
+  // Add the length to the low bits, and form the high bits and their parity both ways meanwhile,
+  // so that the stored parity needs no XOR tree behind the adder
+  assign {carry_low, sum_low} = {1'b0, old_count[LENGTH_BITS-1:0]} + {1'b0, length};
+  assign high_same = old_count[31:LENGTH_BITS];
+  assign {carry_high, high_next} = {1'b0, high_same} + 1'b1;
+  assign sum_high = carry_low ? high_next : high_same;
+  assign high_parity = carry_low ? ^high_next : ^high_same;
+  assign carry = carry_low & carry_high;
+
+  // Saturate; the all-ones count has even parity
+  assign new_count = carry ? '1 : {sum_high, sum_low};
+  assign count_parity = ~carry & (high_parity ^ (^sum_low));
 
   assign finished = p6_packet & ((p6_same_key & previous_finished) | (use_target & p6_target_finished) | p6_closing);
+  assign field_parity = p6_packet & (~(^{p6_tag, p6_class, p6_epoch}) ^ inject_armed);
 
   always_comb begin
     if (p6_same_key) begin
@@ -193,7 +215,7 @@ module mlfq_update
 
   assign table_error = |(p6_error_ways & ~wrote);
 
-  // New entry, or the all-zero word of a sweep; the parity bit carries the flip request
+  // New entry, or the all-zero word of a sweep
   always_comb begin
     word_next = '0;
     word_next[31:0] = new_count;
@@ -201,7 +223,7 @@ module mlfq_update
     word_next[ENTRY_CLASS_LO +: 2] = p6_packet ? p6_class : '0;
     word_next[ENTRY_STAMP_LO +: EPOCH_BITS] = p6_packet ? p6_epoch : '0;
     word_next[ENTRY_FINISHED] = finished;
-    word_next[ENTRY_PARITY] = p6_packet & inject_armed;
+    word_next[ENTRY_PARITY] = count_parity ^ field_parity ^ finished;
     word_next[ENTRY_VALID] = p6_packet;
   end
 
@@ -260,10 +282,37 @@ module mlfq_update
     end
   end
 
-  // Record views for the next cycle's overlay: the write register and two history records
+  // Rank the write register and the two history records ahead for the next cycle's overlay
   assign write_age_next = next_epoch - p6_epoch;
   assign history_age_next = next_epoch - previous_stamp;
   assign oldest_age_next = next_epoch - history_stamp;
+  assign write_expired_next = write_age_next >= {1'b0, idle_epochs};
+  assign history_expired_next = history_age_next >= {1'b0, idle_epochs};
+  assign oldest_expired_next = oldest_age_next >= {1'b0, idle_epochs};
+
+  mlfq_rank_key u_write_key (
+    .valid    (p6_packet),
+    .finished (finished),
+    .expired  (write_expired_next),
+    .age      (write_age_next),
+    .key      (write_key_next)
+  );
+
+  mlfq_rank_key u_history_key (
+    .valid    (previous_valid),
+    .finished (previous_finished),
+    .expired  (history_expired_next),
+    .age      (history_age_next),
+    .key      (history_key_next)
+  );
+
+  mlfq_rank_key u_oldest_key (
+    .valid    (history_valid),
+    .finished (history_finished),
+    .expired  (oldest_expired_next),
+    .age      (oldest_age_next),
+    .key      (oldest_key_next)
+  );
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -274,34 +323,30 @@ module mlfq_update
   end
 
   always_ff @(posedge core_clk) begin
-    write_age <= write_age_next;
-    write_expired <= write_age_next >= {1'b0, idle_epochs};
-    write_aged <= write_age_next != '0;
+    write_key <= write_key_next;
+    write_candidate <= p6_packet & (write_expired_next | (finished & (write_age_next != '0)));
 
     history_valid <= previous_valid;
     history_finished <= previous_finished;
     history_count <= previous_count;
     history_class <= previous_class;
     history_stamp <= previous_stamp;
-    history_age <= history_age_next;
-    history_expired <= history_age_next >= {1'b0, idle_epochs};
-    history_aged <= history_age_next != '0;
+    history_key <= history_key_next;
+    history_candidate <= previous_valid & (history_expired_next | (previous_finished & (history_age_next != '0)));
 
     oldest_valid <= history_valid;
     oldest_finished <= history_finished;
     oldest_count <= history_count;
     oldest_class <= history_class;
-    oldest_age <= oldest_age_next;
-    oldest_expired <= oldest_age_next >= {1'b0, idle_epochs};
-    oldest_aged <= oldest_age_next != '0;
+    oldest_key <= oldest_key_next;
+    oldest_candidate <= history_valid & (oldest_expired_next | (history_finished & (oldest_age_next != '0)));
   end
 
   assign record_way = {history_way, write_way};
   assign record_valid = {oldest_valid, history_valid, previous_valid};
   assign record_finished = {oldest_finished, history_finished, previous_finished};
-  assign record_expired = {oldest_expired, history_expired, write_expired};
-  assign record_aged = {oldest_aged, history_aged, write_aged};
-  assign record_age = {oldest_age, history_age, write_age};
+  assign record_key = {oldest_key, history_key, write_key};
+  assign record_candidate = {oldest_candidate, history_candidate, write_candidate};
   assign record_count = {oldest_count, history_count, previous_count};
   assign record_class = {oldest_class, history_class, previous_class};
 
