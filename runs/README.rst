@@ -133,6 +133,16 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0.099
      - not routed
      - 449.2 x 231.1 um die, 3,240 um2 of cells
+   * - `mlfq_demoter_placement`_ G
+     - top
+     - 10
+     - placement
+     - -105.4
+     - -420.9
+     - -4.5
+     - 0.099
+     - not routed
+     - 449.2 x 231.1 um die, 3,240 um2 of cells
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst

@@ -111,6 +111,23 @@ paths inside the top are the epoch scan's 40-bit running sum (``u_epoch_scan.bin
 limit compare (``u_epoch_timer.at_limit``, +51.0 ps) and the 32-bit saturating counters of the
 binner and the drop counts (+63.1 ps and more).
 
+G: a lower placement density
+----------------------------
+
+A global route of run F's placement (not through make) left 33 gcell edges over capacity,
+one or two tracks each, on M2, M4 and M6. They lay in the strip just above and beside the
+SRAM pairs, where the placer had packed the binner and scan logic around the SRAM pins at a
+density of 0.60. A strip gap of 14 um in place of 10 left the count at 33, so the gap went
+back to 10 um. ``PLACE_DENSITY`` 0.45 spread that logic and halved the overflow, to 16 edges,
+for 5.6 ps on the worst path inside the top (the running sum, now +25.1 ps)::
+
+    [INFO GRT-9038] Overflow: 16 tracks on 16 gcell edges, 0 edges short of tracks.
+
+The partition's views were written again at 10:43 for this run, and this time
+``result_data[19]`` had the slow second arc (460 ps beside 172 ps), where the partition's own
+database gives 295 ps. Its P12 flop also starts a long scan hop (16.8 fF on its output).
+The four ``result*_data[19]`` ports fail by 105 ps, and every other endpoint meets.
+
 Results
 -------
 
@@ -173,6 +190,14 @@ Results
      - -5.9
      - 0.099
      - 17,985, 3,240 um2
+   * - G
+     - 10:43
+     - -105.4
+     - -420.9
+     - 4 (``result*_data[19]``)
+     - -4.5
+     - 0.099
+     - 17,934, 3,240 um2
 
 Cell counts leave out the taps. Run A had no setup repair at placement, so its figures
 show the floorplan fault and the missing repair together.
@@ -182,4 +207,5 @@ Not checked
 
 No clock tree has been built on views that come from the partition's own tree, so the port
 budgets with the insertion offset and hold are not judged yet. The partition's fast view was
-not read arc by arc. Routing, overflow after global routing, DRC and IR drop are not run yet.
+not read arc by arc. Global routing was tried outside make (runs F and G), and detailed
+routing, DRC and IR drop are not run yet.

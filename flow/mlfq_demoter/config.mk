@@ -57,7 +57,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 
 ## Placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_scan.tcl
 export SCAN_CHAIN_LIMIT = 1200
 export TNS_END_PERCENT = 100
