@@ -8,10 +8,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Scan is off in functional use, so the scan enable and the test mode (which also
-# forces the internal reset inactive) are tied low here and timed in the shift mode.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+# Scan held off. The layout flow sets FLOW_SCAN_FREE to leave both ports free, so that
+# the scan enable gets a buffer tree and the shift paths get hold repair.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    # Scan is off in functional use: the enable is low, and shift paths are timed in the shift mode.
+    set_case_analysis 0 [get_ports scan_en]
+    # Test mode is off in functional use, so the internal reset follows core_rst_n.
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay

@@ -9,7 +9,9 @@ set stem $::env(ABSTRACT_SOURCE)
 set design $::env(DESIGN_NAME)
 set out $::env(ABSTRACT_DIR)
 
-# Load the step with this corner's views alone and the constraints without drivers
+# Load the step with this corner's views alone and the constraints without drivers, in
+# the functional mode with scan held off
+unset -nocomplain ::env(FLOW_SCAN_FREE)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stem.odb
 read_sdc $::env(ABSTRACT_SDC)

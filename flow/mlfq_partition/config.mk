@@ -7,9 +7,11 @@ export PLATFORM_DIR ?= $(BUILD_DIR)/platform/asap7
 HERE := $(PROJECT_ROOT)/flow/mlfq_partition
 COMMON := $(PROJECT_ROOT)/flow/common
 
-# Netlist and constraints
+# Netlist and constraints. The layout leaves the scan ports free of the functional
+# case analysis, so that the scan enable is buffered and shift paths are repaired.
 export VERILOG_FILES = $(BUILD_DIR)/mlfq_partition/synth/mlfq_partition.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/mlfq_partition_func.sdc
+export FLOW_SCAN_FREE = 1
 
 # LVT first, since it gives the flops and the clock buffers
 export ASAP7_USE_VT = LVT RVT SLVT
