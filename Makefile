@@ -23,17 +23,23 @@ WITHDRAWN_MACROS := fakeregfile_128x64
 
 KEY := flow/common/key.sh
 
+# Stage that makes a step's database
+stage_of = $(if $(filter 1_% 2_%,$(1)),floorplan,$(if $(filter 4_%,$(1)),cts,place))
+
 # RTL files of a level, below its top, without its black boxes
 level_rtl = $(shell flow/common/rtl_files.py $(1) --rtl $(RTL_DIR) \
 	$(foreach module,$(call level_setting,$(1),SYNTH_BLACKBOXES),--blackbox $(module)))
 
+# Step that make timing-LEVEL reports on
+REPORT_STEM ?= 3_place
+
 # Step whose netlist the equivalence check takes: 3_place, or 1_synth once floorplanned
 EQUIV_STEM ?= 3_place
-EQUIV_STAGE := $(if $(filter 1_% 2_%,$(EQUIV_STEM)),floorplan,place)
+EQUIV_STAGE := $(call stage_of,$(EQUIV_STEM))
 
-# Database that the views are written from: 3_place, or 2_floorplan for an early start
+# Database that the views are written from: 3_place, 4_cts, or 2_floorplan for an early start
 ABSTRACT_SOURCE ?= 3_place
-ABSTRACT_STAGE := $(if $(filter 2_%,$(ABSTRACT_SOURCE)),floorplan,place)
+ABSTRACT_STAGE := $(call stage_of,$(ABSTRACT_SOURCE))
 results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 
 include tools/flow.mk
@@ -51,7 +57,7 @@ $(PLATFORM_DIR)/.ready: $(BUILD)/keys/platform.key
 	cp $< $@
 
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) picture-$(1) timing-$(1) equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) abstract-$(1) picture-$(1) timing-$(1) equiv-$(1)
 
 # Synthesis, from a copy of the RTL that the equivalence reference is also written from
 $(BUILD)/$(1)/keys/synth.key: FORCE $(PLATFORM_DIR)/.ready
@@ -97,7 +103,21 @@ $(BUILD)/$(1)/done/place: $(BUILD)/$(1)/keys/place.key
 place-$(1): $(BUILD)/$(1)/done/place
 
 timing-$(1):
-	$$(call pnr_script,$(1),$(ROOT)/flow/common/report_timing.tcl,3_place_timing,REPORT_STEM=3_place)
+	$$(call pnr_script,$(1),$(ROOT)/flow/common/report_timing.tcl,$(REPORT_STEM)_timing,REPORT_STEM=$(REPORT_STEM))
+
+# Clock tree, with the constraints read again on the built tree before repair
+$(BUILD)/$(1)/keys/cts.key: FORCE $(BUILD)/$(1)/done/place
+	@$(KEY) $$@ $(BUILD)/$(1)/done/place flow/$(1)/config.mk@Design,Clock\ tree \
+		$$(wildcard flow/$(1)/cts*.tcl)
+
+$(BUILD)/$(1)/done/cts: $(BUILD)/$(1)/keys/cts.key
+	@echo "cts-$(1): clock tree"
+	$$(call orfs_stage,$(1),cts,4)
+	$$(call pnr_script,$(1),$(ROOT)/flow/common/write_def.tcl,4_cts_def,DEF_STEM=4_cts)
+	$$(call pnr_script,$(1),$(ROOT)/flow/common/report_timing.tcl,4_cts_timing,REPORT_STEM=4_cts)
+	cp $$< $$@
+
+cts-$(1): $(BUILD)/$(1)/done/cts
 
 # Views for the level above, one corner per session
 $(BUILD)/$(1)/keys/abstract.key: FORCE $(BUILD)/$(1)/done/$(ABSTRACT_STAGE)
