@@ -41,7 +41,8 @@ module mlfq_partition_control
   logic [4:0]            idle_epochs_q;
   logic [WORD_BITS:0]    init_count;
 
-  // Input registers; those that act on state are reset, the rest are not used before stat_ready
+  // Input registers. Those that change state are reset, and the rest are not read before
+  // stat_ready.
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       thr_valid_q <= 1'b0;
