@@ -26,6 +26,35 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# descriptor, result and register ports keep their budgets in shift mode
+[[timing.port]]
+name = "desc*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "result*"
+modes = ["shift"]
+output_ns = [0.0, 0.475]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# clocks, resets and scan controls
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 # histogram SRAMs
 [[macro]]
 name = "fakeram7_256x32"
