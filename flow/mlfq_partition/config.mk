@@ -87,3 +87,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HERE)/cts.tcl
 export FUNCTIONAL_SDC = $(PROJECT_ROOT)/constraints/mlfq_partition_func.sdc
 export HOLD_SLACK_MARGIN = 10
+
+# Skew inside the partition, in ps, within the specification's 60 ps
+CTS_SKEW_LIMIT = 50
