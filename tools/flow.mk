@@ -57,7 +57,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v \
 	NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(call level_setting,$(1),FLOW_DONT_USE)"
+	DONT_USE_CELLS="$(call level_setting,$(1),FLOW_DONT_USE)" \
+	$(call cts_args,$(1))
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The flags
+# replace the flow's own, so those are given again.
+cts_args = $(if $(call level_setting,$(1),CTS_SKEW_LIMIT),\
+	CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(call level_setting,$(1),CTS_SKEW_LIMIT)")
 
 # $(call orfs_stage,LEVEL,TARGETS,FIRST RESULT): run flow targets afresh from one step
 # on. Results before that step are marked old, so that file dates never redo them.
