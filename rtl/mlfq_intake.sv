@@ -194,4 +194,11 @@ module mlfq_intake
   assign p5_closing = p5_op.closing;
   assign p5_handle = p5_op.handle;
 
+  // Check that the pointer held still while the sweep took its set
+  always_ff @(posedge core_clk) begin
+    if (reset_n && p2_sweep) begin
+      assert (p2_op.set == sweep_set);
+    end
+  end
+
 endmodule
