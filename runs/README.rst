@@ -7,7 +7,8 @@ worst paths, the cause and the change that followed. You can repeat a partition 
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, 10% on the
 register files, and 30 ps setup and 8 ps hold uncertainty. Before the clock tree it rests on
-placement parasitics and ideal clocks, and hold is shown before any hold repair. Overflow is
+placement parasitics and ideal clocks, and hold is shown before any hold repair. After it
+the clock is propagated and hold has been repaired. Overflow is
 that of global placement until a level is routed, and the DRC count is the router's.
 
 .. list-table::
@@ -146,4 +147,5 @@ that of global placement until a level is routed, and the DRC count is the route
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
+.. _mlfq_partition_clock_tree: mlfq_partition_clock_tree.rst
 .. _mlfq_demoter_placement: mlfq_demoter_placement.rst

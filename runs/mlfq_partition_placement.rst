@@ -8,7 +8,8 @@ functional constraints. The aim was a worst setup slack no worse than -48 ps (5%
 952 ps period).
 
 Runs A to C used the RTL of commit 7c2bf5e at ``WAYS = 8``. Run D used commit 042657a at
-``WAYS = 10``.
+``WAYS = 10``, and run E the partition RTL of commit 5ba51cc (12,128 cells, 3,399
+registers after synthesis).
 
 Hash stage (runs A to C)
 ------------------------
@@ -49,6 +50,24 @@ to spare, and the register file write data follows at 52.6 ps::
 Hold misses by 3.4 ps at the fast corner from ``scan_in`` to the first flop of a chain, on an
 ideal clock and before hold repair.
 
+Scan enable tree (run E)
+------------------------
+
+After run D the scan enable still drove all 3,405 scan flops and clock gates directly. The
+functional constraints hold it at 0 by case analysis, and the placement repair leaves a
+constant net alone. The layout flow now sets ``FLOW_SCAN_FREE``, which leaves the scan
+ports free of that case analysis (sign-off still reads it), so the repair built a tree of
+buffers on the enable, and the shift paths from each flop to the next are timed for hold.
+Setup improved to 56.9 ps, and hold before repair fell to -15.7 ps on the shift paths.
+The worst setup path runs from the P5 history match to the P6 second-best rank::
+
+    Startpoint: u_overlay.p5_from_history[7]$_DFF_P_
+    Endpoint: u_overlay.p6_second_class[0]$_DFF_P_
+                 56.9   slack (MET)
+
+The floorplan check (``scripts/check_floorplan.py``) passes all 15 items on this
+placement, with 65.4% utilization by its count of the rows.
+
 ===  =====  ==========================  ==============  =========  ========  ======
 Run  WAYS   Change                      Setup WNS (ps)  TNS (ps)   Cells     SLVT
 ===  =====  ==========================  ==============  =========  ========  ======
@@ -56,16 +75,19 @@ A    8      first run                   -78.7           -1998      13,658    18.
 B    8      barred cells in the repair  -79.5           -1986      13,581    15.8%
 C    8      synthesis at high effort    +5.6            0          13,297    17.9%
 D    10     hash as XOR trees           +46.1           0          14,055    8.1%
+E    10     scan enable left free       +56.9           0          14,877    6.9%
 ===  =====  ==========================  ==============  =========  ========  ======
 
-Cells are standard cells after placement, without taps and macros. The picture of run D is
-``mlfq_partition_placed.png``, drawn by ``make picture-mlfq_partition``.
+Cells are standard cells after placement, without taps and macros. The picture of run E is
+``mlfq_partition_placed.png``, drawn by ``make picture-mlfq_partition``. The placed netlist
+of run E is proven equal to the RTL with the scan enable held at 0 (``make
+equiv-mlfq_partition``).
 
 What was not checked
 --------------------
 
 The runs stop at placement: no clock tree, routing, extraction or DRC. Overflow and hold of
-runs A and B were not kept. An early sign-off run on the DEF of run D (``signoff run
+runs A and B were not kept. An early sign-off run on the DEF of run E (``signoff run
 signoff/mlfq_partition.toml --early``) passed lock, placement (taps), exceptions and
 constrained, and failed sdc: the constraints give a driver to ``core_clk``, functional
 budgets to the scan ports, and budgets to the functional ports in shift mode, for which the
