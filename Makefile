@@ -1,11 +1,4 @@
 # Kumara-MLFQ implementation flow
-#
-# make setup | synth-LEVEL | floorplan-LEVEL | place-LEVEL | abstract-LEVEL | picture-LEVEL
-# Each level reads flow/LEVEL/config.mk, its scripts in flow/LEVEL/ and
-# constraints/LEVEL_func.sdc. A stage is redone when the content of its inputs
-# changes: settings under a "## Stage" heading of config.mk, flow/LEVEL/place*.tcl for
-# placement, cts*.tcl and route*.tcl for later steps, and the other flow/LEVEL/*.tcl
-# for the floorplan.
 
 SHELL := /bin/bash
 ROOT := $(CURDIR)
@@ -56,6 +49,11 @@ $(PLATFORM_DIR)/.ready: $(BUILD)/keys/platform.key
 	flow/common/platform.sh $(PLATFORM_SOURCE) $(PLATFORM_DIR) $(WITHDRAWN_MACROS)
 	cp $< $@
 
+# Each level reads flow/LEVEL/config.mk, its scripts in flow/LEVEL/ and
+# constraints/LEVEL_func.sdc. A stage is redone when the content of its inputs changes,
+# which content keys tell make, since a fresh checkout has new dates. Settings count by
+# their "## Stage" heading in config.mk, flow/LEVEL/place*.tcl for placement,
+# cts*.tcl and route*.tcl for later steps, and the other flow/LEVEL/*.tcl for the floorplan.
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) abstract-$(1) picture-$(1) timing-$(1) equiv-$(1)
 

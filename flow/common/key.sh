@@ -1,12 +1,12 @@
 #!/bin/sh
 # Content key of a stage's inputs
-#
-# key.sh KEY INPUT...
-# An input is a file, a folder (every file below it), FILE@Heading,Heading for the
-# lines of a make file under those "## Heading" lines, or =TEXT for a setting. KEY is rewritten only when the
-# content changes, so its date tells make whether the stage is out of date.
 set -eu
 
+if [ $# -lt 2 ]; then
+    echo "usage: key.sh KEY INPUT..." >&2
+    echo "  INPUT is a file, a folder, FILE@Heading,Heading (lines under '## Heading') or =TEXT" >&2
+    exit 2
+fi
 key=$1
 shift
 
@@ -45,10 +45,11 @@ for input in "$@"; do
     [ -e "${input%@*}" ] || { echo "key: missing input ${input%@*}" >&2; exit 1; }
 done
 
+# Write the key, and keep the old file and its date when nothing changed, so that
+# make sees the stage as up to date
 mkdir -p "$(dirname "$key")"
 digest "$@" | sha1sum | cut -d' ' -f1 >"$key.new"
 
-# Keep the old file, and its date, when nothing changed
 if [ -f "$key" ] && cmp -s "$key" "$key.new"; then
     rm -f "$key.new"
 else

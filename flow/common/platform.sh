@@ -1,11 +1,11 @@
 #!/bin/sh
 # Run-time copy of the ASAP7 platform
-#
-# platform.sh SOURCE TARGET WITHDRAWN...
-# Copies the platform folder and takes out every view of each withdrawn macro (LEF,
-# Liberty, GDS, Verilog) and every line that names one, then checks that none is left.
 set -eu
 
+if [ $# -lt 3 ]; then
+    echo "usage: platform.sh SOURCE TARGET WITHDRAWN_MACRO..." >&2
+    exit 2
+fi
 source=$1
 target=$2
 shift 2
