@@ -1,7 +1,4 @@
 # Tool commands of the implementation flow
-#
-# Synthesis runs in gatesyn, placement and routing in laypnr on the OpenROAD flow
-# scripts, and equivalence in eqcheck. The Makefile calls the macros below.
 
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr

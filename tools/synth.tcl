@@ -1,7 +1,6 @@
 # Synthesis of one level
-#
-# Run by tools/flow.mk, which passes the design through SYNTH_* variables in the environment.
 
+# Take the design from the SYNTH_* variables of the make include
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
 set_thread_count $::env(SYNTH_THREADS)
