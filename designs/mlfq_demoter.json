@@ -4,6 +4,7 @@
     "rtl/mlfq_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_1r1w_64x64.sv",
+    "rtl/mlfq_rank_key.sv",
     "rtl/mlfq_crc32.sv",
     "rtl/mlfq_intake.sv",
     "rtl/mlfq_flow_table.sv",
