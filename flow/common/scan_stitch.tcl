@@ -43,7 +43,7 @@ if {$count == 0} {
 set length [expr {($count + $chains - 1) / $chains}]
 puts "scan: $count flops in $chains chains of up to $length"
 if {$length > $longest} {
-    puts "scan: chains longer than $longest flops"
+    error "scan: $count flops need chains of $length, over the limit of $longest"
 }
 
 # Cut the flops into upright strips of equal count, one chain each. A chain runs up
