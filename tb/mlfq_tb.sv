@@ -57,7 +57,7 @@ module mlfq_tb;
   wire reg_ack;
   wire [31:0] reg_rdata;
 
-  // scan, held off
+  // scan held off
   wire [SCAN_CHAINS-1:0] scan_out;
 
   mlfq_demoter dut (
@@ -604,7 +604,7 @@ module mlfq_tb;
     return int'($floor((time_ns - MGMT_FIRST_EDGE_NS - MGMT_PERIOD_NS / 2.0) / MGMT_PERIOD_NS));
   endfunction
 
-  // stim line c is driven at the falling edge that ends the first half of cycle c
+  // time of the falling edge that drives stim line c
   function automatic real line_time(input int line);
     return real'(line + 1) * core_period_ns;
   endfunction
@@ -623,7 +623,7 @@ module mlfq_tb;
     if (rdata !== BLOCK_ID) fail($sformatf("register mismatch after %s: ID expected 0x%08h, got 0x%08h", label, BLOCK_ID, rdata));
   endtask
 
-  // cut value must be the one before the cut or the written one
+  // check a cut value against the one before the cut and the written one
   task automatic check_cut_value(input string label, input logic [31:0] previous, input logic [31:0] written,
                                  output logic [31:0] now);
     reg_access(1'b0, scratch_address, '0, now);
@@ -687,7 +687,7 @@ module mlfq_tb;
     check_recovery($sformatf("a mgmt reset at cycle %0d of a read", k));
   endtask
 
-  // Management resets of the window, as many as end inside it; the rest run after the stimulus.
+  // Run the mgmt reset items that end inside the window. The others run after the stimulus.
   int mgmt_item = 0;
   logic [31:0] scratch_value = '0;
 
@@ -713,8 +713,8 @@ module mlfq_tb;
     end
   endtask
 
-  // A register write started k mgmt cycles before a core reset of the stimulus, in reset_both
-  // paired with a management reset.
+  // Start a register write k mgmt cycles before a core reset of the stimulus, which reset_both
+  // pairs with a management reset.
   function automatic int stim_cut_offset(input int index);
     if (run_kind == KIND_RESET_CORE) return (3 * index + 1) % transfer_cycles();
     return index % transfer_cycles();
@@ -757,7 +757,7 @@ module mlfq_tb;
     return mgmt_cycle_before(line_time(window_line[index])) - stim_cut_offset(index);
   endfunction
 
-  // In reset_core a window cut that would delay the next operation of the list is left out, because
+  // Leave out a reset_core window cut that would delay the next operation of the list, because
   // the list's writes must land where the vectors expect them.
   task automatic run_window(input int index, input int next_op);
     if (run_kind == KIND_RESET_MGMT) begin
