@@ -18,8 +18,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The register files take their supplies on M4 stripes across their width, so M5 straps
-# at a finer pitch cross each of them and join the core grid's M6.
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
+# at a finer pitch cross each of them and join the core grid's M6. The grid takes no halo,
+# since with one the straps stopped short of each bank's lowest VDD stripe.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
