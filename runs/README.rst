@@ -148,4 +148,5 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
 .. _mlfq_partition_clock_tree: mlfq_partition_clock_tree.rst
+.. _mlfq_partition_power_grid: mlfq_partition_power_grid.rst
 .. _mlfq_demoter_placement: mlfq_demoter_placement.rst

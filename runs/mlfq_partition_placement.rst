@@ -78,8 +78,9 @@ D    10     hash as XOR trees           +46.1           0          14,055    8.1
 E    10     scan enable left free       +56.9           0          14,877    6.9%
 ===  =====  ==========================  ==============  =========  ========  ======
 
-Cells are standard cells after placement, without taps and macros. The picture of run E is
-``mlfq_partition_placed.png``, drawn by ``make picture-mlfq_partition``. The placed netlist
+Cells are standard cells after placement, without taps and macros. After the power grid
+change of ``mlfq_partition_power_grid.rst`` the same RTL placed with 54.7 ps to spare. The
+picture of that placement is ``mlfq_partition_placed.png``, drawn by ``make picture-mlfq_partition``. The placed netlist
 of run E is proven equal to the RTL with the scan enable held at 0 (``make
 equiv-mlfq_partition``).
 
