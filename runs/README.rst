@@ -74,6 +74,36 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0.099
      - not routed
      - 101.5 x 164.2 um core, 2,430 um2 of cells, 41% with the macros
+   * - `mlfq_partition_placement`_ E
+     - partition
+     - 10
+     - placement
+     - +56.9
+     - 0
+     - -15.7
+     - 0.099
+     - not routed
+     - 101.5 x 164.2 um core, 2,513 um2 of cells
+   * - `mlfq_partition_clock_tree`_
+     - partition
+     - 10
+     - clock tree
+     - +34.0
+     - 0
+     - +10.0
+     - 0.099
+     - not routed
+     - 101.5 x 164.2 um core, 2,688 um2 of cells
+   * - `mlfq_partition_power_grid`_
+     - partition
+     - 10
+     - clock tree
+     - +35.6
+     - 0
+     - +10.0
+     - 0.100
+     - not routed
+     - 101.5 x 164.2 um core, 2,677 um2 of cells
    * - `mlfq_demoter_placement`_ A
      - top
      - placeholder
