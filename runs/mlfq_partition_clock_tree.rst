@@ -32,6 +32,12 @@ The latency stays within the 360 ps that a partition may use. The skew at the sl
 with derates is 2 ps over the 60 ps budget and has to come down in the next run. The
 threshold registers behind their clock gates hold both ends of the spread.
 
+After the power grid change (``mlfq_partition_power_grid.rst``) the tree builder reported
+16 ps of its own skew and the timer 64.9 ps with derates, and hold repair took 1,407
+buffers. A limit of 35 ps in place of 50 gave the same tree, since the builder's own skew is
+far inside both. Most of the spread at the slow corner is the 5% derate on about 280 ps of
+latency and the branches behind the clock gates.
+
 Timing and hold
 ---------------
 
