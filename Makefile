@@ -30,8 +30,9 @@ REPORT_STEM ?= 3_place
 EQUIV_STEM ?= 3_place
 EQUIV_STAGE := $(call stage_of,$(EQUIV_STEM))
 
-# Database that the views are written from: 3_place, 4_cts, or 2_floorplan for an early start
-ABSTRACT_SOURCE ?= 3_place
+# Database that the views are written from: 4_cts, so that the level above sees a built
+# tree, or 3_place and 2_floorplan for an early start
+ABSTRACT_SOURCE ?= 4_cts
 ABSTRACT_STAGE := $(call stage_of,$(ABSTRACT_SOURCE))
 results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 
