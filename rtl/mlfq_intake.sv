@@ -194,9 +194,19 @@ module mlfq_intake
   assign p5_closing = p5_op.closing;
   assign p5_handle = p5_op.handle;
 
+  // Arm the checks once a reset has acted. The start value serves simulation only, because the
+  // state before the first reset is arbitrary.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that the pointer held still while the sweep took its set
   always_ff @(posedge core_clk) begin
-    if (reset_n && p2_sweep) begin
+    if (checks_armed && reset_n && p2_sweep) begin
       assert (p2_op.set == sweep_set);
     end
   end

@@ -272,9 +272,19 @@ module mlfq_overlay
     p6_second_final <= second_final;
   end
 
+  // Arm the checks once a reset has acted. The start value serves simulation only, because the
+  // state before the first reset is arbitrary.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the one-hot selects of live ops
   always_ff @(posedge core_clk) begin
-    if (reset_n && p5_packet) begin
+    if (checks_armed && reset_n && p5_packet) begin
       assert ((way_hit & (way_hit - 1'b1)) == '0);
       assert ((best != '0) && ((best & (best - 1'b1)) == '0));
       assert ((second != '0) && ((second & (second - 1'b1)) == '0));

@@ -350,9 +350,19 @@ module mlfq_update
   assign record_count = {oldest_count, history_count, previous_count};
   assign record_class = {oldest_class, history_class, previous_class};
 
+  // Arm the checks once a reset has acted. The start value serves simulation only, because the
+  // state before the first reset is arbitrary.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that a packet lands on one way
   always_ff @(posedge core_clk) begin
-    if (reset_n && p6_packet) begin
+    if (checks_armed && reset_n && p6_packet) begin
       assert ((packet_way != '0) && ((packet_way & (packet_way - 1'b1)) == '0));
     end
   end
