@@ -11,6 +11,7 @@ import shutil
 import sys
 import tempfile
 import time
+import zlib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -101,6 +102,7 @@ class Run:
         self.registers = []
         self.params = [0, 0, 0, kind]
         self.keys = set()
+        self.by_key = {}
         self.check_age = True
         self.check_from = 3
         self.coverage = []
@@ -157,7 +159,18 @@ class Run:
             if distinct and candidate.key in self.keys:
                 continue
             self.keys.add(candidate.key)
+            self.by_key[candidate.key] = candidate
             return candidate
+
+    def tuple_flow(self, value, cls):
+        """Flow from a 104-bit five-tuple, source address in the top bits."""
+        flow = Flow(value >> 72, (value >> 40) & 0xFFFFFFFF, (value >> 24) & 0xFFFF,
+                    (value >> 8) & 0xFFFF, value & 0xFF, cls)
+        if flow.key in self.keys:
+            return None
+        self.keys.add(flow.key)
+        self.by_key[flow.key] = flow
+        return flow
 
     # register operations
     def write(self, earliest, address, value):
@@ -346,6 +359,20 @@ def table_set(part, set_index):
     return words
 
 
+def line_offset(stepper):
+    """Rotation start of the op on line L is (L + offset) mod WAYS, for a run with one reset."""
+    return stepper.block.partitions[0].index + 1 - stepper.line
+
+
+def set_flows(run, part, set_index):
+    """The flows held in one set, by way."""
+    flows = []
+    for word in table_set(part, set_index):
+        key = (set_index, m.entry_class(word), m.entry_tag(word))
+        flows.append(run.by_key.get(key) if word >> 63 else None)
+    return flows
+
+
 def write_run(run, stim, expect, folder):
     folder.mkdir(parents=True, exist_ok=True)
     with open(folder / "stim.hex", "w") as handle:
@@ -461,6 +488,221 @@ def place_quiet_reads(run, addresses, after, spacing=12, must=True):
 
 
 # aging
+def lane(run, partition, first, last):
+    run.extend(last + 1)
+    return [run.lines[line][1][partition] for line in range(first, last + 1)]
+
+
+def restore_lane(run, partition, first, saved):
+    for index, word in enumerate(saved):
+        run.lines[first + index][1][partition] = word
+
+
+# Each ladder step hits the sweep's lowest candidate d cycles ahead of the sweep (None: no hit),
+# so the sweep meets the hit through the P7 re-check (d = 1), one of the three P6 records (2 to 4)
+# or the macro (5), on every second way.
+LADDERS = {
+    "ladder4": [4, 4, 4, 4, 4],
+    "ladder4odd": [None, 4, 4, 4, 4, 4],
+    "ladder3": [3, 3, 3, 3, 3],
+    "ladder2odd": [None, 2, 2, 2, 2, 5],
+}
+
+
+def ladder_case(run, stepper, partition, pointer, line, plan, filler):
+    """Sweeps on a frozen set, each behind a hit on its lowest candidate. Returns the lines of
+    the hit flows' next packets, and the first free line."""
+    ways = run.ways
+    fill_end = line + 10 + 8 * len(plan) + 12
+    last = fill_end + ways + 5
+    saved = lane(run, partition, line, last)
+    run.clear(partition, line, last)
+    for filler_line in range(line, fill_end):
+        run.send(filler_line, partition, filler, 64)
+    hits = []
+    t = line + 10
+    for distance in plan:
+        settled = stepper.peek(t - stepper.line).partitions[partition]
+        words = table_set(settled, pointer)
+        candidates = [w for w in range(ways)
+                      if settled.is_candidate(words[w], m.parity_bad(words[w]), settled.epoch, 1)]
+        if not candidates:
+            restore_lane(run, partition, line, saved)
+            return None, line
+        run.lines[t][1][partition] = None
+        if distance is not None:
+            flow = set_flows(run, settled, pointer)[candidates[0]]
+            run.lines[t - distance][1][partition] = None
+            run.send(t - distance, partition, flow, 200, 0x10)
+            hits.append(flow)
+        t += 8
+    later = []
+    t = fill_end
+    for flow in hits:
+        run.send(t, partition, flow, 100, 0x10)
+        later.append(t)
+        t += 1
+    return later, t
+
+
+def recheck_cases(run, stepper, targets, fillers, last_line):
+    """In every partition, a miss, a hit, a FIN and a miss behind the sweep's invalidation, each
+    one cycle ahead of a sweep on the way that it takes."""
+    ways = run.ways
+    offset = line_offset(stepper)
+    plans = {p: ["miss", "hit", "fin", "after_sweep"] + list(LADDERS) for p in range(m.PARTITIONS)}
+    ladder_lines = []
+    done = {p: [] for p in range(m.PARTITIONS)}
+    free = {p: 0 for p in range(m.PARTITIONS)}
+    line = stepper.line
+    while any(plans.values()):
+        if line > last_line:
+            raise RuntimeError(f"aging: the sweep never met the target sets: {plans}")
+        stepper.advance(line)
+        for p in range(m.PARTITIONS):
+            if not plans[p] or line < free[p]:
+                continue
+            part = stepper.block.partitions[p]
+            pointer = part.pointer
+            if pointer not in targets or pointer in done[p]:
+                continue
+            words = table_set(part, pointer)
+            expired = [w for w in range(ways) if words[w] >> 63
+                       and (part.epoch - m.entry_stamp(words[w])) % 64 >= 1]
+            if len(expired) != ways:
+                continue
+
+            # freeze the pointer on this set with filler packets
+            kind = plans[p][0]
+            if kind in LADDERS:
+                later, free_line = ladder_case(run, stepper, p, pointer, line, LADDERS[kind],
+                                               fillers[p])
+                if later is None:
+                    continue
+                ladder_lines += [(p, later_line) for later_line in later]
+                done[p].append(pointer)
+                plans[p].pop(0)
+                free[p] = free_line
+                continue
+            t = line + 10
+            while kind == "miss" and (t + offset) % ways != 0:
+                t += 1
+            saved = lane(run, p, line, t + 12)
+            run.clear(p, line, t + 12)
+            for filler_line in range(line, t):
+                run.send(filler_line, p, fillers[p], 64)
+            settled = stepper.peek(t - line).partitions[p]
+            victim = set_flows(run, settled, pointer)[0]
+            if victim is None:
+                restore_lane(run, p, line, saved)
+                continue
+            if kind == "miss":
+                run.send(t, p, run.flow(set_index=pointer), 700)
+            elif kind == "hit":
+                run.send(t, p, victim, 300, 0x10)
+            elif kind == "fin":
+                run.send(t, p, victim, 64, 0x11)
+            else:
+                run.send(t + 1, p, run.flow(set_index=pointer), 900)
+                run.send(t + 2, p, victim, 80, 0x10)
+            for filler_line in range(t + 3, t + 12):
+                run.send(filler_line, p, fillers[p], 64)
+            peek = stepper.peek(t + 30 - line)
+            names = [(n, f.get("set")) for n, f in peek.events if f.get("partition") == p]
+            if kind == "after_sweep":
+                if ("after_invalidate", pointer) not in names:
+                    raise RuntimeError(f"aging: no miss behind a sweep in partition {p} "
+                                       f"set {pointer}: {names}")
+            elif ("recheck", pointer) not in names:
+                raise RuntimeError(f"aging: {kind} one ahead of a sweep in partition {p} "
+                                   f"set {pointer} gave no re-check: {names}")
+            done[p].append(pointer)
+            plans[p].pop(0)
+            free[p] = t + 12
+        line += 1
+    return max(free.values()), ladder_lines
+
+
+def epoch_edge_case(run, stepper, partition, k, filler):
+    """A packet on line k-1 on the lowest candidate way of the sweep issued on line k. Returns the
+    line of the flow's next packet, or None when the sweep did not take the way."""
+    first = stepper.line
+    last = k + 45
+    saved = lane(run, partition, first, last)
+    run.clear(partition, first, last)
+    for line in range(first, k - 1):
+        run.send(line, partition, filler, 64)
+    settled = stepper.peek(10).partitions[partition]
+    pointer = settled.pointer
+    valid = [way for way, word in enumerate(table_set(settled, pointer)) if word >> 63]
+    flow = set_flows(run, settled, pointer)[valid[0]] if valid else None
+    if valid and flow is None:
+        restore_lane(run, partition, first, saved)
+        return None
+    if not valid:
+        flow = run.flow(set_index=pointer)
+        run.lines[first + 10][1][partition] = None
+        run.send(first + 10, partition, flow, 200)
+    run.send(k - 1, partition, flow, 300)
+    for line in range(k + 1, k + 11):
+        run.send(line, partition, filler, 64)
+    run.send(k + 30, partition, flow, 100)
+    events = stepper.peek(last - first).events
+    if any(name == "sweep" and f["partition"] == partition and f["set"] == pointer
+           and f["rewritten"] for name, f in events):
+        return k + 30
+    restore_lane(run, partition, first, saved)
+    return None
+
+
+def epoch_edge_cases(run, stepper, last_line):
+    """Every partition's case at a boundary that advances epoch_id: the packet ahead keeps its
+    old stamp and the sweep behind it works in the new epoch."""
+    placed = {}
+    boundary = stepper.block.top.boundaries[-1]
+    while len(placed) < m.PARTITIONS:
+        boundary += 1024
+        if boundary > last_line:
+            raise RuntimeError(f"aging: epoch edge cases placed only in {sorted(placed)}")
+        stepper.advance(boundary - 35)
+        for p in range(m.PARTITIONS):
+            if p in placed:
+                continue
+            pointer = stepper.block.partitions[p].pointer
+            filler = run.flow(set_index=(pointer + 64) % m.SETS)
+            for k in (boundary - 3, boundary - 4, boundary - 2, boundary - 5, boundary - 1):
+                found = epoch_edge_case(run, stepper, p, k, filler)
+                if found is not None:
+                    placed[p] = found
+                    break
+    return placed
+
+
+def final_at_boundary(run, stepper, last_line):
+    """A victim's final size that the binner takes at a boundary edge."""
+    boundary = stepper.block.top.boundaries[-1]
+    while True:
+        boundary += 1024
+        if boundary > last_line:
+            raise RuntimeError("aging: no final size binned at a boundary edge")
+        stepper.advance(boundary - 220)
+        first = stepper.line
+        saved = lane(run, 0, first, boundary + 5)
+        run.clear(0, first, boundary + 5)
+        set_index = (stepper.block.partitions[0].pointer + 64) % m.SETS
+        for index in range(run.ways):
+            run.send(first + 10 + index, 0, run.flow(set_index=set_index), 500)
+        newcomer = run.flow(set_index=set_index)
+        for line in range(boundary - 13, boundary - 6):
+            run.send(line, 0, newcomer, 300)
+            events = stepper.peek(boundary + 5 - first).events
+            if any(name == "binned" and f["edge"] == boundary and f["partition"] == 0
+                   for name, f in events):
+                return line
+            run.lines[line][1][0] = None
+        restore_lane(run, 0, first, saved)
+
+
 def run_aging(ways):
     run = Run("aging", KIND_TRAFFIC, 1505, ways)
     rng = run.rng
@@ -474,71 +716,27 @@ def run_aging(ways):
     run.write(90, m.REG_QUANTILE + 4 * 17, 1)
     first = FIRST_LINE
     traffic_end = 8000
-    targets = [20, 50, 80, 110]
-    for p in range(3):
-        background(run, p, first + p * 7, traffic_end, 0.45, avoid=targets)
+    targets = [10, 20, 35, 50, 65, 80, 95, 105, 115, 125]
 
-    # partition 3: full sets that expire together, met by packets one cycle ahead of a sweep
-    groups = {}
-    line = 100
-    for target in targets:
-        groups[target] = [run.flow(set_index=target, protocol=6) for _ in range(ways)]
-        for flow in groups[target]:
-            run.send(line, 3, flow, rng.randrange(64, 1519), 0x10)
-            line += 1
-    filler = run.flow(set_index=5)
+    # full sets that expire together, in every partition, then mixed traffic around them
+    for p in range(m.PARTITIONS):
+        line = 100
+        for target in targets:
+            for _ in range(ways):
+                run.send(line, p, run.flow(set_index=target, protocol=6),
+                         rng.randrange(64, 1519), 0x10)
+                line += 1
+    for p in range(m.PARTITIONS):
+        background(run, p, first + p * 7, traffic_end, 0.4, avoid=targets)
+    fillers = [run.flow(set_index=5) for _ in range(m.PARTITIONS)]
+
     stepper = Stepper(run)
-    part = stepper.block.partitions[3]
-    scenarios = ["miss", "hit", "fin", "after_sweep"]
-    done = []
-    line = 400
-    while scenarios:
-        if line > traffic_end - 200:
-            raise RuntimeError("aging: sweep never met the target sets")
-        stepper.advance(line)
-        pointer = part.pointer
-        words = table_set(part, pointer)
-        idle = 1
-        expired = [w for w in range(ways) if words[w] >> 63
-                   and (part.epoch - m.entry_stamp(words[w])) % 64 >= idle]
-        if pointer not in targets or pointer in done or len(expired) != ways:
-            line += 1
-            continue
-
-        # freeze the pointer on this set with filler packets
-        kind = scenarios[0]
-        t = line + 10
-        while kind == "miss" and (t - 11) % ways != 0:
-            t += 1
-        for filler_line in range(line, t):
-            run.send(filler_line, 3, filler, 64)
-        stepper.advance(t)
-        words = table_set(part, pointer)
-        key_at = {(m.entry_class(w), m.entry_tag(w)): way for way, w in enumerate(words)}
-        victim_way = 0
-        victim = next(f for f in groups[pointer] if key_at.get((f.cls, f.tag)) == victim_way)
-        if kind == "miss":
-            run.send(t, 3, run.flow(set_index=pointer), 700)
-        elif kind == "hit":
-            run.send(t, 3, victim, 300, 0x10)
-        elif kind == "fin":
-            run.send(t, 3, victim, 64, 0x11)
-        else:
-            run.send(t + 1, 3, run.flow(set_index=pointer), 900)
-            run.send(t + 2, 3, victim, 80, 0x10)
-        for filler_line in range(t + 3, t + 12):
-            run.send(filler_line, 3, filler, 64)
-        peek = stepper.peek(30)
-        names = [(n, f.get("set")) for n, f in peek.events if f.get("partition") == 3]
-        if kind == "after_sweep":
-            if ("after_invalidate", pointer) not in names:
-                raise RuntimeError(f"aging: no miss behind a sweep in set {pointer}: {names}")
-        elif ("recheck", pointer) not in names:
-            raise RuntimeError(f"aging: {kind} one ahead of a sweep in set {pointer} "
-                               f"gave no re-check: {names}")
-        done.append(pointer)
-        scenarios.pop(0)
-        line = t + 12
+    stepper.advance(400)
+    line, ladder_lines = recheck_cases(run, stepper, targets, fillers, traffic_end - 1000)
+    stepper.advance(line)
+    edge_lines = epoch_edge_cases(run, stepper, traffic_end - 100)
+    final_at_boundary(run, stepper, traffic_end + 900)
+    del stepper
 
     # quiet end: a long last epoch lets the table drain, then the registers are read
     run.extend(traffic_end + 1500)
@@ -559,10 +757,20 @@ def run_aging(ways):
     if len(run.lines) >= last + 4096:
         raise RuntimeError("aging: reads run into the next boundary")
 
-    run.require("a hit, a FIN and a miss one cycle ahead of a sweep",
-                lambda r: r.count("recheck", partition=3) >= 3)
-    run.require("a miss right behind a sweep invalidation",
-                lambda r: r.count("after_invalidate") >= 1)
+    every = range(m.PARTITIONS)
+    run.require("a hit, a FIN and a miss one cycle ahead of a sweep in every partition",
+                lambda r: all(r.count("recheck", partition=p) >= 3 for p in every))
+    run.require("a miss right behind a sweep invalidation in every partition",
+                lambda r: all(r.count("after_invalidate", partition=p) >= 1 for p in every))
+    run.require("flows hit ahead of a sweep on their way keep their entries",
+                lambda r: len(ladder_lines) >= 16 * m.PARTITIONS
+                and all(not (r.outputs[line + 12][p] >> 21) & 1 for p, line in ladder_lines))
+    run.require("a sweep takes a way rewritten one cycle ahead across a boundary, in every "
+                "partition", lambda r: all(r.count("sweep", partition=p, rewritten=True) >= 1
+                                           for p in every))
+    run.require("the flow of that way is new afterwards",
+                lambda r: all((r.outputs[line + 12][p] >> 21) & 1
+                              for p, line in edge_lines.items()))
     run.require("finished flows swept", lambda r: r.count("sweep", finished=1) >= 10)
     run.require("idle flows swept", lambda r: r.count("sweep", finished=0) >= 50)
     run.require("thresholds move queues", lambda r: r.count("queue_changed") >= 50)
@@ -588,16 +796,16 @@ def run_stamps(ways):
     run.write(10, m.REG_EPOCH_LENGTH, 1024)
     run.write(30, m.REG_CONTROL, 0x1F01)
     first = FIRST_LINE
-    target = 77
-    together = [run.flow(set_index=target) for _ in range(ways)]
-    for index, flow in enumerate(together):
-        run.send(100 + index, 0, flow, rng.randrange(64, 1519))
+    targets = (77, 13, 101, 45)
+    for p in range(m.PARTITIONS):
+        for index in range(ways):
+            run.send(100 + index, p, run.flow(set_index=targets[p]), rng.randrange(64, 1519))
     horizon = 37000
     for p in range(m.PARTITIONS):
         background(run, p, first + 200 + 13 * p, horizon - 1500, 0.04,
-                   new_rate=0.3, elephants=1, avoid=(target,) if p == 0 else ())
+                   new_rate=0.3, elephants=1, avoid=(targets[p],))
 
-    # find the boundary at which the set expires
+    # find the boundary at which the sets expire
     run.extend(horizon)
     events = []
     simulate(run, 0, None, events)
@@ -606,24 +814,28 @@ def run_stamps(ways):
         raise RuntimeError("stamps: epoch 31 never reached")
     expiry = edges[0]
 
-    # burst at one descriptor every cycle right after it
+    # burst at one descriptor every cycle in every partition right after it
     burst_first = expiry + 3
     burst_last = burst_first + 2100
-    run.clear(0, burst_first, len(run.lines) - 1)
-    hot = [run.flow(avoid=(target,)) for _ in range(40)]
-    for line in range(burst_first, burst_last + 1):
-        flow = hot[line % len(hot)] if rng.random() < 0.9 else run.flow(avoid=(target,))
-        run.send(line, 0, flow, rng.randrange(64, 1519))
+    for p in range(m.PARTITIONS):
+        run.clear(p, burst_first, len(run.lines) - 1)
+        hot = [run.flow(avoid=(targets[p],)) for _ in range(40)]
+        for line in range(burst_first, burst_last + 1):
+            flow = hot[line % len(hot)] if rng.random() < 0.9 else run.flow(avoid=(targets[p],))
+            run.send(line, p, flow, rng.randrange(64, 1519))
     del run.lines[burst_last + 1800:]
     run.extend(burst_last + 1800)
     place_quiet_reads(run, [m.REG_ID], burst_last + 300)
 
-    run.require("the set's ways are swept together after the burst",
-                lambda r: r.count("sweep", partition=0, set=target) == ways)
+    every = range(m.PARTITIONS)
+    run.require("each partition's set is swept whole after the burst",
+                lambda r: all(r.count("sweep", partition=p, set=targets[p]) == ways
+                              for p in every))
     run.require("the burst holds epoch_id at two boundaries or more",
                 lambda r: len([b for b in boundaries_of(r.events, False)
                                if burst_first < b < burst_last]) >= 2)
-    run.require("ages reach idle_epochs", lambda r: r.block.partitions[0].max_age >= 31)
+    run.require("ages reach idle_epochs in every partition",
+                lambda r: all(r.block.partitions[p].max_age >= 31 for p in every))
     return run
 
 
@@ -684,72 +896,120 @@ def boundary_bank(run, edge):
 def run_parity(ways):
     run = Run("parity", KIND_TRAFFIC, 1808, ways)
     rng = run.rng
-    start(run)
 
-    # one set per partition, flows present before any injection
-    sets = [rng.randrange(m.SETS) for _ in range(m.PARTITIONS)]
-    flows = [[run.flow(set_index=sets[p]) for _ in range(4)] for p in range(m.PARTITIONS)]
+    # An injection made during a long reset lands as the reset ends whatever the register
+    # timing, so the first packet after ready is corrupted. It sits in set 0, where the pointer
+    # starts, and misses then keep every FIFO full: from the first sweep on, every sweep is
+    # stopped by final_hold until the hold override scrubs the way.
+    reset_lines = 180
+    run.hold_reset(0, reset_lines)
+    run.write(0, m.REG_INJECT, 0xF)
+    ready = ready_line(reset_lines - 1)
+    stream_end = ready + 1 + 7 * 45
     for p in range(m.PARTITIONS):
-        for index, flow in enumerate(flows[p]):
-            run.send(100 + index, p, flow, 500)
+        run.send(ready, p, run.flow(set_index=0), 200)
+        for line in range(ready + 1, stream_end):
+            if (line - ready - 1) % 7 != 6:
+                run.send(line, p, run.flow(set_index=64 + p), rng.randrange(64, 1519))
 
-    def inject(mask, edge):
+    # a full set per case in every partition, stored before any injection
+    cases = ("victim", "scrub", "detect", "twice", "disabled")
+    sets = [rng.sample(range(1, m.SETS), len(cases)) for _ in range(m.PARTITIONS)]
+    fill = stream_end + 100
+    for p in range(m.PARTITIONS):
+        line = fill
+        for set_index in sets[p]:
+            for _ in range(ways):
+                run.send(line, p, run.flow(set_index=set_index), 500)
+                line += 1
+    stepper = Stepper(run)
+    stepper.advance(fill + ways * len(cases) + 20)
+    held = [{case: set_flows(run, stepper.block.partitions[p], sets[p][index])
+             for index, case in enumerate(cases)} for p in range(m.PARTITIONS)]
+    del stepper
+
+    def inject(edge):
         cycle = mgmt_cycle_for(edge)
-        run.write(cycle, m.REG_INJECT, mask)
+        run.write(cycle, m.REG_INJECT, 0xF)
         return first_core_edge(cycle) + 1 + max(WRITE_SHIFTS) + 60
 
-    # partition 1: the flow's own entry corrupted, then taken by its next miss
-    at = inject(0x2, 400)
-    a1, a2, a3, _ = flows[1]
-    run.send(at, 1, a1, 300)
-    run.send(at + 10, 1, a2, 300)
-    run.send(at + 20, 1, a1, 400)
-    run.send(at + 30, 1, a3, 300)
-    run.send(at + 40, 1, a1, 100)
+    # the flow's own entry on way 0 corrupted, then taken by its next miss
+    at = inject(fill + ways * len(cases) + 100)
+    for p in range(m.PARTITIONS):
+        a1, a2, a3 = held[p]["victim"][:3]
+        run.send(at, p, a1, 300)
+        run.send(at + 10, p, a2, 300)
+        run.send(at + 20, p, a1, 400)
+        run.send(at + 30, p, a3, 300)
+        run.send(at + 40, p, a1, 100)
 
-    # partition 2: corrupted entry scrubbed by the sweep
-    at = inject(0x4, at + 200)
-    b1, b2, _, _ = flows[2]
-    run.send(at, 2, b1, 300)
-    run.send(at + 10, 2, b2, 300)
-    run.send(at + 1300, 2, b1, 300)
-    run.send(at + 1310, 2, b2, 300)
+    # the entry on way 0 corrupted and scrubbed by the sweep
+    at = inject(at + 200)
+    scrubbed = at
+    for p in range(m.PARTITIONS):
+        b1, b2 = held[p]["scrub"][:2]
+        run.send(at, p, b1, 300)
+        run.send(at + 10, p, b2, 300)
+        run.send(at + 1300, p, b1, 300)
+        run.send(at + 1310, p, b2, 300)
 
-    # partition 3: the error seen 1 to 8 cycles after the corrupted write
-    at = inject(0x8, at + 200)
-    c1, c2, _, _ = flows[3]
-    run.send(at, 3, c1, 300)
-    for gap in range(1, 9):
-        run.send(at + gap, 3, c2, 100)
-    run.send(at + 20, 3, c1, 200)
+    # the error seen 1 to 8 cycles after the corrupted write
+    at = inject(at + 200)
+    for p in range(m.PARTITIONS):
+        c1, c2 = held[p]["detect"][3:5]
+        run.send(at, p, c1, 300)
+        for gap in range(1, 9):
+            run.send(at + gap, p, c2, 100)
+        run.send(at + 20, p, c1, 200)
 
-    # partition 0: armed twice, and the corrupted word rewritten before it is read
-    at = inject(0x1, at + 200)
-    at = inject(0x1, at)
-    d1, d2, _, _ = flows[0]
-    run.send(at, 0, d1, 300)
-    run.send(at + 1, 0, d1, 300)
-    for gap in range(2, 9):
-        run.send(at + gap, 0, d2, 100)
-    run.send(at + 20, 0, d1, 300)
-    run.send(at + 30, 0, d2, 300)
+    # armed twice, and the corrupted word rewritten before it is read
+    at = inject(at + 200)
+    at = inject(at)
+    for p in range(m.PARTITIONS):
+        d1, d2 = held[p]["twice"][5:7]
+        run.send(at, p, d1, 300)
+        run.send(at + 1, p, d1, 300)
+        for gap in range(2, 9):
+            run.send(at + gap, p, d2, 100)
+        run.send(at + 20, p, d1, 300)
+        run.send(at + 30, p, d2, 300)
 
-    end = at + 1500
+    # sweep disabled: a corrupted word stays until the end of the run
+    run.write_at_edge(max(at, scrubbed + 1310) + 40, m.REG_CONTROL, 0x400)
+    at = inject(max(at, scrubbed + 1310) + 100)
+    kept = []
+    for p in range(m.PARTITIONS):
+        g1, g2 = held[p]["disabled"][7:9]
+        run.send(at, p, g1, 300)
+        for delay in (10, 400, 800, 1100, 1300):
+            run.send(at + delay, p, g2, 100)
+            kept.append((p, at + delay))
+
+    end = at + 1400
     run.extend(end)
-    place_quiet_reads(run, [m.REG_PARITY_COUNT + 4 * p for p in range(4)]
-                      + [m.REG_DROP_COUNT + 4 * p for p in range(4)], end - 900)
+    place_quiet_reads(run, [m.REG_PARITY_COUNT + 4 * p for p in range(m.PARTITIONS)]
+                      + [m.REG_DROP_COUNT + 4 * p for p in range(m.PARTITIONS)]
+                      + [m.REG_BINNED + 4 * i for i in range(8)], at + 1320, spacing=10)
     landing_windows(run)
     run.extend(max(op.high for op in run.registers) + 100)
 
-    run.require("table error flags", lambda r: r.count("table_error") >= 4)
-    run.require("parity-error way taken by a miss",
-                lambda r: r.count("parity_victim", partition=1) >= 1
-                and r.count("parity_victim", partition=3) >= 1)
-    run.require("parity-error way scrubbed by the sweep",
-                lambda r: r.count("scrub", partition=2) == 1)
-    run.require("one injection per arming", lambda r: r.count("inject") == 4)
+    every = range(m.PARTITIONS)
+    run.require("table error flags in every partition",
+                lambda r: all(r.count("table_error", partition=p) >= 4 for p in every))
+    run.require("parity-error way 0 taken by a miss in every partition",
+                lambda r: all(r.count("parity_victim", partition=p, way=0) >= 1 for p in every))
+    run.require("parity-error way 0 scrubbed by the sweep in every partition",
+                lambda r: all(r.count("scrub", partition=p, way=0) == 1 for p in every))
+    run.require("one injection per arming", lambda r: r.count("inject") == 6 * m.PARTITIONS)
     run.require("no error from the rewritten word",
-                lambda r: r.count("table_error", partition=0) == 0)
+                lambda r: all(r.count("table_error", partition=p, set=sets[p][3]) == 0
+                              for p in every))
+    run.require("with the sweep disabled the error stays",
+                lambda r: all((r.outputs[line + 12][p] >> 23) & 1 for p, line in kept))
+    run.require("sweeps stopped from the first one after reset until the hold override",
+                lambda r: all(r.count("held", partition=p, set=0) == m.HOLD_OVERRIDE
+                              and r.count("scrub", partition=p, set=0, override=True) == 1
+                              for p in every))
     return run
 
 
@@ -760,56 +1020,56 @@ def run_heavymiss(ways):
     start(run)
     run.write(10, m.REG_EPOCH_LENGTH, 1024)
     run.write(30, m.REG_CONTROL, 0x001)
-    first = FIRST_LINE
-    for p in range(1, m.PARTITIONS):
-        background(run, p, first + p, 9000, 0.1)
 
-    # find the pointer once the first epoch has advanced
+    # find the pointers once the first epoch has advanced
     run.extend(3200)
     stepper = Stepper(run)
-    part = stepper.block.partitions[0]
     stepper.advance(200)
     while stepper.block.top.epoch_id == 0:
         stepper.advance(stepper.line + 1)
     phase_a = stepper.line + 3
     stepper.advance(phase_a)
-    pointer = part.pointer
-    hot_set = (pointer + 11) % m.SETS
-    idle_set = (hot_set + 1) % m.SETS
+    pointers = [part.pointer for part in stepper.block.partitions]
+    hot_sets = [(pointer + 11) % m.SETS for pointer in pointers]
+    idle_sets = [(hot_set + 1) % m.SETS for hot_set in hot_sets]
 
-    # expired flow ahead of the pointer, sent before the first epoch advanced
-    expired = run.flow(set_index=idle_set)
-    run.send(150, 0, expired, 1234)
+    # an expired flow ahead of each pointer, sent before the first epoch advanced
+    for p in range(m.PARTITIONS):
+        run.send(150, p, run.flow(set_index=idle_sets[p]), 1234)
     check = Stepper(run)
     check.advance(phase_a)
-    if check.block.partitions[0].pointer != pointer:
-        raise RuntimeError("heavymiss: the expired flow moved the sweep pointer")
+    if [part.pointer for part in check.block.partitions] != pointers:
+        raise RuntimeError("heavymiss: the expired flows moved the sweep pointers")
 
-    # every cycle, then 19 of 20 cycles, all misses in one set
-    hot = [run.flow(set_index=hot_set) for _ in range(64)]
+    # every cycle, then 19 of 20 cycles, all misses in one set of each partition
     phase_b = phase_a + 3000
     end = phase_b + 3200
-    order = []
-    for line in range(phase_a, end):
-        if line >= phase_b and (line - phase_b) % 20 == 19:
-            continue
-        if not order:
-            order = list(hot)
-            rng.shuffle(order)
-        run.send(line, 0, order.pop(), rng.randrange(64, 16384))
+    for p in range(m.PARTITIONS):
+        hot = [run.flow(set_index=hot_sets[p]) for _ in range(64)]
+        order = []
+        for line in range(phase_a, end):
+            if line >= phase_b and (line - phase_b) % 20 == 19:
+                continue
+            if not order:
+                order = list(hot)
+                rng.shuffle(order)
+            run.send(line, p, order.pop(), rng.randrange(64, 16384))
     run.extend(end + 1100)
-    place_quiet_reads(run, [m.REG_DROP_COUNT, m.REG_DROP_COUNT + 4], end + 100)
+    place_quiet_reads(run, [m.REG_DROP_COUNT + 4 * p for p in range(m.PARTITIONS)], end + 100)
     landing_windows(run)
     run.extend(max(op.high for op in run.registers) + 100)
 
-    run.require("partition 0 drops final sizes", lambda r: r.count("drop", partition=0) > 500)
-    run.require("the expired flow swept under the hold override",
-                lambda r: r.count("sweep", partition=0, set=idle_set, override=True) == 1)
+    every = range(m.PARTITIONS)
+    run.require("every partition drops final sizes",
+                lambda r: all(r.count("drop", partition=p) > 500 for p in every))
+    run.require("each expired flow swept under the hold override",
+                lambda r: all(r.count("sweep", partition=p, set=idle_sets[p], override=True) == 1
+                              for p in every))
     run.require("epochs and thresholds go on while epoch_id waits",
                 lambda r: len([b for b in boundaries_of(r.events, False)
                                if phase_a < b < phase_b]) >= 2
-                and r.count("queue_changed", partition=0) > 100)
-    run.require("epoch_id advances once the pass completes",
+                and all(r.count("queue_changed", partition=p) > 100 for p in every))
+    run.require("epoch_id advances once the passes complete",
                 lambda r: len([b for b in boundaries_of(r.events, True) if b > phase_b]) >= 1)
     return run
 
@@ -991,8 +1251,14 @@ def run_workload(ways):
 # capacity
 def run_capacity(ways):
     run = Run("capacity", KIND_CAPACITY, 1202, ways)
+    rng = run.rng
     start(run)
     run.write(10, m.REG_CONTROL, 0x400)
+
+    # the largest size of each class sets its last threshold
+    for cls in range(m.CLASSES):
+        run.write(0, m.REG_QUANTILE + 4 * (cls * m.THRESHOLDS + 6), 0xFFFF)
+
     flows = [[[run.flow(set_index=s) for _ in range(ways)] for s in range(m.SETS)]
              for _ in range(m.PARTITIONS)]
     per_pass = ways * m.SETS
@@ -1002,7 +1268,7 @@ def run_capacity(ways):
         for slot in range(ways):
             for s in range(m.SETS):
                 run.send(line, partition, flows[partition][s][slot],
-                         run.rng.randrange(64, 1519))
+                         rng.randrange(64, 1519))
                 line += 1
     second = first + per_pass + 16
     for partition in range(m.PARTITIONS):
@@ -1010,14 +1276,92 @@ def run_capacity(ways):
         for slot in range(ways):
             for s in range(m.SETS):
                 run.send(line, partition, flows[partition][s][slot],
-                         run.rng.randrange(64, 1519))
+                         rng.randrange(64, 1519))
                 line += 1
     last = second + per_pass - 1
-    run.extend(last + 100)
+    run.read_at_edge(last + 40, m.REG_CONTROL, must=True)
+
+    # full sets evicted by single misses: all ways tie, so the victim is the start way
+    stepper = Stepper(run)
+    stepper.advance(last + 20)
+    offset = line_offset(stepper)
+    evict_first = last + 20
+    spacing = ways - 1 if ways > 2 else ways + 1
+    for p in range(m.PARTITIONS):
+        for index in range(2 * ways):
+            run.send(evict_first + spacing * index + 2 * p, p,
+                     run.flow(set_index=index), rng.randrange(64, 1519))
+
+    # back-to-back misses behind a finished flow: the second takes the second best, on every way,
+    # and once a flow of 512 KiB or more of the partition's own class
+    chosen = evict_first + spacing * 2 * ways + 40
+    stepper.advance(chosen)
+    big = {}
+    follow = []
+    for p in range(m.PARTITIONS):
+        part = stepper.block.partitions[p]
+        line = chosen
+        plans = []
+        for way in range(ways):
+            held = set_flows(run, part, 64 + way)
+            plans.append((64 + way, way, None, held))
+        for s in range(100, m.SETS):
+            held = set_flows(run, part, s)
+            owned = [w for w, flow in enumerate(held) if flow.cls == p]
+            closers = [w for w, flow in enumerate(held) if flow.protocol == 6]
+            if owned and [w for w in closers if w != owned[0]]:
+                plans.append((s, owned[0], held[owned[0]], held))
+                break
+        else:
+            raise RuntimeError(f"capacity: no set of partition {p} for the large flow")
+        for set_index, way, large, held in plans:
+            closer = next(w for w, flow in enumerate(held)
+                          if flow.protocol == 6 and w != way)
+            if large is not None:
+                for _ in range(32):
+                    run.send(line, p, large, 16383)
+                    line += 1
+                big[p] = large.sent
+                line += 3
+            run.send(line, p, held[closer], 64, 0x11)
+            line += 10
+            while (line + offset) % ways != way:
+                line += 1
+            newcomers = [run.flow(set_index=set_index) for _ in range(2)]
+            run.send(line - 1, p, newcomers[0], rng.randrange(64, 1519))
+            run.send(line, p, newcomers[1], rng.randrange(64, 1519))
+            line += 10
+            kept = newcomers + [flow for w, flow in enumerate(held) if w not in (closer, way)]
+            for flow in kept:
+                run.send(line, p, flow, 64)
+                follow.append((p, line))
+                line += 1
+            line += 10
+        run.extend(line)
+    victims_end = len(run.lines)
+
+    # read the class totals, then end an epoch so that the scan turns them into thresholds
+    run.extend(victims_end + 200)
+    events = []
+    simulate(run, 0, None, events)
+    last_final = max(f["edge"] for n, f in events if n == "binned")
+    place_quiet_reads(run, [m.REG_BINNED + 4 * i for i in range(8)]
+                      + [m.REG_DROP_COUNT + 4 * p for p in range(m.PARTITIONS)],
+                      last_final + 20, spacing=10)
+    landing_windows(run)
+    boundary = max(op.high for op in run.registers) + 40
+    run.write_at_edge(boundary, m.REG_EPOCH_LENGTH, 1024)
+    run.write(0, m.REG_EPOCH_LENGTH, m.EPOCH_RESET)
+    landing_windows(run)
+    place_quiet_reads(run, [m.REG_THRESHOLD + 4 * (cls * m.THRESHOLDS + i)
+                            for cls in range(m.CLASSES) for i in (0, 6)],
+                      run.registers[-1].high + max(WRITE_SHIFTS) + SCAN_WINDOW + 20)
+    landing_windows(run)
+    run.extend(max(op.high for op in run.registers) + 100)
+
     run.params[1] = first
     run.params[2] = last
     run.params += [second, last, per_pass]
-    run.read_at_edge(last + 40, m.REG_CONTROL, must=True)
 
     def full(r):
         for p in range(m.PARTITIONS):
@@ -1027,19 +1371,239 @@ def run_capacity(ways):
             if any(x is None or (x >> 21) & 1 for x in results):
                 return False
         return True
+
+    def ways_of(r, p, second_best):
+        return {f["way"] for n, f in r.events if n == "evict" and f["partition"] == p
+                and f["second"] == second_best}
+
+    def thresholds(r):
+        found = {}
+        for op in r.registers:
+            if not op.write and op.check and m.REG_THRESHOLD <= op.address:
+                found[(op.address - m.REG_THRESHOLD) // 4] = op.expect
+        return all(found.get(cls * m.THRESHOLDS + 6) == m.bin_low(m.size_bin(big[cls]))
+                   for cls in range(m.CLASSES))
+
+    every = range(m.PARTITIONS)
     run.require("second pass all hits in every partition", full)
     run.require("first pass all new flows",
                 lambda r: all(x is not None and (x >> 21) & 1
-                              for p in range(m.PARTITIONS)
+                              for p in every
                               for x in results_of(r, p, first, first + per_pass - 1)))
-    run.require("no eviction", lambda r: r.count("evict") == 0)
+    run.require("no eviction in the two passes",
+                lambda r: not any(n == "evict" and f["index"] <= last + offset + 12
+                                  for n, f in r.events))
+    run.require("best victims on every way of every partition",
+                lambda r: all(ways_of(r, p, False) == set(range(ways)) for p in every))
+    run.require("second-best victims on every way of every partition",
+                lambda r: all(ways_of(r, p, True) == set(range(ways)) for p in every))
+    run.require("flows after the victims keep their entries",
+                lambda r: all(not (r.outputs[line + 12][p] >> 21) & 1 for p, line in follow))
+    run.require("no final size dropped", lambda r: r.count("drop") == 0)
+    run.require("the large second-best victim sets the last threshold of its class", thresholds)
     return run
 
 
+# hash pairs
+TUPLE_BITS = 104
+KEY_BITS = 28
+_SOLVER = []
+
+
+def crc_columns():
+    """Key bits (set and tag) that each five-tuple bit flips, bit 103 the first byte's top bit."""
+    zero = zlib.crc32(bytes(13))
+    return [(zlib.crc32((1 << j).to_bytes(13, "big")) ^ zero) & ((1 << KEY_BITS) - 1)
+            for j in range(TUPLE_BITS)]
+
+
+def key_solver():
+    """Columns and a function giving a tuple difference for any key difference."""
+    if _SOLVER:
+        return _SOLVER[0]
+    columns = crc_columns()
+    basis = {}
+    for j, column in enumerate(columns):
+        vector, combo = column, 1 << j
+        for bit in sorted(basis, reverse=True):
+            if vector >> bit & 1:
+                vector ^= basis[bit][0]
+                combo ^= basis[bit][1]
+        if vector:
+            basis[vector.bit_length() - 1] = (vector, combo)
+    if len(basis) != KEY_BITS:
+        raise RuntimeError("hash: key bits not all reachable from the tuple")
+
+    def solve(target):
+        vector, combo = target, 0
+        for bit in sorted(basis, reverse=True):
+            if vector >> bit & 1:
+                vector ^= basis[bit][0]
+                combo ^= basis[bit][1]
+        return combo
+
+    _SOLVER.append((columns, solve))
+    return columns, solve
+
+
+def key_difference(columns, value):
+    key = 0
+    for j in range(TUPLE_BITS):
+        if value >> j & 1:
+            key ^= columns[j]
+    return key
+
+
+def single_key_bit(rng, bit):
+    """Tuple differences that flip key bit 'bit' alone, together toggling every tuple bit that
+    feeds it."""
+    columns, solve = key_solver()
+    needed = {j for j in range(TUPLE_BITS) if columns[j] >> bit & 1}
+    chosen = []
+    while needed:
+        best = None
+        for _ in range(16):
+            noise = rng.getrandbits(TUPLE_BITS)
+            difference = noise ^ solve(key_difference(columns, noise) ^ (1 << bit))
+            gain = len({j for j in needed if difference >> j & 1})
+            if best is None or gain > best[0]:
+                best = (gain, difference)
+        chosen.append(best[1])
+        needed -= {j for j in range(TUPLE_BITS) if best[1] >> j & 1}
+    return chosen
+
+
+def hash_pairs(run, partition, line):
+    """Pairs of flows that must not alias: keys one bit apart, or tuples one bit apart.
+    Returns the next free line and the lines of the second flow of each pair."""
+    rng = run.rng
+    differences = []
+    for bit in range(KEY_BITS):
+        differences += single_key_bit(rng, bit)
+    differences += [1 << j for j in range(TUPLE_BITS)]
+    rng.shuffle(differences)
+    seconds = []
+    for difference in differences:
+        cls = rng.randrange(m.CLASSES)
+        while True:
+            value = rng.getrandbits(TUPLE_BITS)
+            first = run.tuple_flow(value, cls)
+            if first is None:
+                continue
+            second = run.tuple_flow(value ^ difference, cls)
+            if second is not None:
+                break
+        run.send(line, partition, first, rng.randrange(64, 1519))
+        run.send(line + 1, partition, second, rng.randrange(64, 1519))
+        seconds.append(line + 1)
+        line += 2
+    return line, seconds
+
+
 # flows
+def forwarding_case(run, partition, line):
+    """One flow at gaps 0 to 5, a pair in one set, then five flows of that set at random gaps."""
+    rng = run.rng
+    single = run.flow()
+    for gap in range(6):
+        for _ in range(3):
+            run.send(line, partition, single, rng.randrange(64, 1519))
+            line += 1 + gap
+    pair_set = rng.randrange(m.SETS)
+    pair = [run.flow(set_index=pair_set) for _ in range(2)]
+    line += 10
+    for gap in range(6):
+        for j in range(4):
+            run.send(line, partition, pair[j % 2], rng.randrange(64, 1519))
+            line += 1 + gap
+    line += 10
+    quad = [run.flow(set_index=pair_set) for _ in range(3)] + pair
+    for _ in range(150):
+        run.send(line, partition, rng.choice(quad), rng.randrange(64, 1519))
+        line += 1 + rng.choice((0, 0, 0, 1, 2, 3, 4, 5))
+    return line
+
+
+def full_set_case(run, partition, line, ways, newcomer_lines):
+    """Flows sharing one set, then full sets stamped together met by back-to-back misses."""
+    rng = run.rng
+    shared_set = rng.randrange(m.SETS)
+    shared = [run.flow(set_index=shared_set) for _ in range(6)]
+    for _ in range(100):
+        run.send(line, partition, rng.choice(shared), rng.randrange(64, 1519))
+        line += 1 + rng.choice((0, 0, 1, 2, 5))
+    line += 20
+    full_set = (shared_set + 40) % m.SETS
+    for round_index in range(3):
+        members = [run.flow(set_index=full_set) for _ in range(ways)]
+        for flow in members:
+            run.send(line, partition, flow, rng.randrange(64, 1519))
+            line += 1
+        line += 30
+        newcomers = [run.flow(set_index=full_set) for _ in range(3 + round_index)]
+        for flow in newcomers:
+            run.send(line, partition, flow, rng.randrange(64, 1519))
+            line += 1
+        line += 10
+        newcomer_lines.append((partition, line, line + len(newcomers) - 1))
+        for flow in newcomers + members:
+            run.send(line, partition, flow, 100)
+            line += 1
+        line += 30
+        full_set = (full_set + 1) % m.SETS
+    return line
+
+
+def close_case(run, partition, line, closes):
+    """TCP closes with trailing ACKs, by FIN and by RST, a FIN that misses and a UDP FIN flag."""
+    rng = run.rng
+    for variant in range(6):
+        flow = run.flow(protocol=6)
+        closes.append(flow)
+        for _ in range(5):
+            run.send(line, partition, flow, rng.randrange(64, 1519), 0x10)
+            line += 1 + rng.choice((0, 3))
+        run.send(line, partition, flow, 64, 0x11 if variant % 2 == 0 else 0x14)
+        line += 1 + (variant % 3)
+        for _ in range(3):
+            run.send(line, partition, flow, 64, 0x10)
+            line += 1 + rng.choice((0, 2))
+        line += 5
+    lone_fin = run.flow(protocol=6)
+    run.send(line, partition, lone_fin, 64, 0x11)
+    line += 3
+    run.send(line, partition, lone_fin, 64, 0x10)
+    udp_fin = run.flow(protocol=17)
+    run.send(line + 1, partition, udp_fin, 64, 0x11)
+    return line + 10
+
+
+def victim_case(run, partition, line, ways):
+    """A finished flow taken as victim while its next packet follows at gaps 0 to 3."""
+    rng = run.rng
+    victim_set = rng.randrange(m.SETS)
+    for gap in range(4):
+        members = [run.flow(set_index=victim_set, protocol=6) for _ in range(ways)]
+        for flow in members:
+            run.send(line, partition, flow, rng.randrange(64, 1519), 0x10)
+            line += 1
+        line += 10
+        run.send(line, partition, members[3], 64, 0x11)
+        line += 10
+        newcomer = run.flow(set_index=victim_set)
+        run.send(line, partition, newcomer, 500)
+        run.send(line + 1 + gap, partition, members[3], 64, 0x10)
+        line += 20
+        for flow in members:
+            run.send(line, partition, flow, 100, 0x10)
+            line += 1
+        line += 20
+        victim_set = (victim_set + 17) % m.SETS
+    return line
+
+
 def run_flows(ways):
     run = Run("flows", KIND_TRAFFIC, 1303, ways)
-    rng = run.rng
     start(run)
     run.write(10, m.REG_EPOCH_LENGTH, 1024)
     run.write(30, m.REG_CONTROL, 0x101)
@@ -1065,127 +1629,58 @@ def run_flows(ways):
     for p in range(m.PARTITIONS):
         run.send(first + 60, p, early[p], 100)
 
-    # partition 0: forwarding at gaps 0..5
-    line = first + 100
-    single = run.flow()
-    for gap in range(6):
-        for _ in range(3):
-            run.send(line, 0, single, rng.randrange(64, 1519))
-            line += 1 + gap
-    pair_set = rng.randrange(m.SETS)
-    pair = [run.flow(set_index=pair_set) for _ in range(2)]
-    line += 10
-    for gap in range(6):
-        for j in range(4):
-            run.send(line, 0, pair[j % 2], rng.randrange(64, 1519))
-            line += 1 + gap
-    line += 10
-    quad = [run.flow(set_index=pair_set) for _ in range(3)] + pair
-    for _ in range(300):
-        run.send(line, 0, rng.choice(quad), rng.randrange(64, 1519))
-        line += 1 + rng.choice((0, 0, 0, 1, 2, 3, 4, 5))
-    forward_end = line
-
-    # partition 1: flows sharing one set, then a full set and back-to-back misses
-    line = first + 100
-    shared_set = rng.randrange(m.SETS)
-    shared = [run.flow(set_index=shared_set) for _ in range(6)]
-    for _ in range(200):
-        run.send(line, 1, rng.choice(shared), rng.randrange(64, 1519))
-        line += 1 + rng.choice((0, 0, 1, 2, 5))
-    line += 20
-    full_set = (shared_set + 40) % m.SETS
+    # every directed case in every partition, each partition a few cycles behind the one before
     newcomer_lines = []
-    for round_index in range(3):
-        members = [run.flow(set_index=full_set) for _ in range(ways)]
-        for flow in members:
-            run.send(line, 1, flow, rng.randrange(64, 1519))
-            line += 1
-        line += 30
-        newcomers = [run.flow(set_index=full_set) for _ in range(3 + round_index)]
-        for flow in newcomers:
-            run.send(line, 1, flow, rng.randrange(64, 1519))
-            line += 1
-        line += 10
-        newcomer_lines.append((line, line + len(newcomers) - 1))
-        for flow in newcomers + members:
-            run.send(line, 1, flow, 100)
-            line += 1
-        line += 30
-        full_set = (full_set + 1) % m.SETS
-
-    # partition 2: TCP close with trailing ACKs, RST, and a FIN that misses
-    line = first + 100
-    closes = []
-    for variant in range(6):
-        flow = run.flow(protocol=6)
-        closes.append(flow)
-        for _ in range(5):
-            run.send(line, 2, flow, rng.randrange(64, 1519), 0x10)
-            line += 1 + rng.choice((0, 3))
-        run.send(line, 2, flow, 64, 0x11 if variant % 2 == 0 else 0x14)
-        line += 1 + (variant % 3)
-        for _ in range(3):
-            run.send(line, 2, flow, 64, 0x10)
-            line += 1 + rng.choice((0, 2))
-        line += 5
-    lone_fin = run.flow(protocol=6)
-    run.send(line, 2, lone_fin, 64, 0x11)
-    line += 3
-    run.send(line, 2, lone_fin, 64, 0x10)
-    udp_fin = run.flow(protocol=17)
-    run.send(line + 1, 2, udp_fin, 64, 0x11)
-    close_end = line + 10
-
-    # partition 3: a victim taken while the next packet wants the evicted flow
-    line = first + 100
-    victim_set = rng.randrange(m.SETS)
-    for gap in range(4):
-        members = [run.flow(set_index=victim_set, protocol=6) for _ in range(ways)]
-        for flow in members:
-            run.send(line, 3, flow, rng.randrange(64, 1519), 0x10)
-            line += 1
-        line += 10
-        run.send(line, 3, members[3], 64, 0x11)
-        line += 10
-        newcomer = run.flow(set_index=victim_set)
-        run.send(line, 3, newcomer, 500)
-        run.send(line + 1 + gap, 3, members[3], 64, 0x10)
-        line += 20
-        for flow in members:
-            run.send(line, 3, flow, 100, 0x10)
-            line += 1
-        line += 20
-        victim_set = (victim_set + 17) % m.SETS
+    closes = {p: [] for p in range(m.PARTITIONS)}
+    pair_lines = {}
+    ends = []
+    for p in range(m.PARTITIONS):
+        line = first + 100 + 3 * p
+        line = forwarding_case(run, p, line)
+        line, pair_lines[p] = hash_pairs(run, p, line + 20)
+        line = full_set_case(run, p, line + 20, ways, newcomer_lines)
+        line = close_case(run, p, line + 20, closes[p])
+        line = victim_case(run, p, line + 20, ways)
+        ends.append(line)
 
     # quiet time: epochs pass, finished flows are swept
-    end = max(forward_end, close_end, line) + 6000
+    end = max(ends) + 4500
     run.extend(end)
     for p in range(m.PARTITIONS):
-        run.send(end - 100, p, closes[0] if p == 2 else early[p], 64)
+        run.send(end - 100, p, closes[p][0], 64)
+        run.send(end - 99, p, early[p], 64)
     run.extend(end + 40)
     run.read_at_edge(end - 300, m.REG_EPOCH_LENGTH, must=True)
     run.read_at_edge(end - 200, m.REG_DROP_COUNT, must=True)
 
+    every = range(m.PARTITIONS)
     run.require("sets 61..63 and 125..127 allocated at the first accepted edge",
                 lambda r: all(x is not None and not (x >> 21) & 1
-                              for p in range(m.PARTITIONS)
+                              for p in every
                               for x in results_of(r, p, first + 20, first + 21)))
     run.require("flows sent before ready are new later",
                 lambda r: all(x is not None and (x >> 21) & 1
-                              for p in range(m.PARTITIONS)
+                              for p in every
                               for x in results_of(r, p, first + 60, first + 60)))
     run.require("descriptor before ready ignored", lambda r: r.count("ignored") == m.PARTITIONS)
-    run.require("forwarding", lambda r: r.count("forward", partition=0) > 20)
-    run.require("hit way rewritten by the op ahead",
-                lambda r: r.count("hit_rewritten", partition=3) >= 1)
-    run.require("one-ahead exclusion", lambda r: r.count("one_ahead") >= 1)
+    run.require("forwarding in every partition",
+                lambda r: all(r.count("forward", partition=p) > 20 for p in every))
+    run.require("hit way rewritten by the op ahead in every partition",
+                lambda r: all(r.count("hit_rewritten", partition=p) >= 1 for p in every))
+    run.require("one-ahead exclusion in every partition",
+                lambda r: all(r.count("one_ahead", partition=p) >= 1 for p in every))
     run.require("back-to-back misses in a full set keep each other's flows",
                 lambda r: all(x is not None and not (x >> 21) & 1
-                              for low, high in newcomer_lines
-                              for x in results_of(r, 1, low, high)))
-    run.require("finished flows swept", lambda r: r.count("sweep", partition=2, finished=1) >= 6)
-    run.require("evictions in the full set", lambda r: r.count("evict", partition=1) >= 6)
+                              for p, low, high in newcomer_lines
+                              for x in results_of(r, p, low, high)))
+    run.require("finished flows swept in every partition",
+                lambda r: all(r.count("sweep", partition=p, finished=1) >= 6 for p in every))
+    run.require("evictions in the full sets of every partition",
+                lambda r: all(r.count("evict", partition=p) >= 6 for p in every))
+    run.require("no pair of flows one key bit or one tuple bit apart aliases",
+                lambda r: all(x is not None and (x >> 21) & 1
+                              for p in every for line in pair_lines[p]
+                              for x in results_of(r, p, line, line)))
     run.require("epoch advanced", lambda r: any(f["advanced"] for n, f in r.events
                                                 if n == "boundary"))
     return run

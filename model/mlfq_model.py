@@ -432,19 +432,21 @@ class Partition:
                 if operation.hit is not None:
                     self.log("hit_rewritten", set=operation.set, way=operation.hit)
                 way = operation.best
+                excluded = False
                 if ahead is not None and not ahead.valid_entry and ahead.set == operation.set:
                     self.log("after_invalidate", set=operation.set, freed=ahead.way, way=way)
                 if (ahead is not None and ahead.valid_entry
                         and ahead.set == operation.set and ahead.way == way):
                     way = operation.second
-                    self.log("one_ahead", set=operation.set)
+                    excluded = True
+                    self.log("one_ahead", set=operation.set, way=way)
                 old = entries[way]
                 hit = False
                 if errors[way]:
-                    self.log("parity_victim", set=operation.set, way=way)
+                    self.log("parity_victim", set=operation.set, way=way, second=excluded)
                 elif old >> 63:
                     final = (entry_class(old), entry_count(old), "victim")
-                    self.log("evict", set=operation.set, way=way,
+                    self.log("evict", set=operation.set, way=way, second=excluded,
                              cls=entry_class(old), size=entry_count(old),
                              expired=(epoch - entry_stamp(old)) % EPOCH_MOD
                              >= (inputs.idle or 1),
@@ -481,13 +483,15 @@ class Partition:
                 if still and (not inputs.final_hold or override):
                     old = entries[candidate]
                     if errors[candidate]:
-                        self.log("scrub", set=operation.set, way=candidate)
+                        self.log("scrub", set=operation.set, way=candidate,
+                                 override=override and inputs.final_hold)
                     elif old >> 63:
                         final = (entry_class(old), entry_count(old),
                                  "override" if override and inputs.final_hold else "sweep")
                         self.log("sweep", set=operation.set, way=candidate,
                                  cls=entry_class(old), size=entry_count(old),
                                  finished=entry_finished(old),
+                                 rewritten=wrote == candidate,
                                  override=override and inputs.final_hold)
                     self.records[k] = Record(operation.set, candidate, 0, 0)
                     self.hold_count = 0

@@ -294,6 +294,60 @@ def test_sweep_hold_and_override():
     assert final == (1, 100, "override") and part.hold_count == 0 and part.pointer == 6
 
 
+def sweep_behind(entries, written, way, idle=1, epoch=10):
+    """A sweep whose op one ahead (k-1) wrote 'written' to 'way' of the same set."""
+    part = m.Partition(0, WAYS)
+    part.epoch = epoch
+    part.pointer = 5
+    inputs = m.TopOutputs()
+    inputs.idle = idle
+    op = m.Operation(m.SWEEP, 100, 5, 0)
+    op.read = list(entries)
+    part.operations[100] = op
+    part.decide_early(op, inputs)
+    part.records[99] = m.Record(5, way, written, 1)
+    final, pulse, error = part.decide_late(op, inputs)
+    return part, op, final
+
+
+def test_sweep_recheck_same_epoch_keeps_way():
+    entries = [0] * WAYS
+    entries[2] = fresh(2, stamp=8)
+    part, op, final = sweep_behind(entries, fresh(2, stamp=10), 2)
+    assert op.candidate == 2 and final is None and 99 in part.records
+    assert 100 not in part.records
+
+
+def test_sweep_recheck_across_epoch_takes_way():
+    # the op ahead kept the old epoch's stamp, so the entry it wrote is already idle
+    entries = [0] * WAYS
+    entries[2] = fresh(2, stamp=8)
+    part, op, final = sweep_behind(entries, fresh(2, stamp=9), 2)
+    assert op.candidate == 2 and final == (1, 100, "sweep")
+    assert part.records[100].way == 2 and part.records[100].data == 0
+
+
+def test_key_bit_differences():
+    import random
+    rng = random.Random(3)
+    columns, _ = g.key_solver()
+    for bit in (0, 6, 7, 9, 27):
+        differences = g.single_key_bit(rng, bit)
+        covered = 0
+        for difference in differences:
+            value = rng.getrandbits(g.TUPLE_BITS)
+            keys = []
+            for tuple_value in (value, value ^ difference):
+                flow = g.Flow(tuple_value >> 72, (tuple_value >> 40) & 0xFFFFFFFF,
+                              (tuple_value >> 24) & 0xFFFF, (tuple_value >> 8) & 0xFFFF,
+                              tuple_value & 0xFF, 0)
+                keys.append(flow.set | flow.tag << 7)
+            assert keys[0] ^ keys[1] == 1 << bit
+            covered |= difference
+        needed = sum(1 << j for j in range(g.TUPLE_BITS) if columns[j] >> bit & 1)
+        assert covered & needed == needed
+
+
 def test_sweep_pass_pulse_at_wrap():
     part, op, final, pulse = sweep_after([0] * WAYS, pointer=127)
     assert part.pointer == 0 and pulse == 1
