@@ -3,15 +3,16 @@ Kumara-MLFQ demoter design review
 ===================================
 
 The plan (Kumara-MLFQ demoter architecture) was read against the requirements
-(Kumara-MLFQ: block and partition hand-off) by reviewers who had no part in
-writing it, in separate passes over ordinary operation, over limits, errors
-and mode changes, and over the budgets. Each finding comes with a case that
+(Kumara-MLFQ: block and partition hand-off) in three separate passes, over
+ordinary operation, over limits, errors and mode changes, and over the
+budgets. Each finding comes with a case that
 fails, worked step by step, and the plan was fixed before design work started.
 
 The table gives each finding, its fix or the reason for none, and the test or
 run that covers it. Test names are the testbench runs (``+test=NAME``), and
 layout and timing rows name the flow or sign-off run. The table says what
-covers a row, not that it passed. The results are kept in runs/.
+covers a row, not that it passed. Layout and timing results are kept in runs/,
+and the testbench runs are described in tb/README.rst.
 
 Findings
 ========
@@ -97,8 +98,9 @@ Findings
      - The 256x32 SRAMs are 42 um tall and the strip was 25 um. Turned on
        their side, their M4 pins lay on a horizontal edge and their supply
        stripes ran along the M5 straps.
-     - The strip is about 46 um with the SRAMs upright, and the block about
-       460 x 228 um (2.02:1).
+     - The strip is about 46 um with the SRAMs upright. The block was then
+       planned at about 460 x 228 um (2.02:1), and at WAYS = 10 it is placed
+       at 449.2 x 231.1 um (1.94:1).
      - top placement run, with the floorplan check of outline, orientation
        and pin sides
    * - R9
@@ -113,11 +115,18 @@ Findings
    * - R10
      - serious
      - The rule that sets WAYS from the first synthesis can change the macro
-       count (72 as placed) and the capacity to follow a cell estimate.
+       count (72 at the planned eight ways) and the capacity to follow a cell
+       estimate.
      - None. The requirements accept 4 to 10 ways and say how capacity and
-       cells follow. The rule stands, and the specification states the macro
-       count, capacity and planned size for the chosen WAYS in one place.
-     - capacity, partition placement run
+       cells follow, and the rule stood. The first synthesis gave 8,911,
+       11,531 and 12,744 cells per partition at 4, 8 and 10 ways, so the
+       planned 63,000 was about five times too high. WAYS is 10, the nearest,
+       which gives 88 macros (80 fakeregfile_64x64 and 8 fakeram7_256x32) and
+       1,280 flows per partition, 5,120 in the block. The specification keeps
+       63,000 as its planned size, gives the synthesized size beside it, and
+       states the macro count and capacity in one place.
+     - the first synthesis, recorded in runs/, capacity, partition placement
+       run
    * - R11
      - minor
      - The one-ahead exclusion also applied after an invalidation, so a miss
@@ -206,3 +215,30 @@ The fixed plan was reviewed again and two more failing cases were found.
        475 ps for setup. The port registers need hold buffers or later
        clocks, which the clock tree must provide.
      - signoff timing of the block (not yet run)
+
+Where the second review stands
+------------------------------
+
+S1 is built. The epoch timer alone runs the bank swap, the scan and the
+threshold swap, and only epoch_id waits for the sweep passes of all four
+partitions. A sweep that final_hold has stopped 32 times in a row ignores it
+until one acts. The heavymiss run covers this and passes. In it partition 0
+misses over 64 flows of one set, epochs and thresholds go on while epoch_id
+waits, sizes are dropped and counted in DROP_COUNT, and an expired flow in the
+next set is swept under the hold override.
+
+S2 is in the block's functional constraints (constraints/mlfq_demoter_func.sdc)
+and has not been judged yet by a timing run with a built clock tree. Once the
+tree is built, the constraints measure the mean insertion m of core_clk at
+each corner of the timing session. The descriptor input delay becomes
+380 ps + (650 ps - m) with the largest m, and the minimum output delay of the
+results -(650 ps - m) with the smallest m, while the 475 ps setup budget
+stays. With ideal clocks no offset is taken, and the offset never falls below
+0. At the fast corner the neighbours' 650 ps is thus used as it stands against
+this block's shorter fast insertion, which gives the largest hold requirement
+on the results. What the neighbours' insertion is at the fast corner is still
+open, so this reading is the safe one and may prove pessimistic. The one
+trial tree of the block (run E of the block placement record) measured
+835.9 ps at the slow and 475.4 ps at the fast corner, giving an output offset
+of 174.6 ps, but it was built on partition views without their own tree and
+is not usable for this judgement.

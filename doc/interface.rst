@@ -467,7 +467,8 @@ takes 0x0020 to 0x002C, PARITY_COUNT 0x0030 to 0x003C, BINNED 0x0040 to
 
 After a core reset STATUS reads 0x00000000 until the partitions are ready,
 0x0000003C from e69 while the top initializes, and 0x0000003F from e260 until
-the first epoch boundary. Scan busy is 1 from the scan's start at B+2 until its broadcast has ended.
+the first epoch boundary. After a boundary at edge B, scan busy is 1 from
+edge B+2 to edge B+657, when the broadcast has ended.
 
 CONTROL's fields go to all partitions as cfg_sweep_enable and
 cfg_idle_epochs. A write to INJECT gives a one-cycle pulse on
@@ -621,8 +622,9 @@ Registers
      - The read returns the value held before the core edge at which the
        register file captures it. Which edge that is depends on the
        crossing, so the value from before or after the change is correct.
-       During a broadcast some THRESHOLD registers can be new and others
-       old.
+       The THRESHOLD registers change during the scan's pass over the bins,
+       from B+119 to B+629, not during the broadcast, so a read in that span
+       can find some thresholds new and others old.
 
 Resets and the register port
 ----------------------------
@@ -645,9 +647,14 @@ Resets and the register port
      - You see one reg_ack. The register file may apply the request a second
        time after the reset, and the reset may have cleared the first
        application, so a written register holds either its reset value or the
-       written value. A read returns the register's value from before or after
-       the reset, or 0 when the reset cleared the held read data while the
-       acknowledge was crossing.
+       written value. A read returns the register's value as read before the
+       reset, or as read again after it, which for a register that the reset
+       clears is its reset value. The held read data has no reset, so the cut
+       itself never returns 0. Note that the register file's second read can
+       reload the held data in the mgmt cycle in which the front end, acting
+       on the first acknowledge, takes it, and the bits of the two values can
+       then mix. Simulation cannot show this, because no edges of the two
+       clocks coincide there.
    * - A mgmt reset while the request crosses to the core
      - No reg_ack. The write may or may not have been applied. The core
        domain closes its side of the handshake by itself.

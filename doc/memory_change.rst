@@ -50,9 +50,9 @@ The sizes are read from the kit's LEF files::
 Macro lists
 ===========
 
-The figures are for WAYS = 8. In general the old partition had WAYS macros of
-280.9 um2 and the new one has 2 x WAYS macros of 234.1 um2, which is
-468.2 um2 a way.
+The figures are for WAYS = 10, the value set after the first synthesis. In
+general the old partition had WAYS macros of 280.9 um2 and the new one has 2 x
+WAYS macros of 234.1 um2, which is 468.2 um2 a way.
 
 .. list-table::
    :header-rows: 1
@@ -62,11 +62,11 @@ The figures are for WAYS = 8. In general the old partition had WAYS macros of
      - Old
      - New
    * - Partition macros
-     - 8 fakeregfile_128x64
-     - 16 fakeregfile_64x64
+     - 10 fakeregfile_128x64
+     - 20 fakeregfile_64x64
    * - Partition macro area
-     - 2,247 um2
-     - 3,745 um2
+     - 2,809 um2
+     - 4,682 um2
    * - Top macros
      - 8 fakeram7_256x32
      - 8 fakeram7_256x32
@@ -74,16 +74,16 @@ The figures are for WAYS = 8. In general the old partition had WAYS macros of
      - 2,809 um2
      - 2,809 um2
    * - Block macros
-     - 32 fakeregfile_128x64 + 8 fakeram7_256x32 = 40
-     - 64 fakeregfile_64x64 + 8 fakeram7_256x32 = 72
+     - 40 fakeregfile_128x64 + 8 fakeram7_256x32 = 48
+     - 80 fakeregfile_64x64 + 8 fakeram7_256x32 = 88
    * - Block macro area
-     - 11,798 um2
-     - 17,790 um2
+     - 14,045 um2
+     - 21,535 um2
 
-The macro area of a partition grows by 1,498 um2 (67%), because two small
+The macro area of a partition grows by 1,873 um2 (67%), because two small
 macros cost more than one large one. At 63% utilization that adds about
-2,400 um2 to each partition's core. The macro count in the block goes from 40
-to 72, which the 650 ps insertion limit has to cover.
+3,000 um2 to each partition's core. The macro count in the block goes from 48
+to 88, which the 650 ps insertion limit has to cover.
 
 Effect on the design
 ====================
@@ -98,10 +98,11 @@ so the extra mux sits between the macro outputs and P5, inside the unchanged
 typical-only views, so the timing of this stage is an estimate until the
 macros have slow-corner views.
 
-In the floorplan the 16 macros stand in four columns of four, with the two
+In the floorplan the 20 macros stand in four columns of five, with the two
 banks of one way in one row on either side of a logic channel, which keeps the
-mux inputs short. The macro power is 1.2 mW per fakeregfile_64x64, 19.2 mW
-per partition.
+mux inputs short. The columns of five, 140 um of macros, set the partition's
+height. The macro power is 1.2 mW per fakeregfile_64x64, 24 mW per
+partition.
 
 Kit
 ===

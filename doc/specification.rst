@@ -27,15 +27,15 @@ The block is built on ASAP7 at 1.05 GHz as two hardened levels.
      - Planned cells
    * - mlfq_partition
      - u_partition0 to u_partition3
-     - 2 x WAYS fakeregfile_64x64 (16 at WAYS = 8)
-     - 63,000 each
+     - 2 x WAYS fakeregfile_64x64 (20 at WAYS = 10)
+     - 63,000 each (12,744 by the first synthesis)
    * - mlfq_demoter
      - the block itself
      - 8 fakeram7_256x32
      - 28,000 of its own
 
-Each partition holds WAYS x 128 flows (1,024 at WAYS = 8), so the block holds
-4,096 flows. The block contains 64 fakeregfile_64x64 and 8 fakeram7_256x32, 72
+Each partition holds WAYS x 128 flows (1,280 at WAYS = 10), so the block holds
+5,120 flows. The block contains 80 fakeregfile_64x64 and 8 fakeram7_256x32, 88
 macros in all. A partition takes one descriptor in each cycle of
 core_clk, same-flow bursts included, which is 1.05 G descriptors/s against the
 1.0 G descriptors/s that 800 Gb/s of 80-byte frames needs.
@@ -57,10 +57,10 @@ The package mlfq_pkg holds the sizes. The top never overrides them.
      - Value
      - Meaning
    * - WAYS
-     - 8
-     - Ways per set. Any value from 4 to 10 is legal and the value is set
-       again after the first synthesis. Nothing depends on it being a power of
-       two, and a way index is 4 bits wide.
+     - 10
+     - Ways per set, set from the first synthesis (see Sizes). Any value from
+       4 to 10 is legal. Nothing depends on it being a power of two, and a way
+       index is 4 bits wide.
    * - SETS
      - 128
      - Sets per partition
@@ -110,10 +110,11 @@ refuse descriptors.
 
 When no descriptor is accepted at edge k, P1 is loaded with a sweep if the
 partition's cfg_sweep_enable input register is 1, stat_ready is 1 and no sweep
-is held in P1 to P6. Otherwise P1 holds a bubble. A sweep carries the sweep
-pointer as held before k. Because at most one sweep is in flight in a
-partition, a sweep loaded into P1 at edge k lets the next one in at edge k+7
-at the earliest.
+is held in P1 to P6. Otherwise P1 holds a bubble. A sweep visits the set that
+the sweep pointer holds before k. The pointer moves only when a sweep reaches
+P7, so it stands still while the sweep is in flight. Because at most one sweep
+is in flight in a partition, a sweep loaded into P1 at edge k lets the next
+one in at edge k+7 at the earliest.
 
 Hash
 ----
@@ -244,16 +245,17 @@ init writes after reset do not travel the pipeline.
 Reads, writes and overlays
 --------------------------
 
-An operation loaded into P1 at edge k reads at edge k+3 and writes at edge
-k+7, where the P7 register drives wen_in of one macro, the word address and
-the 64-bit data. A read at edge r sees the writes sampled before r. A write
-sampled at r itself returns the old word. The four operations ahead of an
-operation have not written when it reads, so the logic in front of P6 and P7
-replaces their words by their write records.
+An operation loaded into P1 at edge k reads at edge k+3 and writes one macro
+at edge k+7 from the P7 register. A read at edge r sees the writes sampled
+before r. A write sampled at r itself returns the old word. The four
+operations ahead of an operation have not written when it reads, so the logic
+in front of P6 and P7 replaces their words by their write records.
 
-The write record held in P7 carries the per-macro write enable, the word
-address, the data, the set, the way and a flag for a valid entry. Two history
-registers keep the records of the two operations before it.
+The write record held in P7 carries the way (one bit per way), the set and the
+64-bit word, whose valid bit marks a valid entry. The wen_in of each macro is
+decoded from the way and set[6] after the register, and the word address is
+set[5:0]. Two history registers keep the records of the two operations before
+it.
 
 The logic in front of P6 works on the operation in P5 (loaded at k+4). It
 overlays, by set and way, the records of operations k-4 and k-3 (the history
@@ -352,12 +354,12 @@ first.
        is taken first.
 
 Ties (the same rank, and for rank 4 the same age) go to the smallest rotated
-index (way - start) mod WAYS. The start index comes from a rotation counter,
-which resets to 0 and advances by 1 modulo WAYS at each non-reset edge of the
-partition. An operation loaded into P1 at edge k has start index
-(k - e4) mod WAYS, where e4 is the partition's first non-reset edge. The
-rotation keeps a full set whose ways all carry one stamp from evicting the
-newest flow again and again.
+index (way - start) mod WAYS. An operation loaded into P1 at edge k has start
+index (k - e4) mod WAYS, where e4 is the partition's first non-reset edge, so
+the start moves on by one way with each edge. The partition reads it from a
+counter when the operation is in P5, and the counter therefore runs five steps
+behind the rotation. The rotation keeps a full set whose ways all carry one
+stamp from evicting the newest flow again and again.
 
 The miss takes P6's best way, unless that way is the one that k-1 wrote with a
 valid entry in the same set. It then takes P6's second best. A way that k-1
@@ -599,19 +601,47 @@ at B+2 the quantiles QUANTILE[c][i] and the totals BINNED[c][finished bank].
 For class c and threshold i the target is
 target_i = ceil(q_i x total / 65536), with q_i in units of 1/65536.
 
-The scan takes two cycles a bin, for bins 0 to 255. It reads the bin, adds it
-to a 40-bit running sum and writes the bin back as 0. Threshold i of class c
-becomes bin_low(b) for the first bin b at which sum >= target_i. A class whose
-total is 0 keeps its thresholds. When the scan ends, BINNED[c][finished bank]
-is cleared for all classes. The 40-bit sum holds 256 bins of 32 bits without
-overflow.
+A shift-and-add multiplier in each class, one quantile bit a cycle, forms the
+class's seven targets one after the other in 7 x 16 cycles. The pass over the
+bins follows and takes two cycles a bin, for bins 0 to 255. It reads the bin,
+adds it to a 40-bit running sum and writes the bin back as 0. Threshold i of
+class c becomes bin_low(b) for the first bin b at which sum >= target_i, and
+the THRESHOLD register takes the new value at that compare. A class whose
+total is 0 keeps its thresholds. The 40-bit sum holds 256 bins of 32 bits
+without overflow.
 
-The 28 thresholds (index 0 to 27) are then broadcast one per cycle on
-thr_valid, thr_index and thr_value, and the THRESHOLD registers take the new
-values. They become active in the partitions at the next boundary. The scan
-takes 512 cycles from B+2 and the broadcast 28 more, so the whole scan and
-broadcast ends within 700 cycles of B, below the 1,024-cycle floor of an
-epoch. A threshold write therefore never meets an epoch_swap.
+When the last bin has been compared, BINNED[c][finished bank] is cleared for
+all classes, and the 28 thresholds (index 0 to 27) are broadcast one per cycle
+on thr_valid, thr_index and thr_value. They become active in the partitions at
+the next boundary. The scan keeps this timeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Event
+   * - B+2
+     - Quantiles and totals latched. The multiply starts and scan busy
+       (STATUS bit 16) rises.
+   * - B+115
+     - The read of bin 0 is loaded into the SRAM port registers. The SRAMs
+       sample it at B+116.
+   * - B+119 to B+629
+     - Compares, one bin every two cycles. The THRESHOLD registers change
+       here.
+   * - B+629
+     - BINNED[c][finished bank] cleared.
+   * - B+630 to B+657
+     - The broadcast output registers load thresholds 0 to 27, one per edge.
+   * - B+657
+     - Scan busy falls.
+
+The whole scan and broadcast thus ends within 700 cycles of B, below the
+1,024-cycle floor of an epoch, so a threshold write never meets an
+epoch_swap. Only the 700-cycle bound is part of the interface. A register read
+within 700 cycles of a boundary can find STATUS, BINNED and THRESHOLD at any
+point of the timeline.
 
 Register file and register port
 -------------------------------
@@ -623,7 +653,9 @@ read data, at the core edge at which it first sees its synchronized req high,
 and it does not do so while the core domain is in reset. It answers with a
 level (ack) through a two-stage synchronizer on mgmt_clk, and holds the read
 data in a core register while ack is high, so the data is stable when the
-front end samples it. reg_ack and reg_rdata are mgmt_clk registers.
+front end samples it. The held read data has no reset, because a core reset
+that cuts a read must not turn the data already read into 0. reg_ack and
+reg_rdata are mgmt_clk registers.
 
 The CONTROL fields reach all four partitions as cfg_sweep_enable and
 cfg_idle_epochs, and an INJECT write gives a one-cycle pulse on
@@ -665,10 +697,11 @@ Modes
 The block has two modes. In func, scan_en and scan_mode are 0. In shift, both
 are 1. Other combinations are not used.
 
-Each clock gate is an ICGx1_ASAP7_75t_R behind the wrapper clock_gate. Its
-test enable takes scan_en, and it also opens while its domain's reset is
-asserted, so that synchronous resets reach gated registers. In shift mode
-scan_mode holds all synchronized resets and the internal reset of the
+Each clock gate is an ICGx1_ASAP7_75t_R behind the wrapper clock_gate, and its
+test enable takes scan_en. A gate in front of registers with a reset also
+opens while its domain's reset is asserted, so that synchronous resets reach
+them. Gates in front of registers without a reset do not open for it. In shift
+mode scan_mode holds all synchronized resets and the internal reset of the
 partitions inactive.
 
 The block has 40 scan chains. Chains 0 to 31 belong to the partitions
@@ -683,10 +716,12 @@ Core reset
 ----------
 
 core_rst_n is active low. Its assertion clears the synchronizer at once, and
-its release passes the two stages. All other flops except the data
-synchronizers reset synchronously, because the ASAP7 scan flops have no
-asynchronous reset. The release follows this timeline, where e1 is the first
-rising edge at which core_rst_n is sampled high after being low.
+its release passes the two stages. Every other flop with a reset takes it
+synchronously, because the ASAP7 scan flops have no asynchronous reset. The
+data synchronizers, the held read data of the register file and data registers
+that nothing reads before they are loaded have no reset. The release follows
+this timeline, where e1 is the first rising edge at which core_rst_n is
+sampled high after being low.
 
 .. list-table::
    :header-rows: 1
@@ -716,8 +751,8 @@ rising edge at which core_rst_n is sampled high after being low.
    * - e260
      - top_ready and STATUS bit 0 are 1 from here on.
 
-A core reset alone returns everything in the core domain to its reset state,
-the register file included, while mgmt_clk and the register port front end
+A core reset alone returns the core domain to its reset state, the register
+file included, while mgmt_clk and the register port front end
 keep running. The top resets at the first edge inside the reset and the
 partitions at the second. Each operation in flight is lost and gives no
 result. A result that the partition loads into P12 at the first edge inside
@@ -730,7 +765,9 @@ A register transfer in flight when the core reset arrives is not lost. The
 front end keeps its req high and the register file takes no action while in
 reset, so the transfer completes after the reset ends and its write lands in
 the freshly reset register file. A transfer that the register file had
-already applied can be applied a second time after the reset. The interface
+already applied can be applied a second time after the reset. A read cut in
+this way returns the data read before the reset or the data read again after
+it, never 0 unless that is the register's value. The interface
 document tables the outcome for each point of a transfer at which either
 reset can land.
 
@@ -782,10 +819,21 @@ reset ends, and then completes.
 Sizes
 =====
 
-All the figures in this section are the pre-synthesis estimate. The first
-synthesis will revise them, WAYS is then set within 4 to 10 to come nearest
-63,000 cells per partition, and the outline is fixed at RTL freeze. The
-other sections take their sizes from here.
+The planned cell counts below are the estimate made before the first
+synthesis, and 63,000 cells per partition remains the specification's planned
+size. The first synthesis, at the slow corner and before scan insertion, gave
+8,911 cells per partition at WAYS = 4, 11,531 at WAYS = 8 and 12,744 at
+WAYS = 10 (recorded in runs/). The estimate was thus about five times too
+high, and no legal value of WAYS comes near 63,000. WAYS is set to 10, which
+comes nearest, and the macro, flow and outline figures follow from it. The
+outline is fixed at RTL freeze. The other sections take their sizes from here.
+
+.. note::
+
+   The outline figures below are taken from the placement of runs D and E in
+   runs/mlfq_partition_placement.rst, whose floorplan does not meet the
+   utilization target of 63% (its cells and macros fill about 42% of the
+   partition core) and is being redrawn.
 
 .. list-table::
    :header-rows: 1
@@ -797,12 +845,15 @@ other sections take their sizes from here.
    * - Cells per partition
      - 63,000
      - planned
+   * - Cells per partition, synthesized
+     - 12,744
+     - first synthesis at WAYS = 10
    * - Cells of the top's own
      - 28,000
      - planned
    * - Cells in the block
      - 280,000
-     - 4 x 63,000 + 28,000
+     - 4 x 63,000 + 28,000, planned
    * - Area per cell
      - about 0.12 um2
      - estimate
@@ -814,51 +865,61 @@ other sections take their sizes from here.
      - macro LEF
    * - Partition cell area
      - 7,600 um2
-     - 63,000 x 0.12
+     - 63,000 x 0.12, planned
+   * - Partition cell area, placed
+     - 2,430 to 2,513 um2
+     - runs D and E
    * - Partition macro area
-     - 3,750 um2
-     - 16 x 234.1
-   * - Partition core area
-     - 18,000 um2
-     - (7,600 + 3,750) / 0.63
+     - 4,682 um2
+     - 20 x 234.1
+   * - Partition core area, planned
+     - 19,500 um2
+     - (7,600 + 4,682) / 0.63
+   * - Partition core, placed
+     - 101.5 x 164.2 um, 16,660 um2
+     - five macros of 28 um high plus two 12 um logic bands, and the width
+       that keeps the block near 2:1
    * - Partition outline
-     - about 105 x 172 um
-     - 18,060 um2, taller than wide (1.64:1)
+     - 103.6 x 166.3 um
+     - the core plus 1.08 um a side, taller than wide (1.61:1)
    * - Top strip
-     - 460 x 46 um, 21,200 um2
+     - 449.2 x 46 um, 20,700 um2
      - SRAM height 42 um plus rows
    * - Top strip contents
      - about 6,200 um2
      - 28,000 x 0.12 + 8 x 351.1
-   * - Block width
-     - 460 um
-     - 4 x 105 + 3 x 10, plus 10 um of edge margin
-   * - Block height
-     - 228 um
-     - 172 + 10 + 46
-   * - Block outline
-     - 460 x 228 um, 104,900 um2
-     - aspect 2.02:1
-   * - Top area
-     - 32,600 um2
-     - the block less four partitions (strip 21,200, channels 5,200, gap
-       4,600, edge margin 1,700)
    * - Channels between partitions
-     - 10 um
-     - at most 12 um allowed
+     - 10.4 um
+     - 10 um rounded up to the 0.576 um track pitch, at most 12 um allowed
+   * - Block width
+     - 449.2 um
+     - 4 x 103.6 + 3 x 10.4, plus 1.7 um of edge margin a side
+   * - Block height
+     - 231.1 um
+     - 2.2 margin + 46 strip + 10 gap + 166.3 + 4.3 north band + 2.2 margin,
+       with the partitions on the track pitch and the core in whole rows
+   * - Block outline
+     - 449.2 x 231.1 um, 103,800 um2
+     - aspect 1.94:1
+   * - Top area
+     - 34,900 um2
+     - the block less four partitions (strip 20,700, channels 5,200, gap
+       4,500, north band and edge margin 4,500)
    * - Flows
-     - 1,024 per partition, 4,096 in the block
+     - 1,280 per partition, 5,120 in the block
      - WAYS x 128
    * - Macros
-     - 72
-     - 64 fakeregfile_64x64 + 8 fakeram7_256x32
+     - 88
+     - 80 fakeregfile_64x64 + 8 fakeram7_256x32
    * - Macro power
-     - 19.2 mW per partition, 12.8 mW in the top
+     - 24.0 mW per partition, 12.8 mW in the top
      - 1.2 mW per fakeregfile_64x64, 1.6 mW per fakeram7_256x32
 
-The strip is sparse (about 29% of its area) because the SRAM height sets it.
-At WAYS = 4 the partition's cells and macros fall to about two thirds and its
-capacity halves, while throughput and latency stay as they are.
+The strip is sparse (about 30% of its area) because the SRAM height sets it.
+The partition, too, is set by its macros rather than its cells. Each way adds
+about 630 cells and two register files (468 um2). At WAYS = 4 a partition
+would have 8,911 cells, 8 register files and 512 flows, while throughput and
+latency stay as they are.
 
 Floorplan
 =========
@@ -868,7 +929,9 @@ descN stand on the block's north edge above u_partitionN, the result pins of
 resultN on the south edge below it, and the clocks, resets, register port and
 scan ports on the west edge. The four partitions stand side by side along the
 north edge, u_partition0 at the west end to u_partition3 at the east end, with
-10 um channels between them. A 10 um gap separates them from the top strip
+channels of 10.4 um between them. A band of rows 4.3 um tall above them holds
+the buffers of the descriptor ports, so that each buffer sits between its pin
+and the partition pin. A 10 um gap separates the partitions from the top strip
 along the south edge.
 
 The strip holds the final-size intake, binner, scan, register file and the
@@ -884,7 +947,7 @@ Inside a partition the intake and hash sit along the north edge, with the
 descriptor pins, and the demote and result stages along the south edge, with
 all other pins. The clock pin stands at the middle of the south edge. The
 2 x WAYS macros (8.36 x 28 um, all pins on one long edge on M4) stand between
-them in four columns, four macros high at WAYS = 8. The outer columns face
+them in four columns, five macros high at WAYS = 10. The outer columns face
 inward and the two centre columns stand back to back, each facing a logic
 channel, so the pins of each macro face logic. The two banks of one way sit in one
 row on either side of a channel, which keeps the depth-bank mux short. The
