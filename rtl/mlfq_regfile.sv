@@ -49,21 +49,39 @@ module mlfq_regfile
   logic [31:0] threshold_value;
   logic [31:0] epoch_length;
 
-  // Apply at the first edge that sees the request, and hold the ack until the request falls.
+  // Apply at the first edge that sees the request, and hold the ack until the request falls
   sync_2ff u_request_sync (
     .clock(clock),
     .data_in(request_level),
     .data_out(request_seen)
   );
 
-  assign apply = request_seen && !ack_level;
+  // Ignore requests for 48 cycles after a core reset. A request cut by the reset may already have
+  // raised a short ack that the management side takes its read data on about two of its cycles
+  // later, so the held read data must not be loaded again until that capture is over.
+  localparam int SETTLE_CYCLES = 48;
+
+  logic [5:0] settle_count;
+  logic       settled;
+
+  assign settled = (settle_count == 6'(SETTLE_CYCLES));
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 1'b1;
+    end
+  end
+
+  assign apply = settled && request_seen && !ack_level;
   assign write_access = apply && request_write;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       ack_level <= 1'b0;
     end else begin
-      ack_level <= request_seen;
+      ack_level <= settled && request_seen;
     end
   end
 
