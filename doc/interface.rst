@@ -639,7 +639,8 @@ Resets and the register port
      - Lost, no result. A result loaded into P12 at that first edge still
        appears for one cycle.
    * - A core reset while the request crosses to the core, not yet applied
-     - The register file waits for the reset to end and then applies it.
+     - The register file waits for the reset to end and 48 core_clk cycles
+       more, and then applies it.
        A write lands in the reset register file and a read returns the
        post-reset value. You see one reg_ack.
    * - A core reset after the register file applied the request, while the
@@ -650,11 +651,10 @@ Resets and the register port
        written value. A read returns the register's value as read before the
        reset, or as read again after it, which for a register that the reset
        clears is its reset value. The held read data has no reset, so the cut
-       itself never returns 0. Note that the register file's second read can
-       reload the held data in the mgmt cycle in which the front end, acting
-       on the first acknowledge, takes it, and the bits of the two values can
-       then mix. Simulation cannot show this, because no edges of the two
-       clocks coincide there.
+       itself never returns 0. The register file takes no request for 48
+       core_clk cycles after the reset ends (about six mgmt_clk cycles), so a
+       second read cannot reload the held data while the front end, acting on
+       the first acknowledge, takes it.
    * - A mgmt reset while the request crosses to the core
      - No reg_ack. The write may or may not have been applied. The core
        domain closes its side of the handshake by itself.

@@ -763,8 +763,10 @@ histograms, BINNED, the thresholds (back to 2^(10+2i)) and any scan under way.
 
 A register transfer in flight when the core reset arrives is not lost. The
 front end keeps its req high and the register file takes no action while in
-reset, so the transfer completes after the reset ends and its write lands in
-the freshly reset register file. A transfer that the register file had
+reset or for 48 core_clk cycles after it, so the transfer completes after the
+reset ends and its write lands in the freshly reset register file. The 48
+cycles outlast the mgmt side's capture of read data on an acknowledge that the
+reset cut short, so the held read data is never reloaded while it is taken. A transfer that the register file had
 already applied can be applied a second time after the reset. A read cut in
 this way returns the data read before the reset or the data read again after
 it, never 0 unless that is the register's value. The interface
