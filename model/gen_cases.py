@@ -644,13 +644,17 @@ def epoch_edge_case(run, stepper, partition, k, filler):
         run.lines[first + 10][1][partition] = None
         run.send(first + 10, partition, flow, 200)
     run.send(k - 1, partition, flow, 300)
+
+    # ask for the flow again before the next sweep could take it instead
     for line in range(k + 1, k + 11):
-        run.send(line, partition, filler, 64)
-    run.send(k + 30, partition, flow, 100)
+        if line == k + 3:
+            run.send(line, partition, flow, 100)
+        else:
+            run.send(line, partition, filler, 64)
     events = stepper.peek(last - first).events
     if any(name == "sweep" and f["partition"] == partition and f["set"] == pointer
            and f["rewritten"] for name, f in events):
-        return k + 30
+        return k + 3
     restore_lane(run, partition, first, saved)
     return None
 
@@ -1259,7 +1263,7 @@ def run_capacity(ways):
     for cls in range(m.CLASSES):
         run.write(0, m.REG_QUANTILE + 4 * (cls * m.THRESHOLDS + 6), 0xFFFF)
 
-    flows = [[[run.flow(set_index=s) for _ in range(ways)] for s in range(m.SETS)]
+    flows = [[[run.flow(set_index=s, protocol=6) for _ in range(ways)] for s in range(m.SETS)]
              for _ in range(m.PARTITIONS)]
     per_pass = ways * m.SETS
     first = FIRST_LINE
@@ -1337,6 +1341,33 @@ def run_capacity(ways):
                 follow.append((p, line))
                 line += 1
             line += 10
+        run.extend(line)
+
+    # A miss two cycles behind a hit, in a set whose only better way is finished. The hit way,
+    # ranked from the write register's record, comes first in the rotation and must not be
+    # taken too. Every pair of finished way and hit way, in every partition.
+    ranked = len(run.lines) + 10
+    stepper.advance(ranked)
+    for p in range(m.PARTITIONS):
+        part = stepper.block.partitions[p]
+        line = ranked
+        for finished_way in range(ways):
+            set_index = 20 + finished_way
+            current = set_flows(run, part, set_index)
+            for hit_way in range(ways):
+                if hit_way == finished_way:
+                    continue
+                run.send(line, p, current[finished_way], 64, 0x11)
+                k = line + 3
+                while (k + offset) % ways != hit_way:
+                    k += 1
+                newcomer = run.flow(set_index=set_index, protocol=6)
+                run.send(k - 2, p, current[hit_way], 64, 0x10)
+                run.send(k, p, newcomer, rng.randrange(64, 1519))
+                run.send(k + 6, p, current[hit_way], 64, 0x10)
+                follow.append((p, k + 6))
+                current[finished_way] = newcomer
+                line = k + 8
         run.extend(line)
     victims_end = len(run.lines)
 
@@ -1578,6 +1609,23 @@ def close_case(run, partition, line, closes):
     return line + 10
 
 
+def record_rank_case(run, partition, line, ways, again):
+    """A miss two cycles behind a new flow of its set, which it must leave in place, while
+    the new flow's way is ranked from the write register's record."""
+    rng = run.rng
+    for _ in range(2 * ways):
+        set_index = rng.randrange(m.SETS)
+        ahead = run.flow(set_index=set_index)
+        behind = run.flow(set_index=set_index)
+        run.send(line, partition, ahead, rng.randrange(64, 1519))
+        run.send(line + 2, partition, behind, rng.randrange(64, 1519))
+        run.send(line + 8, partition, ahead, 64)
+        run.send(line + 9, partition, behind, 64)
+        again += [(partition, line + 8), (partition, line + 9)]
+        line += 11
+    return line
+
+
 def victim_case(run, partition, line, ways):
     """A finished flow taken as victim while its next packet follows at gaps 0 to 3."""
     rng = run.rng
@@ -1633,6 +1681,7 @@ def run_flows(ways):
     newcomer_lines = []
     closes = {p: [] for p in range(m.PARTITIONS)}
     pair_lines = {}
+    again = []
     ends = []
     for p in range(m.PARTITIONS):
         line = first + 100 + 3 * p
@@ -1641,6 +1690,7 @@ def run_flows(ways):
         line = full_set_case(run, p, line + 20, ways, newcomer_lines)
         line = close_case(run, p, line + 20, closes[p])
         line = victim_case(run, p, line + 20, ways)
+        line = record_rank_case(run, p, line + 20, ways, again)
         ends.append(line)
 
     # quiet time: epochs pass, finished flows are swept
@@ -1681,6 +1731,8 @@ def run_flows(ways):
                 lambda r: all(x is not None and (x >> 21) & 1
                               for p in every for line in pair_lines[p]
                               for x in results_of(r, p, line, line)))
+    run.require("flows ranked from the write register's record stay in place",
+                lambda r: all(not (r.outputs[line + 12][p] >> 21) & 1 for p, line in again))
     run.require("epoch advanced", lambda r: any(f["advanced"] for n, f in r.events
                                                 if n == "boundary"))
     return run
