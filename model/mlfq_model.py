@@ -20,6 +20,7 @@ EPOCH_MOD = 64
 HOLD_OVERRIDE = 32
 PART_INIT_EDGES = 64
 TOP_INIT_EDGES = 257
+REGISTER_HOLD_OFF = 48
 COUNT_MAX = (1 << 32) - 1
 TCP = 6
 FLAG_FIN = 1
@@ -761,6 +762,7 @@ class Block:
         self.edge = 0
         self.writes = dict(writes or {})
         self.pending = []
+        self.hold_off = 0
         self.probes = probes or {}
         self.samples = {}
         self.top_resets = 0
@@ -783,10 +785,14 @@ class Block:
             else:
                 part.step(descriptors[p], top_outputs[p])
 
-        # register writes wait out a core reset
+        # register writes wait out a core reset and the register file's hold-off after it
         self.pending.extend(self.writes.pop(n, []))
         if top_reset:
             self.top.reset()
+            self.hold_off = REGISTER_HOLD_OFF
+        elif self.hold_off:
+            self.top.step(part_outputs, [], n)
+            self.hold_off -= 1
         else:
             self.top.step(part_outputs, self.pending, n)
             self.pending = []

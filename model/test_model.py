@@ -534,3 +534,14 @@ def test_hold_follows_fifo_count():
         top.fifo[1].append((0, 5, "victim"))
     top.step(quiet_partitions(), [], 10)
     assert top.hold == [0, 1, 0, 0]
+
+
+def test_write_during_reset_waits_for_hold_off():
+    # reset on lines 0..7: e1 is edge 9, so the top's first non-reset edge e3 is edge 11
+    stim = [m.stim_line(0 if line < 8 else 1, [None] * 4) for line in range(120)]
+    probes = {edge: [m.REG_CONTROL] for edge in range(1, 120)}
+    _, block = m.run(stim, WAYS, {3: [(m.REG_CONTROL, 0x1F00)]}, probes)
+    values = [block.samples[(edge, m.REG_CONTROL)] for edge in range(1, 120)]
+    landed = 1 + values.index(0x1F00)
+    assert landed == 11 + m.REGISTER_HOLD_OFF
+    assert set(values[:landed - 1]) == {m.CONTROL_RESET}
