@@ -35,7 +35,8 @@ u_control      71          input registers, epoch, init, sweep
 
 At ``WAYS = 10``, after the hash was rewritten as one XOR tree per bit (commit 042657a),
 synthesis at high effort gives 11,661 cells and 3,369 registers, and meets the clock by
-its estimate with 1 ps to spare.
+its estimate with 1 ps to spare. The partition RTL as of commit f7a2853 gives 12,128 cells
+and 3,399 registers, about a fifth of the planned count.
 
 Because the cell area is far below the plan's 7,600 um2, the twenty macros (4,682 um2) and
 their five-high columns set the partition's height, and the floorplan keeps the block at

@@ -80,6 +80,8 @@ E    10     scan enable left free       +56.9           0          14,877    6.9
 
 Cells are standard cells after placement, without taps and macros. After the power grid
 change of ``mlfq_partition_power_grid.rst`` the same RTL placed with 54.7 ps to spare. The
+partition RTL of commit f7a2853 synthesizes to the same netlist, so that placement stands
+for it. The
 picture of that placement is ``mlfq_partition_placed.png``, drawn by ``make picture-mlfq_partition``. The placed netlist
 of run E is proven equal to the RTL with the scan enable held at 0 (``make
 equiv-mlfq_partition``).
