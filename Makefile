@@ -142,3 +142,25 @@ picture-$(1): $(BUILD)/$(1)/$(1)_placed.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Simulation of the testbench
+include tools/sim.mk
+
+# Floorplan targets of a placed level
+FLOORPLAN_LEFS = $(wildcard $(PLATFORM_DIR)/lef/*.lef) $(wildcard $(BUILD)/mlfq_partition/abstract/mlfq_partition.lef)
+
+.PHONY: check-floorplan-mlfq_partition check-floorplan-mlfq_demoter ci
+check-floorplan-mlfq_partition: $(BUILD)/mlfq_partition/done/place
+	python3 scripts/check_floorplan.py --level mlfq_partition --def $(call results,mlfq_partition)/3_place.def \
+		--lef $(FLOORPLAN_LEFS) --config flow/mlfq_partition/config.mk \
+		--columns 5 --ways $(shell sed -n 's/.*localparam int WAYS = \([0-9]*\);.*/\1/p' rtl/mlfq_pkg.sv)
+
+# The partitions sit below a band of rows for the descriptor port buffers, so their tops may lie
+# up to 8 um under the die's north edge.
+check-floorplan-mlfq_demoter: $(BUILD)/mlfq_demoter/done/place
+	python3 scripts/check_floorplan.py --level mlfq_demoter --def $(call results,mlfq_demoter)/3_place.def \
+		--lef $(FLOORPLAN_LEFS) --config flow/mlfq_demoter/config.mk --north-margin 8
+
+# The test command of continuous integration
+ci:
+	THREADS=$(THREADS) scripts/ci_steps.sh

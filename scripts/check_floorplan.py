@@ -153,16 +153,8 @@ def check_partition(report, design, sizes, pin_edge, args):
     macros = macro_boxes(design, sizes, {"fakeregfile_64x64"})
     report.item("macros/count", len(macros) == 2 * args.ways, f"{len(macros)} fakeregfile_64x64, {2 * args.ways} expected")
     columns = sorted({round(box[0], 1) for _, box in macros})
-    report.item("macros/columns", len(columns) == 4, f"{len(columns)} macro columns at x = {columns}")
-    if len(columns) == 4:
-        wanted = ["east", "west", "east", "west"]
-        wrong = []
-        for component, box in macros:
-            column = columns.index(round(box[0], 1))
-            faces = "west" if component["orient"] in FACES_WEST else "east" if component["orient"] in FACES_EAST else "other"
-            if faces != wanted[column]:
-                wrong.append(f"{component['name']} {component['orient']}")
-        report.item("macros/orientation", not wrong, "pins face the logic channels" if not wrong else f"facing away: {wrong[:4]}")
+    report.item("macros/columns", len(columns) == args.columns, f"{len(columns)} macro columns at x = {columns}, {args.columns} expected")
+    check_pin_faces(report, design, macros, args.channel_min)
     check_pins(report, design, [(r"desc_\w+", "north"), (r"result_\w+", "south"), (r"(thr|epoch|cfg|final|stat|scan)_\w+", "south"),
                                 (r"core_clk|core_rst_n|final_hold", "south")])
     clock = [pin for pin in design["pins"] if pin["name"] == "core_clk"]
@@ -181,7 +173,29 @@ def check_partition(report, design, sizes, pin_edge, args):
     check_keepout(report, design, sizes, {"fakeregfile_64x64"}, args.halo)
 
 
-def core_area(design):
+def check_pin_faces(report, design, macros, channel_min):
+    core = core_box(design)
+    blocked = []
+    for component, (x0, y0, x1, y1) in macros:
+        faces = "west" if component["orient"] in FACES_WEST else "east" if component["orient"] in FACES_EAST else "other"
+        if faces == "other":
+            blocked.append(f"{component['name']} {component['orient']}")
+            continue
+        if faces == "west":
+            limit = core[0] if core else x0
+            others = [box[2] for _, box in macros if box[2] <= x0 + 0.01 and box[1] < y1 and box[3] > y0]
+            gap = x0 - max(others + [limit])
+        else:
+            limit = core[2] if core else x1
+            others = [box[0] for _, box in macros if box[0] >= x1 - 0.01 and box[1] < y1 and box[3] > y0]
+            gap = min(others + [limit]) - x1
+        if gap < channel_min:
+            blocked.append(f"{component['name']} faces {faces} onto {gap:.1f} um")
+    report.item("macros/pins_face_logic", not blocked,
+                f"every macro's pin edge faces a channel of at least {channel_min} um" if not blocked else f"{blocked[:4]}")
+
+
+def core_box(design):
     units = design["units"]
     boxes = []
     for x, y, count_x, count_y, step_x, step_y in design["rows"]:
@@ -189,12 +203,13 @@ def core_area(design):
         height = 0.270 if int(count_y) == 1 else int(count_y) * int(step_y) / units
         boxes.append((int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height))
     if not boxes:
-        return 0.0
-    x0 = min(box[0] for box in boxes)
-    y0 = min(box[1] for box in boxes)
-    x1 = max(box[2] for box in boxes)
-    y1 = max(box[3] for box in boxes)
-    return (x1 - x0) * (y1 - y0)
+        return None
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def core_area(design):
+    box = core_box(design)
+    return (box[2] - box[0]) * (box[3] - box[1]) if box else 0.0
 
 
 def check_block(report, design, sizes, pin_edge, args):
@@ -234,8 +249,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--ways", type=int, default=8)
-    parser.add_argument("--utilization", type=float, nargs=2, default=[60.0, 80.0])
+    parser.add_argument("--ways", type=int, default=10)
+    parser.add_argument("--columns", type=int, default=5)
+    parser.add_argument("--channel-min", type=float, default=4.0)
+    parser.add_argument("--utilization", type=float, nargs=2, default=[61.0, 75.0])
     parser.add_argument("--halo", type=float, default=1.0)
     parser.add_argument("--channel", type=float, default=12.0)
     parser.add_argument("--north-margin", type=float, default=2.0)

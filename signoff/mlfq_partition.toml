@@ -20,7 +20,7 @@ sdc = ["constraints/mlfq_partition_shift.sdc"]
 # descriptors: 380 ps outside the block and 40 ps of top wire
 [[timing.port]]
 name = "desc_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.420]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
@@ -28,7 +28,7 @@ load_ff = 4
 # results: 475 ps outside the block and 50 ps of top wire
 [[timing.port]]
 name = "result_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.525]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
@@ -36,49 +36,49 @@ load_ff = 10
 # registered interface to the top: 38% of the period on each side
 [[timing.port]]
 name = "thr_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "epoch_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "cfg_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "final_hold"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "core_rst_n"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "final_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "stat_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.362]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
@@ -89,6 +89,21 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# scan ports in functional mode, where they stay constrained like the registered interface
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.362]
+output_ns = [0.0, 0.362]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# the clock pin and anything else
+[[timing.port]]
+name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
