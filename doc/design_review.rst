@@ -242,3 +242,44 @@ trial tree of the block (run E of the block placement record) measured
 835.9 ps at the slow and 475.4 ps at the fast corner, giving an output offset
 of 174.6 ps, but it was built on partition views without their own tree and
 is not usable for this judgement.
+
+Findings from the build
+-----------------------
+
+These were found while the design was built, by reasoning over the RTL and the
+floorplan, and got the same treatment as the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 33 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - What the design does
+     - Covered by
+   * - B1
+     - serious
+     - A core reset cuts a register read after the register file has raised
+       its acknowledge. The management side can still catch that short
+       acknowledge and take the held read data about two of its cycles later,
+       while the register file, out of reset and still seeing the request,
+       reads again and reloads the same register. The bits of the two values
+       can then mix.
+     - The register file takes no request for 48 core_clk cycles (about six
+       mgmt_clk cycles) after a core reset, so any capture on the cut
+       acknowledge is over before the held data can change.
+     - reset_core and reset_both cut reads with a core reset at every point
+       of a transfer. Simulation cannot show the mix itself, because no edges
+       of the two clocks meet there, so the fix rests on this reasoning.
+   * - B2
+     - serious
+     - At WAYS = 10 a partition has 20 register files. In four columns of
+       five they set a partition 166 um tall, and a block of 2:1 then leaves
+       the partition's cells and macros at about 42% of its core, against the
+       63% that the partitions start at. Holding 63% with that stack gives a
+       block of about 1.4:1.
+     - The macros stand in five columns of four, 112 um tall, so that a core
+       at 63% is about 86 x 131 um and the block stays at 2:1.
+     - the floorplan check (scripts/check_floorplan.py) on the partition and
+       the block
