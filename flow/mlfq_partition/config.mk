@@ -50,9 +50,11 @@ EQUIV_REMOVE_CELLS = TAPCELL*
 # Outline from the cell area, for a block of four partitions at 2:1
 export CORE_UTILIZATION_TARGET = 0.63
 export BLOCK_CHANNEL = 10
+export BLOCK_BAND = 4.32
 export BLOCK_BELOW = 56
 export CORE_MARGIN_UM = 1.08
-export CORE_BAND_LEAST = 12
+export CORE_BAND_LEAST = 6
+export MACRO_COLUMNS = 5
 export PRE_FLOORPLAN_TCL = $(HERE)/floorplan.tcl
 export FOOTPRINT_TCL = $(HERE)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON)/scan_swap.tcl

@@ -26,26 +26,33 @@ if {[llength $banks] != 2 * $ways} {
     error "macros: [llength $banks] banks for $ways ways"
 }
 
-# Four columns. The outer ones stand flush with the core's edges and face inward, and
-# the two centre ones stand back to back, so that each logic channel between them has
-# the pins of both banks of a way on either side.
-set middle [expr {($core_left + $core_right) / 2}]
+# Five columns, flush with the core's west and east edges. Every pin edge faces a logic
+# channel: columns 1 and 2 face each other across channel A, columns 3 and 4 across
+# channel B, and column 5 faces west across channel C, behind column 4. Columns 2 and 3
+# stand back to back. The three channels share the width that the macros leave.
+set columns $::env(MACRO_COLUMNS)
+if {$columns != 5} {
+    error "macros: the arrangement is drawn for 5 columns, not $columns"
+}
+set site_width 0.054
 set back_gap $::env(MACRO_BACK_GAP)
-set column_x [list $core_left \
-    [expr {$middle - $back_gap / 2 - $width}] \
-    [expr {$middle + $back_gap / 2}] \
-    [expr {$core_right - $width}]]
+set channel [expr {floor(($core_right - $core_left - 5 * $width - $back_gap) / 3 / $site_width) * $site_width}]
+set column_x [list $core_left]
+lappend column_x [expr {$core_left + $width + $channel}]
+lappend column_x [expr {[lindex $column_x 1] + $width + $back_gap}]
+lappend column_x [expr {[lindex $column_x 2] + $width + $channel}]
+lappend column_x [expr {$core_right - $width}]
 
 # Pins lie on the west edge as drawn, so mirrored columns face east
-set column_orientation {MY R0 MY R0}
+set column_orientation {MY R0 MY R0 R0}
 
 # Stack the rows between the intake along the north edge and the result stages along
-# the south edge, two ways to a row. Rows and the stack's foot lie on a grid of 2.16 um,
-# the common multiple of the cell rows and the M4 tracks, so that the pins of every
-# macro lie on tracks.
+# the south edge. Rows and the stack's foot lie on a grid of 2.16 um, the common
+# multiple of the cell rows and the M4 tracks, so that the pins of every macro lie on
+# tracks.
 set grid 2.16
 set pitch [expr {ceil($height / 0.27) * 0.27}]
-set rows [expr {($ways + 1) / 2}]
+set rows [expr {(2 * $ways + $columns - 1) / $columns}]
 set stack [expr {$rows * $pitch}]
 set spare [expr {$core_top - $core_bottom - $stack}]
 if {$spare < 0} {
@@ -53,14 +60,24 @@ if {$spare < 0} {
 }
 set stack_bottom [expr {$core_bottom + floor($spare * (1.0 - $::env(MACRO_NORTH_SHARE)) / $grid) * $grid}]
 
+# Give each way one row across channel A or B, its bank 0 on the west side. The ways
+# left over stand in column 5, their two banks in adjacent rows.
+if {2 * $ways - 4 * $rows > $rows} {
+    error "macros: $ways ways do not fit $rows rows"
+}
 foreach entry $banks {
     lassign $entry way bank name
-    set column [expr {2 * ($way % 2) + $bank}]
-    set row [expr {$way / 2}]
+    if {$way < 2 * $rows} {
+        set column [expr {2 * ($way / $rows) + $bank}]
+        set row [expr {$way % $rows}]
+    } else {
+        set column 4
+        set row [expr {2 * ($way - 2 * $rows) + $bank}]
+    }
     set x [lindex $column_x $column]
     set y [expr {$stack_bottom + ($rows - 1 - $row) * $pitch}]
     place_macro -macro_name $name -location [list $x $y] -orientation [lindex $column_orientation $column]
     [$block findInst $name] setPlacementStatus LOCKED
 }
-puts [format "macros: %d banks in 4 columns of %d, stack from %.2f to %.2f um" \
-    [llength $banks] $rows $stack_bottom [expr {$stack_bottom + $stack}]]
+puts [format "macros: %d banks in %d columns of %d, channels of %.2f um, stack from %.2f to %.2f um" \
+    [llength $banks] $columns $rows $channel $stack_bottom [expr {$stack_bottom + $stack}]]
