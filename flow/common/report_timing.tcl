@@ -39,3 +39,21 @@ puts $summary
 set channel [open $report a]
 puts $channel $summary
 close $channel
+
+# Clock latency and skew at each corner, derates included, once the tree is built
+if {[string index $::env(REPORT_STEM) 0] >= 4} {
+    set channel [open $report a]
+    foreach corner $::env(CORNERS) {
+        with_output_to_variable text { report_clock_latency -scenes $corner -digits 1 }
+        puts $channel $text
+        if {![regexp {([-\d.]+)\s+([-\d.]+) latency\s+([-\d.]+) skew} $text -> early late skew]} {
+            close $channel
+            error "report: no clock latency at the $corner corner"
+        }
+        set line [format "clock: %s %s latency %.1f to %.1f ps, skew %.1f ps (rise)" \
+            $::env(REPORT_STEM) $corner $early $late $skew]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+}

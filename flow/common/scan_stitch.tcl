@@ -29,6 +29,31 @@ proc port_net {block name} {
     return $net
 }
 
+# Buffer between a net and a port, placed at the port's foot inside the core. Each scan
+# port gets one, because the stitch comes after the flow has buffered the ports, and a
+# last flop that drove its port directly would also load a functional output with the
+# port's load, which the partition's timing views cannot express.
+proc port_buffer {block from to port name} {
+    lassign $::env(SCAN_PORT_BUFFER) cell input output
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        error "scan: no buffer $cell"
+    }
+    if {$to eq ""} {
+        set to [odb::dbNet_create $block "${name}_net"]
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm $input] connect $from
+    [$buffer findITerm $output] connect $to
+    set pin [[$block findBTerm $port] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $to
+}
+
 # Scan flops at their placed centres
 set flops {}
 foreach inst [$block getInsts] {
@@ -58,7 +83,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [concat $up $down]
 
     # Chain from scan_in through each flop's QN to scan_out
-    set previous [port_net $block "$::env(SCAN_IN_PORT)\[$chain\]"]
+    set previous [port_buffer $block [port_net $block "$::env(SCAN_IN_PORT)\[$chain\]"] {} \
+        "$::env(SCAN_IN_PORT)\[$chain\]" scan_in_buffer_$chain]
     foreach entry $order {
         set inst [lindex $entry 2]
         [$inst findITerm SI] connect $previous
@@ -74,7 +100,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$tie_net ne "NULL"} {
         $out disconnect
     }
-    $out connect $previous
+    set out_net [odb::dbNet_create $block "scan_net_$::env(SCAN_OUT_PORT)_$chain"]
+    $out connect $out_net
+    port_buffer $block $previous $out_net "$::env(SCAN_OUT_PORT)\[$chain\]" scan_out_buffer_$chain
     puts "scan: chain $chain holds [llength $order] flops"
 }
 

@@ -80,6 +80,7 @@ export SCAN_CHAINS = 8
 export SCAN_CHAIN_LIMIT = 1200
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
@@ -87,6 +88,7 @@ export SKIP_REPORT_METRICS = 1
 # Timing repair waits for the constraints to be read again on the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HERE)/cts.tcl
+export SCAN_ORDER_TCL = $(COMMON)/scan_order.tcl
 export FUNCTIONAL_SDC = $(PROJECT_ROOT)/constraints/mlfq_partition_func.sdc
 export HOLD_SLACK_MARGIN = 10
 

@@ -1,5 +1,9 @@
 # Constraints and repair after the clock tree
 
+# Order the scan chains by clock leaf, so that a flop's scan input mostly comes from a
+# neighbour on the same leaf net, whose clock differs from its own only by the leaf's wire
+source $::env(SCAN_ORDER_TCL)
+
 # Read the constraints again, so that the port budgets count from the mean arrival of
 # the built tree. The flow has dropped SDC_FILE by this step, so the path comes under
 # a name of its own.
