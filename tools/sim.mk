@@ -59,3 +59,12 @@ sim-4state: tb/mlfq_tb.f
 # Poppy from a random two-state start of the block's registers and memories
 sim-4state-random: tb/mlfq_tb.f
 	$(call sim_runs,$(SIM_BUILD)/fourstate_random,$(SIM_POPPY) --two-state=random:$(SIM_SEED) --two-state-module mlfq_demoter)
+
+# Four-state runs of the project's own checks: a netlist from X with the kit's cell
+# models and no specify blocks. The checks fill in {files} and {top}.
+CHECK_SIM_THREADS ?= 2
+CHECK_SIM = poppy sim -nospecify --seed $(SIM_SEED) --threads $(CHECK_SIM_THREADS) \
+	--build-threads $(CHECK_SIM_THREADS) -f {files} --top {top}
+
+# Cell models of the kit, read in place
+CHECK_SIM_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
