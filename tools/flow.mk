@@ -55,7 +55,12 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(call level_setting,$(1),FLOW_DONT_USE)" \
-	$(call cts_args,$(1))
+	$(call cts_args,$(1)) $(call fill_args,$(1))
+
+# The platform appends its decap cells to any FILL_CELLS of a level, so a level's own
+# list goes on the command line
+fill_args = $(if $(call level_setting,$(1),FLOW_FILL_CELLS),\
+	FILL_CELLS="$(call level_setting,$(1),FLOW_FILL_CELLS)")
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The flags
 # replace the flow's own, so those are given again.
