@@ -17,7 +17,7 @@ WITHDRAWN_MACROS := fakeregfile_128x64
 KEY := flow/common/key.sh
 
 # Stage that makes a step's database
-stage_of = $(if $(filter 1_% 2_%,$(1)),floorplan,$(if $(filter 4_%,$(1)),cts,place))
+stage_of = $(if $(filter 1_% 2_%,$(1)),floorplan,$(if $(filter 4_%,$(1)),cts,$(if $(filter 5_%,$(1)),route,$(if $(filter 6_%,$(1)),final,place))))
 
 # RTL files of a level, below its top, without its black boxes
 level_rtl = $(shell flow/common/rtl_files.py $(1) --rtl $(RTL_DIR) \
@@ -26,14 +26,15 @@ level_rtl = $(shell flow/common/rtl_files.py $(1) --rtl $(RTL_DIR) \
 # Step that make timing-LEVEL reports on
 REPORT_STEM ?= 3_place
 
-# Step whose netlist the equivalence check takes: 3_place, or 1_synth once floorplanned
-EQUIV_STEM ?= 3_place
-EQUIV_STAGE := $(call stage_of,$(EQUIV_STEM))
+# Step whose netlist the equivalence check takes: by default the last one that a level
+# has finished (6_final, 5_route or 3_place), or one named by EQUIV_STEM
+last_stem = $(if $(wildcard $(BUILD)/$(1)/done/final),6_final,$(if $(wildcard $(BUILD)/$(1)/done/route),5_route,3_place))
+equiv_stem = $(or $(EQUIV_STEM),$(call last_stem,$(1)))
 
-# Database that the views are written from: 4_cts, so that the level above sees a built
-# tree, or 3_place and 2_floorplan for an early start
-ABSTRACT_SOURCE ?= 4_cts
-ABSTRACT_STAGE := $(call stage_of,$(ABSTRACT_SOURCE))
+# Database that the views are written from: by default 6_final once a level is routed,
+# else 4_cts, so that the level above sees a built tree; ABSTRACT_SOURCE can name another
+# step, such as 3_place for an early start
+view_source = $(or $(ABSTRACT_SOURCE),$(if $(wildcard $(BUILD)/$(1)/done/final),6_final,4_cts))
 results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 
 include tools/flow.mk
@@ -56,7 +57,8 @@ $(PLATFORM_DIR)/.ready: $(BUILD)/keys/platform.key
 # their "## Stage" heading in config.mk, flow/LEVEL/place*.tcl for placement,
 # cts*.tcl and route*.tcl for later steps, and the other flow/LEVEL/*.tcl for the floorplan.
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) abstract-$(1) picture-$(1) timing-$(1) equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) picture-$(1) \
+	picture-routed-$(1) timing-$(1) equiv-$(1)
 
 # Synthesis, from a copy of the RTL that the equivalence reference is also written from
 $(BUILD)/$(1)/keys/synth.key: FORCE $(PLATFORM_DIR)/.ready
@@ -118,11 +120,43 @@ $(BUILD)/$(1)/done/cts: $(BUILD)/$(1)/keys/cts.key
 
 cts-$(1): $(BUILD)/$(1)/done/cts
 
+# Routing: global route with repair and antennas, detailed route, filler cells
+$(BUILD)/$(1)/keys/route.key: FORCE $(BUILD)/$(1)/done/cts
+	@$(KEY) $$@ $(BUILD)/$(1)/done/cts flow/$(1)/config.mk@Design,Routing \
+		$$(wildcard flow/$(1)/route*.tcl)
+
+$(BUILD)/$(1)/done/route: $(BUILD)/$(1)/keys/route.key
+	@echo "route-$(1): routing"
+	$$(call orfs_stage,$(1),route,5)
+	$$(call pnr_script,$(1),$(ROOT)/flow/common/report_timing.tcl,5_route_timing,REPORT_STEM=5_route)
+	cp $$< $$@
+
+route-$(1): $(BUILD)/$(1)/done/route
+
+# Final database, DEF, netlist and GDS, copied to build/LEVEL/final/ for sign-off
+$(BUILD)/$(1)/keys/final.key: FORCE $(BUILD)/$(1)/done/route
+	@$(KEY) $$@ $(BUILD)/$(1)/done/route flow/$(1)/config.mk@Design,Final
+
+$(BUILD)/$(1)/done/final: $(BUILD)/$(1)/keys/final.key
+	@echo "final-$(1): final views"
+	rm -rf $(BUILD)/$(1)/final
+	$$(call orfs_stage,$(1),finish,6)
+	$$(call pnr_script,$(1),$(ROOT)/flow/common/report_timing.tcl,6_final_timing,REPORT_STEM=6_final)
+	mkdir -p $(BUILD)/$(1)/final
+	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final/$(1).def
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final/$(1).gds
+	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final/$(1).v
+	ls -l $(BUILD)/$(1)/final
+	cp $$< $$@
+
+final-$(1): $(BUILD)/$(1)/done/final
+
 # Views for the level above, one corner per session
-$(BUILD)/$(1)/keys/abstract.key: FORCE $(BUILD)/$(1)/done/$(ABSTRACT_STAGE)
-	@$(KEY) $$@ $(BUILD)/$(1)/done/$(ABSTRACT_STAGE) =$(ABSTRACT_SOURCE) \
+$(BUILD)/$(1)/keys/abstract.key: FORCE $(BUILD)/$(1)/done/$$(call stage_of,$$(call view_source,$(1)))
+	@$(KEY) $$@ $(BUILD)/$(1)/done/$$(call stage_of,$$(call view_source,$(1))) =$$(call view_source,$(1)) \
 		flow/common/abstract.tcl constraints/$(1)_func.sdc
 
+$(BUILD)/$(1)/done/abstract: ABSTRACT_SOURCE := $$(call view_source,$(1))
 $(BUILD)/$(1)/done/abstract: $(BUILD)/$(1)/keys/abstract.key
 	@echo "abstract-$(1): views from $$(ABSTRACT_SOURCE)"
 	$$(call write_abstract,$(1))
@@ -131,14 +165,19 @@ $(BUILD)/$(1)/done/abstract: $(BUILD)/$(1)/keys/abstract.key
 abstract-$(1): $(BUILD)/$(1)/done/abstract
 
 # Equivalence of a step's netlist with the RTL that was synthesized
-equiv-$(1): $(BUILD)/$(1)/done/$(EQUIV_STAGE)
-	$$(call prove_equivalence,$(1),$(EQUIV_STEM))
+equiv-$(1): $(BUILD)/$(1)/done/$$(call stage_of,$$(call equiv_stem,$(1)))
+	$$(call prove_equivalence,$(1),$$(call equiv_stem,$(1)))
 
 # Layout picture
 $(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/done/place flow/common/picture.tcl
 	$$(call picture,$(1),3_place,$$@)
 
 picture-$(1): $(BUILD)/$(1)/$(1)_placed.png
+
+$(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/done/final flow/common/picture.tcl
+	$$(call picture,$(1),6_final,$$@)
+
+picture-routed-$(1): $(BUILD)/$(1)/$(1)_routed.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -16,7 +16,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$stem.odb
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[string index $stem 0] >= 3} {
+if {[string index $stem 0] >= 5} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+} elseif {[string index $stem 0] >= 3} {
     estimate_parasitics -placement
 }
 if {[string index $stem 0] >= 4} {

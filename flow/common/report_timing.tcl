@@ -2,7 +2,18 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STEM).odb $::env(REPORT_STEM).sdc
-estimate_parasitics -placement
+
+# Extract a routed step and read the result at each corner, else estimate from placement
+if {[string index $::env(REPORT_STEM) 0] >= 5} {
+    set spef $::env(RESULTS_DIR)/$::env(REPORT_STEM)_report.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+} else {
+    estimate_parasitics -placement
+}
 set report $::env(REPORTS_DIR)/$::env(REPORT_STEM)_timing.rpt
 puts "report: $report"
 
@@ -25,9 +36,11 @@ foreach inst [$block getInsts] {
     set kind [expr {[$master isBlock] ? "macro" : [regexp {_ASAP7_75t_(\w+)$} $name -> vt] ? $vt : "other"}]
     if {[string match TAPCELL* $name]} {
         set kind tap
+    } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+        set kind fill
     }
     dict incr counts $kind
-    if {![$master isBlock]} {
+    if {![$master isBlock] && $kind ne "fill"} {
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
@@ -38,6 +51,15 @@ set summary [format "summary: %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps,
 puts $summary
 set channel [open $report a]
 puts $channel $summary
+
+# Setup and hold at each corner
+foreach corner $::env(CORNERS) {
+    set line [format "corner: %s %s setup WNS %.1f ps TNS %.1f ps hold WNS %.1f ps TNS %.1f ps" \
+        $::env(REPORT_STEM) $corner [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    puts $line
+    puts $channel $line
+}
 close $channel
 
 # Clock latency and skew at each corner, derates included, once the tree is built

@@ -94,3 +94,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # Skew inside the partition, in ps, within the specification's 60 ps
 CTS_SKEW_LIMIT = 50
+
+## Routing
+export PRE_GLOBAL_ROUTE_TCL = $(HERE)/route_layers.tcl
+export ROUTE_LAYER_ADJUSTMENTS = M2-M5 0.20 M6 0.0
+# Fillers without decap cells, which placed after routing can break spacing to wires
+FLOW_FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R \
+	FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
