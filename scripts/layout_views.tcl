@@ -1,0 +1,22 @@
+# Netlist and parasitic estimate of a layout
+
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+if {[info exists ::env(CHECK_LIBS)]} {
+    foreach lib $::env(CHECK_LIBS) {
+        read_liberty $lib
+    }
+}
+read_def $::env(CHECK_DEF)
+
+# Write the netlist without cells that have no function
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(CHECK_NETLIST)
+puts "views: netlist $::env(CHECK_NETLIST)"
+
+# Estimate wires from the placement where no extraction exists yet
+if {[info exists ::env(CHECK_SPEF)]} {
+    source $::env(CHECK_RC)
+    estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
+    puts "views: placement parasitics $::env(CHECK_SPEF)"
+}
