@@ -14,8 +14,12 @@ read_def $::env(CHECK_DEF)
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(CHECK_NETLIST)
 puts "views: netlist $::env(CHECK_NETLIST)"
 
-# Estimate wires from the placement where no extraction exists yet
+# Estimate wires from the placement where no extraction exists yet. The units of the
+# written parasitics come from the libraries, so the estimate is refused without them.
 if {[info exists ::env(CHECK_SPEF)]} {
+    if {![info exists ::env(CHECK_LIBS)]} {
+        error "views: parasitics asked for without libraries"
+    }
     source $::env(CHECK_RC)
     estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
     puts "views: placement parasitics $::env(CHECK_SPEF)"

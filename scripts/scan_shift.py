@@ -321,8 +321,8 @@ def main():
     if args.simulator:
         cycles = longest + args.extra_cycles
         files = []
-        for path in args.netlists:
-            mapped = out / ("cells_" + Path(path).name)
+        for number, path in enumerate(args.netlists):
+            mapped = out / f"cells{number}_{Path(path).name}"
             mapped.write_text(CELL_VT.sub("_ASAP7_75t_R", Path(path).read_text()))
             files.append(mapped)
         bench = out / "scan_shift_tb.v"

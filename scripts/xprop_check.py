@@ -34,11 +34,11 @@ def main():
         if not Path(path).is_file():
             print(f"xprop: FAIL, missing input {path}")
             return 1
-    for path in args.sources:
+    for number, path in enumerate(args.sources):
         if args.netlist:
             # The kit has behavioural models of its RVT cells only, and the other
             # thresholds have the same functions under the same names.
-            mapped = out / ("cells_" + Path(path).name)
+            mapped = out / f"cells{number}_{Path(path).name}"
             mapped.write_text(CELL_VT.sub("_ASAP7_75t_R", Path(path).read_text()))
             sources.append(mapped)
         else:

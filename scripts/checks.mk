@@ -1,0 +1,115 @@
+# Own checks of the targets that sign-off does not measure
+
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECK_THREADS ?= 2
+CHECK_TIMER = $(PNR_EXE) -no_init -exit -threads $(CHECK_THREADS)
+CHECK_BLOCK := mlfq_partition
+CHECK_TOP := mlfq_demoter
+CHECK_BLOCK_INSTANCES := u_partition0 u_partition1 u_partition2 u_partition3
+
+# Layout source of each level: "final" for the routed files, or a flow step such as
+# 4_cts, whose DEF then gives the netlist and a placement estimate of the parasitics
+CHECK_FROM ?= final
+CHECK_FROM_mlfq_partition ?= $(CHECK_FROM)
+CHECK_FROM_mlfq_demoter ?= $(CHECK_FROM)
+CHECK_STEPS := 2_floorplan 3_place 4_cts 5_route
+
+from_final = $(filter final,$(CHECK_FROM_$(1)))
+step_views = $(CHECKS_BUILD)/$(1)/$(CHECK_FROM_$(1))/$(1)
+CHECK_DEF_mlfq_partition ?= $(call check_file,mlfq_partition,def)
+CHECK_DEF_mlfq_demoter ?= $(call check_file,mlfq_demoter,def)
+CHECK_NETLIST_mlfq_partition ?= $(if $(call from_final,mlfq_partition),$(BUILD)/mlfq_partition/final/mlfq_partition.v,$(call step_views,mlfq_partition).v)
+CHECK_NETLIST_mlfq_demoter ?= $(if $(call from_final,mlfq_demoter),$(BUILD)/mlfq_demoter/final/mlfq_demoter.v,$(call step_views,mlfq_demoter).v)
+CHECK_SPEF_mlfq_partition ?= $(if $(call from_final,mlfq_partition),$(call results,mlfq_partition)/6_final.spef,$(call step_views,mlfq_partition).spef)
+CHECK_SPEF_mlfq_demoter ?= $(if $(call from_final,mlfq_demoter),$(call results,mlfq_demoter)/6_final.spef,$(call step_views,mlfq_demoter).spef)
+check_file = $(if $(call from_final,$(1)),$(BUILD)/$(1)/final/$(1).$(2),$(call results,$(1))/$(CHECK_FROM_$(1)).$(2))
+check_parasitics = $(if $(call from_final,$(1)),extracted,placement estimate from $(CHECK_FROM_$(1)))
+
+# Synthesized netlists for the reset check
+CHECK_SYNTH_mlfq_partition ?= $(BUILD)/mlfq_partition/synth/mlfq_partition.v
+CHECK_SYNTH_mlfq_demoter ?= $(BUILD)/mlfq_demoter/synth/mlfq_demoter.v
+
+# Files of each level: the top is read with its partition
+check_netlists_mlfq_partition = $(CHECK_NETLIST_mlfq_partition)
+check_netlists_mlfq_demoter = $(CHECK_NETLIST_mlfq_demoter) $(CHECK_NETLIST_mlfq_partition)
+check_synth_mlfq_partition = $(CHECK_SYNTH_mlfq_partition)
+check_synth_mlfq_demoter = $(CHECK_SYNTH_mlfq_demoter) $(CHECK_SYNTH_mlfq_partition)
+check_models_mlfq_partition = models/fakeregfile_64x64.sv
+check_models_mlfq_demoter = models/fakeregfile_64x64.sv models/fakeram7_256x32.sv
+check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Scan ports and clocks of each level in shift mode
+check_scan_mlfq_partition = --chains 8 --clocks core_clk --high scan_en scan_mode core_rst_n
+check_scan_mlfq_demoter = --chains 40 --clocks core_clk mgmt_clk --high scan_en scan_mode core_rst_n mgmt_rst_n
+
+# Timing libraries of the flat block: the partition's cells and macros, then the top's
+check_libs = $(call level_setting,$(CHECK_BLOCK),$(1)_LIB_FILES) \
+	$(filter-out $(call level_setting,$(CHECK_BLOCK),$(1)_LIB_FILES) %/$(CHECK_BLOCK)_slow.lib %/$(CHECK_BLOCK)_fast.lib,\
+		$(call level_setting,$(CHECK_TOP),$(1)_LIB_FILES))
+check_lefs = $(call level_setting,$(1),TECH_LEF) $(call level_setting,$(1),SC_LEF) $(call level_setting,$(1),ADDITIONAL_LEFS)
+
+.PHONY: checks
+checks: check-scan-mlfq_partition check-scan-mlfq_demoter check-xprop-mlfq_partition check-xprop-mlfq_demoter \
+	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter
+
+define check_level_rules
+.PHONY: check-scan-$(1) check-xprop-$(1) check-xprop-rtl-$(1) check-xprop-netlist-$(1) check-vt-$(1)
+
+# Netlist and parasitic estimate of a flow step, from its DEF
+$(foreach step,$(CHECK_STEPS),
+$(CHECKS_BUILD)/$(1)/$(step)/$(1).v: $(call results,$(1))/$(step).def
+	@mkdir -p $$(@D)
+	@echo "check-views-$(1): netlist and placement parasitics of $$<"
+	@CHECK_LEFS="$$(call check_lefs,$(1))" CHECK_LIBS="$$(call level_setting,$(1),SLOW_LIB_FILES)" \
+		CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_DEF=$$< CHECK_NETLIST=$$@ CHECK_SPEF=$$(@D)/$(1).spef \
+		$$(CHECK_TIMER) scripts/layout_views.tcl > $$(@D)/views.log 2>&1 || { tail -20 $$(@D)/views.log; exit 1; }
+
+$(CHECKS_BUILD)/$(1)/$(step)/$(1).spef: $(CHECKS_BUILD)/$(1)/$(step)/$(1).v
+)
+
+# Scan chains traced and shifted from X
+check-scan-$(1): $$(check_netlists_$(1))
+	python3 scripts/scan_shift.py $$(check_netlists_$(1)) --top $(1) $$(check_scan_$(1)) \
+		--cells $$(CHECK_SIM_CELLS) --models $$(check_models_$(1)) --simulator "$$(CHECK_SIM)" \
+		--out $(CHECKS_BUILD)/$(1)/scan
+
+# Control outputs after a reset from X, at the RTL and at the synthesized netlist
+check-xprop-$(1): check-xprop-rtl-$(1) check-xprop-netlist-$(1)
+
+check-xprop-rtl-$(1):
+	python3 scripts/xprop_check.py $$(call check_rtl,$(1)) --bench scripts/xprop/$(subst mlfq_,,$(1))_tb.sv \
+		--top xprop_$(subst mlfq_,,$(1))_tb --cells $$(CHECK_SIM_CELLS) --models $$(check_models_$(1)) \
+		--simulator "$$(CHECK_SIM)" --out $(CHECKS_BUILD)/$(1)/xprop_rtl
+
+check-xprop-netlist-$(1):
+	python3 scripts/xprop_check.py $$(check_synth_$(1)) --netlist --bench scripts/xprop/$(subst mlfq_,,$(1))_tb.sv \
+		--top xprop_$(subst mlfq_,,$(1))_tb --cells $$(CHECK_SIM_CELLS) --models $$(check_models_$(1)) \
+		--simulator "$$(CHECK_SIM)" --out $(CHECKS_BUILD)/$(1)/xprop_netlist
+
+# SLVT share of the layout, with every copy of the partition at the top
+check-vt-$(1):
+	python3 scripts/vt_share.py $$(CHECK_DEF_$(1)) \
+		$(if $(filter $(CHECK_TOP),$(1)),--block $(CHECK_BLOCK)=$$(CHECK_DEF_$(CHECK_BLOCK)))
+endef
+
+$(foreach level,$(CHECK_BLOCK) $(CHECK_TOP),$(eval $(call check_level_rules,$(level))))
+
+# Arguments of the flat block: the top with every copy of the partition
+check_flat = --timer "$(CHECK_TIMER)" --top $(CHECK_TOP) \
+	--netlists $(CHECK_NETLIST_$(CHECK_TOP)) $(CHECK_NETLIST_$(CHECK_BLOCK)) \
+	--spef $(CHECK_SPEF_$(CHECK_TOP)) --blocks $(CHECK_BLOCK_INSTANCES) --block-spef $(CHECK_SPEF_$(CHECK_BLOCK)) \
+	--slow-libs $(call check_libs,SLOW) --fast-libs $(call check_libs,FAST) \
+	--sdc func=constraints/$(CHECK_TOP)_func.sdc shift=constraints/$(CHECK_TOP)_shift.sdc \
+	--parasitics "top $(call check_parasitics,$(CHECK_TOP)), partition $(call check_parasitics,$(CHECK_BLOCK))"
+check_flat_inputs = $(CHECK_NETLIST_$(CHECK_TOP)) $(CHECK_NETLIST_$(CHECK_BLOCK)) \
+	$(CHECK_SPEF_$(CHECK_TOP)) $(CHECK_SPEF_$(CHECK_BLOCK))
+
+.PHONY: check-clocks check-flat-timing
+
+# Clock insertion and skew from the block's core_clk pin to every sink, partitions included
+check-clocks: $(check_flat_inputs)
+	python3 scripts/clock_budget.py $(check_flat) --out $(CHECKS_BUILD)/clocks
+
+# Setup and hold of the flat block, with the paths across the partition boundaries
+check-flat-timing: $(check_flat_inputs)
+	python3 scripts/flat_timing.py $(check_flat) --out $(CHECKS_BUILD)/flat_timing
