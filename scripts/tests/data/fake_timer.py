@@ -1,0 +1,19 @@
+# Timer stand-in that writes a prepared report
+
+import os
+import shutil
+import sys
+from pathlib import Path
+
+script = Path(sys.argv[-1]).name
+mode = os.environ["CHECK_MODE"]
+corner = os.environ["CHECK_CORNER"]
+prepared = Path(os.environ["FAKE_REPORTS"]) / f"{mode}_{corner}.txt"
+if not prepared.exists():
+    print(f"fake timer: no report for {mode} {corner}")
+    sys.exit(1)
+shutil.copy(prepared, os.environ["CHECK_REPORT"])
+if script == "clock_arrivals.tcl":
+    print(f"flat: {len(prepared.read_text().splitlines())} clock sinks written to {os.environ['CHECK_REPORT']}")
+else:
+    print(f"flat: report {os.environ['CHECK_REPORT']}")

@@ -1,0 +1,288 @@
+# Own check tests
+
+import shlex
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+SCRIPTS = Path(__file__).resolve().parents[1]
+ROOT = SCRIPTS.parent
+DATA = Path(__file__).resolve().parent / "data"
+sys.path.insert(0, str(SCRIPTS))
+
+import netlist  # noqa: E402
+
+
+def simulator_setting(name):
+    """A variable of the simulator's make include."""
+    result = subprocess.run(
+        ["make", "-s", "--no-print-directory", "-f", "tools/sim.mk", "--eval", f'show: ; @echo "$({name})"', "show"],
+        cwd=ROOT, capture_output=True, text=True, check=True)
+    return result.stdout.strip()
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, arguments)],
+                            cwd=ROOT, capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result.returncode, result.stdout
+
+
+def last_line(text):
+    return text.strip().splitlines()[-1]
+
+
+needs_simulator = pytest.mark.skipif(shutil.which(shlex.split(simulator_setting("CHECK_SIM"))[0]) is None,
+                                     reason="the simulator is not installed")
+
+
+# Netlist reader
+
+def test_netlist_reads_buses_escapes_and_constants(tmp_path):
+    source = tmp_path / "small.v"
+    source.write_text("""
+module small (a, y);
+  input [2:0] a;
+  output [1:0] y;
+  wire \\odd.name[0] ;
+  AND2x2_ASAP7_75t_R \\u_and[1]  (.A(a[2]), .B(\\odd.name[0] ), .Y(y[1]));
+  XOR2x2_ASAP7_75t_R x (.A({a[1:0]}), .B(1'b1), .Y(y[0]));
+  assign \\odd.name[0]  = a[0];
+endmodule
+""")
+    modules = netlist.read([source])
+    small = modules["small"]
+    assert small.port_bits("a") == ["a[2]", "a[1]", "a[0]"]
+    gate = small.instances[0]
+    assert gate.name == "u_and[1]"
+    assert gate.pins["B"] == ["odd.name[0]"]
+    assert small.instances[1].pins["A"] == ["a[1]", "a[0]"]
+    assert small.instances[1].pins["B"] == ["1'b1"]
+    assert small.assigns == [("odd.name[0]", "a[0]")]
+
+
+def test_netlist_refuses_unreadable_text(tmp_path):
+    source = tmp_path / "bad.v"
+    source.write_text("module bad (a); input a; @ endmodule\n")
+    with pytest.raises(netlist.NetlistError):
+        netlist.read([source])
+
+
+# Scan shift
+
+def scan_arguments(netlist_file, out, cells=None):
+    cells = cells if cells is not None else simulator_setting("CHECK_SIM_CELLS").split()
+    return [netlist_file, "--top", "scan_small", "--chains", 2, "--clocks", "clock", "--high", "scan_en",
+            "--cells", *cells, "--simulator", simulator_setting("CHECK_SIM"), "--extra-cycles", 40, "--out", out]
+
+
+@needs_simulator
+def test_scan_shift_passes_good_chains(tmp_path):
+    code, output = run("scan_shift.py", *scan_arguments(DATA / "scan_small.v", tmp_path))
+    assert code == 0
+    assert "scan_in[1] -> scan_out[1]: 2 flops, inverted" in output
+    assert "scan_in[0] -> scan_out[0]: 3 flops, inverted" in output
+    assert last_line(output).startswith("scan: PASS")
+
+
+@needs_simulator
+def test_scan_shift_fails_on_synchronizer_end(tmp_path):
+    code, output = run("scan_shift.py", *scan_arguments(DATA / "scan_first_stage.v", tmp_path))
+    assert code == 1
+    assert "ends on a synchronizer's first stage" in output
+    assert last_line(output).startswith("scan: FAIL")
+
+
+def test_scan_shift_fails_on_broken_chain(tmp_path):
+    code, output = run("scan_shift.py", *scan_arguments(DATA / "scan_broken.v", tmp_path))
+    assert code == 1
+    assert "stops after chain0.second" in output
+
+
+@needs_simulator
+def test_scan_shift_fails_on_long_chain(tmp_path):
+    code, output = run("scan_shift.py", *scan_arguments(DATA / "scan_small.v", tmp_path), "--limit", 2)
+    assert code == 1
+    assert "holds 3 flops, over 2" in output
+
+
+@needs_simulator
+def test_scan_shift_simulation_catches_wrong_polarity(tmp_path):
+    # An inverter model that passes its input makes the shifted stream come out true
+    cells = [path for path in simulator_setting("CHECK_SIM_CELLS").split() if "_SEQ_" in path]
+    cells.append(str(DATA / "wrong_inverter.v"))
+    code, output = run("scan_shift.py", *scan_arguments(DATA / "scan_small.v", tmp_path, cells))
+    assert code == 1
+    assert "scan_out position 1: 42 of 42 shifted bits wrong" in output
+
+
+def test_scan_shift_fails_on_missing_netlist(tmp_path):
+    code, output = run("scan_shift.py", *scan_arguments(tmp_path / "absent.v", tmp_path))
+    assert code == 1
+    assert "cannot read the netlist" in output
+
+
+# Reset from X
+
+def xprop_arguments(source, out):
+    return [source, "--bench", SCRIPTS / "xprop" / "partition_tb.sv", "--top", "xprop_partition_tb",
+            "--simulator", simulator_setting("CHECK_SIM"), "--out", out]
+
+
+@needs_simulator
+def test_xprop_passes_a_reset_partition(tmp_path):
+    code, output = run("xprop_check.py", *xprop_arguments(DATA / "partition_reset.v", tmp_path))
+    assert code == 0
+    assert last_line(output).startswith("xprop: PASS")
+
+
+@needs_simulator
+def test_xprop_fails_on_an_unreset_output(tmp_path):
+    code, output = run("xprop_check.py", *xprop_arguments(DATA / "partition_unreset.v", tmp_path))
+    assert code == 1
+    assert "result_valid x" in output
+    assert last_line(output).startswith("xprop: FAIL")
+
+
+def test_xprop_fails_on_missing_source(tmp_path):
+    code, output = run("xprop_check.py", *xprop_arguments(tmp_path / "absent.sv", tmp_path))
+    assert code == 1
+    assert "missing input" in output
+
+
+# Clock budgets and flat timing, on prepared reports
+
+def flat_arguments(tmp_path, reports):
+    inputs = tmp_path / "inputs"
+    inputs.mkdir()
+    files = {}
+    for name in ("top.v", "block.v", "top.spef", "block.spef", "slow.lib", "fast.lib", "func.sdc"):
+        files[name] = inputs / name
+        files[name].write_text("")
+    return ["--timer", f"{sys.executable} {DATA / 'fake_timer.py'}", "--top", "top",
+            "--netlists", files["top.v"], files["block.v"], "--spef", files["top.spef"],
+            "--blocks", "u_block0", "u_block1", "--block-spef", files["block.spef"],
+            "--slow-libs", files["slow.lib"], "--fast-libs", files["fast.lib"],
+            "--sdc", f"func={files['func.sdc']}", "--parasitics", "prepared", "--out", tmp_path / "out"], reports
+
+
+def write_arrivals(folder, skew_in_block):
+    folder.mkdir()
+    for corner in ("slow", "fast"):
+        lines = [
+            "sink top_flop/CLK SDFHx1_ASAP7_75t_L 300.0",
+            "sink top_sram/clk fakeram7_256x32 310.0",
+            "block_pin u_block0 u_block0/clkbuf_0/A 200.0",
+            "block_pin u_block1 u_block1/clkbuf_0/A 205.0",
+            "sink u_block0/flop_a/CLK SDFHx1_ASAP7_75t_R 380.0",
+            f"sink u_block0/flop_b/CLK SDFHx1_ASAP7_75t_R {380.0 + skew_in_block}",
+            "sink u_block1/flop_a/CLK SDFHx1_ASAP7_75t_R 385.0",
+        ]
+        (folder / f"func_{corner}.txt").write_text("\n".join(lines) + "\n")
+
+
+def test_clock_budget_passes_within_budgets(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, 20.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 0
+    assert "to block pins        205.0 ps" in output
+    assert last_line(output).startswith("clocks: PASS")
+
+
+def test_clock_budget_fails_on_block_skew(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, 70.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "func slow: skew in a block 70.0 ps over 60" in output
+    assert last_line(output).startswith("clocks: FAIL")
+
+
+def test_clock_budget_fails_without_a_report(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    reports.mkdir()
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "func slow: the session failed" in output
+
+
+def timing_path(start, end, slack):
+    verdict = "MET" if slack >= 0 else "VIOLATED"
+    return f"Startpoint: {start}\nEndpoint: {end}\n  data arrival time\n{slack:10.1f}   slack ({verdict})\n"
+
+
+def write_timing(folder, crossing_hold):
+    folder.mkdir()
+    for corner in ("slow", "fast"):
+        text = "section: block setup\n" + timing_path("a", "b", 12.0)
+        text += "section: block hold\n" + timing_path("a", "c", 3.0)
+        text += "section: into setup\n" + timing_path("top_reg", "u_block0/reg", 40.0)
+        text += "section: into hold\n" + timing_path("top_reg", "u_block1/reg", crossing_hold)
+        text += "section: out_of setup\nNo paths found.\n"
+        text += "section: out_of hold\n" + timing_path("u_block0/reg", "top_reg", 8.0)
+        (folder / f"func_{corner}.txt").write_text(text)
+
+
+def test_flat_timing_passes_positive_slack(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_timing(reports, 5.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("flat_timing.py", *arguments)
+    assert code == 0
+    assert "out_of setup no path" in output
+    assert last_line(output).startswith("flat: PASS")
+
+
+def test_flat_timing_fails_on_crossing_hold(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_timing(reports, -4.5)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("flat_timing.py", *arguments)
+    assert code == 1
+    assert "func fast: into hold slack -4.5 ps" in output
+    assert last_line(output).startswith("flat: FAIL")
+
+
+def test_flat_timing_fails_on_missing_netlist(tmp_path):
+    arguments, _ = flat_arguments(tmp_path, tmp_path / "reports")
+    (tmp_path / "inputs" / "block.v").unlink()
+    code, output = run("flat_timing.py", *arguments)
+    assert code == 1
+    assert "missing input" in output
+
+
+# SLVT share
+
+def write_def(path, masters):
+    rows = "\n".join(f"- cell{index} {master} + PLACED ( 0 0 ) N ;" for index, master in enumerate(masters))
+    path.write_text(f"VERSION 5.8 ;\nDESIGN small ;\nCOMPONENTS {len(masters)} ;\n{rows}\nEND COMPONENTS\nEND DESIGN\n")
+
+
+def test_vt_share_passes_and_counts_block_copies(tmp_path):
+    write_def(tmp_path / "block.def", ["INVx1_ASAP7_75t_L", "BUFx2_ASAP7_75t_R", "TAPCELL_ASAP7_75t_R"])
+    write_def(tmp_path / "top.def", ["block_master", "block_master", "NAND2x1_ASAP7_75t_SL", "fakeram7_256x32"])
+    code, output = run("vt_share.py", tmp_path / "top.def", "--block", f"block_master={tmp_path / 'block.def'}")
+    assert code == 0
+    assert "1 of 5 cells are SLVT (20.0%)" in output
+
+
+def test_vt_share_fails_over_the_limit(tmp_path):
+    write_def(tmp_path / "level.def", ["INVx1_ASAP7_75t_SL", "BUFx2_ASAP7_75t_R", "AND2x2_ASAP7_75t_L",
+                                       "OR2x2_ASAP7_75t_SL"])
+    code, output = run("vt_share.py", tmp_path / "level.def")
+    assert code == 1
+    assert last_line(output).startswith("vt: FAIL, 2 of 4 cells are SLVT (50.0%)")
+
+
+def test_vt_share_fails_on_a_cut_def(tmp_path):
+    (tmp_path / "cut.def").write_text("COMPONENTS 2 ;\n- a INVx1_ASAP7_75t_L ;\n")
+    code, output = run("vt_share.py", tmp_path / "cut.def")
+    assert code == 1
+    assert "no complete COMPONENTS section" in output
