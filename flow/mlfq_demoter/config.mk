@@ -25,8 +25,6 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/mlfq_partition_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/mlfq_partition_fast.lib
 
-# The SRAMs have no layout
-export GDS_ALLOW_EMPTY = fake.*
 
 # Cells barred from the flow's repairs: the platform's list without the scan
 # flops, which are swapped in after the floorplan
@@ -65,11 +63,50 @@ export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 
 ## Clock tree
+# The builder makes the register tree alone, and cts.tcl adds the trunk to
+# the partitions, the register tap and the SRAMs
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_prepare.tcl
+CTS_SKEW_LIMIT = 30
+# An inverter trunk is 30 ps faster to the partition pins than one of BUFx16f
+export CLOCK_TRUNK_CELL = INVx13_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_SRAM_CELL = BUFx6f_ASAP7_75t_L
+export CLOCK_DELAY_STEP = 25
+# Trunk stages at most this far apart, in um, on a row this far below the partitions
+export CLOCK_TRUNK_STEP = 57
+export CLOCK_TRUNK_DROP = 5
+# Target for the partition clock pins at the slow corner, in ps, 15 ps inside
+# the specification's 250 ps for what routing adds
+export CLOCK_PARTITION_TARGET = 235
+# Mean insertion of the partition's own tree at the slow and fast corners, in
+# ps, from its clock tree run (201 to 259 and 106 to 144 ps). The register tree
+# is delayed to match them, and may lag the slow one by at most the lag.
+export PARTITION_INSERTION = 230
+export PARTITION_INSERTION_FAST = 125
+export CLOCK_REGISTER_LAG = 50
+
 # Re-read the constraints once the tree is built, so that the port budgets
 # follow its insertion, before timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
 export BLOCK_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
 
-## Final report
+## Routing
+# Signals on M2 to M7 with the floorplan's layer settings, supplies on M8 and M9
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+## Final files
+# The SRAMs have no layout. The partition's GDS is merged once it exists, and
+# is left empty until then.
+PARTITION_GDS = $(wildcard $(BUILD_DIR)/mlfq_partition/final/mlfq_partition.gds)
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fake.*$(if $(PARTITION_GDS),,|mlfq_partition)
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/supply_rc.tcl
+
+## Equivalence
+# Scan is off, and the scan outputs that the layout stitches are tied low in the RTL
+EQUIV_CLOCKS = core_clk mgmt_clk
+EQUIV_CONSTANTS = scan_en: 0, scan_mode: 0
+EQUIV_DROP_PORTS = scan_out
+EQUIV_REMOVE_CELLS = TAPCELL*
