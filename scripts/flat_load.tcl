@@ -15,6 +15,7 @@ if {$::env(CHECK_SPEF) ne ""} {
 foreach {instance spef} $::env(CHECK_BLOCK_SPEFS) {
     read_spef -path $instance $spef
 }
+report_parasitic_annotation
 
 # Constraints of the block on the built tree
 set ::env(CORNERS) $::env(CHECK_CORNER)

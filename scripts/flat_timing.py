@@ -48,7 +48,8 @@ def main():
 
     misses = []
     rows = []
-    expected = ["into setup", "into hold", "out_of setup", "out_of hold"]
+    expected = ["into setup", "into hold", "out_of setup", "out_of hold",
+                "registers_into setup", "registers_into hold", "registers_out_of setup", "registers_out_of hold"]
     for mode, sdc in flat_session.modes(args):
         for corner in flat_session.CORNERS:
             where = f"{mode} {corner}"
@@ -58,6 +59,9 @@ def main():
                 misses.append(f"{where}: the session failed")
                 print("\n".join(text.splitlines()[-10:]))
                 continue
+            unannotated = re.search(r"Found (\d+) unannotated drivers", text)
+            print(f"flat: {where}: {unannotated.group(1) if unannotated else 'an unknown number of'} "
+                  "drivers without parasitics (tie cells and unloaded outputs are among them)")
             sections = read_report(report)
             if not sections.get("block setup") or not sections.get("block hold") \
                     or any(name not in sections for name in expected):
@@ -75,12 +79,12 @@ def main():
             for name in expected:
                 paths = sections[name]
                 if not paths:
-                    print(f"flat: {where}: {name:12s} no path")
+                    print(f"flat: {where}: {name:22s} no path")
                     row[name] = None
                     continue
                 worst = min(paths, key=lambda path: path["slack"])
                 row[name] = worst["slack"]
-                print(f"flat: {where}: {name:12s} {worst['slack']:8.1f} ps  {worst['start']} to {worst['end']}")
+                print(f"flat: {where}: {name:22s} {worst['slack']:8.1f} ps  {worst['start']} to {worst['end']}")
             rows.append((mode, corner, row))
             for name, value in row.items():
                 if value is not None and value < 0:

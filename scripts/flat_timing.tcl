@@ -37,4 +37,14 @@ foreach {side pins} [list into $inputs out_of $outputs] {
         report_checks -path_delay $delay -through $pins -group_path_count 3 -digits 1 >> $report
     }
 }
+
+# Register to register across the boundaries, the interface that both levels budget
+set registers [all_registers]
+foreach {side pins} [list registers_into $inputs registers_out_of $outputs] {
+    foreach {check delay} {setup max hold min} {
+        heading $report "$side $check"
+        report_checks -path_delay $delay -from $registers -through $pins -to $registers \
+            -group_path_count 3 -digits 1 >> $report
+    }
+}
 puts "flat: report $report"

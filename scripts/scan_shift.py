@@ -316,6 +316,10 @@ def main():
         if left:
             misses.append(f"{name}: {len(left)} scan flops on no chain, such as {sorted(left)[0]}")
     longest = max((chain.length for chain in chains.values()), default=0)
+    for name in tracer.chains:
+        copies = sum(1 for instance in top.instances if instance.cell == name)
+        print(f"scan: {copies} copies of {name} traced and simulated from their own netlist, "
+              "not as pass-through segments", flush=True)
 
     # Simulate the shift
     if args.simulator:

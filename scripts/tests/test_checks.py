@@ -227,6 +227,10 @@ def write_timing(folder, crossing_hold):
         text += "section: into hold\n" + timing_path("top_reg", "u_block1/reg", crossing_hold)
         text += "section: out_of setup\nNo paths found.\n"
         text += "section: out_of hold\n" + timing_path("u_block0/reg", "top_reg", 8.0)
+        text += "section: registers_into setup\n" + timing_path("top_reg", "u_block0/reg", 40.0)
+        text += "section: registers_into hold\n" + timing_path("top_reg", "u_block1/reg", crossing_hold)
+        text += "section: registers_out_of setup\nNo paths found.\n"
+        text += "section: registers_out_of hold\n" + timing_path("u_block0/reg", "top_reg", 8.0)
         (folder / f"func_{corner}.txt").write_text(text)
 
 
@@ -236,7 +240,7 @@ def test_flat_timing_passes_positive_slack(tmp_path, monkeypatch):
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("flat_timing.py", *arguments)
     assert code == 0
-    assert "out_of setup no path" in output
+    assert "out_of setup           no path" in output
     assert last_line(output).startswith("flat: PASS")
 
 
