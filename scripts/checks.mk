@@ -53,7 +53,10 @@ checks: check-scan-mlfq_partition check-scan-mlfq_demoter check-xprop-mlfq_parti
 	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter
 
 define check_level_rules
-.PHONY: check-scan-$(1) check-xprop-$(1) check-xprop-rtl-$(1) check-xprop-netlist-$(1) check-vt-$(1)
+.PHONY: check-views-$(1) check-scan-$(1) check-xprop-$(1) check-xprop-rtl-$(1) check-xprop-netlist-$(1) check-vt-$(1)
+
+# Netlist and parasitics that the checks read
+check-views-$(1): $$(CHECK_NETLIST_$(1)) $$(CHECK_SPEF_$(1))
 
 # Netlist and parasitic estimate of a flow step, from its DEF
 $(foreach step,$(CHECK_STEPS),
