@@ -63,9 +63,10 @@ fill_args = $(if $(call level_setting,$(1),FLOW_FILL_CELLS),\
 	FILL_CELLS="$(call level_setting,$(1),FLOW_FILL_CELLS)")
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The flags
-# replace the flow's own, so those are given again.
+# replace the flow's own, so those are given again, followed by the level's CTS_TREE_ARGS.
 cts_args = $(if $(call level_setting,$(1),CTS_SKEW_LIMIT),\
-	CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(call level_setting,$(1),CTS_SKEW_LIMIT)")
+	CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(call level_setting,$(1),CTS_SKEW_LIMIT) \
+	$(call level_setting,$(1),CTS_TREE_ARGS)")
 
 # $(call orfs_stage,LEVEL,TARGETS,FIRST RESULT): run flow targets afresh from one step
 # on. Results before that step are marked old, so that file dates never redo them.
