@@ -95,6 +95,11 @@ export HOLD_SLACK_MARGIN = 10
 # Skew inside the partition, in ps, within the specification's 60 ps
 CTS_SKEW_LIMIT = 50
 
+# A strong root buffer and leaf clusters of up to 40 sinks within 60 um make a shallower
+# tree. Most of the skew at the slow corner is the 5% derates on the latency, so the
+# shorter tree also has less skew.
+CTS_TREE_ARGS = -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 40 -sink_clustering_max_diameter 60
+
 ## Routing
 export PRE_GLOBAL_ROUTE_TCL = $(HERE)/route_layers.tcl
 export ROUTE_LAYER_ADJUSTMENTS = M2-M5 0.20 M6 0.0
