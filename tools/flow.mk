@@ -102,6 +102,7 @@ ABSTRACT_CORNERS ?= slow fast typical
 # $(call picture,LEVEL,STEM,PNG): the layout drawn by OpenROAD from the DEF, off screen
 define picture
 	cd $(ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call results,$(1))/$(2).def PICTURE_PNG=$(3) \
+		PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		PICTURE_LEFS="$(call level_setting,$(1),TECH_LEF) $(call level_setting,$(1),SC_LEF) $(call level_setting,$(1),ADDITIONAL_LEFS)" \
 		openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
