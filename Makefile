@@ -31,6 +31,10 @@ REPORT_STEM ?= 3_place
 last_stem = $(if $(wildcard $(BUILD)/$(1)/done/final),6_final,$(if $(wildcard $(BUILD)/$(1)/done/route),5_route,3_place))
 equiv_stem = $(or $(EQUIV_STEM),$(call last_stem,$(1)))
 
+# Microns per pixel of the layout pictures
+PICTURE_RESOLUTION ?= 0.08
+PICTURE_ROUTED_RESOLUTION ?= 0.16
+
 # Database that the views are written from: by default 6_final once a level is routed,
 # else 4_cts, so that the level above sees a built tree; ABSTRACT_SOURCE can name another
 # step, such as 3_place for an early start
@@ -168,12 +172,13 @@ abstract-$(1): $(BUILD)/$(1)/done/abstract
 equiv-$(1): $(BUILD)/$(1)/done/$$(call stage_of,$$(call equiv_stem,$(1)))
 	$$(call prove_equivalence,$(1),$$(call equiv_stem,$(1)))
 
-# Layout picture
+# Layout pictures. The routed one is drawn coarser, so that its file stays under 1 MB.
 $(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/done/place flow/common/picture.tcl
 	$$(call picture,$(1),3_place,$$@)
 
 picture-$(1): $(BUILD)/$(1)/$(1)_placed.png
 
+$(BUILD)/$(1)/$(1)_routed.png: PICTURE_RESOLUTION = $(PICTURE_ROUTED_RESOLUTION)
 $(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/done/final flow/common/picture.tcl
 	$$(call picture,$(1),6_final,$$@)
 

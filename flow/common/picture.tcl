@@ -5,8 +5,9 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and pins, without rows, supply straps or names
-save_image -resolution 0.08 \
+# Draw cells, macros and pins, without rows, supply straps or names, at the given
+# microns per pixel
+save_image -resolution $::env(PICTURE_RESOLUTION) \
     -display_option {{Rows/asap7sc7p5t} false} \
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \

@@ -44,7 +44,7 @@ SYNTH_BLACKBOXES =
 EQUIV_CLOCKS = core_clk
 EQUIV_CONSTANTS = scan_en: 0
 EQUIV_DROP_PORTS = scan_out
-EQUIV_REMOVE_CELLS = TAPCELL*
+EQUIV_REMOVE_CELLS = TAPCELL* FILLER*
 
 ## Floorplan
 # Outline from the cell area, for a block of four partitions at 2:1
