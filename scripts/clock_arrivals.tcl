@@ -16,10 +16,11 @@ foreach pattern $::env(CHECK_MACRO_CLOCK_PINS) {
     }
 }
 
+# Write the late and the early arrival of the rising edge at each pin
 set report [open $::env(CHECK_REPORT) w]
 foreach pin $sinks {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    puts $report "sink [get_full_name $pin] $cell [get_property $pin arrival_max_rise]"
+    puts $report "sink [get_full_name $pin] $cell [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
 }
 
 # Block clock pins, measured at the first cell inside the block
@@ -27,7 +28,7 @@ foreach instance $::env(CHECK_BLOCK_INSTANCES) {
     set net [get_nets $instance/$::env(CHECK_BLOCK_CLOCK_PIN)]
     foreach pin [get_pins -quiet -of_objects $net] {
         if {[get_property $pin is_hierarchical]} continue
-        puts $report "block_pin $instance [get_full_name $pin] [get_property $pin arrival_max_rise]"
+        puts $report "block_pin $instance [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
     }
 }
 close $report

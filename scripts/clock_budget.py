@@ -10,7 +10,7 @@ import flat_session
 
 
 def measure(report, blocks):
-    """Sink arrivals by level and the arrival at each block's clock pin, in ps."""
+    """Late and early sink arrivals by level, and the same at each block's clock pin, in ps."""
     sinks = {}
     pins = {}
     unknown = []
@@ -18,23 +18,31 @@ def measure(report, blocks):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "sink" and len(fields) == 4:
-            name, value = fields[1], fields[3]
+        if fields[0] == "sink" and len(fields) == 5:
+            name, values = fields[1], fields[3:5]
             level = next((block for block in blocks if name.startswith(block + "/")), "top")
-        elif fields[0] == "block_pin" and len(fields) == 4:
-            name, value, level = fields[2], fields[3], fields[1]
+        elif fields[0] == "block_pin" and len(fields) == 5:
+            name, values, level = fields[2], fields[3:5], fields[1]
         else:
             raise ValueError(f"unread line in {report}: {line}")
         try:
-            arrival = float(value)
+            late, early = (float(value) for value in values)
         except ValueError:
             unknown.append(name)
             continue
         if fields[0] == "sink":
-            sinks.setdefault(level, []).append((arrival, name))
+            sinks.setdefault(level, []).append((late, early, name))
+        elif level in pins:
+            raise ValueError(f"{level} has more than one cell on its clock pin net")
         else:
-            pins[level] = max(pins.get(level, arrival), arrival)
+            pins[level] = (late, early)
     return sinks, pins, unknown
+
+
+def spread(arrivals, index):
+    """Largest minus smallest of one analysis: 0 late, 1 early."""
+    values = [item[index] for item in arrivals]
+    return max(values) - min(values)
 
 
 def main():
@@ -85,28 +93,32 @@ def main():
                 misses.append(f"{where}: no clock pin or no sinks found for {', '.join(absent) or 'the top'}")
                 continue
 
-            # Figures of the block, of the path to the block pins and of each block inside
-            every = [arrival for level in sinks.values() for arrival, _ in level]
-            latest = max(item for level in sinks.values() for item in level)
-            earliest = min(item for level in sinks.values() for item in level)
+            # Insertion from the late arrivals. Skew is the spread within one analysis, the
+            # larger of the late and the early one: the late arrival of one sink against the
+            # early arrival of another would count the shared trunk twice, as no common-path
+            # credit is taken.
+            every = [sink for level in sinks.values() for sink in level]
+            latest = max(every)
             insertion = latest[0]
-            skew = latest[0] - earliest[0]
-            to_block = max(pins.values())
-            spread = max(pins.values()) - min(pins.values())
-            inside = max(arrival - pins[block] for block in args.blocks for arrival, _ in sinks[block])
-            block_skew = max(max(sinks[block])[0] - min(sinks[block])[0] for block in args.blocks)
-            top_arrivals = [arrival for arrival, _ in sinks["top"]]
-            print(f"clocks: {where}: {len(every)} sinks ({len(top_arrivals)} in the top), "
-                  f"top sinks {min(top_arrivals):.1f} to {max(top_arrivals):.1f} ps", flush=True)
-            print(f"clocks: {where}: block pins " + ", ".join(f"{block} {pins[block]:.1f}" for block in args.blocks))
-            print(f"clocks: {where}: latest {latest[1]} at {latest[0]:.1f} ps, earliest {earliest[1]} at {earliest[0]:.1f} ps")
+            skew = max(spread(every, 0), spread(every, 1))
+            to_block = max(late for late, _ in pins.values())
+            spread_pins = max(spread(list(pins.values()), 0), spread(list(pins.values()), 1))
+            inside = max(late - pins[block][0] for block in args.blocks for late, _, _ in sinks[block])
+            block_skew = max(max(spread(sinks[block], 0), spread(sinks[block], 1)) for block in args.blocks)
+            top_late = [late for late, _, _ in sinks["top"]]
+            print(f"clocks: {where}: {len(every)} sinks ({len(top_late)} in the top), "
+                  f"top sinks {min(top_late):.1f} to {max(top_late):.1f} ps late", flush=True)
+            print(f"clocks: {where}: block pins " + ", ".join(f"{block} {pins[block][0]:.1f}" for block in args.blocks))
+            earliest = min(every)
+            print(f"clocks: {where}: latest {latest[2]} at {latest[0]:.1f} ps, "
+                  f"earliest {earliest[2]} at {earliest[0]:.1f} ps, late arrivals")
             figures = [
                 ("insertion", insertion, args.insertion),
                 ("to block pins", to_block, args.to_block),
                 ("inside a block", inside, args.inside_block),
                 ("skew", skew, args.skew),
                 ("skew in a block", block_skew, args.block_skew),
-                ("block pin spread", spread, args.pin_spread),
+                ("block pin spread", spread_pins, args.pin_spread),
             ]
             rows.append((mode, corner, figures))
             for name, value, limit in figures:

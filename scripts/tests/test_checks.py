@@ -173,13 +173,13 @@ def write_arrivals(folder, skew_in_block):
     folder.mkdir()
     for corner in ("slow", "fast"):
         lines = [
-            "sink top_flop/CLK SDFHx1_ASAP7_75t_L 300.0",
-            "sink top_sram/clk fakeram7_256x32 310.0",
-            "block_pin u_block0 u_block0/clkbuf_0/A 200.0",
-            "block_pin u_block1 u_block1/clkbuf_0/A 205.0",
-            "sink u_block0/flop_a/CLK SDFHx1_ASAP7_75t_R 380.0",
-            f"sink u_block0/flop_b/CLK SDFHx1_ASAP7_75t_R {380.0 + skew_in_block}",
-            "sink u_block1/flop_a/CLK SDFHx1_ASAP7_75t_R 385.0",
+            "sink top_flop/CLK SDFHx1_ASAP7_75t_L 300.0 295.0",
+            "sink top_sram/clk fakeram7_256x32 310.0 305.0",
+            "block_pin u_block0 u_block0/clkbuf_0/A 200.0 198.0",
+            "block_pin u_block1 u_block1/clkbuf_0/A 205.0 203.0",
+            "sink u_block0/flop_a/CLK SDFHx1_ASAP7_75t_R 380.0 375.0",
+            f"sink u_block0/flop_b/CLK SDFHx1_ASAP7_75t_R {380.0 + skew_in_block} {375.0 + skew_in_block}",
+            "sink u_block1/flop_a/CLK SDFHx1_ASAP7_75t_R 385.0 380.0",
         ]
         (folder / f"func_{corner}.txt").write_text("\n".join(lines) + "\n")
 
