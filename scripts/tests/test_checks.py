@@ -1,5 +1,6 @@
 # Own check tests
 
+import json
 import shlex
 import shutil
 import subprocess
@@ -144,6 +145,20 @@ def test_xprop_fails_on_an_unreset_output(tmp_path):
     code, output = run("xprop_check.py", *xprop_arguments(DATA / "partition_unreset.v", tmp_path))
     assert code == 1
     assert "result_valid x" in output
+    assert last_line(output).startswith("xprop: FAIL")
+
+
+@needs_simulator
+def test_xprop_fails_at_the_top_on_an_unreset_partition(tmp_path):
+    design = json.loads((ROOT / "designs" / "mlfq_demoter.json").read_text())
+    sources = [ROOT / path for path in design["files"] if path != "rtl/mlfq_partition.sv"]
+    sources.append(DATA / "partition_unreset.v")
+    code, output = run("xprop_check.py", *sources, "--bench", SCRIPTS / "xprop" / "demoter_tb.sv",
+                       "--top", "xprop_demoter_tb", "--cells", *simulator_setting("CHECK_SIM_CELLS").split(),
+                       "--models", ROOT / "models" / "fakeregfile_64x64.sv", ROOT / "models" / "fakeram7_256x32.sv",
+                       "--simulator", simulator_setting("CHECK_SIM"), "--out", tmp_path)
+    assert code == 1
+    assert "result_valid xxxx" in output
     assert last_line(output).startswith("xprop: FAIL")
 
 

@@ -74,7 +74,7 @@ module xprop_demoter_tb;
       checked <= checked + 1;
       if ($isunknown({result_valid, reg_ack})) begin
         if (misses < 10)
-          $display("xprop: %0t ps: result_valid %b reg_ack %b", $time * 1000, result_valid, reg_ack);
+          $display("xprop: %0.3f ns: result_valid %b reg_ack %b", $realtime, result_valid, reg_ack);
         misses <= misses + 1;
       end
     end
