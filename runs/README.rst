@@ -8,7 +8,8 @@ worst paths, the cause and the change that followed. You can repeat a partition 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, 10% on the
 register files, and 30 ps setup and 8 ps hold uncertainty. Before the clock tree it rests on
 placement parasitics and ideal clocks, and hold is shown before any hold repair. After it
-the clock is propagated and hold has been repaired. Overflow is
+the clock is propagated and hold has been repaired. A routed row is timed on extracted
+parasitics at both corners, and gives the worse hold of the two. Overflow is
 that of global placement until a level is routed, and the DRC count is the router's.
 
 .. list-table::
@@ -104,6 +105,46 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0.100
      - not routed
      - 101.5 x 164.2 um core, 2,677 um2 of cells
+   * - `mlfq_partition_floorplan`_
+     - partition
+     - 10
+     - placement
+     - +59.2
+     - 0
+     - -8.3
+     - 0.0996
+     - not routed
+     - 85.8 x 128.5 um core, 2,509 um2 of cells, 64.5% with the macros
+   * - `mlfq_partition_views`_
+     - partition
+     - 10
+     - clock tree
+     - +22.0
+     - 0
+     - +10.0
+     - 0.0996
+     - not routed
+     - 85.8 x 128.5 um core, 2,619 um2 of cells
+   * - `mlfq_partition_clock_tree`_
+     - partition
+     - 10
+     - clock tree (63%)
+     - +34.1
+     - 0
+     - +10.0
+     - 0.0996
+     - not routed
+     - 85.8 x 128.5 um core, 2,603 um2 of cells
+   * - `mlfq_partition_routing`_
+     - partition
+     - 10
+     - final (routed, fillers, GDS)
+     - +25.3
+     - 0
+     - +11.3 (fast)
+     - 0 (global route)
+     - 0
+     - 85.8 x 128.5 um core, 2,687 um2 of cells
    * - `mlfq_demoter_placement`_ A
      - top
      - placeholder
@@ -179,4 +220,7 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
 .. _mlfq_partition_clock_tree: mlfq_partition_clock_tree.rst
 .. _mlfq_partition_power_grid: mlfq_partition_power_grid.rst
+.. _mlfq_partition_floorplan: mlfq_partition_floorplan.rst
+.. _mlfq_partition_views: mlfq_partition_views.rst
+.. _mlfq_partition_routing: mlfq_partition_routing.rst
 .. _mlfq_demoter_placement: mlfq_demoter_placement.rst

@@ -54,3 +54,48 @@ The tree is not routed, so latency and skew rest on placement parasitics. The cl
 gates reach the tree 129.5 ps before their last register (CTS-0927), which the reports count
 as skew. Ordering the chains by clock tree leaf after the tree is built could save most of
 the scan hold buffers, and was not tried.
+
+Tree on the 63% floorplan
+-------------------------
+
+The same recipe ran on the five-column floorplan of ``mlfq_partition_floorplan.rst`` with
+``make cts-mlfq_partition``. Two changes followed, each kept because it helped.
+
+Scan order by clock leaf. ``flow/common/scan_order.tcl`` now runs in the step's hook, after
+the tree and before the constraints are read again. It takes every scan input off its net,
+groups the 3,399 flops by the clock net at their pins (the net of one leaf buffer), fills
+the eight chains from west to east with whole leaves, and stitches again between the same
+port buffers. A flop's scan input then comes from a neighbour on the same leaf net, whose
+clock differs from its own only by that net's wire, and hold repair has little left to do
+on the shift paths. The chains change leaf 118 times in all::
+
+    scan order: 3399 flops on 111 clock leaves, chains of up to 425
+    [INFO RSZ-0046] Found 258 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 565 hold buffers.
+
+Of the 565 buffers, 17 drive scan inputs, against about 880 before. The rest guard the
+register file inputs (91), data inputs of flops (135) and logic inputs.
+
+A shorter tree. Most of the skew at the slow corner is the 5% derate on each side of
+about 230 ps of latency (the latest register against the earliest, without CRPR). The
+nominal spread was 35 ps. A BUFx24 root and leaf clusters of up to 40 sinks within 60 um
+(``CTS_TREE_ARGS``) give a tree of four to five levels in place of five to six. Other
+settings were tried on the same placement and left out: stronger tree buffers (skew 66 to
+81 ps, since the builder then balanced worse), smaller clusters (64 to 66 ps), a tighter
+slew aim (63 ps) and ``-no_timing`` (61 ps). ``repair_clock_tree`` on the routed tree
+undid its own round, which left hold at 5 ps.
+
+Read by ``report_clock_latency`` at each corner alone, with the derates:
+
+============================  =============  =========  =============  ============
+Tree                          Slow (ps)      Skew (ps)  Fast (ps)      Hold buffers
+============================  =============  =========  =============  ============
+first recipe                  200.9-259.1    58.2       105.8-144.1    1,429
+with scan order               200.9-259.1    58.2       105.8-144.1    596
+and the shorter tree          185.8-239.3    53.6       102.0-138.6    565
+the same, routed              181.7-239.0    57.3       98.4-135.5     565
+============================  =============  =========  =============  ============
+
+After repair the clock tree step has +34.1 ps of setup slack and +10.0 ps of hold slack.
+The latency stays within 360 ps and the skew within 60 ps at the slow corner, also after
+routing. The routed tree is in ``mlfq_partition_routing.rst``.
