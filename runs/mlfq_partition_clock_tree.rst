@@ -73,7 +73,9 @@ on the shift paths. The chains change leaf 118 times in all::
     [INFO RSZ-0046] Found 258 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 565 hold buffers.
 
-Of the 565 buffers, 17 drive scan inputs, against about 880 before. The rest guard the
+The script stops where the stitch left no port buffers, as it did when it was run on the
+database before the stitch (``scan order: no scan_in_buffer_0 from the stitch``). Of the
+565 buffers, 17 drive scan inputs, against about 880 before. The rest guard the
 register file inputs (91), data inputs of flops (135) and logic inputs.
 
 A shorter tree. Most of the skew at the slow corner is the 5% derate on each side of

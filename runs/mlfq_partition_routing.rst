@@ -85,5 +85,9 @@ Not checked
 -----------
 
 Power, IR drop and the function, logic and project groups of sign-off were not run on
-this layout. The register files have only a typical view, so paths through them are
+this layout. The final report's own estimate of the drop, with the flow's default
+activity and 5.8 mW for each register file, is 7.73 mV on VDD (1.23%) and 6.31 mV on VSS
+(1.00%), against 1.03% on the four-column floorplan in ``mlfq_partition_power_grid.rst``.
+The worst points lie at the supply pins of the top row of register files. That is over the
+1.0% that the specification gives a partition, and it was not examined further. The register files have only a typical view, so paths through them are
 estimates at the slow and fast corners.
