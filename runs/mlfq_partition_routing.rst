@@ -88,6 +88,8 @@ Power, IR drop and the function, logic and project groups of sign-off were not r
 this layout. The final report's own estimate of the drop, with the flow's default
 activity and 5.8 mW for each register file, is 7.73 mV on VDD (1.23%) and 6.31 mV on VSS
 (1.00%), against 1.03% on the four-column floorplan in ``mlfq_partition_power_grid.rst``.
-The worst points lie at the supply pins of the top row of register files. That is over the
-1.0% that the specification gives a partition, and it was not examined further. The register files have only a typical view, so paths through them are
+The worst point is the end of a row beside column 2 (22.14, 48.87 um), and the figure
+stays the same with the register files' power set to zero (total 134 mW falls to 18 mW),
+so it comes from the grid's reach into that row, not from the macros' overstated power.
+That is over the 1.0% that the specification gives a partition, and it is not mended. The register files have only a typical view, so paths through them are
 estimates at the slow and fast corners.
