@@ -78,9 +78,7 @@ def main():
                 misses.append(f"{where}: the session failed")
                 print("\n".join(text.splitlines()[-10:]))
                 continue
-            unannotated = re.search(r"Found (\d+) unannotated drivers", text)
-            print(f"clocks: {where}: {unannotated.group(1) if unannotated else 'an unknown number of'} "
-                  "drivers without parasitics (tie cells and unloaded outputs are among them)")
+            misses += flat_session.annotation_misses(text, where, "clocks")
             try:
                 sinks, pins, unknown = measure(report, args.blocks)
             except ValueError as error:

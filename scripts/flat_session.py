@@ -1,6 +1,7 @@
 # Timer sessions on the flat block
 
 import os
+import re
 import shlex
 import subprocess
 import time
@@ -71,3 +72,19 @@ def run(args, script, mode, sdc, corner, report, extra=None):
     print(f"{mode} {corner}: session ended with exit {result.returncode} after {time.time() - start:.0f} s, log {log}",
           flush=True)
     return result.returncode, text
+
+
+def annotation_misses(text, where, tag):
+    """Misses for nets that the parasitics left out, as the session counted them."""
+    loaded = re.search(r"^flat: (\d+) loaded drivers without parasitics(.*)$", text, re.M)
+    partial = re.search(r"Found (\d+) partially unannotated drivers", text)
+    if not loaded or not partial:
+        return [f"{where}: the session did not count the nets without parasitics"]
+    print(f"{tag}: {where}: {loaded.group(1)} loaded drivers without parasitics, "
+          f"{partial.group(1)} with part of their net", flush=True)
+    misses = []
+    if int(loaded.group(1)):
+        misses.append(f"{where}: {loaded.group(1)} loaded drivers without parasitics, such as{loaded.group(2)}")
+    if int(partial.group(1)):
+        misses.append(f"{where}: {partial.group(1)} drivers with only part of their net in the parasitics")
+    return misses

@@ -59,9 +59,7 @@ def main():
                 misses.append(f"{where}: the session failed")
                 print("\n".join(text.splitlines()[-10:]))
                 continue
-            unannotated = re.search(r"Found (\d+) unannotated drivers", text)
-            print(f"flat: {where}: {unannotated.group(1) if unannotated else 'an unknown number of'} "
-                  "drivers without parasitics (tie cells and unloaded outputs are among them)")
+            misses += flat_session.annotation_misses(text, where, "flat")
             sections = read_report(report)
             if not sections.get("block setup") or not sections.get("block hold") \
                     or any(name not in sections for name in expected):

@@ -269,6 +269,16 @@ def test_flat_timing_fails_on_crossing_hold(tmp_path, monkeypatch):
     assert last_line(output).startswith("flat: FAIL")
 
 
+def test_flat_timing_fails_on_nets_without_parasitics(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_timing(reports, 5.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    monkeypatch.setenv("FAKE_UNANNOTATED", "3")
+    code, output = run("flat_timing.py", *arguments)
+    assert code == 1
+    assert "func slow: 3 loaded drivers without parasitics, such as u_block0/cell/Y" in output
+
+
 def test_flat_timing_fails_on_missing_netlist(tmp_path):
     arguments, _ = flat_arguments(tmp_path, tmp_path / "reports")
     (tmp_path / "inputs" / "block.v").unlink()

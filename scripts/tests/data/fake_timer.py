@@ -13,6 +13,8 @@ if not prepared.exists():
     print(f"fake timer: no report for {mode} {corner}")
     sys.exit(1)
 shutil.copy(prepared, os.environ["CHECK_REPORT"])
+print(f"flat: {os.environ.get('FAKE_UNANNOTATED', '0')} loaded drivers without parasitics u_block0/cell/Y")
+print("Found 0 partially unannotated drivers.")
 if script == "clock_arrivals.tcl":
     print(f"flat: {len(prepared.read_text().splitlines())} clock sinks written to {os.environ['CHECK_REPORT']}")
 else:
