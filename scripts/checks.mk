@@ -1,4 +1,4 @@
-# Own checks of the targets that sign-off does not measure
+# Own checks
 
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS ?= 2

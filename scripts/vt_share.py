@@ -5,7 +5,6 @@ import argparse
 import re
 import sys
 from collections import Counter
-from pathlib import Path
 
 import netlist
 
