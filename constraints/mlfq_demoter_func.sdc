@@ -40,28 +40,78 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set mgmt_reference [at_mean_arrival mgmt_clk]
 
-# Measure the core tree at each corner of the session
-if {[catch {mean_clock_arrival core_clk} core_insertion]} {
-    set core_insertion [lmap corner $::env(CORNERS) {mean_clock_arrival core_clk $corner}]
+# Measure the core tree at each corner of the session. A session of one
+# corner takes its role from sign-off, or from the flow's corner list.
+if {[catch {mean_clock_arrival core_clk} value]} {
+    set core_insertion [dict create]
+    foreach corner $::env(CORNERS) {
+        dict set core_insertion $corner [mean_clock_arrival core_clk $corner]
+    }
+} else {
+    set role slow
+    if {[info exists ::env(SIGNOFF_ROLE)]} {
+        set role $::env(SIGNOFF_ROLE)
+    } elseif {[info exists ::env(CORNERS)]} {
+        set role [lindex $::env(CORNERS) 0]
+    }
+    set core_insertion [dict create $role $value]
 }
 
 # The parser and the traffic manager clock their boundary flops 650 ps after
-# their clock pins, and the budgets below count from this block's mean register
-# arrival m. A descriptor therefore leaves the parser 650 - m after the reference
-# (input -max 380 + 650 - m) and a result must hold until 650 - m after it
-# (output -min -(650 - m)). With ideal clocks m is 0 and no offset is taken. The
-# offset never goes below 0, so the budgets are never looser than 380 ps in and
-# 0 ps of hold out. Where the session holds several corners, the input takes m
-# of the slowest and the output m of the fastest, as each corner alone would
-# give at its binding check.
-set input_offset 0.0
-set output_offset 0.0
-if {[info exists ::clock_tree_built] && $::clock_tree_built && [tcl::mathfunc::max {*}$core_insertion] > 0} {
-    set input_offset [expr {max(0.0, 650.0 - [tcl::mathfunc::max {*}$core_insertion])}]
-    set output_offset [expr {max(0.0, 650.0 - [tcl::mathfunc::min {*}$core_insertion])}]
+# their clock pins at the slow corner, and the budgets below count from this
+# block's mean register arrival m. A descriptor therefore leaves the parser
+# 650 - m after the reference (input -max 380 + 650 - m) and a result must
+# hold until 650 - m after it (output -min -(650 - m)). The neighbours are
+# built in the same process and balanced to the same figure, so at a faster
+# corner their insertion is 650 ps scaled by this block's own ratio m / m_slow,
+# not 650 ps itself. With ideal clocks m is 0 and no offset is taken, and the
+# offset never goes below 0.
+#
+# A session of a faster corner alone cannot time the slow corner, so it takes
+# m_slow from the routed tree below, or from the flow, which measures it in
+# the slow session ahead.
+set core_slow_insertion 506.0
+if {[info exists ::env(CORE_SLOW_INSERTION)]} {
+    set core_slow_insertion $::env(CORE_SLOW_INSERTION)
 }
+if {[dict exists $core_insertion slow] && [dict get $core_insertion slow] > 0} {
+    set measured [dict get $core_insertion slow]
+    if {abs($measured - $core_slow_insertion) > 10.0} {
+        puts [format "constraints: measured slow insertion %.1f ps, %.1f ps recorded below" $measured $core_slow_insertion]
+    }
+    set core_slow_insertion $measured
+}
+set core_offset [dict create]
+dict for {corner insertion} $core_insertion {
+    set offset 0.0
+    if {[info exists ::clock_tree_built] && $::clock_tree_built && $insertion > 0} {
+        set neighbours [expr {650.0 * $insertion / $core_slow_insertion}]
+        set offset [expr {max(0.0, $neighbours - $insertion)}]
+    }
+    dict set core_offset $corner $offset
+}
+
+# SDC delays cannot differ by corner, so a session of several corners gives
+# the input the offset of its slowest corner and the output that of its
+# fastest, as each corner alone would give at its binding check.
+set slowest ""
+set fastest ""
+foreach role {fast typical slow} {
+    if {[dict exists $core_offset $role]} {
+        set slowest $role
+        if {$fastest eq ""} {
+            set fastest $role
+        }
+    }
+}
+if {$slowest eq ""} {
+    set slowest [lindex [dict keys $core_offset] 0]
+    set fastest $slowest
+}
+set input_offset [dict get $core_offset $slowest]
+set output_offset [dict get $core_offset $fastest]
 puts [format "constraints: core_clk mean insertion %s ps, input offset %.1f ps, output offset %.1f ps" \
-    [lmap value $core_insertion {format %.1f $value}] $input_offset $output_offset]
+    [dict map {corner value} $core_insertion {format %.1f $value}] $input_offset $output_offset]
 
 # Descriptors from the parser
 set_input_delay {*}$core_reference -max [expr {380.0 + $input_offset}] [get_ports desc*]

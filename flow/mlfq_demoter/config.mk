@@ -75,15 +75,20 @@ export CLOCK_DELAY_STEP = 25
 # Trunk stages at most this far apart, in um, on a row this far below the partitions
 export CLOCK_TRUNK_STEP = 57
 export CLOCK_TRUNK_DROP = 5
-# Target for the partition clock pins at the slow corner, in ps, 15 ps inside
-# the specification's 250 ps for what routing adds
-export CLOCK_PARTITION_TARGET = 235
+# Target for the partition clock pins at the slow corner on placement
+# estimates, in ps. The routed tree comes out about 6% faster, so this lands
+# the pins near 245 ps, inside the specification's 250 ps and as late as the
+# descriptors' setup asks.
+export CLOCK_PARTITION_TARGET = 262
+# Sizes for each delay cell at the port, which set the partition pins to a few ps
+export CLOCK_ROOT_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Mean insertion of the partition's own tree at the slow and fast corners, in
 # ps, from its clock tree run (201 to 259 and 106 to 144 ps). The register tree
 # is delayed to match them, and may lag the slow one by at most the lag.
 export PARTITION_INSERTION = 230
 export PARTITION_INSERTION_FAST = 125
-export CLOCK_REGISTER_LAG = 50
+export CLOCK_REGISTER_LAG = 60
 
 # Re-read the constraints once the tree is built, so that the port budgets
 # follow its insertion, before timing repair
@@ -95,8 +100,12 @@ export HOLD_SLACK_MARGIN = 5
 ## Routing
 # Signals on M2 to M7 with the floorplan's layer settings, supplies on M8 and M9
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
+# The routed partition pins at the slow corner, in ps, 2 ps inside the
+# specification's 250 ps: the timing ECO tunes the delay cells at the port to it
+export CLOCK_PARTITION_LIMIT = 248
 
-## Final files
+## Final
 # The SRAMs have no layout. The partition's GDS is merged once it exists, and
 # is left empty until then.
 PARTITION_GDS = $(wildcard $(BUILD_DIR)/mlfq_partition/final/mlfq_partition.gds)

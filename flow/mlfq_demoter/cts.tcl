@@ -1,10 +1,10 @@
 # After the clock tree
 
+source [file join [file dirname [info script]] cts_trunk.tcl]
+source [file join [file dirname [info script]] cts_scan.tcl]
+
 # Read the constraints again with the tree in place and wires estimated, so
 # that the port budgets count from the measured insertion
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 

@@ -1,0 +1,82 @@
+# Timing ECO on the routed database
+
+set ::env(ROUTE_STEM) $::env(ECO_IN)
+source [file join [file dirname [info script]] route_load.tcl]
+source [file join [file dirname [info script]] cts_clock.tcl]
+set block [ord::get_db_block]
+set output $::env(RESULTS_DIR)/$::env(ECO_OUT)
+
+# Note where every cell stands, to find what the ECO changes
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Tune the delay at the port again on the routed tree, so that the partition
+# pins come as close to their limit as the routed wires allow
+if {"slow" in $::env(CORNERS)} {
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "mlfq_partition"} {
+            lappend taps [get_pins [$inst getName]/core_clk]
+        }
+    }
+    tune_root_delay $taps $::env(CLOCK_PARTITION_LIMIT) routed
+}
+
+# Repair the misses of each corner of the session
+set misses 0
+foreach scene $::env(CORNERS) {
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    puts [format "eco: %s before, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $scene $setup \
+        [total_negative_slack -max -scene $scene] $hold]
+    if {$setup < 0 || $hold < 0} {
+        incr misses
+    }
+}
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+if {$misses} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    repair_timing -setup -verbose
+} else {
+    puts "eco: nothing to repair in $::env(CORNERS)"
+}
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose cells are new, moved or changed, so that
+# the router joins their pins afresh
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[string match FILLER* [lindex $now 0]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Route, fill the rows again and join the supplies
+if {[dict size $touched]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt -droute_end_iter 64 -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $output.odb
+write_sdc $output.sdc
