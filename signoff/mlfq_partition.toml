@@ -123,3 +123,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
+
+# descriptor bits that the demoter carries but never reads
+[[allow]]
+what = "unread_input"
+names = ["desc_data[137]", "desc_data[139]", "desc_data[140]", "desc_data[141]", "desc_data[142]", "desc_data[143]"]
+reason = "of the TCP flags only FIN (bit 136) and RST (bit 138) mark a flow finished; the other flag bits are part of the descriptor format and unused here"
