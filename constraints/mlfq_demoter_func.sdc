@@ -70,7 +70,7 @@ if {[catch {mean_clock_arrival core_clk} value]} {
 # A session of a faster corner alone cannot time the slow corner, so it takes
 # m_slow from the routed tree below, or from the flow, which measures it in
 # the slow session ahead.
-set core_slow_insertion 506.0
+set core_slow_insertion 479.7
 if {[info exists ::env(CORE_SLOW_INSERTION)]} {
     set core_slow_insertion $::env(CORE_SLOW_INSERTION)
 }

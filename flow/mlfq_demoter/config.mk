@@ -84,10 +84,10 @@ export CLOCK_PARTITION_TARGET = 262
 export CLOCK_ROOT_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
 	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Mean insertion of the partition's own tree at the slow and fast corners, in
-# ps, from its clock tree run (201 to 259 and 106 to 144 ps). The register tree
-# is delayed to match them, and may lag the slow one by at most the lag.
-export PARTITION_INSERTION = 230
-export PARTITION_INSERTION_FAST = 125
+# ps, from its routed run (182 to 239 and 98 to 136 ps). The register tree is
+# delayed to match them, and may lag the slow one by at most the lag.
+export PARTITION_INSERTION = 210
+export PARTITION_INSERTION_FAST = 117
 export CLOCK_REGISTER_LAG = 60
 
 # Re-read the constraints once the tree is built, so that the port budgets
@@ -104,6 +104,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 # The routed partition pins at the slow corner, in ps, 2 ps inside the
 # specification's 250 ps: the timing ECO tunes the delay cells at the port to it
 export CLOCK_PARTITION_LIMIT = 248
+# The ECO repairs true hold misses alone: each hold buffer on a descriptor
+# costs the descriptor's setup at the slow corner about 40 ps
+export ECO_HOLD_MARGIN = 0
 
 ## Final
 # The SRAMs have no layout. The partition's GDS is merged once it exists, and

@@ -9,19 +9,16 @@ DEMOTER_SLOW_INSERTION := CORE_SLOW_INSERTION=$$(cat $(DEMOTER_RESULTS)/core_slo
 
 .PHONY: eco-mlfq_demoter timing-route-mlfq_demoter
 
-# Timing ECO on the routed database, a corner a session as in sign-off: the
-# slow corner first, then the fast one with the slow corner's insertion
+# Timing ECO on the routed database, in one session of both corners, so that a
+# repair at one corner never breaks the other
 $(DEMOTER_BUILD)/keys/eco.key: FORCE $(DEMOTER_BUILD)/done/route
 	@$(KEY) $@ $(DEMOTER_BUILD)/done/route flow/mlfq_demoter/config.mk@Design,Routing \
 		constraints/mlfq_demoter_func.sdc flow/mlfq_demoter/cts_clock.tcl $(wildcard flow/mlfq_demoter/route*.tcl)
 
 $(DEMOTER_BUILD)/done/eco: $(DEMOTER_BUILD)/keys/eco.key
-	@echo "eco-mlfq_demoter: timing ECO at the slow corner, then at the fast one"
-	$(call pnr_script,mlfq_demoter,$(ROOT)/flow/mlfq_demoter/route_eco.tcl,5_4_eco_slow,\
-		CORNERS=slow ECO_IN=5_3_fillcell ECO_OUT=5_4_eco_slow)
-	$(call pnr_script,mlfq_demoter,$(ROOT)/flow/mlfq_demoter/route_eco.tcl,5_5_eco_fast,\
-		CORNERS=fast ECO_IN=5_4_eco_slow ECO_OUT=5_route $(DEMOTER_SLOW_INSERTION))
-	@grep -h -E '^(clock|eco):' $(DEMOTER_BUILD)/5_4_eco_slow.log $(DEMOTER_BUILD)/5_5_eco_fast.log
+	@echo "eco-mlfq_demoter: timing ECO"
+	$(call pnr_script,mlfq_demoter,$(ROOT)/flow/mlfq_demoter/route_eco.tcl,5_4_eco,ECO_IN=5_3_fillcell ECO_OUT=5_route)
+	@grep -h -E '^(clock|eco):' $(DEMOTER_BUILD)/5_4_eco.log
 	$(MAKE) --no-print-directory -f Makefile -f flow/mlfq_demoter/level.mk timing-route-mlfq_demoter
 	cp $< $@
 

@@ -39,7 +39,9 @@ remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 if {$misses} {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    # Cure every hold miss, also where it costs setup: a hold miss fails at any
+    # clock, a setup miss only at full speed
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -verbose
     repair_timing -setup -verbose
 } else {
     puts "eco: nothing to repair in $::env(CORNERS)"
