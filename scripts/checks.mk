@@ -7,8 +7,10 @@ CHECK_BLOCK := mlfq_partition
 CHECK_TOP := mlfq_demoter
 CHECK_BLOCK_INSTANCES := u_partition0 u_partition1 u_partition2 u_partition3
 
-# Layout source of each level: "final" for the routed files, or a flow step such as
-# 4_cts, whose DEF then gives the netlist and a placement estimate of the parasitics
+# Layout source of each level: "final" for the routed files, whose DEF is extracted, or a
+# flow step such as 4_cts, whose DEF gives the netlist and a placement estimate of the
+# parasitics. The checks extract the final DEF themselves, so that the parasitics always
+# belong to the layout in final/, while the flow may be rewriting its results folder.
 CHECK_FROM ?= final
 CHECK_FROM_mlfq_partition ?= $(CHECK_FROM)
 CHECK_FROM_mlfq_demoter ?= $(CHECK_FROM)
@@ -20,8 +22,8 @@ CHECK_DEF_mlfq_partition ?= $(call check_file,mlfq_partition,def)
 CHECK_DEF_mlfq_demoter ?= $(call check_file,mlfq_demoter,def)
 CHECK_NETLIST_mlfq_partition ?= $(if $(call from_final,mlfq_partition),$(BUILD)/mlfq_partition/final/mlfq_partition.v,$(call step_views,mlfq_partition).v)
 CHECK_NETLIST_mlfq_demoter ?= $(if $(call from_final,mlfq_demoter),$(BUILD)/mlfq_demoter/final/mlfq_demoter.v,$(call step_views,mlfq_demoter).v)
-CHECK_SPEF_mlfq_partition ?= $(if $(call from_final,mlfq_partition),$(call results,mlfq_partition)/6_final.spef,$(call step_views,mlfq_partition).spef)
-CHECK_SPEF_mlfq_demoter ?= $(if $(call from_final,mlfq_demoter),$(call results,mlfq_demoter)/6_final.spef,$(call step_views,mlfq_demoter).spef)
+CHECK_SPEF_mlfq_partition ?= $(call step_views,mlfq_partition).spef
+CHECK_SPEF_mlfq_demoter ?= $(call step_views,mlfq_demoter).spef
 check_file = $(if $(call from_final,$(1)),$(BUILD)/$(1)/final/$(1).$(2),$(call results,$(1))/$(CHECK_FROM_$(1)).$(2))
 check_parasitics = $(if $(call from_final,$(1)),extracted,placement estimate from $(CHECK_FROM_$(1)))
 
@@ -58,13 +60,14 @@ define check_level_rules
 # Netlist and parasitics that the checks read
 check-views-$(1): $$(CHECK_NETLIST_$(1)) $$(CHECK_SPEF_$(1))
 
-# Netlist and parasitic estimate of a flow step, from its DEF
-$(foreach step,$(CHECK_STEPS),
-$(CHECKS_BUILD)/$(1)/$(step)/$(1).v: $(call results,$(1))/$(step).def
+# Netlist and parasitics of a flow step or of the final layout, from its DEF
+$(foreach step,$(CHECK_STEPS) final,
+$(CHECKS_BUILD)/$(1)/$(step)/$(1).v: $(if $(filter final,$(step)),$(BUILD)/$(1)/final/$(1).def,$(call results,$(1))/$(step).def)
 	@mkdir -p $$(@D)
-	@echo "check-views-$(1): netlist and placement parasitics of $$<"
+	@echo "check-views-$(1): netlist and $(if $(filter final,$(step)),extracted,placement) parasitics of $$<"
 	@CHECK_LEFS="$$(call check_lefs,$(1))" CHECK_LIBS="$$(call level_setting,$(1),SLOW_LIB_FILES)" \
 		CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_DEF=$$< CHECK_NETLIST=$$@ CHECK_SPEF=$$(@D)/$(1).spef \
+		$(if $(filter final,$(step)),CHECK_RCX_RULES=$$(call level_setting,$(1),RCX_RULES)) \
 		$$(CHECK_TIMER) scripts/layout_views.tcl > $$(@D)/views.log 2>&1 || { tail -20 $$(@D)/views.log; exit 1; }
 
 $(CHECKS_BUILD)/$(1)/$(step)/$(1).spef: $(CHECKS_BUILD)/$(1)/$(step)/$(1).v

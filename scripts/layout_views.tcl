@@ -14,13 +14,20 @@ read_def $::env(CHECK_DEF)
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(CHECK_NETLIST)
 puts "views: netlist $::env(CHECK_NETLIST)"
 
-# Estimate wires from the placement where no extraction exists yet. The units of the
-# written parasitics come from the libraries, so the estimate is refused without them.
+# Extract a routed layout, or estimate wires from the placement before routing. The units
+# of the written parasitics come from the libraries, so neither runs without them.
 if {[info exists ::env(CHECK_SPEF)]} {
     if {![info exists ::env(CHECK_LIBS)]} {
         error "views: parasitics asked for without libraries"
     }
-    source $::env(CHECK_RC)
-    estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
-    puts "views: placement parasitics $::env(CHECK_SPEF)"
+    if {[info exists ::env(CHECK_RCX_RULES)]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
+        write_spef $::env(CHECK_SPEF)
+        puts "views: extracted parasitics $::env(CHECK_SPEF)"
+    } else {
+        source $::env(CHECK_RC)
+        estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
+        puts "views: placement parasitics $::env(CHECK_SPEF)"
+    }
 }
