@@ -1,25 +1,27 @@
-Own checks on the routed partition and the top's clock tree
-===========================================================
+Own checks on the routed layouts
+================================
 
-The own checks of ``scripts/`` ran with the scripts of commit 2477161 on the newest
-layouts that existed together: the routed partition and the top after its clock tree step.
-Both levels were being rebuilt at the time, so the inputs were copied into
-``build/checks/inputs/`` first, and the make targets were given those copies.
+The own checks of ``scripts/`` ran with the scripts of commit 0262a75 on the routed
+partition and the routed top. Both levels were being rebuilt at the time, so their final
+files were copied into ``build/checks/inputs/final/`` first and the make targets were given
+the copies:
 
 ==============  ==========================================================================
 Level           Inputs
 ==============  ==========================================================================
-partition       ``final/mlfq_partition.def`` and ``.v``, extracted ``6_final.spef``, and
-                the synthesized netlist of the same run
-top             ``4_cts.def``, from which ``layout_views.tcl`` wrote the netlist and a
-                placement estimate of the parasitics, and the synthesized netlist of the
-                same run
+partition       ``final/mlfq_partition.def`` and ``.v`` of the run that ended at 12:11,
+                with that run's ``6_final.spef``, and the synthesized netlist
+top             ``final/mlfq_demoter.def`` and ``.v`` of the run that ended at 12:41,
+                parasitics extracted from that DEF by ``layout_views.tcl``, and the
+                synthesized netlist
 ==============  ==========================================================================
 
-The runs took the form below, with each ``CHECK_*`` variable pointing at a copy::
+The top's own ``6_final.spef`` had already been removed by the next run. The extraction of
+``layout_views.tcl`` was therefore checked on the partition, where it gave the same
+parasitics as the flow's, net for net (17,774 nets, 32.5656 pF in all). The runs took the
+form::
 
-    make check-scan-mlfq_partition ... check-flat-timing \
-        CHECK_NETLIST_mlfq_partition=... CHECK_SPEF_mlfq_partition=... CHECK_FROM_mlfq_demoter=4_cts ...
+    make check-clocks CHECK_NETLIST_mlfq_demoter=build/checks/inputs/final/mlfq_demoter.v ...
 
 Results
 -------
@@ -27,107 +29,154 @@ Results
 ==============================  ======  ===================================================
 Check                           Result  Figures
 ==============================  ======  ===================================================
-scan, partition                 pass    8 chains of 424 and 425 flops
+scan, partition                 pass    8 chains, 424 and 425 flops
 scan, top                       pass    40 chains: 32 through the partitions (424 and 425),
                                         7 of 680 to 684 on ``core_clk``, 1 of 85 on
                                         ``mgmt_clk``
-reset from X, partition         pass    RTL and synthesized netlist, 204 edges each
-reset from X, top               pass    RTL and synthesized netlists, 421 edges each
-clocks                          FAIL    to the partition pins 348 ps, skew 218 ps
-flat timing                     FAIL    setup -20.5 ps (slow), hold -51.7 ps (fast)
-SLVT share, partition           pass    533 of 16,336 cells (3.3%)
-SLVT share, top                 pass    2,132 of 87,052 cells (2.4%), the four partitions
+reset from X, partition         pass    RTL, synthesized and routed netlist, 204 edges each
+reset from X, top               pass    RTL, synthesized and routed netlists, 421 edges each
+clocks                          FAIL    272 ps to the partition pins at the slow corner
+flat timing                     FAIL    setup -95.4 ps on the result ports, -70.4 ps on a
+                                        descriptor input (slow corner)
+SLVT share, partition           pass    361 of 16,218 cells (2.2%)
+SLVT share, top                 pass    1,444 of 88,063 cells (1.6%), the four partitions
                                         counted cell by cell
 ==============================  ======  ===================================================
 
 Every scan chain shifted its random stream out after exactly its length, 100 bits a chain,
-with the polarity that the trace predicted, in four states from X. At the top the
-partitions were simulated from their routed netlist inside the top's netlist. Every scan
-flop of both levels lies on a chain, and no chain ends on a synchronizer's first stage.
-The reset check also passed on the routed partition netlist and the top's clock tree
-netlist.
+with the polarity that the trace predicted, in four states from X. At the top the four
+partitions were simulated from their routed netlist inside the top's. Every scan flop of
+both levels lies on a chain, and no chain ends on a synchronizer's first stage.
 
 Clocks
 ------
 
-Figures in ps, from the block's ``core_clk`` pin, without derates. Both modes give the same
-tree.
+Figures in ps from the block's ``core_clk`` pin, without derates. Both modes give the same
+tree, and every loaded net had parasitics.
 
 ======  ======  =========  ==========  ==========  =====  ===========  ==========
 Mode    Corner  Insertion  To the      Inside a    Skew   Skew inside  Pin spread
                                        partition          a partition
 ======  ======  =========  ==========  ==========  =====  ===========  ==========
 Limit           650        250         360         120    60           30
-func    slow    634.3      347.7       227.9       218.2  23.5         2.7
-func    fast    418.4      290.9       127.6       155.6  19.0         2.6
-shift   slow    634.3      347.7       227.9       218.2  23.5         2.7
-shift   fast    418.4      290.9       127.6       155.6  19.0         2.6
+func    slow    515.6      272.0       208.5       77.7   24.4         4.4
+func    fast    306.4      186.4       120.1       35.0   19.7         4.1
+shift   slow    515.6      272.0       208.5       77.7   24.4         4.4
+shift   fast    306.4      186.4       120.1       35.0   19.7         4.1
 ======  ======  =========  ==========  ==========  =====  ===========  ==========
 
-The misses are the path to the partition pins and the skew across the block, at both
-corners. The top's tree reaches the four partition pins within 3 ps of each other, but 98 ps
-after the 250 ps that the budget leaves for it at the slow corner, and 41 ps after it at the
-fast one. The spread across the block comes from the histogram SRAMs, whose clock pins
-span the whole range at the slow corner, with the top's own flops between them::
+The one miss is the path to the partition pins at the slow corner, 22 ps over its 250 ps.
+The top's last inverter drives partition 0's pin at 268.6 ps (partition 3's at 264.6 ps),
+and the partition's first buffer follows 3 ps later::
 
-    clocks: func slow: latest u_histogram.g_class[2].g_bank[1].u_sram.u_macro/clk at 634.3 ps,
-        earliest u_histogram.g_class[2].g_bank[0].u_sram.u_macro/clk at 416.1 ps, late arrivals
+    clock_tap_partition0/Y output 268.619781
+    u_partition0/clkbuf_0_core_clk/A      271.5
 
-The insertion meets 650 ps, set by that SRAM at 634 ps. The partition flops arrive by
-576 ps, because the partition's own tree takes 228 ps of its 360.
+The block as a whole keeps 134 ps of its 650 ps insertion and 42 ps of its 120 ps skew,
+because the partition's own tree takes 209 ps of its 360.
 
 Flat timing
 -----------
 
 Worst slack in ps, with the derates of the block's constraints.
 
-======  ======  ======  ======  ==============  ==============  ==============
-Mode    Corner  Setup   Hold    Into a          Out of a        Registers into
-                                partition,      partition,      a partition,
-                                setup / hold    setup / hold    hold
-======  ======  ======  ======  ==============  ==============  ==============
-func    slow    -20.5   0.3     -10.4 / 48.0    -20.5 / 14.5    68.3
-func    fast    182.8   -51.7   216.5 / -51.7   182.8 / 11.0    -51.7
-shift   slow    45.6    0.3     6247 / 48.0     6261 / 14.5     68.3
-shift   fast    464.6   -51.7   6567 / -51.7    6596 / 19.4     -51.7
-======  ======  ======  ======  ==============  ==============  ==============
+======  ======  ======  ======  ==============  ==============  ==============  ==============
+Mode    Corner  Setup   Hold    Into a          Out of a        Registers into  Registers out
+                                partition,      partition,      a partition,    of a partition,
+                                setup / hold    setup / hold    setup / hold    setup / hold
+======  ======  ======  ======  ==============  ==============  ==============  ==============
+func    slow    -95.4   29.0    -70.4 / 92.6    -95.4 / 68.5    164.5 / 133.0   167.5 / 110.9
+func    fast    183.6   11.3    261.4 / 15.7    183.6 / 69.1    537.1 / 23.8    503.9 / 69.8
+shift   slow    136.6   29.0    6192 / 92.6     6075 / 110.9    9245 / 133.0    9216 / 110.9
+shift   fast    489.2   11.3    6587 / 15.7     6544 / 69.8     9633 / 23.8     9552 / 69.8
+======  ======  ======  ======  ==============  ==============  ==============  ==============
 
-The setup misses are port paths at the slow corner: from a partition's result register to
-``result0_data[5]``, and from ``desc3_data[0]`` into the partition's first stage. The
-registered interface between the top and the partitions meets setup with 133 ps into the
-partitions and 158 ps out of them. The hold miss is on that interface, at the fast corner::
+The registered interface between the top and the partitions meets setup and hold at both
+corners, with at least 164 ps of setup and 24 ps of hold. The misses are port paths at the
+slow corner, which the partitions reach without a register in the top.
 
-    flat: func fast: registers_into hold  -51.7 ps  u_broadcast.g_partition[1].stored_value[10]$_DFF_P_
-        to u_partition1/u_control.thr_value_q[10]$_DFF_P_
+The block's constraints set every port budget against the mean clock arrival of the
+registers in the session, and offset it by 650 ps less that mean for the neighbours. In the
+flat block the mean counts the partitions' flops too::
 
-The top repaired hold against the partition's timing views, which were written from an
-earlier clock tree of the partition, while the flat run sees the routed partition and
-placement parasitics at the top. Flat timing will have to be repeated once the top is
-routed before this miss can be given a cause.
+    constraints: measured slow insertion 454.1 ps, 506.0 ps recorded below
+    constraints: core_clk mean insertion slow 454.1 ps, input offset 195.9 ps, output offset 195.9 ps
 
-Before the top's clock tree
----------------------------
+The descriptor input is then delayed by 380 + 196 ps, and arrives late at the partition's
+first stage:
 
-The same checks ran earlier on the top's ``3_place.def``, with the partition's
-``4_cts.def`` and placement estimates at both levels. The top's clock was then a single
-net from the port, and the checks show what the tree step changed.
+.. code-block:: text
 
-=====================================  ===============  ===============
-Figure (func, slow)                    Top at 3_place   Top at 4_cts
-=====================================  ===============  ===============
-Insertion (ps)                         9,915            634
-Up to the partition pins (ps)          7,127            348
-Skew across the block (ps)             7,599            218
-Partition pin spread (ps)              4,756            2.7
-Flat setup WNS (ps)                    -8,183           -20.5
-Flat hold WNS (ps)                     -6,476           0.3
-=====================================  ===============  ===============
+    499.4  499.4   clock network delay (propagated)
+    575.9 1075.4 v input external delay
+    ...
+          1357.0   data arrival time
+          1286.6   data required time
+           -70.4   slack (VIOLATED)     desc2_valid to u_partition2/u_intake.p1_sweep
+
+The result path must also hold its value until 196 ps after the mean arrival. It carries
+ten buffers from the partition's result register to ``result3_data[14]``, most of them
+placed by hold repair, about 375 ps in all, and misses the 475 ps setup budget:
+
+.. code-block:: text
+
+    480.8  480.8   clock network delay (propagated)
+    136.6  617.4 ^ u_partition3/u_result.stage_data[86]$_DFF_P_/QN
+    ...
+     56.2  990.7 v hold7901/Y (BUFx2_ASAP7_75t_R)
+           992.5   data arrival time
+           897.2   data required time
+           -95.4   slack (VIOLATED)
+
+With the 506 ps that the constraints record for the top's own registers, the offset would
+be 144 ps. The descriptor input would gain 52 ps and still miss by 18 ps. The result's
+setup budget does not depend on the offset, but its hold requirement, which the hold
+buffers serve, would end 52 ps earlier. Whether these budgets should count from the mean
+over the whole block or over the top's registers is open, and the flat result is reported
+as it stands.
+
+Earlier layouts
+---------------
+
+The same checks ran first on the top's placement and then on its clock tree, against the
+partition's clock tree and then its first routed layout, with placement estimates of the
+parasitics for every unrouted level. The clock and flat timing figures moved as follows
+(functional mode, slow corner unless named):
+
+=====================================  ===========  ===========  ===========
+Figure                                 Top placed   Top at the   Both routed
+                                                    clock tree
+=====================================  ===========  ===========  ===========
+Insertion (ps)                         9,915        634          516
+Up to the partition pins (ps)          7,127        348          272
+Skew across the block (ps)             7,599        218          78
+Partition pin spread (ps)              4,756        2.7          4.4
+Flat setup WNS (ps)                    -8,183       -20.5        -95.4
+Flat hold WNS, fast corner (ps)        -5,526       -51.7        11.3
+=====================================  ===========  ===========  ===========
+
+On the top's clock tree the histogram SRAMs spread the clock over 416 to 634 ps, and the
+hold miss was from ``u_broadcast`` into ``u_control.thr_value_q`` of a partition. The
+routed top of commit a8030b9 gives each SRAM its own leaf buffer and adds a timing ECO after
+routing, and neither miss remains. Scan and SLVT share passed on every one of these
+layouts, and the reset check on every netlist that it was given.
+
+Timer cross-check
+-----------------
+
+The flat timing of the top's clock tree with the routed partition also ran with OpenSTA as
+the timer (``CHECK_TIMER="sta -no_init -exit -threads 2"``). A session took 207 to 302 s,
+against about 7 s in the layout tool. OpenSTA warned 106 times that it could not find pins
+such as ``clock_trunk_pair1:1``. The top's clock trunk nets carry the names of their
+driving inverters, and OpenSTA reads the parasitic nodes of such a net as pins of the
+instance. The check counted 34 loaded drivers without parasitics and 15 with only part of
+their net, and failed for that reason. The figures of that run (a mean insertion of 214 ps
+against 368 ps, hold -155 ps against -51.7 ps at the fast corner) are not used.
 
 Not checked
 -----------
 
-The top is not routed, so its parasitics are placement estimates, and its figures will
-move. The partition's views at the top are not those of the routed partition. ``mgmt_clk``
-is timed in the flat run but its tree is not held to a budget. The clock figures leave out
-the on-chip derates. The reset benches send no traffic, so X from data paths is not
-looked for.
+``mgmt_clk`` is timed in the flat run, but its tree is not held to a budget. The clock
+figures leave out the on-chip derates. The reset benches send no traffic, so X from data
+paths is not looked for. The checks were not run on the flow's own results folder while
+it was being rewritten, only on the copies named above.
