@@ -135,6 +135,34 @@ buffers serve, would end 52 ps earlier. Whether these budgets should count from 
 over the whole block or over the top's registers is open, and the flat result is reported
 as it stands.
 
+Latest layouts, default targets
+-------------------------------
+
+A last run took ``make -k checks`` with no variables at all, so on the files in ``final/``
+as they stood: the same partition, and the top of commit fa53c3b (written at 12:45), which
+matches its register tree to the routed partition and records 479.7 ps of slow insertion
+in its constraints. It took 1 min 47 s on two threads, extraction of both levels included.
+Scan, reset and SLVT share passed again (1,444 of 87,532 cells SLVT at the top).
+
+======  ======  =========  ==========  =====  ======  ======  ==================
+Mode    Corner  Insertion  To the      Skew   Setup   Hold    Misses
+                           partition
+                           pins
+======  ======  =========  ==========  =====  ======  ======  ==================
+func    slow    515.5      272.1       74.1   -25.1   20.8    pins, setup
+func    fast    311.0      186.5       39.6   175.6   -6.9    hold
+shift   slow    515.5      272.1       74.1   136.6   20.8    pins
+shift   fast    311.0      186.5       39.6   489.2   -6.9    hold
+======  ======  =========  ==========  =====  ======  ======  ==================
+
+The setup misses are the same two ports, now 25.1 ps short on ``desc2_valid`` into
+partition 2 and 24.3 ps on ``result2_data[22]``. The registered interface keeps 161 ps of
+setup and 20 ps of hold. The hold miss is a descriptor input at the fast corner, which the
+top's own timing of this layout reports as met::
+
+    flat: func fast: block hold  -6.9 ps (desc3_valid (input port clocked by core_clk)
+        to u_partition3/u_intake.p1_packet$_SDFF_PP0_)
+
 Earlier layouts
 ---------------
 
