@@ -44,10 +44,10 @@ class Tracer:
 
     def block_chains(self, name):
         if name not in self.chains:
-            self.chains[name] = self.trace_module(self.modules[name], prefix="")
+            self.chains[name] = self.trace_module(self.modules[name])
         return self.chains[name]
 
-    def trace_module(self, module, prefix):
+    def trace_module(self, module):
         if self.scan_in not in module.directions or self.scan_out not in module.directions:
             raise ChainError(f"{module.name} has no {self.scan_in} or {self.scan_out} port")
 
@@ -84,7 +84,7 @@ class Tracer:
                 if kind == "flop":
                     chain.length += 1
                     chain.inverted ^= True
-                    chain.last_flop = prefix + target
+                    chain.last_flop = target
                     chain.flops.append(target)
                 else:
                     instance_name, inner = target
@@ -138,6 +138,8 @@ class Tracer:
                 if len(output) <= end_index:
                     raise ChainError(f"{module.name}: {instance.name}.{self.scan_out} is not connected")
                 found.append(("block", (instance.name, inner), inverted, output[end_index]))
+            elif pin == self.scan_in:
+                raise ChainError(f"{module.name}: the chain enters {instance.name}, whose {cell} netlist was not given")
 
 
 def scan_flops(module):
@@ -284,7 +286,7 @@ def main():
     # Trace the chains
     tracer = Tracer(modules, args.scan_in, args.scan_out)
     try:
-        chains = tracer.trace_module(top, prefix="")
+        chains = tracer.trace_module(top)
     except ChainError as error:
         print(f"scan: FAIL, {error}")
         return 1
@@ -318,8 +320,8 @@ def main():
     longest = max((chain.length for chain in chains.values()), default=0)
     for name in tracer.chains:
         copies = sum(1 for instance in top.instances if instance.cell == name)
-        print(f"scan: {copies} copies of {name} traced and simulated from their own netlist, "
-              "not as pass-through segments", flush=True)
+        print(f"scan: {name} traced and simulated from its own netlist in {copies} "
+              f"{'copy' if copies == 1 else 'copies'}, not as a pass-through segment", flush=True)
 
     # Simulate the shift
     if args.simulator:

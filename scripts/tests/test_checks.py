@@ -120,6 +120,25 @@ def test_scan_shift_simulation_catches_wrong_polarity(tmp_path):
     assert "scan_out position 1: 42 of 42 shifted bits wrong" in output
 
 
+@needs_simulator
+def test_scan_shift_follows_chains_through_a_block(tmp_path):
+    arguments = scan_arguments(DATA / "scan_pair.v", tmp_path)
+    arguments[arguments.index("scan_small")] = "scan_pair"
+    code, output = run("scan_shift.py", DATA / "scan_small.v", *arguments)
+    assert code == 0
+    assert "scan_in[0] -> scan_out[0]: 4 flops, true, ends on u_block/chain0.third" in output
+    assert "scan_in[1] -> scan_out[1]: 3 flops, true, ends on u_block/chain1.second" in output
+    assert "scan_small traced and simulated from its own netlist in 1 copy" in output
+
+
+def test_scan_shift_fails_without_the_block_netlist(tmp_path):
+    arguments = scan_arguments(DATA / "scan_pair.v", tmp_path)
+    arguments[arguments.index("scan_small")] = "scan_pair"
+    code, output = run("scan_shift.py", *arguments)
+    assert code == 1
+    assert "whose scan_small netlist was not given" in output
+
+
 def test_scan_shift_fails_on_missing_netlist(tmp_path):
     code, output = run("scan_shift.py", *scan_arguments(tmp_path / "absent.v", tmp_path))
     assert code == 1
