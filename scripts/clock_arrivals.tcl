@@ -16,6 +16,21 @@ foreach pattern $::env(CHECK_MACRO_CLOCK_PINS) {
     }
 }
 
+# Count the register clock pins that no clock reaches
+set clocked [dict create]
+foreach other [all_clocks] {
+    foreach pin [all_registers -clock_pins -clock $other] {
+        dict set clocked [get_full_name $pin] 1
+    }
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    if {![dict exists $clocked [get_full_name $pin]]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+puts "flat: [llength $unclocked] register clock pins on no clock [lrange $unclocked 0 4]"
+
 # Write the late and the early arrival of the rising edge at each pin
 set report [open $::env(CHECK_REPORT) w]
 foreach pin $sinks {

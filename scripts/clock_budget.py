@@ -79,6 +79,11 @@ def main():
                 print("\n".join(text.splitlines()[-10:]))
                 continue
             misses += flat_session.annotation_misses(text, where, "clocks")
+            unclocked = re.search(r"^flat: (\d+) register clock pins on no clock(.*)$", text, re.M)
+            if not unclocked:
+                misses.append(f"{where}: the session did not count the registers without a clock")
+            elif int(unclocked.group(1)):
+                misses.append(f"{where}: {unclocked.group(1)} register clock pins on no clock, such as{unclocked.group(2)}")
             try:
                 sinks, pins, unknown = measure(report, args.blocks)
             except ValueError as error:

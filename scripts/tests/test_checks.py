@@ -238,6 +238,16 @@ def test_clock_budget_fails_on_block_skew(tmp_path, monkeypatch):
     assert last_line(output).startswith("clocks: FAIL")
 
 
+def test_clock_budget_fails_on_an_unclocked_register(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, 20.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    monkeypatch.setenv("FAKE_UNCLOCKED", "1")
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "1 register clock pins on no clock, such as u_block1/flop_c/CLK" in output
+
+
 def test_clock_budget_fails_without_a_report(tmp_path, monkeypatch):
     arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
     reports.mkdir()

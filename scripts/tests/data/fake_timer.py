@@ -16,6 +16,7 @@ shutil.copy(prepared, os.environ["CHECK_REPORT"])
 print(f"flat: {os.environ.get('FAKE_UNANNOTATED', '0')} loaded drivers without parasitics u_block0/cell/Y")
 print("Found 0 partially unannotated drivers.")
 if script == "clock_arrivals.tcl":
+    print(f"flat: {os.environ.get('FAKE_UNCLOCKED', '0')} register clock pins on no clock u_block1/flop_c/CLK")
     print(f"flat: {len(prepared.read_text().splitlines())} clock sinks written to {os.environ['CHECK_REPORT']}")
 else:
     print(f"flat: report {os.environ['CHECK_REPORT']}")
