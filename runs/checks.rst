@@ -2,7 +2,8 @@ Own checks on the routed layouts
 ================================
 
 The own checks of ``scripts/`` ran with the scripts of commit 0262a75 on the routed
-partition and the routed top. Both levels were being rebuilt at the time, so their final
+partition and the routed top, and the clock check again at commit a7f645a, which added the
+count of registers on no clock (none), with the same figures. Both levels were being rebuilt at the time, so their final
 files were copied into ``build/checks/inputs/final/`` first and the make targets were given
 the copies:
 
