@@ -205,6 +205,18 @@ check-floorplan-mlfq_demoter: $(BUILD)/mlfq_demoter/done/place
 	python3 scripts/check_floorplan.py --level mlfq_demoter --def $(call results,mlfq_demoter)/3_place.def \
 		--lef $(FLOORPLAN_LEFS) --config flow/mlfq_demoter/config.mk --north-margin 8
 
+# The project's own checks of what sign-off does not measure
+include scripts/checks.mk
+
 # The test command of continuous integration
 ci:
 	THREADS=$(THREADS) scripts/ci_steps.sh
+
+# Every level to GDS, then sign-off of each level and the own checks
+.PHONY: signoff
+signoff: setup
+	$(MAKE) THREADS=$(THREADS) final-mlfq_partition abstract-mlfq_partition
+	signoff run signoff/mlfq_partition.toml -j $(THREADS)
+	$(MAKE) THREADS=$(THREADS) final-mlfq_demoter
+	signoff run signoff/mlfq_demoter.toml -j $(THREADS)
+	$(MAKE) -k checks

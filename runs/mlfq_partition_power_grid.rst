@@ -4,7 +4,7 @@ Partition power grid
 The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um at a pitch of
 5.4 um, and supply pins on the M6 straps. A macro grid puts M5 straps at a pitch of 2.16 um
 over each register file, whose supplies are M4 stripes across its width. The drop was
-estimated in laypnr on the clock tree database of the partition, from the M6 pins, at the
+estimated by the layout tool on the clock tree database of the partition, from the M6 pins, at the
 slow corner with the flow's default activity.
 
 The first estimate warned that most banks had supply metal that no via reached::
