@@ -67,26 +67,29 @@ if {[catch {mean_clock_arrival core_clk} value]} {
 # not 650 ps itself. With ideal clocks m is 0 and no offset is taken, and the
 # offset never goes below 0.
 #
-# A session of a faster corner alone cannot time the slow corner, so it takes
-# m_slow from the routed tree below, or from the flow, which measures it in
-# the slow session ahead.
-set core_slow_insertion 479.7
-if {[info exists ::env(CORE_SLOW_INSERTION)]} {
-    set core_slow_insertion $::env(CORE_SLOW_INSERTION)
-}
+# A session without the slow corner takes the ratio from the routed tree
+# below, which moves far less between layouts than m itself. The flow passes
+# the measured m_slow instead, and a session with the slow corner measures it.
+set core_insertion_ratio [dict create slow 1.0 typical 0.721 fast 0.560]
+set core_slow_insertion ""
 if {[dict exists $core_insertion slow] && [dict get $core_insertion slow] > 0} {
-    set measured [dict get $core_insertion slow]
-    if {abs($measured - $core_slow_insertion) > 10.0} {
-        puts [format "constraints: measured slow insertion %.1f ps, %.1f ps recorded below" $measured $core_slow_insertion]
-    }
-    set core_slow_insertion $measured
+    set core_slow_insertion [dict get $core_insertion slow]
+} elseif {[info exists ::env(CORE_SLOW_INSERTION)]} {
+    set core_slow_insertion $::env(CORE_SLOW_INSERTION)
 }
 set core_offset [dict create]
 dict for {corner insertion} $core_insertion {
     set offset 0.0
     if {[info exists ::clock_tree_built] && $::clock_tree_built && $insertion > 0} {
-        set neighbours [expr {650.0 * $insertion / $core_slow_insertion}]
-        set offset [expr {max(0.0, $neighbours - $insertion)}]
+        set ratio [dict get $core_insertion_ratio $corner]
+        if {$core_slow_insertion ne ""} {
+            set measured [expr {$insertion / $core_slow_insertion}]
+            if {abs($measured - $ratio) > 0.01} {
+                puts [format "constraints: %s insertion is %.3f of the slow one, %.3f recorded above" $corner $measured $ratio]
+            }
+            set ratio $measured
+        }
+        set offset [expr {max(0.0, 650.0 * $ratio - $insertion)}]
     }
     dict set core_offset $corner $offset
 }

@@ -43,7 +43,7 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PARTITION_CHANNEL = 10
 export STRIP_HEIGHT = 46
-export STRIP_GAP = 10
+export STRIP_GAP = 12
 # Rows above the partitions for the descriptor port buffers, 2 um of it halo
 export NORTH_BAND = 4.32
 export SRAM_CHANNEL = 20
@@ -104,6 +104,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 # The routed partition pins at the slow corner, in ps, 2 ps inside the
 # specification's 250 ps: the timing ECO tunes the delay cells at the port to it
 export CLOCK_PARTITION_LIMIT = 248
+# Typical libraries for the routed timing report at that corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/mlfq_partition_typical.lib
 # The ECO repairs true hold misses alone: each hold buffer on a descriptor
 # costs the descriptor's setup at the slow corner about 40 ps
 export ECO_HOLD_MARGIN = 0

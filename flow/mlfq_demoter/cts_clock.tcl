@@ -44,6 +44,11 @@ proc partition_latency {taps} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Latency of the latest partition clock pin at the slow corner
+proc partition_latest {taps} {
+    return [tcl::mathfunc::max {*}[lmap pin $taps {clock_latency [sta::get_full_name $pin] slow}]]
+}
+
 # Size one delay cell for the latest partition pins that stay within a
 # target. Returns that latency, or -1 where every size passes the target.
 proc size_delay {inst taps target parasitics} {
@@ -54,7 +59,7 @@ proc size_delay {inst taps target parasitics} {
         if {$parasitics eq "placement"} {
             estimate_parasitics -placement
         }
-        set latency [partition_latency $taps]
+        set latency [partition_latest $taps]
         if {$latency <= $target && $latency > $best_latency} {
             set best $name
             set best_latency $latency
@@ -70,7 +75,8 @@ proc size_delay {inst taps target parasitics} {
 }
 
 # Delay the whole tree at the port, a cell at a time, each cell sized, until
-# the partition pins come as close to a target as a further cell allows
+# the latest partition pin comes as close to a target as a further cell
+# allows. Cells are taken out again first where the pins are already late.
 proc tune_root_delay {taps target parasitics} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm core_clk] getNet]
@@ -83,8 +89,19 @@ proc tune_root_delay {taps target parasitics} {
     while {[$block findInst clock_root_delay$count] ne "NULL"} {
         incr count
     }
-    if {$count} {
-        size_delay [$block findInst clock_root_delay[expr {$count - 1}]] $taps $target $parasitics
+    while {$count && [size_delay [$block findInst clock_root_delay[expr {$count - 1}]] $taps $target $parasitics] < 0} {
+        incr count -1
+        set inst [$block findInst clock_root_delay$count]
+        set output [[$inst findITerm Y] getNet]
+        set loads [lsearch -all -inline -not [$output getITerms] [$inst findITerm Y]]
+        foreach iterm $loads {
+            $iterm connect $port_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        if {$parasitics eq "placement"} {
+            estimate_parasitics -placement
+        }
     }
     while {1} {
         set loads [lsearch -all -inline -not [$port_net getITerms] NULL]
@@ -107,6 +124,6 @@ proc tune_root_delay {taps target parasitics} {
     for {set index 0} {$index < $count} {incr index} {
         lappend sizes [[[$block findInst clock_root_delay$index] getMaster] getName]
     }
-    puts [format "clock: %d delay cells at the port (%s), partition pins at %.1f ps at the slow corner" \
-        $count [join $sizes {, }] [partition_latency $taps]]
+    puts [format "clock: %d delay cells at the port (%s), partition pins up to %.1f ps at the slow corner" \
+        $count [join $sizes {, }] [partition_latest $taps]]
 }

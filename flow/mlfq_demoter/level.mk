@@ -27,9 +27,11 @@ eco-mlfq_demoter: $(DEMOTER_BUILD)/done/eco
 # The final files take the database that the ECO wrote
 $(DEMOTER_BUILD)/done/final: $(DEMOTER_BUILD)/done/eco
 
-# Timing of the routed block, a corner a session
+# Timing of the routed block, a corner a session as in sign-off, the slow
+# corner first for its insertion
 timing-route-mlfq_demoter:
 	$(call pnr_script,mlfq_demoter,$(ROOT)/flow/mlfq_demoter/route_timing.tcl,5_route_timing_slow,CORNERS=slow)
-	$(call pnr_script,mlfq_demoter,$(ROOT)/flow/mlfq_demoter/route_timing.tcl,5_route_timing_fast,\
-		CORNERS=fast $(DEMOTER_SLOW_INSERTION))
-	@grep -h -E '^(clock|timing):' $(DEMOTER_BUILD)/5_route_timing_slow.log $(DEMOTER_BUILD)/5_route_timing_fast.log
+	$(foreach corner,fast typical,
+	$(call pnr_script,mlfq_demoter,$(ROOT)/flow/mlfq_demoter/route_timing.tcl,5_route_timing_$(corner),\
+		CORNERS=$(corner) $(DEMOTER_SLOW_INSERTION)))
+	@grep -h -E '^(constraints|clock|timing):' $(foreach corner,slow fast typical,$(DEMOTER_BUILD)/5_route_timing_$(corner).log)
