@@ -215,6 +215,56 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0.099
      - not routed
      - 449.2 x 231.1 um die, 3,240 um2 of cells
+   * - `mlfq_demoter_routing`_ H
+     - top
+     - 10
+     - clock tree (trunk trials)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 449.2 x 231.1 um die
+   * - `mlfq_demoter_routing`_ I
+     - top
+     - 10
+     - routed
+     - -128.6
+     - -53,213
+     - -36.6 (slow)
+     - 32 edges
+     - 0
+     - 385.1 x 195.5 um die
+   * - `mlfq_demoter_routing`_ J
+     - top
+     - 10
+     - routed, ECO
+     - -11.6
+     - -1,206
+     - +7.7 (fast)
+     - not kept
+     - 0
+     - 385.1 x 195.5 um die
+   * - `mlfq_demoter_routing`_ K
+     - top
+     - 10
+     - routed, ECO
+     - -80.9
+     - -22,218
+     - +11.6 (fast)
+     - 1 edge
+     - 0
+     - 385.1 x 195.5 um die
+   * - `mlfq_demoter_routing`_ L
+     - top
+     - 10
+     - final files
+     - -11.3
+     - -1,060
+     - +8.0 (fast)
+     - 0
+     - 0
+     - 385.1 x 197.6 um die, 3,700 um2 of cells
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
@@ -224,3 +274,4 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _mlfq_partition_views: mlfq_partition_views.rst
 .. _mlfq_partition_routing: mlfq_partition_routing.rst
 .. _mlfq_demoter_placement: mlfq_demoter_placement.rst
+.. _mlfq_demoter_routing: mlfq_demoter_routing.rst

@@ -31,7 +31,8 @@ $(DEMOTER_BUILD)/done/final: $(DEMOTER_BUILD)/done/eco
 # corner first for its insertion
 timing-route-mlfq_demoter:
 	$(call pnr_script,mlfq_demoter,$(ROOT)/flow/mlfq_demoter/route_timing.tcl,5_route_timing_slow,CORNERS=slow)
-	$(foreach corner,fast typical,
-	$(call pnr_script,mlfq_demoter,$(ROOT)/flow/mlfq_demoter/route_timing.tcl,5_route_timing_$(corner),\
-		CORNERS=$(corner) $(DEMOTER_SLOW_INSERTION)))
+	$(call pnr_script,mlfq_demoter,$(ROOT)/flow/mlfq_demoter/route_timing.tcl,5_route_timing_fast,\
+		CORNERS=fast $(DEMOTER_SLOW_INSERTION))
+	$(call pnr_script,mlfq_demoter,$(ROOT)/flow/mlfq_demoter/route_timing.tcl,5_route_timing_typical,\
+		CORNERS=typical $(DEMOTER_SLOW_INSERTION))
 	@grep -h -E '^(constraints|clock|timing):' $(foreach corner,slow fast typical,$(DEMOTER_BUILD)/5_route_timing_$(corner).log)

@@ -1,0 +1,291 @@
+Demoter block: clock tree and routing
+=====================================
+
+These runs take the placed block top through its clock tree (``make cts-mlfq_demoter``),
+routing (``make route-mlfq_demoter``), the timing ECO and the final files. The ECO and the
+routed timing report stand in ``flow/mlfq_demoter/level.mk``, which the Makefile does not
+include, so you build the final files with both::
+
+    make -f Makefile -f flow/mlfq_demoter/level.mk final-mlfq_demoter
+
+Run H used the partition views of the old floorplan (103.6 x 166.3 um). Every later run
+used the views of the 63% floorplan (87.9 x 130.7 um), first those written from its clock
+tree database at 11:58, then from run K on those written from its routed database at 12:12.
+Timing after route rests on extracted parasitics, read in one session for each corner, as
+sign-off reads them. All runs used 6 threads.
+
+The clock tree
+--------------
+
+``core_clk`` enters on the west edge at y = 27.9 um. It passes a few delay cells at the
+port and then splits into two trees:
+
+* The trunk, built by ``cts_trunk.tcl``: INVx13 stages along a row 5 um under the
+  partitions, a feed of five stages to the middle of the four partition clock pins
+  (x = 192.6 um), then an H of two middle stages, two pair stages and one tap under each
+  partition's clock pin. Every pin is eight inverters from the port, along wires of the
+  same length, so that the four pins lie within 3 ps of each other.
+* The register tree, built by the tree builder (``-max_skew 30``) for the top's registers
+  and clock gates alone, behind delay cells of its own. ``cts_prepare.tcl`` takes the
+  partition and SRAM clock pins off ``core_clk`` first, since the builder would put every
+  macro on a tree of its own.
+
+Each SRAM gets a BUFx6f beside its clock pin, fed from the net above the nearest ungated
+leaf buffer, so that it is clocked with that leaf's registers. The delay cells are set by
+two targets. The delay at the port brings the latest partition pin close to the
+specification's 250 ps, and the timing ECO sets it again on the routed tree, to 248 ps at
+most (``CLOCK_PARTITION_LIMIT``). The delay ahead of the register tree puts the top's
+registers a partition insertion (``PARTITION_INSERTION``, 210 ps slow and 117 ps fast from
+the routed partition) behind the partition pins, at most 60 ps later at the slow corner.
+
+Trunk cells
+~~~~~~~~~~~
+
+Run H tried the trunk on the old views with placement parasitics and no delay at the port:
+
+================  ===========  ==================  ==================
+Trunk cell        Stage step   Partition pins,     Partition pins,
+                  (um)         slow (ps)           fast (ps)
+================  ===========  ==================  ==================
+BUFx16f           57           265 to 266          171 to 172
+BUFx24            75           278 to 280          186 to 187
+BUFx16f           75           252 to 253          164 to 165
+BUFx12f           75           242 to 243          154 to 154
+INVx13            57           219 to 220          157 to 157
+================  ===========  ==================  ==================
+
+The inverter trunk is 30 ps faster than the best buffer trunk, which leaves the delay at
+the port free to set the partition pins. The routed tree comes out about 6% faster than the
+placement estimate, so the tree step aims at 262 ps (``CLOCK_PARTITION_TARGET``).
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The first tree hung each SRAM clock pin straight on the nearest leaf. A leaf that also
+drove a clock gate was the wrong level, and an SRAM's clock pin (25 fF) slowed every
+register on its leaf::
+
+    top registers and SRAMs 333 to 547 ps at the slow corner (SRAM clk pins at both ends)
+
+With a buffer of its own on the net above an ungated leaf, the top's registers and SRAMs
+lay within 445 to 474 ps in the same run.
+
+Scan order
+~~~~~~~~~~
+
+The top's core chains were stitched by location at placement, so a flop's scan input came
+from a flop on another leaf. ``cts_scan.tcl`` orders the seven core chains again by clock
+leaf once the tree is built (517 changes of leaf left in 4,784 flops). The hold buffers of
+the whole flow fell from 3,305 to 2,025, and the chains of them that end on a scan input
+from 1,317 to 124.
+
+The neighbours' clock
+---------------------
+
+The parser and the traffic manager clock their boundary flops 650 ps after their clock
+pins, so the constraints add 650 ps minus the block's mean insertion m to the descriptor
+input delay and take it off the result hold. Taken at every corner, the rule asked the
+results to hold 381 ps past the mean at the fast corner (650 - 268.6 ps in run I), where the
+neighbours' own tree is as fast as this block's. Even with the slow corner's offset
+(180.5 ps) at the fast corner, the tree step's hold repair stopped short::
+
+    [INFO RSZ-0032] Inserted 1321 hold buffers.
+    [WARNING RSZ-9487] That is taken back: setup repair did not win the slack back.
+    result3_data[2] (output)  hold slack -78.5 ps at the fast corner
+
+The constraints now scale 650 ps by the block's own ratio of insertion at that corner to
+the slow one. The final tree gives::
+
+    constraints: core_clk mean insertion slow 512.3 ps, input offset 137.7 ps, output offset 137.7 ps
+    constraints: core_clk mean insertion fast 286.8 ps, input offset 77.1 ps, output offset 77.1 ps
+    constraints: core_clk mean insertion typical 369.1 ps, input offset 99.2 ps, output offset 99.2 ps
+
+A session without the slow corner, as sign-off runs the fast and typical corners, takes
+the ratio recorded in the constraints (0.560 fast, 0.721 typical, from this tree). The
+flow passes the measured slow insertion instead, and a session with the slow corner prints
+a line wherever the recorded ratio is off by more than 0.01. The recorded ratio gives the
+fast offset within 0.1 ps of the measured one.
+
+Delay at the root
+~~~~~~~~~~~~~~~~~
+
+A mean insertion near 650 ps would make the offsets vanish, but it needs the partition pins
+near 400 ps, against their 250 ps. The numbers decide the rest. Every ps of delay at the
+port moves the partition pins and the top's registers together, so it gains a ps of
+descriptor setup at the slow corner and about 0.6 ps of result hold at the fast corner, and
+costs the paths inside the block nothing. The delay at the port therefore goes up to the
+250 ps of the partition pins and no further: three cells (BUFx2, BUFx4, BUFx4), with the
+latest pin at 248.3 ps routed and the mean insertion at 512.3 ps.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the supplies on M8 and M9. The first routes left overflow in
+the strip just above the SRAM row, where every east-west net of the strip crosses the
+SRAMs' M1 to M4 obstructions on the few tracks between their tops and the partitions::
+
+    [INFO GRT-9011] Tightest area (196.1, 45.6) (198.4, 47.9) um: 104% of what detailed routing can fill
+
+=======================================  =====================  ===
+Setting                                  Overflow (edges)       DRC
+=======================================  =====================  ===
+25% reserve, strip gap 10 um             32                     0
+15% reserve, strip gap 10 um             1                      0
+10% reserve, strip gap 10 um             0, and 1 on a rebuild  0
+10% reserve, strip gap 12 um             0 (two builds)         0
+=======================================  =====================  ===
+
+``route_layers.tcl`` sets the 10% reserve before global routing, and ``STRIP_GAP`` is
+12 um. The die grows to 385.1 x 197.6 um (1.95:1), and ``make check-floorplan-mlfq_demoter``
+still passes all 22 items. ASAP7 has no antenna rules, so the repair finds nothing.
+
+Timing ECO
+----------
+
+``route_eco.tcl`` reads the routed database with extracted parasitics, sets the delay at the
+port again, repairs hold and then setup in one session of both corners, legalizes, takes the
+wires off every net whose cells are new, moved or changed, and routes them again. It
+repairs true hold misses alone (``ECO_HOLD_MARGIN = 0``), and lets a hold repair take setup
+slack, because a hold buffer on a descriptor costs about 40 ps of its setup at the slow
+corner. In the final run it routed 96 nets again, with no violations.
+
+Results of the final run
+------------------------
+
+Timing after route, a corner a session:
+
+=======  ==============  ========  =============  ========
+Corner   Setup WNS (ps)  TNS (ps)  Hold WNS (ps)  TNS (ps)
+=======  ==============  ========  =============  ========
+slow     -11.3           -1,060    +28.7          0
+fast     +172.8          0         +8.0           0
+typical  +111.1          0         +13.7          0
+=======  ==============  ========  =============  ========
+
+Clock latency, midway between early and late, with the 5% derates:
+
+=======  ==================  ==================  =====================  ==============
+Corner   Partition pins      Top registers       Interface registers    SRAM clock
+         (ps)                (ps)                (ps)                   pins (ps)
+=======  ==================  ==================  =====================  ==============
+slow     245.7 to 248.3      502.2 to 523.2      503.6 to 521.8         515.1 to 526.0
+fast     162.7 to 164.9      276.7 to 296.5      283.8 to 294.9         289.5 to 296.4
+typical  192.4 to 194.7      359.6 to 377.8      364.4 to 375.8         373.1 to 377.5
+=======  ==================  ==================  =====================  ==============
+
+The spread at the partition pins is 2.6 ps at the slow corner (limit 30 ps), and the top's
+registers spread over 21.0 ps. With the routed partition's own tree (181.7 to 239.0 ps slow,
+98.4 to 135.5 ps fast) the partitions' registers lie at 427 to 487 ps, so every register
+and macro clock pin of the block lies within 427 to 526 ps at the slow corner: 99 ps of
+skew against 120 ps, and 526 ps of insertion against 650 ps. At the fast corner the range
+is 261 to 301 ps. The interface registers' mean (514.4 ps) is 58 ps after the partition
+pins plus the partition's mean insertion.
+
+Detailed routing and the ECO end with no violations, and global routing with no overflow.
+The layout has 22,481 cells without taps and fillers (3,700 um2), with 1,862 hold buffers
+from the tree and route steps and 5 from the ECO. The picture is
+``mlfq_demoter_routed.png`` (``make picture-routed-mlfq_demoter
+PICTURE_ROUTED_RESOLUTION=0.22``), and ``mlfq_demoter_small.png`` is drawn at 0.52 um a pixel.
+
+=============================================  ==========================================
+File                                           Content
+=============================================  ==========================================
+``build/mlfq_demoter/final/mlfq_demoter.def``  written before parasitics are extracted
+``build/mlfq_demoter/final/mlfq_demoter.gds``  with the partition's GDS of 12:11 merged in
+``build/mlfq_demoter/final/mlfq_demoter.v``    without taps and fillers
+=============================================  ==========================================
+
+The SRAMs have no layout in the kit, so the merge leaves them empty
+(``GDS_ALLOW_EMPTY = fake.*``).
+
+Descriptor setup
+----------------
+
+All 197 setup misses lie at the slow corner: 190 descriptor inputs, by up to 11.3 ps, and 7
+result outputs, by up to 2.6 ps. The descriptor path is a port buffer into the
+partition::
+
+      553.1  553.1   clock network delay (propagated)     reference register, late
+      517.7 1070.8 v input external delay                 380 + 650 - 512.3
+       13.4 1084.2 v desc3_data[91] (in)
+       24.6 1108.8 v input585/Y (BUFx6f_ASAP7_75t_L)
+      217.7 1169.7   clock network delay (propagated)     partition pin, early
+      -41.9 1097.8   library setup time
+                     -11.3   slack (VIOLATED)
+
+The descriptors leave the parser at 1,030 ps, and the partition takes them 952 ps after
+its clock pin, less 30 ps of uncertainty, its 41.9 ps setup arc and the derates (41 ps on
+the reference register, 31 ps on the partition pin). Meeting it needs the partition pins at
+about 259 ps. On run J's database, an ECO that set them to 252.5 ps, over their budget,
+left -6.7 ps, and no size of the port buffer did better than BUFx6f (-11.6 ps, against
+-13.0 to -23.6 ps for BUFx2 to BUFx8). So the
+descriptor inputs meet only if the partition's setup arc on ``desc_data`` falls by about
+12 ps or the top's share of the insertion grows to about 260 ps (the block-wide 650 ps would
+still hold, with the partition's 239 ps). The result misses come from the hold buffers that
+the fast corner asks for on the same outputs: ``result2_data[2]`` passes five BUFx2 ahead of
+its port buffer and one after it, 265 ps in all.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition views
+     - Stage reached
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cause and change
+   * - H
+     - old, 11:00
+     - tree (trials)
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - trunk cells, table above
+   * - I
+     - 11:58 (tree)
+     - routed
+     - -128.6 slow
+     - -36.6 slow
+     - 32 edges, first route
+     - 0
+     - pins at 203 ps, hold buffers on descriptors; delay at the port and a register lag
+   * - J
+     - 11:58 (tree)
+     - routed
+     - -11.6 slow
+     - +7.7 fast
+     - not kept
+     - 0
+     - pins at 246 to 248 ps; chains ordered by leaf next
+   * - K
+     - 12:12 (routed)
+     - routed, ECO
+     - -80.9 slow
+     - +11.6 fast
+     - 1 edge
+     - 0
+     - a fast-only ECO put hold buffers on descriptors; ECO in one session of both corners
+   * - L
+     - 12:12 (routed)
+     - final files
+     - -11.3 slow
+     - +8.0 fast
+     - 0
+     - 0
+     - strip gap 12 um; descriptor setup open
+
+Not checked
+-----------
+
+Sign-off has not been run on these files. The partitions' port registers were not found
+by name, so the 60 ps between them and the top's interface registers is judged by means
+alone. Flat timing across the hierarchy, IR drop and the GDS against the database were not
+run. The partition's LEF of 12:12 and its GDS of 12:11 come from the same routed run, but
+were not compared. Run I's overflow and hold are from the tree of that run before the
+scan order and the ECO, and run J's overflow was not kept.
