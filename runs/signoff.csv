@@ -1,0 +1,19 @@
+name,figure,value
+mlfq_partition,bench_accept_pct,100
+mlfq_partition,bench_capacity_pct,100
+mlfq_partition,bench_cycles,6275
+mlfq_partition,bench_latency_max_cycles,12
+mlfq_partition,bench_latency_min_cycles,12
+mlfq_partition,bench_mdesc_per_s,1050.4
+mlfq_partition,cell_area_um2,2607.33
+mlfq_partition,core_area_um2,11020.8
+mlfq_partition,die_area_um2,11488.3
+mlfq_partition,excepted_endpoints,0
+mlfq_partition,exceptions,4
+mlfq_partition,hold_slack_ns,0.011191
+mlfq_partition,period_ns,0.952
+mlfq_partition,power_mw,145.593
+mlfq_partition,setup_slack_ns,0.033922
+mlfq_partition,synth_cells,12108
+mlfq_partition,timed_endpoints,16922
+mlfq_partition,wire_length_um,173644
