@@ -30,13 +30,21 @@ step vectors python3 model/gen_cases.py --check tests/cases
 
 # sign-off of the function at both levels
 for level in mlfq_partition mlfq_demoter; do
-    step "signoff-function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+    step "signoff-function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
         -j "$THREADS" --out "build/signoff/ci_function_$level"
 done
 
-# full-size flow as far as it goes
-step flow-partition make THREADS="$THREADS" place-mlfq_partition abstract-mlfq_partition
-step flow-demoter make THREADS="$THREADS" place-mlfq_demoter
+# full-size flow through detailed routing
+step flow-partition make THREADS="$THREADS" final-mlfq_partition abstract-mlfq_partition
+step flow-demoter make THREADS="$THREADS" final-mlfq_demoter
+
+# routed layouts: unconstrained endpoints, unmatched constraints, illegal macros,
+# unconnected supplies, unrouted nets, router violations and slack not listed as pending
+for level in mlfq_partition mlfq_demoter; do
+    step "signoff-layout-$level" signoff run "signoff/$level.toml" \
+        --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
+        -j "$THREADS" --out "build/signoff/ci_layout_$level"
+done
 
 # equivalence of the last netlists
 step equiv-partition make THREADS="$THREADS" equiv-mlfq_partition

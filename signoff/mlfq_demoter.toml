@@ -3,10 +3,15 @@ include = "signoff/mlfq_demoter.limits.toml"
 design = "designs/mlfq_demoter.json"
 patience = 3
 
-[files]
+# a copy of a level's files may be judged with -D synth=... -D layout=...
+[vars]
 synth = "build/mlfq_demoter/synth/mlfq_demoter.v"
-def = "build/mlfq_demoter/final/mlfq_demoter.def"
-gds = "build/mlfq_demoter/final/mlfq_demoter.gds"
+layout = "build/mlfq_demoter/final"
+
+[files]
+synth = "$synth"
+def = "$layout/mlfq_demoter.def"
+gds = "$layout/mlfq_demoter.gds"
 
 # modes
 [[mode]]
