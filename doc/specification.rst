@@ -986,7 +986,17 @@ by M5 straps in a grid over the macros. The top adds M8 and M9 and joins the
 partitions' M6 pins through M7. The static IR drop is within 3% per rail,
 shared out as 1.0% inside a partition and 2.0% at the top, because the two
 levels' drops add. The drop is computed with 1.2 mW per fakeregfile_64x64 and
-1.6 mW per fakeram7_256x32.
+1.6 mW per fakeram7_256x32, added to the power that the macros' Liberty views
+give.
+
+The figures rest on one integration assumption. The chip's grid feeds the block
+along the whole length of every M9 strap of the block's grid, which carries
+the block's supply pins, so that the block's own drop is measured from those
+straps inward. The partition's drop is measured the same way from its M6
+supply pins. If the chip feeds the block from fewer points (bumps far apart,
+or only at the block's edge), the drop of the chip's own grid and of the M9
+straps between the feed points adds to these figures and must be budgeted by
+the chip.
 
 Timing budgets
 ==============
