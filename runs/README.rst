@@ -265,6 +265,16 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - 385.1 x 197.6 um die, 3,700 um2 of cells
+   * - `mlfq_demoter_routing`_ M
+     - top
+     - 10
+     - routed, ECO (trial)
+     - -0.2
+     - -0.6
+     - +8.6 (fast)
+     - 0
+     - 0
+     - 385.1 x 197.6 um die
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst

@@ -218,7 +218,16 @@ its clock pin, less 30 ps of uncertainty, its 41.9 ps setup arc and the derates 
 the reference register, 31 ps on the partition pin). Meeting it needs the partition pins at
 about 259 ps. On run J's database, an ECO that set them to 252.5 ps, over their budget,
 left -6.7 ps, and no size of the port buffer did better than BUFx6f (-11.6 ps, against
--13.0 to -23.6 ps for BUFx2 to BUFx8). So the
+-13.0 to -23.6 ps for BUFx2 to BUFx8). Run M took run L's placement through the tree and
+routing again with a fourth delay cell at the port, which puts the partition pins at 270.0
+to 272.7 ps, 23 ps over their budget::
+
+    timing: slow setup WNS -0.2 ps TNS -0.6 ps, hold WNS 28.7 ps TNS 0.0 ps
+    timing: fast setup WNS 177.0 ps TNS 0.0 ps, hold WNS 8.6 ps TNS 0.0 ps
+    clock: slow top registers 526.2 to 546.6 ps, mean 535.1 (skew 20.4)
+
+Block-wide, that run stays within 452 to 547 ps at the slow corner (95 ps of skew). It is
+not kept, because the partition pins break their budget. So the
 descriptor inputs meet only if the partition's setup arc on ``desc_data`` falls by about
 12 ps or the top's share of the insertion grows to about 260 ps (the block-wide 650 ps would
 still hold, with the partition's 239 ps). The result misses come from the hold buffers that
@@ -279,6 +288,14 @@ Results
      - 0
      - 0
      - strip gap 12 um; descriptor setup open
+   * - M
+     - 12:12 (routed)
+     - routed, ECO (trial)
+     - -0.2 slow
+     - +8.6 fast
+     - 0
+     - 0
+     - partition pins at 273 ps, over budget; not kept
 
 Not checked
 -----------
