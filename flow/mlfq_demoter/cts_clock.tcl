@@ -14,7 +14,8 @@ proc clock_buffer {name master x y input} {
     $inst setLocation [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    # Name the net apart from its driver, since a netlist reader refuses a net and a cell of one name
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output
