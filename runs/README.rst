@@ -275,6 +275,16 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - 385.1 x 197.6 um die
+   * - `mlfq_demoter_routing`_ N
+     - top
+     - 10
+     - final files
+     - -9.8
+     - -818
+     - +3.1 (fast)
+     - 0
+     - 0
+     - 385.1 x 197.6 um die, 3,676 um2 of cells
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst

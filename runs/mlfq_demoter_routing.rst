@@ -11,6 +11,7 @@ include, so you build the final files with both::
 Run H used the partition views of the old floorplan (103.6 x 166.3 um). Every later run
 used the views of the 63% floorplan (87.9 x 130.7 um), first those written from its clock
 tree database at 11:58, then from run K on those written from its routed database at 12:12.
+Run N is the final one.
 Timing after route rests on extracted parasitics, read in one session for each corner, as
 sign-off reads them. All runs used 6 threads.
 
@@ -36,7 +37,9 @@ two targets. The delay at the port brings the latest partition pin close to the
 specification's 250 ps, and the timing ECO sets it again on the routed tree, to 248 ps at
 most (``CLOCK_PARTITION_LIMIT``). The delay ahead of the register tree puts the top's
 registers a partition insertion (``PARTITION_INSERTION``, 210 ps slow and 117 ps fast from
-the routed partition) behind the partition pins, at most 60 ps later at the slow corner.
+the routed partition) behind the partition pins, at most 40 ps later at the slow corner
+(``CLOCK_REGISTER_LAG``), and the last of those cells is sized for the latest fast-corner
+registers within that lag.
 
 Trunk cells
 ~~~~~~~~~~~
@@ -87,7 +90,7 @@ pins, so the constraints add 650 ps minus the block's mean insertion m to the de
 input delay and take it off the result hold. Taken at every corner, the rule asked the
 results to hold 381 ps past the mean at the fast corner (650 - 268.6 ps in run I), where the
 neighbours' own tree is as fast as this block's. Even with the slow corner's offset
-(180.5 ps) at the fast corner, the tree step's hold repair stopped short::
+(180.5 ps) at the fast corner, the tree step's hold repair stopped short in that run::
 
     [INFO RSZ-0032] Inserted 1321 hold buffers.
     [WARNING RSZ-9487] That is taken back: setup repair did not win the slack back.
@@ -96,15 +99,15 @@ neighbours' own tree is as fast as this block's. Even with the slow corner's off
 The constraints now scale 650 ps by the block's own ratio of insertion at that corner to
 the slow one. The final tree gives::
 
-    constraints: core_clk mean insertion slow 512.3 ps, input offset 137.7 ps, output offset 137.7 ps
-    constraints: core_clk mean insertion fast 286.8 ps, input offset 77.1 ps, output offset 77.1 ps
-    constraints: core_clk mean insertion typical 369.1 ps, input offset 99.2 ps, output offset 99.2 ps
+    constraints: core_clk mean insertion slow 485.8 ps, input offset 164.2 ps, output offset 164.2 ps
+    constraints: core_clk mean insertion fast 271.5 ps, input offset 91.8 ps, output offset 91.8 ps
+    constraints: core_clk mean insertion typical 349.4 ps, input offset 118.1 ps, output offset 118.1 ps
 
 A session without the slow corner, as sign-off runs the fast and typical corners, takes
-the ratio recorded in the constraints (0.560 fast, 0.721 typical, from this tree). The
-flow passes the measured slow insertion instead, and a session with the slow corner prints
-a line wherever the recorded ratio is off by more than 0.01. The recorded ratio gives the
-fast offset within 0.1 ps of the measured one.
+the ratio recorded in the constraints (0.560 fast, 0.721 typical, from run L). The flow
+passes the measured slow insertion instead, and a session with the slow corner prints a
+line wherever the recorded ratio is off by more than 0.01. Run N measures 0.559 and 0.719,
+so the recorded ratios give its fast and typical offsets within 1 ps.
 
 Delay at the root
 ~~~~~~~~~~~~~~~~~
@@ -114,8 +117,8 @@ near 400 ps, against their 250 ps. The numbers decide the rest. Every ps of dela
 port moves the partition pins and the top's registers together, so it gains a ps of
 descriptor setup at the slow corner and about 0.6 ps of result hold at the fast corner, and
 costs the paths inside the block nothing. The delay at the port therefore goes up to the
-250 ps of the partition pins and no further: three cells (BUFx2, BUFx4, BUFx4), with the
-latest pin at 248.3 ps routed and the mean insertion at 512.3 ps.
+250 ps of the partition pins and no further: three cells (BUFx2, BUFx4, BUFx8), with the
+latest pin at 247.5 ps routed and the mean insertion at 485.8 ps.
 
 Routing
 -------
@@ -147,19 +150,19 @@ port again, repairs hold and then setup in one session of both corners, legalize
 wires off every net whose cells are new, moved or changed, and routes them again. It
 repairs true hold misses alone (``ECO_HOLD_MARGIN = 0``), and lets a hold repair take setup
 slack, because a hold buffer on a descriptor costs about 40 ps of its setup at the slow
-corner. In the final run it routed 96 nets again, with no violations.
+corner. In run N it routed 332 nets again, with no violations.
 
 Results of the final run
 ------------------------
 
-Timing after route, a corner a session:
+Timing of run N after route, a corner a session:
 
 =======  ==============  ========  =============  ========
 Corner   Setup WNS (ps)  TNS (ps)  Hold WNS (ps)  TNS (ps)
 =======  ==============  ========  =============  ========
-slow     -11.3           -1,060    +28.7          0
-fast     +172.8          0         +8.0           0
-typical  +111.1          0         +13.7          0
+slow     -9.8            -818      +27.6          0
+fast     +161.5          0         +3.1           0
+typical  +100.8          0         +13.8          0
 =======  ==============  ========  =============  ========
 
 Clock latency, midway between early and late, with the 5% derates:
@@ -168,22 +171,25 @@ Clock latency, midway between early and late, with the 5% derates:
 Corner   Partition pins      Top registers       Interface registers    SRAM clock
          (ps)                (ps)                (ps)                   pins (ps)
 =======  ==================  ==================  =====================  ==============
-slow     245.7 to 248.3      502.2 to 523.2      503.6 to 521.8         515.1 to 526.0
-fast     162.7 to 164.9      276.7 to 296.5      283.8 to 294.9         289.5 to 296.4
-typical  192.4 to 194.7      359.6 to 377.8      364.4 to 375.8         373.1 to 377.5
+slow     245.2 to 247.5      476.7 to 497.6      476.7 to 495.1         488.3 to 499.7
+fast     162.8 to 164.7      261.5 to 280.8      268.5 to 278.9         274.6 to 280.9
+typical  192.1 to 194.2      340.5 to 357.8      344.6 to 355.7         353.7 to 357.6
 =======  ==================  ==================  =====================  ==============
 
-The spread at the partition pins is 2.6 ps at the slow corner (limit 30 ps), and the top's
-registers spread over 21.0 ps. With the routed partition's own tree (181.7 to 239.0 ps slow,
-98.4 to 135.5 ps fast) the partitions' registers lie at 427 to 487 ps, so every register
-and macro clock pin of the block lies within 427 to 526 ps at the slow corner: 99 ps of
-skew against 120 ps, and 526 ps of insertion against 650 ps. At the fast corner the range
-is 261 to 301 ps. The interface registers' mean (514.4 ps) is 58 ps after the partition
-pins plus the partition's mean insertion.
+The spread at the partition pins is 2.3 ps at the slow corner (limit 30 ps), and the top's
+registers spread over 20.9 ps. The routed partition clocks its own registers 181.7 to
+239.0 ps behind its pin at the slow corner and 98.4 to 135.5 ps at the fast one, and its
+port registers 201.3 to 219.0 ps and 107.4 to 125.3 ps (read from its routed database in
+a session of its own). So at the slow corner every register and macro clock pin of the
+block lies within 426.9 to 499.7 ps: 72.8 ps of skew against 120 ps, and 499.7 ps of
+insertion against 650 ps. The fast corner gives 261.2 to 300.2 ps. The top's interface
+registers lie at most 48.6 ps (slow) and 21.5 ps (fast) from the partitions' port
+registers, against 60 ps. Run L, with a lag of 60 ps, had them up to 75 ps apart at the slow
+corner, which is why the lag is 40 ps.
 
 Detailed routing and the ECO end with no violations, and global routing with no overflow.
-The layout has 22,481 cells without taps and fillers (3,700 um2), with 1,862 hold buffers
-from the tree and route steps and 5 from the ECO. The picture is
+The layout has 22,199 cells without taps and fillers (3,676 um2), with 1,590 hold buffers
+from the tree and route steps and 4 from the ECO. The picture is
 ``mlfq_demoter_routed.png`` (``make picture-routed-mlfq_demoter
 PICTURE_ROUTED_RESOLUTION=0.22``), and ``mlfq_demoter_small.png`` is drawn at 0.52 um a pixel.
 
@@ -201,22 +207,22 @@ The SRAMs have no layout in the kit, so the merge leaves them empty
 Descriptor setup
 ----------------
 
-All 197 setup misses lie at the slow corner: 190 descriptor inputs, by up to 11.3 ps, and 7
-result outputs, by up to 2.6 ps. The descriptor path is a port buffer into the
-partition::
+All 188 setup misses of run N lie at the slow corner: 184 descriptor inputs, by up to
+9.8 ps, and 4 result outputs, by up to 5.9 ps. The descriptor path is a port buffer into
+the partition::
 
-      553.1  553.1   clock network delay (propagated)     reference register, late
-      517.7 1070.8 v input external delay                 380 + 650 - 512.3
-       13.4 1084.2 v desc3_data[91] (in)
-       24.6 1108.8 v input585/Y (BUFx6f_ASAP7_75t_L)
-      217.7 1169.7   clock network delay (propagated)     partition pin, early
-      -41.9 1097.8   library setup time
-                     -11.3   slack (VIOLATED)
+      524.6  524.6   clock network delay (propagated)     reference register, late
+      544.2 1068.8 v input external delay                 380 + 650 - 485.8
+       13.4 1082.2 v desc3_data[91] (in)
+       24.6 1106.7 v input585/Y (BUFx6f_ASAP7_75t_L)
+      217.0 1169.0   clock network delay (propagated)     partition pin, early
+      -41.9 1097.1   library setup time
+                      -9.8   slack (VIOLATED)
 
 The descriptors leave the parser at 1,030 ps, and the partition takes them 952 ps after
-its clock pin, less 30 ps of uncertainty, its 41.9 ps setup arc and the derates (41 ps on
+its clock pin, less 30 ps of uncertainty, its 41.9 ps setup arc and the derates (39 ps on
 the reference register, 31 ps on the partition pin). Meeting it needs the partition pins at
-about 259 ps. On run J's database, an ECO that set them to 252.5 ps, over their budget,
+about 258 ps. On run J's database, an ECO that set them to 252.5 ps, over their budget,
 left -6.7 ps, and no size of the port buffer did better than BUFx6f (-11.6 ps, against
 -13.0 to -23.6 ps for BUFx2 to BUFx8). Run M took run L's placement through the tree and
 routing again with a fourth delay cell at the port, which puts the partition pins at 270.0
@@ -231,8 +237,8 @@ not kept, because the partition pins break their budget. So the
 descriptor inputs meet only if the partition's setup arc on ``desc_data`` falls by about
 12 ps or the top's share of the insertion grows to about 260 ps (the block-wide 650 ps would
 still hold, with the partition's 239 ps). The result misses come from the hold buffers that
-the fast corner asks for on the same outputs: ``result2_data[2]`` passes five BUFx2 ahead of
-its port buffer and one after it, 265 ps in all.
+the fast corner asks for on the same outputs: in run L, ``result2_data[2]`` passed five
+BUFx2 ahead of its port buffer and one after it, 265 ps in all.
 
 Results
 -------
@@ -287,7 +293,7 @@ Results
      - +8.0 fast
      - 0
      - 0
-     - strip gap 12 um; descriptor setup open
+     - strip gap 12 um; interface registers up to 75 ps apart, lag to 40 ps
    * - M
      - 12:12 (routed)
      - routed, ECO (trial)
@@ -296,13 +302,19 @@ Results
      - 0
      - 0
      - partition pins at 273 ps, over budget; not kept
+   * - N
+     - 12:12 (routed)
+     - final files
+     - -9.8 slow
+     - +3.1 fast
+     - 0
+     - 0
+     - descriptor setup open, the budget conflict above
 
 Not checked
 -----------
 
-Sign-off has not been run on these files. The partitions' port registers were not found
-by name, so the 60 ps between them and the top's interface registers is judged by means
-alone. Flat timing across the hierarchy, IR drop and the GDS against the database were not
+Sign-off has not been run on these files. Flat timing across the hierarchy, IR drop and the GDS against the database were not
 run. The partition's LEF of 12:12 and its GDS of 12:11 come from the same routed run, but
 were not compared. Run I's overflow and hold are from the tree of that run before the
 scan order and the ECO, and run J's overflow was not kept.

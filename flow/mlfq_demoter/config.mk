@@ -85,10 +85,13 @@ export CLOCK_ROOT_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L 
 	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Mean insertion of the partition's own tree at the slow and fast corners, in
 # ps, from its routed run (182 to 239 and 98 to 136 ps). The register tree is
-# delayed to match them, and may lag the slow one by at most the lag.
+# delayed to match them, and may lag the slow one by at most the lag. The
+# partition's port registers lie 201 to 219 ps behind its clock pin at the
+# slow corner, so a lag of 40 ps keeps the top's interface registers within
+# the specification's 60 ps of them.
 export PARTITION_INSERTION = 210
 export PARTITION_INSERTION_FAST = 117
-export CLOCK_REGISTER_LAG = 60
+export CLOCK_REGISTER_LAG = 40
 
 # Re-read the constraints once the tree is built, so that the port budgets
 # follow its insertion, before timing repair

@@ -164,6 +164,28 @@ while {1} {
     incr delays
     estimate_parasitics -placement
 }
+
+# Size the last cell for the latest fast-corner registers that keep the slow
+# corner within the lag
+if {$delays} {
+    set last [$block findInst clock_tap_register[expr {$delays - 1}]]
+    set best ""
+    set best_fast -1
+    foreach name $::env(CLOCK_ROOT_SIZES) {
+        $last swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -placement
+        set fast_mean [mean_clock_arrival core_clk fast]
+        if {[mean_clock_arrival core_clk slow] <= $slow_limit && $fast_mean > $best_fast} {
+            set best $name
+            set best_fast $fast_mean
+        }
+    }
+    if {$best eq ""} {
+        set best $::env(CLOCK_DELAY_CELL)
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+}
 puts [format "clock: %d delay cells ahead of the register tree, for register means of %.1f ps (slow, at most %.1f) and %.1f ps (fast)" \
     $delays $slow_target $slow_limit $fast_target]
 
