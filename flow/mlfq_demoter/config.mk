@@ -109,6 +109,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 export CLOCK_PARTITION_LIMIT = 248
 # Typical libraries for the routed timing report at that corner
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/mlfq_partition_typical.lib
+# Timing ECO on the routed database, after the filler cells
+export POST_FILLCELL_TCL = $(LEVEL_DIR)/route_fill_eco.tcl
 # The ECO repairs true hold misses alone: each hold buffer on a descriptor
 # costs the descriptor's setup at the slow corner about 40 ps
 export ECO_HOLD_MARGIN = 0
