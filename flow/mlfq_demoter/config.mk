@@ -104,9 +104,11 @@ export HOLD_SLACK_MARGIN = 5
 # Signals on M2 to M7 with the floorplan's layer settings, supplies on M8 and M9
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
-# The routed partition pins at the slow corner, in ps, 2 ps inside the
-# specification's 250 ps: the timing ECO tunes the delay cells at the port to it
-export CLOCK_PARTITION_LIMIT = 248
+# The routed partition pins at the slow corner, in ps: the timing ECO tunes the
+# delay cells at the port to it. Sign-off's extraction reads the trunk about 3%
+# slower than the flow's, so 241 ps here is about 248 ps there, inside the
+# specification's 250 ps.
+export CLOCK_PARTITION_LIMIT = 241
 # Typical libraries for the routed timing report at that corner
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/mlfq_partition_typical.lib
 # Timing ECO on the routed database, after the filler cells

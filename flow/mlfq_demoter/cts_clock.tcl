@@ -75,6 +75,28 @@ proc size_delay {inst taps target parasitics} {
     return $best_latency
 }
 
+# Give one delay cell its fastest size
+proc size_fastest {inst taps parasitics} {
+    set best ""
+    set best_latency 1e9
+    foreach name $::env(CLOCK_ROOT_SIZES) {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        if {$parasitics eq "placement"} {
+            estimate_parasitics -placement
+        }
+        set latency [partition_latest $taps]
+        if {$latency < $best_latency} {
+            set best $name
+            set best_latency $latency
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+    }
+    return $best_latency
+}
+
 # Delay the whole tree at the port, a cell at a time, each cell sized, until
 # the latest partition pin comes as close to a target as a further cell
 # allows. Cells are taken out again first where the pins are already late.
@@ -109,6 +131,14 @@ proc tune_root_delay {taps target parasitics} {
         set output [clock_delay clock_root_delay$count $master $x $y $port_net $loads]
         set inst [$block findInst clock_root_delay$count]
         if {[size_delay $inst $taps $target $parasitics] < 0} {
+            # Try the new cell with every cell at its fastest size
+            for {set index 0} {$index <= $count} {incr index} {
+                size_fastest [$block findInst clock_root_delay$index] $taps $parasitics
+            }
+            if {[partition_latest $taps] <= $target} {
+                incr count
+                continue
+            }
             foreach iterm $loads {
                 $iterm connect $port_net
             }
@@ -120,6 +150,12 @@ proc tune_root_delay {taps target parasitics} {
             break
         }
         incr count
+    }
+
+    # Size each cell in turn for the last few ps, since one cell more adds
+    # about 20 ps
+    for {set index 0} {$index < $count} {incr index} {
+        size_delay [$block findInst clock_root_delay$index] $taps $target $parasitics
     }
     set sizes {}
     for {set index 0} {$index < $count} {incr index} {
