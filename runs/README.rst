@@ -285,6 +285,16 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - 385.1 x 197.6 um die, 3,676 um2 of cells
+   * - `mlfq_demoter_routing`_ Q
+     - top
+     - 10
+     - final files, ECO on sign-off's parasitics
+     - -4.5 (sign-off)
+     - -86.5 (sign-off)
+     - +0.1 (fast, sign-off)
+     - 0
+     - 0
+     - 385.1 x 197.6 um die, 3,700 um2 of cells
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst

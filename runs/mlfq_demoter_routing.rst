@@ -2,18 +2,20 @@ Demoter block: clock tree and routing
 =====================================
 
 These runs take the placed block top through its clock tree (``make cts-mlfq_demoter``),
-routing (``make route-mlfq_demoter``), the timing ECO and the final files. The ECO and the
-routed timing report stand in ``flow/mlfq_demoter/level.mk``, which the Makefile does not
-include, so you build the final files with both::
+routing with the timing ECO (``make route-mlfq_demoter``) and the final files (``make
+final-mlfq_demoter``). The routed timing report, a corner a session, and the ECO round on
+sign-off's parasitics stand in ``flow/mlfq_demoter/level.mk``, which the Makefile does not
+include::
 
-    make -f Makefile -f flow/mlfq_demoter/level.mk final-mlfq_demoter
+    make -f Makefile -f flow/mlfq_demoter/level.mk timing-route-mlfq_demoter
+    signoff run signoff/mlfq_demoter.toml --only slack --out build/signoff/top_check
+    make -f Makefile -f flow/mlfq_demoter/level.mk eco-signoff-mlfq_demoter SIGNOFF_RUN=build/signoff/top_check
 
 Run H used the partition views of the old floorplan (103.6 x 166.3 um). Every later run
 used the views of the 63% floorplan (87.9 x 130.7 um), first those written from its clock
 tree database at 11:58, then from run K on those written from its routed database at 12:12.
-Run N is the final one.
-Timing after route rests on extracted parasitics, read in one session for each corner, as
-sign-off reads them. All runs used 6 threads.
+Run Q is the final one. Timing after route rests on extracted parasitics, read in one
+session for each corner, as sign-off reads them. The runs used 6 to 8 threads.
 
 The clock tree
 --------------
@@ -34,8 +36,10 @@ port and then splits into two trees:
 Each SRAM gets a BUFx6f beside its clock pin, fed from the net above the nearest ungated
 leaf buffer, so that it is clocked with that leaf's registers. The delay cells are set by
 two targets. The delay at the port brings the latest partition pin close to the
-specification's 250 ps, and the timing ECO sets it again on the routed tree, to 248 ps at
-most (``CLOCK_PARTITION_LIMIT``). The delay ahead of the register tree puts the top's
+specification's 250 ps. The timing ECO sets it again on the routed tree, to 241 ps on the
+flow's extraction (``CLOCK_PARTITION_LIMIT``), and the round after sign-off to 250 ps on
+sign-off's own parasitics, which read the trunk about 3% slower. Each delay cell is sized in
+turn, since one cell more adds about 20 ps. The delay ahead of the register tree puts the top's
 registers a partition insertion (``PARTITION_INSERTION``, 210 ps slow and 117 ps fast from
 the routed partition) behind the partition pins, at most 40 ps later at the slow corner
 (``CLOCK_REGISTER_LAG``), and the last of those cells is sized for the latest fast-corner
@@ -99,15 +103,18 @@ neighbours' own tree is as fast as this block's. Even with the slow corner's off
 The constraints now scale 650 ps by the block's own ratio of insertion at that corner to
 the slow one. The final tree gives::
 
-    constraints: core_clk mean insertion slow 485.8 ps, input offset 164.2 ps, output offset 164.2 ps
-    constraints: core_clk mean insertion fast 271.5 ps, input offset 91.8 ps, output offset 91.8 ps
-    constraints: core_clk mean insertion typical 349.4 ps, input offset 118.1 ps, output offset 118.1 ps
+    constraints: core_clk mean insertion slow 478.6 ps, input offset 171.4 ps, output offset 171.4 ps
+    constraints: core_clk mean insertion fast 271.7 ps, input offset 97.3 ps, output offset 97.3 ps
+    constraints: core_clk mean insertion typical 347.1 ps, input offset 124.3 ps, output offset 124.3 ps
 
 A session without the slow corner, as sign-off runs the fast and typical corners, takes
 the ratio recorded in the constraints (0.560 fast, 0.721 typical, from run L). The flow
 passes the measured slow insertion instead, and a session with the slow corner prints a
-line wherever the recorded ratio is off by more than 0.01. Run N measures 0.559 and 0.719,
-so the recorded ratios give its fast and typical offsets within 1 ps.
+line wherever the recorded ratio is off by more than 0.01. Run Q measures 0.568 and 0.725
+on sign-off's parasitics, so sign-off's fast and typical sessions ask the results to hold
+5 and 3 ps less than the measured ratios would. That is well inside the 59.5 ps by which the
+results meet hold at the fast corner, and the ratios are to be recorded again on the next
+rebuild of the layout.
 
 Delay at the root
 ~~~~~~~~~~~~~~~~~
@@ -117,8 +124,8 @@ near 400 ps, against their 250 ps. The numbers decide the rest. Every ps of dela
 port moves the partition pins and the top's registers together, so it gains a ps of
 descriptor setup at the slow corner and about 0.6 ps of result hold at the fast corner, and
 costs the paths inside the block nothing. The delay at the port therefore goes up to the
-250 ps of the partition pins and no further: three cells (BUFx2, BUFx4, BUFx8), with the
-latest pin at 247.5 ps routed and the mean insertion at 485.8 ps.
+250 ps of the partition pins and no further: five cells (three BUFx12f, two BUFx6f), with
+the latest pin at 250.0 ps on sign-off's parasitics and the mean insertion at 478.6 ps.
 
 Routing
 -------
@@ -145,52 +152,67 @@ still passes all 22 items. ASAP7 has no antenna rules, so the repair finds nothi
 Timing ECO
 ----------
 
-``route_eco.tcl`` reads the routed database with extracted parasitics, sets the delay at the
-port again, repairs hold and then setup in one session of both corners, legalizes, takes the
-wires off every net whose cells are new, moved or changed, and routes them again. It
-repairs true hold misses alone (``ECO_HOLD_MARGIN = 0``), and lets a hold repair take setup
-slack, because a hold buffer on a descriptor costs about 40 ps of its setup at the slow
-corner. In run N it routed 332 nets again, with no violations.
+``route_eco.tcl`` runs in a session of its own once the filler cells are placed
+(``route_fill_eco.tcl``, the route stage's last hook). It reads the routed database with
+extracted parasitics, sets the delay at the port again, repairs hold and then setup in one
+session of both corners, legalizes, takes the wires off every net whose cells are new,
+moved or changed, and routes them again. It repairs true hold misses alone
+(``ECO_HOLD_MARGIN = 0``), and lets a hold repair take setup slack, because a hold buffer on
+a descriptor costs about 40 ps of its setup at the slow corner.
+
+Sign-off's timing of run N disagreed with the flow's by 5 to 8 ps, in both directions
+(setup -4.1 ps against -9.8 ps, and fast-corner hold -2.7 ps on three ``desc*_valid``
+inputs against +3.1 ps), since sign-off extracts with its own settings. The round after
+sign-off (``eco-signoff-mlfq_demoter``) therefore runs the same script on sign-off's
+parasitics of each corner. Its first try (run O, on run N) found the partition pins at
+about 256 ps there, over their budget, and took a delay cell out, which left them at 233 ps.
+So the flow now aims at 241 ps on its own extraction (run P), and the round holds the pins
+to 250 ps on sign-off's parasitics (run Q). A sign-off snapshot taken before the trunk's
+nets were named apart from their buffers read the trunk with no wires at all (the SPEF
+reader took ``clock_trunk_feed1:22`` for a pin of the buffer), 77 ps early at the partition
+pins.
 
 Results of the final run
 ------------------------
 
-Timing of run N after route, a corner a session:
+Sign-off's slack check of run Q (``signoff run signoff/mlfq_demoter.toml --only slack``):
 
-=======  ==============  ========  =============  ========
-Corner   Setup WNS (ps)  TNS (ps)  Hold WNS (ps)  TNS (ps)
-=======  ==============  ========  =============  ========
-slow     -9.8            -818      +27.6          0
-fast     +161.5          0         +3.1           0
-typical  +100.8          0         +13.8          0
-=======  ==============  ========  =============  ========
+=======  ==================  ==================  =================  =================
+Corner   Setup WNS (ps)      Result setup (ps)   Hold WNS (ps)      Result hold (ps)
+=======  ==================  ==================  =================  =================
+SS       -4.5 (82 ends,      +55.9               +26.5              +103.5
+         -86.5 in all)
+FF       +293.4              +200.0              +0.1               +59.5
+TT       +188.5              +148.8              +13.0              +73.7
+=======  ==================  ==================  =================  =================
 
-Clock latency, midway between early and late, with the 5% derates:
+Shift mode passes at every corner. Clock latency on sign-off's parasitics, midway between
+early and late, with the 5% derates (``route_timing.tcl``):
 
 =======  ==================  ==================  =====================  ==============
 Corner   Partition pins      Top registers       Interface registers    SRAM clock
          (ps)                (ps)                (ps)                   pins (ps)
 =======  ==================  ==================  =====================  ==============
-slow     245.2 to 247.5      476.7 to 497.6      476.7 to 495.1         488.3 to 499.7
-fast     162.8 to 164.7      261.5 to 280.8      268.5 to 278.9         274.6 to 280.9
-typical  192.1 to 194.2      340.5 to 357.8      344.6 to 355.7         353.7 to 357.6
+slow     246.9 to 250.0      470.7 to 489.5      472.2 to 486.0         483.7 to 491.6
+fast     168.9 to 171.9      261.9 to 283.0      270.2 to 280.7         273.7 to 282.8
+typical  196.7 to 199.7      338.5 to 357.8      344.4 to 355.1         350.2 to 357.6
 =======  ==================  ==================  =====================  ==============
 
-The spread at the partition pins is 2.3 ps at the slow corner (limit 30 ps), and the top's
-registers spread over 20.9 ps. The routed partition clocks its own registers 181.7 to
+The spread at the partition pins is 3.2 ps at the slow corner (limit 30 ps), and the top's
+registers spread over 18.8 ps. The routed partition clocks its own registers 181.7 to
 239.0 ps behind its pin at the slow corner and 98.4 to 135.5 ps at the fast one, and its
 port registers 201.3 to 219.0 ps and 107.4 to 125.3 ps (read from its routed database in
 a session of its own). So at the slow corner every register and macro clock pin of the
-block lies within 426.9 to 499.7 ps: 72.8 ps of skew against 120 ps, and 499.7 ps of
-insertion against 650 ps. The fast corner gives 261.2 to 300.2 ps. The top's interface
-registers lie at most 48.6 ps (slow) and 21.5 ps (fast) from the partitions' port
+block lies within 428.6 to 491.6 ps: 63.0 ps of skew against 120 ps, and 491.6 ps of
+insertion against 650 ps. The fast corner gives 261.9 to 307.4 ps. The top's interface
+registers lie at most 37.8 ps (slow) and 27.0 ps (fast) from the partitions' port
 registers, against 60 ps. Run L, with a lag of 60 ps, had them up to 75 ps apart at the slow
 corner, which is why the lag is 40 ps.
 
-Detailed routing and the ECO end with no violations, and global routing with no overflow.
-The layout has 22,199 cells without taps and fillers (3,676 um2), with 1,590 hold buffers
-from the tree and route steps and 4 from the ECO. The picture is
-``mlfq_demoter_routed.png`` (``make picture-routed-mlfq_demoter
+Global routing ends with no overflow, and detailed routing and both ECO rounds with no
+violations. The layout has 22,269 cells without taps and fillers (3,700 um2), with 1,568
+hold buffers from the tree and route steps and 26 from the ECO. The floorplan check passes
+all 22 items. The picture is ``mlfq_demoter_routed.png`` (``make picture-routed-mlfq_demoter
 PICTURE_ROUTED_RESOLUTION=0.22``), and ``mlfq_demoter_small.png`` is drawn at 0.52 um a pixel.
 
 =============================================  ==========================================
@@ -207,9 +229,9 @@ The SRAMs have no layout in the kit, so the merge leaves them empty
 Descriptor setup
 ----------------
 
-All 188 setup misses of run N lie at the slow corner: 184 descriptor inputs, by up to
-9.8 ps, and 4 result outputs, by up to 5.9 ps. The descriptor path is a port buffer into
-the partition::
+The setup misses all lie on descriptor inputs at the slow corner, 82 of them by up to 4.5 ps
+in run Q. In run N, on the flow's extraction, the path read (sign-off's reads within a few
+ps of it)::
 
       524.6  524.6   clock network delay (propagated)     reference register, late
       544.2 1068.8 v input external delay                 380 + 650 - 485.8
@@ -226,19 +248,20 @@ about 258 ps. On run J's database, an ECO that set them to 252.5 ps, over their 
 left -6.7 ps, and no size of the port buffer did better than BUFx6f (-11.6 ps, against
 -13.0 to -23.6 ps for BUFx2 to BUFx8). Run M took run L's placement through the tree and
 routing again with a fourth delay cell at the port, which puts the partition pins at 270.0
-to 272.7 ps, 23 ps over their budget::
+to 272.7 ps on the flow's extraction, over their budget::
 
     timing: slow setup WNS -0.2 ps TNS -0.6 ps, hold WNS 28.7 ps TNS 0.0 ps
     timing: fast setup WNS 177.0 ps TNS 0.0 ps, hold WNS 8.6 ps TNS 0.0 ps
     clock: slow top registers 526.2 to 546.6 ps, mean 535.1 (skew 20.4)
 
 Block-wide, that run stays within 452 to 547 ps at the slow corner (95 ps of skew). It is
-not kept, because the partition pins break their budget. So the
-descriptor inputs meet only if the partition's setup arc on ``desc_data`` falls by about
-12 ps or the top's share of the insertion grows to about 260 ps (the block-wide 650 ps would
-still hold, with the partition's 239 ps). The result misses come from the hold buffers that
-the fast corner asks for on the same outputs: in run L, ``result2_data[2]`` passed five
-BUFx2 ahead of its port buffer and one after it, 265 ps in all.
+not kept, because the partition pins break their budget. So the descriptor inputs meet only
+if the partition's setup arc on ``desc_data`` falls by about 5 ps, as sign-off reads run Q,
+or the top's share of the insertion grows by as much (the block-wide 650 ps would still
+hold, with the partition's 239 ps). Runs L and N also missed setup on four result outputs,
+by up to 5.9 ps, through the hold buffers that the fast corner asks for on the same outputs
+(in run L, ``result2_data[2]`` passed five BUFx2 ahead of its port buffer and one after it,
+265 ps in all). In run Q the results meet setup by 55.9 ps.
 
 Results
 -------
@@ -305,16 +328,41 @@ Results
    * - N
      - 12:12 (routed)
      - final files
-     - -9.8 slow
-     - +3.1 fast
+     - -9.8 slow (sign-off -4.1)
+     - +3.1 fast (sign-off -2.7)
      - 0
      - 0
-     - descriptor setup open, the budget conflict above
+     - sign-off's extraction reads 5 to 8 ps apart from the flow's; an ECO round on it
+   * - O
+     - 12:12 (routed)
+     - ECO on sign-off's parasitics
+     - -14.0 slow, before repair
+     - -0.8 fast, before repair
+     - 0
+     - 0
+     - pins at 256 ps there, a delay cell taken out; not kept
+   * - P
+     - 12:12 (routed)
+     - final files
+     - sign-off -3.5
+     - sign-off -1.0
+     - 0
+     - 0
+     - flow aims at 241 ps, 247 to 250 ps on sign-off's parasitics
+   * - Q
+     - 12:12 (routed)
+     - final files after the round
+     - sign-off -4.5
+     - sign-off +0.1
+     - 0
+     - 0
+     - final; descriptor setup open, the budget conflict above
 
 Not checked
 -----------
 
-Sign-off has not been run on these files. Flat timing across the hierarchy, IR drop and the GDS against the database were not
-run. The partition's LEF of 12:12 and its GDS of 12:11 come from the same routed run, but
+Sign-off ran its slack check on run Q, and its clock, electrical, routing, placement and
+parasitics checks on the same layout; the whole sign-off has not run on these files. Flat
+timing across the hierarchy, IR drop and the GDS against the database were not run. The partition's LEF of 12:12 and its GDS of 12:11 come from the same routed run, but
 were not compared. Run I's overflow and hold are from the tree of that run before the
 scan order and the ECO, and run J's overflow was not kept.
