@@ -295,6 +295,16 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - 385.1 x 197.6 um die, 3,700 um2 of cells
+   * - `mlfq_demoter_routing`_ R
+     - top
+     - 10
+     - final files, SLVT in the repairs (trial)
+     - -24.0 (sign-off)
+     - -104.6 (sign-off)
+     - +6.6 (fast, sign-off)
+     - 0
+     - 0
+     - 385.1 x 197.6 um die, 3,675 um2 of cells
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst

@@ -186,8 +186,14 @@ FF       +293.4              +200.0              +0.1               +59.5
 TT       +188.5              +148.8              +13.0              +73.7
 =======  ==================  ==================  =================  =================
 
-Shift mode passes at every corner. Clock latency on sign-off's parasitics, midway between
-early and late, with the 5% derates (``route_timing.tcl``):
+Shift mode passes at every corner. Sign-off's placement, routing (no marker, open or
+short), parasitics, clocks and electrical checks pass on the same layout::
+
+    PASS  routing      6 of 6 items passed, 208 s
+    PASS  clocks       13 of 13 items passed, 871 s
+
+Clock latency on sign-off's parasitics, midway between early and late, with the 5% derates
+(``route_timing.tcl``):
 
 =======  ==================  ==================  =====================  ==============
 Corner   Partition pins      Top registers       Interface registers    SRAM clock
@@ -262,6 +268,15 @@ hold, with the partition's 239 ps). Runs L and N also missed setup on four resul
 by up to 5.9 ps, through the hold buffers that the fast corner asks for on the same outputs
 (in run L, ``result2_data[2]`` passed five BUFx2 ahead of its port buffer and one after it,
 265 ps in all). In run Q the results meet setup by 55.9 ps.
+
+Run R let the flow's repairs use SLVT (8.5% of the cells, synthesis kept off it). The
+descriptor port buffers became BUFx6f in SLVT, 4.2 ps faster, but the ``desc*_valid``
+inputs then missed hold at the fast corner by 7.2 ps, and the round's hold buffers on them
+cost 24 ps of their setup::
+
+    fail setup/func/SS: -0.02404 ns (at least 0), desc3_valid to u_partition3/desc_valid; 19 of 10997 endpoints miss
+
+Run R is not kept, and run Q was built again from the same inputs, with the same result.
 
 Results
 -------
@@ -357,6 +372,14 @@ Results
      - 0
      - 0
      - final; descriptor setup open, the budget conflict above
+   * - R
+     - 12:12 (routed)
+     - final files after the round (trial)
+     - sign-off -24.0
+     - sign-off +6.6
+     - 0
+     - 0
+     - SLVT in the repairs; valid inputs trade hold for setup; not kept
 
 Not checked
 -----------
