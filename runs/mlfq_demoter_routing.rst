@@ -108,13 +108,11 @@ the slow one. The final tree gives::
     constraints: core_clk mean insertion typical 347.1 ps, input offset 124.3 ps, output offset 124.3 ps
 
 A session without the slow corner, as sign-off runs the fast and typical corners, takes
-the ratio recorded in the constraints (0.560 fast, 0.721 typical, from run L). The flow
-passes the measured slow insertion instead, and a session with the slow corner prints a
-line wherever the recorded ratio is off by more than 0.01. Run Q measures 0.568 and 0.725
-on sign-off's parasitics, so sign-off's fast and typical sessions ask the results to hold
-5 and 3 ps less than the measured ratios would. That is well inside the 59.5 ps by which the
-results meet hold at the fast corner, and the ratios are to be recorded again on the next
-rebuild of the layout.
+the ratio recorded in the constraints (0.568 fast, 0.725 typical, measured on run Q with
+sign-off's parasitics). The flow passes the measured slow insertion instead, and a session
+with the slow corner prints a line wherever the recorded ratio is off by more than 0.01.
+Sign-off's own sessions of run Q give offsets within 0.2 ps of the measured ones, and its
+sdc check passes all 23 items.
 
 Delay at the root
 ~~~~~~~~~~~~~~~~~
