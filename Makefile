@@ -214,9 +214,16 @@ ci:
 
 # Every level to GDS, then sign-off of each level and the own checks
 .PHONY: signoff
+# The block's last ECO round repairs on sign-off's own parasitics, which read the
+# clock trunk about 3% slower than the flow's extraction, so a slack run comes first.
 signoff: setup
 	$(MAKE) THREADS=$(THREADS) final-mlfq_partition abstract-mlfq_partition
 	signoff run signoff/mlfq_partition.toml -j $(THREADS)
 	$(MAKE) THREADS=$(THREADS) final-mlfq_demoter
+	-signoff run signoff/mlfq_demoter.toml --only slack -j $(THREADS) --out $(BUILD)/signoff/eco_mlfq_demoter
+	$(MAKE) THREADS=$(THREADS) eco-signoff-mlfq_demoter SIGNOFF_RUN=$(BUILD)/signoff/eco_mlfq_demoter
 	signoff run signoff/mlfq_demoter.toml -j $(THREADS)
 	$(MAKE) -k checks
+
+# The block's routed timing a corner a session, and its ECO round after sign-off
+include flow/mlfq_demoter/level.mk

@@ -38,6 +38,13 @@ done
 step flow-partition make THREADS="$THREADS" final-mlfq_partition abstract-mlfq_partition
 step flow-demoter make THREADS="$THREADS" final-mlfq_demoter
 
+# the block's last ECO round, on sign-off's own parasitics, as make signoff runs it
+eco_round() {
+    signoff run signoff/mlfq_demoter.toml --only slack -j "$THREADS" --out build/signoff/eco_mlfq_demoter
+    make THREADS="$THREADS" eco-signoff-mlfq_demoter SIGNOFF_RUN=build/signoff/eco_mlfq_demoter
+}
+step eco-demoter eco_round
+
 # routed layouts: unconstrained endpoints, unmatched constraints, illegal macros,
 # unconnected supplies, unrouted nets, router violations and slack not listed as pending
 for level in mlfq_partition mlfq_demoter; do
