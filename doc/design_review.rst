@@ -99,10 +99,10 @@ Findings
        their side, their M4 pins lay on a horizontal edge and their supply
        stripes ran along the M5 straps.
      - The strip is about 46 um with the SRAMs upright. The block was then
-       planned at about 460 x 228 um (2.02:1), and at WAYS = 10 it is placed
-       at 449.2 x 231.1 um (1.94:1).
-     - top placement run, with the floorplan check of outline, orientation
-       and pin sides
+       planned at about 460 x 228 um (2.02:1), and at WAYS = 10 it is routed
+       at 385.1 x 197.6 um (1.95:1).
+     - top placement and routing runs, with the floorplan check of outline,
+       orientation and pin sides
    * - R9
      - serious
      - With 45% of the period on each side of the registered

@@ -98,10 +98,10 @@ so the extra mux sits between the macro outputs and P5, inside the unchanged
 typical-only views, so the timing of this stage is an estimate until the
 macros have slow-corner views.
 
-In the floorplan the 20 macros stand in four columns of five, with the two
-banks of one way in one row on either side of a logic channel, which keeps the
-mux inputs short. The columns of five, 140 um of macros, set the partition's
-height. The macro power is 1.2 mW per fakeregfile_64x64, 24 mW per
+In the floorplan the 20 macros stand in five columns of four, with the two
+banks of ways 0 to 7 in one row on either side of a logic channel, which keeps
+the mux inputs short. The columns of four, 112.3 um of macros, set the
+partition's height. The macro power is 1.2 mW per fakeregfile_64x64, 24 mW per
 partition.
 
 Kit

@@ -830,12 +830,9 @@ high, and no legal value of WAYS comes near 63,000. WAYS is set to 10, which
 comes nearest, and the macro, flow and outline figures follow from it. The
 outline is fixed at RTL freeze. The other sections take their sizes from here.
 
-.. note::
-
-   The outline figures below are taken from the placement of runs D and E in
-   runs/mlfq_partition_placement.rst, whose floorplan does not meet the
-   utilization target of 63% (its cells and macros fill about 42% of the
-   partition core) and is being redrawn.
+The outline figures below come from the routed layouts of both levels
+(runs/mlfq_partition_floorplan.rst, runs/mlfq_demoter_routing.rst), whose
+floorplans start the partition at 63% and keep the block at 2:1.
 
 .. list-table::
    :header-rows: 1
@@ -856,57 +853,34 @@ outline is fixed at RTL freeze. The other sections take their sizes from here.
    * - Cells in the block
      - 280,000
      - 4 x 63,000 + 28,000, planned
-   * - Area per cell
-     - about 0.12 um2
-     - estimate
    * - fakeregfile_64x64
      - 8.36 x 28 um, 234.1 um2
      - macro LEF
    * - fakeram7_256x32
      - 8.36 x 42 um, 351.1 um2
      - macro LEF
-   * - Partition cell area
-     - 7,600 um2
-     - 63,000 x 0.12, planned
-   * - Partition cell area, placed
-     - 2,430 to 2,513 um2
-     - runs D and E
+   * - Partition cell area at the floorplan
+     - 2,247 um2
+     - synthesized cells, each flop at the size of its scan twin
    * - Partition macro area
      - 4,682 um2
      - 20 x 234.1
-   * - Partition core area, planned
-     - 19,500 um2
-     - (7,600 + 4,682) / 0.63
-   * - Partition core, placed
-     - 101.5 x 164.2 um, 16,660 um2
-     - five macros of 28 um high plus two 12 um logic bands, and the width
-       that keeps the block near 2:1
+   * - Partition core
+     - 85.752 x 128.520 um, 10,997 um2
+     - (2,247 + 4,682) / 0.63, with the height that keeps the block at 2:1
    * - Partition outline
-     - 103.6 x 166.3 um
-     - the core plus 1.08 um a side, taller than wide (1.61:1)
-   * - Top strip
-     - 449.2 x 46 um, 20,700 um2
-     - SRAM height 42 um plus rows
-   * - Top strip contents
-     - about 6,200 um2
-     - 28,000 x 0.12 + 8 x 351.1
+     - 87.912 x 130.680 um
+     - the core plus 1.08 um a side; five macro columns of four, 112.3 um tall
    * - Channels between partitions
-     - 10.4 um
-     - 10 um rounded up to the 0.576 um track pitch, at most 12 um allowed
-   * - Block width
-     - 449.2 um
-     - 4 x 103.6 + 3 x 10.4, plus 1.7 um of edge margin a side
-   * - Block height
-     - 231.1 um
-     - 2.2 margin + 46 strip + 10 gap + 166.3 + 4.3 north band + 2.2 margin,
-       with the partitions on the track pitch and the core in whole rows
+     - about 10.4 um
+     - 10 um rounded up to the track pitch, at most 12 um allowed
+   * - Top strip
+     - 46 um tall
+     - SRAM height 42 um plus rows, below a gap of 12 um
    * - Block outline
-     - 449.2 x 231.1 um, 103,800 um2
-     - aspect 1.94:1
-   * - Top area
-     - 34,900 um2
-     - the block less four partitions (strip 20,700, channels 5,200, gap
-       4,500, north band and edge margin 4,500)
+     - 385.1 x 197.6 um
+     - 4 partitions, 3 channels, the 4.32 um band above them for the
+       descriptor port buffers, the gap and the strip; aspect 1.95:1
    * - Flows
      - 1,280 per partition, 5,120 in the block
      - WAYS x 128
@@ -917,7 +891,16 @@ outline is fixed at RTL freeze. The other sections take their sizes from here.
      - 24.0 mW per partition, 12.8 mW in the top
      - 1.2 mW per fakeregfile_64x64, 1.6 mW per fakeram7_256x32
 
-The strip is sparse (about 30% of its area) because the SRAM height sets it.
+RTL freeze
+----------
+
+The RTL is frozen at commit f7a2853, on which both levels were routed and the
+partition was signed off. Every later RTL change must give its reason from a
+report, a review finding or a failing test. The proposed outlines, to join the
+specification's limits, are the partition's die of 87.912 x 130.680 um
+(11,488 um2) and the block's die of 385.1 x 197.6 um.
+
+The strip is sparse because the SRAM height sets it.
 The partition, too, is set by its macros rather than its cells. Each way adds
 about 630 cells and two register files (468 um2). At WAYS = 4 a partition
 would have 8,911 cells, 8 register files and 512 flows, while throughput and
@@ -949,10 +932,13 @@ Inside a partition the intake and hash sit along the north edge, with the
 descriptor pins, and the demote and result stages along the south edge, with
 all other pins. The clock pin stands at the middle of the south edge. The
 2 x WAYS macros (8.36 x 28 um, all pins on one long edge on M4) stand between
-them in four columns, five macros high at WAYS = 10. The outer columns face
-inward and the two centre columns stand back to back, each facing a logic
-channel, so the pins of each macro face logic. The two banks of one way sit in one
-row on either side of a channel, which keeps the depth-bank mux short. The
+them in five columns of four at WAYS = 10, 112.3 um tall. Columns 1 and 2 face
+each other across logic channel A, columns 3 and 4 across channel B, and
+column 5 faces west across channel C behind column 4, so the pins of each
+macro face logic. The two banks of ways 0 to 7 sit in one row on either side
+of channel A or B, which keeps the depth-bank mux short, and ways 8 and 9 hold
+both banks in adjacent rows of column 5. Four columns of five would have set
+the partition 166 um tall and left it at 42% utilization in a 2:1 block. The
 macros block M1 to M4, so signals cross them on M5 and M6.
 
 Clock plan

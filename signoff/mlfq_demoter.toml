@@ -90,3 +90,28 @@ scheme = "reset"
 from = ["core_rst_n", "mgmt_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
+
+# register port handshake between mgmt_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_frontend.request_level", "u_regfile.ack_level"]
+reason = "the four-phase request and acknowledge levels, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_frontend.request_address", "u_reg_frontend.request_wdata", "u_reg_frontend.request_write"]
+reason = "held stable by the front end while the request level is up; the register file takes them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.read_data"]
+to = ["u_reg_frontend.reg_rdata"]
+reason = "held by the register file while the acknowledge level is up; the front end takes it on its synchronized acknowledge"
+
+# scan inputs passed to the partitions
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_partition*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the partitions' scan chains, whose scan enable is held at 0 in functional mode, so nothing is captured from it"
