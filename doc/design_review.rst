@@ -228,20 +228,19 @@ waits, sizes are dropped and counted in DROP_COUNT, and an expired flow in the
 next set is swept under the hold override.
 
 S2 is in the block's functional constraints (constraints/mlfq_demoter_func.sdc)
-and has not been judged yet by a timing run with a built clock tree. Once the
-tree is built, the constraints measure the mean insertion m of core_clk at
-each corner of the timing session. The descriptor input delay becomes
-380 ps + (650 ps - m) with the largest m, and the minimum output delay of the
-results -(650 ps - m) with the smallest m, while the 475 ps setup budget
-stays. With ideal clocks no offset is taken, and the offset never falls below
-0. At the fast corner the neighbours' 650 ps is thus used as it stands against
-this block's shorter fast insertion, which gives the largest hold requirement
-on the results. What the neighbours' insertion is at the fast corner is still
-open, so this reading is the safe one and may prove pessimistic. The one
-trial tree of the block (run E of the block placement record) measured
-835.9 ps at the slow and 475.4 ps at the fast corner, giving an output offset
-of 174.6 ps, but it was built on partition views without their own tree and
-is not usable for this judgement.
+and was judged by the block's whole sign-off run (runs/signoff_mlfq_demoter.rst).
+Once the tree is built, the constraints measure the mean insertion m of core_clk.
+The descriptor input delay becomes 380 ps + (650 ps - m) and the minimum output
+delay of the results -(650 ps - m), while the 475 ps setup budget stays. At a
+faster corner the neighbours' 650 ps is scaled by this block's own ratio of
+fast to slow insertion, because the neighbours are built in the same process
+and balanced to the same figure. The block's tree adds delay at its port up to
+the 250 ps that the top may spend to the partition pins, which brings the mean
+insertion to 478.6 ps. The results then meet setup and hold. 82 descriptor
+inputs still miss setup at the slow corner by up to 4.5 ps: the partition's
+desc_data setup arc needs its clock pin at about 258 ps. This stays open in
+signoff/pending until the partition's input arc is shortened or the insertion
+budget is shared out again.
 
 Findings from the build
 -----------------------
