@@ -305,6 +305,26 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - 385.1 x 197.6 um die, 3,675 um2 of cells
+   * - `signoff_mlfq_partition`_
+     - partition
+     - 10
+     - sign-off, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +11.2 (fast)
+     - 0
+     - 0
+     - 87.9 x 130.7 um die, IR drop 0.61%
+   * - `signoff_mlfq_demoter`_
+     - top
+     - 10
+     - sign-off, fail on slack, IR drop and crossings
+     - -4.5
+     - -86.5
+     - +0.1 (fast)
+     - 0
+     - 0
+     - 385.1 x 197.6 um die, IR drop 6.91%
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
@@ -315,3 +335,5 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _mlfq_partition_routing: mlfq_partition_routing.rst
 .. _mlfq_demoter_placement: mlfq_demoter_placement.rst
 .. _mlfq_demoter_routing: mlfq_demoter_routing.rst
+.. _signoff_mlfq_partition: signoff_mlfq_partition.rst
+.. _signoff_mlfq_demoter: signoff_mlfq_demoter.rst
