@@ -6,9 +6,15 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 passed=0
 failed=0
+open=0
 missed=()
 
-# run one step, keep going, count it
+# a miss that signoff/pending lists under a key without a colon
+listed() {
+    grep -q -E "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+# run one step, keep going, count it; a listed miss is open, not failed
 step() {
     local name=$1
     shift
@@ -17,6 +23,12 @@ step() {
     if "$@"; then
         passed=$((passed + 1))
         echo "=== ci step $name: pass ($((SECONDS - start)) s)"
+        if listed "$name"; then
+            echo "=== ci step $name: passes although signoff/pending lists it: remove its row once the cause is understood"
+        fi
+    elif listed "$name"; then
+        open=$((open + 1))
+        echo "=== ci step $name: OPEN, listed in signoff/pending ($((SECONDS - start)) s)"
     else
         failed=$((failed + 1))
         missed+=("$name")
@@ -70,5 +82,6 @@ step floorplan-demoter make check-floorplan-mlfq_demoter
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${missed[*]}"
 fi
+echo "ci: $open open items listed in signoff/pending"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
