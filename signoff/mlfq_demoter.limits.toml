@@ -89,3 +89,8 @@ max = 12
 [[goal]]
 figure = "bench_capacity_pct"
 min = 100
+
+# outline fixed at RTL freeze: 385.1 x 197.6 um, four partitions and the strip, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 76200

@@ -45,3 +45,8 @@ min = 100
 [[goal]]
 figure = "bench_capacity_pct"
 min = 100
+
+# outline fixed at RTL freeze: 87.912 x 130.680 um, from 63% utilization at the start
+[[goal]]
+figure = "die_area_um2"
+max = 11500
