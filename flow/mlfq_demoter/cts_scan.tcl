@@ -79,20 +79,25 @@ foreach inst $flops {
 set tail_pins {}
 foreach entry $tails {
     lassign $entry net port
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} continue
-        if {$port in [scan_sinks [[[$iterm getInst] findITerm Y] getNet]]} {
-            lappend pins $iterm
+
+    # Walk back from the port through the buffers that serve it alone. A buffer
+    # that placement repair shared between the chain's end and functional loads
+    # stays with the flop that drives it, since moving it would move those loads.
+    set pin $port
+    set pin_net [$port getNet]
+    while {[llength [$pin_net getITerms]] + [llength [$pin_net getBTerms]] == 2} {
+        set driver ""
+        foreach iterm [$pin_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [string match clock_* [$driver getName]]} break
+        set pin [$driver findITerm A]
+        set pin_net [$pin getNet]
     }
-    if {$port in [$net getBTerms]} {
-        lappend pins $port
-    }
-    foreach pin $pins {
-        $pin disconnect
-    }
-    lappend tail_pins $pins
+    $pin disconnect
+    lappend tail_pins [list $pin]
 }
 
 # Remove the buffers that placement repair put on scan inputs alone, and that
