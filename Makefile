@@ -5,6 +5,9 @@ ROOT := $(CURDIR)
 BUILD ?= $(ROOT)/build
 RTL_DIR ?= rtl
 THREADS ?= 8
+# Threads of synthesis and layout. Their results depend on the count, so it is
+# fixed here, and THREADS sets only the checks and sign-off.
+FLOW_THREADS := 8
 LEVELS := mlfq_partition mlfq_demoter
 FLOW_HOME ?= /opt/orfs/flow
 
