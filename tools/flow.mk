@@ -18,7 +18,7 @@ define synthesize
 	mkdir -p $(dir $(3)) $(BUILD)/synth_cache
 	@SYNTH_TOP=$(1) \
 	SYNTH_OUT=$(3) \
-	SYNTH_THREADS=$(THREADS) \
+	SYNTH_THREADS=$(FLOW_THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_LIBS="$(call level_setting,$(1),SLOW_LIB_FILES)" \
 	SYNTH_DONT_USE="$(call level_setting,$(1),SYNTH_DONT_USE)" \
@@ -53,7 +53,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	BUILD_DIR=$(BUILD) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v \
-	NUM_CORES=$(THREADS) \
+	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(call level_setting,$(1),FLOW_DONT_USE)" \
 	$(call cts_args,$(1)) $(call fill_args,$(1))
 
