@@ -10,6 +10,8 @@ documents describe it:
   clocking, and the sizes and budgets.
 * `Interface <interface.html>`_: ports, formats, registers and the outcome
   of requests that meet.
+* `Integration <integration.html>`_: the views, outline, pins, clocks,
+  budgets and supplies for the chip that places the block.
 * `Design review <design_review.html>`_: the findings against the plan and
   what covers each.
 * `Flow table memory change <memory_change.html>`_: the move from
