@@ -70,7 +70,7 @@ if {[catch {mean_clock_arrival core_clk} value]} {
 # A session without the slow corner takes the ratio from the routed tree
 # below, which moves far less between layouts than m itself. The flow passes
 # the measured m_slow instead, and a session with the slow corner measures it.
-set core_insertion_ratio [dict create slow 1.0 typical 0.725 fast 0.568]
+set core_insertion_ratio [dict create slow 1.0 typical 0.727 fast 0.572]
 set core_slow_insertion ""
 if {[dict exists $core_insertion slow] && [dict get $core_insertion slow] > 0} {
     set core_slow_insertion [dict get $core_insertion slow]

@@ -212,9 +212,12 @@ The fixed plan was reviewed again and two more failing cases were found.
      - The block's constraints set the descriptor input delay to 380 ps plus
        (650 ps minus the block's mean insertion) with a minimum of 0, and the
        result output hold to minus (650 ps minus the mean insertion), keeping
-       475 ps for setup. The port registers need hold buffers or later
-       clocks, which the clock tree must provide.
-     - signoff timing of the block (not yet run)
+       475 ps for setup. The block's registers are clocked as close to 650 ps
+       as the insertion limit allows (partition clock pins near 350 ps, the
+       top's registers with the partitions' port registers), so that the
+       offset is about 85 ps instead of 170 ps.
+     - signoff slack of the block at the slow and fast corners, and the own
+       flat timing check
 
 Where the second review stands
 ------------------------------
@@ -241,6 +244,59 @@ inputs still miss setup at the slow corner by up to 4.5 ps: the partition's
 desc_data setup arc needs its clock pin at about 258 ps. This stays open in
 signoff/pending until the partition's input arc is shortened or the insertion
 budget is shared out again.
+
+Review of the clock and power grid change
+------------------------------------------
+
+After the first full pass the clock plan was centred on the neighbours'
+650 ps (S2) and the top's grid over the partitions was resized after a static
+drop of 6.9% against 2.0%. The change was read once more over the budgets and
+over the mode and corner changes. Descriptor and result setup and hold at both
+corners, the registered interface, scan shift, the register port crossings and
+the clock power were worked through and showed no fault. Three findings
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 33 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - serious
+     - A first draft put the partition clock pins near 370 ps with 30 ps of
+       spread. A pin at 385 ps with the partition's 239 ps tree behind it
+       clocks a flop at 624 ps, 655 ps with the 5% late derate, over the
+       650 ps limit.
+     - Every sink is held to (650 - 10) / 1.05 = 609 ps before derate at the
+       slow corner, which leaves 10 ps for the difference between the flow's
+       extraction and sign-off's. The latest partition pin is at most 360 ps
+       and the pins are within 30 ps of each other, so M comes to about
+       565 ps and the descriptors keep about 85 ps of offset.
+     - own clock check at the slow corner on the routed block
+   * - C2
+     - serious
+     - The budget row still allowed 360 ps inside a partition. A partition
+       tree of 300 ps passes its own budget and clocks a flop at 670 ps in
+       the block.
+     - The partition's own insertion is at most 245 ps, checked at the
+       partition.
+     - own clock check of the partition
+   * - C3
+     - serious
+     - Vias at every crossing of the top's straps do not close the top's
+       drop on their own. With M7 at its widest (0.544 um) at 10.8 um pitch
+       and M8 at 21.6 um, the current of a partition (about 0.2 A a rail)
+       drops about 15 mV, 2.1%, along M7 and M8 alone.
+     - M8 carries no signals at the top, so its straps over the partitions
+       stand at 10.8 um pitch (about 0.7% by a mesh estimate), with a via
+       array at each crossing down to the partitions' M6 pins. M7 keeps its
+       10.8 um pitch, so that the top's only vertical signal layer over the
+       partitions keeps its tracks.
+     - signoff ir of the block
 
 Findings from the build
 -----------------------

@@ -872,7 +872,7 @@ floorplans start the partition at 63% and keep the block at 2:1.
      - 87.912 x 130.680 um
      - the core plus 1.08 um a side; five macro columns of four, 112.3 um tall
    * - Channels between partitions
-     - about 10.4 um
+     - 10.0 um
      - 10 um rounded up to the track pitch, at most 12 um allowed
    * - Top strip
      - 46 um tall
@@ -914,7 +914,7 @@ descN stand on the block's north edge above u_partitionN, the result pins of
 resultN on the south edge below it, and the clocks, resets, register port and
 scan ports on the west edge. The four partitions stand side by side along the
 north edge, u_partition0 at the west end to u_partition3 at the east end, with
-channels of 10.4 um between them. A band of rows 4.3 um tall above them holds
+channels of 10.0 um between them. A band of rows 4.3 um tall above them holds
 the buffers of the descriptor ports, so that each buffer sits between its pin
 and the partition pin. A 10 um gap separates the partitions from the top strip
 along the south edge.
@@ -944,24 +944,55 @@ macros block M1 to M4, so signals cross them on M5 and M6.
 Clock plan
 ==========
 
-core_clk enters at the west edge and runs along the strip as a balanced tree
-with one tap for each partition clock pin and taps for the top's own registers
-and SRAMs. Insertion from the block's clock pin to any flop or macro clock
-pin is at most 650 ps, because the parser and the traffic manager are balanced
-to that figure. It is split into at most 250 ps from the block pin to the
-partition clock pins and at most 360 ps inside a partition, which leaves 40 ps.
-Skew is at most 120 ps across the block, split into at most 60 ps inside a
-partition and at most 30 ps of spread at the partition clock pins, with 30 ps
-left for the top. The top's interface registers and the partitions' port
-registers are within 60 ps of each other.
+core_clk enters at the west edge. A short chain of delay cells at the port
+feeds a trunk of inverters along a row just below the partitions, which splits
+as an H into one tap for each partition clock pin. The tree builder makes the
+register tree of the top's own registers and clock gates, fed from the port
+through delay cells of its own, and each histogram SRAM gets a buffer beside
+its clock pin from the nearest ungated leaf of that tree. mgmt_clk enters at
+the west edge and clocks only the register port front end at the west end of
+the strip. In shift mode both clocks run at 10 ns.
 
-mgmt_clk enters at the west edge and clocks only the register port front end
-at the west end of the strip. In shift mode both clocks run at 10 ns.
+The limits are 650 ps of insertion from the block's clock pin to every flop
+and macro clock pin, for core_clk and mgmt_clk alike, and 120 ps of skew
+across the block.
 
-The port registers need attention. The descriptor arrives late and the result
-must not change before the traffic manager has sampled it (see Timing
-budgets), so the clock tree gives P12 enough delay, or hold buffers are placed
-on the result path, and P1 gets as late a clock as the insertion limit allows.
+The parser and the traffic manager clock their boundary flops 650 ps after
+their clock pins. Every ps by which this block's mean register arrival M falls
+short of 650 ps is taken from the descriptor input budget and added to the
+time for which a result must hold (see Timing budgets), so the block's
+registers are clocked as close to 650 ps as the limit allows, not as early as
+possible. The latest sink must stay under 650 ps at the slow corner with the
+5% late derate and with 10 ps left for the difference between the flow's
+extraction and sign-off's, so every sink is held to (650 - 10) / 1.05 =
+609 ps before derate.
+
+The partition's own routed tree takes 182 to 239 ps from its clock pin, and is
+held to 245 ps, checked at the partition. The latest partition clock pin may
+therefore take 609 - 245 = 364 ps, rounded down to 360 ps, and the four pins
+stand within 30 ps of each other (about 330 to 360 ps). The flow sets the
+latest pin to 350 ps on its routed tree. The partition's registers then see
+the clock at about 530 to 590 ps, and its port registers, which lie 201 to
+219 ps behind the clock pin, at about 550 to 570 ps.
+
+The top's registers and SRAMs follow the same figure. The register tree is
+delayed until its mean arrival is the partition pins' mean plus the
+partition's mean insertion (210 ps at the slow corner, 117 ps at the fast
+corner), and at most 40 ps later than that at the slow corner, which keeps the
+top's interface registers within 60 ps of the partitions' port registers
+(review finding R9) and inside the block's 120 ps of skew. M then comes to
+about 565 ps, which leaves about 85 ps of descriptor offset.
+
+The first plan split the insertion into at most 250 ps to the partition
+clock pins and 360 ps inside a partition. It set M near 460 ps and left the
+descriptors 170 ps short, and a partition pin late in its 30 ps spread with a
+long partition tree could pass 650 ps with the derate (review findings S2, C1
+and C2), so it is withdrawn.
+
+Skew is at most 120 ps across the block, at most 60 ps inside a partition and
+at most 30 ps of spread at the partition clock pins. The project's own clock
+check measures every one of these figures on the routed layouts, for both
+clocks.
 
 Power plan
 ==========
@@ -1017,9 +1048,13 @@ clock and their pins need about 50 ps of hold at each corner.
    * - Register port
      - 3.6 ns in and out on mgmt_clk
    * - Insertion
-     - 650 ps block-wide, 250 ps top + 360 ps partition
+     - 650 ps at every flop and macro clock pin, for both clocks, with the 5%
+       late derate and 10 ps for extraction (609 ps before derate at the slow
+       corner). Partition clock pins at most 360 ps and within 30 ps of each
+       other, at most 245 ps inside a partition
    * - Skew
-     - 120 ps block-wide, 60 ps partition + 30 ps at the partition clock pins
+     - 120 ps block-wide, 60 ps inside a partition, 30 ps at the partition
+       clock pins
    * - Static IR drop
      - 3% per rail, 1.0% partition + 2.0% top
    * - Vt

@@ -75,23 +75,25 @@ export CLOCK_DELAY_STEP = 25
 # Trunk stages at most this far apart, in um, on a row this far below the partitions
 export CLOCK_TRUNK_STEP = 57
 export CLOCK_TRUNK_DROP = 5
-# Target for the partition clock pins at the slow corner on placement
-# estimates, in ps. The routed tree comes out about 6% faster, so this lands
-# the pins near 245 ps, inside the specification's 250 ps and as late as the
-# descriptors' setup asks.
-export CLOCK_PARTITION_TARGET = 262
+# Target for the latest partition clock pin at the slow corner on placement
+# estimates, in ps. The neighbours clock their boundary flops at 650 ps, so the
+# pins are put as late as the partition's own tree (at most 245 ps) leaves
+# under the 609 ps that every sink may take before derate. Placement reads the
+# trunk about 15 ps slower than its routes, and the routed ECO sets the pins
+# to CLOCK_PARTITION_LIMIT.
+export CLOCK_PARTITION_TARGET = 365
 # Sizes for each delay cell at the port, which set the partition pins to a few ps
 export CLOCK_ROOT_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
 	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # Mean insertion of the partition's own tree at the slow and fast corners, in
 # ps, from its routed run (182 to 239 and 98 to 136 ps). The register tree is
-# delayed to match them, and may lag the slow one by at most the lag. The
-# partition's port registers lie 201 to 219 ps behind its clock pin at the
-# slow corner, so a lag of 40 ps keeps the top's interface registers within
-# the specification's 60 ps of them.
+# delayed to match them, and may lag the slow one by at most the lag. With the
+# partition pins near 365 ps on placement estimates the registers then lie
+# near 575 ps, and a lag of 15 ps keeps the latest of them, about 20 ps
+# behind their mean, under the 609 ps that every sink may take.
 export PARTITION_INSERTION = 210
 export PARTITION_INSERTION_FAST = 117
-export CLOCK_REGISTER_LAG = 40
+export CLOCK_REGISTER_LAG = 15
 
 # Re-read the constraints once the tree is built, so that the port budgets
 # follow its insertion, before timing repair
@@ -104,11 +106,10 @@ export HOLD_SLACK_MARGIN = 5
 # Signals on M2 to M7 with the floorplan's layer settings, supplies on M8 and M9
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
-# The routed partition pins at the slow corner, in ps: the timing ECO tunes the
-# delay cells at the port to it. Sign-off's extraction reads the trunk about 3%
-# slower than the flow's, so 241 ps here is about 248 ps there, inside the
-# specification's 250 ps.
-export CLOCK_PARTITION_LIMIT = 241
+# The routed latest partition pin at the slow corner, in ps: the timing ECO
+# tunes the delay cells at the port to it. It keeps 10 ps under the
+# specification's 360 ps for the extraction of sign-off.
+export CLOCK_PARTITION_LIMIT = 350
 # Typical libraries for the routed timing report at that corner
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/mlfq_partition_typical.lib
 # Timing ECO on the routed database, after the filler cells

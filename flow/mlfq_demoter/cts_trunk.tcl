@@ -137,6 +137,36 @@ source /opt/signoff/sdc.tcl
 tune_root_delay $taps $::env(CLOCK_PARTITION_TARGET) placement
 set partition_mean [partition_latency $taps]
 
+# Tap the register tree off the delay chain earlier where the whole chain
+# would clock the top's registers later than the partitions' own registers.
+# The chain runs from the port through clock_root_delay(n-1) down to
+# clock_root_delay0, which drives the trunk and the register tree, so each
+# step back skips one more cell. The cells before the tap stay common to both
+# trees, which keeps the pessimism between them small.
+set slow_target [expr {$partition_mean + $::env(PARTITION_INSERTION)}]
+set step $::env(CLOCK_DELAY_STEP)
+set skipped 0
+while {[mean_clock_arrival core_clk slow] > $slow_target + $step / 2.0} {
+    set next [$block findInst clock_root_delay[expr {$skipped + 1}]]
+    if {$next eq "NULL"} break
+    set tap_net [[$next findITerm Y] getNet]
+    foreach iterm $register_root {
+        $iterm connect $tap_net
+    }
+    estimate_parasitics -placement
+    if {[mean_clock_arrival core_clk slow] < $slow_target - $step / 2.0} {
+        set back [[[$block findInst clock_root_delay$skipped] findITerm Y] getNet]
+        foreach iterm $register_root {
+            $iterm connect $back
+        }
+        estimate_parasitics -placement
+        break
+    }
+    incr skipped
+}
+puts [format "clock: register tree fed past %d of the delay cells at the port, registers mean %.1f ps against %.1f ps" \
+    $skipped [mean_clock_arrival core_clk slow] $slow_target]
+
 # Feed the register tree through delay cells, so that its registers are
 # clocked with the partitions' own registers, a partition insertion behind
 # the partition clock pins. The register tree shrinks more than the trunk and
@@ -144,10 +174,8 @@ set partition_mean [partition_latency $taps]
 # reach their targets, as long as the slow corner stays within the lag that
 # the partition interface allows.
 set fast_partition_mean [expr {[tcl::mathop::+ {*}[lmap pin $taps {clock_latency [sta::get_full_name $pin] fast}]] / [llength $taps]}]
-set slow_target [expr {$partition_mean + $::env(PARTITION_INSERTION)}]
 set fast_target [expr {$fast_partition_mean + $::env(PARTITION_INSERTION_FAST)}]
 set slow_limit [expr {$slow_target + $::env(CLOCK_REGISTER_LAG)}]
-set step $::env(CLOCK_DELAY_STEP)
 set chain_x [expr {$start_x + 2.0}]
 set delays 0
 while {1} {
