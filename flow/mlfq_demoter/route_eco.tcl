@@ -24,6 +24,15 @@ if {"slow" in $::env(CORNERS)} {
     tune_root_delay $taps $::env(CLOCK_PARTITION_LIMIT) routed
 }
 
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+# Repair slew, capacitance and fanout on the extracted routes, which the
+# estimates of the earlier repairs can miss by a few percent. The margin keeps
+# the slew a little under the limit for sign-off's extraction.
+repair_design -slew_margin 5 -verbose
+
 # Repair the misses of each corner of the session
 set misses 0
 foreach scene $::env(CORNERS) {
@@ -35,9 +44,6 @@ foreach scene $::env(CORNERS) {
         incr misses
     }
 }
-remove_fillers
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
 if {$misses} {
     # Cure every hold miss, also where it costs setup: a hold miss fails at any
     # clock, a setup miss only at full speed
