@@ -58,6 +58,10 @@ $(PLATFORM_DIR)/.ready: $(BUILD)/keys/platform.key
 	flow/common/platform.sh $(PLATFORM_SOURCE) $(PLATFORM_DIR) $(WITHDRAWN_MACROS)
 	cp $< $@
 
+# The block is built on the partition's views, so it waits for them and is redone
+# when they change
+level_views_mlfq_demoter := $(BUILD)/mlfq_partition/done/abstract
+
 # Each level reads flow/LEVEL/config.mk, its scripts in flow/LEVEL/ and
 # constraints/LEVEL_func.sdc. A stage is redone when the content of its inputs changes,
 # which content keys tell make, since a fresh checkout has new dates. Settings count by
@@ -68,8 +72,8 @@ define level_rules
 	picture-routed-$(1) timing-$(1) equiv-$(1)
 
 # Synthesis, from a copy of the RTL that the equivalence reference is also written from
-$(BUILD)/$(1)/keys/synth.key: FORCE $(PLATFORM_DIR)/.ready
-	@$(KEY) $$@ $(PLATFORM_DIR)/.ready =$(SYNTH_EFFORT) flow/$(1)/config.mk@Design,Synthesis \
+$(BUILD)/$(1)/keys/synth.key: FORCE $(PLATFORM_DIR)/.ready $(level_views_$(1))
+	@$(KEY) $$@ $(PLATFORM_DIR)/.ready $(level_views_$(1)) =$(SYNTH_EFFORT) flow/$(1)/config.mk@Design,Synthesis \
 		constraints/$(1)_func.sdc tools/synth.tcl $$(call level_rtl,$(1))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/keys/synth.key
@@ -130,7 +134,7 @@ cts-$(1): $(BUILD)/$(1)/done/cts
 # Routing: global route with repair and antennas, detailed route, filler cells
 $(BUILD)/$(1)/keys/route.key: FORCE $(BUILD)/$(1)/done/cts
 	@$(KEY) $$@ $(BUILD)/$(1)/done/cts flow/$(1)/config.mk@Design,Routing \
-		$$(wildcard flow/$(1)/route*.tcl)
+		flow/common/extract.tcl flow/common/extract_load.tcl $$(wildcard flow/$(1)/route*.tcl)
 
 $(BUILD)/$(1)/done/route: $(BUILD)/$(1)/keys/route.key
 	@echo "route-$(1): routing"
@@ -161,7 +165,7 @@ final-$(1): $(BUILD)/$(1)/done/final
 # Views for the level above, one corner per session
 $(BUILD)/$(1)/keys/abstract.key: FORCE $(BUILD)/$(1)/done/$$(call stage_of,$$(call view_source,$(1)))
 	@$(KEY) $$@ $(BUILD)/$(1)/done/$$(call stage_of,$$(call view_source,$(1))) =$$(call view_source,$(1)) \
-		flow/common/abstract.tcl constraints/$(1)_func.sdc
+		flow/common/abstract.tcl flow/common/extract.tcl flow/common/extract_load.tcl constraints/$(1)_func.sdc
 
 $(BUILD)/$(1)/done/abstract: ABSTRACT_SOURCE := $$(call view_source,$(1))
 $(BUILD)/$(1)/done/abstract: $(BUILD)/$(1)/keys/abstract.key
@@ -217,16 +221,12 @@ ci:
 
 # Every level to GDS, then sign-off of each level and the own checks
 .PHONY: signoff
-# The block's last ECO round repairs on sign-off's own parasitics, which read the
-# clock trunk about 3% slower than the flow's extraction, so a slack run comes first.
 signoff: setup
 	$(MAKE) THREADS=$(THREADS) final-mlfq_partition abstract-mlfq_partition
 	signoff run signoff/mlfq_partition.toml -j $(THREADS)
 	$(MAKE) THREADS=$(THREADS) final-mlfq_demoter
-	-signoff run signoff/mlfq_demoter.toml --only slack -j $(THREADS) --out $(BUILD)/signoff/eco_mlfq_demoter
-	$(MAKE) THREADS=$(THREADS) eco-signoff-mlfq_demoter SIGNOFF_RUN=$(BUILD)/signoff/eco_mlfq_demoter
 	signoff run signoff/mlfq_demoter.toml -j $(THREADS)
 	$(MAKE) -k checks
 
-# The block's routed timing a corner a session, and its ECO round after sign-off
+# The block's routed timing a corner a session
 include flow/mlfq_demoter/level.mk

@@ -17,7 +17,8 @@ read_db $::env(RESULTS_DIR)/$stem.odb
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string index $stem 0] >= 5} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    source [file join [file dirname [info script]] extract_load.tcl]
+    load_extracted ${stem}_views_$view_corner
 } elseif {[string index $stem 0] >= 3} {
     estimate_parasitics -placement
 }

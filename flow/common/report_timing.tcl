@@ -5,12 +5,8 @@ load_design $::env(REPORT_STEM).odb $::env(REPORT_STEM).sdc
 
 # Extract a routed step and read the result at each corner, else estimate from placement
 if {[string index $::env(REPORT_STEM) 0] >= 5} {
-    set spef $::env(RESULTS_DIR)/$::env(REPORT_STEM)_report.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
+    source [file join [file dirname [info script]] extract_load.tcl]
+    load_extracted $::env(REPORT_STEM)_report
 } else {
     estimate_parasitics -placement
 }

@@ -107,8 +107,7 @@ export HOLD_SLACK_MARGIN = 5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 # The routed latest partition pin at the slow corner, in ps: the timing ECO
-# tunes the delay cells at the port to it. It keeps 10 ps under the
-# specification's 360 ps for the extraction of sign-off.
+# tunes the delay cells at the port to it, 10 ps under the clock plan's 360 ps.
 export CLOCK_PARTITION_LIMIT = 350
 # Typical libraries for the routed timing report at that corner
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/mlfq_partition_typical.lib

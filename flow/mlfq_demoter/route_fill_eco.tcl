@@ -1,6 +1,6 @@
 # Timing ECO after the filler cells
 
-# Run the ECO in a laypnr session of its own on the database just written, so
+# Run the ECO in a session of its own on the database just written, so
 # that the constraints are read afresh on the extracted routes. It writes the
 # same database back, which the flow then copies to 5_route.
 set ::env(ECO_IN) 5_3_fillcell

@@ -203,34 +203,43 @@ def flat_arguments(tmp_path, reports):
             "--sdc", f"func={files['func.sdc']}", "--parasitics", "prepared", "--out", tmp_path / "out"], reports
 
 
-def write_arrivals(folder, skew_in_block):
+def write_arrivals(folder, skew_in_block=20.0, latest=385.0, port_register=380.0, extra=()):
     folder.mkdir()
     for corner in ("slow", "fast"):
         lines = [
-            "sink top_flop/CLK SDFHx1_ASAP7_75t_L 300.0 295.0",
-            "sink top_sram/clk fakeram7_256x32 310.0 305.0",
+            "sink core_clk top_flop/CLK SDFHx1_ASAP7_75t_L 300.0 295.0",
+            "sink core_clk top_sram/clk fakeram7_256x32 310.0 305.0",
+            "sink core_clk top_port_flop/CLK SDFHx1_ASAP7_75t_L 330.0 325.0",
+            "sink mgmt_clk front_flop/CLK SDFHx1_ASAP7_75t_L 150.0 148.0",
             "block_pin u_block0 u_block0/clkbuf_0/A 200.0 198.0",
             "block_pin u_block1 u_block1/clkbuf_0/A 205.0 203.0",
-            "sink u_block0/flop_a/CLK SDFHx1_ASAP7_75t_R 380.0 375.0",
-            f"sink u_block0/flop_b/CLK SDFHx1_ASAP7_75t_R {380.0 + skew_in_block} {375.0 + skew_in_block}",
-            "sink u_block1/flop_a/CLK SDFHx1_ASAP7_75t_R 385.0 380.0",
+            "sink core_clk u_block0/flop_a/CLK SDFHx1_ASAP7_75t_R 380.0 375.0",
+            f"sink core_clk u_block0/flop_b/CLK SDFHx1_ASAP7_75t_R {380.0 + skew_in_block} {375.0 + skew_in_block}",
+            f"sink core_clk u_block1/flop_a/CLK SDFHx1_ASAP7_75t_R {latest} {latest - 5.0}",
+            f"sink core_clk u_block1/port_flop/CLK SDFHx1_ASAP7_75t_R {port_register} {port_register - 5.0}",
+            "interface top top_port_flop",
+            "interface port u_block1/port_flop",
+            *extra,
         ]
         (folder / f"func_{corner}.txt").write_text("\n".join(lines) + "\n")
 
 
 def test_clock_budget_passes_within_budgets(tmp_path, monkeypatch):
     arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
-    write_arrivals(reports, 20.0)
+    write_arrivals(reports)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
     assert code == 0
-    assert "to block pins        205.0 ps" in output
+    assert "block pins latest       205.0 ps, limit 360  ok" in output
+    assert "block tree              200.0 ps, limit 245  ok" in output
+    assert "interface skew           50.0 ps, limit 60  ok" in output
+    assert "mgmt_clk insertion      150.0 ps, limit 609  ok" in output
     assert last_line(output).startswith("clocks: PASS")
 
 
 def test_clock_budget_fails_on_block_skew(tmp_path, monkeypatch):
     arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
-    write_arrivals(reports, 70.0)
+    write_arrivals(reports, skew_in_block=70.0)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
     assert code == 1
@@ -238,9 +247,78 @@ def test_clock_budget_fails_on_block_skew(tmp_path, monkeypatch):
     assert last_line(output).startswith("clocks: FAIL")
 
 
+def test_clock_budget_fails_over_the_derated_insertion_cap(tmp_path, monkeypatch):
+    # 609.4 ps stays under 650 ps with the derate and the margin, but not under the rounded 609 ps
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, latest=609.4, port_register=570.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "func slow: core_clk insertion 609.4 ps over 609 (649.9 of 650" in output
+
+
+def test_clock_budget_fails_on_interface_skew(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, port_register=395.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "func fast: interface skew 65.0 ps over 60" in output
+
+
+def test_clock_budget_fails_on_a_limit_below_the_figure(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments, "--block-tree", 150)
+    assert code == 1
+    assert "func slow: block tree 200.0 ps over 150" in output
+
+
+def test_clock_budget_fails_on_an_unread_line(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, extra=["sink core_clk u_block0/flop_c/CLK SDFHx1_ASAP7_75t_R 380.0"])
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "unread line in" in output
+    assert last_line(output).startswith("clocks: FAIL")
+
+
+def test_clock_budget_fails_on_a_sink_without_arrival(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, extra=["sink core_clk u_block0/flop_c/CLK SDFHx1_ASAP7_75t_R INF -INF"])
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "1 sinks without a clock arrival, such as u_block0/flop_c/CLK" in output
+
+
+def test_clock_budget_fails_without_the_second_clock(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports)
+    for report in reports.iterdir():
+        report.write_text("".join(line + "\n" for line in report.read_text().splitlines() if "mgmt_clk" not in line))
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "no clock pin or no sinks found for mgmt_clk" in output
+
+
+def test_clock_budget_fails_without_interface_registers(tmp_path, monkeypatch):
+    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports)
+    for report in reports.iterdir():
+        report.write_text("".join(line + "\n" for line in report.read_text().splitlines() if "interface" not in line))
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "no interface registers found" in output
+
+
 def test_clock_budget_fails_on_an_unclocked_register(tmp_path, monkeypatch):
     arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
-    write_arrivals(reports, 20.0)
+    write_arrivals(reports)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     monkeypatch.setenv("FAKE_UNCLOCKED", "1")
     code, output = run("clock_budget.py", *arguments)
@@ -344,3 +422,23 @@ def test_vt_share_fails_on_a_cut_def(tmp_path):
     code, output = run("vt_share.py", tmp_path / "cut.def")
     assert code == 1
     assert "no complete COMPONENTS section" in output
+
+
+# SPEF comparison
+def test_spef_compare_same_file_passes():
+    spef = DATA / "small.spef"
+    status, output = run("spef_compare.py", spef, spef)
+    assert status == 0, output
+
+
+def test_spef_compare_fails_on_unread_line(tmp_path):
+    bad = tmp_path / "bad.spef"
+    bad.write_text((DATA / "small.spef").read_text().replace("*CAP\n", "*CAP\nnot a line of SPEF\n"))
+    status, output = run("spef_compare.py", DATA / "small.spef", bad)
+    assert status != 0
+    assert "FAIL" in output
+
+
+def test_spef_compare_fails_on_missing_file(tmp_path):
+    status, output = run("spef_compare.py", DATA / "small.spef", tmp_path / "none.spef")
+    assert status != 0
