@@ -230,3 +230,6 @@ signoff: setup
 
 # The block's routed timing a corner a session
 include flow/mlfq_demoter/level.mk
+
+# Hand-off views of both levels
+include flow/common/handoff.mk
