@@ -3,6 +3,8 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= eqcheck
+# Parasitics of routed layouts come from OpenROAD's extractor, which sign-off uses
+EXTRACT_EXE ?= openroad
 SYNTH_EFFORT ?= high
 
 # The constraints source the sign-off helper for port budgets
@@ -54,6 +56,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v \
 	NUM_CORES=$(FLOW_THREADS) \
+	EXTRACT_EXE=$(EXTRACT_EXE) \
 	DONT_USE_CELLS="$(call level_setting,$(1),FLOW_DONT_USE)" \
 	$(call cts_args,$(1)) $(call fill_args,$(1))
 
