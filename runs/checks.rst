@@ -52,29 +52,103 @@ both levels lies on a chain, and no chain ends on a synchronizer's first stage.
 Clocks
 ------
 
-Figures in ps from the block's ``core_clk`` pin, without derates. Both modes give the same
-tree, and every loaded net had parasitics.
+The clock check holds the tree to the clock plan, with figures in ps from the block's clock
+pins and without derates. Its limits are tabled in Own checks, under Clock insertion and
+skew. It ran on the block's sign-off layout of commit 7766b43 (run Q of the routing
+record) with the routed partition of 12:11, first with the top's parasitics extracted by
+``layout_views.tcl`` and then with sign-off's own parasitics of that layout::
 
-======  ======  =========  ==========  ==========  =====  ===========  ==========
-Mode    Corner  Insertion  To the      Inside a    Skew   Skew inside  Pin spread
-                                       partition          a partition
-======  ======  =========  ==========  ==========  =====  ===========  ==========
-Limit           650        250         360         120    60           30
-func    slow    515.6      272.0       208.5       77.7   24.4         4.4
-func    fast    306.4      186.4       120.1       35.0   19.7         4.1
-shift   slow    515.6      272.0       208.5       77.7   24.4         4.4
-shift   fast    306.4      186.4       120.1       35.0   19.7         4.1
-======  ======  =========  ==========  ==========  =====  ===========  ==========
+    make check-clocks CHECKS_BUILD=... CHECK_SPEF_mlfq_demoter=.../parasitics/SS.spef
 
-The one miss is the path to the partition pins at the slow corner, 22 ps over its 250 ps.
-The top's last inverter drives partition 0's pin at 268.6 ps (partition 3's at 264.6 ps),
-and the partition's first buffer follows 3 ps later::
+Every loaded net had parasitics, and every register clock pin was reached by a clock. Both
+modes give the same tree, so only the functional mode is shown. A pair is the late and the
+early analysis, and the larger one counts against the limit.
 
-    clock_tap_partition0/Y output 268.619781
-    u_partition0/clkbuf_0_core_clk/A      271.5
+==========================  =====  =============  =============  ===============
+Figure                      Limit  Slow           Fast           Slow, sign-off
+                                                                 parasitics
+==========================  =====  =============  =============  ===============
+``core_clk`` insertion      609    514.6          309.8          506.6
+Skew across the block       120    61.5 / 72.6    36.4 / 23.6    54.9 / 65.8
+Latest partition pin        360    265.4          185.4          265.0
+Partition pin spread        30     2.3 / 2.2      2.3 / 2.0      3.2 / 3.1
+Partition tree              245    211.6          124.4          211.5
+Skew inside a partition     60     21.4 / 23.7    21.3 / 19.1    21.4 / 23.7
+Skew of the top's sinks     120    28.1 / 20.8    22.9 / 21.9    24.6 / 19.7
+Interface registers         60     56.7 / 68.4    26.5 / 21.0    48.9 / 59.1
+``mgmt_clk`` insertion      609    217.1          114.9          216.0
+``mgmt_clk`` skew           none   10.7 / 3.6     9.0 / 5.3      10.0 / 4.2
+==========================  =====  =============  =============  ===============
 
-The block as a whole keeps 134 ps of its 650 ps insertion and 42 ps of its 120 ps skew,
-because the partition's own tree takes 209 ps of its 360.
+The check fails on the interface registers at the slow corner, by 8.4 ps in the early
+analysis::
+
+    clocks: func slow: interface registers: 364 in the top at 486.5 to 511.5 ps, 364 in the blocks at 454.8 to 474.4 ps late
+    clocks: func slow: interface skew           68.4 ps, limit 60  MISS (late 56.7, early 68.4)
+
+The 364 top registers are those of ``g_partition`` and ``u_broadcast``, and they take the
+clock 32 to 57 ps after the 364 port registers of ``u_control`` and ``u_update`` in the
+partitions. On sign-off's parasitics the same figure is 59.1 ps, 0.9 ps inside the limit.
+The latest sink is an SRAM clock pin, whose load comes from the macros' typical-only views,
+so the insertion is an estimate. ``mgmt_clk`` reaches 87 registers, 85 in
+``u_reg_frontend`` and 2 in ``u_mgmt_reset_sync``.
+
+The partition pins against the flow's figure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check reads 265.4 ps at the slowest partition pin, while the routing record gives 246.9
+to 250.0 ps on sign-off's parasitics. The gap is almost all a difference of convention.
+The check reports the late arrival, and the flow reports the midpoint of the early and the
+late arrival with the 0.95 and 1.05 derates of the constraints. Even without derates the
+two analyses are 28 ps apart at the partition pins, because the cell libraries give each
+input pin a capacitance range and the timer loads the early analysis with its low end. An
+``INVx13`` input is 4.94 to 7.19 fF, so ``clock_trunk_pair0`` drives 9.9 fF of pins early
+and 14.4 fF late in its two tap inverters, and the difference adds up at every stage of the
+trunk.
+
+Separate timer sessions on the same inputs reported the arrival at partition 0, step by
+step from the check's figure to the flow's, at the slow corner:
+
+==================================================================  =======  ======
+Measurement                                                         Arrival  Change
+==================================================================  =======  ======
+Check: flat block, own extraction, late, first cell in the          265.4
+partition
+Sign-off's parasitics of the top                                    264.7    -0.7
+Partition as its timing model, at its pin, as the flow measures     263.1    -1.6
+Midpoint of the early (234.9) and the late arrival                  249.0    -14.1
+With the derates of the constraints                                 249.7    +0.7
+==================================================================  =======  ======
+
+The last session gives 246.9 to 250.0 ps over the four pins, the flow's figures. The
+timers agree too: OpenSTA gave 264.6 ps at the first cell of partition 0 on the same inputs,
+against 264.7 ps from the layout tool.
+
+Both extractions use the kit's one set of rules, and each writes one file that serves
+every corner (sign-off's three files are identical). Sign-off sets the resistance of every
+cut layer first (17.2 ohm for V1 to V3 down to 6.3 ohm for V8 and V9). The check's
+extraction finds no resistance for any layer in the technology LEF, and the layout tool
+derives it from the shapes. Its clock nets come out with 27% more resistance (910 against
+716 kohm in all) and 9% more capacitance (2,617 against 2,403 fF). On the trunk the
+resistance is 10 to 13% higher and the capacitance within 11% either way, so the partition
+pins move by only 0.3 to 1.3 ps. The top's leaf nets take the rest:
+
+==============================  =========================  ========================
+Own extraction minus sign-off   Slow, late / early         Fast, late / early
+==============================  =========================  ========================
+Partition pins                  +0.3 to +1.3 / -1.3 to     +2.2 to +3.1 / +0.5 to
+                                -0.5                       +1.4
+Every sink and pin (18,641)     -0.6 to +11.0 / -1.3 to    +0.5 to +9.6 / +0.2 to
+                                +10.3                      +8.7
+==============================  =========================  ========================
+
+On the same basis, late against late, the check and sign-off's parasitics therefore agree
+within 1.3 ps at the partition pins and within 11 ps at every sink, the check being the
+later. That is 1 ps more than the 10 ps that the insertion limit leaves for extraction,
+although the latest sink differs by 8.0 ps (514.6 against 506.6). The check and the flow
+can't agree on a single figure, because the check keeps the late arrival on purpose: the
+insertion limit concerns the latest clock that the neighbours' budget must cover. Its
+partition pin figure stays about 14 ps above the flow's midpoint at the slow corner.
 
 Flat timing
 -----------

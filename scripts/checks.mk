@@ -3,6 +3,8 @@
 CHECKS_BUILD ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 CHECK_TIMER = $(PNR_EXE) -no_init -exit -threads $(CHECK_THREADS)
+# Netlists and parasitics of the layouts come from the flow's extractor, as sign-off's do
+CHECK_VIEWS = $(EXTRACT_EXE) -no_init -exit -threads $(CHECK_THREADS)
 CHECK_BLOCK := mlfq_partition
 CHECK_TOP := mlfq_demoter
 CHECK_BLOCK_INSTANCES := u_partition0 u_partition1 u_partition2 u_partition3
@@ -68,7 +70,7 @@ $(CHECKS_BUILD)/$(1)/$(step)/$(1).v: $(if $(filter final,$(step)),$(BUILD)/$(1)/
 	@CHECK_LEFS="$$(call check_lefs,$(1))" CHECK_LIBS="$$(call level_setting,$(1),SLOW_LIB_FILES)" \
 		CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_DEF=$$< CHECK_NETLIST=$$@ CHECK_SPEF=$$(@D)/$(1).spef \
 		$(if $(filter final,$(step)),CHECK_RCX_RULES=$$(call level_setting,$(1),RCX_RULES)) \
-		$$(CHECK_TIMER) scripts/layout_views.tcl > $$(@D)/views.log 2>&1 || { tail -20 $$(@D)/views.log; exit 1; }
+		$$(CHECK_VIEWS) scripts/layout_views.tcl > $$(@D)/views.log 2>&1 || { tail -20 $$(@D)/views.log; exit 1; }
 
 $(CHECKS_BUILD)/$(1)/$(step)/$(1).spef: $(CHECKS_BUILD)/$(1)/$(step)/$(1).v
 )
@@ -112,9 +114,15 @@ check_flat_inputs = $(CHECK_NETLIST_$(CHECK_TOP)) $(CHECK_NETLIST_$(CHECK_BLOCK)
 
 .PHONY: check-clocks check-flat-timing
 
-# Clock insertion and skew from the block's core_clk pin to every sink, partitions included
+# Clock budgets in ps, before derates: every sink within 650 ps with the 5% late derate and
+# 10 ps kept for extraction, so at most 609 ps before derate, on core_clk and mgmt_clk alike
+check_clock_budgets = --clock core_clk --other-clocks mgmt_clk \
+	--insertion 650 --late-derate 1.05 --extraction-margin 10 --skew 120 \
+	--to-block 360 --pin-spread 30 --block-tree 245 --block-skew 60 --top-skew 120 --interface-skew 60
+
+# Clock insertion and skew from the block's clock pins to every sink, partitions included
 check-clocks: $(check_flat_inputs)
-	python3 scripts/clock_budget.py $(check_flat) --out $(CHECKS_BUILD)/clocks
+	python3 scripts/clock_budget.py $(check_flat) $(check_clock_budgets) --out $(CHECKS_BUILD)/clocks
 
 # Setup and hold of the flat block, with the paths across the partition boundaries
 check-flat-timing: $(check_flat_inputs)

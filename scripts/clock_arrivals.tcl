@@ -4,26 +4,34 @@ source [file join [file dirname [info script]] flat_load.tcl]
 
 # Take the tree's own delay at this corner, without the on-chip derates
 unset_timing_derate
-set clock [get_clocks $::env(CHECK_CLOCK)]
 
-# Register clock pins, and the clock pins of macros
-set sinks [all_registers -clock_pins -clock $clock]
+# Register clock pins of each clock
+set clocked [dict create]
+set sinks {}
+foreach name $::env(CHECK_CLOCKS) {
+    foreach pin [all_registers -clock_pins -clock [get_clocks $name]] {
+        dict set clocked [get_full_name $pin] $name
+        lappend sinks [list $name $pin]
+    }
+}
+
+# Macro clock pins, each with the clock that reaches it
+set unclocked {}
 foreach pattern $::env(CHECK_MACRO_CLOCK_PINS) {
     foreach pin [get_pins -quiet -hierarchical $pattern] {
-        if {[lsearch -exact $sinks $pin] < 0} {
-            lappend sinks $pin
+        if {[dict exists $clocked [get_full_name $pin]]} continue
+        set reaching [lmap clock [get_property $pin clocks] {get_name $clock}]
+        set name [lsearch -inline -exact $::env(CHECK_CLOCKS) [lindex $reaching 0]]
+        if {[llength $reaching] != 1 || $name eq ""} {
+            lappend unclocked [get_full_name $pin]
+            continue
         }
+        dict set clocked [get_full_name $pin] $name
+        lappend sinks [list $name $pin]
     }
 }
 
-# Count the register clock pins that no clock reaches
-set clocked [dict create]
-foreach other [all_clocks] {
-    foreach pin [all_registers -clock_pins -clock $other] {
-        dict set clocked [get_full_name $pin] 1
-    }
-}
-set unclocked {}
+# Count the register clock pins that no clock of the check reaches
 foreach pin [all_registers -clock_pins] {
     if {![dict exists $clocked [get_full_name $pin]]} {
         lappend unclocked [get_full_name $pin]
@@ -33,9 +41,10 @@ puts "flat: [llength $unclocked] register clock pins on no clock [lrange $uncloc
 
 # Write the late and the early arrival of the rising edge at each pin
 set report [open $::env(CHECK_REPORT) w]
-foreach pin $sinks {
+foreach sink $sinks {
+    lassign $sink name pin
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    puts $report "sink [get_full_name $pin] $cell [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+    puts $report "sink $name [get_full_name $pin] $cell [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
 }
 
 # Block clock pins, measured at the first cell inside the block
@@ -46,5 +55,58 @@ foreach instance $::env(CHECK_BLOCK_INSTANCES) {
         puts $report "block_pin $instance [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
     }
 }
+
+# Registers on both sides of the block pins: a top register with a timing path
+# to or from a block pin, and the block's register at the other end of that pin
+set registers [dict create]
+foreach cell [all_registers -cells -edge_triggered] {
+    dict set registers [get_full_name $cell] 1
+}
+set interface [dict create]
+foreach instance $::env(CHECK_BLOCK_INSTANCES) {
+    foreach pin [get_pins $instance/*] {
+        set port [get_property $pin lib_pin_name]
+        if {$port eq $::env(CHECK_BLOCK_CLOCK_PIN)} continue
+        set skipped 0
+        foreach pattern $::env(CHECK_INTERFACE_SKIP) {
+            if {[string match $pattern $port]} {
+                set skipped 1
+            }
+        }
+        if {$skipped} continue
+        if {[get_property $pin direction] eq "input"} {
+            set outside [get_fanin -to $pin -flat -startpoints_only -only_cells]
+            set inside [get_fanout -from $pin -flat -endpoints_only -only_cells]
+        } else {
+            set outside [get_fanout -from $pin -flat -endpoints_only -only_cells]
+            set inside [get_fanin -to $pin -flat -startpoints_only -only_cells]
+        }
+        set top {}
+        foreach cell $outside {
+            set name [get_full_name $cell]
+            if {[dict exists $registers $name] && [lsearch -exact $::env(CHECK_BLOCK_INSTANCES) [lindex [split $name /] 0]] < 0} {
+                lappend top $name
+            }
+        }
+        set port_registers {}
+        foreach cell $inside {
+            set name [get_full_name $cell]
+            if {[dict exists $registers $name] && [string match $instance/* $name]} {
+                lappend port_registers $name
+            }
+        }
+        if {[llength $top] && [llength $port_registers]} {
+            foreach name $top {
+                dict set interface "top $name" 1
+            }
+            foreach name $port_registers {
+                dict set interface "port $name" 1
+            }
+        }
+    }
+}
+foreach key [dict keys $interface] {
+    puts $report "interface $key"
+}
 close $report
-puts "flat: [llength $sinks] clock sinks written to $::env(CHECK_REPORT)"
+puts "flat: [llength $sinks] clock sinks and [dict size $interface] interface registers written to $::env(CHECK_REPORT)"

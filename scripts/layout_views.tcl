@@ -21,6 +21,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
         error "views: parasitics asked for without libraries"
     }
     if {[info exists ::env(CHECK_RCX_RULES)]} {
+        source $::env(CHECK_RC)
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(CHECK_RCX_RULES)
         write_spef $::env(CHECK_SPEF)

@@ -17,6 +17,9 @@ print(f"flat: {os.environ.get('FAKE_UNANNOTATED', '0')} loaded drivers without p
 print("Found 0 partially unannotated drivers.")
 if script == "clock_arrivals.tcl":
     print(f"flat: {os.environ.get('FAKE_UNCLOCKED', '0')} register clock pins on no clock u_block1/flop_c/CLK")
-    print(f"flat: {len(prepared.read_text().splitlines())} clock sinks written to {os.environ['CHECK_REPORT']}")
+    lines = prepared.read_text().splitlines()
+    interface = sum(line.startswith("interface ") for line in lines)
+    print(f"flat: {len(lines) - interface} clock sinks and {interface} interface registers written to "
+          f"{os.environ['CHECK_REPORT']}")
 else:
     print(f"flat: report {os.environ['CHECK_REPORT']}")
