@@ -971,7 +971,7 @@ The partition's own routed tree takes 182 to 239 ps from its clock pin, and is
 held to 245 ps, checked at the partition. The latest partition clock pin may
 therefore take 609 - 245 = 364 ps, rounded down to 360 ps, and the four pins
 stand within 30 ps of each other (about 330 to 360 ps). The flow sets the
-latest pin to 350 ps on its routed tree. The partition's registers then see
+latest pin to 356 ps on its routed tree. The partition's registers then see
 the clock at about 530 to 590 ps, and its port registers, which lie 201 to
 219 ps behind the clock pin, at about 550 to 570 ps.
 

@@ -81,7 +81,7 @@ export CLOCK_TRUNK_DROP = 5
 # under the 609 ps that every sink may take before derate. Placement reads the
 # trunk about 15 ps slower than its routes, and the routed ECO sets the pins
 # to CLOCK_PARTITION_LIMIT.
-export CLOCK_PARTITION_TARGET = 365
+export CLOCK_PARTITION_TARGET = 371
 # Sizes for each delay cell at the port, which set the partition pins to a few ps
 export CLOCK_ROOT_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
 	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -94,6 +94,10 @@ export CLOCK_ROOT_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L 
 export PARTITION_INSERTION = 210
 export PARTITION_INSERTION_FAST = 117
 export CLOCK_REGISTER_LAG = 15
+# The register tree's routes come out about 12 ps faster against the trunk
+# than its placement estimate (registers 211 ps behind the partition pins on
+# placement, 199 ps routed), so its target is set that much later.
+export CLOCK_REGISTER_SHRINK = 12
 
 # Re-read the constraints once the tree is built, so that the port budgets
 # follow its insertion, before timing repair
@@ -107,15 +111,19 @@ export HOLD_SLACK_MARGIN = 5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 # The routed latest partition pin at the slow corner, in ps: the timing ECO
-# tunes the delay cells at the port to it, 10 ps under the clock plan's 360 ps.
-export CLOCK_PARTITION_LIMIT = 350
+# tunes the delay cells at the port to it, a few ps under the clock plan's 360 ps
+# with the pins' spread of 2 to 3 ps. Every ps here is a ps of descriptor setup.
+export CLOCK_PARTITION_LIMIT = 356
 # Typical libraries for the routed timing report at that corner
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(PARTITION_VIEWS)/mlfq_partition_typical.lib
 # Timing ECO on the routed database, after the filler cells
 export POST_FILLCELL_TCL = $(LEVEL_DIR)/route_fill_eco.tcl
 # The ECO repairs true hold misses alone: each hold buffer on a descriptor
-# costs the descriptor's setup at the slow corner about 40 ps
-export ECO_HOLD_MARGIN = 0
+# costs the descriptor's setup at the slow corner about 40 ps. A margin of 0
+# still pads endpoints that meet hold narrowly (367 descriptor and result
+# endpoints on the first routed block of this plan, which cost 13 ps of setup),
+# and a margin just under 0 leaves that padding out.
+export ECO_HOLD_MARGIN = -0.5
 
 ## Final
 # The SRAMs have no layout. The partition's GDS is merged once it exists, and

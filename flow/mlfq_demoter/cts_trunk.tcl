@@ -143,7 +143,7 @@ set partition_mean [partition_latency $taps]
 # clock_root_delay0, which drives the trunk and the register tree, so each
 # step back skips one more cell. The cells before the tap stay common to both
 # trees, which keeps the pessimism between them small.
-set slow_target [expr {$partition_mean + $::env(PARTITION_INSERTION)}]
+set slow_target [expr {$partition_mean + $::env(PARTITION_INSERTION) + $::env(CLOCK_REGISTER_SHRINK)}]
 set step $::env(CLOCK_DELAY_STEP)
 set skipped 0
 while {[mean_clock_arrival core_clk slow] > $slow_target + $step / 2.0} {

@@ -30,8 +30,12 @@ global_route -start_incremental
 
 # Repair slew, capacitance and fanout on the extracted routes, which the
 # estimates of the earlier repairs can miss by a few percent. The margin keeps
-# the slew a little under the limit for sign-off's extraction.
+# the slew a little under the limit. The scan controls are freed meanwhile,
+# because the functional constraints hold them at 0 and would hide the slew
+# of the scan enable tree, which sign-off judges in both modes.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 5 -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair the misses of each corner of the session
 set misses 0
