@@ -978,10 +978,13 @@ the clock at about 530 to 590 ps, and its port registers, which lie 201 to
 The top's registers and SRAMs follow the same figure. The register tree is
 delayed until its mean arrival is the partition pins' mean plus the
 partition's mean insertion (210 ps at the slow corner, 117 ps at the fast
-corner), and at most 40 ps later than that at the slow corner, which keeps the
-top's interface registers within 60 ps of the partitions' port registers
-(review finding R9) and inside the block's 120 ps of skew. M then comes to
-about 565 ps, which leaves about 85 ps of descriptor offset.
+corner), and at most 15 ps later than that at the slow corner on placement
+estimates, which keeps the top's interface registers within 60 ps of the
+partitions' port registers (review finding R9), the latest register under
+609 ps and the whole block inside its 120 ps of skew. The register tree's
+routes come out about 12 ps faster against the trunk than placement estimates
+them, so the flow aims it that much later. M then comes to 565 to 580 ps, which
+leaves 70 to 85 ps of descriptor offset.
 
 The first plan split the insertion into at most 250 ps to the partition
 clock pins and 360 ps inside a partition. It set M near 460 ps and left the
