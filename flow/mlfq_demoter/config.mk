@@ -76,7 +76,7 @@ export CLOCK_DELAY_STEP = 25
 export CLOCK_TRUNK_STEP = 57
 export CLOCK_TRUNK_DROP = 5
 # Target for the latest partition clock pin at the slow corner on placement
-# estimates, in ps. The neighbours clock their boundary flops at 650 ps, so the
+# estimates, in ps, by its late arrival as the own clock check reads it. The neighbours clock their boundary flops at 650 ps, so the
 # pins are put as late as the partition's own tree (at most 245 ps) leaves
 # under the 609 ps that every sink may take before derate. Placement reads the
 # trunk about 15 ps slower than its routes, and the routed ECO sets the pins
@@ -85,19 +85,20 @@ export CLOCK_PARTITION_TARGET = 371
 # Sizes for each delay cell at the port, which set the partition pins to a few ps
 export CLOCK_ROOT_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
 	BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# Mean insertion of the partition's own tree at the slow and fast corners, in
-# ps, from its routed run (182 to 239 and 98 to 136 ps). The register tree is
-# delayed to match them, and may lag the slow one by at most the lag. With the
-# partition pins near 365 ps on placement estimates the registers then lie
-# near 575 ps, and a lag of 15 ps keeps the latest of them, about 20 ps
-# behind their mean, under the 609 ps that every sink may take.
-export PARTITION_INSERTION = 210
-export PARTITION_INSERTION_FAST = 117
+# Place of the register tree behind the partition pins, in ps at the slow
+# corner: the mean arrival of the top's registers (as the constraints measure
+# M) this far behind the pins' mean late arrival, and at most the lag later.
+# The partitions' port registers lie 181 to 205 ps behind their pin, so the
+# top's interface registers stay within the specification's 60 ps of them and
+# the latest register under 609 ps. The tree's routes come out about 11 ps
+# faster against the trunk than placement estimates them, so it is aimed that
+# much later before routing, and the routed ECO sets it again.
+export CLOCK_REGISTER_OFFSET = 204
 export CLOCK_REGISTER_LAG = 15
-# The register tree's routes come out about 12 ps faster against the trunk
-# than its placement estimate (registers 211 ps behind the partition pins on
-# placement, 199 ps routed), so its target is set that much later.
-export CLOCK_REGISTER_SHRINK = 12
+export CLOCK_REGISTER_SHRINK = 11
+# Late derate of the constraints on the clock path, taken out of the arrivals
+# that are held to the clock plan
+export CLOCK_LATE_DERATE = 1.05
 
 # Re-read the constraints once the tree is built, so that the port budgets
 # follow its insertion, before timing repair
@@ -124,6 +125,8 @@ export POST_FILLCELL_TCL = $(LEVEL_DIR)/route_fill_eco.tcl
 # endpoints on the first routed block of this plan, which cost 13 ps of setup),
 # and a margin just under 0 leaves that padding out.
 export ECO_HOLD_MARGIN = -0.5
+# Setup margin of the routed ECO, in ps, for the result and descriptor paths
+export ECO_SETUP_MARGIN = 10
 
 ## Final
 # The SRAMs have no layout. The partition's GDS is merged once it exists, and

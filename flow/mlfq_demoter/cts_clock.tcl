@@ -30,13 +30,17 @@ proc clock_delay {name master x y net loads} {
     return $output
 }
 
-# Clock latency of a pin at one corner, midway between early and late
+# Clock latency of a pin at one corner, as the clock plan counts it: the late
+# arrival before derate. It lies 10 to 20 ps behind the early one, because the
+# timer takes the low end of each clock pin's capacitance range for the early
+# arrival. The constraints derate every cell and wire of the clock path by the
+# same late factor, so the arrival before derate is the derated one divided by it.
 proc clock_latency {pin scene} {
     with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "clock: no rising core_clk arrival at [get_full_name $pin] in the $scene corner"
     }
-    return [expr {($early + $late) / 2.0}]
+    return [expr {$late / $::env(CLOCK_LATE_DERATE)}]
 }
 
 # Mean latency of the partition clock pins at the slow corner
@@ -163,4 +167,86 @@ proc tune_root_delay {taps target parasitics} {
     }
     puts [format "clock: %d delay cells at the port (%s), partition pins up to %.1f ps at the slow corner" \
         $count [join $sizes {, }] [partition_latest $taps]]
+}
+
+# Size, add or take out the delay cells ahead of the register tree until the
+# mean arrival of the top's registers at the slow corner comes closest to a
+# target, staying under a limit
+proc tune_register_delay {target limit parasitics} {
+    set block [ord::get_db_block]
+    set step $::env(CLOCK_DELAY_STEP)
+    set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+    set count 0
+    while {[$block findInst clock_tap_register$count] ne "NULL"} {
+        incr count
+    }
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Start a chain at the root buffer of the register tree where it has none
+    if {!$count} {
+        set root [$block findInst clkbuf_0_core_clk]
+        if {$root eq "NULL"} {
+            error "clock: no root buffer of the register tree"
+        }
+        lassign [$root getLocation] x y
+        clock_delay clock_tap_register0 $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+            [[$root findITerm A] getNet] [list [$root findITerm A]]
+        set count 1
+        if {$parasitics eq "placement"} {
+            estimate_parasitics -placement
+        }
+    }
+
+    # Add cells while the registers are short, take the last out while late
+    while {[mean_clock_arrival core_clk slow] < $target - $step / 2.0 && $count < 16} {
+        set last [$block findInst clock_tap_register[expr {$count - 1}]]
+        set output [[$last findITerm Y] getNet]
+        set loads [lsearch -all -inline -not [$output getITerms] [$last findITerm Y]]
+        lassign [$last getLocation] x y
+        clock_delay clock_tap_register$count $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $output $loads
+        incr count
+        if {$parasitics eq "placement"} {
+            estimate_parasitics -placement
+        }
+    }
+    while {[mean_clock_arrival core_clk slow] > $limit && $count > 1} {
+        incr count -1
+        set last [$block findInst clock_tap_register$count]
+        set input [[$last findITerm A] getNet]
+        set output [[$last findITerm Y] getNet]
+        foreach iterm [lsearch -all -inline -not [$output getITerms] [$last findITerm Y]] {
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output
+        if {$parasitics eq "placement"} {
+            estimate_parasitics -placement
+        }
+    }
+
+    # Size each cell in turn for the mean nearest the target within the limit
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [$block findInst clock_tap_register$index]
+        set best ""
+        set best_error 1e9
+        foreach name $::env(CLOCK_ROOT_SIZES) {
+            $inst swapMaster [[ord::get_db] findMaster $name]
+            if {$parasitics eq "placement"} {
+                estimate_parasitics -placement
+            }
+            set mean [mean_clock_arrival core_clk slow]
+            if {$mean <= $limit && abs($mean - $target) < $best_error} {
+                set best $name
+                set best_error [expr {abs($mean - $target)}]
+            }
+        }
+        if {$best ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $best]
+            if {$parasitics eq "placement"} {
+                estimate_parasitics -placement
+            }
+        }
+    }
+    puts [format "clock: %d delay cells ahead of the register tree, registers mean %.1f ps at the slow corner against %.1f ps (at most %.1f)" \
+        $count [mean_clock_arrival core_clk slow] $target $limit]
 }

@@ -143,7 +143,7 @@ set partition_mean [partition_latency $taps]
 # clock_root_delay0, which drives the trunk and the register tree, so each
 # step back skips one more cell. The cells before the tap stay common to both
 # trees, which keeps the pessimism between them small.
-set slow_target [expr {$partition_mean + $::env(PARTITION_INSERTION) + $::env(CLOCK_REGISTER_SHRINK)}]
+set slow_target [expr {$partition_mean + $::env(CLOCK_REGISTER_OFFSET) + $::env(CLOCK_REGISTER_SHRINK)}]
 set step $::env(CLOCK_DELAY_STEP)
 set skipped 0
 while {[mean_clock_arrival core_clk slow] > $slow_target + $step / 2.0} {
@@ -167,55 +167,12 @@ while {[mean_clock_arrival core_clk slow] > $slow_target + $step / 2.0} {
 puts [format "clock: register tree fed past %d of the delay cells at the port, registers mean %.1f ps against %.1f ps" \
     $skipped [mean_clock_arrival core_clk slow] $slow_target]
 
-# Feed the register tree through delay cells, so that its registers are
-# clocked with the partitions' own registers, a partition insertion behind
-# the partition clock pins. The register tree shrinks more than the trunk and
-# the partition at the fast corner, so cells are added until both corners
-# reach their targets, as long as the slow corner stays within the lag that
-# the partition interface allows.
-set fast_partition_mean [expr {[tcl::mathop::+ {*}[lmap pin $taps {clock_latency [sta::get_full_name $pin] fast}]] / [llength $taps]}]
-set fast_target [expr {$fast_partition_mean + $::env(PARTITION_INSERTION_FAST)}]
-set slow_limit [expr {$slow_target + $::env(CLOCK_REGISTER_LAG)}]
+# Feed the register tree through delay cells, sized so that its registers
+# are clocked with the partitions' own port registers
 set chain_x [expr {$start_x + 2.0}]
-set delays 0
-while {1} {
-    set slow_mean [mean_clock_arrival core_clk slow]
-    set fast_mean [mean_clock_arrival core_clk fast]
-    set slow_short [expr {$slow_mean < $slow_target - $step / 2.0}]
-    set fast_short [expr {$fast_mean < $fast_target && $slow_mean + $step <= $slow_limit}]
-    if {!$slow_short && !$fast_short} break
-    if {$delays == 16} {
-        error "clock: 16 delay cells ahead of the register tree and still short of $slow_target ps"
-    }
-    set chain_net [[lindex $register_root 0] getNet]
-    clock_delay clock_tap_register$delays $delay_master $chain_x $port_y $chain_net $register_root
-    incr delays
-    estimate_parasitics -placement
-}
-
-# Size the last cell for the latest fast-corner registers that keep the slow
-# corner within the lag
-if {$delays} {
-    set last [$block findInst clock_tap_register[expr {$delays - 1}]]
-    set best ""
-    set best_fast -1
-    foreach name $::env(CLOCK_ROOT_SIZES) {
-        $last swapMaster [[ord::get_db] findMaster $name]
-        estimate_parasitics -placement
-        set fast_mean [mean_clock_arrival core_clk fast]
-        if {[mean_clock_arrival core_clk slow] <= $slow_limit && $fast_mean > $best_fast} {
-            set best $name
-            set best_fast $fast_mean
-        }
-    }
-    if {$best eq ""} {
-        set best $::env(CLOCK_DELAY_CELL)
-    }
-    $last swapMaster [[ord::get_db] findMaster $best]
-    estimate_parasitics -placement
-}
-puts [format "clock: %d delay cells ahead of the register tree, for register means of %.1f ps (slow, at most %.1f) and %.1f ps (fast)" \
-    $delays $slow_target $slow_limit $fast_target]
+clock_delay clock_tap_register0 $delay_master $chain_x $port_y [[lindex $register_root 0] getNet] $register_root
+estimate_parasitics -placement
+tune_register_delay $slow_target [expr {$slow_target + $::env(CLOCK_REGISTER_LAG)}] placement
 
 # Legalize the new buffers and join them to the supplies
 global_connect

@@ -22,6 +22,10 @@ if {"slow" in $::env(CORNERS)} {
         }
     }
     tune_root_delay $taps $::env(CLOCK_PARTITION_LIMIT) routed
+
+    # Put the register tree back at its place behind the pins
+    set target [expr {[partition_latency $taps] + $::env(CLOCK_REGISTER_OFFSET)}]
+    tune_register_delay $target [expr {$target + $::env(CLOCK_REGISTER_LAG)}] routed
 }
 
 remove_fillers
@@ -37,24 +41,20 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 5 -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Repair the misses of each corner of the session
-set misses 0
+# Report each corner of the session before repair
 foreach scene $::env(CORNERS) {
-    set setup [worst_slack -max -scene $scene]
-    set hold [worst_slack -min -scene $scene]
-    puts [format "eco: %s before, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $scene $setup \
-        [total_negative_slack -max -scene $scene] $hold]
-    if {$setup < 0 || $hold < 0} {
-        incr misses
-    }
+    puts [format "eco: %s before, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
-if {$misses} {
-    # Cure every hold miss, also where it costs setup: a hold miss fails at any
-    # clock, a setup miss only at full speed
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -verbose
-    repair_timing -setup -verbose
-} else {
-    puts "eco: nothing to repair in $::env(CORNERS)"
+
+# Cure every hold miss, also where it costs setup: a hold miss fails at any
+# clock, a setup miss only at full speed. Then repair setup to a margin, since
+# the port paths meet by a few ps once the tree is set.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+foreach scene $::env(CORNERS) {
+    puts [format "eco: %s after, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 detailed_placement
 check_placement -verbose

@@ -5,13 +5,13 @@ source [file join [file dirname [info script]] route_load.tcl]
 set report $::env(REPORTS_DIR)/$::env(ROUTE_STEM)_timing_[join $::env(CORNERS) _].rpt
 puts "route: report $report"
 
-# Clock latency of a pin at one corner, midway between early and late
+# Clock latency of a pin at one corner, by its late arrival before derate
 proc clock_latency {pin scene} {
     with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "route: no rising core_clk arrival at $pin in the $scene corner"
     }
-    return [expr {($early + $late) / 2.0}]
+    return [expr {$late / $::env(CLOCK_LATE_DERATE)}]
 }
 
 proc spread {values} {
@@ -78,7 +78,7 @@ foreach scene $::env(CORNERS) {
     lassign [spread $interface_values] interface_min interface_mean interface_max
     lassign [spread $sram] sram_min sram_mean sram_max
     foreach line [list \
-        [format "clock: %s partition pins %.1f to %.1f ps (spread %.1f)" $scene $partition_min $partition_max [expr {$partition_max - $partition_min}]] \
+        [format "clock: %s partition pins %.1f to %.1f ps late (spread %.1f)" $scene $partition_min $partition_max [expr {$partition_max - $partition_min}]] \
         [format "clock: %s top registers %.1f to %.1f ps, mean %.1f (skew %.1f)" $scene $register_min $register_max $register_mean [expr {$register_max - $register_min}]] \
         [format "clock: %s interface registers %.1f to %.1f ps, mean %.1f" $scene $interface_min $interface_max $interface_mean] \
         [format "clock: %s SRAM clock pins %.1f to %.1f ps" $scene $sram_min $sram_max] \
