@@ -1093,3 +1093,15 @@ sample, and a minimum output delay of 0 would hide that. The partition keeps
 its own 420 ps and 525 ps budgets, and the block's sign-off, which times the
 partitions through their timing views, checks the offset on the paths through
 the partitions' P1 and P12.
+
+The flat timing check across the hierarchy reads the same constraints, but its
+mean register arrival counts the partitions' registers too, so its M differs
+from the block's (534.5 ps against 557.2 ps at the slow corner on the routed
+block). Every port delay is an offset from M by 650 ps - M, so the absolute
+times at the slow corner are the same in both analyses: a descriptor arrives
+1,030 ps after the block's clock edge and a result must hold until 650 ps. At
+the fast corner the neighbours' figure is 650 ps scaled by the session's own
+ratio of fast to slow M, 0.606 in the flat session against 0.564 in the
+block's, so the flat check holds the results about 28 ps longer at the fast
+corner than the block's sign-off does. The flat check is therefore the
+stricter of the two on every port budget.
