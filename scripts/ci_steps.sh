@@ -3,81 +3,113 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
+# THREADS for each sign-off run; the flow itself runs at the Makefile's fixed count
+THREADS=${THREADS:-4}
+LOGS=build/ci
+mkdir -p "$LOGS"
 passed=0
 failed=0
 open=0
 missed=()
+pids=()
+names=()
+starts=()
 
 # a miss that signoff/pending lists under a key without a colon
 listed() {
     grep -q -E "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
-# run one step, keep going, count it; a listed miss is open, not failed
-step() {
-    local name=$1
-    shift
-    echo "=== ci step: $name"
-    local start=$SECONDS
-    if "$@"; then
+# count one finished step; a listed miss is open, not failed
+record() {
+    local name=$1 status=$2 seconds=$3
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "=== ci step $name: pass ($((SECONDS - start)) s)"
+        echo "=== ci step $name: pass ($seconds s)"
         if listed "$name"; then
             echo "=== ci step $name: passes although signoff/pending lists it: remove its row once the cause is understood"
         fi
     elif listed "$name"; then
         open=$((open + 1))
-        echo "=== ci step $name: OPEN, listed in signoff/pending ($((SECONDS - start)) s)"
+        echo "=== ci step $name: OPEN, listed in signoff/pending ($seconds s)"
     else
         failed=$((failed + 1))
         missed+=("$name")
-        echo "=== ci step $name: FAIL ($((SECONDS - start)) s)"
+        echo "=== ci step $name: FAIL ($seconds s)"
     fi
 }
 
-# model and own scripts
-step model-tests python3 -m pytest -q model scripts/tests
-step vectors python3 model/gen_cases.py --check tests/cases
+# run one step in the foreground, where later steps need its result
+step() {
+    local name=$1
+    shift
+    echo "=== ci step: $name"
+    local start=$SECONDS
+    "$@"
+    record "$name" $? $((SECONDS - start))
+}
 
-# sign-off of the function at both levels
+# start one step beside the others, with its output kept for the report
+background() {
+    local name=$1
+    shift
+    echo "=== ci step: $name (started beside the others)"
+    "$@" > "$LOGS/$name.log" 2>&1 &
+    pids+=($!)
+    names+=("$name")
+    starts+=($SECONDS)
+}
+
+# wait for every step started beside the others, and report each in turn
+settle() {
+    local index
+    for index in "${!pids[@]}"; do
+        wait "${pids[$index]}"
+        local status=$?
+        echo "=== ci step: ${names[$index]}"
+        cat "$LOGS/${names[$index]}.log"
+        record "${names[$index]}" $status $((SECONDS - ${starts[$index]}))
+    done
+    pids=()
+    names=()
+    starts=()
+}
+
+# model, own scripts and the function at both levels, beside the flow
+background model-tests python3 -m pytest -q model scripts/tests
+background vectors python3 model/gen_cases.py --check tests/cases
 for level in mlfq_partition mlfq_demoter; do
-    step "signoff-function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
+    background "signoff-function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
         -j "$THREADS" --out "build/signoff/ci_function_$level"
 done
 
-# full-size flow through detailed routing
-step flow-partition make THREADS="$THREADS" final-mlfq_partition abstract-mlfq_partition
-step flow-demoter make THREADS="$THREADS" final-mlfq_demoter
+# full-size flow of the partition through detailed routing, and its views
+step flow-partition make final-mlfq_partition abstract-mlfq_partition
 
-# the block's last ECO round, on sign-off's own parasitics, as make signoff runs it
-eco_round() {
-    signoff run signoff/mlfq_demoter.toml --only slack -j "$THREADS" --out build/signoff/eco_mlfq_demoter
-    make THREADS="$THREADS" eco-signoff-mlfq_demoter SIGNOFF_RUN=build/signoff/eco_mlfq_demoter
+# routed partition: unconstrained endpoints, unmatched constraints, illegal macros,
+# unconnected supplies, unrouted nets, router violations and slack not listed as pending,
+# then equivalence, constraints and taps on the placed layout, and the floorplan targets
+layout_checks() {
+    local level=$1
+    background "signoff-layout-$level" signoff run "signoff/$level.toml" \
+        --only placement,macros,grid,routing,slack -j "$THREADS" --out "build/signoff/ci_layout_$level"
+    background "signoff-constraints-$level" signoff run "signoff/$level.toml" \
+        --only constrained,sdc,exceptions -j "$THREADS" --out "build/signoff/ci_constraints_$level"
+    background "signoff-early-$level" signoff run "signoff/$level.toml" \
+        --early "build/$level/results/asap7/$level/base/3_place.def" -j "$THREADS" --out "build/signoff/ci_early_$level"
 }
-step eco-demoter eco_round
+layout_checks mlfq_partition
+background equiv-partition make THREADS="$THREADS" equiv-mlfq_partition
+background floorplan-partition make check-floorplan-mlfq_partition
 
-# routed layouts: unconstrained endpoints, unmatched constraints, illegal macros,
-# unconnected supplies, unrouted nets, router violations and slack not listed as pending
-for level in mlfq_partition mlfq_demoter; do
-    step "signoff-layout-$level" signoff run "signoff/$level.toml" \
-        --only placement,macros,grid,routing,constrained,sdc,exceptions,slack \
-        -j "$THREADS" --out "build/signoff/ci_layout_$level"
-done
+# full-size flow of the block through detailed routing, beside the partition's checks
+step flow-demoter make final-mlfq_demoter
 
-# equivalence of the last netlists
-step equiv-partition make THREADS="$THREADS" equiv-mlfq_partition
-step equiv-demoter make THREADS="$THREADS" equiv-mlfq_demoter
-
-# constraints and taps on the placed layouts
-for level in mlfq_partition mlfq_demoter; do
-    step "signoff-early-$level" signoff run "signoff/$level.toml" --early "build/$level/results/asap7/$level/base/3_place.def" \
-        -j "$THREADS" --out "build/signoff/ci_early_$level"
-done
-
-# floorplan targets
-step floorplan-partition make check-floorplan-mlfq_partition
-step floorplan-demoter make check-floorplan-mlfq_demoter
+# routed block, as for the partition
+layout_checks mlfq_demoter
+background equiv-demoter make THREADS="$THREADS" equiv-mlfq_demoter
+background floorplan-demoter make check-floorplan-mlfq_demoter
+settle
 
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${missed[*]}"
