@@ -291,12 +291,17 @@ follow.
        drop on their own. With M7 at its widest (0.544 um) at 10.8 um pitch
        and M8 at 21.6 um, the current of a partition (about 0.2 A a rail)
        drops about 15 mV, 2.1%, along M7 and M8 alone.
-     - M8 carries no signals at the top, so its straps over the partitions
-       stand at 10.8 um pitch (about 0.7% by a mesh estimate), with a via
-       array at each crossing down to the partitions' M6 pins. M7 keeps its
-       10.8 um pitch, so that the top's only vertical signal layer over the
-       partitions keeps its tracks.
-     - signoff ir of the block
+     - M8 carries no signals at the top, so its straps are made denser, with
+       a via array at each crossing down to the partitions' M6 pins, and M7
+       keeps its 10.8 um pitch, so that the top's only vertical signal layer
+       over the partitions keeps its tracks. The mesh estimate of 0.7% for
+       M8 at 10.8 um assumed the partition's current spread over its area,
+       but the drop analysis takes it from the midpoints of the partition's
+       M6 pins, all on its centre line, where M8 at 10.8 um still gave 1.4 to
+       1.7%. M8 therefore stands at 5.4 um, one pair on each pair of the
+       partition's M6 pins, and M7 and M9 pairs stand astride each
+       partition's centre line (specification, Power plan).
+     - signoff ir of the block: 0.85% VDD, 0.96% VSS
 
 Findings from the build
 -----------------------

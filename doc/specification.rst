@@ -1001,13 +1001,102 @@ Power plan
 ==========
 
 The partition grid is M1 and M2 rails with M5 and M6 straps, and the
-partition's supply pins are on M6. The macros' supply pins are M4 stripes, fed
-by M5 straps in a grid over the macros. The top adds M8 and M9 and joins the
-partitions' M6 pins through M7. The static IR drop is within 3% per rail,
-shared out as 1.0% inside a partition and 2.0% at the top, because the two
-levels' drops add. The drop is computed with 1.2 mW per fakeregfile_64x64 and
-1.6 mW per fakeram7_256x32, added to the power that the macros' Liberty views
-give.
+partition's supply pins are on M6: 24 straps a rail, 0.288 um wide at a pitch
+of 5.4 um, across the partition's width. The macros' supply pins are M4
+stripes, fed by M5 straps in a grid over the macros. The static IR drop is
+within 3% per rail, shared out as 1.0% inside a partition and 2.0% at the top,
+because the two levels' drops add. The drop is computed with 1.2 mW per
+fakeregfile_64x64 and 1.6 mW per fakeram7_256x32, added to the power that the
+macros' Liberty views give.
+
+The top adds M7 to M9 over the whole block. Each layer carries VSS and VDD
+straps in pairs, and M9 carries the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 20 40
+
+   * - Layer
+     - Width (um)
+     - Spacing in a pair (um)
+     - Pitch of a rail (um)
+     - Placement
+   * - M7
+     - 0.544
+     - 0.48, over the partitions 0.072
+     - 10.8
+     - From the core edge. Over each partition the straps are placed from
+       the partition's own edge, with a pair astride its centre line.
+   * - M8
+     - 1.6
+     - 1.0
+     - 5.4
+     - A pair on each pair of the partitions' M6 pins
+   * - M9
+     - 1.6
+     - 1.0
+     - 24.48, a quarter of the partition pitch
+     - A pair astride each partition's centre line
+
+Every crossing of two straps of a rail has a via array: 28 cuts on V6 (M6 pin
+under an M7 strap), 147 on V7 and 196 on V8. M7 keeps its pitch because it is
+the top's only vertical signal layer over the partitions. M8 and M9 carry no
+signals, so their density costs no routing.
+
+Sizing
+------
+
+Each partition draws about 146 mW in the sign-off power, which is 0.21 A a
+rail at 0.7 V. The top's 2.0% of 0.7 V is 14 mV, so the grid between the M9
+straps and a partition may have at most 67 mOhm. It is sized for 1.5%
+(50 mOhm) to leave margin.
+
+The drop analysis takes a hardened block's current from the midpoint of each
+of its supply pin shapes and joins these points inside the block. For the
+partition that is 24 points a rail, all on its centre line. The top grid must
+therefore bring the whole 0.21 A to that line, and the partition's own straps
+do not spread it. A grid sized for a current spread evenly over the partition
+falls short. With M8 every 10.8 um such a mesh estimate gives about 0.7%, but
+the analysis gave 1.4% to 1.7%. The lumped current is the worse case: the
+block's first grid, which drops 6.9% in the analysis, gave about 1.0% with the
+partition's pins made ideal, so a grid that meets the limit here also meets
+it for the partition's real spread.
+
+The resistances are the kit's extraction values: 0.38 ohm/sq on M6, 0.40 on
+M7, the M7 value on M8 and M9 (the kit gives them none), 8.2 ohm a V6 and V7
+cut and 6.3 a V8 cut. Along a strap that is 1.32 ohm/um on a partition pin,
+0.74 on an M7 strap and 0.25 on an M8 strap.
+
+At each of the 24 pins of a rail the current rises through one stack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part of the stack
+     - Resistance (ohm)
+   * - V6, 28 cuts
+     - 0.29
+   * - M7, about 0.3 um from the pin to the V7 array
+     - 0.22
+   * - V7, 147 cuts
+     - 0.06
+   * - V8, 196 cuts (the M7 strap reaches under the edge of the M9 strap)
+     - 0.03
+   * - Stack
+     - 0.60
+
+The 24 stacks in parallel give 25 mOhm, or 5.2 mV (0.75%) at 0.21 A. The
+block's ir run in the run record of the block's power grid gives 0.85% on VDD and
+0.96% on VSS, 6.7 mV at most.
+
+Each placement rule in the table holds one term of this small. With the
+centre line midway between two M7 straps, 5.4 um of M6 on each side would add
+3.6 ohm to each stack, and an M9 strap 10.8 um from the centre line would add
+2.7 ohm of M8 to each stack. The analysis merges nodes that lie closer than
+its node pitch, so a shift of one M7 strap by 40 to 48 nm moved the figure of
+its rail from 0.85% to as much as 1.47%. The margin is held against the larger
+figure.
 
 The figures rest on one integration assumption. The chip's grid feeds the block
 along the whole length of every M9 strap of the block's grid, which carries

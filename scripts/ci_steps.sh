@@ -13,7 +13,6 @@ open=0
 missed=()
 pids=()
 names=()
-starts=()
 
 # a miss that signoff/pending lists under a key without a colon
 listed() {
@@ -54,10 +53,15 @@ background() {
     local name=$1
     shift
     echo "=== ci step: $name (started beside the others)"
-    "$@" > "$LOGS/$name.log" 2>&1 &
+    (
+        start=$SECONDS
+        "$@"
+        status=$?
+        echo $((SECONDS - start)) > "$LOGS/$name.seconds"
+        exit $status
+    ) > "$LOGS/$name.log" 2>&1 &
     pids+=($!)
     names+=("$name")
-    starts+=($SECONDS)
 }
 
 # wait for every step started beside the others, and report each in turn
@@ -68,11 +72,10 @@ settle() {
         local status=$?
         echo "=== ci step: ${names[$index]}"
         cat "$LOGS/${names[$index]}.log"
-        record "${names[$index]}" $status $((SECONDS - ${starts[$index]}))
+        record "${names[$index]}" $status "$(cat "$LOGS/${names[$index]}.seconds" 2>/dev/null || echo "?")"
     done
     pids=()
     names=()
-    starts=()
 }
 
 # model, own scripts and the function at both levels, beside the flow

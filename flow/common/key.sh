@@ -46,13 +46,15 @@ for input in "$@"; do
 done
 
 # Write the key, and keep the old file and its date when nothing changed, so that
-# make sees the stage as up to date
+# make sees the stage as up to date. The new key has a name of its own, because
+# two make runs side by side may check one key at once.
 mkdir -p "$(dirname "$key")"
-digest "$@" | sha1sum | cut -d' ' -f1 >"$key.new"
+new="$key.new.$$"
+digest "$@" | sha1sum | cut -d' ' -f1 >"$new"
 
-if [ -f "$key" ] && cmp -s "$key" "$key.new"; then
-    rm -f "$key.new"
+if [ -f "$key" ] && cmp -s "$key" "$new"; then
+    rm -f "$new"
 else
     echo "key: $(basename "$key" .key) inputs changed"
-    mv "$key.new" "$key"
+    mv "$new" "$key"
 fi
