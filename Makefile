@@ -221,11 +221,13 @@ ci:
 
 # Every level to GDS, then sign-off of each level and the own checks
 .PHONY: signoff
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff: setup
 	$(MAKE) THREADS=$(THREADS) final-mlfq_partition abstract-mlfq_partition
-	signoff run signoff/mlfq_partition.toml -j $(THREADS)
+	signoff run signoff/mlfq_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) THREADS=$(THREADS) final-mlfq_demoter
-	signoff run signoff/mlfq_demoter.toml -j $(THREADS)
+	signoff run signoff/mlfq_demoter.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k checks
 
 # The block's routed timing a corner a session
