@@ -38,10 +38,11 @@ equiv_stem = $(or $(EQUIV_STEM),$(call last_stem,$(1)))
 PICTURE_RESOLUTION ?= 0.08
 PICTURE_ROUTED_RESOLUTION ?= 0.16
 
-# Database that the views are written from: by default 6_final once a level is routed,
-# else 4_cts, so that the level above sees a built tree; ABSTRACT_SOURCE can name another
-# step, such as 3_place for an early start
-view_source = $(or $(ABSTRACT_SOURCE),$(if $(wildcard $(BUILD)/$(1)/done/final),6_final,4_cts))
+# Database that the views are written from: the routed 6_final, which they then wait
+# for; ABSTRACT_SOURCE can name another step, such as 4_cts for an early start. The
+# choice must not hang on what exists when make starts, or a clean build that asks for
+# the final files and the views at once would write the views from an earlier step.
+view_source = $(or $(ABSTRACT_SOURCE),6_final)
 results = $(BUILD)/$(1)/results/$(PLATFORM)/$(1)/base
 
 include tools/flow.mk

@@ -325,6 +325,76 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - 385.1 x 197.6 um die, IR drop 6.91%
+   * - `mlfq_demoter_equivalence`_
+     - top
+     - 10
+     - clock tree, equivalence of each step
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not routed
+     - 3_place equal, 4_cts different, then equal after the fix
+   * - `mlfq_demoter_clock_centring`_ 3
+     - top
+     - 10
+     - final files, pins at 350 ps
+     - +13.0 (sign-off)
+     - 0
+     - +7.9 (fast, sign-off)
+     - 0
+     - 0
+     - M 562.5 ps, electrical failed on scan-enable slew
+   * - `mlfq_demoter_clock_centring`_ 8
+     - top
+     - 10
+     - final files, pins at 356 ps
+     - -4.3 (sign-off)
+     - not read
+     - +5.4 (fast, sign-off)
+     - 0
+     - 0
+     - M 552.8 ps, 146 hold padding buffers
+   * - `mlfq_demoter_clock_centring`_ 9
+     - top
+     - 10
+     - final files
+     - +22.4 (sign-off)
+     - 0
+     - +9.6 (fast, sign-off)
+     - 0
+     - 0
+     - M 577.5 ps, own clock check missed pins (372 ps late) and interface skew
+   * - `mlfq_demoter_clock_centring`_ 12
+     - top
+     - 10
+     - final files, late arrivals held to the plan
+     - +5.1 (sign-off)
+     - 0
+     - +7.0 (fast, sign-off)
+     - 0
+     - 0
+     - M 557.2 ps, own clock and flat timing checks pass
+   * - `extraction_correlation`_
+     - top
+     - 10
+     - extraction of run Q and of run 8
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - flow and sign-off SPEF equal net for net after the fix
+   * - `mlfq_demoter_power_grid`_
+     - top
+     - 10
+     - final files, new grid
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - IR drop 0.85% VDD, 0.96% VSS (was 6.91%, 6.50%)
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
@@ -337,3 +407,7 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _mlfq_demoter_routing: mlfq_demoter_routing.rst
 .. _signoff_mlfq_partition: signoff_mlfq_partition.rst
 .. _signoff_mlfq_demoter: signoff_mlfq_demoter.rst
+.. _mlfq_demoter_equivalence: mlfq_demoter_equivalence.rst
+.. _mlfq_demoter_clock_centring: mlfq_demoter_clock_centring.rst
+.. _extraction_correlation: extraction_correlation.rst
+.. _mlfq_demoter_power_grid: mlfq_demoter_power_grid.rst
