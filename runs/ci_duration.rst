@@ -1,0 +1,48 @@
+CI duration
+===========
+
+CI runs ``.ci/run`` on a clean checkout: it installs its packages and runs ``make ci``,
+which runs ``scripts/ci_steps.sh``. Both runs below were made on a clean clone of the
+repository beside a copy of the locked limits, with an empty ``HOME`` and only ``PATH``,
+``FLOW_HOME``, ``PDK_ROOT``, ``PDK`` and ``PYTHON_EXE`` in the environment.
+
+Before, at the landing of the first pass (commit c4e608a), the steps ran one after the
+other and CI took 2,158 s (36 min). The block's layout checks alone took 891 s, most of it
+the ``constrained`` check, and the block's ECO round on sign-off's parasitics another
+194 s.
+
+The steps now run side by side wherever one does not need another's result. The model
+tests, the vectors and the function sign-off of both levels start beside the partition's
+flow. Once the partition is routed, its layout, constraint, early, equivalence and
+floorplan checks start beside the block's flow, and once the block is routed, its own
+checks start. The block's constraint checks (``constrained``, ``sdc``, ``exceptions``)
+run apart from its other layout checks, since they are the longest. The ECO round on
+sign-off's parasitics is gone, because the flow now extracts as sign-off does
+(``runs/extraction_correlation.rst``). No check was dropped.
+
+===================================  =======================  =======================
+Step                                 Before (c4e608a), s      After (7089fda), s
+===================================  =======================  =======================
+flow of the partition                134                      247
+flow of the block                    186                      450
+block's ECO round                    194                      gone
+block's layout checks                891                      296 and 1,075 (apart)
+whole CI, wall clock                 2,158                    1,781 (29 min 41 s)
+===================================  =======================  =======================
+
+The flows take longer than before because they now run beside the sign-off runs and,
+for the block, include synthesis from a clean cache and the OpenROAD extraction. The
+critical path is the partition's flow, the block's flow and the block's constraint checks.
+The figures of the run at 7089fda for each step came from the step's start to the report,
+which the script then gave wrongly for steps that ran side by side (each was reported at
+the time the script reached it); the script now writes each step's own duration.
+
+That run failed three steps, the partition's equivalence and floorplan checks and the
+block's floorplan check, all on one fault of the flow and none of the design: two make runs
+side by side checked the kit's content key at once, and one renamed the other's new key
+away::
+
+    mv: cannot stat '.../build/keys/platform.key.new': No such file or directory
+
+Each key now writes its new content under a name of its own (commit d0cc8df). The block's
+equivalence step passed in that run, on a clean rebuild of the block.
