@@ -36,7 +36,7 @@ equiv_stem = $(or $(EQUIV_STEM),$(call last_stem,$(1)))
 
 # Microns per pixel of the layout pictures
 PICTURE_RESOLUTION ?= 0.08
-PICTURE_ROUTED_RESOLUTION ?= 0.16
+PICTURE_ROUTED_RESOLUTION ?= 0.22
 
 # Database that the views are written from: the routed 6_final, which they then wait
 # for; ABSTRACT_SOURCE can name another step, such as 4_cts for an early start. The

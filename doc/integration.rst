@@ -12,9 +12,9 @@ south edge. Its clocks, resets, register port and scan ports stand on its west
 edge. The rules behind the ports and registers are in the Kumara-MLFQ demoter
 specification and the Kumara-MLFQ demoter interface.
 
-Each figure below names the run that made it. A figure marked (plan) is a
-target of the current clock and supply plan that has not been measured on a
-layout yet.
+Each figure below names the run that made it. The release run is ``make
+signoff`` from a clean checkout at the release commit (runs/release_1_0.rst),
+and its layout is the one that ``make handoff`` writes the views from.
 
 Deliverables
 ============
@@ -63,7 +63,8 @@ Outline and placement
 The figures are for the block in R0, with the descriptors on the north edge.
 They come from the DIEAREA and component lines of the block's routed DEF of
 run Q (Demoter block: clock tree and routing) and of the partition's routed
-DEF (Partition routing).
+DEF (Partition routing). The release run's DEF has the same die and the same
+signal pins, compared pin by pin.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +224,8 @@ the port budgets.
 Inside the block, core_clk passes a chain of delay cells at the port and then
 splits. An inverter trunk along a row just below the partitions drives the
 four partition clock pins as an H. The register tree of the top's own registers
-and clock gates hangs behind delay cells of its own, and each histogram SRAM
+and clock gates taps the chain and hangs behind delay cells of its own, and
+each histogram SRAM
 gets a buffer beside its clock pin from the nearest ungated leaf. The tree
 keeps to these rules at the slow corner (Kumara-MLFQ demoter specification,
 Clock plan):
@@ -250,10 +252,11 @@ Clock plan):
    * - Top's interface registers against the partitions' port registers
      - 60 ps
    * - Mean of the top's register tree
-     - the partition pins' mean plus the partition's mean insertion (210 ps
-       slow, 117 ps fast), at most 40 ps later at the slow corner
+     - the partition pins' mean plus 204 ps, at most 15 ps later
 
-The tree that follows these rules has these figures at the slow corner:
+Clock figures are late arrivals before derate, as the project's own clock check
+reads them on the extracted layout. The tree has these figures at the slow
+corner in the release run:
 
 .. list-table::
    :header-rows: 1
@@ -263,31 +266,37 @@ The tree that follows these rules has these figures at the slow corner:
      - Value
      - Run
    * - Partition clock pins
-     - 330 to 360 ps (plan)
-     -
+     - 353.8 to 358.1 ps (4.3 ps of spread)
+     - own clock check
    * - Partition's own tree, clock pin to registers
-     - 181.7 to 239.0 ps
-     - routed partition, read for run Q
-   * - Partition port registers (P1 and P12)
-     - about 550 to 570 ps (plan)
-     -
+     - at most 207.1 ps
+     - own clock check
+   * - Partition port registers (P1 and P12 and the interface)
+     - 540.0 to 563.0 ps
+     - own clock check
+   * - Top's interface registers
+     - 562.2 to 581.3 ps (53.3 ps from the partitions' by early arrivals)
+     - own clock check
    * - Latest flop or macro clock pin, before derate
-     - at most 609 ps (plan)
-     -
+     - 584.0 ps (core_clk), 234.1 ps (mgmt_clk)
+     - own clock check
    * - Skew across the block
-     - at most 120 ps (plan)
-     -
-   * - Mean register arrival M
-     - about 565 ps (plan)
-     -
+     - 62.2 ps
+     - own clock check
+   * - Mean register arrival M, as the constraints measure it
+     - 556.1 ps
+     - block sign-off, slack
 
 At the other corners the constraints take the neighbours' figure as 650 ps
 scaled by the block's own ratio of insertion at that corner to the slow one,
 because the neighbours are built in the same process and balanced to the same
-figure. The ratios of 0.725 (typical) and 0.568 (fast) were measured on run Q
-with sign-off's parasitics. The flow passes its measured slow insertion
-instead, so the ratios follow the tree that is built. Your parser and traffic
-manager must keep their boundary flops at these figures too.
+figure. A session of one corner, as sign-off's, takes the ratios that the
+constraints record, 0.727 (typical) and 0.572 (fast). The release layout has
+0.722 and 0.563, so sign-off holds the results about 3 ps and 6 ps longer at
+those corners than the layout needs, which errs on the safe side. The flow
+passes its measured slow insertion instead, so its ratios follow the tree that
+is built. Your parser and traffic manager must keep their boundary flops at
+these figures too.
 
 .. list-table::
    :header-rows: 1
@@ -299,16 +308,19 @@ manager must keep their boundary flops at these figures too.
      - Offset (neighbours' figure less M)
    * - slow
      - 650 ps
-     - about 565 ps (plan)
-     - about 85 ps (plan)
+     - 556.1 ps
+     - 93.9 ps
    * - typical
-     - about 471 ps (plan)
-     - about 410 ps (plan)
-     - about 62 ps (plan)
+     - 472.6 ps
+     - 401.6 ps
+     - 71.0 ps
    * - fast
-     - about 369 ps (plan)
-     - about 321 ps (plan)
-     - about 48 ps (plan)
+     - 371.8 ps
+     - 313.0 ps
+     - 58.8 ps
+
+The figures of M and the offsets are those of the release run's sign-off
+sessions, one corner each.
 
 mgmt_clk has no neighbour offset. The register port budgets count from the
 block's mean mgmt_clk arrival, and the mgmt_clk tree is held to the same
@@ -334,14 +346,13 @@ every output 10 fF.
      - Hold
    * - descN_valid, descN_data
      - core_clk
-     - input delay 380 ps + (650 ps - M), about 465 ps at the slow corner
-       (plan)
+     - input delay 380 ps + (650 ps - M), 473.9 ps at the slow corner
      - minimum input delay 0
    * - resultN_valid, resultN_data
      - core_clk
      - output delay 475 ps
-     - minimum output delay -(650 ps - M), about -85 ps at the slow corner
-       and -48 ps at the fast corner (plan)
+     - minimum output delay -(650 ps - M), -93.9 ps at the slow corner
+       and -58.8 ps at the fast corner
    * - reg_req, reg_write, reg_addr, reg_wdata
      - mgmt_clk
      - input delay 3.6 ns
@@ -386,8 +397,8 @@ From the traffic manager the block expects the following:
 
 * It samples the results at boundary flops clocked at the neighbours' figure.
   The block's result reaches its pin at most 952 - 475 = 477 ps after M,
-  which leaves the traffic manager 475 ps + (650 ps - M), about 560 ps at the
-  slow corner (plan), for its wire, input logic and setup.
+  which leaves the traffic manager 475 ps + (650 ps - M), 568.9 ps at the
+  slow corner, for its wire, input logic and setup.
 * Its path from the pin to each boundary flop covers that flop's hold time.
   The block holds a result at its pin until the neighbours' figure after the
   edge, and no longer.
@@ -398,7 +409,7 @@ Supplies
 ========
 
 The block's supply pins are its M9 straps. They run the whole height of the
-block and carry its VDD and VSS. The figures are from run Q's DEF.
+block and carry its VDD and VSS. The figures are from the release run's DEF.
 
 .. list-table::
    :header-rows: 1
@@ -412,24 +423,27 @@ block and carry its VDD and VSS. The figures are from run Q's DEF.
      - Strap centres (x)
    * - VDD
      - M9
-     - 18
+     - 15
      - 1.6 um
-     - 21.6 um
-     - 8.928 to 376.128 um
+     - 24.48 um
+     - 22.504 to 365.224 um
    * - VSS
      - M9
-     - 18
+     - 15
      - 1.6 um
-     - 21.6 um
-     - 5.728 to 372.928 um
+     - 24.48 um
+     - 19.904 to 362.624 um
 
 Inside the block the partition's grid has M1 and M2 rails, M5 and M6 straps and
 finer M5 straps over the register files, whose supplies are M4 stripes. Its
 supply pins are its M6 straps. The top adds its own M1 and M2 rails and M5 and
-M6 straps in the strip, and M7 straps that join the partitions' M6 pins to the
-M8 and M9 grid. Over the partitions the M8 straps stand at a 10.8 um pitch
-(plan), twice as dense as in run Q, because the register files draw most of
-the block's current there.
+M6 straps in the strip, M7 straps at a 10.8 um pitch that join the partitions'
+M6 pins to M8, M8 straps at a 5.4 um pitch, a pair on each pair of the
+partitions' M6 pins, and the M9 straps at a quarter of the partition pitch,
+with a pair astride each partition's centre line. The register files draw
+most of the block's current, 146 mW a partition, and the drop analysis takes
+it from the midpoints of the partition's M6 pins, on its centre line
+(Kumara-MLFQ demoter specification, Power plan).
 
 The static drop is held to 3% per rail and shared out as 1.0% inside a
 partition and 2.0% at the top, because the two levels' drops add. The figures
@@ -455,18 +469,20 @@ figures below and must be budgeted by the chip.
      - partition sign-off
    * - Top, from the M9 straps, VDD
      - 2.0%
-     - within 2.0% (plan)
-     -
+     - 0.85% (6.0 mV)
+     - block sign-off, release run
    * - Top, from the M9 straps, VSS
      - 2.0%
-     - within 2.0% (plan)
-     -
+     - 0.95% (6.7 mV)
+     - block sign-off, release run
 
 The drop is computed with 1.2 mW for each fakeregfile_64x64 and 1.6 mW for
 each fakeram7_256x32 added to the power that the macros' Liberty views give.
-The block draws 621.2 mW at the sign-off workload, 618.8 mW of it in the macros
-and the partitions (block sign-off of run Q). Both rest on the macros'
-typical-only views and are estimates.
+The block draws 621 mW at the sign-off workload, almost all of it in the
+macros and the partitions (block sign-off, release run). Both rest on the
+macros' typical-only views and are estimates. A shift of one M7 strap by 40 to
+48 nm moved one rail's figure from 0.85% to 1.47% in the analysis, so read
+the margin to the 2.0% as about 0.5%.
 
 Layers and routing over the block
 =================================
@@ -544,9 +560,9 @@ gate, and scan_mode holds every synchronized reset inactive. The chains are
 stitched after placement in the order of placement, and the top's core_clk
 chains are ordered again by clock leaf once the tree is built. No chain ends on
 the first stage of a synchronizer, and none may exceed 1,200 flops. The flop
-counts are from the scan check of Own checks on the routed layouts and agree
-with the scan flops in run Q's DEF (4,869 in the top, 3,399 in each
-partition).
+counts are from the scan check of Own checks on the routed layouts, which the
+release run repeated with the same chain lengths (4,869 scan flops in the top,
+3,399 in each partition).
 
 .. list-table::
    :header-rows: 1
@@ -601,51 +617,86 @@ How the views were made and what they leave out
   its misses are listed below.
 * The Liberty views are timing models of the ports, without the block's
   internal paths, written with the source latency set to 0.
-* The SPEF comes from the flow's extraction. Sign-off extracts with its own
-  settings, which read the clock trunk about 3% slower, and its timing
-  differed from the flow's by 5 to 8 ps on run N.
+* The SPEF comes from the flow's extraction, which runs in OpenROAD with the
+  platform's rules and via figures and equals sign-off's net for net
+  (runs/extraction_correlation.rst). The kit has one set of extraction rules,
+  so the three corner files hold the same parasitics.
+* The constraints of each mode are written out by the layout tool on the
+  routed block (``write_sdc``), with every port delay resolved to a figure
+  against a register clock pin, so they need none of the project's helper
+  scripts.
+* The Liberty arcs of the block count from its own core_clk pin, with the
+  block's tree inside them. Setup and hold arcs carry the block's 5% derates,
+  but clock-to-output arcs do not, so derate the instance's cell delays by 5%
+  when you time the block at the chip level. Exceptions that end on a port
+  (the mgmt_clk and core_clk crossings, the scan_out setup false path) are not
+  in the model, so those arcs can read tighter than the block's own timing.
+  The models are for the functional mode only and carry no power data.
 * The IR figures are static drop only, with the feed assumption of Supplies.
+
+Port timing of the block's Liberty
+==================================
+
+The block's slow and fast models of the release run give these worst arcs,
+read at the slews of the release layout (clock 14.7 ps and 7.9 ps, descriptor
+26 ps and 14 ps) and a 10 fF load on each result. Arcs count from the block's
+core_clk pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arc
+     - Slow
+     - Fast
+     - What the constraints ask
+   * - Descriptor setup (worst pin)
+     - -167.6 ps (desc1_data[115])
+     - -155.9 ps (desc3_valid)
+     - a descriptor at 1,030 ps (slow) must meet the next edge
+   * - Descriptor hold (worst pin)
+     - 371.5 ps (desc0_valid)
+     - 274.5 ps (desc0_valid)
+     - held from M, 556.1 ps and 313.0 ps
+   * - Result clock-to-output, latest
+     - 890.1 ps (result2_data[5])
+     - 530.8 ps (result1_data[9])
+     - within 952 - 30 - 475 ps of M
+   * - Result clock-to-output, earliest
+     - 764.3 ps (result3_data[3])
+     - 445.7 ps (result1_data[15])
+     - after the neighbours' 650 ps and 371.8 ps
+
+The arcs carry the margins that the block's sign-off reports on the same
+layout (setup +4.9 ps on the results and hold +9.6 ps at the fast corner)
+once the model's missing clock-to-output derate and the reference pin's late
+latency are taken into account. These figures rest on the partitions' and
+macros' views and are estimates where a path passes a macro.
 
 Open items
 ==========
 
-The block is not signed off. These items are open in sign-off's list of open
-items (``signoff/pending``).
+None. The release run signed off both levels (runs/release_1_0.rst), and
+``signoff/pending`` lists nothing. These weaknesses are known:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 52 26
+   :widths: 26 74
 
    * - Item
-     - Figure
-     - Run
-   * - Descriptor setup
-     - 82 descriptor inputs miss setup at the slow corner by up to 4.5 ps
-       (86.5 ps in all), hold met. A rebuild from a clean checkout missed by
-       up to 28.5 ps on 490 descriptor endpoints and hold by up to 0.2 ps on
-       10 of them at the fast corner.
-     - run Q, clean rebuild
-   * - Top to partition clock pins
-     - 265.4 ps at the slow corner by the own clock check against 250 ps,
-       246.9 to 250.0 ps by the flow's timer. Insertion 514.6 ps, skew
-       72.6 ps, 23.7 ps inside a partition, 2.3 ps of spread at the partition
-       pins, all within budget.
-     - own clock check
-   * - Flat timing
-     - Setup misses by 16.8 ps on result3_data[9] and by 8.3 ps on
-       desc3_data[91] at the slow corner, hold by 5.3 ps on desc3_valid at the
-       fast corner. The registered partition-to-top interface meets, setup at
-       least 178.9 ps and hold at least 29.1 ps.
-     - own flat timing check
-   * - Static IR drop, VDD
-     - 6.91% (48.4 mV) against the top's 2.0%, worst over u_partition0
-     - block sign-off
-   * - Static IR drop, VSS
-     - 6.50% (45.5 mV), worst over u_partition3
-     - block sign-off
-   * - Clean rebuild equivalence
-     - The block rebuilt from a clean checkout differs from its synthesized
-       netlist at u_histogram.g_class[3].g_bank[1].u_sram.u_macro/wd_in[29].
-       The layout of run Q is proven equal to the RTL. A clean rebuild must
-       not be handed off until the cause is found.
-     - clean rebuild, run Q
+     - Figure and cause
+   * - Thin port margins
+     - Setup +4.9 ps on the results and +2.7 ps on the descriptors in the
+       flat timing check, hold +9.6 ps at the fast corner. The results want
+       the block's registers late and the descriptors want the partition
+       pins late, and the clock plan's 360 ps, 609 ps and 60 ps bound both.
+   * - Recorded corner ratios
+     - The constraints record 0.727 and 0.572, the release layout has 0.722
+       and 0.563, so sign-off's one-corner sessions hold the results 3 to
+       6 ps longer than needed.
+   * - IR drop margin
+     - 0.85% and 0.95% against 2.0%, but a 40 nm shift of one M7 strap moved
+       one rail to 1.47% in the analysis.
+   * - Typical-only macro views
+     - Every figure on a path through a fakeregfile_64x64 or a
+       fakeram7_256x32 is an estimate.

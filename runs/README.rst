@@ -3,7 +3,10 @@ Runs
 
 Each row is a run of the flow that decided something, with the record that gives its
 worst paths, the cause and the change that followed. You can repeat a partition row with
-``make place-mlfq_partition`` at the RTL commit named in its record.
+``make place-mlfq_partition`` at the RTL commit named in its record. The routed pictures
+``mlfq_partition_routed.png`` and ``mlfq_demoter_routed.png`` are drawn from the release
+run's final DEFs by ``make picture-routed-LEVEL``, and ``mlfq_demoter_small.png`` by
+``make picture-routed-mlfq_demoter PICTURE_ROUTED_RESOLUTION=0.8``.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, 10% on the
 register files, and 30 ps setup and 8 ps hold uncertainty. Before the clock tree it rests on
@@ -395,6 +398,36 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - IR drop 0.85% VDD, 0.96% VSS (was 6.91%, 6.50%)
+   * - `release_1_0`_ partition
+     - partition
+     - 10
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +11.2 (fast)
+     - 0
+     - 0
+     - 87.912 x 130.680 um die, IR drop 0.61%
+   * - `release_1_0`_ block
+     - top
+     - 10
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +4.9
+     - 0
+     - +9.6 (fast)
+     - 0
+     - 0
+     - 385.128 x 197.640 um die, IR drop 0.95%
+   * - `ci_duration`_
+     - both
+     - 10
+     - CI on a clean clone
+     - +4.9 (sign-off slack)
+     - 0
+     - not read
+     - 0
+     - 0
+     - 29 min 41 s, three steps failed on a content-key race since fixed
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
@@ -411,3 +444,5 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _mlfq_demoter_clock_centring: mlfq_demoter_clock_centring.rst
 .. _extraction_correlation: extraction_correlation.rst
 .. _mlfq_demoter_power_grid: mlfq_demoter_power_grid.rst
+.. _release_1_0: release_1_0.rst
+.. _ci_duration: ci_duration.rst

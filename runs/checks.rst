@@ -1,6 +1,56 @@
 Own checks on the routed layouts
 ================================
 
+Release run
+-----------
+
+``make -k checks`` ran at the end of the release run (``runs/release_1_0.rst``, commit
+5e7d983) on the final layouts that the same run had built and signed off, with the top's
+and the partition's parasitics extracted from their final DEFs in OpenROAD, as sign-off's
+are. Every check passed.
+
+==============================  ======  ===================================================
+Check                           Result  Figures
+==============================  ======  ===================================================
+scan, partition                 pass    8 chains, 424 and 425 flops, 3,399 flops on chains
+scan, top                       pass    40 chains, at most 684 flops, 4,869 flops on
+                                        chains, the partitions simulated in 4 copies
+reset from X, partition         pass    RTL and routed netlist, 204 edges each
+reset from X, top               pass    RTL and routed netlists, 421 edges each
+clocks                          pass    every budget in func and shift at both corners
+flat timing                     pass    setup +2.7 ps, hold +10.2 ps
+SLVT share, partition           pass    361 of 16,218 cells (2.2%)
+SLVT share, top                 pass    1,444 of 87,585 cells (1.6%)
+==============================  ======  ===================================================
+
+Clock figures in ps, late arrivals before derate, the early figure after the slash where
+the check reads both (func and shift give the same tree)::
+
+    clocks: mode  corner | core_clk insertion | skew | block pins latest | block pin spread | block tree | skew in a block | top skew | interface skew | mgmt_clk insertion | mgmt_clk skew
+    clocks: func  slow   | 584.0 | 62.2 | 358.1 | 4.3 | 207.1 | 24.9 | 25.6 | 53.3 | 234.1 | 12.0
+    clocks: func  fast   | 353.6 | 47.1 | 234.0 | 3.5 | 119.6 | 20.4 | 25.0 | 33.9 | 124.6 | 5.5
+    clocks: limit        | 609 | 120 | 360 | 30 | 245 | 60 | 120 | 60 | 609 | -
+
+Flat timing in ps::
+
+    flat: mode  corner | setup | hold | into setup | into hold | out_of setup | out_of hold | registers_into setup | registers_into hold | registers_out_of setup | registers_out_of hold
+    flat: func  slow   | 2.7 | 28.2 | 2.7 | 105.2 | 43.1 | 72.1 | 213.2 | 127.4 | 155.8 | 122.3
+    flat: func  fast   | 213.6 | 10.2 | 292.2 | 14.0 | 213.6 | 46.8 | 568.0 | 23.2 | 514.8 | 66.4
+
+The worst flat setup path is a descriptor, ``desc1_data[115]`` to
+``u_partition1/u_intake.p1_tuple[3]``, at the slow corner. The flat session counts the
+partitions' registers into its M (534.5 ps against the block's 556.1 ps), which leaves the
+absolute port times at the slow corner as they are and makes its fast-corner result hold
+the stricter (specification, Timing budgets).
+
+Against the first pass below, the clock check passes where it missed the partition pins
+(272.0 ps against the first plan's 250 ps) and the flat check passes where it missed by
+-95.4 ps, with the clock centred on the neighbours' 650 ps
+(``runs/mlfq_demoter_clock_centring.rst``).
+
+First pass
+----------
+
 The own checks of ``scripts/`` ran with the scripts of commit 0262a75 on the routed
 partition and the routed top, and the clock check again at commit a7f645a, which added the
 count of registers on no clock (none), with the same figures. Both levels were being rebuilt at the time, so their final
@@ -25,7 +75,7 @@ form::
     make check-clocks CHECK_NETLIST_mlfq_demoter=build/checks/inputs/final/mlfq_demoter.v ...
 
 Results
--------
+~~~~~~~
 
 ==============================  ======  ===================================================
 Check                           Result  Figures
@@ -50,7 +100,7 @@ partitions were simulated from their routed netlist inside the top's. Every scan
 both levels lies on a chain, and no chain ends on a synchronizer's first stage.
 
 Clocks
-------
+~~~~~~
 
 The clock check holds the tree to the clock plan, with figures in ps from the block's clock
 pins and without derates. Its limits are tabled in Own checks, under Clock insertion and
@@ -151,7 +201,7 @@ insertion limit concerns the latest clock that the neighbours' budget must cover
 partition pin figure stays about 14 ps above the flow's midpoint at the slow corner.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 Worst slack in ps, with the derates of the block's constraints.
 
@@ -211,7 +261,7 @@ over the whole block or over the top's registers is open, and the flat result is
 as it stands.
 
 Latest layouts, default targets
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A last run took ``make -k checks`` with no variables at all, so on the files in ``final/``
 as they stood: the same partition, and the top of commit fa53c3b (written at 12:45), which
@@ -239,7 +289,7 @@ top's own timing of this layout reports as met::
         to u_partition3/u_intake.p1_packet$_SDFF_PP0_)
 
 Earlier layouts
----------------
+~~~~~~~~~~~~~~~
 
 The same checks ran first on the top's placement and then on its clock tree, against the
 partition's clock tree and then its first routed layout, with placement estimates of the
@@ -265,7 +315,7 @@ routing, and neither miss remains. Scan and SLVT share passed on every one of th
 layouts, and the reset check on every netlist that it was given.
 
 Timer cross-check
------------------
+~~~~~~~~~~~~~~~~~
 
 The flat timing of the top's clock tree with the routed partition also ran with OpenSTA as
 the timer (``CHECK_TIMER="sta -no_init -exit -threads 2"``). A session took 207 to 302 s,
@@ -277,7 +327,7 @@ their net, and failed for that reason. The figures of that run (a mean insertion
 against 368 ps, hold -155 ps against -51.7 ps at the fast corner) are not used.
 
 Not checked
------------
+~~~~~~~~~~~
 
 ``mgmt_clk`` is timed in the flat run, but its tree is not held to a budget. The clock
 figures leave out the on-chip derates. The reset benches send no traffic, so X from data

@@ -5,19 +5,19 @@ mlfq_demoter,bench_cycles,6275
 mlfq_demoter,bench_latency_max_cycles,12
 mlfq_demoter,bench_latency_min_cycles,12
 mlfq_demoter,bench_mdesc_per_s,1050.4
-mlfq_demoter,cell_area_um2,3607.78
+mlfq_demoter,cell_area_um2,3637.46
 mlfq_demoter,core_area_um2,73784.8
 mlfq_demoter,die_area_um2,76116.7
 mlfq_demoter,excepted_endpoints,2572
 mlfq_demoter,exceptions,22
-mlfq_demoter,hold_slack_ns,0.000135
+mlfq_demoter,hold_slack_ns,0.009613
 mlfq_demoter,max_delays_ns,0.952
 mlfq_demoter,period_ns,0.952
-mlfq_demoter,power_mw,621.202
-mlfq_demoter,setup_slack_ns,-0.004492
-mlfq_demoter,synth_cells,15981
+mlfq_demoter,power_mw,621.218
+mlfq_demoter,setup_slack_ns,0.00486
+mlfq_demoter,synth_cells,15973
 mlfq_demoter,timed_endpoints,22344
-mlfq_demoter,wire_length_um,224208
+mlfq_demoter,wire_length_um,239622
 mlfq_partition,bench_accept_pct,100
 mlfq_partition,bench_capacity_pct,100
 mlfq_partition,bench_cycles,6275
