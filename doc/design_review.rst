@@ -237,13 +237,14 @@ The descriptor input delay becomes 380 ps + (650 ps - m) and the minimum output
 delay of the results -(650 ps - m), while the 475 ps setup budget stays. At a
 faster corner the neighbours' 650 ps is scaled by this block's own ratio of
 fast to slow insertion, because the neighbours are built in the same process
-and balanced to the same figure. The block's tree adds delay at its port up to
-the 250 ps that the top may spend to the partition pins, which brings the mean
-insertion to 478.6 ps. The results then meet setup and hold. 82 descriptor
-inputs still miss setup at the slow corner by up to 4.5 ps: the partition's
-desc_data setup arc needs its clock pin at about 258 ps. This stays open in
-signoff/pending until the partition's input arc is shortened or the insertion
-budget is shared out again.
+and balanced to the same figure. In the first pass the block's tree added delay at its port up to the 250 ps
+that the first plan let the top spend to the partition pins, which brought
+the mean insertion to 478.6 ps, and 82 descriptor inputs missed setup by up to
+4.5 ps. The clock plan now centres the block's registers on the neighbours'
+650 ps (C1 and C2 below): the partition pins stand at 353.8 to 358.1 ps and
+the mean insertion at 556.1 ps at the slow corner. In the release run the
+block's sign-off meets setup by 4.9 ps and hold by 9.6 ps, and the own flat
+timing check meets setup by 2.7 ps and hold by 10.2 ps (runs/release_1_0.rst).
 
 Review of the clock and power grid change
 ------------------------------------------

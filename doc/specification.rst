@@ -896,9 +896,10 @@ RTL freeze
 
 The RTL is frozen at commit f7a2853, on which both levels were routed and the
 partition was signed off. Every later RTL change must give its reason from a
-report, a review finding or a failing test. The proposed outlines, to join the
-specification's limits, are the partition's die of 87.912 x 130.680 um
-(11,488 um2) and the block's die of 385.1 x 197.6 um.
+report, a review finding or a failing test. The outlines fixed at the freeze
+are the partition's die of 87.912 x 130.680 um (11,488 um2) and the block's
+die of 385.128 x 197.640 um (76,117 um2), and the specification's limits hold
+them as goals on die area (at most 11,500 um2 and 76,200 um2).
 
 The strip is sparse because the SRAM height sets it.
 The partition, too, is set by its macros rather than its cells. Each way adds
