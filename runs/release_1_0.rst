@@ -54,7 +54,11 @@ router and DRC markers judged            0                    0
 =======================================  ===================  ===================
 
 The block's mean register arrival M is 556.1 ps at the slow corner, 401.6 ps typical and
-313.0 ps fast, so the descriptors keep 93.9 ps of offset at the slow corner. The own clock
+313.0 ps fast, so the descriptors keep 93.9 ps of offset at the slow corner. The ratios of
+the fast and typical corners to the slow one are 0.563 and 0.722, against the 0.572 and
+0.727 that the constraints record for sessions of one corner. The difference is within
+the 0.01 that the constraints accept, and it makes sign-off hold the results 6 ps and
+3 ps longer at those corners than the layout needs, so the recorded figures were kept. The own clock
 check reads the latest sink at 584.0 ps of 609 ps, the partition pins at 353.8 to 358.1 ps
 of 360 ps, the partition's tree at 207.1 ps of 245 ps and the interface registers 53.3 ps
 apart of 60 ps. The flat timing check meets setup by 2.7 ps (a descriptor at the slow
