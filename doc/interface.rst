@@ -413,12 +413,13 @@ as 0 and ignore writes.
      - see below
      - [0] block ready, [1] top init done, [5:2] partition ready (bit 2 is
        partition 0), [13:8] epoch_id, [16] scan busy, [17] active histogram
-       bank
+       bank, [18] set pending (release 1.1)
    * - 0x0008
      - CONTROL
      - RW
      - 0x00000401
-     - [0] sweep enable, [12:8] idle epochs (0 behaves as 1)
+     - [0] sweep enable, [1] threshold hold (release 1.1), [12:8] idle
+       epochs (0 behaves as 1)
    * - 0x000C
      - INJECT
      - WO, reads 0
@@ -469,6 +470,27 @@ After a core reset STATUS reads 0x00000000 until the partitions are ready,
 0x0000003C from e69 while the top initializes, and 0x0000003F from e260 until
 the first epoch boundary. After a boundary at edge B, scan busy is 1 from
 edge B+2 to edge B+657, when the broadcast has ended.
+
+In release 1.1, set pending (bit 18) is 1 from the first edge of a broadcast
+that is made (B+630) until edge B'+2 of the next boundary B', when the
+partitions make that set active, and 0 otherwise. A broadcast under the
+threshold hold is not made and leaves bit 18 at 0. Release 1.0 reads 0 in
+bits 18 and CONTROL bit 1.
+
+Threshold hold (release 1.1)
+----------------------------
+
+CONTROL bit 1 stops the thresholds in the partitions from changing. The scan
+samples it at the first edge of each broadcast (B+630), from the value that
+it held before that edge. When the sample is 1, thr_valid stays 0 in every
+partition from B+630 to B+657, and the partitions keep both their shadow and
+their active sets. The scans, the histograms, the epoch timer, BINNED,
+THRESHOLD and scan busy behave as without the hold, so THRESHOLD still reads
+the last computed thresholds. After you set the hold, read STATUS. Bit 18 at
+0 means that the set in use is kept. Bit 18 at 1 means that a set is pending,
+becomes active at the next boundary and is kept from then on. Write CONTROL
+by read-modify-write, because a release 1.0 driver that wrote 1 to bit 1 now
+holds the thresholds. A core reset clears the hold and set pending.
 
 CONTROL's fields go to all partitions as cfg_sweep_enable and
 cfg_idle_epochs. A write to INJECT gives a one-cycle pulse on
@@ -618,6 +640,33 @@ Registers
    * - A write to CONTROL or INJECT while traffic runs
      - The partitions see the change a few core cycles after the register
        file applies it. The cycle is not part of the interface.
+   * - A CONTROL write that changes the threshold hold, applied at edge
+       B+629 or earlier in the scan (release 1.1)
+     - The broadcast at B+630 uses the new value. A hold of 1 stops it, and
+       bit 18 stays 0. A hold of 0 lets it go out, and bit 18 is 1 after
+       B+630.
+   * - The same write applied at the broadcast's first edge B+630
+     - The broadcast uses the value from before the write, because the
+       sample at B+630 takes the value held before that edge. The new value
+       acts at the next scan.
+   * - The same write applied at B+631, or at any edge up to B+657
+     - The broadcast under way goes on as the sample at B+630 decided. A
+       broadcast that was made sends all 28 thresholds and one that was held
+       sends none. The new value acts at the next scan.
+   * - The same write applied at a boundary edge B, or up to B+2
+     - The hold does not act at a boundary. The swap at B+2 copies the
+       shadow set as always and clears bit 18, and the new value is sampled
+       at B+630 of the scan that started at B+2.
+   * - A core reset while the hold is set
+     - The reset clears the hold, set pending and both threshold sets. The
+       first scan after the reset broadcasts as in release 1.0. A CONTROL
+       write in flight at the reset lands after it, as every transfer does,
+       so a write that sets the hold then holds that scan's broadcast if it
+       lands by B+629.
+   * - A read of THRESHOLD while the hold is set
+     - Returns the last computed thresholds, which change during each scan's
+       pass over the bins as without the hold. They are not the thresholds
+       in use in the partitions.
    * - A read of a counter, BINNED, THRESHOLD or STATUS as it changes
      - The read returns the value held before the core edge at which the
        register file captures it. Which edge that is depends on the

@@ -643,6 +643,73 @@ epoch_swap. Only the 700-cycle bound is part of the interface. A register read
 within 700 cycles of a boundary can find STATUS, BINNED and THRESHOLD at any
 point of the timeline.
 
+Threshold hold
+--------------
+
+Release 1.1 lets software stop the thresholds that the partitions use from
+changing, for example while it measures a traffic pattern, without stopping
+the histograms, the scans or the epoch timer. Release 1.0 has none of this
+section, and its CONTROL bit 1 and STATUS bit 18 read 0.
+
+CONTROL bit 1 is the threshold hold, read and write, and a core reset clears
+it. The scan samples it once in each scan, at the first edge of the broadcast
+(B+630), taking the value that the bit held before that edge. When the sample
+is 1, the broadcast is not made. The broadcast output registers then load
+thr_valid = 0 at every edge from B+630 to B+657, so the partitions' shadow
+sets keep their values. The scan itself runs exactly as without the hold. The
+THRESHOLD registers still take the new thresholds from B+119 to B+629,
+BINNED[c][finished bank] is still cleared at B+629 and scan busy keeps its
+timeline. THRESHOLD therefore keeps its meaning, the last computed
+thresholds, and the scans go on measuring the traffic while the hold is set.
+
+STATUS bit 18 is set pending. It rises after the first edge of a broadcast
+that is made (B+630) and falls after edge B'+2 of the next boundary B', which
+is the edge at which the partitions copy the shadow set to the active set. It
+is 0 at all other times, a broadcast that is not made leaves it at 0, and a
+core reset clears it. Each boundary clears it at B'+2, before the scan of that
+epoch can broadcast, so whenever set pending is 0 the partitions' shadow set
+equals their active set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Event
+   * - B+2
+     - The partitions copy the shadow set to the active set, and set pending
+       falls if it was 1.
+   * - B+630
+     - The hold is sampled. Without it, the broadcast output registers load
+       threshold 0 and set pending rises. With it, thr_valid stays 0 and set
+       pending stays 0.
+   * - B+631 to B+657
+     - Thresholds 1 to 27 are broadcast, or thr_valid stays 0, as the sample
+       at B+630 decided. A change of the hold in this span acts at the next
+       scan.
+
+You set the hold by a read-modify-write of CONTROL and then read STATUS. If
+bit 18 reads 0, no set is pending, and the partitions keep the set that they
+are using for as long as the hold stays set. If it reads 1, the set broadcast
+last becomes active at the next boundary and is kept from then on. A boundary
+that falls between the write and the read activates the pending set and
+clears bit 18, so a 0 still means that the set in use is kept. Clearing the
+hold sends nothing at once. The next scan broadcasts its thresholds, and the
+boundary after that broadcast makes them active.
+
+A release 1.0 driver that wrote 1 to CONTROL bit 1, which release 1.0
+ignores, now sets the hold. Drivers must write CONTROL by read-modify-write
+and leave bit 1 at 0 unless they mean to hold the thresholds.
+
+The register file keeps the hold with CONTROL's other fields. The scan keeps
+two more registers, the sampled hold, loaded at the first edge of each
+broadcast, and set pending. In the first cycle of the broadcast the scan
+gates broadcast_valid with CONTROL bit 1 itself, and in the other 27 with the
+sampled hold. The broadcast output registers and the clock gates of thr_index
+and thr_value see only the gated valid. After a core reset the hold is 0, so
+the first scan broadcasts as in release 1.0, unless a CONTROL write that
+was in flight at the reset lands after it and sets the hold again.
+
 Register file and register port
 -------------------------------
 
