@@ -234,5 +234,8 @@ signoff: setup
 # The block's routed timing a corner a session
 include flow/mlfq_demoter/level.mk
 
+# Functional ECO of release 1.1 on the block's routed database
+include flow/eco/eco.mk
+
 # Hand-off views of both levels
 include flow/common/handoff.mk

@@ -1,0 +1,38 @@
+# Functional ECO of release 1.1 on the routed block of release 1.0
+
+ECO_NAME := threshold_hold
+ECO_LEVEL := mlfq_demoter_eco
+ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
+ECO_SRC := $(ECO_BUILD)/src
+
+# Patches in the order they apply: RTL, model, testbench
+ECO_PATCHES := $(foreach part,rtl model tb,$(wildcard eco/$(ECO_NAME)/$(part).patch))
+
+# Runs that the patched model writes, beside the committed vectors of release 1.0
+ECO_RUNS ?= $(shell cat eco/$(ECO_NAME)/runs.txt 2>/dev/null)
+
+# Sources copied before patching
+ECO_COPIED := rtl model tb models designs tests/cases tools/sim.mk
+
+.PHONY: eco-src
+eco-src: $(ECO_BUILD)/done/src
+
+$(ECO_BUILD)/keys/src.key: FORCE
+	@mkdir -p $(@D)
+	@$(KEY) $@ $(ECO_COPIED) $(ECO_PATCHES) $(wildcard eco/$(ECO_NAME)/runs.txt) flow/eco/eco_design.py
+
+# Patch a copy of the sources, write the new runs' vectors and the design description
+$(ECO_BUILD)/done/src: $(ECO_BUILD)/keys/src.key
+	@echo "eco-src: $(ECO_NAME) patched into $(ECO_SRC)"
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/tools
+	cp -r rtl model tb models designs $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	cp tools/sim.mk $(ECO_SRC)/tools/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco-src: $$patch"; \
+		patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(if $(ECO_RUNS),cd $(ECO_SRC) && python3 model/gen_cases.py --out tests/cases $(addprefix --run ,$(ECO_RUNS)))
+	python3 flow/eco/eco_design.py $(ECO_SRC)/designs/mlfq_demoter.json --prefix $(patsubst $(ROOT)/%,%,$(ECO_SRC)) \
+		> $(ECO_BUILD)/mlfq_demoter.json
+	mkdir -p $(@D) && cp $< $@
