@@ -473,24 +473,11 @@ edge B+2 to edge B+657, when the broadcast has ended.
 
 In release 1.1, set pending (bit 18) is 1 from the first edge of a broadcast
 that is made (B+630) until edge B'+2 of the next boundary B', when the
-partitions make that set active, and 0 otherwise. A broadcast under the
-threshold hold is not made and leaves bit 18 at 0. Release 1.0 reads 0 in
-bits 18 and CONTROL bit 1.
-
-Threshold hold (release 1.1)
-----------------------------
-
-CONTROL bit 1 stops the thresholds in the partitions from changing. The scan
-samples it at the first edge of each broadcast (B+630), from the value that
-it held before that edge. When the sample is 1, thr_valid stays 0 in every
-partition from B+630 to B+657, and the partitions keep both their shadow and
-their active sets. The scans, the histograms, the epoch timer, BINNED,
-THRESHOLD and scan busy behave as without the hold, so THRESHOLD still reads
-the last computed thresholds. After you set the hold, read STATUS. Bit 18 at
-0 means that the set in use is kept. Bit 18 at 1 means that a set is pending,
-becomes active at the next boundary and is kept from then on. Write CONTROL
-by read-modify-write, because a release 1.0 driver that wrote 1 to bit 1 now
-holds the thresholds. A core reset clears the hold and set pending.
+partitions make that set active, and 0 otherwise. It is therefore 1 for most
+of each epoch in normal operation. A broadcast stopped by the threshold hold (CONTROL bit 1) leaves it at 0. The
+specification's section Threshold hold gives the rules of the hold and the
+procedure for software. Release 1.0 reads 0 in STATUS bit 18 and CONTROL
+bit 1.
 
 CONTROL's fields go to all partitions as cfg_sweep_enable and
 cfg_idle_epochs. A write to INJECT gives a one-cycle pulse on
@@ -641,7 +628,10 @@ Registers
      - The partitions see the change a few core cycles after the register
        file applies it. The cycle is not part of the interface.
    * - A CONTROL write that changes the threshold hold, applied at edge
-       B+629 or earlier in the scan (release 1.1)
+       B+629 or earlier in the scan (release 1.1). The apply edge is not
+       seen at the ports, so near B+630 a testbench accepts each outcome of
+       these three rows and checks that STATUS bit 18 and the results after
+       the next boundary agree with the one that occurred.
      - The broadcast at B+630 uses the new value. A hold of 1 stops it, and
        bit 18 stays 0. A hold of 0 lets it go out, and bit 18 is 1 after
        B+630.
@@ -660,13 +650,13 @@ Registers
    * - A core reset while the hold is set
      - The reset clears the hold, set pending and both threshold sets. The
        first scan after the reset broadcasts as in release 1.0. A CONTROL
-       write in flight at the reset lands after it, as every transfer does,
-       so a write that sets the hold then holds that scan's broadcast if it
-       lands by B+629.
+       write that the reset meets has the outcome that the resets table below
+       gives for any register transfer, so software reads CONTROL after a
+       core reset and sets the hold again if bit 1 reads 0.
    * - A read of THRESHOLD while the hold is set
      - Returns the last computed thresholds, which change during each scan's
-       pass over the bins as without the hold. They are not the thresholds
-       in use in the partitions.
+       pass over the bins as without the hold. They need not be the
+       thresholds in use in the partitions.
    * - A read of a counter, BINNED, THRESHOLD or STATUS as it changes
      - The read returns the value held before the core edge at which the
        register file captures it. Which edge that is depends on the

@@ -613,7 +613,8 @@ without overflow.
 When the last bin has been compared, BINNED[c][finished bank] is cleared for
 all classes, and the 28 thresholds (index 0 to 27) are broadcast one per cycle
 on thr_valid, thr_index and thr_value. They become active in the partitions at
-the next boundary. The scan keeps this timeline:
+the next boundary. In release 1.1 the threshold hold can stop the broadcast, as
+the section Threshold hold describes. The scan keeps this timeline:
 
 .. list-table::
    :header-rows: 1
@@ -633,7 +634,9 @@ the next boundary. The scan keeps this timeline:
    * - B+629
      - BINNED[c][finished bank] cleared.
    * - B+630 to B+657
-     - The broadcast output registers load thresholds 0 to 27, one per edge.
+     - The broadcast output registers load thresholds 0 to 27, one per edge,
+       or thr_valid = 0 throughout when the threshold hold stops the
+       broadcast.
    * - B+657
      - Scan busy falls.
 
@@ -688,18 +691,31 @@ equals their active set.
        at B+630 decided. A change of the hold in this span acts at the next
        scan.
 
-You set the hold by a read-modify-write of CONTROL and then read STATUS. If
-bit 18 reads 0, no set is pending, and the partitions keep the set that they
-are using for as long as the hold stays set. If it reads 1, the set broadcast
-last becomes active at the next boundary and is kept from then on. A boundary
-that falls between the write and the read activates the pending set and
-clears bit 18, so a 0 still means that the set in use is kept. Clearing the
-hold sends nothing at once. The next scan broadcasts its thresholds, and the
-boundary after that broadcast makes them active.
+You set the hold by a read-modify-write of CONTROL and then read STATUS and
+CONTROL. If STATUS bit 18 reads 0, no set is pending, and from that read on
+the partitions keep the set that they are using for as long as the hold stays
+set. If it reads 1, the set broadcast last becomes active at the next boundary
+and is kept from then on. A boundary that falls between the write and the
+read activates the pending set and clears bit 18, so a 0 still means that the
+set in use is kept. If CONTROL bit 1 reads 0, a core reset has cleared the
+hold since the write, the partitions are back at the reset thresholds, and you
+set the hold again. Clearing the hold sends nothing at once. The next scan
+broadcasts its thresholds, and the boundary after that broadcast makes them
+active.
 
-A release 1.0 driver that wrote 1 to CONTROL bit 1, which release 1.0
-ignores, now sets the hold. Drivers must write CONTROL by read-modify-write
-and leave bit 1 at 0 unless they mean to hold the thresholds.
+The core edge at which the register file applies a write depends on the
+crossing and is not seen at the ports. A hold written close to B+630 can
+therefore stop that scan's broadcast or miss it, and either outcome is
+correct. STATUS bit 18 read afterwards tells which one occurred, and the
+results after the next boundary agree with it.
+
+Two changes are visible to a release 1.0 driver. A driver that wrote 1 to
+CONTROL bit 1, which release 1.0 ignores, now sets the hold, so drivers must
+write CONTROL by read-modify-write and leave bit 1 at 0 unless they mean to
+hold the thresholds. Set pending is 1 for most of each epoch whether or not
+the hold is used, because every broadcast made sets it, so a driver that
+compares whole STATUS words with fixed values, such as 0x0000003F, must mask
+bit 18.
 
 The register file keeps the hold with CONTROL's other fields. The scan keeps
 two more registers, the sampled hold, loaded at the first edge of each
@@ -707,8 +723,9 @@ broadcast, and set pending. In the first cycle of the broadcast the scan
 gates broadcast_valid with CONTROL bit 1 itself, and in the other 27 with the
 sampled hold. The broadcast output registers and the clock gates of thr_index
 and thr_value see only the gated valid. After a core reset the hold is 0, so
-the first scan broadcasts as in release 1.0, unless a CONTROL write that
-was in flight at the reset lands after it and sets the hold again.
+the first scan broadcasts as in release 1.0. A CONTROL write cut by the reset
+has the outcome that the interface document gives for any register transfer
+that a core reset meets.
 
 Register file and register port
 -------------------------------
@@ -967,6 +984,11 @@ report, a review finding or a failing test. The outlines fixed at the freeze
 are the partition's die of 87.912 x 130.680 um (11,488 um2) and the block's
 die of 385.128 x 197.640 um (76,117 um2), and the specification's limits hold
 them as goals on die area (at most 11,500 um2 and 76,200 um2).
+
+Release 1.1 adds the threshold hold, a function asked for after the freeze.
+Its RTL change is a patch in eco/threshold_hold/ that make applies to a copy of
+the sources, so the frozen RTL and the release 1.0 database stay as they are,
+and the change reaches the layout as a functional ECO on the routed block.
 
 The strip is sparse because the SRAM height sets it.
 The partition, too, is set by its macros rather than its cells. Each way adds
