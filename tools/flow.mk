@@ -47,14 +47,18 @@ define reference
 endef
 
 # $(call orfs,LEVEL): the OpenROAD flow scripts on one level, with laypnr as the engine
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(call orfs_work,$(1),$(BUILD)/$(1))
+
+# $(call orfs_work,LEVEL,WORK): the same on the level's settings in another work folder,
+# which holds its own synth/LEVEL.v
+orfs_work = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
-	WORK_HOME=$(BUILD)/$(1) \
+	WORK_HOME=$(2) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	PROJECT_ROOT=$(ROOT) \
 	BUILD_DIR=$(BUILD) \
 	OPENROAD_EXE=$(PNR_EXE) \
-	SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v \
+	SYNTH_NETLIST_FILES=$(2)/synth/$(1).v \
 	NUM_CORES=$(FLOW_THREADS) \
 	EXTRACT_EXE=$(EXTRACT_EXE) \
 	DONT_USE_CELLS="$(call level_setting,$(1),FLOW_DONT_USE)" \
@@ -87,6 +91,12 @@ endef
 define pnr_script
 	@$(call orfs,$(1)) $(4) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) run \
 		> $(BUILD)/$(1)/$(3).log 2>&1 || { tail -40 $(BUILD)/$(1)/$(3).log; exit 1; }
+endef
+
+# $(call pnr_script_work,LEVEL,WORK,SCRIPT,LOG,SETTINGS): the same in another work folder
+define pnr_script_work
+	@$(call orfs_work,$(1),$(2)) $(5) RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(4) run \
+		> $(2)/$(4).log 2>&1 || { tail -40 $(2)/$(4).log; exit 1; }
 endef
 
 # $(call write_abstract,LEVEL): LEF and one Liberty view a corner, each corner in a
