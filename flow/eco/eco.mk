@@ -36,3 +36,22 @@ $(ECO_BUILD)/done/src: $(ECO_BUILD)/keys/src.key
 	python3 flow/eco/eco_design.py $(ECO_SRC)/designs/mlfq_demoter.json --prefix $(patsubst $(ROOT)/%,%,$(ECO_SRC)) \
 		> $(ECO_BUILD)/mlfq_demoter.json
 	mkdir -p $(@D) && cp $< $@
+
+# Synthesis of the patched RTL, the reference of the ECO's equivalence
+eco_rtl = $(shell flow/common/rtl_files.py mlfq_demoter --rtl $(ECO_SRC)/rtl \
+	$(foreach module,$(call level_setting,mlfq_demoter,SYNTH_BLACKBOXES),--blackbox $(module)))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/synth/mlfq_demoter.v
+
+$(ECO_BUILD)/keys/synth.key: FORCE $(ECO_BUILD)/done/src $(PLATFORM_DIR)/.ready $(level_views_mlfq_demoter)
+	@$(KEY) $@ $(ECO_BUILD)/done/src $(PLATFORM_DIR)/.ready $(level_views_mlfq_demoter) =$(SYNTH_EFFORT) \
+		flow/mlfq_demoter/config.mk@Design,Synthesis constraints/mlfq_demoter_func.sdc tools/synth.tcl
+
+$(ECO_BUILD)/synth/mlfq_demoter.v: $(ECO_BUILD)/keys/synth.key
+	@echo "eco-synth: synthesis of the patched RTL"
+	rm -rf $(ECO_BUILD)/synth/rtl && mkdir -p $(ECO_BUILD)/synth/rtl
+	cp $(eco_rtl) $(ECO_BUILD)/synth/rtl/
+	$(call synthesize,mlfq_demoter,$(addprefix $(ECO_BUILD)/synth/rtl/,$(notdir $(eco_rtl))),$(ECO_BUILD)/synth/mlfq_demoter)
+	$(call reference,mlfq_demoter,$(addprefix $(ECO_BUILD)/synth/rtl/,$(notdir $(eco_rtl))),$(ECO_BUILD)/synth/mlfq_demoter_reference.v)
+	grep -A3 "cells" $(ECO_BUILD)/synth/results.rpt || true
