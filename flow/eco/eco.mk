@@ -55,3 +55,44 @@ $(ECO_BUILD)/synth/mlfq_demoter.v: $(ECO_BUILD)/keys/synth.key
 	$(call synthesize,mlfq_demoter,$(addprefix $(ECO_BUILD)/synth/rtl/,$(notdir $(eco_rtl))),$(ECO_BUILD)/synth/mlfq_demoter)
 	$(call reference,mlfq_demoter,$(addprefix $(ECO_BUILD)/synth/rtl/,$(notdir $(eco_rtl))),$(ECO_BUILD)/synth/mlfq_demoter_reference.v)
 	grep -A3 "cells" $(ECO_BUILD)/synth/results.rpt || true
+
+# The ECO's layout: the release's routed block, the change, then the final views
+ECO_RESULTS := $(ECO_BUILD)/results/$(PLATFORM)/mlfq_demoter/base
+ECO_START := $(call results,mlfq_demoter)/6_final
+
+.PHONY: eco-layout eco-final
+eco-layout: $(ECO_BUILD)/done/layout
+eco-final: $(ECO_BUILD)/done/final
+
+$(ECO_BUILD)/keys/layout.key: FORCE $(ECO_BUILD)/synth/mlfq_demoter.v $(BUILD)/mlfq_demoter/done/final
+	@$(KEY) $@ $(ECO_BUILD)/synth/mlfq_demoter.v $(BUILD)/mlfq_demoter/done/final flow/eco/$(ECO_NAME).tcl \
+		flow/mlfq_demoter/route_load.tcl flow/mlfq_demoter/cts_clock.tcl flow/common/extract.tcl flow/common/extract_load.tcl \
+		flow/mlfq_demoter/config.mk@Design,Routing
+
+# Start from a copy of the release's final database, whose DEF stays as the start of the frozen check
+$(ECO_BUILD)/done/layout: $(ECO_BUILD)/keys/layout.key
+	@echo "eco-layout: $(ECO_NAME) on $(ECO_START).odb"
+	rm -rf $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/objects $(ECO_BUILD)/start
+	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/start
+	cp $(ECO_START).odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(ECO_START).sdc $(ECO_RESULTS)/5_eco_start.sdc
+	cp $(BUILD)/mlfq_demoter/final/mlfq_demoter.def $(ECO_BUILD)/start/mlfq_demoter.def
+	$(call pnr_script_work,mlfq_demoter,$(ECO_BUILD),$(ROOT)/flow/eco/$(ECO_NAME).tcl,eco_$(ECO_NAME),\
+		ECO_START=5_eco_start ECO_OUT=6_1_fill)
+	grep '^eco:' $(ECO_BUILD)/eco_$(ECO_NAME).log
+	mkdir -p $(@D) && cp $< $@
+
+# Final report, DEF, netlist and GDS of the changed database, copied to final/ for sign-off
+$(ECO_BUILD)/done/final: $(ECO_BUILD)/done/layout
+	@echo "eco-final: final views"
+	rm -rf $(ECO_BUILD)/final
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call orfs_work,mlfq_demoter,$(ECO_BUILD)) do-6_report do-gds > $(ECO_BUILD)/finish.log 2>&1 \
+		|| { tail -40 $(ECO_BUILD)/finish.log; exit 1; }
+	$(call pnr_script_work,mlfq_demoter,$(ECO_BUILD),$(ROOT)/flow/common/report_timing.tcl,6_final_timing,REPORT_STEM=6_final)
+	mkdir -p $(ECO_BUILD)/final
+	cp $(ECO_RESULTS)/6_final.def $(ECO_BUILD)/final/mlfq_demoter.def
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final/mlfq_demoter.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final/mlfq_demoter.v
+	ls -l $(ECO_BUILD)/final
+	cp $< $@
