@@ -213,6 +213,15 @@ check-floorplan-mlfq_demoter: $(BUILD)/mlfq_demoter/done/place
 	python3 scripts/check_floorplan.py --level mlfq_demoter --def $(call results,mlfq_demoter)/3_place.def \
 		--lef $(FLOORPLAN_LEFS) --config flow/mlfq_demoter/config.mk --north-margin 8
 
+# Free area of the block's strip, at placement and in the final layout. The spans are the
+# strip's western end and the part east of the last histogram SRAM.
+STRIP_SPANS = --span 1.728 66 --span 269.784 383.4
+
+.PHONY: strip-free-area
+strip-free-area: $(BUILD)/mlfq_demoter/done/final
+	python3 scripts/strip_free_area.py --def $(call results,mlfq_demoter)/3_place.def --lef $(FLOORPLAN_LEFS) $(STRIP_SPANS)
+	python3 scripts/strip_free_area.py --def $(BUILD)/mlfq_demoter/final/mlfq_demoter.def --lef $(FLOORPLAN_LEFS) $(STRIP_SPANS)
+
 # The project's own checks of what sign-off does not measure
 include scripts/checks.mk
 
