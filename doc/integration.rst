@@ -405,6 +405,41 @@ From the traffic manager the block expects the following:
 * It takes result_data only while result_valid is 1. Each accepted descriptor
   gives exactly one result 12 cycles after it was sampled.
 
+The block's constraints time result setup against 475 ps from M, not against
+the traffic manager's sample, because the specification's limits hold the
+output delay to at least 475 ps (Kumara-MLFQ demoter specification, Timing
+budgets). The slack that the block's sign-off reports is therefore 650 ps - M
+smaller than the margin at your boundary flops. In the release run at commit
+5e7d983 the worst result setup slack of each sign-off session and the margin at
+the traffic manager, which is that slack plus the offset tabled under Clocks,
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 32
+
+   * - Corner
+     - Against the block's constraint
+     - Offset
+     - Against the traffic manager's sample
+   * - slow
+     - +109.5 ps (result2_data[5])
+     - 93.9 ps
+     - +203.4 ps
+   * - typical
+     - +187.8 ps (result1_data[9])
+     - 71.0 ps
+     - +258.8 ps
+   * - fast
+     - +222.8 ps (result1_data[9])
+     - 58.8 ps
+     - +281.6 ps
+
+The typical and fast offsets rest on the ratios that the constraints record.
+With the release layout's own ratios the neighbours' figure comes about 3 ps
+and 6 ps earlier, and the margins at the traffic manager are +255.6 ps and
++275.6 ps.
+
 Supplies
 ========
 

@@ -1220,8 +1220,8 @@ clock and their pins need about 50 ps of hold at each corner.
      - 380 ps outside the block. With 40 ps of top wire the partition's own
        input budget is 420 ps.
    * - Result output
-     - 475 ps outside the block. With 50 ps of top wire the partition's own
-       output budget is 525 ps.
+     - 475 ps outside the block, from M without the neighbours' offset. With
+       50 ps of top wire the partition's own output budget is 525 ps.
    * - Partition to top
      - registered on both sides, 38% of the period (362 ps) on each side
    * - Interface register skew
@@ -1272,6 +1272,21 @@ sample, and a minimum output delay of 0 would hide that. The partition keeps
 its own 420 ps and 525 ps budgets, and the block's sign-off, which times the
 partitions through their timing views, checks the offset on the paths through
 the partitions' P1 and P12.
+
+Result setup does not take the offset. Timed to the traffic manager's 650 ps
+sample, the results would need an output delay of 475 ps - (650 ps - M), which
+is 381.1 ps at the release run's M of 556.1 ps at the slow corner. The
+constraints keep 475 ps from M instead, so result setup is timed 650 ps - M
+(93.9 ps in that run) tighter than the traffic manager needs. The reason is the
+specification's limits. They give the results an output budget of 0 to 475 ps,
+and the sign-off command requires the constraints' maximum output delay to be
+at least the upper figure, so 381.1 ps would fail its sdc check. The result
+hold budget and the descriptor setup budget do take the offset, because the
+limits allow a minimum output delay below 0 and a maximum input delay above
+380 ps. The slack that sign-off reports for result setup therefore understates
+the margin at the traffic manager by 650 ps - M. This errs on the safe side,
+and the release run meets the tighter figure with +109.5 ps at the slow
+corner.
 
 The flat timing check across the hierarchy reads the same constraints, but its
 mean register arrival counts the partitions' registers too, so its M differs
