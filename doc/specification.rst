@@ -1018,6 +1018,55 @@ and the clock and reset pins sit at the west end of the strip. The result nets
 cross the strip to the south pins. Top-level nets cross the partitions only on
 M7, which is vertical, so east-west top nets stay in the strip.
 
+The strip's rows are mostly free. Its logic lies mostly between x = 66 um and
+the last histogram SRAM, and east of x = 289.1 um the rows below y = 44.8 um
+hold no cells in the placed layout. The outline is fixed, so nothing moves,
+but the free area bounds a later derivative with a smaller outline, which can
+give up no more of the strip than the free area tabled below. The figures are
+measured by scripts/strip_free_area.py (make strip-free-area) on the placed
+and the final layout of the release run at commit 5e7d983. The strip is taken
+as the rows wholly below the partitions, x = 1.728 to 383.400 um and
+y = 2.160 to 58.320 um (381.7 x 56.2 um, 21,435 um2). A site is free when
+no standard cell or SRAM stands on it, so fill, tap and decap cells leave it
+free. Fractions of a rectangle are of the whole strip, and those of a span are
+of the span's own area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Area
+     - Placed layout
+     - Final layout
+   * - Free sites in the strip
+     - 14,465 um2 (67.5%)
+     - 14,098 um2 (65.8%)
+   * - East span, x = 269.8 to 383.4 um
+     - 95.3% free
+     - 94.5% free
+   * - Largest empty rectangle
+     - x = 289.1 to 383.4 um, y = 2.2 to 44.8 um, 94.3 x 42.7 um,
+       4,024 um2 (18.8%)
+     - x = 269.9 to 343.9 um, y = 2.7 to 37.5 um, 74.0 x 34.8 um,
+       2,577 um2 (12.0%)
+   * - Second empty rectangle
+     - x = 269.8 to 289.1 um, y = 2.2 to 37.5 um, 19.3 x 35.4 um,
+       682 um2 (3.2%)
+     - x = 357.7 to 383.4 um, y = 2.2 to 55.4 um, 25.7 x 53.2 um,
+       1,367 um2 (6.4%)
+   * - West span, x = 1.7 to 66.0 um
+     - 98.5% free, 438 cells, largest empty rectangle 18.3 x 26.2 um
+       (478 um2)
+     - 97.7% free, 730 cells, largest empty rectangle 35.7 x 9.7 um
+       (347 um2)
+
+In the placed layout the two eastern rectangles join into one free region of
+4,706 um2, 22.0% of the strip. The final layout adds hold and slew buffers on
+the result3 nets at x = 344 to 358 um, beside the result3 pins, which split
+that region in two. The west end is almost all free too, but a few hundred
+cells, among them the register port front end and the west edge's port
+buffers, are spread thinly over it, so it has no large empty rectangle.
+
 Inside a partition the intake and hash sit along the north edge, with the
 descriptor pins, and the demote and result stages along the south edge, with
 all other pins. The clock pin stands at the middle of the south edge. The
