@@ -703,7 +703,8 @@ core_clk pin.
      - after the neighbours' 650 ps and 371.8 ps
 
 The arcs carry the margins that the block's sign-off reports on the same
-layout (setup +4.9 ps on the results and hold +9.6 ps at the fast corner)
+layout (setup +4.9 ps on desc1_data[115] and hold +9.6 ps on desc0_valid at
+the fast corner)
 once the model's missing clock-to-output derate and the reference pin's late
 latency are taken into account. These figures rest on the partitions' and
 macros' views and are estimates where a path passes a macro.
@@ -721,10 +722,11 @@ None. The release run signed off both levels (runs/release_1_0.rst), and
    * - Item
      - Figure and cause
    * - Thin port margins
-     - Setup +4.9 ps on the results and +2.7 ps on the descriptors in the
-       flat timing check, hold +9.6 ps at the fast corner. The results want
-       the block's registers late and the descriptors want the partition
-       pins late, and the clock plan's 360 ps, 609 ps and 60 ps bound both.
+     - Setup +4.9 ps and hold +9.6 ps (fast corner) on the descriptors in
+       the block's sign-off, and setup +2.7 ps on a descriptor in the flat
+       timing check. The results keep +109.5 ps at the slow corner. The
+       descriptors want the partition pins late for setup and early for
+       hold, and the clock plan's 360 ps bounds the pins.
    * - Recorded corner ratios
      - The constraints record 0.727 and 0.572, the release layout has 0.722
        and 0.563, so sign-off's one-corner sessions hold the results 3 to

@@ -42,16 +42,21 @@ just built, after the partition's own sign-off. It took 38 minutes and ended in 
     SIGNOFF PASS mlfq_demoter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Every check that failed in the first pass below now passes. Setup is met by 4.9 ps at
-the slow corner (the results) and hold by 9.6 ps at the fast corner, with the block's clock
-centred on the neighbours' 650 ps (``runs/mlfq_demoter_clock_centring.rst``). The static
+the slow corner (a descriptor input, ``desc1_data[115]``, while the results keep
+109.5 ps) and hold by 9.6 ps at the fast corner, with the block's clock centred on the
+neighbours' 650 ps (``runs/mlfq_demoter_clock_centring.rst``). The static
 drop is 0.85% on VDD and 0.95% on VSS, 6.7 mV at most, with the partitions' 146 mW each
 included (``runs/mlfq_demoter_power_grid.rst``). The crossing entries added after the first
 pass are judged in the whole run. Its figures are in ``runs/signoff.csv``.
+The slow corner's setup items of the report read::
+
+    setup/func/SS: 0.00486 ns (at least 0), desc1_data[115] to u_partition1/desc_data[115]
+    output_setup/func/SS: 0.10951 ns (at least 0), u_partition2/result_data[5] to result2_data[5]
 
 =====================================  ======================  ===================================
 Figure                                 Value                   Limit or note
 =====================================  ======================  ===================================
-setup slack, worst mode and corner     +4.9 ps                 slow corner, result outputs
+setup slack, worst mode and corner     +4.9 ps                 slow corner, descriptor inputs
 hold slack, worst mode and corner      +9.6 ps                 fast corner
 clock latency of the top's registers   556.1 ps                mean, slow corner
 clock skew of the top's registers      25.1 ps
