@@ -54,7 +54,7 @@ check_lefs = $(call level_setting,$(1),TECH_LEF) $(call level_setting,$(1),SC_LE
 
 .PHONY: checks
 checks: check-scan-mlfq_partition check-scan-mlfq_demoter check-xprop-mlfq_partition check-xprop-mlfq_demoter \
-	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter
+	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter check-liberty-mlfq_demoter
 
 define check_level_rules
 .PHONY: check-views-$(1) check-scan-$(1) check-xprop-$(1) check-xprop-rtl-$(1) check-xprop-netlist-$(1) check-vt-$(1)
@@ -127,3 +127,35 @@ check-clocks: $(check_flat_inputs)
 # Setup and hold of the flat block, with the paths across the partition boundaries
 check-flat-timing: $(check_flat_inputs)
 	python3 scripts/flat_timing.py $(check_flat) --out $(CHECKS_BUILD)/flat_timing
+
+# Hand-off views that the Liberty check reads: the models, and the netlist and
+# parasitics that they were written from
+CHECK_HANDOFF ?= $(BUILD)/handoff/$(CHECK_TOP)
+CHECK_LIBERTY_SLOW ?= $(CHECK_HANDOFF)/$(CHECK_TOP)_slow.lib
+CHECK_LIBERTY_FAST ?= $(CHECK_HANDOFF)/$(CHECK_TOP)_fast.lib
+
+# Port groups and their clocks
+check_liberty_inputs = core_clk='desc*' mgmt_clk='reg_req,reg_write,reg_addr*,reg_wdata*'
+check_liberty_outputs = core_clk='result*' mgmt_clk='reg_ack,reg_rdata*'
+
+# The models leave the OCV derate of the constraints out of the clock-to-output arcs,
+# and the integration notes have the instance derated by it instead, so the check
+# applies it before comparing. The tolerance covers interpolation between the
+# tables' slew points and stays under the block's thinnest port slack in the flat timing.
+check_liberty_limits = --output-derate 1.05 0.95 --tolerance 2
+
+.PHONY: check-liberty-$(CHECK_TOP)
+
+# Port arcs of the hand-off Liberty against the block's own timing at the slow and fast
+# corners. It reads the views that make handoff-$(CHECK_TOP) writes, and does not remake
+# them, so that it can be pointed at another build folder.
+check-liberty-$(CHECK_TOP):
+	python3 scripts/liberty_check.py --timer "$(CHECK_TIMER)" --top $(CHECK_TOP) \
+		--netlist $(CHECK_HANDOFF)/$(CHECK_TOP).v \
+		--liberty slow=$(CHECK_LIBERTY_SLOW) fast=$(CHECK_LIBERTY_FAST) \
+		--spef slow=$(CHECK_HANDOFF)/$(CHECK_TOP)_slow.spef fast=$(CHECK_HANDOFF)/$(CHECK_TOP)_fast.spef \
+		--slow-libs $(call level_setting,$(CHECK_TOP),SLOW_LIB_FILES) \
+		--fast-libs $(call level_setting,$(CHECK_TOP),FAST_LIB_FILES) \
+		--sdc constraints/$(CHECK_TOP)_func.sdc \
+		--inputs $(check_liberty_inputs) --outputs $(check_liberty_outputs) $(check_liberty_limits) \
+		--out $(CHECKS_BUILD)/$(CHECK_TOP)/liberty
