@@ -21,5 +21,8 @@ if script == "clock_arrivals.tcl":
     interface = sum(line.startswith("interface ") for line in lines)
     print(f"flat: {len(lines) - interface} clock sinks and {interface} interface registers written to "
           f"{os.environ['CHECK_REPORT']}")
+elif script == "liberty_arcs.tcl":
+    queries = sum(line.startswith("query ") for line in prepared.read_text().splitlines())
+    print(f"liberty: {queries} path queries written to {os.environ['CHECK_REPORT']}")
 else:
     print(f"flat: report {os.environ['CHECK_REPORT']}")
