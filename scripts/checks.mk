@@ -139,7 +139,7 @@ check_liberty_inputs = core_clk='desc*' mgmt_clk='reg_req,reg_write,reg_addr*,re
 check_liberty_outputs = core_clk='result*' mgmt_clk='reg_ack,reg_rdata*'
 
 # The models leave the OCV derate of the constraints out of the clock-to-output arcs,
-# and the integration notes have the instance derated by it instead, so the check
+# and the block's integration guide has the instance derated by it instead, so the check
 # applies it before comparing. The tolerance covers interpolation between the
 # tables' slew points and stays under the block's thinnest port slack in the flat timing.
 check_liberty_limits = --output-derate 1.05 0.95 --tolerance 2
