@@ -709,11 +709,89 @@ once the model's missing clock-to-output derate and the reference pin's late
 latency are taken into account. These figures rest on the partitions' and
 macros' views and are estimates where a path passes a macro.
 
+The models were also compared arc by arc with the block's own timing of the
+release layout (commit 5e7d983) by ``make check-liberty-mlfq_demoter`` (Own
+checks, Hand-off Liberty). The check times the hand-off netlist on the
+hand-off SPEF with the functional constraints, one corner a session, counts
+every arc from the block's pins, and reads the models at the slews and loads
+of that timing. The table gives the worst bit of each group in ps, with the
+clock-to-output arcs derated by 5% as described above, and the largest
+difference of any bit in the group, model minus timer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Arc
+     - Slow, model / timer
+     - Fast, model / timer
+     - Largest difference, slow
+     - Largest difference, fast
+   * - Descriptor setup
+     - -167.4 / -167.4
+     - -155.9 / -155.9
+     - 0.0
+     - 0.0
+   * - Descriptor hold
+     - 371.0 / 371.0
+     - 274.7 / 274.7
+     - +0.1
+     - 0.0
+   * - Register port setup
+     - 158.7 / 159.7
+     - 68.3 / 68.7
+     - -1.2
+     - -0.5
+   * - Register port hold
+     - 146.1 / 144.8
+     - 82.0 / 81.4
+     - +1.4
+     - +0.6
+   * - Result clock-to-output, latest
+     - 934.9 / 935.1
+     - 557.4 / 557.9
+     - -8.5
+     - -3.7
+   * - Result clock-to-output, earliest
+     - 726.0 / 726.7
+     - 423.4 / 424.3
+     - -8.4
+     - -3.8
+   * - reg_ack and reg_rdata, latest
+     - 564.0 / 567.2
+     - 282.8 / 284.2
+     - -9.2
+     - -3.9
+   * - reg_ack and reg_rdata, earliest
+     - 338.0 / 342.1
+     - 179.7 / 182.0
+     - -8.9
+     - -3.7
+
+The setup and hold arcs follow the layout closely. The descriptors agree
+within 0.1 ps, and the register port within 1.4 ps, which is the error of
+reading its tables between their 40 ps and 80 ps slew points at the 51 to 53
+ps that the driving cell of the constraints gives mgmt_clk at the slow
+corner. Without the derate the clock-to-output arcs differ by up to 50.7 ps,
+the 5% that the models leave out. With it, the latest and earliest bit of
+each group agree within 4.1 ps, but 332 of the 5,912 arcs lie more than the
+check's 2 ps from the timer, so the check fails. They are clock-to-output
+arcs of 31 reg_rdata bits, of result1_valid and 24 result1_data bits, and of
+8 other result bits. On each of them the model is early, by up to 9.2 ps at
+the slow corner and 3.9 ps at the fast corner, on the late arc and the early
+arc alike. The layout tool writes the same model again from the routed
+database, and the shortfall grows with the wire delay along the output's
+path, so it comes from how the tool builds the model. On the late arc it is
+optimistic, so time a result or read data bit that is close at the chip
+level with the block's own figure or allow these 9.2 ps and 3.9 ps. On the
+early arc it only makes hold at the receiver look worse.
+
 Open items
 ==========
 
-None. The release run signed off both levels (runs/release_1_0.rst), and
-``signoff/pending`` lists nothing. These weaknesses are known:
+None from sign-off. The release run signed off both levels
+(runs/release_1_0.rst), and ``signoff/pending`` lists nothing. These
+weaknesses are known:
 
 .. list-table::
    :header-rows: 1
@@ -737,3 +815,9 @@ None. The release run signed off both levels (runs/release_1_0.rst), and
    * - Typical-only macro views
      - Every figure on a path through a fakeregfile_64x64 or a
        fakeram7_256x32 is an estimate.
+   * - Clock-to-output arcs of the block's models
+     - Early by up to 9.2 ps (slow) and 3.9 ps (fast) on 64 of the 133
+       result and register read outputs, against the block's own timing of
+       the release layout, so the Liberty check fails (Port timing of the
+       block's Liberty). The cause lies in how the layout tool writes the
+       model and is not found.
