@@ -54,7 +54,7 @@ check_lefs = $(call level_setting,$(1),TECH_LEF) $(call level_setting,$(1),SC_LE
 
 .PHONY: checks
 checks: check-scan-mlfq_partition check-scan-mlfq_demoter check-xprop-mlfq_partition check-xprop-mlfq_demoter \
-	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter check-liberty-mlfq_demoter
+	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter
 
 define check_level_rules
 .PHONY: check-views-$(1) check-scan-$(1) check-xprop-$(1) check-xprop-rtl-$(1) check-xprop-netlist-$(1) check-vt-$(1)
@@ -147,7 +147,8 @@ check_liberty_limits = --output-derate 1.05 0.95 --tolerance 2
 .PHONY: check-liberty-$(CHECK_TOP)
 
 # Port arcs of the hand-off Liberty against the block's own timing at the slow and fast
-# corners. It reads the views that make handoff-$(CHECK_TOP) writes, and does not remake
+# corners. It runs after make handoff, not among the checks of make signoff, which
+# writes no hand-off views. It reads the views that make handoff-$(CHECK_TOP) writes, and does not remake
 # them, so that it can be pointed at another build folder.
 check-liberty-$(CHECK_TOP):
 	python3 scripts/liberty_check.py --timer "$(CHECK_TIMER)" --top $(CHECK_TOP) \
