@@ -229,7 +229,8 @@ include scripts/checks.mk
 ci:
 	THREADS=$(THREADS) scripts/ci_steps.sh
 
-# Every level to GDS, then sign-off of each level and the own checks
+# Every level to GDS, then sign-off of each level and the own checks, then the same for
+# release 1.1's ECO on the routed block
 .PHONY: signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -239,6 +240,9 @@ signoff: setup
 	$(MAKE) THREADS=$(THREADS) final-mlfq_demoter
 	signoff run signoff/mlfq_demoter.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k checks
+	$(MAKE) THREADS=$(THREADS) eco-final
+	signoff run signoff/mlfq_demoter_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -k eco-checks
 
 # The block's routed timing a corner a session
 include flow/mlfq_demoter/level.mk

@@ -18,15 +18,21 @@ CHECK_FROM_mlfq_partition ?= $(CHECK_FROM)
 CHECK_FROM_mlfq_demoter ?= $(CHECK_FROM)
 CHECK_STEPS := 2_floorplan 3_place 4_cts 5_route
 
+# Routed files and design description of each level; the ECO's checks point them elsewhere
+CHECK_FINAL_mlfq_partition ?= $(BUILD)/mlfq_partition/final
+CHECK_FINAL_mlfq_demoter ?= $(BUILD)/mlfq_demoter/final
+CHECK_DESIGN_mlfq_partition ?= designs/mlfq_partition.json
+CHECK_DESIGN_mlfq_demoter ?= designs/mlfq_demoter.json
+
 from_final = $(filter final,$(CHECK_FROM_$(1)))
 step_views = $(CHECKS_BUILD)/$(1)/$(CHECK_FROM_$(1))/$(1)
 CHECK_DEF_mlfq_partition ?= $(call check_file,mlfq_partition,def)
 CHECK_DEF_mlfq_demoter ?= $(call check_file,mlfq_demoter,def)
-CHECK_NETLIST_mlfq_partition ?= $(if $(call from_final,mlfq_partition),$(BUILD)/mlfq_partition/final/mlfq_partition.v,$(call step_views,mlfq_partition).v)
-CHECK_NETLIST_mlfq_demoter ?= $(if $(call from_final,mlfq_demoter),$(BUILD)/mlfq_demoter/final/mlfq_demoter.v,$(call step_views,mlfq_demoter).v)
+CHECK_NETLIST_mlfq_partition ?= $(if $(call from_final,mlfq_partition),$(CHECK_FINAL_mlfq_partition)/mlfq_partition.v,$(call step_views,mlfq_partition).v)
+CHECK_NETLIST_mlfq_demoter ?= $(if $(call from_final,mlfq_demoter),$(CHECK_FINAL_mlfq_demoter)/mlfq_demoter.v,$(call step_views,mlfq_demoter).v)
 CHECK_SPEF_mlfq_partition ?= $(call step_views,mlfq_partition).spef
 CHECK_SPEF_mlfq_demoter ?= $(call step_views,mlfq_demoter).spef
-check_file = $(if $(call from_final,$(1)),$(BUILD)/$(1)/final/$(1).$(2),$(call results,$(1))/$(CHECK_FROM_$(1)).$(2))
+check_file = $(if $(call from_final,$(1)),$(CHECK_FINAL_$(1))/$(1).$(2),$(call results,$(1))/$(CHECK_FROM_$(1)).$(2))
 check_parasitics = $(if $(call from_final,$(1)),extracted,placement estimate from $(CHECK_FROM_$(1)))
 
 # Synthesized netlists for the reset check
@@ -40,7 +46,7 @@ check_synth_mlfq_partition = $(CHECK_SYNTH_mlfq_partition)
 check_synth_mlfq_demoter = $(CHECK_SYNTH_mlfq_demoter) $(CHECK_SYNTH_mlfq_partition)
 check_models_mlfq_partition = models/fakeregfile_64x64.sv
 check_models_mlfq_demoter = models/fakeregfile_64x64.sv models/fakeram7_256x32.sv
-check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+check_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN_$(1)))
 
 # Scan ports and clocks of each level in shift mode
 check_scan_mlfq_partition = --chains 8 --clocks core_clk --high scan_en scan_mode core_rst_n
@@ -64,7 +70,7 @@ check-views-$(1): $$(CHECK_NETLIST_$(1)) $$(CHECK_SPEF_$(1))
 
 # Netlist and parasitics of a flow step or of the final layout, from its DEF
 $(foreach step,$(CHECK_STEPS) final,
-$(CHECKS_BUILD)/$(1)/$(step)/$(1).v: $(if $(filter final,$(step)),$(BUILD)/$(1)/final/$(1).def,$(call results,$(1))/$(step).def)
+$(CHECKS_BUILD)/$(1)/$(step)/$(1).v: $(if $(filter final,$(step)),$(CHECK_FINAL_$(1))/$(1).def,$(call results,$(1))/$(step).def)
 	@mkdir -p $$(@D)
 	@echo "check-views-$(1): netlist and $(if $(filter final,$(step)),extracted,placement) parasitics of $$<"
 	@CHECK_LEFS="$$(call check_lefs,$(1))" CHECK_LIBS="$$(call level_setting,$(1),SLOW_LIB_FILES)" \

@@ -96,3 +96,16 @@ $(ECO_BUILD)/done/final: $(ECO_BUILD)/done/layout
 	cp $(ECO_RESULTS)/6_final.v $(ECO_BUILD)/final/mlfq_demoter.v
 	ls -l $(ECO_BUILD)/final
 	cp $< $@
+
+# The project's own checks on the changed layout, beside those of release 1.0
+ECO_CHECKS := check-scan-mlfq_demoter check-xprop-mlfq_demoter check-clocks check-flat-timing check-vt-mlfq_demoter
+ECO_CHECK_SETTINGS := CHECKS_BUILD=$(BUILD)/checks_eco CHECK_FINAL_mlfq_demoter=$(ECO_BUILD)/final \
+	CHECK_DESIGN_mlfq_demoter=$(ECO_BUILD)/mlfq_demoter.json CHECK_SYNTH_mlfq_demoter=$(ECO_BUILD)/synth/mlfq_demoter.v
+
+.PHONY: eco-checks eco-floorplan
+eco-checks: $(ECO_BUILD)/done/final
+	$(MAKE) -k $(ECO_CHECKS) eco-floorplan $(ECO_CHECK_SETTINGS)
+
+eco-floorplan: $(ECO_BUILD)/done/final
+	python3 scripts/check_floorplan.py --level mlfq_demoter --def $(ECO_BUILD)/final/mlfq_demoter.def \
+		--lef $(FLOORPLAN_LEFS) --config flow/mlfq_demoter/config.mk --north-margin 8
