@@ -109,3 +109,14 @@ eco-checks: $(ECO_BUILD)/done/final
 eco-floorplan: $(ECO_BUILD)/done/final
 	python3 scripts/check_floorplan.py --level mlfq_demoter --def $(ECO_BUILD)/final/mlfq_demoter.def \
 		--lef $(FLOORPLAN_LEFS) --config flow/mlfq_demoter/config.mk --north-margin 8
+
+# Hand-off views of release 1.1's block, named as the block's own
+ECO_HANDOFF := $(BUILD)/handoff/$(ECO_LEVEL)
+.PHONY: handoff-$(ECO_LEVEL)
+$(ECO_HANDOFF)/manifest.txt: $(ECO_BUILD)/done/final flow/common/handoff.mk flow/common/handoff.tcl \
+		flow/common/handoff_sdc.tcl flow/common/handoff_manifest.sh constraints/mlfq_demoter_func.sdc constraints/mlfq_demoter_shift.sdc
+	@echo "handoff-$(ECO_LEVEL): views from $(ECO_RESULTS)/6_final.odb"
+	$(call handoff_views,mlfq_demoter,$(ECO_BUILD),$(ECO_HANDOFF))
+	ls -l $(ECO_HANDOFF)
+
+handoff-$(ECO_LEVEL): $(ECO_HANDOFF)/manifest.txt
