@@ -97,10 +97,12 @@ $(ECO_BUILD)/done/final: $(ECO_BUILD)/done/layout
 	ls -l $(ECO_BUILD)/final
 	cp $< $@
 
-# The project's own checks on the changed layout, beside those of release 1.0
+# The project's own checks on the changed layout, beside those of release 1.0. The
+# reset check runs on the patched RTL and on the ECO's routed netlist, since the
+# change reaches the layout by hand and not through synthesis.
 ECO_CHECKS := check-scan-mlfq_demoter check-xprop-mlfq_demoter check-clocks check-flat-timing check-vt-mlfq_demoter
 ECO_CHECK_SETTINGS := CHECKS_BUILD=$(BUILD)/checks_eco CHECK_FINAL_mlfq_demoter=$(ECO_BUILD)/final \
-	CHECK_DESIGN_mlfq_demoter=$(ECO_BUILD)/mlfq_demoter.json CHECK_SYNTH_mlfq_demoter=$(ECO_BUILD)/synth/mlfq_demoter.v
+	CHECK_DESIGN_mlfq_demoter=$(ECO_BUILD)/mlfq_demoter.json CHECK_SYNTH_mlfq_demoter=$(ECO_BUILD)/final/mlfq_demoter.v
 
 .PHONY: eco-checks eco-floorplan
 eco-checks: $(ECO_BUILD)/done/final
