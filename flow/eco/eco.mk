@@ -122,3 +122,15 @@ $(ECO_HANDOFF)/manifest.txt: $(ECO_BUILD)/done/final flow/common/handoff.mk flow
 	ls -l $(ECO_HANDOFF)
 
 handoff-$(ECO_LEVEL): $(ECO_HANDOFF)/manifest.txt
+
+# Picture of the strip around the added cells, which are highlighted
+ECO_PICTURE_AREA ?= 10 15 160 65
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/$(ECO_LEVEL)_cells.png
+
+$(ECO_BUILD)/$(ECO_LEVEL)_cells.png: $(ECO_BUILD)/done/final flow/eco/picture.tcl
+	cd $(ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/final/mlfq_demoter.def PICTURE_PNG=$@ \
+		PICTURE_RESOLUTION=0.06 PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+		PICTURE_LEFS="$(call level_setting,mlfq_demoter,TECH_LEF) $(call level_setting,mlfq_demoter,SC_LEF) $(call level_setting,mlfq_demoter,ADDITIONAL_LEFS)" \
+		openroad -gui -no_init flow/eco/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
