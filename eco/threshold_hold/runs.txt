@@ -1,0 +1,4 @@
+hold
+aging
+drain
+regport
