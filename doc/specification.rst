@@ -642,9 +642,11 @@ the section Threshold hold describes. The scan keeps this timeline:
 
 The whole scan and broadcast thus ends within 700 cycles of B, below the
 1,024-cycle floor of an epoch, so a threshold write never meets an
-epoch_swap. Only the 700-cycle bound is part of the interface. A register read
-within 700 cycles of a boundary can find STATUS, BINNED and THRESHOLD at any
-point of the timeline.
+epoch_swap. Only the 700-cycle bound is part of the interface, and in release
+1.1 the rule that the threshold hold is sampled once in each scan, at the
+broadcast's first edge. The edges of the table hold at the nominal clocks, where
+the testbench checks them. A register read within 700 cycles of a boundary can
+find STATUS, BINNED and THRESHOLD at any point of the timeline.
 
 Threshold hold
 --------------
