@@ -344,3 +344,107 @@ floorplan, and got the same treatment as the review's findings.
        at 63% is about 86 x 131 um and the block stays at 2:1.
      - the floorplan check (scripts/check_floorplan.py) on the partition and
        the block
+
+Review of the threshold hold (release 1.1)
+------------------------------------------
+
+The threshold hold of release 1.1 was reviewed in one pass by a reviewer who
+was given only the requirements, the specification and the change (its text
+and the RTL patch). An earlier wording of the change had three faults, which
+the reviewed wording already fixes, and the pass found six more. H1 to H3 are
+the earlier faults and H4 to H9 the pass's findings. The runs named here are
+those of release 1.1's testbench, which carries the hold scenario in its
+regport run, and the unit tests of the patched model (``model/test_model.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 33 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - serious
+     - With the hold sampled at the scan's start B+2, a set broadcast at
+       B+630 of the epoch before is copied to the active set at that same
+       B+2 whatever the hold, so setting the bit never kept the set in use.
+     - The hold is sampled at the broadcast's first edge B+630, and STATUS
+       bit 18 says whether a set is already pending when software sets it.
+     - regport (hold set with bit 18 at 0, and with a set pending), model
+       unit test of a sample at B+2
+   * - H2
+     - minor
+     - The wording said that THRESHOLD always reads the last broadcast set.
+       THRESHOLD takes each new threshold at its compare, from B+119 to
+       B+629, before the broadcast, so the claim was false during every
+       scan.
+     - THRESHOLD keeps its release 1.0 meaning, the last computed
+       thresholds, and a read in that span may find old and new values.
+     - regport (THRESHOLD read before and after B+630 under the hold), model
+       unit test of THRESHOLD taken from the broadcast
+   * - H3
+     - serious
+     - Stopping THRESHOLD's updates under the hold lost the measurement
+       that software sets the hold for.
+     - The scans run and THRESHOLD changes under the hold. Only the
+       broadcast is stopped.
+     - regport (THRESHOLD changes while the hold is set), model unit test
+       of a frozen THRESHOLD
+   * - H4
+     - serious
+     - Software sets the hold, a core reset follows before its STATUS read,
+       and bit 18 reads 0, which the procedure took to mean that the set in
+       use is kept. The reset had cleared the hold and the thresholds, and
+       the first scan after it broadcast.
+     - The procedure reads CONTROL after STATUS and sets the hold again if
+       bit 1 reads 0. The reset row of the interface points to the outcome
+       of any register transfer that a core reset meets.
+     - regport (a core reset while the hold is set and a set is pending,
+       then CONTROL and STATUS read back)
+   * - H5
+     - serious
+     - A hold written at B+629 stops the broadcast and one written at B+630
+       does not, but the core edge at which a write is applied is not seen
+       at the ports, and the interface did not say that either outcome is
+       correct there.
+     - The interface now says that near B+630 either outcome is correct and
+       that STATUS bit 18 and the results after the next boundary agree with
+       the one that occurred. At the nominal clocks the testbench lands the
+       writes at known edges and checks each outcome.
+     - regport (writes landing at B+629, B+630, B+631 and inside a
+       broadcast)
+   * - H6
+     - serious
+     - Set pending is 1 from B+630 to B'+2 of every epoch whether or not the
+       hold is used, so a release 1.0 driver that compares whole STATUS words
+       sees a new bit about 99% of the time.
+     - Kept, because bit 18 is defined by the change. The specification and
+       the interface list it, with the CONTROL bit 1 change, as visible to
+       release 1.0 drivers, which must mask it.
+     - aging and drain (their STATUS reads after a broadcast carry bit 18)
+   * - H7
+     - minor
+     - The text claimed more than the design does. The hold was said to
+       stop the thresholds changing, though a pending set still becomes
+       active. THRESHOLD was said not to be the set in use, though it can
+       be. The scan's timeline did not mention the hold.
+     - Reworded in both documents.
+     - regport (the hold set while a set is pending)
+   * - H8
+     - minor
+     - The rules of the hold and the procedure stood in both the
+       specification and the interface, where the requirements want each rule
+       once.
+     - The rules and the procedure stand in the specification. The
+       interface keeps the fields, the STATUS timeline and the outcome rows.
+     - none, documents only
+   * - H9
+     - serious
+     - The change came without a model change, tests or a reason under the
+       RTL freeze.
+     - The model and testbench changes are patches beside the RTL patch,
+       and the specification's RTL freeze gives the change's reason and how
+       it reaches the layout as an ECO.
+     - model unit tests, regport
