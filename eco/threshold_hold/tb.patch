@@ -601,10 +601,21 @@ index 1d4e9c0..e6f0177 100644
 +    with pytest.raises(RuntimeError, match="edge-exact operation"):
 +        g.landing_windows(run)
 diff --git a/tb/README.rst b/tb/README.rst
-index f0708e9..d39aba8 100644
+index f0708e9..a55af42 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -73,6 +73,13 @@ Runs
+@@ -7,6 +7,10 @@ run with ``+test=NAME``. The core clock period comes from ``+period_ns``
+ (0.952 ns if it is not given), and the management clock runs at 8 ns with its
+ first rising edge at 3.001 ns. Scan inputs are held at 0.
+ 
++The testbench finds ``tests/cases`` two folders above its own source file, so
++the patched copy of release 1.1 reads its own vectors although it is run from
++the project root, where ``tests/cases`` holds those of release 1.0.
++
+ Every core cycle the testbench drives core_rst_n and the four descriptor ports
+ from ``stim.hex`` just after the falling edge. At the rising edge that ends the
+ cycle it compares the four result ports with ``expect.hex`` wherever that line
+@@ -73,6 +77,13 @@ Runs
         cutting a write that started 0, 1, 2 and more mgmt cycles before it,
         and after the last stim line both resets at each mgmt cycle of a
         write.
@@ -618,7 +629,7 @@ index f0708e9..d39aba8 100644
  
  Every cut write goes to the register that ``params.hex`` names for it, a
  QUANTILE of a class that the traffic does not use. After each cut the
-@@ -132,6 +139,11 @@ the register list has an operation of its own, so that the list's writes land
+@@ -132,6 +143,11 @@ the register list has an operation of its own, so that the list's writes land
  where the vectors expect them. A run has at most 131,072 stim lines and 4,096
  register operations.
  
@@ -631,7 +642,7 @@ index f0708e9..d39aba8 100644
  the same partition, so a handle used twice within 12 cycles would be measured
  against the later one. The vectors never do that. After a cut the testbench
 diff --git a/tb/mlfq_tb.sv b/tb/mlfq_tb.sv
-index 11a6564..6db8b70 100644
+index 11a6564..a6669d6 100644
 --- a/tb/mlfq_tb.sv
 +++ b/tb/mlfq_tb.sv
 @@ -23,6 +23,7 @@ module mlfq_tb;
@@ -662,10 +673,43 @@ index 11a6564..6db8b70 100644
    bit loaded = 1'b0;
  
    // run state
-@@ -331,6 +338,29 @@ module mlfq_tb;
+@@ -210,6 +217,21 @@ module mlfq_tb;
+     return 1'b1;
+   endfunction
+ 
++  // Take the vectors from the copy that holds this source, two folders up from it. A patched
++  // copy of the sources is run from the project root, where tests/cases holds the release's
++  // own vectors.
++  function automatic string source_root();
++    string source;
++    int slashes;
++    source = `__FILE__;
++    slashes = 0;
++    for (int i = source.len() - 1; i >= 0; i--) begin
++      if (source[i] == "/") slashes++;
++      if (slashes == 2) return source.substr(0, i);
++    end
++    return "";
++  endfunction
++
+   task automatic load_vectors();
+     string path;
+ 
+@@ -218,7 +240,7 @@ module mlfq_tb;
+       return;
+     end
+     if (!$value$plusargs("max_mismatches=%d", max_mismatches)) max_mismatches = 1;
+-    case_dir = {"tests/cases/", test_name, "/"};
++    case_dir = {source_root(), "tests/cases/", test_name, "/"};
+     foreach (params_mem[i]) params_mem[i] = '0;
+ 
+     // read the run parameters
+@@ -331,8 +353,31 @@ module mlfq_tb;
        end
      end
  
+-    note($sformatf("test %s: %0d core cycles, window %0d to %0d, kind %0d, %0d register operations, core period %0.3f ns",
+-             test_name, num_cycles, window_first, window_last, run_kind, num_reg_ops, core_period_ns));
 +    // threshold hold: the calibration write and the first edge of every broadcast
 +    if (run_kind == KIND_HOLD) begin
 +      calibration_op = int'(params_mem[4]);
@@ -689,10 +733,12 @@ index 11a6564..6db8b70 100644
 +      end
 +    end
 +
-     note($sformatf("test %s: %0d core cycles, window %0d to %0d, kind %0d, %0d register operations, core period %0.3f ns",
-              test_name, num_cycles, window_first, window_last, run_kind, num_reg_ops, core_period_ns));
++    note($sformatf("test %s: %0d core cycles, window %0d to %0d, kind %0d, %0d register operations, core period %0.3f ns, vectors in %s",
++             test_name, num_cycles, window_first, window_last, run_kind, num_reg_ops, core_period_ns, case_dir));
      loaded = 1'b1;
-@@ -418,6 +448,7 @@ module mlfq_tb;
+   endtask
+ 
+@@ -418,6 +463,7 @@ module mlfq_tb;
          end
        end
        if (cycle == num_cycles - 1) stim_done = 1'b1;
@@ -700,7 +746,7 @@ index 11a6564..6db8b70 100644
  
        // latency and window counts
        if (core_reset_acted) begin
-@@ -450,6 +481,46 @@ module mlfq_tb;
+@@ -450,6 +496,46 @@ module mlfq_tb;
      end
    end
  
@@ -747,7 +793,7 @@ index 11a6564..6db8b70 100644
    // register port rules at the management edge
    always @(posedge mgmt_clk) begin
      mgmt_edge++;
-@@ -789,6 +860,10 @@ module mlfq_tb;
+@@ -789,6 +875,10 @@ module mlfq_tb;
        reg_op_index = i;
        due = int'(op[127:96]) > previous_end ? int'(op[127:96]) : previous_end;
        wait_mgmt_cycle(int'(op[127:96]));
@@ -758,7 +804,7 @@ index 11a6564..6db8b70 100644
        if (mgmt_edge - due > latest_start) latest_start = mgmt_edge - due;
        reg_access(op[95], op[79:64], op[63:32], rdata);
        previous_end = mgmt_edge;
-@@ -915,6 +990,11 @@ module mlfq_tb;
+@@ -915,6 +1005,11 @@ module mlfq_tb;
      window_us = real'(window_last - window_first + 1) * core_period_ns / 1000.0;
  
      note($sformatf("FIGURE cycles %0d", num_cycles));
