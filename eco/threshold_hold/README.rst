@@ -21,7 +21,9 @@ sources in ``build/mlfq_demoter_eco/src/``:
    * - model.patch
      - The reference model's hold, sample and set pending.
    * - tb.patch
-     - The testbench runs of the hold and their vectors' generator.
+     - The hold in the second part of the register port run, after a core
+       reset, and its vectors' generator. The testbench reads the vectors of
+       the copy that holds it.
 
 ``runs.txt`` names the runs whose vectors the patched generator writes into the
 copy. ``make eco-synth`` synthesizes the patched RTL, which is the reference of

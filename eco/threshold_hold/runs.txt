@@ -1,4 +1,3 @@
-hold
 aging
 drain
 regport

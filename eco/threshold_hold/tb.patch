@@ -1,19 +1,5 @@
-diff --git a/designs/mlfq_demoter.json b/designs/mlfq_demoter.json
-index 9815a65..c4cc1ca 100644
---- a/designs/mlfq_demoter.json
-+++ b/designs/mlfq_demoter.json
-@@ -77,7 +77,8 @@
-       "+test=regport",
-       "+test=reset_core",
-       "+test=reset_mgmt",
--      "+test=reset_both"
-+      "+test=reset_both",
-+      "+test=hold"
-     ],
-     "timescale": "1ns/1ps"
-   },
 diff --git a/model/README.rst b/model/README.rst
-index 14637b3..aaa5f2b 100644
+index 14637b3..aaef5da 100644
 --- a/model/README.rst
 +++ b/model/README.rst
 @@ -8,8 +8,10 @@ core cycle does not matter, it gives the four result ports for every cycle. It
@@ -29,7 +15,7 @@ index 14637b3..aaa5f2b 100644
  
  ``gen_cases.py`` builds the testbench runs, simulates each with the model and
  writes the vectors into ``tests/cases/NAME/`` (``stim.hex``, ``expect.hex``,
-@@ -52,6 +54,19 @@ landing window (the landing edge minus 4 to 40 core cycles after the start,
+@@ -52,6 +54,20 @@ landing window (the landing edge minus 4 to 40 core cycles after the start,
  widened for back-to-back ops), and reads of STATUS, BINNED and THRESHOLD are
  left unchecked within 700 cycles after an epoch boundary.
  
@@ -41,7 +27,8 @@ index 14637b3..aaa5f2b 100644
 +edge, so no simulator meets a race in the synchronizer, and only once the
 +operation before it has had its 84 core cycles, so the testbench can start it
 +on time. Edge-exact writes keep their edge in the shift check, because their
-+outcome is meant to depend on it, and the testbench checks the edge. A read
++outcome is meant to depend on it. The testbench sees at the pins whether they
++land there (Testbench, Edge-exact operations). A read
 +marked exact is checked over its own landing window even within 700 cycles of a
 +boundary. It is used only where the scan's timeline gives the value's changes
 +to the edge.
@@ -49,51 +36,53 @@ index 14637b3..aaa5f2b 100644
  The register file takes no request during a core reset and for 48 core
  cycles after it. A write made during a core reset therefore lands at the end
  of that hold-off whatever the shift, so the parity run holds its first reset
-@@ -155,10 +170,31 @@ scale with WAYS.
-      - Ten 4-cycle core resets in traffic, each with descriptors one edge
-        before and at ready, around which the testbench applies its own mgmt
-        resets and transfers, then traffic and register accesses.
-+   * - hold
-+     - 20,342
-+     - The threshold hold of release 1.1, in traffic whose size mix changes
-+       with every epoch. A calibration write of EPOCH_LENGTH fixes the
-+       boundaries. The hold set while set pending is 0 keeps the set in use
+@@ -98,9 +114,28 @@ scale with WAYS.
+        packet wants the evicted flow at gaps 0 to 3, and misses two cycles
+        behind a new flow of their set.
+    * - regport
+-     - 11,419
++     - 31,661
+      - Every register at reset, RW registers written and read back, writes to
+-       RO, WO and unmapped addresses ignored, back-to-back accesses.
++       RO, WO and unmapped addresses ignored, back-to-back accesses. These
++       first 11,419 cycles are release 1.0's run. A 4-cycle core reset then
++       starts the threshold hold of release 1.1, in traffic whose size mix
++       changes with every epoch. The reset and the EPOCH_LENGTH written during
++       it fix the first boundary, and each later length is written early in
++       its epoch. The hold set while set pending is 0 keeps the set in use
 +       over two boundaries, while BINNED, THRESHOLD (also before B+630) and
 +       the scans go on. Cleared, the next broadcast goes out and the boundary
 +       after it makes the set active. Set while a set is pending, that set is
 +       kept from the next boundary on. Edge-exact writes set and clear the
-+       hold at B+629, B+630, B+631 and B+644, and edge-exact reads find set
-+       pending on both sides of B+630 and of B'+2. A core reset comes while the
-+       hold is set and a set is pending, and the first scan after it
-+       broadcasts. STATUS and CONTROL are read after every change. After every
-+       boundary from the second on, at least 10 results in each partition
-+       have a queue that the other outcome of the last broadcast would change.
- 
++       hold at B+629, B+630, B+631 and B+644. Edge-exact STATUS reads see the
++       bank toggle at B, scan busy and set pending at B+2 and set pending at
++       B+630, each from both sides. A second core reset comes while the hold
++       is set and a set is pending, and the first scan after it broadcasts.
++       STATUS and CONTROL are read after every change. After every boundary
++       from the second on, at least 10 results in each partition, 2 of them
++       in each class whose thresholds differ, have a queue that the other
++       outcome of the last broadcast would change. At every boundary that
++       changes the set, two new flows in each partition, accepted at B-5 and
++       B-4, take the old and the new set's queue.
+    * - aging
+      - 12,202
+      - Epochs of 1,024 cycles and idle epochs 1 with mixed traffic: finished
+@@ -159,6 +194,14 @@ scale with WAYS.
  Every directed case runs in all four partitions at once with flows of its
  own, because a fault in one partition's copy of the logic is only seen there.
  
 +Release 1.1 changes three reads of the release 1.0 runs. The last STATUS reads
 +of aging and drain come after a broadcast, so they find set pending (bit 18)
 +at 1, and regport reads CONTROL as 0x00001F03 after writing 0xFFFFFFFF. The
-+release 1.1 build therefore writes aging, drain and regport again with the
-+hold run. Their stimulus and expected results do not change.
++release 1.1 build therefore writes aging, drain and regport again. The
++stimulus and expected results of aging and drain do not change, and the
++release 1.0 part of regport keeps its stimulus, results and register
++operations, with that one read's value changed.
 +
  Run parameters
  --------------
  
-@@ -186,6 +222,11 @@ runs, the first and last line that carries a descriptor) and the run kind.
-    * - 3
-      - regport
-      - none
-+   * - 7
-+     - hold
-+     - 4: the calibration write's position in ``regs.hex``; 5: the core edge
-+       at which it lands; 6: a count N, then N words, each the first edge
-+       (B+630) of a broadcast, with bit 31 set where the hold stopped it
-    * - 4, 5, 6
-      - reset_core, reset_mgmt, reset_both
-      - 4: a count N, then N pairs of a first stim line and a length in
-@@ -198,7 +239,8 @@ runs, the first and last line that carries a descriptor) and the run kind.
+@@ -198,7 +241,8 @@ runs, the first and last line that carries a descriptor) and the run kind.
         result.
  
  A stim line's descriptors are sampled at the edge that ends that line's cycle,
@@ -103,31 +92,24 @@ index 14637b3..aaa5f2b 100644
  
  Known limits
  ------------
-@@ -214,6 +256,10 @@ checks one second-best victim of 512 KiB or more per partition, so a fault
+@@ -214,6 +258,11 @@ checks one second-best victim of 512 KiB or more per partition, so a fault
  in the lower count bits of that path can go unseen.
  
  Register reads are checked only where the value is settled over the landing
 -window, so counters read in busy traffic are left unchecked. The model does not
-+window, so counters read in busy traffic are left unchecked. The hold run's
-+edge-exact writes hold only at the core period of 0.952 ns and the mgmt clock
-+of the testbench. At another period its calibration check fails. The compare
-+edges of THRESHOLD within a scan are checked at the pins by one read in the
-+hold run, and to the edge only by the unit tests. The model does not
++window, so counters read in busy traffic are left unchecked. The edge-exact
++operations of regport hold only at the core period of 0.952 ns and the mgmt
++clock of the testbench. At another period, such as 0.950 or 0.954 ns, they
++land elsewhere and the run fails. The compare edges of THRESHOLD within a
++scan are checked at the pins by one read in regport, and to the edge only by
++the unit tests. The model does not
  cover scan shift, the register port front end's own handshake or mgmt_clk
  reset, which the testbench checks itself.
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 5f8d388..a9a1937 100644
+index 5f8d388..56becd3 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -33,6 +33,7 @@ KIND_REGPORT = 3
- KIND_RESET_CORE = 4
- KIND_RESET_MGMT = 5
- KIND_RESET_BOTH = 6
-+KIND_HOLD = 7
- 
- # core cycles a transfer may take to land after its start, and a whole transfer
- LAND_SLACK = 40
-@@ -41,6 +42,10 @@ READ_MARGIN = 4
+@@ -41,6 +41,10 @@ READ_MARGIN = 4
  SCAN_WINDOW = 700
  WRITE_SHIFTS = (35, 150)
  
@@ -138,7 +120,7 @@ index 5f8d388..a9a1937 100644
  
  # clock conversions
  def first_core_edge(mgmt_cycle):
-@@ -57,6 +62,32 @@ def mgmt_cycle_for(edge):
+@@ -57,6 +61,32 @@ def mgmt_cycle_for(edge):
      return cycle
  
  
@@ -171,7 +153,7 @@ index 5f8d388..a9a1937 100644
  class Flow:
      __slots__ = ("src_ip", "dst_ip", "src_port", "dst_port", "protocol", "cls",
                   "set", "tag", "sent", "name")
-@@ -79,7 +110,7 @@ class Flow:
+@@ -79,7 +109,7 @@ class Flow:
  
  class RegisterOp:
      __slots__ = ("earliest", "write", "address", "value", "expect", "check",
@@ -180,7 +162,7 @@ index 5f8d388..a9a1937 100644
  
      def __init__(self, earliest, write, address, value=0, must=False):
          self.earliest = earliest
-@@ -89,6 +120,8 @@ class RegisterOp:
+@@ -89,6 +119,8 @@ class RegisterOp:
          self.expect = 0
          self.check = False
          self.must = must
@@ -189,15 +171,7 @@ index 5f8d388..a9a1937 100644
  
  
  class Run:
-@@ -110,6 +143,7 @@ class Run:
-         self.outputs = None
-         self.block = None
-         self.windows = []
-+        self.calibration = None
- 
-     # stimulus lines
-     def extend(self, length):
-@@ -198,10 +232,16 @@ class Run:
+@@ -198,10 +230,16 @@ class Run:
  
  def landing_windows(run):
      low = high = -10**9
@@ -217,7 +191,7 @@ index 5f8d388..a9a1937 100644
          op.low = low
          op.high = high
  
-@@ -223,7 +263,7 @@ def simulate(run, shift=0, probes=None, events=None):
+@@ -223,7 +261,7 @@ def simulate(run, shift=0, probes=None, events=None):
      writes = {}
      for op in run.registers:
          if op.write:
@@ -226,17 +200,18 @@ index 5f8d388..a9a1937 100644
      stim = [m.stim_line(rst, descs) for rst, descs in run.lines]
      outputs, block = m.run(stim, run.ways, writes, probes, events, run.check_age)
      return stim, outputs, block
-@@ -261,7 +301,8 @@ def build(run):
+@@ -261,7 +299,9 @@ def build(run):
      run.block = block
      expect = expect_words(run, outputs)
  
 -    # write timing must not change any result
 +    # Write timing must not change any result. Edge-exact writes stay at their landing edge,
-+    # because their outcome is meant to depend on it, and the testbench checks that edge.
++    # because their outcome is meant to depend on it, and the run's edge-exact reads and
++    # results show that edge at the pins.
      for shift in WRITE_SHIFTS:
          if not any(op.write for op in run.registers):
              break
-@@ -288,7 +329,10 @@ def build(run):
+@@ -288,7 +328,10 @@ def build(run):
          if op.write:
              continue
          low, high = read_window(run, position)
@@ -248,7 +223,7 @@ index 5f8d388..a9a1937 100644
              for scan_low, scan_high in scan_windows:
                  if scan_low <= high and low <= scan_high:
                      low = min(low, scan_low)
-@@ -387,7 +431,7 @@ def write_run(run, stim, expect, folder):
+@@ -387,7 +430,7 @@ def write_run(run, stim, expect, folder):
          handle.write(HEADER + "\n")
          for op in run.registers:
              word = (op.earliest << 96 | int(op.write) << 95 | int(op.check) << 94
@@ -257,11 +232,17 @@ index 5f8d388..a9a1937 100644
              handle.write(f"{word:032x}\n")
          handle.write("f" * 32 + "\n")
      with open(folder / "params.hex", "w") as handle:
-@@ -1788,6 +1832,275 @@ def run_regport(ways):
+@@ -1785,9 +1828,370 @@ def run_regport(ways):
+     run.extend(max(op.high for op in run.registers) + 200)
+     run.require("all reads settled", lambda r: all(op.check for op in r.registers
+                                                    if not op.write))
++    hold_part(run)
      return run
  
  
-+# threshold hold
++# threshold hold, the second part of the register port run
++HOLD_SEED = 2427
++HOLD_RESET = 4
 +HOLD_SETS = 5
 +HOLD_LOAD = 0.14
 +HOLD_REPEAT = 0.35
@@ -269,6 +250,7 @@ index 5f8d388..a9a1937 100644
 +               (64, 16000), (1500, 9000), (100, 700)]
 +HOLD_READS = [3, 10, 24]
 +HOLD_DISTINCT = 10
++HOLD_CLASS_DISTINCT = 2
 +HOLD_CONTROL = m.CONTROL_RESET | m.CONTROL_HOLD
 +
 +# Edge-exact hold writes at scans 7 to 14: offset from the broadcast's first edge B+630 and
@@ -276,22 +258,45 @@ index 5f8d388..a9a1937 100644
 +HOLD_EDGES = {7: (0, 0), 8: (-1, 1), 9: (-1, 0), 10: (0, 1), 11: (1, 0), 12: (1, 1),
 +              13: (14, 0), 14: (14, 1)}
 +
-+# Edge-exact STATUS reads, by scan and offset from its boundary. A read returns the value
-+# from before its landing edge, so these see set pending just before and after it rises
-+# at B+630 and falls at B'+2.
-+HOLD_STATUS_EDGES = {1: (631, 1), 2: (2, 1), 4: (630, 0), 6: (3, 0)}
++# Edge-exact STATUS reads, by scan, as offsets from its boundary B. A read returns the value
++# from before its landing edge, so these see each change from both sides: the bank toggle at
++# B, the rise of scan busy and the fall of set pending at B+2, and the rise of set pending at
++# B+630.
++HOLD_STATUS_EDGES = {0: [0], 1: [1, 631], 2: [2], 4: [630], 6: [3]}
 +
 +# held (1) or made (0) for the scans of boundaries 0 to 15 and the first scan after the reset
 +HOLD_OUTCOMES = [0, 0, 1, 1, 0, 0, 1, 1, 1, 0, 0, 1, 0, 1, 0, 0, 0]
 +
++# STATUS bits
++STATUS_BUSY = 16
++STATUS_BANK = 17
++STATUS_PENDING = 18
 +
-+def hold_traffic(run, partition, first, last, shapes):
++# Probes go on the lines whose descriptors are accepted at B-5 and B-4, the last edge that
++# demotes with the old set and the first that demotes with the new one.
++PROBE_LINES = (6, 5)
++PROBE_LEAD = 20
++
++
++def hold_status(k, offset):
++    """STATUS bits that an edge-exact read landing at B+offset of scan k returns."""
++    bits = {STATUS_BANK: (k + (offset > 0)) % 2, STATUS_BUSY: int(offset > 2)}
++    if offset <= 2:
++        bits[STATUS_PENDING] = int(k > 0 and HOLD_OUTCOMES[k - 1] == 0)
++    elif offset <= 630:
++        bits[STATUS_PENDING] = 0
++    else:
++        bits[STATUS_PENDING] = int(HOLD_OUTCOMES[k] == 0)
++    return bits
++
++
++def hold_traffic(run, partition, first, last, shapes, reserved):
 +    """One-packet and short flows in a few sets, so that every miss soon evicts a final size."""
 +    rng = run.rng
 +    sets = rng.sample(range(m.SETS), HOLD_SETS)
 +    recent = []
 +    for line in range(first, last + 1):
-+        if run.busy(line, partition) or rng.random() >= HOLD_LOAD:
++        if run.busy(line, partition) or rng.random() >= HOLD_LOAD or line in reserved:
 +            continue
 +        low, high = shapes(line)
 +        if recent and rng.random() < HOLD_REPEAT:
@@ -303,9 +308,40 @@ index 5f8d388..a9a1937 100644
 +        run.send(line, partition, flow, min(length, 16383))
 +
 +
++def queue_of(count, thresholds, cls):
++    base = cls * m.THRESHOLDS
++    return sum(count >= t for t in thresholds[base:base + m.THRESHOLDS])
++
++
++def boundary_probes(run, stepper, boundary, probes):
++    """In each partition whose active set the boundary changes, two new flows of one length
++    that the old and the new set put into different queues, accepted at B-5 and B-4."""
++    stepper.advance(boundary - PROBE_LEAD)
++    for p, part in enumerate(stepper.block.partitions):
++        old, new = tuple(part.active), tuple(part.shadow)
++        choices = []
++        for cls in range(m.CLASSES):
++            base = cls * m.THRESHOLDS
++            edges = set(old[base:base + m.THRESHOLDS] + new[base:base + m.THRESHOLDS])
++            for length in sorted({t - d for t in edges for d in (0, 1)}):
++                if (64 <= length <= 16383
++                        and queue_of(length, old, cls) != queue_of(length, new, cls)):
++                    choices.append((cls, length))
++        if not choices:
++            continue
++        cls, length = run.rng.choice(choices)
++        for lead, seen, other in zip(PROBE_LINES, (old, new), (new, old)):
++            line = boundary - lead
++            handle = run.send(line, p, run.flow(cls=cls), length)
++            probes.append({"boundary": boundary, "partition": p, "line": line, "handle": handle,
++                           "queue": queue_of(length, seen, cls),
++                           "other": queue_of(length, other, cls)})
++
++
 +def hold_swaps(run):
 +    """Per partition, each threshold swap with the set it made active, the set that the other
-+    outcome of its broadcast would have made active, and the results that tell them apart."""
++    outcome of its broadcast would have made active, and the results that tell them apart,
++    in all and by class."""
 +    swaps = [[] for _ in range(m.PARTITIONS)]
 +    active = [tuple(m.RESET_THRESHOLDS)] * m.PARTITIONS
 +    counting = [False] * m.PARTITIONS
@@ -335,7 +371,7 @@ index 5f8d388..a9a1937 100644
 +                other = broadcast[1] if broadcast[0] else active[p]
 +            swaps[p].append({"edge": fields["index"], "active": fields["active"],
 +                             "other": other, "held": broadcast[0] if broadcast else None,
-+                             "distinct": 0})
++                             "distinct": 0, "classes": [0] * m.CLASSES})
 +            active[p] = fields["active"]
 +            counting[p] = True
 +            if p == m.PARTITIONS - 1:
@@ -343,25 +379,42 @@ index 5f8d388..a9a1937 100644
 +        elif name == "demote" and counting[p]:
 +            swap = swaps[p][-1]
 +            if swap["other"] is not None:
-+                base = fields["cls"] * m.THRESHOLDS
++                cls = fields["cls"]
 +                count = fields["count"]
-+                queues = [sum(count >= t for t in chosen[base:base + m.THRESHOLDS])
-+                          for chosen in (swap["active"], swap["other"])]
-+                swap["distinct"] += queues[0] != queues[1]
++                if queue_of(count, swap["active"], cls) != queue_of(count, swap["other"], cls):
++                    swap["distinct"] += 1
++                    swap["classes"][cls] += 1
 +    return swaps
 +
 +
-+def run_hold(ways):
-+    run = Run("hold", KIND_HOLD, 2424, ways)
-+    start(run)
-+    cursor = [0]
++def swap_told_apart(swap):
++    """Results tell the set in use from the other outcome's, and so does each class whose
++    thresholds differ between the two."""
++    if swap["other"] is None or swap["distinct"] < HOLD_DISTINCT:
++        return False
++    for cls in range(m.CLASSES):
++        base = cls * m.THRESHOLDS
++        chosen = slice(base, base + m.THRESHOLDS)
++        if (swap["active"][chosen] != swap["other"][chosen]
++                and swap["classes"][cls] < HOLD_CLASS_DISTINCT):
++            return False
++    return True
++
++
++def hold_part(run):
++    """Release 1.1's threshold hold, after a core reset that ends the release 1.0 part."""
++    run.rng = random.Random(HOLD_SEED)
++    first_reset = len(run.lines)
++    run.hold_reset(first_reset, HOLD_RESET)
++    ready = ready_line(first_reset + HOLD_RESET - 1)
++    cursor = [first_reset]
 +
 +    def append(edge, write, address, value=0, timed=False, exact=False):
 +        """An operation at core edge 'edge', or once the one before has had its time."""
 +        if timed:
 +            cycle = exact_cycle(edge)
 +            if cycle is None:
-+                raise RuntimeError(f"hold: no safe mgmt cycle lands at core edge {edge}")
++                raise RuntimeError(f"{run.name}: no safe mgmt cycle lands at core edge {edge}")
 +        else:
 +            cycle = mgmt_cycle_for(max(edge, cursor[0]))
 +        op = RegisterOp(cycle, write, address, value, must=not write)
@@ -373,7 +426,7 @@ index 5f8d388..a9a1937 100644
 +
 +    def exact_offsets(k):
 +        offsets = [630 + HOLD_EDGES[k][0]] if k in HOLD_EDGES else []
-+        return offsets + ([HOLD_STATUS_EDGES[k][0]] if k in HOLD_STATUS_EDGES else [])
++        return offsets + HOLD_STATUS_EDGES.get(k, [])
 +
 +    def length_before(b, k):
 +        """Length of the epoch from boundary b that places scan k's edge-exact operations."""
@@ -381,20 +434,26 @@ index 5f8d388..a9a1937 100644
 +        return next(e for e in range(m.EPOCH_FLOOR, m.EPOCH_FLOOR + 300)
 +                    if all(exact_cycle(b + e + offset) is not None for offset in offsets))
 +
-+    # The calibration write lowers EPOCH_LENGTH below the timer, so the first boundary comes
-+    # one edge after it lands and every later edge of the run follows from that landing edge.
-+    calibration_edge = next(edge for edge in range(1150, 1300) if exact_cycle(edge) is not None)
-+    length = length_before(calibration_edge + 1, 1)
-+    calibration = append(calibration_edge, True, m.REG_EPOCH_LENGTH, length, timed=True)
-+    boundaries = [calibration_edge + 1]
++    # The core reset starts the epoch timer, so the first boundary is e(L+2) of the length L
++    # written during the reset, and each later one comes a written length after the one
++    # before. Every length is written long before the timer reaches it, so no boundary depends
++    # on the edge at which a write lands.
++    length = length_before(first_reset + HOLD_RESET + 2, 0)
++    append(first_reset + 10, True, m.REG_EPOCH_LENGTH, length)
++    boundaries = [first_reset + HOLD_RESET + 2 + length]
 +    status_checks = []
++    edge_checks = []
 +    control_checks = []
 +    threshold_reads = {}
 +    binned_reads = []
 +
-+    def expect_status(edge, pending, exact=False, timed=False):
-+        op = append(edge, False, m.REG_STATUS, exact=exact, timed=timed)
++    def expect_status(edge, pending, exact=False):
++        op = append(edge, False, m.REG_STATUS, exact=exact)
 +        status_checks.append((op, pending))
++
++    def edge_status(b, k, offset):
++        op = append(b + offset, False, m.REG_STATUS, timed=True)
++        edge_checks.append((op, hold_status(k, offset)))
 +
 +    def expect_control(edge, hold):
 +        op = append(edge, False, m.REG_CONTROL)
@@ -403,9 +462,10 @@ index 5f8d388..a9a1937 100644
 +    for k in range(16):
 +        b = boundaries[k]
 +
-+        # set pending rises after B+630 of a made broadcast and falls after B'+2
-+        if k in HOLD_STATUS_EDGES and HOLD_STATUS_EDGES[k][0] < 600:
-+            expect_status(b + HOLD_STATUS_EDGES[k][0], HOLD_STATUS_EDGES[k][1], timed=True)
++        # STATUS to the edge around the boundary and B+2
++        for offset in HOLD_STATUS_EDGES.get(k, []):
++            if offset < 600:
++                edge_status(b, k, offset)
 +
 +        # the next epoch's length places its edge-exact operations on safe mgmt cycles
 +        following = 1500 if k == 15 else length_before(b, k + 1)
@@ -432,8 +492,9 @@ index 5f8d388..a9a1937 100644
 +            offset, hold = HOLD_EDGES[k]
 +            append(b + 630 + offset, True, m.REG_CONTROL,
 +                   HOLD_CONTROL if hold else m.CONTROL_RESET, timed=True)
-+        if k in HOLD_STATUS_EDGES and HOLD_STATUS_EDGES[k][0] > 600:
-+            expect_status(b + HOLD_STATUS_EDGES[k][0], HOLD_STATUS_EDGES[k][1], timed=True)
++        for offset in HOLD_STATUS_EDGES.get(k, []):
++            if offset > 600:
++                edge_status(b, k, offset)
 +        if k == 15:
 +            append(b + 100, True, m.REG_CONTROL, m.CONTROL_RESET)
 +
@@ -456,21 +517,23 @@ index 5f8d388..a9a1937 100644
 +        boundaries.append(b + length)
 +
 +    # core reset while the hold is set and a set is pending
-+    reset_line = boundaries[15] + 1100
-+    run.hold_reset(reset_line, 4)
-+    ready = ready_line(reset_line + 3)
-+    first_after = reset_line + 1030
++    second_reset = boundaries[15] + 1100
++    run.hold_reset(second_reset, HOLD_RESET)
++    second_ready = ready_line(second_reset + HOLD_RESET - 1)
++    first_after = second_reset + HOLD_RESET + 2 + m.EPOCH_FLOOR
 +    second_after = first_after + m.EPOCH_FLOOR
 +    end = second_after + 600
-+    append(reset_line + 10, True, m.REG_EPOCH_LENGTH, m.EPOCH_FLOOR)
-+    expect_control(reset_line + 200, 0)
-+    expect_status(reset_line + 400, 0)
++    append(second_reset + 10, True, m.REG_EPOCH_LENGTH, m.EPOCH_FLOOR)
++    expect_control(second_reset + 200, 0)
++    expect_status(second_reset + 400, 0)
 +    expect_status(first_after + 720, 1)
 +    expect_control(first_after + 800, 0)
 +    landing_windows(run)
 +
 +    # traffic whose size mix changes with every epoch, so every scan gives a set of its own
-+    edges = boundaries[:16] + [reset_line, first_after, second_after]
++    planned = boundaries[:16] + [first_after, second_after]
++    edges = boundaries[:16] + [second_reset, first_after, second_after]
++    reserved = {b - lead for b in planned for lead in PROBE_LINES}
 +
 +    def shapes(line):
 +        epoch = len([edge for edge in edges if edge <= line])
@@ -478,19 +541,26 @@ index 5f8d388..a9a1937 100644
 +
 +    run.extend(end + 1)
 +    for p in range(m.PARTITIONS):
-+        hold_traffic(run, p, FIRST_LINE + p, reset_line - 1, shapes)
-+        hold_traffic(run, p, ready + 1 + p, end - 40, shapes)
++        hold_traffic(run, p, ready + p, second_reset - 1, shapes, reserved)
++        hold_traffic(run, p, second_ready + 1 + p, end - 40, shapes, reserved)
++
++    # probes at each boundary, chosen from the sets that the model holds just before it
++    probes = []
++    stepper = Stepper(run)
++    for b in planned:
++        boundary_probes(run, stepper, b, probes)
 +    run.extend(max(end, max(op.high for op in run.registers) + 100))
 +
-+    run.calibration = calibration
-+    run.require("the calibration write gives the first boundary one edge after it lands",
-+                lambda r: boundaries_of(r.events)[0] == calibration.low + 1)
 +    run.require("the boundaries fall where the plan put them",
-+                lambda r: boundaries_of(r.events) == boundaries[:16] + [first_after, second_after])
++                lambda r: boundaries_of(r.events) == planned)
 +    run.require("every broadcast made or held as planned",
 +                lambda r: [f["held"] for n, f in r.events if n == "broadcast"] == HOLD_OUTCOMES)
++    run.require("STATUS to the edge on both sides of B, B+2 and B+630", lambda r: all(
++        op.check and all((op.expect >> bit) & 1 == value for bit, value in bits.items())
++        for op, bits in edge_checks))
 +    run.require("STATUS bit 18 read as planned", lambda r: all(
-+        op.check and (op.expect >> 18) & 1 == pending for op, pending in status_checks))
++        op.check and (op.expect >> STATUS_PENDING) & 1 == pending
++        for op, pending in status_checks))
 +    run.require("CONTROL read as planned", lambda r: all(
 +        op.check and op.expect == value for op, value in control_checks))
 +    run.require("histograms keep binning under the hold",
@@ -508,48 +578,31 @@ index 5f8d388..a9a1937 100644
 +
 +    def told_apart(r):
 +        swaps = hold_swaps(r)
-+        for p in range(m.PARTITIONS):
-+            if len(swaps[p]) != 18:
-+                return False
-+            for swap in swaps[p][1:16] + swaps[p][17:]:
-+                if swap["other"] is None or swap["distinct"] < HOLD_DISTINCT:
-+                    return False
-+        return True
++        return all(len(swaps[p]) == len(planned)
++                   and all(swap_told_apart(swap) for swap in swaps[p][1:16] + swaps[p][17:])
++                   for p in range(m.PARTITIONS))
 +    run.require("after every boundary from the second on, results tell the set in use from "
-+                "the one that the other outcome of its broadcast would give, in every partition",
-+                told_apart)
-+    return run
++                "the one that the other outcome of its broadcast would give, in every partition "
++                "and every class whose thresholds differ", told_apart)
 +
++    # every boundary after a made broadcast changes the set, and its probes pin it to the edge
++    changing = [planned[k + 1] for k in range(15) if HOLD_OUTCOMES[k] == 0] + [second_after]
 +
-+def hold_params(run):
-+    """Calibration write and every broadcast, for the testbench's check of thr_valid."""
-+    calibration = run.calibration
-+    broadcasts = [(f["edge"], f["held"]) for n, f in run.events if n == "broadcast"]
-+    words = [run.registers.index(calibration), calibration.low, len(broadcasts)]
-+    words += [edge | held << 31 for edge, held in broadcasts]
-+    return words
++    def pinned(r):
++        for probe in probes:
++            result = r.outputs[probe["line"] + 12][probe["partition"]]
++            if (result is None or result & 0xFFFF != probe["handle"]
++                    or (result >> 16) & 7 != probe["queue"] or probe["queue"] == probe["other"]):
++                return False
++        return all(sorted({probe["boundary"] for probe in probes if probe["partition"] == p})
++                   == changing for p in range(m.PARTITIONS))
++    run.require("results of packets accepted at B-5 and B-4 show every boundary that changes "
++                "the set to the edge, in every partition", pinned)
 +
 +
  RUNS = {
      "workload": run_workload,
      "capacity": run_capacity,
-@@ -1801,6 +2114,7 @@ RUNS = {
-     "reset_core": run_reset_core,
-     "reset_mgmt": run_reset_mgmt,
-     "reset_both": run_reset_both,
-+    "hold": run_hold,
- }
- 
- 
-@@ -1816,6 +2130,8 @@ def generate(out, names, ways):
-             for first, length in run.windows:
-                 run.params += [first, length]
-             run.params.append(SCRATCH_REGISTER)
-+        if run.kind == KIND_HOLD:
-+            run.params += hold_params(run)
-         if run.params[1] == run.params[2] == 0:
-             sent = [line for line, (_, descs) in enumerate(run.lines)
-                     if any(d is not None for d in descs)]
 diff --git a/model/test_model.py b/model/test_model.py
 index 1d4e9c0..e6f0177 100644
 --- a/model/test_model.py
@@ -601,7 +654,7 @@ index 1d4e9c0..e6f0177 100644
 +    with pytest.raises(RuntimeError, match="edge-exact operation"):
 +        g.landing_windows(run)
 diff --git a/tb/README.rst b/tb/README.rst
-index f0708e9..a55af42 100644
+index f0708e9..7273df9 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -7,6 +7,10 @@ run with ``+test=NAME``. The core clock period comes from ``+period_ns``
@@ -615,65 +668,75 @@ index f0708e9..a55af42 100644
  Every core cycle the testbench drives core_rst_n and the four descriptor ports
  from ``stim.hex`` just after the falling edge. At the rising edge that ends the
  cycle it compares the four result ports with ``expect.hex`` wherever that line
-@@ -73,6 +77,13 @@ Runs
-        cutting a write that started 0, 1, 2 and more mgmt cycles before it,
-        and after the last stim line both resets at each mgmt cycle of a
-        write.
-+   * - hold
-+     - Compares thr_valid of all four partitions after every edge with the
-+       model's broadcasts, each made (28 edges from B+630) or held (none), and
-+       checks that the calibration write of EPOCH_LENGTH landed at the edge
-+       that the model assumed, from the first rise of thr_valid 631 edges
-+       later. An edge-exact operation that starts after its own mgmt cycle
-+       fails the run.
+@@ -59,8 +63,11 @@ Runs
+    * - capacity
+      - Prints the share of second-pass packets that found their flow
+        (new_flow 0), lowest partition, over the flows per partition.
+-   * - flows, aging, stamps, drain, parity, heavymiss, regport
++   * - flows, aging, stamps, drain, parity, heavymiss
+      - Nothing beyond the comparison and the latency figures.
++   * - regport
++     - Fails the run when an edge-exact operation starts after its own mgmt
++       cycle.
+    * - reset_core
+      - After the last stim line, a core reset of 4 cycles at each core cycle
+        of a register write, and at every third cycle of a read.
+@@ -93,6 +100,36 @@ that result_valid is 0 after the second edge inside a core reset, and that no
+ result carries a handle that was never offered. No output is judged before the
+ reset has acted.
  
- Every cut write goes to the register that ``params.hex`` names for it, a
- QUANTILE of a class that the traffic does not use. After each cut the
-@@ -132,6 +143,11 @@ the register list has an operation of its own, so that the list's writes land
++Edge-exact operations
++---------------------
++
++The threshold hold part of regport needs some CONTROL writes and STATUS reads
++to land at given core edges, such as B+629, B+630 and B+631 of a scan. The
++testbench sees nothing but the block's ports, and these checks there tell
++that the operations land where the vectors put them:
++
++- The boundaries follow from the core reset of the stimulus and the epoch
++  timer. Every EPOCH_LENGTH is written long before the timer reaches it, so
++  no boundary depends on the edge at which a transfer lands.
++- At every boundary that changes the set in use, a packet accepted at B-5 in
++  each partition is demoted with the old set and one accepted at B-4 with the
++  new set, so the results place the boundary to the edge.
++- Pairs of edge-exact STATUS reads see the bank toggle at B, the rise of scan
++  busy and the fall of set pending at B+2, and the rise of set pending at
++  B+630, each from both sides. A transfer that lands one edge early or late
++  fails a read. The register file applies a write at the edge at which it
++  would capture a read, so the writes land where the reads do.
++- An edge-exact operation that starts after its own mgmt cycle fails the run.
++
++Whether each broadcast was made or held is then seen in STATUS bit 18, read
++after B+630, and in the results after the next boundary. There the vectors
++hold at least 10 results in each partition, 2 of them in each class whose
++thresholds differ, whose queue the other outcome would change. At another
++core period, such as 0.950 or 0.954 ns, the operations land elsewhere and the
++run fails. The interface leaves the apply edge of a transfer open, so the
++run holds only for the crossing that the model takes, two synchronizer
++stages. A design whose crossing differs fails the edge-exact STATUS reads.
++
+ Figures
+ -------
+ 
+@@ -132,6 +169,13 @@ the register list has an operation of its own, so that the list's writes land
  where the vectors expect them. A run has at most 131,072 stim lines and 4,096
  register operations.
  
-+The hold run reads the partitions' thr_valid inputs (dut.u_partition0 to 3),
-+which the RTL and the netlists both have. It is the only place where the
-+testbench looks inside the block, because a held broadcast reaches the ports
-+only through the results after the next boundary.
++The testbench does not see the threshold broadcast itself. A broadcast that
++sends a whole class's thresholds where the hold should stop it, or leaves
++them out where it should send them, is caught by the results after the next
++boundary. A single threshold sent or left out wrongly is caught only if some
++result of its class falls between its old and new value, which the vectors
++do not ensure.
 +
  Latency is taken against the last descriptor offered with the same handle in
  the same partition, so a handle used twice within 12 cycles would be measured
  against the later one. The vectors never do that. After a cut the testbench
 diff --git a/tb/mlfq_tb.sv b/tb/mlfq_tb.sv
-index 11a6564..a6669d6 100644
+index 11a6564..573f9f4 100644
 --- a/tb/mlfq_tb.sv
 +++ b/tb/mlfq_tb.sv
-@@ -23,6 +23,7 @@ module mlfq_tb;
-   localparam int DRAIN_CYCLES = 16;
-   localparam int PROGRESS_CYCLES = 5000;
-   localparam int MAX_WINDOWS = 16;
-+  localparam int BROADCAST_EDGES = 28;
-   localparam int DEFAULT_TRANSFER = 6;
- 
-   // run kinds of params.hex word 3
-@@ -31,6 +32,7 @@ module mlfq_tb;
-   localparam int KIND_RESET_CORE = 4;
-   localparam int KIND_RESET_MGMT = 5;
-   localparam int KIND_RESET_BOTH = 6;
-+  localparam int KIND_HOLD = 7;
- 
-   typedef enum int {CUT_NONE, CUT_MGMT, CUT_CORE, CUT_BOTH, CUT_STIM} cut_t;
- 
-@@ -113,6 +115,11 @@ module mlfq_tb;
-   int window_length [MAX_WINDOWS];
-   logic [15:0] scratch_address = '0;
-   logic [31:0] scratch_reset = '0;
-+  int calibration_op = 0;
-+  int calibration_landing = 0;
-+  int broadcast_count = 0;
-+  int broadcast_edge [PARAM_WORDS];
-+  bit broadcast_held [PARAM_WORDS];
-   bit loaded = 1'b0;
- 
-   // run state
-@@ -210,6 +217,21 @@ module mlfq_tb;
+@@ -210,6 +210,21 @@ module mlfq_tb;
      return 1'b1;
    endfunction
  
@@ -695,7 +758,7 @@ index 11a6564..a6669d6 100644
    task automatic load_vectors();
      string path;
  
-@@ -218,7 +240,7 @@ module mlfq_tb;
+@@ -218,7 +233,7 @@ module mlfq_tb;
        return;
      end
      if (!$value$plusargs("max_mismatches=%d", max_mismatches)) max_mismatches = 1;
@@ -704,96 +767,18 @@ index 11a6564..a6669d6 100644
      foreach (params_mem[i]) params_mem[i] = '0;
  
      // read the run parameters
-@@ -331,8 +353,31 @@ module mlfq_tb;
+@@ -331,8 +346,8 @@ module mlfq_tb;
        end
      end
  
 -    note($sformatf("test %s: %0d core cycles, window %0d to %0d, kind %0d, %0d register operations, core period %0.3f ns",
 -             test_name, num_cycles, window_first, window_last, run_kind, num_reg_ops, core_period_ns));
-+    // threshold hold: the calibration write and the first edge of every broadcast
-+    if (run_kind == KIND_HOLD) begin
-+      calibration_op = int'(params_mem[4]);
-+      calibration_landing = int'(params_mem[5]);
-+      broadcast_count = int'(params_mem[6]);
-+      if (calibration_op >= num_reg_ops || calibration_landing < 1 || calibration_landing >= num_cycles) begin
-+        fail("params.hex gives no calibration write for the hold run");
-+        return;
-+      end
-+      if (broadcast_count < 1 || broadcast_count > PARAM_WORDS - 7) begin
-+        fail($sformatf("params.hex gives %0d broadcasts", broadcast_count));
-+        return;
-+      end
-+      for (int i = 0; i < broadcast_count; i++) begin
-+        broadcast_edge[i] = int'(params_mem[7 + i][30:0]);
-+        broadcast_held[i] = params_mem[7 + i][31];
-+        if (broadcast_edge[i] < 1 || broadcast_edge[i] + BROADCAST_EDGES >= num_cycles) begin
-+          fail($sformatf("params.hex broadcast %0d at edge %0d does not lie inside the run", i, broadcast_edge[i]));
-+          return;
-+        end
-+      end
-+    end
-+
 +    note($sformatf("test %s: %0d core cycles, window %0d to %0d, kind %0d, %0d register operations, core period %0.3f ns, vectors in %s",
 +             test_name, num_cycles, window_first, window_last, run_kind, num_reg_ops, core_period_ns, case_dir));
      loaded = 1'b1;
    endtask
  
-@@ -418,6 +463,7 @@ module mlfq_tb;
-         end
-       end
-       if (cycle == num_cycles - 1) stim_done = 1'b1;
-+      if (run_kind == KIND_HOLD && core_reset_acted && cycle >= 0 && cycle < num_cycles) check_broadcast(cycle);
- 
-       // latency and window counts
-       if (core_reset_acted) begin
-@@ -450,6 +496,46 @@ module mlfq_tb;
-     end
-   end
- 
-+  // The partitions' thr_valid inputs after edge 'cycle' against the model's broadcasts. The
-+  // first rise comes 631 edges after the calibration write lands, and tells whether the
-+  // register writes of the run land where the model put them.
-+  bit calibration_seen = 1'b0;
-+  int broadcasts_made = 0;
-+  int broadcasts_held = 0;
-+  int broadcast_index = 0;
-+
-+  task automatic check_broadcast(input int cycle);
-+    logic [PARTITIONS-1:0] seen;
-+    bit want;
-+    seen = {dut.u_partition3.thr_valid, dut.u_partition2.thr_valid, dut.u_partition1.thr_valid, dut.u_partition0.thr_valid};
-+    if (!calibration_seen && seen !== '0) begin
-+      calibration_seen = 1'b1;
-+      if (cycle - 631 != calibration_landing) begin
-+        fail($sformatf("the calibration write (operation %0d) landed at core edge %0d, the model assumed %0d, so the run's edge-exact writes miss their edges",
-+                       calibration_op, cycle - 631, calibration_landing));
-+        return;
-+      end
-+      note($sformatf("calibration write landed at core edge %0d, as the model assumed", cycle - 631));
-+    end else if (!calibration_seen && cycle >= calibration_landing + 631) begin
-+      fail($sformatf("the calibration write (operation %0d) landed after core edge %0d, which the model assumed, so the run's edge-exact writes miss their edges",
-+                     calibration_op, calibration_landing));
-+      return;
-+    end
-+    while (broadcast_index < broadcast_count && cycle > broadcast_edge[broadcast_index] + BROADCAST_EDGES - 1) begin
-+      if (broadcast_held[broadcast_index]) broadcasts_held++;
-+      else broadcasts_made++;
-+      broadcast_index++;
-+    end
-+    want = broadcast_index < broadcast_count && cycle >= broadcast_edge[broadcast_index] && !broadcast_held[broadcast_index];
-+    if (seen !== {PARTITIONS{want}}) begin
-+      if (broadcast_index < broadcast_count && cycle >= broadcast_edge[broadcast_index])
-+        fail($sformatf("thr_valid of partitions 3 to 0 is %b after edge %0d, B+%0d of a broadcast that the model %s",
-+                       seen, cycle, cycle - broadcast_edge[broadcast_index] + 630, broadcast_held[broadcast_index] ? "held" : "made"));
-+      else
-+        fail($sformatf("thr_valid of partitions 3 to 0 is %b after edge %0d, outside every broadcast of the model", seen, cycle));
-+    end
-+  endtask
-+
-   // register port rules at the management edge
-   always @(posedge mgmt_clk) begin
-     mgmt_edge++;
-@@ -789,6 +875,10 @@ module mlfq_tb;
+@@ -789,6 +804,10 @@ module mlfq_tb;
        reg_op_index = i;
        due = int'(op[127:96]) > previous_end ? int'(op[127:96]) : previous_end;
        wait_mgmt_cycle(int'(op[127:96]));
@@ -804,15 +789,3 @@ index 11a6564..a6669d6 100644
        if (mgmt_edge - due > latest_start) latest_start = mgmt_edge - due;
        reg_access(op[95], op[79:64], op[63:32], rdata);
        previous_end = mgmt_edge;
-@@ -915,6 +1005,11 @@ module mlfq_tb;
-     window_us = real'(window_last - window_first + 1) * core_period_ns / 1000.0;
- 
-     note($sformatf("FIGURE cycles %0d", num_cycles));
-+    if (run_kind == KIND_HOLD) begin
-+      if (!calibration_seen || broadcasts_made + broadcasts_held != broadcast_count)
-+        fail($sformatf("%0d of %0d broadcasts of the model were checked at thr_valid", broadcasts_made + broadcasts_held, broadcast_count));
-+      note($sformatf("thr_valid of every partition matched %0d broadcasts made and %0d held", broadcasts_made, broadcasts_held));
-+    end
-     if (offered_total > 0 && results_total == 0) fail("descriptors were offered but no result appeared");
-     if (results_total > 0) begin
-       note($sformatf("FIGURE latency_min_cycles %0d", latency_min));
