@@ -44,8 +44,9 @@ eco_rtl = $(shell flow/common/rtl_files.py mlfq_demoter --rtl $(ECO_SRC)/rtl \
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/synth/mlfq_demoter.v
 
+# The key holds the patched RTL alone, so that a testbench patch does not synthesize again
 $(ECO_BUILD)/keys/synth.key: FORCE $(ECO_BUILD)/done/src $(PLATFORM_DIR)/.ready $(level_views_mlfq_demoter)
-	@$(KEY) $@ $(ECO_BUILD)/done/src $(PLATFORM_DIR)/.ready $(level_views_mlfq_demoter) =$(SYNTH_EFFORT) \
+	@$(KEY) $@ $(ECO_SRC)/rtl $(PLATFORM_DIR)/.ready $(level_views_mlfq_demoter) =$(SYNTH_EFFORT) \
 		flow/mlfq_demoter/config.mk@Design,Synthesis constraints/mlfq_demoter_func.sdc tools/synth.tcl
 
 $(ECO_BUILD)/synth/mlfq_demoter.v: $(ECO_BUILD)/keys/synth.key
