@@ -52,3 +52,34 @@ steps in 26 min 12 s (1,572 s) with no open item, the block's equivalence among 
 steps took: the partition's flow 238 s, the block's flow 300 s, the block's constraint
 checks 1,029 s and its other layout checks 303 s, the function sign-off 145 s (partition)
 and 292 s (block), beside the flows.
+
+Release 1.1's ECO in CI
+-----------------------
+
+CI now builds release 1.1's ECO on the routed block (``make eco-final``: the patched copy
+of the sources with its vectors, the patched synthesis, the ECO and the final views) and
+runs sign-off's lock, design, bench, frozen and equiv checks on it, as one step beside the
+block's layout checks. A run on a clean clone at commit 72eaa47 passed all 17 steps in 45
+min 20 s (2,720 s), on a machine that was running two sign-off runs and a DRC run beside
+it, so the figures are longer than CI's own. The steps took:
+
+==========================================  =============
+Step                                        Seconds
+==========================================  =============
+flow of the partition                       556
+flow of the block                           722
+block's constraint checks                   1,430
+block's other layout checks                 522
+release 1.1's ECO and its sign-off checks   438
+function sign-off, partition and block      361 and 620
+==========================================  =============
+
+The critical path is still the partition's flow, the block's flow and the block's
+constraint checks (2,708 s). The ECO step starts with the block's layout checks and ends
+well before the constraint checks, so it adds nothing to the wall clock. After that run
+the ECO step also took sign-off's placement, routing and slack checks, as for the two
+levels, which took 5 to 7 minutes at the block in the runs above and keep the step
+inside the constraint checks' time. That change was not run in CI before landing. CI
+leaves the ECO's coverage, mutants, gate simulation, constraint checks, power, IR drop,
+DRC and LVS to ``make signoff``, because CI already runs past its 30 minutes on the
+block's constraint checks alone.
