@@ -105,9 +105,15 @@ ECO_CHECKS := check-scan-mlfq_demoter check-xprop-mlfq_demoter check-clocks chec
 ECO_CHECK_SETTINGS := CHECKS_BUILD=$(BUILD)/checks_eco CHECK_FINAL_mlfq_demoter=$(ECO_BUILD)/final \
 	CHECK_DESIGN_mlfq_demoter=$(ECO_BUILD)/mlfq_demoter.json CHECK_SYNTH_mlfq_demoter=$(ECO_BUILD)/final/mlfq_demoter.v
 
-.PHONY: eco-checks eco-floorplan
+.PHONY: eco-checks eco-floorplan eco-mutants
 eco-checks: $(ECO_BUILD)/done/final
-	$(MAKE) -k $(ECO_CHECKS) eco-floorplan $(ECO_CHECK_SETTINGS)
+	$(MAKE) -k $(ECO_CHECKS) eco-floorplan eco-mutants $(ECO_CHECK_SETTINGS)
+
+# Mutants in the change itself, which sign-off's draw over the whole design seldom hits,
+# each run against the testbench runs that release 1.1 changes
+eco-mutants: $(ECO_BUILD)/done/src
+	python3 scripts/eco_mutants.py --source $(ECO_SRC) --mutants eco/$(ECO_NAME)/mutants.txt \
+		--runs $(ECO_RUNS) --out $(BUILD)/checks_eco/mutants --jobs 2 --threads 3
 
 eco-floorplan: $(ECO_BUILD)/done/final
 	python3 scripts/check_floorplan.py --level mlfq_demoter --def $(ECO_BUILD)/final/mlfq_demoter.def \
