@@ -786,6 +786,34 @@ optimistic, so time a result or read data bit that is close at the chip
 level with the block's own figure or allow these 9.2 ps and 3.9 ps. On the
 early arc it only makes hold at the receiver look worse.
 
+Release 1.1
+===========
+
+Release 1.1 adds the threshold hold, CONTROL bit 1 and STATUS bit 18 (Kumara-MLFQ
+demoter specification, Threshold hold), to release 1.0's routed block by a
+functional ECO. ``make handoff`` writes its views into
+``build/handoff/mlfq_demoter_eco/``, under the block's own names
+(``mlfq_demoter.gds``, ``mlfq_demoter.lef`` and so on), from the ECO's final
+database in the same sessions as for release 1.0. The ECO adds 24 cells in the
+block's strip and moves, removes or resizes none, so the outline, the pins, the
+pin order, the obstructions, the supplies and the partitions are those of
+release 1.0, and the LEF abstracts of the two releases are equal byte for
+byte (compared on the hand-off views of the release run). You can
+therefore swap the views of release 1.1 for those of release 1.0 without moving
+anything in the chip.
+
+The port figures of release 1.1 are those of release 1.0 within a few ps, as
+runs/release_1_1.rst tables. The register port's crossing bound from the address
+register to the held read data keeps 36.0 ps at the slow corner, against 87.6 ps
+in release 1.0, because the new read decode loads the address register. Its
+Liberty has the clock-to-output shortfall of release 1.0's (333 arcs beyond the
+check's 2 ps, the same outputs, run on the ECO's views of this session's build).
+
+Software sees two changes. A driver that writes 1 to CONTROL bit 1 now holds
+the thresholds, so drivers must write CONTROL by read-modify-write, and STATUS
+bit 18 is 1 for most of each epoch, so a driver that compares whole STATUS
+words must mask it.
+
 Open items
 ==========
 

@@ -418,6 +418,36 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - 385.128 x 197.640 um die, IR drop 0.95%
+   * - `release_1_0`_ release bars
+     - both
+     - 10
+     - ``--release`` on a clean build at 224bdc5, SIGNOFF PASS at both levels
+     - +4.9 (block), +33.9 (partition)
+     - 0
+     - +9.6 (block), +11.2 (partition)
+     - 0
+     - 0
+     - the release run's figures exactly, ``record`` judged
+   * - `release_1_1`_
+     - top
+     - 10
+     - threshold hold ECO on the routed block, @R11VERDICT@
+     - +7.5
+     - 0
+     - +9.9 (fast)
+     - 0
+     - 0
+     - 24 cells added, none moved, 73 nets rerouted, IR drop 0.96%
+   * - `liberty_check`_
+     - top
+     - 10
+     - hand-off Liberty against the block's own timing, fails
+     - not a flow run
+     - none
+     - none
+     - none
+     - none
+     - 332 of 5,912 clock-to-output arcs up to 9.2 ps early
    * - `ci_duration`_
      - both
      - 10
@@ -446,3 +476,5 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _mlfq_demoter_power_grid: mlfq_demoter_power_grid.rst
 .. _release_1_0: release_1_0.rst
 .. _ci_duration: ci_duration.rst
+.. _release_1_1: release_1_1.rst
+.. _liberty_check: liberty_check.rst
