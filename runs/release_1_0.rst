@@ -130,4 +130,18 @@ The block's DRC took 47 minutes in the ordinary run and 54 in the release run.
 
 To read more of the block than the sample, the deck was run once more on the same build
 with another draw of windows (``signoff run signoff/mlfq_demoter.toml --only drc --seed 2``,
-and the same for the partition). Its outcome is given below.
+and the same for the partition), with the outcome below. Whether the second draw
+overlaps the first was not counted, so together they read at most 312 of the block's 780
+windows and 72 of the partition's 126.
+
+=========  ==================  =======  ==========================================
+Level      Draw                Verdict  Markers in the rules that stock blocks break
+=========  ==================  =======  ==========================================
+partition  sign-off's own      PASS     18,997 in 11 rules, 36 windows
+partition  ``--seed 2``        PASS     19,136 in 12 rules, 36 windows
+block      sign-off's own      PASS     143,532 in 16 rules, 156 windows
+block      ``--seed 2``        PASS     145,598 in 16 rules, 156 windows
+=========  ==================  =======  ==========================================
+
+No rule outside those that stock blocks break was hit in either draw. The windows not
+drawn (at least 468 of the block's and 54 of the partition's) were not checked.
