@@ -437,7 +437,7 @@ that of global placement until a level is routed, and the DRC count is the route
      - +9.9 (fast)
      - 0
      - 0
-     - 24 cells added, none moved, 73 nets rerouted, IR drop 0.96%
+     - 24 cells added, none moved, 73 nets rerouted, IR drop 0.955%
    * - `liberty_check`_
      - top
      - 10
