@@ -431,7 +431,7 @@ that of global placement until a level is routed, and the DRC count is the route
    * - `release_1_1`_
      - top
      - 10
-     - threshold hold ECO on the routed block, @R11VERDICT@
+     - threshold hold ECO on the routed block, SIGNOFF PASS with the release bars
      - +7.5
      - 0
      - +9.9 (fast)

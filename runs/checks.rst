@@ -48,6 +48,30 @@ Against the first pass below, the clock check passes where it missed the partiti
 -95.4 ps, with the clock centred on the neighbours' 650 ps
 (``runs/mlfq_demoter_clock_centring.rst``).
 
+Release 1.1
+-----------
+
+``make eco-checks`` ran the same checks on release 1.1's layout in its release run at
+commit ceff99a (``runs/release_1_1.rst``), with the reset check on the patched RTL and on
+the ECO's routed netlist, which carries the hand-made change:
+
+==============================  ======  ===================================================
+Check                           Result  Figures
+==============================  ======  ===================================================
+Scan shift, top                 pass    40 chains, longest 686 flops, 4,872 scan flops
+Reset from X, RTL and netlist   pass    421 edges, no control output unknown
+Clock budgets                   pass    latest sink 584.0 ps, partition pins 354.1 to
+                                        358.4 ps, interface registers 53.0 ps apart
+Flat timing                     pass    setup +3.5 ps (desc1_data[115]), hold +10.2 ps
+SLVT share, top                 pass    1,444 of 87,609 cells (1.6%)
+Floorplan targets               pass    22 of 22 on the ECO's final DEF
+==============================  ======  ===================================================
+
+The partition pins arrive 0.3 ps later than in release 1.0, because the three new sinks
+load the shared root of the tree slightly. ``make eco-mutants``, which the release run's
+commit did not yet hold, caught 12 of 12 mutants of the change on another build of the
+same patched sources.
+
 First pass
 ----------
 
