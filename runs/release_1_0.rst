@@ -145,3 +145,7 @@ block      ``--seed 2``        PASS     145,598 in 16 rules, 156 windows
 
 No rule outside those that stock blocks break was hit in either draw. The windows not
 drawn (at least 468 of the block's and 54 of the partition's) were not checked.
+
+The release run of release 1.1, from a clean checkout at commit ceff99a with the release
+bars (``runs/release_1_1.rst``), rebuilt release 1.0's two levels once more and gave
+``SIGNOFF PASS`` at both, with the same figures.
