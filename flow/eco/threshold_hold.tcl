@@ -402,7 +402,63 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route: [join [lsort [dict keys $touched]] { }]"
 global_route -end_incremental
+
+# Free the nets whose low wiring crosses a new cell, since its pins need that room
+set cell_boxes {}
+foreach inst $added {
+    set box [$inst getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set low_layers {M1 M2 V1}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set freed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+            set layer [[$shape getTechVia] getBottomLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getName] ni $low_layers} continue
+        set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+        set crossing 0
+        foreach cell $cell_boxes {
+            lassign $cell cx0 cy0 cx1 cy1
+            if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+                set crossing 1
+                break
+            }
+        }
+        if {$crossing} {
+            dict set freed [$net getName] $net
+            break
+        }
+    }
+}
+puts "eco: [dict size $freed] neighbouring nets cross the new cells and stay free: [join [lsort [dict keys $freed]] { }]"
+
+# Hold every other net while the changed nets are routed. The router keeps a special
+# net's wiring as it is, but rips up and reroutes ordinary neighbours to clear its own
+# violations, which FIXED wires and dont_touch do not stop.
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]] || [dict exists $freed [$net getName]]
+        || [$net getWire] eq "NULL"} continue
+    $net setSpecial
+    lappend held $net
+}
+puts "eco: [llength $held] nets held"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Release the held nets
+foreach net $held {
+    $net clearSpecial
+}
 
 # Fill the rows again and join the supplies
 filler_placement $::env(FILL_CELLS)
