@@ -121,10 +121,13 @@ check_flat_inputs = $(CHECK_NETLIST_$(CHECK_TOP)) $(CHECK_NETLIST_$(CHECK_BLOCK)
 .PHONY: check-clocks check-flat-timing
 
 # Clock budgets in ps, before derates: every sink within 650 ps with the 5% late derate and
-# 10 ps kept for extraction, so at most 609 ps before derate, on core_clk and mgmt_clk alike
+# 10 ps kept for extraction, so at most 609 ps before derate, on core_clk and mgmt_clk alike.
+# A register file's wclk may lead its rclk by at most 10 ps at either corner, because the
+# macro's view has no arc between the two pins that would time a write ahead of the read.
 check_clock_budgets = --clock core_clk --other-clocks mgmt_clk \
 	--insertion 650 --late-derate 1.05 --extraction-margin 10 --skew 120 \
-	--to-block 360 --pin-spread 30 --block-tree 245 --block-skew 60 --top-skew 120 --interface-skew 60
+	--to-block 360 --pin-spread 30 --block-tree 245 --block-skew 60 --top-skew 120 --interface-skew 60 \
+	--write-lead 10
 
 # Clock insertion and skew from the block's clock pins to every sink, partitions included
 check-clocks: $(check_flat_inputs)

@@ -2,6 +2,7 @@
 # Clock insertion and skew across the hierarchy
 
 import argparse
+import csv
 import math
 import re
 import sys
@@ -10,11 +11,14 @@ from pathlib import Path
 import flat_session
 
 
-def measure(report, blocks):
-    """Sink arrivals by clock and level, each block's clock pin, and the interface registers, in ps."""
+def measure(report, blocks, register_file):
+    """Sink arrivals by clock and level, each block's clock pin, the interface registers, the
+    register files' clock pins by macro and the gates in front of macro pins, in ps."""
     sinks = {}
     pins = {}
     interface = {"top": set(), "port": set()}
+    macros = {}
+    gates = {}
     unknown = []
     for line in Path(report).read_text().splitlines():
         fields = line.split()
@@ -23,6 +27,8 @@ def measure(report, blocks):
         if fields[0] == "sink" and len(fields) == 6:
             clock, name, values = fields[1], fields[2], fields[4:6]
             level = next((block for block in blocks if name.startswith(block + "/")), "top")
+        elif fields[0] == "gate" and len(fields) == 6:
+            name, values = fields[1], fields[4:6]
         elif fields[0] == "block_pin" and len(fields) == 5:
             name, values, level = fields[2], fields[3:5], fields[1]
         elif fields[0] == "interface" and len(fields) == 3 and fields[1] in interface:
@@ -40,11 +46,16 @@ def measure(report, blocks):
             continue
         if fields[0] == "sink":
             sinks.setdefault(clock, {}).setdefault(level, []).append((late, early, name))
+            if fields[3] == register_file:
+                macro, _, pin = name.rpartition("/")
+                macros.setdefault(macro, {})[pin] = (late, early)
+        elif fields[0] == "gate":
+            gates[name] = (late, early, fields[2])
         elif level in pins:
             raise ValueError(f"{level} has more than one cell on its clock pin net")
         else:
             pins[level] = (late, early)
-    return sinks, pins, interface, unknown
+    return sinks, pins, interface, macros, gates, unknown
 
 
 def spread(arrivals, index):
@@ -76,6 +87,85 @@ def skew_row(name, measure, limit):
     """A spread taken in the late and in the early analysis, the larger one counting."""
     late, early = measure(0), measure(1)
     return (name, max(late, early), limit, limit is None or max(late, early) <= limit, f"late {late:.1f}, early {early:.1f}")
+
+
+def register_file_leads(args, macros, gates, where, misses):
+    """Lead of wclk over rclk at every register file and each pin's delay from its gate, a dict a macro."""
+    rows = []
+    halves = []
+    for macro, arrivals in sorted(macros.items()):
+        read, write = arrivals.get(args.read_clock_pin), arrivals.get(args.write_clock_pin)
+        if read is None or write is None:
+            present = args.read_clock_pin if read else args.write_clock_pin
+            halves.append(f"{macro} ({present} alone)")
+            continue
+        # rclk minus wclk, positive where wclk rises first, taken within one analysis as skew is
+        row = {"macro": macro, "lead": max(read[0] - write[0], read[1] - write[1]),
+               "lead_late": read[0] - write[0], "lead_early": read[1] - write[1]}
+        for pin, arrival in ((args.read_clock_pin, read), (args.write_clock_pin, write)):
+            row[f"{pin}_late"], row[f"{pin}_early"] = arrival
+            gate = gates.get(f"{macro}/{pin}")
+            if gate:
+                row[f"{pin}_gate"] = gate[2]
+                row[f"{pin}_gate_late"] = arrival[0] - gate[0]
+                row[f"{pin}_gate_early"] = arrival[1] - gate[1]
+        rows.append(row)
+    if halves:
+        misses.append(f"{where}: {len(halves)} register files with one clock pin in the arrivals, such as {halves[0]}")
+    counts = {block: sum(row["macro"].startswith(block + "/") for row in rows) for block in args.blocks}
+    empty = [block for block, count in counts.items() if count == 0]
+    if empty:
+        misses.append(f"{where}: no {args.register_file} with both clock pins in {', '.join(empty)}")
+    elif len(set(counts.values())) != 1:
+        misses.append(f"{where}: the blocks hold different numbers of register files: "
+                      + ", ".join(f"{block} {count}" for block, count in counts.items()))
+    return rows
+
+
+def lead_figure(args, rows, where, misses):
+    """The worst lead as a table row, with the worst macros printed and those over the limit listed."""
+    ranked = sorted(rows, key=lambda row: -row["lead"])
+    by_block = []
+    for block in args.blocks:
+        own = [row for row in ranked if row["macro"].startswith(block + "/")]
+        by_block.append(f"{block} {own[0]['lead']:.1f}" if own else f"{block} none")
+    print(f"clocks: {where}: {args.write_clock_pin} over {args.read_clock_pin}: {len(rows)} register files, "
+          f"{ranked[-1]['lead']:.1f} to {ranked[0]['lead']:.1f} ps, worst by block " + ", ".join(by_block))
+    for row in ranked[:5]:
+        print(f"clocks: {where}:   {row['macro']} {row['lead']:.1f} ps "
+              f"(late {row['lead_late']:.1f}, early {row['lead_early']:.1f})")
+    over = [row for row in ranked if row["lead"] > args.write_lead]
+    if over:
+        misses.append(f"{where}: {len(over)} register files with {args.write_clock_pin} ahead of "
+                      f"{args.read_clock_pin} by more than {args.write_lead:g} ps: "
+                      + ", ".join(f"{row['macro']} {row['lead']:.1f}" for row in over[:5]))
+
+    # Gate delay is a figure of the layout, reported without a limit
+    for pin in (args.read_clock_pin, args.write_clock_pin):
+        delays = [row for row in rows if f"{pin}_gate" in row]
+        if not delays:
+            print(f"clocks: {where}: {pin}: no register file pin behind a clock gate")
+            continue
+        late = [row[f"{pin}_gate_late"] for row in delays]
+        early = [row[f"{pin}_gate_early"] for row in delays]
+        print(f"clocks: {where}: {pin}: {len(delays)} of {len(rows)} behind a gate, gate clock pin to macro pin "
+              f"{min(late):.1f} to {max(late):.1f} ps late, {min(early):.1f} to {max(early):.1f} ps early")
+    worst = ranked[0]
+    note = f"{worst['macro']}, late {worst['lead_late']:.1f}, early {worst['lead_early']:.1f}"
+    return (f"{args.write_clock_pin} over {args.read_clock_pin}", worst["lead"], args.write_lead,
+            worst["lead"] <= args.write_lead, note)
+
+
+def write_leads(path, rows, pins):
+    """Every register file's arrivals, lead and gate delays, one line each."""
+    fields = ["macro", "lead", "lead_late", "lead_early"]
+    for pin in pins:
+        fields += [f"{pin}_late", f"{pin}_early", f"{pin}_gate", f"{pin}_gate_late", f"{pin}_gate_early"]
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=fields)
+        writer.writeheader()
+        for row in rows:
+            writer.writerow({key: f"{value:.3f}" if isinstance(value, float) else value for key, value in row.items()})
 
 
 def figures_of(args, sinks, pins, interface, where, misses):
@@ -162,6 +252,12 @@ def main():
     # register of a block a port register. Its timing is left to the flat timing check.
     parser.add_argument("--interface-skip", nargs="*", default=["scan_*", "core_rst_n"],
                         help="block pins left out of the interface")
+    parser.add_argument("--register-file", default="fakeregfile_64x64", help="register file macro of the blocks")
+    parser.add_argument("--read-clock-pin", default="rclk")
+    parser.add_argument("--write-clock-pin", default="wclk")
+    parser.add_argument("--write-lead", type=float, required=True,
+                        help="limit of the write clock ahead of the read clock at one register file, ps")
+    parser.add_argument("--clock-gate-cells", default="ICG*", help="pattern of the clock gate cells")
     args = parser.parse_args()
 
     print(f"clocks: {args.top} with {', '.join(args.blocks)}, parasitics: {args.parasitics}", flush=True)
@@ -179,6 +275,7 @@ def main():
                 "CHECK_CLOCKS": " ".join([args.clock, *args.other_clocks]),
                 "CHECK_MACRO_CLOCK_PINS": " ".join(args.macro_clock_pins),
                 "CHECK_INTERFACE_SKIP": " ".join(args.interface_skip),
+                "CHECK_CLOCK_GATE_CELLS": args.clock_gate_cells,
             })
             where = f"{mode} {corner}"
             if code != 0 or not report.exists() or not re.search(r"clock sinks and \d+ interface registers written", text):
@@ -192,15 +289,20 @@ def main():
             elif int(unclocked.group(1)):
                 misses.append(f"{where}: {unclocked.group(1)} register clock pins on no clock, such as{unclocked.group(2)}")
             try:
-                sinks, pins, interface, unknown = measure(report, args.blocks)
+                sinks, pins, interface, macros, gates, unknown = measure(report, args.blocks, args.register_file)
             except ValueError as error:
                 misses.append(f"{where}: {error}")
                 continue
             if unknown:
                 misses.append(f"{where}: {len(unknown)} sinks without a clock arrival, such as {unknown[0]}")
             figures = figures_of(args, sinks, pins, interface, where, misses)
-            if figures is None:
+            leads = register_file_leads(args, macros, gates, where, misses)
+            if leads:
+                write_leads(Path(args.out) / f"register_files_{mode}_{corner}.csv", leads,
+                            (args.read_clock_pin, args.write_clock_pin))
+            if figures is None or not leads:
                 continue
+            figures.append(lead_figure(args, leads, where, misses))
             rows.append((mode, corner, figures))
             for name, value, limit, met, note in figures:
                 verdict = "reported" if limit is None else "ok" if met else "MISS"
@@ -222,8 +324,8 @@ def main():
         print(f"clocks: FAIL, {len(misses)} misses in {len(rows)} of {2 * len(args.sdc)} mode and corner runs "
               f"(parasitics: {args.parasitics})")
         return 1
-    print(f"clocks: PASS, insertion and skew within every budget in {len(rows)} mode and corner runs "
-          f"(parasitics: {args.parasitics})")
+    print(f"clocks: PASS, insertion, skew and {args.write_clock_pin} lead within every budget in {len(rows)} mode "
+          f"and corner runs (parasitics: {args.parasitics})")
     return 0
 
 

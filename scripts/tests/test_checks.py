@@ -203,7 +203,22 @@ def flat_arguments(tmp_path, reports):
             "--sdc", f"func={files['func.sdc']}", "--parasitics", "prepared", "--out", tmp_path / "out"], reports
 
 
-def write_arrivals(folder, skew_in_block=20.0, latest=385.0, port_register=380.0, extra=()):
+def clock_arguments(tmp_path, reports):
+    arguments, reports = flat_arguments(tmp_path, reports)
+    return arguments + ["--write-lead", 10], reports
+
+
+def register_file(block, read, lead):
+    """Both clock pins of one register file and their gates, the write clock ahead by lead ps."""
+    lines = []
+    for pin, arrival in (("rclk", read), ("wclk", read - lead)):
+        lines.append(f"sink core_clk {block}/rf/{pin} fakeregfile_64x64 {arrival:.1f} {arrival - 5.0:.1f}")
+        lines.append(f"gate {block}/rf/{pin} {block}/rf_{pin}_gate/CLK ICGx1_ASAP7_75t_R "
+                     f"{arrival - 78.0:.1f} {arrival - 80.0:.1f}")
+    return lines
+
+
+def write_arrivals(folder, skew_in_block=20.0, latest=385.0, port_register=380.0, write_lead=3.0, extra=()):
     folder.mkdir()
     for corner in ("slow", "fast"):
         lines = [
@@ -217,6 +232,8 @@ def write_arrivals(folder, skew_in_block=20.0, latest=385.0, port_register=380.0
             f"sink core_clk u_block0/flop_b/CLK SDFHx1_ASAP7_75t_R {380.0 + skew_in_block} {375.0 + skew_in_block}",
             f"sink core_clk u_block1/flop_a/CLK SDFHx1_ASAP7_75t_R {latest} {latest - 5.0}",
             f"sink core_clk u_block1/port_flop/CLK SDFHx1_ASAP7_75t_R {port_register} {port_register - 5.0}",
+            *register_file("u_block0", 384.0, -1.5),
+            *register_file("u_block1", 383.0, write_lead),
             "interface top top_port_flop",
             "interface port u_block1/port_flop",
             *extra,
@@ -225,7 +242,7 @@ def write_arrivals(folder, skew_in_block=20.0, latest=385.0, port_register=380.0
 
 
 def test_clock_budget_passes_within_budgets(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -238,7 +255,7 @@ def test_clock_budget_passes_within_budgets(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_on_block_skew(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports, skew_in_block=70.0)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -249,7 +266,7 @@ def test_clock_budget_fails_on_block_skew(tmp_path, monkeypatch):
 
 def test_clock_budget_fails_over_the_derated_insertion_cap(tmp_path, monkeypatch):
     # 609.4 ps stays under 650 ps with the derate and the margin, but not under the rounded 609 ps
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports, latest=609.4, port_register=570.0)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -258,7 +275,7 @@ def test_clock_budget_fails_over_the_derated_insertion_cap(tmp_path, monkeypatch
 
 
 def test_clock_budget_fails_on_interface_skew(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports, port_register=395.0)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -267,7 +284,7 @@ def test_clock_budget_fails_on_interface_skew(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_on_a_limit_below_the_figure(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments, "--block-tree", 150)
@@ -276,7 +293,7 @@ def test_clock_budget_fails_on_a_limit_below_the_figure(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_on_an_unread_line(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports, extra=["sink core_clk u_block0/flop_c/CLK SDFHx1_ASAP7_75t_R 380.0"])
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -286,7 +303,7 @@ def test_clock_budget_fails_on_an_unread_line(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_on_a_sink_without_arrival(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports, extra=["sink core_clk u_block0/flop_c/CLK SDFHx1_ASAP7_75t_R INF -INF"])
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -295,7 +312,7 @@ def test_clock_budget_fails_on_a_sink_without_arrival(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_without_the_second_clock(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports)
     for report in reports.iterdir():
         report.write_text("".join(line + "\n" for line in report.read_text().splitlines() if "mgmt_clk" not in line))
@@ -306,7 +323,7 @@ def test_clock_budget_fails_without_the_second_clock(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_without_interface_registers(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports)
     for report in reports.iterdir():
         report.write_text("".join(line + "\n" for line in report.read_text().splitlines() if "interface" not in line))
@@ -317,7 +334,7 @@ def test_clock_budget_fails_without_interface_registers(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_on_an_unclocked_register(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     monkeypatch.setenv("FAKE_UNCLOCKED", "1")
@@ -327,7 +344,7 @@ def test_clock_budget_fails_on_an_unclocked_register(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_without_a_report(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     reports.mkdir()
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)

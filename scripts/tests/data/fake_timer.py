@@ -19,8 +19,9 @@ if script == "clock_arrivals.tcl":
     print(f"flat: {os.environ.get('FAKE_UNCLOCKED', '0')} register clock pins on no clock u_block1/flop_c/CLK")
     lines = prepared.read_text().splitlines()
     interface = sum(line.startswith("interface ") for line in lines)
-    print(f"flat: {len(lines) - interface} clock sinks and {interface} interface registers written to "
-          f"{os.environ['CHECK_REPORT']}")
+    sinks = sum(line.startswith("sink ") for line in lines)
+    print(f"flat: {sum(line.startswith('gate ') for line in lines)} macro clock pins behind a clock gate")
+    print(f"flat: {sinks} clock sinks and {interface} interface registers written to {os.environ['CHECK_REPORT']}")
 elif script == "liberty_arcs.tcl":
     queries = sum(line.startswith("query ") for line in prepared.read_text().splitlines())
     print(f"liberty: {queries} path queries written to {os.environ['CHECK_REPORT']}")
