@@ -251,6 +251,10 @@ def test_clock_budget_passes_within_budgets(tmp_path, monkeypatch):
     assert "block tree              200.0 ps, limit 245  ok" in output
     assert "interface skew           50.0 ps, limit 60  ok" in output
     assert "mgmt_clk insertion      150.0 ps, limit 609  ok" in output
+    assert "wclk over rclk            3.0 ps, limit 10  ok (u_block1/rf, late 3.0, early 3.0)" in output
+    assert "wclk over rclk: 2 register files, -1.5 to 3.0 ps, worst by block u_block0 -1.5, u_block1 3.0" in output
+    assert "rclk: 2 of 2 behind a gate, gate clock pin to macro pin 78.0 to 78.0 ps late, 75.0 to 75.0 ps early" \
+        in output
     assert last_line(output).startswith("clocks: PASS")
 
 
@@ -350,6 +354,52 @@ def test_clock_budget_fails_without_a_report(tmp_path, monkeypatch):
     code, output = run("clock_budget.py", *arguments)
     assert code == 1
     assert "func slow: the session failed" in output
+
+
+def test_clock_budget_fails_on_a_write_clock_ahead(tmp_path, monkeypatch):
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, write_lead=11.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "func slow: wclk over rclk 11.0 ps over 10 (u_block1/rf, late 11.0, early 11.0)" in output
+    assert "func fast: 1 register files with wclk ahead of rclk by more than 10 ps: u_block1/rf 11.0" in output
+    assert last_line(output).startswith("clocks: FAIL")
+
+
+def test_clock_budget_passes_a_write_clock_at_the_limit(tmp_path, monkeypatch):
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, write_lead=10.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 0
+    assert "wclk over rclk           10.0 ps, limit 10  ok" in output
+
+
+def test_clock_budget_fails_on_a_register_file_pin_alone(tmp_path, monkeypatch):
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports)
+    for report in reports.iterdir():
+        report.write_text("".join(line + "\n" for line in report.read_text().splitlines()
+                                  if not line.startswith("sink core_clk u_block0/rf/rclk")))
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "func slow: 1 register files with one clock pin in the arrivals, such as u_block0/rf (wclk alone)" in output
+    assert "func slow: no fakeregfile_64x64 with both clock pins in u_block0" in output
+    assert last_line(output).startswith("clocks: FAIL")
+
+
+def test_clock_budget_fails_without_register_files(tmp_path, monkeypatch):
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports)
+    for report in reports.iterdir():
+        report.write_text("".join(line + "\n" for line in report.read_text().splitlines() if "/rf" not in line))
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "func fast: no fakeregfile_64x64 with both clock pins in u_block0, u_block1" in output
+    assert "in 0 of 2 mode and corner runs" in output
 
 
 def timing_path(start, end, slack):
