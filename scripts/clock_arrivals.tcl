@@ -47,6 +47,51 @@ foreach sink $sinks {
     puts $report "sink $name [get_full_name $pin] $cell [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
 }
 
+# Clock gate in front of a pin, through buffers and inverters: the gate's clock input or nothing
+proc clock_gate_pin {pin} {
+    for {set stage 0} {$stage < 8} {incr stage} {
+        set driver ""
+        foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+            if {![get_property $other is_hierarchical] && [get_property $other direction] eq "output"} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set clocked {}
+        foreach input [get_pins -of_objects $cell] {
+            if {[get_property $input direction] eq "input" && [llength [get_property $input clocks]]} {
+                lappend clocked $input
+            }
+        }
+        if {[llength $clocked] != 1} {
+            return ""
+        }
+        set pin [lindex $clocked 0]
+        if {[string match $::env(CHECK_CLOCK_GATE_CELLS) [get_property $cell ref_name]]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Arrival at the gate in front of each macro clock pin, where there is one
+set gated 0
+foreach pattern $::env(CHECK_MACRO_CLOCK_PINS) {
+    foreach pin [get_pins -quiet -hierarchical $pattern] {
+        if {![dict exists $clocked [get_full_name $pin]]} continue
+        set gate [clock_gate_pin $pin]
+        if {$gate eq ""} continue
+        set cell [get_property [get_cells -of_objects $gate] ref_name]
+        set arrivals "[get_property $gate arrival_max_rise] [get_property $gate arrival_min_rise]"
+        puts $report "gate [get_full_name $pin] [get_full_name $gate] $cell $arrivals"
+        incr gated
+    }
+}
+puts "flat: $gated macro clock pins behind a clock gate"
+
 # Block clock pins, measured at the first cell inside the block
 foreach instance $::env(CHECK_BLOCK_INSTANCES) {
     set net [get_nets $instance/$::env(CHECK_BLOCK_CLOCK_PIN)]
