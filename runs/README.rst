@@ -488,6 +488,16 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - 29 min 41 s, three steps failed on a content-key race since fixed
+   * - `register_file_clock_lead`_
+     - both
+     - 10
+     - own clock check on release 2.0's and release 1.0's routed blocks, no layout changed
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - wclk at most 0.9 ps ahead of rclk (slow), 0.5 ps (fast), against 10, and gates 75.4 to 83.7 ps ahead of their macro pins
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
@@ -511,3 +521,4 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _release_1_2: release_1_2.rst
 .. _mlfq_partition_clock_gates: mlfq_partition_clock_gates.rst
 .. _mlfq_demoter_clock_gates: mlfq_demoter_clock_gates.rst
+.. _register_file_clock_lead: register_file_clock_lead.rst
