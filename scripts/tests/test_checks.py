@@ -203,7 +203,22 @@ def flat_arguments(tmp_path, reports):
             "--sdc", f"func={files['func.sdc']}", "--parasitics", "prepared", "--out", tmp_path / "out"], reports
 
 
-def write_arrivals(folder, skew_in_block=20.0, latest=385.0, port_register=380.0, extra=()):
+def clock_arguments(tmp_path, reports):
+    arguments, reports = flat_arguments(tmp_path, reports)
+    return arguments + ["--write-lead", 10], reports
+
+
+def register_file(block, read, lead):
+    """Both clock pins of one register file and their gates, the write clock ahead by lead ps."""
+    lines = []
+    for pin, arrival in (("rclk", read), ("wclk", read - lead)):
+        lines.append(f"sink core_clk {block}/rf/{pin} fakeregfile_64x64 {arrival:.1f} {arrival - 5.0:.1f}")
+        lines.append(f"gate {block}/rf/{pin} {block}/rf_{pin}_gate/CLK ICGx1_ASAP7_75t_R "
+                     f"{arrival - 78.0:.1f} {arrival - 80.0:.1f}")
+    return lines
+
+
+def write_arrivals(folder, skew_in_block=20.0, latest=385.0, port_register=380.0, write_lead=3.0, extra=()):
     folder.mkdir()
     for corner in ("slow", "fast"):
         lines = [
@@ -217,6 +232,8 @@ def write_arrivals(folder, skew_in_block=20.0, latest=385.0, port_register=380.0
             f"sink core_clk u_block0/flop_b/CLK SDFHx1_ASAP7_75t_R {380.0 + skew_in_block} {375.0 + skew_in_block}",
             f"sink core_clk u_block1/flop_a/CLK SDFHx1_ASAP7_75t_R {latest} {latest - 5.0}",
             f"sink core_clk u_block1/port_flop/CLK SDFHx1_ASAP7_75t_R {port_register} {port_register - 5.0}",
+            *register_file("u_block0", 384.0, -1.5),
+            *register_file("u_block1", 383.0, write_lead),
             "interface top top_port_flop",
             "interface port u_block1/port_flop",
             *extra,
@@ -225,7 +242,7 @@ def write_arrivals(folder, skew_in_block=20.0, latest=385.0, port_register=380.0
 
 
 def test_clock_budget_passes_within_budgets(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -234,11 +251,15 @@ def test_clock_budget_passes_within_budgets(tmp_path, monkeypatch):
     assert "block tree              200.0 ps, limit 245  ok" in output
     assert "interface skew           50.0 ps, limit 60  ok" in output
     assert "mgmt_clk insertion      150.0 ps, limit 609  ok" in output
+    assert "wclk over rclk            3.0 ps, limit 10  ok (u_block1/rf, late 3.0, early 3.0)" in output
+    assert "wclk over rclk: 2 register files, -1.5 to 3.0 ps, worst by block u_block0 -1.5, u_block1 3.0" in output
+    assert "rclk: 2 of 2 behind a gate, gate clock pin to macro pin 78.0 to 78.0 ps late, 75.0 to 75.0 ps early" \
+        in output
     assert last_line(output).startswith("clocks: PASS")
 
 
 def test_clock_budget_fails_on_block_skew(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports, skew_in_block=70.0)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -249,7 +270,7 @@ def test_clock_budget_fails_on_block_skew(tmp_path, monkeypatch):
 
 def test_clock_budget_fails_over_the_derated_insertion_cap(tmp_path, monkeypatch):
     # 609.4 ps stays under 650 ps with the derate and the margin, but not under the rounded 609 ps
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports, latest=609.4, port_register=570.0)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -258,7 +279,7 @@ def test_clock_budget_fails_over_the_derated_insertion_cap(tmp_path, monkeypatch
 
 
 def test_clock_budget_fails_on_interface_skew(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports, port_register=395.0)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -267,7 +288,7 @@ def test_clock_budget_fails_on_interface_skew(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_on_a_limit_below_the_figure(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments, "--block-tree", 150)
@@ -276,7 +297,7 @@ def test_clock_budget_fails_on_a_limit_below_the_figure(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_on_an_unread_line(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports, extra=["sink core_clk u_block0/flop_c/CLK SDFHx1_ASAP7_75t_R 380.0"])
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -286,7 +307,7 @@ def test_clock_budget_fails_on_an_unread_line(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_on_a_sink_without_arrival(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports, extra=["sink core_clk u_block0/flop_c/CLK SDFHx1_ASAP7_75t_R INF -INF"])
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
@@ -295,7 +316,7 @@ def test_clock_budget_fails_on_a_sink_without_arrival(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_without_the_second_clock(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports)
     for report in reports.iterdir():
         report.write_text("".join(line + "\n" for line in report.read_text().splitlines() if "mgmt_clk" not in line))
@@ -306,7 +327,7 @@ def test_clock_budget_fails_without_the_second_clock(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_without_interface_registers(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports)
     for report in reports.iterdir():
         report.write_text("".join(line + "\n" for line in report.read_text().splitlines() if "interface" not in line))
@@ -317,7 +338,7 @@ def test_clock_budget_fails_without_interface_registers(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_on_an_unclocked_register(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     write_arrivals(reports)
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     monkeypatch.setenv("FAKE_UNCLOCKED", "1")
@@ -327,12 +348,58 @@ def test_clock_budget_fails_on_an_unclocked_register(tmp_path, monkeypatch):
 
 
 def test_clock_budget_fails_without_a_report(tmp_path, monkeypatch):
-    arguments, reports = flat_arguments(tmp_path, tmp_path / "reports")
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
     reports.mkdir()
     monkeypatch.setenv("FAKE_REPORTS", str(reports))
     code, output = run("clock_budget.py", *arguments)
     assert code == 1
     assert "func slow: the session failed" in output
+
+
+def test_clock_budget_fails_on_a_write_clock_ahead(tmp_path, monkeypatch):
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, write_lead=11.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "func slow: wclk over rclk 11.0 ps over 10 (u_block1/rf, late 11.0, early 11.0)" in output
+    assert "func fast: 1 register files with wclk ahead of rclk by more than 10 ps: u_block1/rf 11.0" in output
+    assert last_line(output).startswith("clocks: FAIL")
+
+
+def test_clock_budget_passes_a_write_clock_at_the_limit(tmp_path, monkeypatch):
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports, write_lead=10.0)
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 0
+    assert "wclk over rclk           10.0 ps, limit 10  ok" in output
+
+
+def test_clock_budget_fails_on_a_register_file_pin_alone(tmp_path, monkeypatch):
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports)
+    for report in reports.iterdir():
+        report.write_text("".join(line + "\n" for line in report.read_text().splitlines()
+                                  if not line.startswith("sink core_clk u_block0/rf/rclk")))
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "func slow: 1 register files with one clock pin in the arrivals, such as u_block0/rf (wclk alone)" in output
+    assert "func slow: no fakeregfile_64x64 with both clock pins in u_block0" in output
+    assert last_line(output).startswith("clocks: FAIL")
+
+
+def test_clock_budget_fails_without_register_files(tmp_path, monkeypatch):
+    arguments, reports = clock_arguments(tmp_path, tmp_path / "reports")
+    write_arrivals(reports)
+    for report in reports.iterdir():
+        report.write_text("".join(line + "\n" for line in report.read_text().splitlines() if "/rf" not in line))
+    monkeypatch.setenv("FAKE_REPORTS", str(reports))
+    code, output = run("clock_budget.py", *arguments)
+    assert code == 1
+    assert "func fast: no fakeregfile_64x64 with both clock pins in u_block0, u_block1" in output
+    assert "in 0 of 2 mode and corner runs" in output
 
 
 def timing_path(start, end, slack):
