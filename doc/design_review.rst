@@ -111,7 +111,8 @@ Findings
        failed by about 18 ps.
      - 38% on each side, and at most 60 ps of skew between the top's
        interface registers and the partitions' port registers.
-     - flat timing (not yet run)
+     - flat timing (make check-flat-timing), +3.8 ps setup and +6.1 ps
+       hold across the boundary in release 2.0's release run
    * - R10
      - serious
      - The rule that sets WAYS from the first synthesis can change the macro
@@ -170,7 +171,7 @@ Findings
        insertion, left the result output about 20 ps short.
      - Port delays at both levels are set against the mean clock
        arrival.
-     - signoff timing of the partition (not yet run)
+     - sign-off timing of the partition in every release run
 
 Second review
 =============
@@ -508,8 +509,8 @@ place in the tree, their power and the RTL freeze, and the bank wrapper, the
 flow table, the partition, the clock gate wrapper and the macro model. Nothing
 was simulated or built in it, and every figure of the new power and clock text
 was recomputed. G5 and G11 are only partly right, and their rows say where.
-The rows name make targets of the project's own checks, and runs that need the
-routed release 2.0 layout say that they have not been run.
+The rows name make targets of the project's own checks and the release 2.0
+run whose figures cover them (runs/release_2_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -542,8 +543,10 @@ routed release 2.0 layout say that they have not been run.
        place of the stage above it, about 20 to 27 ps more by the tables. A
        gate that drove the pin alone would need ICGx4. The figures are left to
        the routed layout.
-     - make check-clocks and the partition's sign-off timing on the routed
-       release 2.0 layout (not yet run)
+     - make check-clocks and the partition's sign-off timing in the release
+       2.0 run: the macro pins 166.4 to 188.2 ps behind the partition's pin,
+       17.9 to 23.4 ps earlier than in release 1.1, and each gate 75.4 to
+       83.7 ps from its clock pin to its macro pin at SS
    * - G6
      - serious
      - Release 1.1 kept release 1.0's RTL and database as they were, and
@@ -558,7 +561,7 @@ routed release 2.0 layout say that they have not been run.
        builds and its frozen check compares with that block, so release 2.0
        contains the threshold hold.
      - the ECO's sign-off in the release 2.0 make signoff, with its frozen
-       check, goals and regport run (not yet run)
+       check, goals and regport run
    * - G7
      - minor
      - The text put the clearing of the read request and write registers at
@@ -584,9 +587,11 @@ routed release 2.0 layout say that they have not been run.
        its rclk and wclk edges in the workload run (60,310 reads and 7,280
        writes a partition) and fails where they differ. A gate that misses an
        enabled edge fails a run. The check runs on the RTL, and its netlist
-       form is not yet written.
-     - make bank-activity and make gate-mutants on the RTL. The netlist form
-       is not yet written.
+       form (make check-clock-edges) on the routed netlists of both levels.
+     - make bank-activity and make gate-mutants on the RTL, make
+       check-clock-edges on the routed netlists, and make
+       check-clock-edges-held, which shows that check failing with one gate
+       held open
    * - G9
      - minor
      - The 85 mW stood in the derivation column with no derivation, margin
@@ -597,8 +602,8 @@ routed release 2.0 layout say that they have not been run.
        5.9 mW for the rebuilt rest of the partition, and the remaining 10 mW
        is stated as chosen margin. The block's bound is 4 x 85 + 38.8 mW,
        held as 380 mW.
-     - the power goals of both levels in the release 2.0 make signoff (not
-       yet run)
+     - the power goals of both levels in the release 2.0 make signoff:
+       62.43 mW a partition and 288.63 mW for the block
    * - G10
      - note
      - The RTL freeze said that a cycle writes at most one macro, but each of
@@ -617,8 +622,10 @@ routed release 2.0 layout say that they have not been run.
      - wclk may lead rclk of the same macro by at most 10 ps at either corner,
        a chosen bound, and both gates stand beside each other at the same
        level of the tree. The project's simulations run without delays.
-     - none yet. The own clock check lists both pins' arrivals but computes
-       no figure from the pair, so the bound stays open.
+     - make check-clocks, which fails above 10 ps or where a macro lacks a
+       pin. The release 2.0 run reads at most 0.9 ps (slow) and 0.5 ps
+       (fast), and the check failed with a 0.5 ps limit on that layout
+       (runs/register_file_clock_lead.rst)
    * - G12
      - note
      - The gate's instance name stopped at the wrapper (u_read_gate), while

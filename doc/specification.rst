@@ -379,10 +379,11 @@ read or write enable is 1 and the rising edges at its rclk and wclk, and it
 fails wherever the two counts differ, so a register file clocked without a read
 or write fails it. A gate that misses an enabled edge loses a read or a write,
 which the testbench runs catch (make gate-mutants). The bank activity check
-runs on the RTL. Its form for the final netlist, which counts the same edges in
-the workload's activity on the routed netlist, has not been written yet. Until
-it is, a gate left open by synthesis or layout is caught only where it moves a
-partition's power past its goal (`Register file clock power`_).
+runs on the RTL. The clock edge check (make check-clock-edges) counts the same
+edges at every rclk and wclk of the routed netlists of both levels in the
+workload run, against the reads and writes derived here, so a gate left open
+by synthesis or layout fails it, and make check-clock-edges-held shows it
+failing on a netlist with one gate held open. Both run in make checks.
 
 Hit and miss
 ------------
@@ -1333,9 +1334,16 @@ macro pin alone would need ICGx4 or a stronger cell, which clock_gate does not
 place.
 
 These are table estimates. The figures that count come from the routed release
-2.0 layout, which has not been built yet. The own clock check judges the
-limits in the table below, and the delay of a gate is read from the same
-layout's timing as a figure for the layout, which no check judges alone.
+2.0 layout. The own clock check judges the limits in the table below, and the
+delay of a gate is read from the same layout's timing as a figure for the
+layout, which no check judges alone. The release 2.0 column comes from the own
+clock check of the release run (runs/release_2_0.rst). Each gate's path from
+its clock pin to its macro pin takes 75.4 to 83.7 ps at the slow corner, the
+gate, the BUFx12f beside the pin and their wires, and the tree is built so
+that the macro pins still land within the partition's spread. Against release
+1.1 they lie 17.9 to 23.4 ps earlier behind the partition's pin, so no gate
+costs more than the stage that it replaced. The lead of wclk in the release 1.1
+column is the own check's figure, the larger of the late and early analysis.
 
 .. list-table::
    :header-rows: 1
@@ -1348,31 +1356,31 @@ layout's timing as a figure for the layout, which no check judges alone.
    * - Partition's tree from its clock pin
      - 245 ps
      - 186 to 207 ps
-     - not yet built
+     - 163.9 to 191.7 ps
    * - Macro clock pins behind their partition's pin
      - 245 ps
      - 189.8 to 206.1 ps
-     - not yet built
+     - 166.4 to 188.2 ps
    * - Latest macro clock pin of the block
      - 609 ps
      - 564.2 ps
-     - not yet built
+     - 546.2 ps
    * - Latest core_clk sink of the block
      - 609 ps
      - 584.0 ps
-     - not yet built
+     - 581.1 ps
    * - Skew inside a partition
      - 60 ps
      - 24.9 ps
-     - not yet built
+     - 27.3 ps
    * - Gate's clock pin to its macro pin, over the stage it replaces
      - 35 ps
      - no gates
-     - not yet built
+     - none: the macro pins come 17.9 to 23.4 ps earlier
    * - Lead of wclk over rclk of one macro, either corner
      - 10 ps
-     - 5.3 ps (fast corner)
-     - not checked yet
+     - 6.1 ps (fast corner)
+     - 0.9 ps (slow corner)
 
 The old-word rule of a read that meets a write needs the two clock pins of one
 macro to rise close together, because a write whose wclk leads rclk could
@@ -1381,12 +1389,12 @@ rclk and wclk, so the plan sets a bound of its own: at either corner, wclk must
 not lead rclk of the same macro by more than 10 ps, a fifth of the 50 ps hold
 that the macro's pins need. The 10 ps is a chosen figure. Both gates of a macro
 stand beside each other at its pin edge, at the same level of the tree, so the
-two pins differ only by their own gates, leaf buffers and routes. In release
-1.0's layout, as the release 1.1 run rebuilt it, the two leaf buffers of a
-macro hang from one net for 15 of the 20 macros, and wclk led rclk by at most
-1.3 ps at the slow corner and 5.3 ps at the fast corner. The own clock check
-lists the arrival at both pins of every macro but computes no figure from the
-pair, so nothing checks this bound yet.
+two pins differ only by their own gates, leaf buffers and routes. The own
+clock check takes, for every macro at each corner, the rclk arrival less the
+wclk arrival in the late and the early analysis, and fails above 10 ps or
+where a macro lacks one of its pins. In release 1.0's layout wclk led by up to
+4.4 ps at the slow corner and 6.1 ps at the fast corner (1.3 and 5.3 ps in the
+late analysis alone), and in release 2.0's by at most 0.9 and 0.5 ps.
 
 Power plan
 ==========

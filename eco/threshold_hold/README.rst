@@ -51,9 +51,10 @@ not as expected. It adds these cells and changes no existing cell:
      - SDFHx1 (LVT)
      - the three new registers, as scan flops
    * - eco_hold_next, eco_hold_out, eco_wdata_out
-     - AO32x1, 2 x INVx1
+     - AO32x1 or AO22x1, 2 x INVx1
      - the hold, loaded from write data bit 1 on the CONTROL write enable
-       that sweep_enable uses, and cleared in reset
+       that sweep_enable uses, and cleared in reset (AO22x1 where synthesis
+       has already joined sweep_enable's keep terms, as in release 2.0)
    * - eco_position_decode, eco_first, eco_first_out
      - AND5x1, AND2x2, INVx1
      - the broadcast's first cycle: the broadcast phase at position 0
@@ -80,3 +81,10 @@ core_clk's register tree, and the three are stitched into the two scan chains
 that hold sweep_enable and the scan's phase register. The nets that the change
 creates or whose pins it changes are routed again, and the rows are filled
 again.
+
+While the router runs, every other net is marked special, so that the router
+keeps its wiring as it is, and is released afterwards. The router otherwise
+rips up and reroutes neighbouring nets to clear its own violations, which moved
+80 of them on release 2.0's block. The nets whose M1, M2 or V1 wiring crosses a
+new cell stay free, because the cell's pins need that room, and the router
+moves only those that are in the way.
