@@ -12,9 +12,13 @@ south edge. Its clocks, resets, register port and scan ports stand on its west
 edge. The rules behind the ports and registers are in the Kumara-MLFQ demoter
 specification and the Kumara-MLFQ demoter interface.
 
-Each figure below names the run that made it. The release run is ``make
-signoff`` from a clean checkout at the release commit (runs/release_1_0.rst),
-and its layout is the one that ``make handoff`` writes the views from.
+Each figure below names the run that made it. The release run is release
+2.0's ``make signoff`` from a clean checkout (runs/release_2_0.rst), and its
+layout is the one that ``make handoff`` writes the views from. Its figures here
+are those of the clean run at commit d002242 that the record gives. The release
+commit changes no flow, constraint or sign-off configuration. Unless a figure
+names another level, it is that of the block after release 1.1's ECO, which is
+the block that release 2.0 hands off.
 
 Deliverables
 ============
@@ -24,7 +28,10 @@ Deliverables
 ``build/handoff/mlfq_partition/`` for the partition. Every view is written from
 the level's final routed database, one corner per session. The block's GDS
 contains the partitions, so the block's folder is all you need to place it.
-The partition's folder lets you check the block level by level.
+The partition's folder lets you check the block level by level. Since
+release 1.1 the block that a release hands off is the one after the threshold
+hold ECO, and its views go into ``build/handoff/mlfq_demoter_eco/`` under the
+same file names (see Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +70,8 @@ Outline and placement
 The figures are for the block in R0, with the descriptors on the north edge.
 They come from the DIEAREA and component lines of the block's routed DEF of
 run Q (Demoter block: clock tree and routing) and of the partition's routed
-DEF (Partition routing). The release run's DEF has the same die and the same
-signal pins, compared pin by pin.
+DEF (Partition routing). The release run's DEF of the ECO's block has the
+same die and the same signal pins as release 1.2's, compared pin by pin.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +263,7 @@ Clock plan):
 
 Clock figures are late arrivals before derate, as the project's own clock check
 reads them on the extracted layout. The tree has these figures at the slow
-corner in the release run:
+corner in the release run, on the ECO's layout:
 
 .. list-table::
    :header-rows: 1
@@ -266,33 +273,33 @@ corner in the release run:
      - Value
      - Run
    * - Partition clock pins
-     - 353.8 to 358.1 ps (4.3 ps of spread)
+     - 356.7 to 358.1 ps (1.4 ps of spread)
      - own clock check
    * - Partition's own tree, clock pin to registers
-     - at most 207.1 ps
+     - at most 191.7 ps
      - own clock check
    * - Partition port registers (P1 and P12 and the interface)
-     - 540.0 to 563.0 ps
+     - 525.7 to 543.1 ps
      - own clock check
    * - Top's interface registers
-     - 562.2 to 581.3 ps (53.3 ps from the partitions' by early arrivals)
+     - 546.9 to 566.3 ps (54.4 ps from the partitions' by early arrivals)
      - own clock check
    * - Latest flop or macro clock pin, before derate
-     - 584.0 ps (core_clk), 234.1 ps (mgmt_clk)
+     - 585.3 ps (core_clk), 233.3 ps (mgmt_clk)
      - own clock check
    * - Skew across the block
-     - 62.2 ps
+     - 78.1 ps
      - own clock check
    * - Mean register arrival M, as the constraints measure it
-     - 556.1 ps
-     - block sign-off, slack
+     - 548.8 ps
+     - block sign-off, clocks
 
 At the other corners the constraints take the neighbours' figure as 650 ps
 scaled by the block's own ratio of insertion at that corner to the slow one,
 because the neighbours are built in the same process and balanced to the same
 figure. A session of one corner, as sign-off's, takes the ratios that the
 constraints record, 0.727 (typical) and 0.572 (fast). The release layout has
-0.722 and 0.563, so sign-off holds the results about 3 ps and 6 ps longer at
+0.725 and 0.567, so sign-off holds the results about 1 ps and 3 ps longer at
 those corners than the layout needs, which errs on the safe side. The flow
 passes its measured slow insertion instead, so its ratios follow the tree that
 is built. Your parser and traffic manager must keep their boundary flops at
@@ -308,19 +315,19 @@ these figures too.
      - Offset (neighbours' figure less M)
    * - slow
      - 650 ps
-     - 556.1 ps
-     - 93.9 ps
+     - 548.8 ps
+     - 101.2 ps
    * - typical
      - 472.6 ps
-     - 401.6 ps
-     - 71.0 ps
+     - 398.0 ps
+     - 74.6 ps
    * - fast
      - 371.8 ps
-     - 313.0 ps
-     - 58.8 ps
+     - 311.4 ps
+     - 60.4 ps
 
 The figures of M and the offsets are those of the release run's sign-off
-sessions, one corner each.
+sessions of the ECO's block, one corner each.
 
 mgmt_clk has no neighbour offset. The register port budgets count from the
 block's mean mgmt_clk arrival, and the mgmt_clk tree is held to the same
@@ -346,13 +353,13 @@ every output 10 fF.
      - Hold
    * - descN_valid, descN_data
      - core_clk
-     - input delay 380 ps + (650 ps - M), 473.9 ps at the slow corner
+     - input delay 380 ps + (650 ps - M), 481.2 ps at the slow corner
      - minimum input delay 0
    * - resultN_valid, resultN_data
      - core_clk
      - output delay 475 ps
-     - minimum output delay -(650 ps - M), -93.9 ps at the slow corner
-       and -58.8 ps at the fast corner
+     - minimum output delay -(650 ps - M), -101.2 ps at the slow corner
+       and -60.4 ps at the fast corner
    * - reg_req, reg_write, reg_addr, reg_wdata
      - mgmt_clk
      - input delay 3.6 ns
@@ -397,7 +404,7 @@ From the traffic manager the block expects the following:
 
 * It samples the results at boundary flops clocked at the neighbours' figure.
   The block's result reaches its pin at most 952 - 475 = 477 ps after M,
-  which leaves the traffic manager 475 ps + (650 ps - M), 568.9 ps at the
+  which leaves the traffic manager 475 ps + (650 ps - M), 576.2 ps at the
   slow corner, for its wire, input logic and setup.
 * Its path from the pin to each boundary flop covers that flop's hold time.
   The block holds a result at its pin until the neighbours' figure after the
@@ -410,9 +417,9 @@ the traffic manager's sample, because the specification's limits hold the
 output delay to at least 475 ps (Kumara-MLFQ demoter specification, Timing
 budgets). The slack that the block's sign-off reports is therefore 650 ps - M
 smaller than the margin at your boundary flops. In the release run at commit
-5e7d983 the worst result setup slack of each sign-off session and the margin at
-the traffic manager, which is that slack plus the offset tabled under Clocks,
-are these:
+d002242 the worst result setup slack of each sign-off session of the ECO's
+block and the margin at the traffic manager, which is that slack plus the
+offset tabled under Clocks, are these:
 
 .. list-table::
    :header-rows: 1
@@ -423,22 +430,22 @@ are these:
      - Offset
      - Against the traffic manager's sample
    * - slow
-     - +109.5 ps (result2_data[5])
-     - 93.9 ps
-     - +203.4 ps
+     - +75.2 ps (result2_data[22])
+     - 101.2 ps
+     - +176.4 ps
    * - typical
-     - +187.8 ps (result1_data[9])
-     - 71.0 ps
-     - +258.8 ps
+     - +182.0 ps (result2_data[22])
+     - 74.6 ps
+     - +256.6 ps
    * - fast
-     - +222.8 ps (result1_data[9])
-     - 58.8 ps
-     - +281.6 ps
+     - +240.1 ps (result2_data[22])
+     - 60.4 ps
+     - +300.4 ps
 
 The typical and fast offsets rest on the ratios that the constraints record.
-With the release layout's own ratios the neighbours' figure comes about 3 ps
-and 6 ps earlier, and the margins at the traffic manager are +255.6 ps and
-+275.6 ps.
+With the release layout's own ratios the neighbours' figure comes about 1 ps
+and 3 ps earlier, and the margins at the traffic manager are +255.4 ps and
++297.5 ps.
 
 Supplies
 ========
@@ -476,9 +483,10 @@ M6 straps in the strip, M7 straps at a 10.8 um pitch that join the partitions'
 M6 pins to M8, M8 straps at a 5.4 um pitch, a pair on each pair of the
 partitions' M6 pins, and the M9 straps at a quarter of the partition pitch,
 with a pair astride each partition's centre line. The register files draw
-most of the block's current, 146 mW a partition, and the drop analysis takes
-it from the midpoints of the partition's M6 pins, on its centre line
-(Kumara-MLFQ demoter specification, Power plan).
+most of the block's current, 57.0 mW of each partition's 62.4 mW (partition
+sign-off, release run), and the drop analysis takes it from the midpoints of
+the partition's M6 pins, on its centre line (Kumara-MLFQ demoter
+specification, Power plan).
 
 The static drop is held to 3% per rail and shared out as 1.0% inside a
 partition and 2.0% at the top, because the two levels' drops add. The figures
@@ -500,24 +508,27 @@ figures below and must be budgeted by the chip.
      - Run
    * - Inside a partition, from its M6 pins
      - 1.0%
-     - 0.61%
-     - partition sign-off
+     - 0.50%
+     - partition sign-off, release run
    * - Top, from the M9 straps, VDD
      - 2.0%
-     - 0.85% (6.0 mV)
+     - 0.65% (4.6 mV)
      - block sign-off, release run
    * - Top, from the M9 straps, VSS
      - 2.0%
-     - 0.95% (6.7 mV)
+     - 0.63% (4.4 mV)
      - block sign-off, release run
 
 The drop is computed with 1.2 mW for each fakeregfile_64x64 and 1.6 mW for
 each fakeram7_256x32 added to the power that the macros' Liberty views give.
-The block draws 621 mW at the sign-off workload, almost all of it in the
+The block draws 288.6 mW at the sign-off workload, almost all of it in the
 macros and the partitions (block sign-off, release run). Both rest on the
-macros' typical-only views and are estimates. A shift of one M7 strap by 40 to
-48 nm moved one rail's figure from 0.85% to 1.47% in the analysis, so read
-the margin to the 2.0% as about 0.5%.
+macros' typical-only views and are estimates. The worst point of both rails
+lies at a fakeram7_256x32 in the strip, because the partitions now draw less
+than half of release 1.2's current. In an analysis of release 1.0's grid at
+621 mW, a shift of one M7 strap by 40 to 48 nm moved one rail's figure from
+0.85% to 1.47%. That was not measured again for release 2.0, so read the
+margin to the 2.0% as about 0.5% still.
 
 Layers and routing over the block
 =================================
@@ -595,9 +606,8 @@ gate, and scan_mode holds every synchronized reset inactive. The chains are
 stitched after placement in the order of placement, and the top's core_clk
 chains are ordered again by clock leaf once the tree is built. No chain ends on
 the first stage of a synchronizer, and none may exceed 1,200 flops. The flop
-counts are from the scan check of Own checks on the routed layouts, which the
-release run repeated with the same chain lengths (4,869 scan flops in the top,
-3,399 in each partition).
+counts are from the scan check of Own checks on the ECO's routed layout in the
+release run (4,872 scan flops in the top, 3,399 in each partition).
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +626,7 @@ release run repeated with the same chain lengths (4,869 scan flops in the top,
    * - 32 to 38
      - scan_in[38:32], scan_out[38:32]
      - core_clk
-     - 680 to 684
+     - 680 to 686
      - the top
    * - 39
      - scan_in[39], scan_out[39]
@@ -687,16 +697,17 @@ Port timing of the block's Liberty
 ==================================
 
 The models were compared arc by arc with the block's own timing of its
-layout by ``make check-liberty-mlfq_demoter`` and, for release 1.1's views,
-``make check-liberty-mlfq_demoter_eco`` (Own checks, Hand-off Liberty). The
-check times the hand-off netlist on the hand-off SPEF with the functional
-constraints, one corner a session, with ramps of 60 ps on the data pins and
-30 ps on the clocks and 10 fF on each output, counts every arc from the
-block's pins, and reads the models at the slews and loads of that timing.
-The table gives the worst bit of each group of release 1.1's views in ps, from
-the models that the hand-off of commit 2b9a487 writes on release 1.1's layout,
-and the largest difference of any bit in the group, model minus timer. Arcs
-count from the block's clock pins and carry the derates.
+layout by ``make check-liberty-mlfq_demoter_eco`` for the views of the ECO's
+block and by ``make check-liberty-mlfq_demoter`` for those of the block before
+the ECO (Own checks, Hand-off Liberty). The check times the hand-off netlist
+on the hand-off SPEF with the functional constraints, one corner a session,
+with ramps of 60 ps on the data pins and 30 ps on the clocks and 10 fF on each
+output, counts every arc from the block's pins, and reads the models at the
+slews and loads of that timing.
+The table gives the worst bit of each group of release 2.0's views in ps, from
+the models that the release run's hand-off writes on the ECO's layout, and the
+largest difference of any bit in the group, model minus timer. Arcs count from
+the block's clock pins and carry the derates.
 
 .. list-table::
    :header-rows: 1
@@ -708,53 +719,54 @@ count from the block's clock pins and carry the derates.
      - Largest difference, slow
      - Largest difference, fast
    * - Descriptor setup
-     - -159.2 / -159.2
-     - -144.6 / -144.6
+     - -159.8 / -159.8
+     - -150.6 / -150.6
      - 0.0
      - 0.0
    * - Descriptor hold
-     - 363.9 / 363.9
-     - 265.6 / 265.7
+     - 381.2 / 381.2
+     - 272.8 / 272.8
      - 0.0
      - 0.0
    * - Register port setup
-     - 162.8 / 162.5
-     - 71.8 / 71.5
-     - +0.3
-     - +0.4
+     - 133.5 / 133.5
+     - 53.7 / 53.7
+     - -0.1
+     - 0.0
    * - Register port hold
-     - 137.4 / 137.7
-     - 76.5 / 76.9
-     - -0.3
-     - -0.4
+     - 191.0 / 191.0
+     - 106.1 / 106.1
+     - 0.0
+     - 0.0
    * - Result clock-to-output, latest
-     - 938.1 / 938.7
-     - 561.6 / 561.6
-     - -1.3
-     - -0.5
-   * - Result clock-to-output, earliest
-     - 730.2 / 730.5
-     - 427.5 / 427.7
+     - 963.9 / 964.6
+     - 542.6 / 542.8
      - -1.1
-     - -0.6
+     - -0.3
+   * - Result clock-to-output, earliest
+     - 771.3 / 772.1
+     - 442.5 / 442.7
+     - -1.0
+     - -0.3
    * - reg_ack and reg_rdata, latest
-     - 560.4 / 561.0
-     - 285.7 / 286.4
-     - -0.8
-     - -0.7
+     - 503.2 / 503.3
+     - 261.1 / 261.1
+     - -0.3
+     - -0.2
    * - reg_ack and reg_rdata, earliest
-     - 336.5 / 336.9
-     - 183.7 / 184.1
-     - -0.7
-     - -0.6
+     - 372.2 / 372.4
+     - 198.8 / 199.0
+     - -0.3
+     - -0.2
 
 Every arc of both corners lies within the check's 2 ps, so the check passes,
-and so does the partition's. The layout tool's model writer leaves the
-derates out of its clock-to-output tables, writes some setup arcs of the
-partition's interface inputs 4.6 ps too tight and gives the resets setup
-arcs, so ``make handoff`` writes every port table but the resets' again from
-the same timer at its own index points. The earlier release views, which
-still have the writer's tables, are listed under Open items.
+and so do the partition's and that of the block before the ECO. The layout
+tool's model writer leaves the derates out of its clock-to-output tables,
+writes some setup arcs of the partition's interface inputs 4.6 ps too tight
+and gives the resets setup arcs, so ``make handoff`` writes every port table
+but the resets' again from the same timer at its own index points. The
+earlier release views, which still have the writer's tables, are listed under
+Open items.
 
 Release 1.1
 ===========
@@ -803,13 +815,68 @@ capacitance of the net, pin included, as your timer does by itself. The
 from reading its tables at the external load alone. Read at the total load,
 they were right within 1.1 ps, apart from the missing derate.
 
+Release 2.0
+===========
+
+Release 2.0 gates the read and write clocks of the register files, two clock
+gates for each fakeregfile_64x64 and 40 in each partition (Kumara-MLFQ demoter
+specification, Register file clock gates). The partition and the block were
+built again from release 2.0's RTL with release 1.2's outlines, pins and macro
+placement, and release 1.1's ECO was applied to the new block with its patches
+unchanged (runs/release_2_0.rst). The block that release 2.0 hands off is the
+ECO's, so it contains the threshold hold, CONTROL bit 1 and STATUS bit 18, as
+releases 1.1 and 1.2 do, and software sees no change. Take release 2.0's views
+from ``build/handoff/mlfq_demoter_eco/``. The views in
+``build/handoff/mlfq_demoter/`` are those of the block before the ECO, without
+the threshold hold.
+
+The LEF abstracts of the block and of the partition equal release 1.2's byte
+for byte (compared on the hand-off views of the two release runs). The
+outline, the pins, the pin order, the obstructions and the supply straps are
+therefore those of release 1.2, and you can put release 2.0's block where
+release 1.2's stood without moving anything in the chip. The GDS, the
+netlists, the SPEF, the SDC and the Liberty views are new, because both levels
+were routed again, so the chip must be timed again with them. The worst bits
+of the port groups moved by up to 57.2 ps (the latest reg_ack and reg_rdata at
+the slow corner, 503.2 against 560.4 ps), and the latest result at the slow
+corner now comes 963.9 ps after the block's clock pin against 938.1 ps. The
+models are made as release 1.2's are, with the derates in every arc and each
+arc within 2 ps of the block's own timing (Port timing of the block's
+Liberty), so use them at the chip level as described for release 1.2.
+
+Power at the sign-off workload falls from 145.6 to 62.43 mW a partition and
+from 621.2 to 288.6 mW for the block, at the typical corner (partition and
+block sign-off, release run). The supplies are those of release 1.2. The
+static drop at the top falls from 0.95% to 0.65% on the worse rail, and inside
+a partition from 0.61% to 0.50% (Supplies). The saving rests on the register
+file model's clock pin energy (Open items).
+
+Inside the block the clock tree was built again for the gated partition. At
+the slow corner the partition pins arrive at 356.7 to 358.1 ps against 354.1 to
+358.4 ps, the partition's own tree takes at most 191.7 ps against 207.1 ps,
+and the latest sink comes at 585.3 ps against 584.0 ps (own clock check). The
+mean register arrival M falls from 556.1 to 548.8 ps at the slow corner, from
+401.6 to 398.0 ps at the typical one and from 313.0 to 311.4 ps at the fast
+one, so the offsets grow from 93.9 to 101.2 ps, from 71.0 to 74.6 ps and from
+58.8 to 60.4 ps (block sign-off, clocks). The neighbours' figures do not
+change, and neither do the parser's and the traffic manager's budgets.
+
+The hold margins are thinner. Sign-off of the ECO's block reads +3.6 ps of
+hold at the fast corner on desc3_valid (+3.7 ps before the ECO), where release
+1.2 read +9.9 ps, and +8.2 ps at the slow corner on a scan path inside the
+top, where it read +31.4 ps. The flat timing check reads +2.6 ps of setup on
+desc1_data[61] at the slow corner, against +3.5 ps in release 1.2, and +6.0 ps
+of hold at the fast corner, against +10.2 ps. All of them pass, and Open items
+lists them.
+
 Open items
 ==========
 
-None from sign-off or from the project's own checks. Release 1.2's release
-run signed off the partition, the block and release 1.1's ECO on it, and both
-levels' Liberty checks passed (runs/release_1_2.rst). ``signoff/pending``
-lists nothing. These weaknesses are known:
+None from sign-off or from the project's own checks. Release 2.0's release
+run signed off the partition, the block and release 1.1's ECO on it, every own
+check passed on the block before and after the ECO, and all three Liberty
+checks passed (runs/release_2_0.rst). ``signoff/pending`` lists nothing. These
+weaknesses are known:
 
 .. list-table::
    :header-rows: 1
@@ -817,22 +884,37 @@ lists nothing. These weaknesses are known:
 
    * - Item
      - Figure and cause
-   * - Thin port margins
-     - Setup +7.45 ps and hold +9.92 ps (fast corner) on the descriptors in
-       the sign-off of release 1.2's block (+4.79 and +9.61 ps for release
-       1.0's), and setup +2.7 ps on a descriptor in the flat timing check. The results keep +109.5 ps at the slow corner. The
+   * - Thin hold and port margins
+     - Hold +3.6 ps at the fast corner on desc3_valid in the sign-off of the
+       ECO's block (+3.7 ps before the ECO, +9.9 ps in release 1.2), and
+       +6.0 ps on the next path, a scan input inside the top. Setup +8.6 ps
+       on desc0_valid at the slow corner in sign-off, and +2.6 ps on
+       desc1_data[61] in the flat timing check after the ECO (+3.8 ps
+       before). The results keep +75.2 ps at the slow corner. The
        descriptors want the partition pins late for setup and early for
-       hold, and the clock plan's 360 ps bounds the pins.
+       hold, and the clock plan's 360 ps bounds the pins. The descriptors'
+       hold is timed with a minimum input delay of 0 at M, so it counts
+       neither the offset nor the parser's clock-to-output time.
    * - Recorded corner ratios
-     - The constraints record 0.727 and 0.572, the release layout has 0.722
-       and 0.563, so sign-off's one-corner sessions hold the results 3 to
-       6 ps longer than needed.
+     - The constraints record 0.727 and 0.572, the release layout has 0.725
+       and 0.567, so sign-off's one-corner sessions hold the results about
+       1 and 3 ps longer than needed.
    * - IR drop margin
-     - 0.85% and 0.95% against 2.0%, but a 40 nm shift of one M7 strap moved
-       one rail to 1.47% in the analysis.
+     - 0.65% and 0.63% against 2.0% at the top, 0.50% against 1.0% in a
+       partition. A shift of one M7 strap by 40 to 48 nm moved one rail to
+       1.47% in an analysis of release 1.0's grid at 621 mW, which was not
+       repeated for release 2.0.
    * - Typical-only macro views
      - Every figure on a path through a fakeregfile_64x64 or a
        fakeram7_256x32 is an estimate.
+   * - Register file power
+     - A register file draws 2.85 mW at the workload against 6.98 mW in
+       release 1.2, 1.65 mW of it from its typical Liberty view and 1.2 mW
+       that sign-off adds for each fakeregfile_64x64. The model charges the
+       same energy for every rclk and wclk edge whatever the enables do, and
+       the gates save power only by removing edges, so the partition's
+       62.4 mW and the block's 288.6 mW are only as good as that clock pin
+       energy.
    * - Liberty views of releases 1.0 and 1.1
      - As first handed off, their clock-to-output arcs leave out the 5%
        derates and some setup arcs of the partition lie 4.6 ps under its
