@@ -16,7 +16,8 @@ Each figure below names the run that made it. The release run is release
 2.0's ``make signoff`` from a clean checkout (runs/release_2_0.rst), and its
 layout is the one that ``make handoff`` writes the views from. Its figures here
 are those of the clean run at commit d002242 that the record gives. The release
-commit changes no flow, constraint or sign-off configuration. Unless a figure
+commit 46fe4d9 changes no flow, constraint or sign-off configuration, and its
+release run built the same layouts and views byte for byte. Unless a figure
 names another level, it is that of the block after release 1.1's ECO, which is
 the block that release 2.0 hands off.
 
@@ -859,7 +860,7 @@ mean register arrival M falls from 556.1 to 548.8 ps at the slow corner, from
 401.6 to 398.0 ps at the typical one and from 313.0 to 311.4 ps at the fast
 one, so the offsets grow from 93.9 to 101.2 ps, from 71.0 to 74.6 ps and from
 58.8 to 60.4 ps (block sign-off, clocks). The neighbours' figures do not
-change, and neither do the parser's and the traffic manager's budgets.
+change, and the port budgets follow the new M as Port budgets gives them.
 
 The hold margins are thinner. Sign-off of the ECO's block reads +3.6 ps of
 hold at the fast corner on desc3_valid (+3.7 ps before the ECO), where release

@@ -4,9 +4,12 @@ Runs
 Each row is a run of the flow that decided something, with the record that gives its
 worst paths, the cause and the change that followed. You can repeat a partition row with
 ``make place-mlfq_partition`` at the RTL commit named in its record. The routed pictures
-``mlfq_partition_routed.png`` and ``mlfq_demoter_routed.png`` are drawn from the release
-run's final DEFs by ``make picture-routed-LEVEL``, and ``mlfq_demoter_small.png`` by
-``make picture-routed-mlfq_demoter PICTURE_ROUTED_RESOLUTION=0.8``.
+``mlfq_partition_routed.png`` and ``mlfq_demoter_routed.png`` are drawn from release 2.0's
+final DEFs by ``make picture-routed-LEVEL``, and ``mlfq_demoter_small.png`` by
+``make picture-routed-mlfq_demoter PICTURE_ROUTED_RESOLUTION=0.8`` (runs/release_2_0.rst,
+Pictures). ``mlfq_demoter_eco_cells.png`` shows release 1.1's ECO cells on release 1.0's
+block and ``release_2_0_eco_cells.png`` the same cells on release 2.0's, both drawn by
+``make eco-picture``.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, 10% on the
 register files, and 30 ps setup and 8 ps hold uncertainty. Before the clock tree it rests on
@@ -498,6 +501,16 @@ that of global placement until a level is routed, and the DRC count is the route
      - not read
      - not read
      - wclk at most 0.9 ps ahead of rclk (slow), 0.5 ps (fast), against 10, and gates 75.4 to 83.7 ps ahead of their macro pins
+   * - `release_2_0`_
+     - both
+     - 10
+     - gated register file clocks, SIGNOFF PASS with the release bars
+     - +8.6 (ECO), +8.6 (block), +27.1 (partition)
+     - 0
+     - +3.6 (fast)
+     - 0
+     - 0
+     - 62.43 mW partition, 288.6 mW block, ECO 77 nets rerouted
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
@@ -522,3 +535,4 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _mlfq_partition_clock_gates: mlfq_partition_clock_gates.rst
 .. _mlfq_demoter_clock_gates: mlfq_demoter_clock_gates.rst
 .. _register_file_clock_lead: register_file_clock_lead.rst
+.. _release_2_0: release_2_0.rst

@@ -134,3 +134,9 @@ clocks, passed all 18 steps in 31 min 9 s (1,869 s), beside a layout check run i
 and a two-thread sign-off run in its middle. Its flows took 304 s (partition) and 394 s (block), the
 partition's views step 116 s and the block's constraint checks 1,162 s, so the critical
 path is the same.
+
+A run on a clean clone at commit a38de16, which adds the ECO's held routing and the clock
+check's wclk lead rule, passed all 18 steps in 36 min 44 s (2,204 s), beside the release run
+of release 2.0, whose block sign-off shared the machine with it. Its ECO step, which now
+routes with the other nets held, took 636 s, and the block's constraint checks (1,276 s)
+again set the wall clock.

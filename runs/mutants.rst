@@ -51,6 +51,16 @@ Results
      - 28 of 30
      - 20 of 20
      - 5, 27
+   * - top, release 2.0
+     - d92f7b4
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - partition, release 2.0
+     - d92f7b4
+     - 29 of 30
+     - 20 of 20
+     - 27
 
 The bars are 85% and 70%. At d92f7b4 the top-level report reads::
 
@@ -142,6 +152,14 @@ that macro's read data while no operation uses it. The next operation that
 reads bank 0 loads its own word first, and the registers from P5 on act only
 for a packet or a sweep. The check's own rule sets such changes aside, but its
 analysis did not finish on the partition.
+
+In release 2.0's runs (runs/release_2_0.rst) partition 5 inverts the write gate's output
+at the same macro's wclk, and the reset_mgmt run catches it. Partition 27 survives. With the read gates,
+partition 27 opens bank 0's read gate at every bubble, the same fault as a gate held open
+below. It changes no result pin, so no bench can catch it, but the macro then takes read
+clock edges that the specification's read count does not allow, which the clock edge check
+on the routed netlist fails (make check-clock-edges, and make check-clock-edges-held for a
+gate held open). The mutant itself was not built into a netlist and run through that check.
 
 Register file clock gates
 -------------------------

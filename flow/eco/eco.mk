@@ -131,7 +131,7 @@ $(ECO_HANDOFF)/manifest.txt: $(ECO_BUILD)/done/final $(handoff_inputs) constrain
 handoff-$(ECO_LEVEL): $(ECO_HANDOFF)/manifest.txt
 
 # Picture of the strip around the added cells, which are highlighted
-ECO_PICTURE_AREA ?= 10 15 160 65
+ECO_PICTURE_AREA ?= 10 15 215 65
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD)/$(ECO_LEVEL)_cells.png
 
