@@ -140,3 +140,7 @@ check's wclk lead rule, passed all 18 steps in 36 min 44 s (2,204 s), beside the
 of release 2.0, whose block sign-off shared the machine with it. Its ECO step, which now
 routes with the other nets held, took 636 s, and the block's constraint checks (1,276 s)
 again set the wall clock.
+
+A run on a clean clone at commit d37085b, which records release 2.0 and changes no check
+since a38de16, passed all 18 steps in 27 min 44 s (1,664 s) with nothing else running on the
+machine.
