@@ -41,6 +41,10 @@ READ_MARGIN = 4
 SCAN_WINDOW = 700
 WRITE_SHIFTS = (35, 150)
 
+# An edge-exact write is started only where the mgmt edge that launches its request lies
+# 0.2 to 0.75 ns before a core edge, well clear of a race with the synchronizer.
+LAUNCH_GAP = (0.2, 0.75)
+
 
 # clock conversions
 def first_core_edge(mgmt_cycle):
@@ -55,6 +59,32 @@ def mgmt_cycle_for(edge):
     while cycle > 0 and first_core_edge(cycle) + 1 > edge:
         cycle -= 1
     return cycle
+
+
+def launch(mgmt_cycle):
+    """Core edge at which the synchronizer first samples the request of a transfer started
+    at mgmt cycle m, which the front end launches at mgmt edge m + 1, and the gap in ns."""
+    time_ns = MGMT_FIRST_EDGE + MGMT_PERIOD * (mgmt_cycle + 1)
+    edge = math.floor((time_ns - CORE_FIRST_EDGE) / CORE_PERIOD) + 1
+    return edge, CORE_FIRST_EDGE + CORE_PERIOD * edge - time_ns
+
+
+def exact_landing(mgmt_cycle):
+    """Core edge at which the register file applies a transfer started at mgmt cycle m: two
+    synchronizer stages after the launch, when no earlier transfer is still running."""
+    return launch(mgmt_cycle)[0] + 2
+
+
+def exact_cycle(edge):
+    """Mgmt cycle whose transfer lands exactly at core edge 'edge' with a safe launch gap."""
+    guess = math.floor((CORE_FIRST_EDGE + CORE_PERIOD * (edge - 2) - MGMT_FIRST_EDGE)
+                       / MGMT_PERIOD) - 1
+    for cycle in (guess - 1, guess, guess + 1):
+        if cycle < 0 or exact_landing(cycle) != edge:
+            continue
+        if LAUNCH_GAP[0] <= launch(cycle)[1] <= LAUNCH_GAP[1]:
+            return cycle
+    return None
 
 
 class Flow:
@@ -79,7 +109,7 @@ class Flow:
 
 class RegisterOp:
     __slots__ = ("earliest", "write", "address", "value", "expect", "check",
-                 "must", "low", "high")
+                 "must", "low", "high", "timed", "exact")
 
     def __init__(self, earliest, write, address, value=0, must=False):
         self.earliest = earliest
@@ -89,6 +119,8 @@ class RegisterOp:
         self.expect = 0
         self.check = False
         self.must = must
+        self.timed = False
+        self.exact = False
 
 
 class Run:
@@ -198,10 +230,16 @@ class Run:
 
 def landing_windows(run):
     low = high = -10**9
-    for op in run.registers:
+    for position, op in enumerate(run.registers):
         start = first_core_edge(op.earliest)
-        low = max(start + 1, low + 16)
-        high = max(start + LAND_SLACK, high + TRANSFER_EDGES)
+        if op.timed:
+            if start < high + TRANSFER_EDGES:
+                raise RuntimeError(f"{run.name}: edge-exact operation {position} starts at "
+                                   f"core edge {start}, while the one before may run to {high}")
+            low = high = exact_landing(op.earliest)
+        else:
+            low = max(start + 1, low + 16)
+            high = max(start + LAND_SLACK, high + TRANSFER_EDGES)
         op.low = low
         op.high = high
 
@@ -223,7 +261,7 @@ def simulate(run, shift=0, probes=None, events=None):
     writes = {}
     for op in run.registers:
         if op.write:
-            writes.setdefault(op.low + shift, []).append((op.address, op.value))
+            writes.setdefault(op.low + (0 if op.timed else shift), []).append((op.address, op.value))
     stim = [m.stim_line(rst, descs) for rst, descs in run.lines]
     outputs, block = m.run(stim, run.ways, writes, probes, events, run.check_age)
     return stim, outputs, block
@@ -261,7 +299,9 @@ def build(run):
     run.block = block
     expect = expect_words(run, outputs)
 
-    # write timing must not change any result
+    # Write timing must not change any result. Edge-exact writes stay at their landing edge,
+    # because their outcome is meant to depend on it, and the run's edge-exact reads and
+    # results show that edge at the pins.
     for shift in WRITE_SHIFTS:
         if not any(op.write for op in run.registers):
             break
@@ -288,7 +328,10 @@ def build(run):
         if op.write:
             continue
         low, high = read_window(run, position)
-        if scan_sensitive(op.address):
+        if op.timed:
+            # an edge-exact read returns the value held before its landing edge
+            low = high = op.low - 1
+        elif scan_sensitive(op.address) and not op.exact:
             for scan_low, scan_high in scan_windows:
                 if scan_low <= high and low <= scan_high:
                     low = min(low, scan_low)
@@ -387,7 +430,7 @@ def write_run(run, stim, expect, folder):
         handle.write(HEADER + "\n")
         for op in run.registers:
             word = (op.earliest << 96 | int(op.write) << 95 | int(op.check) << 94
-                    | op.address << 64 | op.value << 32 | op.expect)
+                    | int(op.timed) << 93 | op.address << 64 | op.value << 32 | op.expect)
             handle.write(f"{word:032x}\n")
         handle.write("f" * 32 + "\n")
     with open(folder / "params.hex", "w") as handle:
@@ -1785,7 +1828,368 @@ def run_regport(ways):
     run.extend(max(op.high for op in run.registers) + 200)
     run.require("all reads settled", lambda r: all(op.check for op in r.registers
                                                    if not op.write))
+    hold_part(run)
     return run
+
+
+# threshold hold, the second part of the register port run
+HOLD_SEED = 2427
+HOLD_RESET = 4
+HOLD_SETS = 5
+HOLD_LOAD = 0.14
+HOLD_REPEAT = 0.35
+HOLD_SHAPES = [(64, 1500), (900, 16000), (64, 6000), (3000, 16000), (200, 2500),
+               (64, 16000), (1500, 9000), (100, 700)]
+HOLD_READS = [3, 10, 24]
+HOLD_DISTINCT = 10
+HOLD_CLASS_DISTINCT = 2
+HOLD_CONTROL = m.CONTROL_RESET | m.CONTROL_HOLD
+
+# Edge-exact hold writes at scans 7 to 14: offset from the broadcast's first edge B+630 and
+# the new hold. The sample at B+630 takes the value from before that edge.
+HOLD_EDGES = {7: (0, 0), 8: (-1, 1), 9: (-1, 0), 10: (0, 1), 11: (1, 0), 12: (1, 1),
+              13: (14, 0), 14: (14, 1)}
+
+# Edge-exact STATUS reads, by scan, as offsets from its boundary B. A read returns the value
+# from before its landing edge, so these see each change from both sides: the bank toggle at
+# B, the rise of scan busy and the fall of set pending at B+2, and the rise of set pending at
+# B+630.
+HOLD_STATUS_EDGES = {0: [0], 1: [1, 631], 2: [2], 4: [630], 6: [3]}
+
+# held (1) or made (0) for the scans of boundaries 0 to 15 and the first scan after the reset
+HOLD_OUTCOMES = [0, 0, 1, 1, 0, 0, 1, 1, 1, 0, 0, 1, 0, 1, 0, 0, 0]
+
+# STATUS bits
+STATUS_BUSY = 16
+STATUS_BANK = 17
+STATUS_PENDING = 18
+
+# Probes go on the lines whose descriptors are accepted at B-5 and B-4, the last edge that
+# demotes with the old set and the first that demotes with the new one.
+PROBE_LINES = (6, 5)
+PROBE_LEAD = 20
+
+
+def hold_status(k, offset):
+    """STATUS bits that an edge-exact read landing at B+offset of scan k returns."""
+    bits = {STATUS_BANK: (k + (offset > 0)) % 2, STATUS_BUSY: int(offset > 2)}
+    if offset <= 2:
+        bits[STATUS_PENDING] = int(k > 0 and HOLD_OUTCOMES[k - 1] == 0)
+    elif offset <= 630:
+        bits[STATUS_PENDING] = 0
+    else:
+        bits[STATUS_PENDING] = int(HOLD_OUTCOMES[k] == 0)
+    return bits
+
+
+def hold_traffic(run, partition, first, last, shapes, reserved):
+    """One-packet and short flows in a few sets, so that every miss soon evicts a final size."""
+    rng = run.rng
+    sets = rng.sample(range(m.SETS), HOLD_SETS)
+    recent = []
+    for line in range(first, last + 1):
+        if run.busy(line, partition) or rng.random() >= HOLD_LOAD or line in reserved:
+            continue
+        low, high = shapes(line)
+        if recent and rng.random() < HOLD_REPEAT:
+            flow = rng.choice(recent[-16:])
+        else:
+            flow = run.flow(set_index=rng.choice(sets), cls=rng.randrange(m.CLASSES))
+            recent.append(flow)
+        length = int(math.exp(rng.uniform(math.log(low), math.log(high))))
+        run.send(line, partition, flow, min(length, 16383))
+
+
+def queue_of(count, thresholds, cls):
+    base = cls * m.THRESHOLDS
+    return sum(count >= t for t in thresholds[base:base + m.THRESHOLDS])
+
+
+def boundary_probes(run, stepper, boundary, probes):
+    """In each partition whose active set the boundary changes, two new flows of one length
+    that the old and the new set put into different queues, accepted at B-5 and B-4."""
+    stepper.advance(boundary - PROBE_LEAD)
+    for p, part in enumerate(stepper.block.partitions):
+        old, new = tuple(part.active), tuple(part.shadow)
+        choices = []
+        for cls in range(m.CLASSES):
+            base = cls * m.THRESHOLDS
+            edges = set(old[base:base + m.THRESHOLDS] + new[base:base + m.THRESHOLDS])
+            for length in sorted({t - d for t in edges for d in (0, 1)}):
+                if (64 <= length <= 16383
+                        and queue_of(length, old, cls) != queue_of(length, new, cls)):
+                    choices.append((cls, length))
+        if not choices:
+            continue
+        cls, length = run.rng.choice(choices)
+        for lead, seen, other in zip(PROBE_LINES, (old, new), (new, old)):
+            line = boundary - lead
+            handle = run.send(line, p, run.flow(cls=cls), length)
+            probes.append({"boundary": boundary, "partition": p, "line": line, "handle": handle,
+                           "queue": queue_of(length, seen, cls),
+                           "other": queue_of(length, other, cls)})
+
+
+def hold_swaps(run):
+    """Per partition, each threshold swap with the set it made active, the set that the other
+    outcome of its broadcast would have made active, and the results that tell them apart,
+    in all and by class."""
+    swaps = [[] for _ in range(m.PARTITIONS)]
+    active = [tuple(m.RESET_THRESHOLDS)] * m.PARTITIONS
+    counting = [False] * m.PARTITIONS
+    last_index = [-1] * m.PARTITIONS
+    top_index = -1
+    scanned = None
+    broadcast = None
+    for name, fields in run.events:
+        p = fields.get("partition")
+        if p is None:
+            if fields["index"] < top_index:
+                scanned = broadcast = None
+            top_index = fields["index"]
+            if name == "scan":
+                scanned = tuple(fields["thresholds"])
+            elif name == "broadcast":
+                broadcast = (fields["held"], scanned)
+            continue
+        # a core reset restarts the partition's count and its thresholds
+        if fields["index"] < last_index[p]:
+            active[p] = tuple(m.RESET_THRESHOLDS)
+            counting[p] = False
+        last_index[p] = fields["index"]
+        if name == "swap":
+            other = None
+            if broadcast is not None:
+                other = broadcast[1] if broadcast[0] else active[p]
+            swaps[p].append({"edge": fields["index"], "active": fields["active"],
+                             "other": other, "held": broadcast[0] if broadcast else None,
+                             "distinct": 0, "classes": [0] * m.CLASSES})
+            active[p] = fields["active"]
+            counting[p] = True
+            if p == m.PARTITIONS - 1:
+                broadcast = None
+        elif name == "demote" and counting[p]:
+            swap = swaps[p][-1]
+            if swap["other"] is not None:
+                cls = fields["cls"]
+                count = fields["count"]
+                if queue_of(count, swap["active"], cls) != queue_of(count, swap["other"], cls):
+                    swap["distinct"] += 1
+                    swap["classes"][cls] += 1
+    return swaps
+
+
+def swap_told_apart(swap):
+    """Results tell the set in use from the other outcome's, and so does each class whose
+    thresholds differ between the two."""
+    if swap["other"] is None or swap["distinct"] < HOLD_DISTINCT:
+        return False
+    for cls in range(m.CLASSES):
+        base = cls * m.THRESHOLDS
+        chosen = slice(base, base + m.THRESHOLDS)
+        if (swap["active"][chosen] != swap["other"][chosen]
+                and swap["classes"][cls] < HOLD_CLASS_DISTINCT):
+            return False
+    return True
+
+
+def hold_part(run):
+    """Release 1.1's threshold hold, after a core reset that ends the release 1.0 part."""
+    run.rng = random.Random(HOLD_SEED)
+    first_reset = len(run.lines)
+    run.hold_reset(first_reset, HOLD_RESET)
+    ready = ready_line(first_reset + HOLD_RESET - 1)
+    cursor = [first_reset]
+
+    def append(edge, write, address, value=0, timed=False, exact=False):
+        """An operation at core edge 'edge', or once the one before has had its time."""
+        if timed:
+            cycle = exact_cycle(edge)
+            if cycle is None:
+                raise RuntimeError(f"{run.name}: no safe mgmt cycle lands at core edge {edge}")
+        else:
+            cycle = mgmt_cycle_for(max(edge, cursor[0]))
+        op = RegisterOp(cycle, write, address, value, must=not write)
+        op.timed = timed
+        op.exact = exact
+        run.registers.append(op)
+        cursor[0] = first_core_edge(cycle) + 100
+        return op
+
+    def exact_offsets(k):
+        offsets = [630 + HOLD_EDGES[k][0]] if k in HOLD_EDGES else []
+        return offsets + HOLD_STATUS_EDGES.get(k, [])
+
+    def length_before(b, k):
+        """Length of the epoch from boundary b that places scan k's edge-exact operations."""
+        offsets = exact_offsets(k)
+        return next(e for e in range(m.EPOCH_FLOOR, m.EPOCH_FLOOR + 300)
+                    if all(exact_cycle(b + e + offset) is not None for offset in offsets))
+
+    # The core reset starts the epoch timer, so the first boundary is e(L+2) of the length L
+    # written during the reset, and each later one comes a written length after the one
+    # before. Every length is written long before the timer reaches it, so no boundary depends
+    # on the edge at which a write lands.
+    length = length_before(first_reset + HOLD_RESET + 2, 0)
+    append(first_reset + 10, True, m.REG_EPOCH_LENGTH, length)
+    boundaries = [first_reset + HOLD_RESET + 2 + length]
+    status_checks = []
+    edge_checks = []
+    control_checks = []
+    threshold_reads = {}
+    binned_reads = []
+
+    def expect_status(edge, pending, exact=False):
+        op = append(edge, False, m.REG_STATUS, exact=exact)
+        status_checks.append((op, pending))
+
+    def edge_status(b, k, offset):
+        op = append(b + offset, False, m.REG_STATUS, timed=True)
+        edge_checks.append((op, hold_status(k, offset)))
+
+    def expect_control(edge, hold):
+        op = append(edge, False, m.REG_CONTROL)
+        control_checks.append((op, HOLD_CONTROL if hold else m.CONTROL_RESET))
+
+    for k in range(16):
+        b = boundaries[k]
+
+        # STATUS to the edge around the boundary and B+2
+        for offset in HOLD_STATUS_EDGES.get(k, []):
+            if offset < 600:
+                edge_status(b, k, offset)
+
+        # the next epoch's length places its edge-exact operations on safe mgmt cycles
+        following = 1500 if k == 15 else length_before(b, k + 1)
+        if following != length:
+            append(b + 60, True, m.REG_EPOCH_LENGTH, following)
+            length = following
+
+        if k == 2:
+            # set while nothing is pending: the set in use is kept
+            append(b + 150, True, m.REG_CONTROL, HOLD_CONTROL)
+            expect_status(b + 250, 0, exact=True)
+            expect_control(b + 350, 1)
+        if k == 3:
+            # histograms go on binning: the finished bank's count before its clear at B+629
+            binned_reads.append(append(b + 150, False, m.REG_BINNED + 4 * (2 + k % 2),
+                                       exact=True))
+            # THRESHOLD takes its new value at its compare, long before any broadcast
+            scan_read = append(b + 540, False, m.REG_THRESHOLD + 4 * HOLD_READS[0], exact=True)
+        if k == 4:
+            # cleared: the next broadcast goes out
+            append(b + 150, True, m.REG_CONTROL, m.CONTROL_RESET)
+            expect_control(b + 250, 0)
+        if k in HOLD_EDGES:
+            offset, hold = HOLD_EDGES[k]
+            append(b + 630 + offset, True, m.REG_CONTROL,
+                   HOLD_CONTROL if hold else m.CONTROL_RESET, timed=True)
+        for offset in HOLD_STATUS_EDGES.get(k, []):
+            if offset > 600:
+                edge_status(b, k, offset)
+        if k == 15:
+            append(b + 100, True, m.REG_CONTROL, m.CONTROL_RESET)
+
+        # after the broadcast
+        if k in (5, 15):
+            # Set while a set is pending, that set is kept from the next boundary on. After
+            # scan 15 the core reset meets the hold and the pending set.
+            append(b + 680, True, m.REG_CONTROL, HOLD_CONTROL)
+            expect_status(b + 770, 1)
+            expect_control(b + 850, 1)
+        elif k >= 2:
+            made = HOLD_OUTCOMES[k] == 0
+            expect_status(b + 720, int(made))
+            if k in HOLD_EDGES:
+                expect_control(b + 800, HOLD_EDGES[k][1])
+        if k in (2, 3):
+            # THRESHOLD holds the scan's thresholds from B+630 until the next scan's compares
+            threshold_reads[k] = [append(b + 800, False, m.REG_THRESHOLD + 4 * slot, exact=True)
+                                  for slot in HOLD_READS]
+        boundaries.append(b + length)
+
+    # core reset while the hold is set and a set is pending
+    second_reset = boundaries[15] + 1100
+    run.hold_reset(second_reset, HOLD_RESET)
+    second_ready = ready_line(second_reset + HOLD_RESET - 1)
+    first_after = second_reset + HOLD_RESET + 2 + m.EPOCH_FLOOR
+    second_after = first_after + m.EPOCH_FLOOR
+    end = second_after + 600
+    append(second_reset + 10, True, m.REG_EPOCH_LENGTH, m.EPOCH_FLOOR)
+    expect_control(second_reset + 200, 0)
+    expect_status(second_reset + 400, 0)
+    expect_status(first_after + 720, 1)
+    expect_control(first_after + 800, 0)
+    landing_windows(run)
+
+    # traffic whose size mix changes with every epoch, so every scan gives a set of its own
+    planned = boundaries[:16] + [first_after, second_after]
+    edges = boundaries[:16] + [second_reset, first_after, second_after]
+    reserved = {b - lead for b in planned for lead in PROBE_LINES}
+
+    def shapes(line):
+        epoch = len([edge for edge in edges if edge <= line])
+        return HOLD_SHAPES[epoch % len(HOLD_SHAPES)]
+
+    run.extend(end + 1)
+    for p in range(m.PARTITIONS):
+        hold_traffic(run, p, ready + p, second_reset - 1, shapes, reserved)
+        hold_traffic(run, p, second_ready + 1 + p, end - 40, shapes, reserved)
+
+    # probes at each boundary, chosen from the sets that the model holds just before it
+    probes = []
+    stepper = Stepper(run)
+    for b in planned:
+        boundary_probes(run, stepper, b, probes)
+    run.extend(max(end, max(op.high for op in run.registers) + 100))
+
+    run.require("the boundaries fall where the plan put them",
+                lambda r: boundaries_of(r.events) == planned)
+    run.require("every broadcast made or held as planned",
+                lambda r: [f["held"] for n, f in r.events if n == "broadcast"] == HOLD_OUTCOMES)
+    run.require("STATUS to the edge on both sides of B, B+2 and B+630", lambda r: all(
+        op.check and all((op.expect >> bit) & 1 == value for bit, value in bits.items())
+        for op, bits in edge_checks))
+    run.require("STATUS bit 18 read as planned", lambda r: all(
+        op.check and (op.expect >> STATUS_PENDING) & 1 == pending
+        for op, pending in status_checks))
+    run.require("CONTROL read as planned", lambda r: all(
+        op.check and op.expect == value for op, value in control_checks))
+    run.require("histograms keep binning under the hold",
+                lambda r: all(op.check and op.expect > 0 for op in binned_reads))
+
+    def thresholds_move(r):
+        in_use = [hold_swaps(r)[0][2]["active"][slot] for slot in HOLD_READS]
+        values = [[op.expect for op in threshold_reads[k]] for k in (2, 3)]
+        return (all(op.check for k in (2, 3) for op in threshold_reads[k])
+                and values[0] != values[1] and in_use not in values
+                and scan_read.check and scan_read.expect == values[1][0]
+                and scan_read.expect not in (values[0][0], in_use[0]))
+    run.require("THRESHOLD keeps changing under the hold, before the broadcast's first edge "
+                "too, and differs from the set in use", thresholds_move)
+
+    def told_apart(r):
+        swaps = hold_swaps(r)
+        return all(len(swaps[p]) == len(planned)
+                   and all(swap_told_apart(swap) for swap in swaps[p][1:16] + swaps[p][17:])
+                   for p in range(m.PARTITIONS))
+    run.require("after every boundary from the second on, results tell the set in use from "
+                "the one that the other outcome of its broadcast would give, in every partition "
+                "and every class whose thresholds differ", told_apart)
+
+    # every boundary after a made broadcast changes the set, and its probes pin it to the edge
+    changing = [planned[k + 1] for k in range(15) if HOLD_OUTCOMES[k] == 0] + [second_after]
+
+    def pinned(r):
+        for probe in probes:
+            result = r.outputs[probe["line"] + 12][probe["partition"]]
+            if (result is None or result & 0xFFFF != probe["handle"]
+                    or (result >> 16) & 7 != probe["queue"] or probe["queue"] == probe["other"]):
+                return False
+        return all(sorted({probe["boundary"] for probe in probes if probe["partition"] == p})
+                   == changing for p in range(m.PARTITIONS))
+    run.require("results of packets accepted at B-5 and B-4 show every boundary that changes "
+                "the set to the edge, in every partition", pinned)
 
 
 RUNS = {

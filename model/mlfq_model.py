@@ -21,6 +21,10 @@ HOLD_OVERRIDE = 32
 PART_INIT_EDGES = 64
 TOP_INIT_EDGES = 257
 REGISTER_HOLD_OFF = 48
+# scan timeline from its start at B+2: compares from B+119, BINNED clear at B+629,
+# broadcast at B+630 to B+657
+SCAN_COMPARE = 117
+SCAN_CLEAR = 627
 COUNT_MAX = (1 << 32) - 1
 TCP = 6
 FLAG_FIN = 1
@@ -40,7 +44,8 @@ REG_QUANTILE = 0x0100
 REG_THRESHOLD = 0x0200
 BLOCK_ID = 0x4D4C4651
 CONTROL_RESET = 0x00000401
-CONTROL_MASK = 0x00001F01
+CONTROL_MASK = 0x00001F03
+CONTROL_HOLD = 0x00000002
 
 RESET_THRESHOLDS = [1 << (10 + 2 * (slot % THRESHOLDS)) for slot in range(SLOTS)]
 RESET_QUANTILES = [((slot % THRESHOLDS) + 1) * 8192 for slot in range(SLOTS)]
@@ -289,6 +294,8 @@ class Partition:
                 if op8.new_count >= self.active[base + i]:
                     queue += 1
             op8.result = op8.result | queue << 16
+            if self.events is not None:
+                self.log("demote", cls=op8.cls, count=op8.new_count)
             if self.events is not None and self.active != RESET_THRESHOLDS:
                 plain = sum(op8.new_count >= t for t in RESET_THRESHOLDS[:THRESHOLDS])
                 if plain != queue:
@@ -314,6 +321,7 @@ class Partition:
         if inputs.epoch_swap:
             self.active = list(self.shadow)
             self.epoch = inputs.epoch_id
+            self.log("swap", active=tuple(self.active))
         if inputs.thr_valid:
             self.shadow[inputs.thr_index] = inputs.thr_value
         if inputs.inject:
@@ -547,7 +555,10 @@ class Top:
         self.scan_bank = 0
         self.scan_busy = 0
         self.broadcast = deque()
+        self.broadcast_held = 0
+        self.set_pending = 0
         self.clear_at = None
+        self.updates = {}
         self.out_sweep_enable = 0
         self.out_idle = 0
         self.out_inject = 0
@@ -645,9 +656,17 @@ class Top:
 
         # scan and broadcast
         self.out_thr = None
+        for slot, value in self.updates.pop(t, ()):
+            self.threshold[slot] = value
         if self.broadcast:
-            self.out_thr = self.broadcast.popleft()
-            self.threshold[self.out_thr[0]] = self.out_thr[1]
+            # The hold is sampled at the first edge of the broadcast, before this edge's writes.
+            if len(self.broadcast) == SLOTS:
+                self.broadcast_held = (self.control & CONTROL_HOLD) >> 1
+                self.set_pending = 1 - self.broadcast_held
+                self.log("broadcast", edge=edge, held=self.broadcast_held)
+            item = self.broadcast.popleft()
+            if not self.broadcast_held:
+                self.out_thr = item
             if not self.broadcast:
                 self.scan_busy = 0
         if self.clear_at == t:
@@ -658,8 +677,9 @@ class Top:
         if self.scan_at == t:
             self.scan_at = None
             self.scan_busy = 1
+            self.set_pending = 0
             self.next_thresholds = self.scan(self.scan_bank)
-            self.clear_at = t + 2 * BINS + 1
+            self.clear_at = t + SCAN_CLEAR
 
         # top outputs
         self.out_sweep_enable = self.control & 1
@@ -683,7 +703,10 @@ class Top:
             self.write(address, value)
 
     def scan(self, bank):
+        """Thresholds of a scan starting now, with THRESHOLD's updates at their compares."""
+        start = self.index
         thresholds = list(self.threshold)
+        self.updates = {}
         for cls in range(CLASSES):
             total = self.binned[cls][bank]
             bins = self.histogram[cls][bank]
@@ -696,11 +719,13 @@ class Top:
                     running = (running + bins[index]) & ((1 << 40) - 1)
                     for i in range(THRESHOLDS):
                         if found[i] is None and running >= targets[i]:
-                            found[i] = bin_low(index)
+                            found[i] = index
                 for i in range(THRESHOLDS):
                     if found[i] is None:
                         raise ModelError(f"class {cls} target {targets[i]} not reached")
-                    thresholds[cls * THRESHOLDS + i] = found[i]
+                    thresholds[cls * THRESHOLDS + i] = bin_low(found[i])
+                    at = start + SCAN_COMPARE + 2 * found[i]
+                    self.updates.setdefault(at, []).append((cls * THRESHOLDS + i, bin_low(found[i])))
             self.histogram[cls][bank] = [0] * BINS
         self.log("scan", bank=bank, totals=[self.binned[c][bank] for c in range(CLASSES)],
                  thresholds=thresholds)
@@ -723,7 +748,8 @@ class Top:
         if address == REG_STATUS:
             parts = sum(self.capture_ready[p] << p for p in range(PARTITIONS))
             return ((1 if ready and self.ready else 0) | self.ready << 1 | parts << 2
-                    | self.epoch_id << 8 | self.scan_busy << 16 | self.bank << 17)
+                    | self.epoch_id << 8 | self.scan_busy << 16 | self.bank << 17
+                    | self.set_pending << 18)
         if address == REG_CONTROL:
             return self.control
         if address == REG_EPOCH_LENGTH:

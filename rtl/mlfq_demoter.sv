@@ -100,6 +100,8 @@ module mlfq_demoter
   logic [4:0]                            broadcast_index;
   logic [31:0]                           broadcast_value;
   logic [THRESHOLD_SLOTS-1:0][31:0]      threshold;
+  logic                                  threshold_hold;
+  logic                                  set_pending;
 
   // epochs
   logic                                  boundary;
@@ -352,6 +354,8 @@ module mlfq_demoter
     .scan_data(scan_data),
     .clear_valid(clear_valid),
     .busy(scan_busy),
+    .threshold_hold(threshold_hold),
+    .set_pending(set_pending),
     .broadcast_valid(broadcast_valid),
     .broadcast_index(broadcast_index),
     .broadcast_value(broadcast_value),
@@ -414,6 +418,7 @@ module mlfq_demoter
     .epoch_id(current_epoch_id),
     .scan_busy(scan_busy),
     .active_bank(active_bank),
+    .set_pending(set_pending),
     .epoch_count(epoch_count),
     .drop_count(drop_count),
     .parity_count(parity_count),
@@ -421,6 +426,7 @@ module mlfq_demoter
     .threshold(threshold),
     .sweep_enable(sweep_enable),
     .idle_epochs(idle_epochs),
+    .threshold_hold(threshold_hold),
     .inject(inject),
     .length_write(length_write),
     .quantile(quantile)

@@ -23,6 +23,8 @@ module mlfq_epoch_scan
 
   // thresholds and their broadcast
   output logic                                      busy,
+  input  logic                                      threshold_hold,
+  output logic                                      set_pending,
   output logic                                      broadcast_valid,
   output logic [4:0]                                broadcast_index,
   output logic [31:0]                               broadcast_value,
@@ -327,7 +329,33 @@ module mlfq_epoch_scan
 
   // Clear the bank's counts once the last bin is compared, then send the 28 thresholds in index order.
   assign clear_valid = (phase == DRAIN) && last_compare;
-  assign broadcast_valid = phase == BROADCAST;
+
+  // Sample the hold at the broadcast's first edge and keep the sample for the other 27 edges.
+  logic broadcast_phase;
+  logic first_broadcast;
+  logic held;
+  logic held_sample;
+
+  assign broadcast_phase = phase == BROADCAST;
+  assign first_broadcast = broadcast_phase && (position[4:0] == 5'd0);
+  assign held = first_broadcast ? threshold_hold : held_sample;
+
+  always_ff @(posedge clock) begin
+    held_sample <= held;
+  end
+
+  assign broadcast_valid = broadcast_phase && !held;
+
+  // A set is pending from its broadcast's first edge until the swap at the next scan's start.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      set_pending <= 1'b0;
+    end else if (first_broadcast && !threshold_hold) begin
+      set_pending <= 1'b1;
+    end else if (start) begin
+      set_pending <= 1'b0;
+    end
+  end
   assign broadcast_index = position[4:0];
 
   always_comb begin

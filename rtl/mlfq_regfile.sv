@@ -21,6 +21,7 @@ module mlfq_regfile
   input  logic [EPOCH_BITS-1:0]                epoch_id,
   input  logic                                 scan_busy,
   input  logic                                 active_bank,
+  input  logic                                 set_pending,
   input  logic [31:0]                          epoch_count,
   input  logic [PARTITIONS-1:0][31:0]          drop_count,
   input  logic [PARTITIONS-1:0][31:0]          parity_count,
@@ -30,6 +31,7 @@ module mlfq_regfile
   // configuration
   output logic                                 sweep_enable,
   output logic [4:0]                           idle_epochs,
+  output logic                                 threshold_hold,
   output logic [PARTITIONS-1:0]                inject,
   output logic                                 length_write,
   output logic [THRESHOLD_SLOTS-1:0][15:0]     quantile
@@ -89,9 +91,11 @@ module mlfq_regfile
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       sweep_enable <= 1'b1;
+      threshold_hold <= 1'b0;
       idle_epochs <= 5'(IDLE_EPOCHS_RESET);
     end else if (write_access && (request_address == REG_CONTROL)) begin
       sweep_enable <= request_wdata[0];
+      threshold_hold <= request_wdata[1];
       idle_epochs <= request_wdata[12:8];
     end
   end
@@ -149,7 +153,7 @@ module mlfq_regfile
   assign slot_valid = !request_address[7];
   assign aligned = request_address[1:0] == 2'b00;
 
-  assign status = {14'd0, active_bank, scan_busy, 2'd0, epoch_id, 2'd0, partition_ready, top_ready, top_ready && (partition_ready == '1)};
+  assign status = {13'd0, set_pending, active_bank, scan_busy, 2'd0, epoch_id, 2'd0, partition_ready, top_ready, top_ready && (partition_ready == '1)};
 
   always_comb begin
     small_value = '0;
@@ -163,7 +167,7 @@ module mlfq_regfile
       case (word)
         REG_ID[7:2]: small_value = BLOCK_ID;
         REG_STATUS[7:2]: small_value = status;
-        REG_CONTROL[7:2]: small_value = {19'd0, idle_epochs, 7'd0, sweep_enable};
+        REG_CONTROL[7:2]: small_value = {19'd0, idle_epochs, 6'd0, threshold_hold, sweep_enable};
         REG_EPOCH_LENGTH[7:2]: small_value = epoch_length;
         REG_EPOCH_COUNT[7:2]: small_value = epoch_count;
         default: small_value = '0;

@@ -210,6 +210,21 @@ module mlfq_tb;
     return 1'b1;
   endfunction
 
+  // Take the vectors from the copy that holds this source, two folders up from it. A patched
+  // copy of the sources is run from the project root, where tests/cases holds the release's
+  // own vectors.
+  function automatic string source_root();
+    string source;
+    int slashes;
+    source = `__FILE__;
+    slashes = 0;
+    for (int i = source.len() - 1; i >= 0; i--) begin
+      if (source[i] == "/") slashes++;
+      if (slashes == 2) return source.substr(0, i);
+    end
+    return "";
+  endfunction
+
   task automatic load_vectors();
     string path;
 
@@ -218,7 +233,7 @@ module mlfq_tb;
       return;
     end
     if (!$value$plusargs("max_mismatches=%d", max_mismatches)) max_mismatches = 1;
-    case_dir = {"tests/cases/", test_name, "/"};
+    case_dir = {source_root(), "tests/cases/", test_name, "/"};
     foreach (params_mem[i]) params_mem[i] = '0;
 
     // read the run parameters
@@ -331,8 +346,8 @@ module mlfq_tb;
       end
     end
 
-    note($sformatf("test %s: %0d core cycles, window %0d to %0d, kind %0d, %0d register operations, core period %0.3f ns",
-             test_name, num_cycles, window_first, window_last, run_kind, num_reg_ops, core_period_ns));
+    note($sformatf("test %s: %0d core cycles, window %0d to %0d, kind %0d, %0d register operations, core period %0.3f ns, vectors in %s",
+             test_name, num_cycles, window_first, window_last, run_kind, num_reg_ops, core_period_ns, case_dir));
     loaded = 1'b1;
   endtask
 
@@ -789,6 +804,10 @@ module mlfq_tb;
       reg_op_index = i;
       due = int'(op[127:96]) > previous_end ? int'(op[127:96]) : previous_end;
       wait_mgmt_cycle(int'(op[127:96]));
+      if (op[93] && mgmt_edge != int'(op[127:96])) begin
+        fail($sformatf("edge-exact operation %0d started at mgmt cycle %0d, not at %0d", i, mgmt_edge, int'(op[127:96])));
+        break;
+      end
       if (mgmt_edge - due > latest_start) latest_start = mgmt_edge - due;
       reg_access(op[95], op[79:64], op[63:32], rdata);
       previous_end = mgmt_edge;
