@@ -229,9 +229,9 @@ include scripts/checks.mk
 ci:
 	THREADS=$(THREADS) scripts/ci_steps.sh
 
-# Every level to GDS, then sign-off of each level and the own checks, then the same for
-# release 1.1's ECO on the routed block, and last the hand-off views of every level with
-# their Liberty checks. The block is signed off on the partition's hand-off models.
+# Every level to GDS, then sign-off of each level and the own checks, and last the hand-off
+# views of every level with their Liberty checks. The block is signed off on the partition's
+# hand-off models.
 .PHONY: signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -241,9 +241,6 @@ signoff: setup
 	$(MAKE) THREADS=$(THREADS) final-mlfq_demoter
 	signoff run signoff/mlfq_demoter.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k checks
-	$(MAKE) THREADS=$(THREADS) eco-final
-	signoff run signoff/mlfq_demoter_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k eco-checks
 	$(MAKE) THREADS=$(THREADS) handoff
 	$(MAKE) -k check-liberty
 
@@ -253,9 +250,6 @@ include flow/mlfq_demoter/level.mk
 # Hand-off views of both levels
 include flow/common/handoff.mk
 
-# Functional ECO of release 1.1 on the block's routed database
-include flow/eco/eco.mk
-
-# Hand-off views of every level and of the ECO's block
+# Hand-off views of every level
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-$(ECO_LEVEL)
+handoff: $(foreach level,$(LEVELS),handoff-$(level))

@@ -18,7 +18,7 @@ CHECK_FROM_mlfq_partition ?= $(CHECK_FROM)
 CHECK_FROM_mlfq_demoter ?= $(CHECK_FROM)
 CHECK_STEPS := 2_floorplan 3_place 4_cts 5_route
 
-# Routed files and design description of each level; the ECO's checks point them elsewhere
+# Routed files and design description of each level, which a check can point elsewhere
 CHECK_FINAL_mlfq_partition ?= $(BUILD)/mlfq_partition/final
 CHECK_FINAL_mlfq_demoter ?= $(BUILD)/mlfq_demoter/final
 CHECK_DESIGN_mlfq_partition ?= designs/mlfq_partition.json
@@ -176,14 +176,12 @@ endef
 # The checks read the views that make handoff writes and do not remake them, so that
 # they can be pointed at another build folder. CHECK_LIBERTY_SLOW and CHECK_LIBERTY_FAST
 # name other models of the level to compare.
-.PHONY: check-liberty-mlfq_partition check-liberty-mlfq_demoter check-liberty-mlfq_demoter_eco check-liberty
+.PHONY: check-liberty-mlfq_partition check-liberty-mlfq_demoter check-liberty
 check-liberty-mlfq_partition:
 	$(call check_liberty,mlfq_partition,$(BUILD)/handoff/mlfq_partition,$(CHECKS_BUILD)/mlfq_partition/liberty)
 check-liberty-mlfq_demoter:
 	$(call check_liberty,mlfq_demoter,$(BUILD)/handoff/mlfq_demoter,$(CHECKS_BUILD)/mlfq_demoter/liberty)
-check-liberty-mlfq_demoter_eco:
-	$(call check_liberty,mlfq_demoter,$(BUILD)/handoff/mlfq_demoter_eco,$(CHECKS_BUILD)/mlfq_demoter_eco/liberty)
-check-liberty: check-liberty-mlfq_partition check-liberty-mlfq_demoter check-liberty-mlfq_demoter_eco
+check-liberty: check-liberty-mlfq_partition check-liberty-mlfq_demoter
 
 # Mutants of the flow table banks' clock gates, each built into the bench and run on every run
 GATE_MUTANT_RUNS ?= $(SIM_TESTS)

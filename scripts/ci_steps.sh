@@ -119,12 +119,6 @@ layout_checks mlfq_demoter
 background equiv-demoter make THREADS="$THREADS" equiv-mlfq_demoter
 background floorplan-demoter make check-floorplan-mlfq_demoter
 
-# release 1.1: the ECO on the routed block, then its frozen items, equivalence, bench, routing and slack
-eco_checks() {
-    make eco-final && signoff run signoff/mlfq_demoter_eco.toml --only lock,design,bench,frozen,equiv,placement,routing,slack \
-        -j "$THREADS" --out build/signoff/ci_eco
-}
-background eco eco_checks
 settle
 
 if [ "$failed" -ne 0 ]; then

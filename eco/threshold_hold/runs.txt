@@ -1,3 +1,0 @@
-aging
-drain
-regport
