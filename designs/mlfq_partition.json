@@ -44,7 +44,8 @@
       "rtl/mlfq_epoch_timer.sv",
       "rtl/mlfq_epoch_scan.sv",
       "rtl/mlfq_broadcast.sv",
-      "rtl/mlfq_regfile.sv",
+      "rtl/metal_revision.sv",
+    "rtl/mlfq_regfile.sv",
       "rtl/mlfq_reg_frontend.sv",
       "rtl/mlfq_demoter.sv",
       "tb/mlfq_tb.sv"

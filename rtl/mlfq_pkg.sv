@@ -78,12 +78,16 @@ package mlfq_pkg;
   localparam logic [15:0] REG_INJECT = 16'h000C;
   localparam logic [15:0] REG_EPOCH_LENGTH = 16'h0010;
   localparam logic [15:0] REG_EPOCH_COUNT = 16'h0014;
+  localparam logic [15:0] REG_REVISION = 16'h0018;
   localparam logic [15:0] REG_DROP_COUNT = 16'h0020;
   localparam logic [15:0] REG_PARITY_COUNT = 16'h0030;
   localparam logic [15:0] REG_BINNED = 16'h0040;
   localparam logic [15:0] REG_QUANTILE = 16'h0100;
   localparam logic [15:0] REG_THRESHOLD = 16'h0200;
   localparam logic [31:0] BLOCK_ID = 32'h4D4C4651;
+
+  // base layer revision; the metal revision comes from ties in the layout
+  localparam logic [7:0] BASE_REVISION = 8'd1;
 
   // reset threshold i is 2^(10+2i)
   function automatic logic [31:0] reset_threshold(input int index);

@@ -50,6 +50,7 @@ module mlfq_regfile
   logic [15:0] quantile_value;
   logic [31:0] threshold_value;
   logic [31:0] epoch_length;
+  logic [7:0]  metal_value;
 
   // Apply at the first edge that sees the request, and hold the ack until the request falls
   sync_2ff u_request_sync (
@@ -147,6 +148,11 @@ module mlfq_regfile
     assign quantile[index] = stored;
   end
 
+  // Metal revision, from tie pairs that a metal change can reconnect
+  metal_revision u_metal_revision (
+    .revision(metal_value)
+  );
+
   // read decode
   assign word = request_address[7:2];
   assign slot = request_address[6:2];
@@ -170,6 +176,7 @@ module mlfq_regfile
         REG_CONTROL[7:2]: small_value = {19'd0, idle_epochs, 6'd0, threshold_hold, sweep_enable};
         REG_EPOCH_LENGTH[7:2]: small_value = epoch_length;
         REG_EPOCH_COUNT[7:2]: small_value = epoch_count;
+        REG_REVISION[7:2]: small_value = {16'd0, BASE_REVISION, metal_value};
         default: small_value = '0;
       endcase
     end
