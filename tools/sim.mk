@@ -8,8 +8,9 @@ SIM_SEED ?= 1
 SIM_TESTS ?= workload capacity flows aging stamps drain parity heavymiss regport reset_core reset_mgmt reset_both
 SIM_MODELS := models/fakeregfile_64x64.sv models/fakeram7_256x32.sv
 
-# The clock gate cell is read from the platform at run time and never copied
-SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The clock gate and tie cells are read from the platform at run time and never copied
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 SIM_VERILATOR := $(SIM_BUILD)/verilator/Vmlfq_tb
 
@@ -43,14 +44,14 @@ endef
 $(SIM_VERILATOR): tb/mlfq_tb.f $(shell grep -v '^//' tb/mlfq_tb.f) $(SIM_MODELS)
 	@mkdir -p $(@D)
 	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal --timescale 1ns/1ps --top-module mlfq_tb \
-		-Mdir $(@D) -f tb/mlfq_tb.f $(SIM_MODELS) -v $(SIM_CELLS) > $(@D)/build.log 2>&1 \
+		-Mdir $(@D) -f tb/mlfq_tb.f $(SIM_MODELS) $(addprefix -v ,$(SIM_CELLS)) > $(@D)/build.log 2>&1 \
 		|| { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
 
 sim-verilator: $(SIM_VERILATOR)
 	$(call sim_runs,$(SIM_BUILD)/verilator,$(SIM_VERILATOR))
 
 # Poppy, four-state, compiled and run in one step
-SIM_POPPY := poppy sim -f tb/mlfq_tb.f $(SIM_MODELS) -v $(SIM_CELLS) --top mlfq_tb --seed $(SIM_SEED) \
+SIM_POPPY := poppy sim -f tb/mlfq_tb.f $(SIM_MODELS) $(addprefix -v ,$(SIM_CELLS)) --top mlfq_tb --seed $(SIM_SEED) \
 	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(SIM_BUILD)/fourstate/cache
 
 sim-4state: tb/mlfq_tb.f
