@@ -634,3 +634,93 @@ run whose figures cover them (runs/release_2_0.rst).
      - The specification names u_table.g_way[w].g_bank[b].u_sram.u_read_gate.u_cell
        and u_write_gate.u_cell, as the partition's netlist flattens them.
      - none, documents only
+
+Review of the spare cells and the metal revision (releases 2.1 and 2.2)
+-----------------------------------------------------------------------
+
+Release 2.1 adds spare cell islands to both levels and a read-only REVISION
+register, and rolls release 1.1's threshold hold into the RTL. Release 2.2 is to
+keep class 3 in queue 0 by a change in metal and via layers alone, using those
+spares. The first wording of both releases was read in one pass over ordinary
+operation, resets, scan, the ECO chain, the metal-only constraint and the
+timing, reroute, power and area budgets, and six findings follow (M1 to M6).
+That pass found these parts sound: the NAND2 of the class bits is 0 only for
+class 3, so the AND gates pass every other queue unchanged; the latency stays
+12 cycles and the result pins stay on P12 registers; the changed path starts at
+the P8 registers and keeps most of the period even with a spare 60 um away;
+scan shift, power, IR drop, utilization and the cell ceilings do not move; and
+the partition's change needs about 12 to 15 rerouted nets against its goal
+of 40. Rows M3 to M6 are covered only once release 2.2 is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 33 19
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - serious
+     - Release 2.0 has no spare cell at either level, so a late fix like
+       release 1.1's needs new base layers, and software cannot read which
+       base and metal revision it runs on.
+     - Release 2.1 places spare islands so that every standard cell of the
+       function lies within 20 um of one, and adds REVISION at 0x0018, whose
+       metal field comes from TIEHI and TIELO pairs. Release 2.2 shows both
+       at work in a metal-only change.
+     - the own island check of both routed levels (make checks), the bench's
+       REVISION reads, and release 2.2's sign-off
+   * - M2
+     - serious
+     - Release 1.1's ECO applied again to release 2.1's top meets a changed
+       register file (the 0x0018 decode and eight revision pairs), and its
+       sweep of unloaded gates finds every spare and unused tie. The spare
+       flops go, the ECO's removal goal fails, or REVISION[0] loses the TIEHI
+       that release 2.2 needs.
+     - Release 2.1 is a new base. The threshold hold joins the RTL, the model
+       and the testbench, and its ECO leaves make signoff. Releases 1.1 to
+       2.0 are rebuilt from their own commits.
+     - the bench's hold cases (aging, drain, regport) on release 2.1's RTL,
+       release 2.1's sign-off, and the own check that every island and
+       revision pair is complete on the routed block
+   * - M3
+     - serious
+     - Both metal-only checks compared with the release 2.1 base that the
+       same run rebuilds. After a change of a tool or of a flow hook that
+       release 2.1 uses, the rebuilt base differs from the released one, the
+       checks still pass, and the new metal masks no longer fit the released
+       base.
+     - A base digest of each level (every instance's master, location and
+       orientation, and a hash of each GDS layer below M1) is committed at
+       release 2.1, and release 2.2's run compares its rebuilt start with it
+       before it patches.
+     - the digest written by make signoff and its compare target, seen
+       failing on a base with one cell moved
+   * - M4
+     - serious
+     - An island held one AND2, so the three gated queue bits came from three
+       islands up to about 60 um apart, the NAND2 output fanned out to all
+       three, and two more islands lost the cells that later fixes need.
+     - Each island stocks two AND2, and an AO22 and an AOI22 that can serve as
+       AND gates with their other inputs on TIELO, and the change maps into
+       the one island nearest the P9 queue logic.
+     - release 2.2's ECO log, and sign-off's frozen check and goals on
+       rerouted nets
+   * - M5
+     - minor
+     - A revision pair's unused tie has no load, so the placer could leave it
+       anywhere, and the metal change would route far.
+     - The pairs are placed by script beside the register file's read mux.
+     - the own island check's distance of each pair from the read data
+       registers, and release 2.2's top change within its goal of 20 nets
+   * - M6
+     - minor
+     - The router moves neighbours and clock trunks, and the partition's
+       clock root stands beside the P9 to P12 logic at the south edge, so the
+       goal of 40 nets and the clock budgets would rest on luck.
+     - Only the changed nets are routed, with every other net held as in
+       release 2.0's ECO, and the own clock checks run again on both patched
+       levels.
+     - the own clock checks of release 2.2's layouts
