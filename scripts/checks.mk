@@ -35,6 +35,16 @@ CHECK_SPEF_mlfq_demoter ?= $(call step_views,mlfq_demoter).spef
 check_file = $(if $(call from_final,$(1)),$(CHECK_FINAL_$(1))/$(1).$(2),$(call results,$(1))/$(CHECK_FROM_$(1)).$(2))
 check_parasitics = $(if $(call from_final,$(1)),extracted,placement estimate from $(CHECK_FROM_$(1)))
 
+# Island cells of each level, role:MASTER, from its flow configuration
+CHECK_ISLAND_CELLS_mlfq_partition ?= $(call level_setting,mlfq_partition,SPARE_ISLAND_CELLS)
+CHECK_ISLAND_CELLS_mlfq_demoter ?= $(call level_setting,mlfq_demoter,SPARE_ISLAND_CELLS)
+CHECK_ISLAND_DISTANCE := 20
+
+# The revision ties sit beside the register file's read mux, so each must lie within
+# 20 um of a read data flop, the same reach as a spare island's
+check_islands_mlfq_demoter = --revision u_regfile.u_metal_revision --read-flops 'u_regfile\.read_data\[(\d+)\].*' \
+	--bits 8 --revision-distance 20
+
 # Synthesized netlists for the reset check
 CHECK_SYNTH_mlfq_partition ?= $(BUILD)/mlfq_partition/synth/mlfq_partition.v
 CHECK_SYNTH_mlfq_demoter ?= $(BUILD)/mlfq_demoter/synth/mlfq_demoter.v
@@ -60,10 +70,12 @@ check_lefs = $(call level_setting,$(1),TECH_LEF) $(call level_setting,$(1),SC_LE
 
 .PHONY: checks
 checks: check-scan-mlfq_partition check-scan-mlfq_demoter check-xprop-mlfq_partition check-xprop-mlfq_demoter \
-	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter check-clock-edges check-clock-edges-held
+	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter check-clock-edges check-clock-edges-held \
+	check-islands-mlfq_partition check-islands-mlfq_demoter
 
 define check_level_rules
-.PHONY: check-views-$(1) check-scan-$(1) check-xprop-$(1) check-xprop-rtl-$(1) check-xprop-netlist-$(1) check-vt-$(1)
+.PHONY: check-views-$(1) check-scan-$(1) check-xprop-$(1) check-xprop-rtl-$(1) check-xprop-netlist-$(1) check-vt-$(1) \
+	check-islands-$(1)
 
 # Netlist and parasitics that the checks read
 check-views-$(1): $$(CHECK_NETLIST_$(1)) $$(CHECK_SPEF_$(1))
@@ -104,6 +116,11 @@ check-xprop-netlist-$(1):
 check-vt-$(1):
 	python3 scripts/vt_share.py $$(CHECK_DEF_$(1)) \
 		$(if $(filter $(CHECK_TOP),$(1)),--block $(CHECK_BLOCK)=$$(CHECK_DEF_$(CHECK_BLOCK)))
+
+# Spare islands of the layout: distance from every function cell, and each island whole
+check-islands-$(1):
+	python3 scripts/check_spares.py --def $$(CHECK_DEF_$(1)) --lef $$(call check_lefs,$(1)) \
+		--cells "$$(CHECK_ISLAND_CELLS_$(1))" --distance $(CHECK_ISLAND_DISTANCE) $$(check_islands_$(1))
 endef
 
 $(foreach level,$(CHECK_BLOCK) $(CHECK_TOP),$(eval $(call check_level_rules,$(level))))
