@@ -229,9 +229,9 @@ include scripts/checks.mk
 ci:
 	THREADS=$(THREADS) scripts/ci_steps.sh
 
-# Every level to GDS, then sign-off of each level and the own checks, and last the hand-off
-# views of every level with their Liberty checks. The block is signed off on the partition's
-# hand-off models.
+# Every level to GDS, then sign-off of each level, the own checks and the base digest, and
+# last the hand-off views of every level with their Liberty checks. The block is signed off
+# on the partition's hand-off models.
 .PHONY: signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -241,6 +241,7 @@ signoff: setup
 	$(MAKE) THREADS=$(THREADS) final-mlfq_demoter
 	signoff run signoff/mlfq_demoter.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k checks
+	$(MAKE) base-digest
 	$(MAKE) THREADS=$(THREADS) handoff
 	$(MAKE) -k check-liberty
 

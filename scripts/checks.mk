@@ -263,3 +263,24 @@ check-clock-edges-held:
 		echo "check-clock-edges-held: FAIL, the check found $$held idle $(CLOCK_EDGES_HELD_PIN) pins at $(clock_edges_held_place) and $$idle_all idle pins in all, expected one at each of $(words $(CHECK_BLOCK_INSTANCES)) partitions"; \
 		exit 1; fi; \
 	echo "check-clock-edges-held: PASS, the check failed at $(clock_edges_held_place) $(CLOCK_EDGES_HELD_PIN) of every partition and at no other pin"
+
+# Base digest of each routed level: every instance's master, place and orientation from
+# the DEF, and a hash of each GDS layer below M1. Release 2.2 compares its rebuilt start
+# with the digests committed in runs/base_digest/ at release 2.1.
+BASE_DIGEST_BUILD ?= $(CHECKS_BUILD)/base_digest
+BASE_DIGEST_COMMITTED ?= runs/base_digest
+BASE_DIGEST_LAYERS ?= $(PLATFORM_DIR)/KLayout/asap7.lyp
+BASE_DIGEST_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: base-digest check-base-digest
+base-digest:
+	$(foreach level,$(CHECK_BLOCK) $(CHECK_TOP),$(BASE_DIGEST_PYTHON) scripts/base_digest.py write --level $(level) \
+		--def $(CHECK_FINAL_$(level))/$(level).def --gds $(CHECK_FINAL_$(level))/$(level).gds \
+		--layers $(BASE_DIGEST_LAYERS) --out $(BASE_DIGEST_BUILD)/$(level).txt &&) true
+
+# Both levels are compared, and the target fails if either differs or has no committed digest
+check-base-digest: base-digest
+	@status=0; for level in $(CHECK_BLOCK) $(CHECK_TOP); do \
+		$(BASE_DIGEST_PYTHON) scripts/base_digest.py compare $(BASE_DIGEST_COMMITTED)/$$level.txt \
+			$(BASE_DIGEST_BUILD)/$$level.txt || status=1; \
+	done; exit $$status
