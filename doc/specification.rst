@@ -732,7 +732,9 @@ Threshold hold
 Release 1.1 lets software stop the thresholds that the partitions use from
 changing, for example while it measures a traffic pattern, without stopping
 the histograms, the scans or the epoch timer. Release 1.0 has none of this
-section, and its CONTROL bit 1 and STATUS bit 18 read 0.
+section, and its CONTROL bit 1 and STATUS bit 18 read 0. Releases 1.1 to 2.0
+make the hold by an ECO on the routed block, and from release 2.1 it is part
+of the RTL.
 
 CONTROL bit 1 is the threshold hold, read and write, and a core reset clears
 it. The scan samples it once in each scan, at the first edge of the broadcast
@@ -1096,6 +1098,20 @@ routed block. The ECO's patches apply to the new RTL unchanged, and the frozen
 check of the ECO's sign-off compares its layout with the block database that
 the same run builds. A release 2.0 block therefore sets the hold with CONTROL
 bit 1 and reports set pending in STATUS bit 18, as `Threshold hold`_ gives.
+
+Release 2.1 is a new base, for two reasons found in the review of release 2.0's
+layouts (design review, M1 and M2). Neither level holds a spare cell, so any late
+change needs new base layers, as release 1.1's did, and software cannot read which
+base and metal revision it runs on. Release 2.1 therefore adds spare cell islands
+(`Spare cell islands`_) and the read-only REVISION register at 0x0018 (interface,
+register map), whose bits 15:8 give the base revision, 1, as a constant of the RTL and
+whose bits 7:0 give the metal revision, 0, from eight pairs of TIEHI and TIELO cells in
+the metal_revision wrapper. Release 1.1's ECO cannot be applied again to such a top,
+because its sweep of unloaded gates would find the spares and the unused ties, so the
+threshold hold joins the RTL, the model and the testbench from release 1.1's patches,
+and the ECO leaves make signoff. Releases 1.1 to 2.0 are rebuilt from their own
+commits. The outlines, the partition's pins and their order, the macro placement, the
+grid and the clock plan stay as they are, and so do the power bounds of release 2.0.
 
 The strip is sparse because the SRAM height sets it.
 The partition, too, is set by its macros rather than its cells. Each way adds
