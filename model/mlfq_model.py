@@ -37,12 +37,15 @@ REG_CONTROL = 0x0008
 REG_INJECT = 0x000C
 REG_EPOCH_LENGTH = 0x0010
 REG_EPOCH_COUNT = 0x0014
+REG_REVISION = 0x0018
 REG_DROP_COUNT = 0x0020
 REG_PARITY_COUNT = 0x0030
 REG_BINNED = 0x0040
 REG_QUANTILE = 0x0100
 REG_THRESHOLD = 0x0200
 BLOCK_ID = 0x4D4C4651
+# base revision 1, metal revision 0
+REVISION = 0x00000100
 CONTROL_RESET = 0x00000401
 CONTROL_MASK = 0x00001F03
 CONTROL_HOLD = 0x00000002
@@ -756,6 +759,8 @@ class Top:
             return self.epoch_length
         if address == REG_EPOCH_COUNT:
             return self.epoch_count
+        if address == REG_REVISION:
+            return REVISION
         if address % 4:
             return 0
         if REG_DROP_COUNT <= address < REG_DROP_COUNT + 16:

@@ -442,6 +442,8 @@ def test_package_agrees():
     assert package_value("REG_THRESHOLD") == m.REG_THRESHOLD
     assert package_value("REG_BINNED") == m.REG_BINNED
     assert package_value("BLOCK_ID") == m.BLOCK_ID
+    assert package_value("REG_REVISION") == m.REG_REVISION
+    assert package_value("BASE_REVISION") == m.REVISION >> 8
     assert package_value("WAYS") == m.package_ways()
 
 
@@ -545,6 +547,19 @@ def test_write_during_reset_waits_for_hold_off():
     landed = 1 + values.index(0x1F00)
     assert landed == 11 + m.REGISTER_HOLD_OFF
     assert set(values[:landed - 1]) == {m.CONTROL_RESET}
+
+
+def test_revision_is_read_only_and_fixed():
+    # REVISION reads the same in reset, before and after writes to it and to 0x001C beside it
+    writes = {200: [(m.REG_REVISION, 0xFFFFFFFF), (0x001C, 0xFFFFFFFF)],
+              300: [(m.REG_REVISION, 0x00000000)]}
+    edges = (4, 20, 199, 201, 301, 400)
+    probes = {edge: [m.REG_REVISION, 0x001C, m.REG_EPOCH_COUNT] for edge in edges}
+    stim = [m.stim_line(0 if line < 8 else 1, [None] * 4) for line in range(420)]
+    _, block = m.run(stim, WAYS, writes, probes)
+    assert [block.samples[(edge, m.REG_REVISION)] for edge in edges] == [0x00000100] * len(edges)
+    assert [block.samples[(edge, 0x001C)] for edge in edges] == [0] * len(edges)
+    assert block.samples[(400, m.REG_EPOCH_COUNT)] == 0
 
 
 # threshold hold
