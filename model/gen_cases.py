@@ -75,6 +75,13 @@ def exact_landing(mgmt_cycle):
     return launch(mgmt_cycle)[0] + 2
 
 
+def mgmt_cycle_after(line):
+    """First mgmt cycle whose falling edge, where the testbench starts a transfer, comes after
+    the falling core edge that drives stim line 'line'."""
+    time_ns = 2 * CORE_FIRST_EDGE * (line + 1)
+    return math.floor((time_ns - MGMT_FIRST_EDGE - MGMT_PERIOD / 2) / MGMT_PERIOD) + 1
+
+
 def exact_cycle(edge):
     """Mgmt cycle whose transfer lands exactly at core edge 'edge' with a safe launch gap."""
     guess = math.floor((CORE_FIRST_EDGE + CORE_PERIOD * (edge - 2) - MGMT_FIRST_EDGE)
@@ -1190,7 +1197,7 @@ def run_reset_core(ways):
         background(run, p, second_reset + 80 + p, end, 0.3, classes=TRAFFIC_CLASSES)
     place_quiet_reads(run, [m.REG_THRESHOLD + 4 * i for i in (0, 2, 9)]
                       + [m.REG_BINNED + 4 * i for i in range(8)]
-                      + [m.REG_EPOCH_COUNT, m.REG_CONTROL], second_reset + 300)
+                      + [m.REG_EPOCH_COUNT, m.REG_CONTROL, m.REG_REVISION], second_reset + 300)
     landing_windows(run)
     run.extend(max(op.high for op in run.registers) + 100)
 
@@ -1220,9 +1227,9 @@ def run_reset_mgmt(ways):
     for p in range(m.PARTITIONS):
         background(run, p, first + p, end, 0.5, classes=TRAFFIC_CLASSES)
         evicting(run, p, 90 + p, first, end, 11)
-    place_quiet_reads(run, [m.REG_ID, m.REG_STATUS], 400)
+    place_quiet_reads(run, [m.REG_ID, m.REG_STATUS, m.REG_REVISION], 400)
     run.windows.append((700, 4000))
-    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_EPOCH_COUNT], 4800)
+    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_EPOCH_COUNT, m.REG_REVISION], 4800)
     landing_windows(run)
     run.extend(max(op.high for op in run.registers) + 100)
     run.require("evictions in mid-traffic", lambda r: r.count("evict") > 100)
@@ -1241,7 +1248,7 @@ def run_reset_both(ways):
     for index in range(10):
         core_reset(run, 600 + 450 * index)
     last_reset = 600 + 450 * 9
-    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_STATUS], last_reset + 400)
+    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_STATUS, m.REG_REVISION], last_reset + 400)
     run.write_at_edge(last_reset + 700, SCRATCH_REGISTER + 4, 0x1234)
     run.read(0, SCRATCH_REGISTER + 4, must=True)
     landing_windows(run)
@@ -1283,6 +1290,7 @@ def run_workload(ways):
     run.extend(last + 200)
     run.params[1] = first
     run.params[2] = last
+    run.read_at_edge(first + window // 2, m.REG_REVISION, must=True)
     run.read_at_edge(last + 60, m.REG_ID, must=True)
     run.require("every partition busy every cycle in the window",
                 lambda r: all(r.busy(line, p) for line in range(first, last + 1)
@@ -1786,13 +1794,13 @@ def run_regport(ways):
     run = Run("regport", KIND_REGPORT, 1404, ways)
     start(run)
     addresses = ([m.REG_ID, m.REG_STATUS, m.REG_CONTROL, m.REG_INJECT,
-                  m.REG_EPOCH_LENGTH, m.REG_EPOCH_COUNT]
+                  m.REG_EPOCH_LENGTH, m.REG_EPOCH_COUNT, m.REG_REVISION]
                  + [m.REG_DROP_COUNT + 4 * p for p in range(4)]
                  + [m.REG_PARITY_COUNT + 4 * p for p in range(4)]
                  + [m.REG_BINNED + 4 * i for i in range(8)]
                  + [m.REG_QUANTILE + 4 * i for i in range(m.SLOTS)]
                  + [m.REG_THRESHOLD + 4 * i for i in range(m.SLOTS)])
-    unmapped = [0x0018, 0x0060, 0x00FC, 0x0170, 0x0270, 0x1000, 0xFFFC]
+    unmapped = [0x001C, 0x0060, 0x00FC, 0x0170, 0x0270, 0x1000, 0xFFFC]
 
     # reset values, back to back once the block is ready
     run.read(40, addresses[0], must=True)
@@ -1815,7 +1823,7 @@ def run_regport(ways):
     cycle += 20 * len(checks)
 
     # read-only and unmapped addresses ignore writes
-    ignored = [m.REG_ID, m.REG_STATUS, m.REG_EPOCH_COUNT, m.REG_DROP_COUNT,
+    ignored = [m.REG_ID, m.REG_STATUS, m.REG_EPOCH_COUNT, m.REG_REVISION, m.REG_DROP_COUNT,
                m.REG_THRESHOLD + 12, m.REG_INJECT] + unmapped
     run.write(cycle, ignored[0], 0x5A5A5A5A)
     run.read(0, ignored[0], must=True)
@@ -2038,6 +2046,7 @@ def hold_part(run):
     control_checks = []
     threshold_reads = {}
     binned_reads = []
+    revision_reads = []
 
     def expect_status(edge, pending, exact=False):
         op = append(edge, False, m.REG_STATUS, exact=exact)
@@ -2102,6 +2111,8 @@ def hold_part(run):
             expect_status(b + 720, int(made))
             if k in HOLD_EDGES:
                 expect_control(b + 800, HOLD_EDGES[k][1])
+        if k in (1, 9):
+            revision_reads.append(append(b + 300, False, m.REG_REVISION))
         if k in (2, 3):
             # THRESHOLD holds the scan's thresholds from B+630 until the next scan's compares
             threshold_reads[k] = [append(b + 800, False, m.REG_THRESHOLD + 4 * slot, exact=True)
@@ -2115,6 +2126,12 @@ def hold_part(run):
     first_after = second_reset + HOLD_RESET + 2 + m.EPOCH_FLOOR
     second_after = first_after + m.EPOCH_FLOOR
     end = second_after + 600
+
+    # REVISION read from the first mgmt cycle after the reset, answered after the hold-off
+    released = RegisterOp(mgmt_cycle_after(second_reset + HOLD_RESET), False, m.REG_REVISION, must=True)
+    run.registers.append(released)
+    revision_reads.append(released)
+    cursor[0] = first_core_edge(released.earliest) + 100
     append(second_reset + 10, True, m.REG_EPOCH_LENGTH, m.EPOCH_FLOOR)
     expect_control(second_reset + 200, 0)
     expect_status(second_reset + 400, 0)
@@ -2155,6 +2172,11 @@ def hold_part(run):
         for op, pending in status_checks))
     run.require("CONTROL read as planned", lambda r: all(
         op.check and op.expect == value for op, value in control_checks))
+    run.require("REVISION read in traffic and right after the second core reset", lambda r: all(
+        op.check and op.expect == m.REVISION for op in revision_reads)
+        and all(any(r.busy(line, p) for line in range(op.low - 20, op.high + 20)
+                    for p in range(m.PARTITIONS)) for op in revision_reads[:-1])
+        and revision_reads[-1].earliest == mgmt_cycle_after(second_reset + HOLD_RESET))
     run.require("histograms keep binning under the hold",
                 lambda r: all(op.check and op.expect > 0 for op in binned_reads))
 
