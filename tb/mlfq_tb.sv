@@ -24,6 +24,11 @@ module mlfq_tb;
   localparam int PROGRESS_CYCLES = 5000;
   localparam int MAX_WINDOWS = 16;
   localparam int DEFAULT_TRANSFER = 6;
+  localparam int HOLD_OFF_CYCLES = 48;
+  localparam int PHASE_STEPS = 9;
+
+  // release 2.1's REVISION: base revision 1, metal revision 0
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0100;
 
   // run kinds of params.hex word 3
   localparam int KIND_CAPACITY = 1;
@@ -150,6 +155,7 @@ module mlfq_tb;
   int latest_start = 0;
   int offered_in_mgmt_reset = 0;
   int checked_in_mgmt_reset = 0;
+  int revision_reads = 0;
 
   // end of run
   task automatic finish_run(input bit pass);
@@ -628,14 +634,58 @@ module mlfq_tb;
     while (mgmt_edge < cycle || mgmt_rst_n !== 1'b1) @(negedge mgmt_clk);
   endtask
 
+  // read REVISION and check its fixed value
+  task automatic check_revision(input string label);
+    logic [31:0] rdata;
+    reg_access(1'b0, REG_REVISION, '0, rdata);
+    reg_checks++;
+    revision_reads++;
+    if (rdata !== REVISION_VALUE)
+      fail($sformatf("register mismatch after %s: REVISION expected 0x%08h, got 0x%08h", label, REVISION_VALUE, rdata));
+  endtask
+
   // access in the first mgmt cycle after a reset, then the identity
   task automatic check_recovery(input string label);
     logic [31:0] rdata;
     @(posedge mgmt_clk);
     @(negedge mgmt_clk);
+    check_revision(label);
     reg_access(1'b0, REG_ID, '0, rdata);
     reg_checks++;
     if (rdata !== BLOCK_ID) fail($sformatf("register mismatch after %s: ID expected 0x%08h, got 0x%08h", label, BLOCK_ID, rdata));
+  endtask
+
+  // A core reset alone, released k core cycles after a mgmt falling edge, and REVISION read from
+  // the first mgmt cycle after the release. The release is driven at a falling core edge, so e1
+  // comes half a period later. The register file applies nothing before e3 + 48, and the
+  // acknowledge then needs one whole mgmt period through its synchronizer, so an earlier
+  // acknowledge fails. The crossing may take longer, so a hold-off a few cycles short passes.
+  function automatic real earliest_answer_ns();
+    return (real'(HOLD_OFF_CYCLES + 2) + 0.5) * core_period_ns + MGMT_PERIOD_NS;
+  endfunction
+
+  task automatic revision_after_core_reset(input int k);
+    realtime released;
+    realtime answered;
+    string label;
+    @(negedge mgmt_clk);
+    repeat (k) @(negedge core_clk);
+    core_reset_pulse();
+    released = $realtime;
+    @(negedge mgmt_clk);
+    label = $sformatf("a core reset released %0.3f ns before the read", $realtime - released);
+    fork
+      begin
+        @(posedge reg_ack);
+        answered = $realtime;
+      end
+    join_none
+    check_revision(label);
+    if (answered - released < earliest_answer_ns())
+      fail($sformatf("REVISION read acknowledged %0.3f ns after the core reset ended, before the %0.3f ns that the %0d-cycle hold-off allows",
+                     answered - released, earliest_answer_ns(), HOLD_OFF_CYCLES));
+    note($sformatf("REVISION read from the first mgmt cycle after %s: acknowledged %0.1f core cycles after the release",
+                   label, (answered - released) / core_period_ns));
   endtask
 
   // check a cut value against the one before the cut and the written one
@@ -711,7 +761,7 @@ module mlfq_tb;
     length = transfer_cycles();
     while (mgmt_item <= 2 * length && !bench_over) begin
       int cycles;
-      cycles = mgmt_item == 0 ? length + 8 : 3 * length + 12;
+      cycles = mgmt_item == 0 ? 2 * length + 8 : 4 * length + 12;
       if ($realtime + real'(cycles) * MGMT_PERIOD_NS > end_ns) begin
         note($sformatf("%0d mgmt reset items do not fit in the window and run after the stimulus", 2 * length + 1 - mgmt_item));
         break;
@@ -779,7 +829,7 @@ module mlfq_tb;
       wait_mgmt_cycle(window_start(index));
       mgmt_items(line_time(window_line[index] + window_length[index]));
       if (mgmt_item == 0) fail("the mgmt reset window is too short for one reset in mid-traffic");
-    end else if (run_kind == KIND_RESET_CORE && next_op >= 0 && window_start(index) + 3 * transfer_cycles() + 12 > next_op) begin
+    end else if (run_kind == KIND_RESET_CORE && next_op >= 0 && window_start(index) + 4 * transfer_cycles() + 12 > next_op) begin
       note($sformatf("no bench write cut at the core reset of line %0d, which the register list uses", window_line[index]));
     end else begin
       stim_reset_cut(index);
@@ -919,10 +969,13 @@ module mlfq_tb;
       wait (stim_done);
       repeat (DRAIN_CYCLES) @(posedge core_clk);
       @(negedge mgmt_clk);
-      if (run_kind == KIND_RESET_CORE) cut_writes_core();
+      if (run_kind == KIND_RESET_CORE) begin
+        cut_writes_core();
+        for (int k = 0; k < PHASE_STEPS && !bench_over; k++) revision_after_core_reset(k);
+      end
       if (run_kind == KIND_RESET_MGMT) mgmt_items(1.0e12);
       if (run_kind == KIND_RESET_BOTH) cut_writes_both();
-      note($sformatf("bench-driven resets done: %0d transfers cut, %0d reads checked", cut_transfers, reg_checks));
+      note($sformatf("bench-driven resets done: %0d transfers cut, %0d reads checked, %0d of them REVISION", cut_transfers, reg_checks, revision_reads));
     end
     mgmt_done = 1'b1;
   endtask
