@@ -41,6 +41,10 @@ READ_MARGIN = 4
 SCAN_WINDOW = 700
 WRITE_SHIFTS = (35, 150)
 
+# The testbench runs this many idle core edges after the last stim line, and its activity
+# counters take every edge but the last.
+BENCH_DRAIN = 16
+
 # An edge-exact write is started only where the mgmt edge that launches its request lies
 # 0.2 to 0.75 ns before a core edge, well clear of a race with the synchronizer.
 LAUNCH_GAP = (0.2, 0.75)
@@ -421,6 +425,29 @@ def set_flows(run, part, set_index):
         key = (set_index, m.entry_class(word), m.entry_tag(word))
         flows.append(run.by_key.get(key) if word >> 63 else None)
     return flows
+
+
+def bank_counts(run, stim):
+    """Reads and writes of every flow table bank over the edges that the testbench's activity
+    counters see: the stim lines, then idle lines up to the last edge but one."""
+    block = run.block
+    rst_n, descs = m.split_stim(stim[-1])
+    block.step(rst_n, descs)
+    for _ in range(BENCH_DRAIN - 1):
+        block.step(1, [None] * m.PARTITIONS)
+    return block.edge + 1, {(part.number, way, bank): (part.bank_reads[way][bank], part.bank_writes[way][bank])
+                            for part in block.partitions for way in range(run.ways) for bank in range(2)}
+
+
+def write_banks(run, stim, folder):
+    edges, counts = bank_counts(run, stim)
+    with open(folder / "banks.txt", "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.write(f"// reads and writes of every flow table bank over core edges 0 to {edges - 1}\n")
+        handle.write(f"edges {edges}\n")
+        handle.write("// partition way bank reads writes\n")
+        for key in sorted(counts):
+            handle.write(" ".join(str(value) for value in (*key, *counts[key])) + "\n")
 
 
 def write_run(run, stim, expect, folder):
@@ -2249,6 +2276,8 @@ def generate(out, names, ways):
                 run.params[1] = sent[0]
                 run.params[2] = sent[-1]
         write_run(run, stim, expect, out / name)
+        if run.kind == KIND_WORKLOAD:
+            write_banks(run, stim, out / name)
         total_cycles += len(stim)
         reads = [op for op in run.registers if not op.write]
         checked = sum(op.check for op in reads)
@@ -2283,7 +2312,10 @@ def main():
         generate(scratch, names, ways)
         failed = False
         for name in names:
-            for file in ("stim.hex", "expect.hex", "regs.hex", "params.hex"):
+            files = ["stim.hex", "expect.hex", "regs.hex", "params.hex"]
+            if RUNS[name] is run_workload:
+                files.append("banks.txt")
+            for file in files:
                 new = scratch / name / file
                 old = args.check / name / file
                 if not old.exists():

@@ -224,7 +224,32 @@ class Partition:
         self.events = events
         self.check_age = check_age
         self.max_age = 0
+        # macro reads and writes over the whole run, by way and depth bank
+        self.bank_reads = [[0, 0] for _ in range(ways)]
+        self.bank_writes = [[0, 0] for _ in range(ways)]
         self.reset()
+
+    def reset_edge(self):
+        """First partition edge inside a core reset: the macros still take the read and the
+        write that the registers asked for before it, and then everything clears."""
+        if self.index >= 0:
+            self.count_access(self.index + 1)
+        self.reset()
+
+    def count_access(self, n):
+        """Macro accesses at partition edge n: the read of the op three ahead, the write of the
+        op seven ahead, and an init write to every bank at e5 to e68."""
+        reading = self.operations.get(n - 3)
+        if reading is not None:
+            for way in range(self.ways):
+                self.bank_reads[way][reading.set >> 6] += 1
+        record = self.records.get(n - 7)
+        if record is not None:
+            self.bank_writes[record.way][record.set >> 6] += 1
+        if 1 <= n <= PART_INIT_EDGES:
+            for way in range(self.ways):
+                self.bank_writes[way][0] += 1
+                self.bank_writes[way][1] += 1
 
     def reset(self):
         self.memory = [[0] * SETS for _ in range(self.ways)]
@@ -305,6 +330,7 @@ class Partition:
                     self.log("queue_changed", queue=queue, plain=plain)
 
         # macro read and write
+        self.count_access(n)
         op4 = self.operations.get(n - 3)
         if op4 is not None:
             op4.read = [self.memory[way][op4.set] for way in range(self.ways)]
@@ -812,7 +838,7 @@ class Block:
 
         for p, part in enumerate(self.partitions):
             if part_reset:
-                part.reset()
+                part.reset_edge()
             else:
                 part.step(descriptors[p], top_outputs[p])
 

@@ -562,6 +562,78 @@ def test_revision_is_read_only_and_fixed():
     assert block.samples[(400, m.REG_EPOCH_COUNT)] == 0
 
 
+# bank activity of the workload run
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def read_banks(path):
+    edges = None
+    counts = {}
+    for line in path.read_text().splitlines():
+        if not line or line.startswith("//"):
+            continue
+        words = line.split()
+        if words[0] == "edges":
+            edges = int(words[1])
+        else:
+            partition, way, bank, reads, writes = (int(word) for word in words)
+            counts[(partition, way, bank)] = (reads, writes)
+    return edges, counts
+
+
+def test_workload_bank_counts_match_specification():
+    # The committed counts come from the model. The table holds the specification's figures.
+    edges, counts = read_banks(ROOT / "tests" / "cases" / "workload" / "banks.txt")
+    table = dict(line.split() for line in (ROOT / "scripts" / "activity" / "workload_counts.txt")
+                 .read_text().splitlines() if line.strip() and not line.startswith("#"))
+    table = {key: int(value) for key, value in table.items()}
+    ways = m.package_ways()
+    assert edges == table["core_clock_edges"]
+    assert len(counts) == m.PARTITIONS * ways * 2
+    way_reads = table["way_reads_bank0"] + table["way_reads_bank1"]
+    for partition in range(m.PARTITIONS):
+        mine = [counts[(partition, way, bank)] for way in range(ways) for bank in range(2)]
+        assert sum(reads for reads, _ in mine) == table["partition_reads"]
+        assert sum(writes for _, writes in mine) == table["partition_writes"]
+        for way in range(ways):
+            assert counts[(partition, way, 0)][0] + counts[(partition, way, 1)][0] == way_reads
+    first = [counts[(0, way, bank)] for way in range(ways) for bank in range(2)]
+    assert {counts[(0, way, 0)][0] for way in range(ways)} == {table["way_reads_bank0"]}
+    assert {counts[(0, way, 1)][0] for way in range(ways)} == {table["way_reads_bank1"]}
+    assert min(writes for _, writes in first) == table["bank_writes_min"]
+    assert max(writes for _, writes in first) == table["bank_writes_max"]
+
+
+def packet_accesses(reset_line):
+    """Macro reads and writes that one packet adds, with a 4-line core reset from reset_line on.
+    Sweeps stay off, before and after the reset, so that nothing else moves."""
+    def accesses(with_packet):
+        stim = idle_lines(8, 0) + idle_lines(68)
+        stim.append(m.stim_line(1, [packet(1, 100) if with_packet else None] + [None] * 3))
+        stim += idle_lines(200)
+        writes = {20: [(m.REG_CONTROL, 0x400)]}
+        if reset_line is not None:
+            for line in range(reset_line, reset_line + 4):
+                stim[line] = m.stim_line(0, [None] * 4)
+            writes[reset_line + 5] = [(m.REG_CONTROL, 0x400)]
+        _, block = m.run(stim, WAYS, writes)
+        part = block.partitions[0]
+        return sum(map(sum, part.bank_reads)), sum(map(sum, part.bank_writes))
+    (reads, writes), (idle_reads, idle_writes) = accesses(True), accesses(False)
+    return reads - idle_reads, writes - idle_writes
+
+
+def test_reset_edge_takes_pending_accesses():
+    # The packet on line 76 is loaded at partition index 65 (edge 77), reads every way at index
+    # 68 and writes at index 72. A reset line L reaches the partitions at index L - 10, where
+    # the macros still take what was asked for before that edge.
+    assert packet_accesses(None) == (WAYS, 1)
+    assert packet_accesses(82) == (WAYS, 1)
+    assert packet_accesses(81) == (WAYS, 0)
+    assert packet_accesses(78) == (WAYS, 0)
+    assert packet_accesses(77) == (0, 0)
+
+
 # threshold hold
 HOLD_CONTROL = m.CONTROL_RESET | m.CONTROL_HOLD
 FIRST_BOUNDARY = 11 + 1023
