@@ -36,6 +36,28 @@ def parse(text):
     return counts
 
 
+def read_expected(path):
+    """Edges and the reads and writes of every bank that the reference model gives for the run."""
+    edges = None
+    counts = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or line.startswith("//"):
+            continue
+        if words[0] == "edges" and len(words) == 2 and words[1].isdigit() and edges is None:
+            edges = int(words[1])
+            continue
+        if len(words) != 5 or not all(word.isdigit() for word in words):
+            raise ValueError(f"{path} line {number}: cannot read '{line}'")
+        key = tuple(int(word) for word in words[:3])
+        if key in counts:
+            raise ValueError(f"{path} line {number}: bank {key} given twice")
+        counts[key] = (int(words[3]), int(words[4]))
+    if edges is None:
+        raise ValueError(f"{path}: no edge count")
+    return edges, counts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the reads and writes of every flow table bank in one testbench run.")
     parser.add_argument("--design", required=True, help="design description with the block's and the bench's files")
@@ -47,6 +69,7 @@ def main():
     parser.add_argument("--period-ns", default="0.952")
     parser.add_argument("--partitions", type=int, default=4)
     parser.add_argument("--ways", type=int, required=True)
+    parser.add_argument("--expected", help="the reference model's reads and writes of every bank in this run")
     parser.add_argument("--out", required=True, help="build folder")
     args = parser.parse_args()
 
@@ -56,10 +79,17 @@ def main():
     # Gather the sources
     design = json.loads(Path(args.design).read_text())
     sources = [*args.cells, *args.models, *design["files"], *design["bench"]["files"], args.counters]
-    missing = [path for path in sources if not Path(path).is_file()]
+    missing = [path for path in [*sources, *([args.expected] if args.expected else [])] if not Path(path).is_file()]
     if missing:
         print(f"bank_activity: FAIL, missing input {' '.join(missing)}")
         return 1
+    model = None
+    if args.expected:
+        try:
+            model = read_expected(args.expected)
+        except ValueError as error:
+            print(f"bank_activity: FAIL, {error}")
+            return 1
     file_list = out / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in sources))
 
@@ -120,6 +150,26 @@ def main():
                             f"{entry['wclk']} write clock edges for {entry['writes']} writes")
     cycle_count = max(cycles)
 
+    # Every bank must read and write exactly as often as the reference model says
+    model_failures = []
+    if model is not None:
+        model_edges, model_counts = model
+        if model_edges != cycle_count:
+            model_failures.append(f"the counters saw {cycle_count} core clock edges, the model's counts cover {model_edges}")
+        if set(model_counts) != expected:
+            model_failures.append(f"the model gives {len(model_counts)} banks, the run has {len(expected)}")
+        matching = 0
+        for key in sorted(expected & set(model_counts)):
+            entry = counts[key]
+            reads, writes = model_counts[key]
+            if (entry["reads"], entry["writes"]) != (reads, writes):
+                model_failures.append(f"bank {key}: {entry['reads']} reads and {entry['writes']} writes, "
+                                      f"model {reads} and {writes}")
+            else:
+                matching += 1
+        print(f"bank_activity: {matching} of {len(expected)} banks read and write as the model in {args.expected}",
+              flush=True)
+
     # Report partition 0 bank by bank, then each partition
     lines = [f"run {args.test}, {cycle_count} core clock edges", "",
              "partition 0      reads  read share   writes  write share"]
@@ -138,12 +188,15 @@ def main():
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(f"bank_activity: {line}" if line else "bank_activity:" for line in lines))
 
-    if failures:
-        for failure in failures[:10]:
-            print(f"bank_activity: {failure}")
-        print(f"bank_activity: FAIL, {len(failures)} banks whose clock edges differ from their enables")
+    for failure in (failures + model_failures)[:10]:
+        print(f"bank_activity: {failure}")
+    if failures or model_failures:
+        print(f"bank_activity: FAIL, {len(failures)} banks whose clock edges differ from their enables, "
+              f"{len(model_failures)} differences from the model")
         return 1
-    print(f"bank_activity: PASS, {len(counts)} banks, every macro clock edge at an enabled edge, table {out / 'banks.csv'}")
+    checked = " and every read and write count as the model's" if model is not None else ""
+    print(f"bank_activity: PASS, {len(counts)} banks, every macro clock edge at an enabled edge{checked}, "
+          f"table {out / 'banks.csv'}")
     return 0
 
 

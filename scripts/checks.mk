@@ -193,14 +193,17 @@ gate-mutants:
 		--out $(CHECKS_BUILD)/gate_mutants --jobs 1 --threads $(GATE_MUTANT_THREADS)
 
 # Reads and writes of every flow table bank in the workload run, against its macro's clock edges
+# and against the reference model's counts. Only the workload's vectors carry these counts, so
+# another run needs ACTIVITY_EXPECTED= to leave them out.
 ACTIVITY_TEST ?= workload
+ACTIVITY_EXPECTED ?= tests/cases/$(ACTIVITY_TEST)/banks.txt
 
 .PHONY: bank-activity
 bank-activity:
 	python3 scripts/bank_activity.py --design designs/mlfq_demoter.json --counters scripts/activity/bank_counters.sv \
 		--models $(SIM_MODELS) --cells $(SIM_CELLS) --simulator "$(CHECK_SIM)" --test $(ACTIVITY_TEST) \
 		--period-ns $(SIM_PERIOD_NS) --ways $(shell sed -n 's/.*localparam int WAYS = \([0-9]*\);.*/\1/p' rtl/mlfq_pkg.sv) \
-		--out $(CHECKS_BUILD)/bank_activity
+		$(if $(ACTIVITY_EXPECTED),--expected $(ACTIVITY_EXPECTED)) --out $(CHECKS_BUILD)/bank_activity
 
 # Clock edges at every register file pin of the routed block in the workload run, against the
 # reads and writes that the specification derives. The netlists are read, never remade.
