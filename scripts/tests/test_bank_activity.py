@@ -29,3 +29,24 @@ def test_reads_counts():
 def test_rejects_bad_lines(text):
     with pytest.raises(ValueError):
         bank_activity.parse(text)
+
+
+# read the reference model's counts
+def test_reads_expected(tmp_path):
+    path = tmp_path / "banks.txt"
+    path.write_text("// generated\nedges 6291\n// partition way bank reads writes\n0 0 0 3200 263\n3 9 1 2922 88\n")
+    assert bank_activity.read_expected(path) == (6291, {(0, 0, 0): (3200, 263), (3, 9, 1): (2922, 88)})
+
+
+# stop on a file without its edge count, with a bank given twice, or with a line it cannot read
+@pytest.mark.parametrize("text", [
+    "0 0 0 3200 263\n",
+    "edges 6291\n0 0 0 3200 263\n0 0 0 3200 263\n",
+    "edges 6291\n0 0 0 3200\n",
+    "edges 6291\nedges 6290\n",
+])
+def test_rejects_bad_expected(tmp_path, text):
+    path = tmp_path / "banks.txt"
+    path.write_text(text)
+    with pytest.raises(ValueError):
+        bank_activity.read_expected(path)
