@@ -436,6 +436,11 @@ as 0 and ignore writes.
      - RO
      - 0
      - [31:0] epoch boundaries since reset, saturating
+   * - 0x0018
+     - REVISION
+     - RO
+     - 0x00000100, fixed
+     - [15:8] base revision, [7:0] metal revision (release 2.1)
    * - 0x0020 + 4p
      - DROP_COUNT[p]
      - RO
@@ -464,7 +469,8 @@ as 0 and ignore writes.
 
 Here p is 0 to 3, c is 0 to 3, b is 0 or 1 and i is 0 to 6. So DROP_COUNT
 takes 0x0020 to 0x002C, PARITY_COUNT 0x0030 to 0x003C, BINNED 0x0040 to
-0x005C, QUANTILE 0x0100 to 0x016C and THRESHOLD 0x0200 to 0x026C.
+0x005C, QUANTILE 0x0100 to 0x016C and THRESHOLD 0x0200 to 0x026C. 0x001C is
+unmapped.
 
 After a core reset STATUS reads 0x00000000 until the partitions are ready,
 0x0000003C from e69 while the top initializes, and 0x0000003F from e260 until
@@ -478,6 +484,30 @@ of each epoch in normal operation. A broadcast stopped by the threshold hold (CO
 specification's section Threshold hold gives the rules of the hold and the
 procedure for software. Release 1.0 reads 0 in STATUS bit 18 and CONTROL
 bit 1.
+
+REVISION tells software which layout it runs on. Its value is fixed by the
+layout, not by a reset, and release 2.1 reads 0x00000100.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:16]
+     - Unused
+     - Read 0
+   * - [15:8]
+     - Base revision
+     - 1 in release 2.1. A release with new base layers has a new value.
+   * - [7:0]
+     - Metal revision
+     - 0 in release 2.1. A change made in metal and via layers alone sets a
+       new value, because each bit is taken from one of a pair of tie cells.
+
+Releases before 2.1 read 0 at 0x0018, which was unmapped there, so their
+revision cannot be read from the block.
 
 CONTROL's fields go to all partitions as cfg_sweep_enable and
 cfg_idle_epochs. A write to INJECT gives a one-cycle pulse on

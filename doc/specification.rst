@@ -377,7 +377,10 @@ open. The bank activity check (make bank-activity) covers it. From the workload
 run it counts, for every bank of the four partitions, the edges at which its
 read or write enable is 1 and the rising edges at its rclk and wclk, and it
 fails wherever the two counts differ, so a register file clocked without a read
-or write fails it. A gate that misses an enabled edge loses a read or a write,
+or write fails it. It also fails wherever a bank's reads or writes differ from
+the reference model's counts for the run, so a read or write enable raised
+where no operation asks for it fails too, although its gate then opens only at
+enabled edges. A gate that misses an enabled edge loses a read or a write,
 which the testbench runs catch (make gate-mutants). The bank activity check
 runs on the RTL. The clock edge check (make check-clock-edges) counts the same
 edges at every rclk and wclk of the routed netlists of both levels in the
@@ -1523,7 +1526,7 @@ pins, which the gates do not change.
 
 With the gates a pin is charged only at the edges at which its port reads or
 writes. The counts below come from the RTL's workload run (``make
-bank-activity``). A partition's totals are the same in all four partitions.
+bank-activity``), and the reference model gives the same count for every bank. A partition's totals are the same in all four partitions.
 Each partition is sent flows of its own, so the split of a way's reads between
 its two banks and the writes of one bank differ from partition to partition.
 The power terms below use the totals only.
