@@ -61,6 +61,11 @@ Results
      - 29 of 30
      - 20 of 20
      - 27
+   * - partition, release 2.1
+     - 4c270ab
+     - 29 of 30
+     - 20 of 20
+     - 27
 
 The bars are 85% and 70%. At d92f7b4 the top-level report reads::
 
@@ -160,6 +165,28 @@ below. It changes no result pin, so no bench can catch it, but the macro then ta
 clock edges that the specification's read count does not allow, which the clock edge check
 on the routed netlist fails (make check-clock-edges, and make check-clock-edges-held for a
 gate held open). The mutant itself was not built into a netlist and run through that check.
+
+Release 2.1 gives the bank activity check (``make bank-activity``) the reference model's
+reads and writes of every bank in the workload run, and it fails on any difference. Before,
+it compared each bank's clock edges with its enabled edges only, and mutant 27 passes that,
+because its gate opens exactly at its enabled edges. Mutant 27 was made by hand in a copy of
+the sources (``read_enable_next[0]`` driven by ``1'b1 & ~p2_op.set[WORD_BITS]``) and run
+there. All 12 testbench runs passed on it in the simulator, and the bank activity check
+failed in every partition::
+
+   bank_activity: bank (0, 0, 0): 3447 reads and 263 writes, model 3200 and 263
+   bank_activity: FAIL, 0 banks whose clock edges differ from their enables, 40 differences from the model
+
+``make check-clock-edges-rtl``, which holds the RTL's counts to the specification's workload
+figures, failed on the same copy with ``way reads: 40, first partition 0 way 0: 6278 reads
+and 6278 rclk edges, specification 6031``. Neither check is part of the sign-off draw. The
+testbench sees only the block's ports, as sign-off requires of a bench, so the partition run
+at 4c270ab (``--only mutants -j 4``, 161 s) still lists 27 as its one survivor::
+
+   PASS  mutants      2 of 2 items passed, 161 s
+           note: survivor 27 (all): rtl/mlfq_intake.sv:135: 'p2_packet | p2_sweep' stuck at 1 in '(p2_packet | p2_sweep) & ~p2_op.set[WORD_BITS]', in the logic of u_intake.read_enable_next
+
+The top level's mutants were not run for release 2.1.
 
 Register file clock gates
 -------------------------
