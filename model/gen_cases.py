@@ -41,6 +41,10 @@ READ_MARGIN = 4
 SCAN_WINDOW = 700
 WRITE_SHIFTS = (35, 150)
 
+# The testbench runs this many idle core edges after the last stim line, and its activity
+# counters take every edge but the last.
+BENCH_DRAIN = 16
+
 # An edge-exact write is started only where the mgmt edge that launches its request lies
 # 0.2 to 0.75 ns before a core edge, well clear of a race with the synchronizer.
 LAUNCH_GAP = (0.2, 0.75)
@@ -73,6 +77,13 @@ def exact_landing(mgmt_cycle):
     """Core edge at which the register file applies a transfer started at mgmt cycle m: two
     synchronizer stages after the launch, when no earlier transfer is still running."""
     return launch(mgmt_cycle)[0] + 2
+
+
+def mgmt_cycle_after(line):
+    """First mgmt cycle whose falling edge, where the testbench starts a transfer, comes after
+    the falling core edge that drives stim line 'line'."""
+    time_ns = 2 * CORE_FIRST_EDGE * (line + 1)
+    return math.floor((time_ns - MGMT_FIRST_EDGE - MGMT_PERIOD / 2) / MGMT_PERIOD) + 1
 
 
 def exact_cycle(edge):
@@ -414,6 +425,29 @@ def set_flows(run, part, set_index):
         key = (set_index, m.entry_class(word), m.entry_tag(word))
         flows.append(run.by_key.get(key) if word >> 63 else None)
     return flows
+
+
+def bank_counts(run, stim):
+    """Reads and writes of every flow table bank over the edges that the testbench's activity
+    counters see: the stim lines, then idle lines up to the last edge but one."""
+    block = run.block
+    rst_n, descs = m.split_stim(stim[-1])
+    block.step(rst_n, descs)
+    for _ in range(BENCH_DRAIN - 1):
+        block.step(1, [None] * m.PARTITIONS)
+    return block.edge + 1, {(part.number, way, bank): (part.bank_reads[way][bank], part.bank_writes[way][bank])
+                            for part in block.partitions for way in range(run.ways) for bank in range(2)}
+
+
+def write_banks(run, stim, folder):
+    edges, counts = bank_counts(run, stim)
+    with open(folder / "banks.txt", "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.write(f"// reads and writes of every flow table bank over core edges 0 to {edges - 1}\n")
+        handle.write(f"edges {edges}\n")
+        handle.write("// partition way bank reads writes\n")
+        for key in sorted(counts):
+            handle.write(" ".join(str(value) for value in (*key, *counts[key])) + "\n")
 
 
 def write_run(run, stim, expect, folder):
@@ -1190,7 +1224,7 @@ def run_reset_core(ways):
         background(run, p, second_reset + 80 + p, end, 0.3, classes=TRAFFIC_CLASSES)
     place_quiet_reads(run, [m.REG_THRESHOLD + 4 * i for i in (0, 2, 9)]
                       + [m.REG_BINNED + 4 * i for i in range(8)]
-                      + [m.REG_EPOCH_COUNT, m.REG_CONTROL], second_reset + 300)
+                      + [m.REG_EPOCH_COUNT, m.REG_CONTROL, m.REG_REVISION], second_reset + 300)
     landing_windows(run)
     run.extend(max(op.high for op in run.registers) + 100)
 
@@ -1220,9 +1254,9 @@ def run_reset_mgmt(ways):
     for p in range(m.PARTITIONS):
         background(run, p, first + p, end, 0.5, classes=TRAFFIC_CLASSES)
         evicting(run, p, 90 + p, first, end, 11)
-    place_quiet_reads(run, [m.REG_ID, m.REG_STATUS], 400)
+    place_quiet_reads(run, [m.REG_ID, m.REG_STATUS, m.REG_REVISION], 400)
     run.windows.append((700, 4000))
-    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_EPOCH_COUNT], 4800)
+    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_EPOCH_COUNT, m.REG_REVISION], 4800)
     landing_windows(run)
     run.extend(max(op.high for op in run.registers) + 100)
     run.require("evictions in mid-traffic", lambda r: r.count("evict") > 100)
@@ -1241,7 +1275,7 @@ def run_reset_both(ways):
     for index in range(10):
         core_reset(run, 600 + 450 * index)
     last_reset = 600 + 450 * 9
-    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_STATUS], last_reset + 400)
+    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_STATUS, m.REG_REVISION], last_reset + 400)
     run.write_at_edge(last_reset + 700, SCRATCH_REGISTER + 4, 0x1234)
     run.read(0, SCRATCH_REGISTER + 4, must=True)
     landing_windows(run)
@@ -1283,6 +1317,7 @@ def run_workload(ways):
     run.extend(last + 200)
     run.params[1] = first
     run.params[2] = last
+    run.read_at_edge(first + window // 2, m.REG_REVISION, must=True)
     run.read_at_edge(last + 60, m.REG_ID, must=True)
     run.require("every partition busy every cycle in the window",
                 lambda r: all(r.busy(line, p) for line in range(first, last + 1)
@@ -1786,13 +1821,13 @@ def run_regport(ways):
     run = Run("regport", KIND_REGPORT, 1404, ways)
     start(run)
     addresses = ([m.REG_ID, m.REG_STATUS, m.REG_CONTROL, m.REG_INJECT,
-                  m.REG_EPOCH_LENGTH, m.REG_EPOCH_COUNT]
+                  m.REG_EPOCH_LENGTH, m.REG_EPOCH_COUNT, m.REG_REVISION]
                  + [m.REG_DROP_COUNT + 4 * p for p in range(4)]
                  + [m.REG_PARITY_COUNT + 4 * p for p in range(4)]
                  + [m.REG_BINNED + 4 * i for i in range(8)]
                  + [m.REG_QUANTILE + 4 * i for i in range(m.SLOTS)]
                  + [m.REG_THRESHOLD + 4 * i for i in range(m.SLOTS)])
-    unmapped = [0x0018, 0x0060, 0x00FC, 0x0170, 0x0270, 0x1000, 0xFFFC]
+    unmapped = [0x001C, 0x0060, 0x00FC, 0x0170, 0x0270, 0x1000, 0xFFFC]
 
     # reset values, back to back once the block is ready
     run.read(40, addresses[0], must=True)
@@ -1815,7 +1850,7 @@ def run_regport(ways):
     cycle += 20 * len(checks)
 
     # read-only and unmapped addresses ignore writes
-    ignored = [m.REG_ID, m.REG_STATUS, m.REG_EPOCH_COUNT, m.REG_DROP_COUNT,
+    ignored = [m.REG_ID, m.REG_STATUS, m.REG_EPOCH_COUNT, m.REG_REVISION, m.REG_DROP_COUNT,
                m.REG_THRESHOLD + 12, m.REG_INJECT] + unmapped
     run.write(cycle, ignored[0], 0x5A5A5A5A)
     run.read(0, ignored[0], must=True)
@@ -2038,6 +2073,7 @@ def hold_part(run):
     control_checks = []
     threshold_reads = {}
     binned_reads = []
+    revision_reads = []
 
     def expect_status(edge, pending, exact=False):
         op = append(edge, False, m.REG_STATUS, exact=exact)
@@ -2102,6 +2138,8 @@ def hold_part(run):
             expect_status(b + 720, int(made))
             if k in HOLD_EDGES:
                 expect_control(b + 800, HOLD_EDGES[k][1])
+        if k in (1, 9):
+            revision_reads.append(append(b + 300, False, m.REG_REVISION))
         if k in (2, 3):
             # THRESHOLD holds the scan's thresholds from B+630 until the next scan's compares
             threshold_reads[k] = [append(b + 800, False, m.REG_THRESHOLD + 4 * slot, exact=True)
@@ -2115,6 +2153,12 @@ def hold_part(run):
     first_after = second_reset + HOLD_RESET + 2 + m.EPOCH_FLOOR
     second_after = first_after + m.EPOCH_FLOOR
     end = second_after + 600
+
+    # REVISION read from the first mgmt cycle after the reset, answered after the hold-off
+    released = RegisterOp(mgmt_cycle_after(second_reset + HOLD_RESET), False, m.REG_REVISION, must=True)
+    run.registers.append(released)
+    revision_reads.append(released)
+    cursor[0] = first_core_edge(released.earliest) + 100
     append(second_reset + 10, True, m.REG_EPOCH_LENGTH, m.EPOCH_FLOOR)
     expect_control(second_reset + 200, 0)
     expect_status(second_reset + 400, 0)
@@ -2155,6 +2199,11 @@ def hold_part(run):
         for op, pending in status_checks))
     run.require("CONTROL read as planned", lambda r: all(
         op.check and op.expect == value for op, value in control_checks))
+    run.require("REVISION read in traffic and right after the second core reset", lambda r: all(
+        op.check and op.expect == m.REVISION for op in revision_reads)
+        and all(any(r.busy(line, p) for line in range(op.low - 20, op.high + 20)
+                    for p in range(m.PARTITIONS)) for op in revision_reads[:-1])
+        and revision_reads[-1].earliest == mgmt_cycle_after(second_reset + HOLD_RESET))
     run.require("histograms keep binning under the hold",
                 lambda r: all(op.check and op.expect > 0 for op in binned_reads))
 
@@ -2227,6 +2276,8 @@ def generate(out, names, ways):
                 run.params[1] = sent[0]
                 run.params[2] = sent[-1]
         write_run(run, stim, expect, out / name)
+        if run.kind == KIND_WORKLOAD:
+            write_banks(run, stim, out / name)
         total_cycles += len(stim)
         reads = [op for op in run.registers if not op.write]
         checked = sum(op.check for op in reads)
@@ -2261,7 +2312,10 @@ def main():
         generate(scratch, names, ways)
         failed = False
         for name in names:
-            for file in ("stim.hex", "expect.hex", "regs.hex", "params.hex"):
+            files = ["stim.hex", "expect.hex", "regs.hex", "params.hex"]
+            if RUNS[name] is run_workload:
+                files.append("banks.txt")
+            for file in files:
                 new = scratch / name / file
                 old = args.check / name / file
                 if not old.exists():

@@ -37,12 +37,15 @@ REG_CONTROL = 0x0008
 REG_INJECT = 0x000C
 REG_EPOCH_LENGTH = 0x0010
 REG_EPOCH_COUNT = 0x0014
+REG_REVISION = 0x0018
 REG_DROP_COUNT = 0x0020
 REG_PARITY_COUNT = 0x0030
 REG_BINNED = 0x0040
 REG_QUANTILE = 0x0100
 REG_THRESHOLD = 0x0200
 BLOCK_ID = 0x4D4C4651
+# base revision 1, metal revision 0
+REVISION = 0x00000100
 CONTROL_RESET = 0x00000401
 CONTROL_MASK = 0x00001F03
 CONTROL_HOLD = 0x00000002
@@ -221,7 +224,32 @@ class Partition:
         self.events = events
         self.check_age = check_age
         self.max_age = 0
+        # macro reads and writes over the whole run, by way and depth bank
+        self.bank_reads = [[0, 0] for _ in range(ways)]
+        self.bank_writes = [[0, 0] for _ in range(ways)]
         self.reset()
+
+    def reset_edge(self):
+        """First partition edge inside a core reset: the macros still take the read and the
+        write that the registers asked for before it, and then everything clears."""
+        if self.index >= 0:
+            self.count_access(self.index + 1)
+        self.reset()
+
+    def count_access(self, n):
+        """Macro accesses at partition edge n: the read of the op three ahead, the write of the
+        op seven ahead, and an init write to every bank at e5 to e68."""
+        reading = self.operations.get(n - 3)
+        if reading is not None:
+            for way in range(self.ways):
+                self.bank_reads[way][reading.set >> 6] += 1
+        record = self.records.get(n - 7)
+        if record is not None:
+            self.bank_writes[record.way][record.set >> 6] += 1
+        if 1 <= n <= PART_INIT_EDGES:
+            for way in range(self.ways):
+                self.bank_writes[way][0] += 1
+                self.bank_writes[way][1] += 1
 
     def reset(self):
         self.memory = [[0] * SETS for _ in range(self.ways)]
@@ -302,6 +330,7 @@ class Partition:
                     self.log("queue_changed", queue=queue, plain=plain)
 
         # macro read and write
+        self.count_access(n)
         op4 = self.operations.get(n - 3)
         if op4 is not None:
             op4.read = [self.memory[way][op4.set] for way in range(self.ways)]
@@ -756,6 +785,8 @@ class Top:
             return self.epoch_length
         if address == REG_EPOCH_COUNT:
             return self.epoch_count
+        if address == REG_REVISION:
+            return REVISION
         if address % 4:
             return 0
         if REG_DROP_COUNT <= address < REG_DROP_COUNT + 16:
@@ -807,7 +838,7 @@ class Block:
 
         for p, part in enumerate(self.partitions):
             if part_reset:
-                part.reset()
+                part.reset_edge()
             else:
                 part.step(descriptors[p], top_outputs[p])
 
