@@ -32,6 +32,14 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Keep the metal revision's tie pairs and their nets, so that a metal-only change
+# can move each bit to its other tie and the read mux still sees the bit
+set ties [get_cells -hierarchical -filter "ref_name =~ TIE*" -quiet *u_metal_revision*]
+if {[llength $ties]} {
+    set_dont_touch $ties
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $ties]]
+}
+
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Build and write the netlist
