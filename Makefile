@@ -104,7 +104,7 @@ floorplan-$(1): $(BUILD)/$(1)/done/floorplan
 # Placement, scan stitching and timing repair
 $(BUILD)/$(1)/keys/place.key: FORCE $(BUILD)/$(1)/done/floorplan
 	@$(KEY) $$@ $(BUILD)/$(1)/done/floorplan flow/$(1)/config.mk@Design,Placement \
-		flow/common/scan_stitch.tcl $$(wildcard flow/$(1)/place*.tcl)
+		flow/common/scan_stitch.tcl flow/common/spare_islands.tcl $$(wildcard flow/$(1)/place*.tcl)
 
 $(BUILD)/$(1)/done/place: $(BUILD)/$(1)/keys/place.key
 	@echo "place-$(1): placement"

@@ -44,7 +44,7 @@ foreach buffer $tails {
 }
 
 # Remove the buffers that the placement repair put on scan inputs alone and that now
-# drive nothing, until none is left
+# drive nothing, until none is left. The spare islands' buffers are dont_touch and stay.
 set removed 0
 set again 1
 while {$again} {
@@ -52,6 +52,7 @@ while {$again} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![regexp {^(BUF|HB)} [$master getName]] || [string match scan_in_buffer_* [$inst getName]]} continue
+        if {[$inst isDoNotTouch]} continue
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0)} continue
         if {$out ne "NULL"} {

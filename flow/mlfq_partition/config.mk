@@ -74,7 +74,7 @@ export REMOVE_ABC_BUFFERS = 0
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HERE)/place_spares.tcl
 export POST_DETAIL_PLACE_TCL = $(HERE)/place_repair.tcl
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_LIMIT = 1200
@@ -83,6 +83,18 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+# Spare islands for metal-only changes, role:master. Every cell of the function is
+# placed within SPARE_ISLAND_REACH um of an island cell, which leaves the legalizer
+# and routing a few um under the 20 um that a metal change may reach.
+export SPARE_ISLAND_CELLS = inv_a:INVx2_ASAP7_75t_R inv_b:INVx2_ASAP7_75t_R \
+	nand2:NAND2x1_ASAP7_75t_R nor2:NOR2x1_ASAP7_75t_R \
+	and2_a:AND2x2_ASAP7_75t_R and2_b:AND2x2_ASAP7_75t_R or2:OR2x2_ASAP7_75t_R \
+	ao22:AO22x1_ASAP7_75t_R aoi22:AOI22x1_ASAP7_75t_R oai22:OAI22x1_ASAP7_75t_R \
+	xor2:XOR2x1_ASAP7_75t_R buf:BUFx4_ASAP7_75t_R \
+	dff_a:DFFHQNx1_ASAP7_75t_R dff_b:DFFHQNx1_ASAP7_75t_R \
+	tiehi:TIEHIx1_ASAP7_75t_R tielo:TIELOx1_ASAP7_75t_R
+export SPARE_ISLAND_REACH = 16.5
 
 ## Clock tree
 # Timing repair waits for the constraints to be read again on the built tree
