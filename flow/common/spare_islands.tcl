@@ -28,18 +28,19 @@ set core [$block getCoreArea]
 set rows [$block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
 set row_height [[[lindex $rows 0] getSite] getHeight]
-set row_spans [dict create]
+set ::spare_row_spans [dict create]
+set ::spare_row_origin [$core yMin]
+set ::spare_row_height $row_height
 foreach row $rows {
     set box [$row getBBox]
-    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    dict lappend ::spare_row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 proc on_rows {x y} {
-    global row_spans core row_height
-    set row_y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
-    if {![dict exists $row_spans $row_y]} {
+    set row_y [expr {$::spare_row_origin + ($y - $::spare_row_origin) / $::spare_row_height * $::spare_row_height}]
+    if {![dict exists $::spare_row_spans $row_y]} {
         return 0
     }
-    foreach span [dict get $row_spans $row_y] {
+    foreach span [dict get $::spare_row_spans $row_y] {
         if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
             return 1
         }
