@@ -56,7 +56,7 @@ export SCAN_ENABLE_PORT = scan_en
 
 ## Placement
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_spares.tcl
 export SCAN_CHAIN_LIMIT = 1200
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1

@@ -100,4 +100,19 @@ foreach inst $partitions {
 puts [format "floorplan: routing blockages on M1 to M6 over the partitions, %.3f um inside their north and south edges" \
     [expr {$inset / double($dbu)}]]
 
+# Hold the metal revision's tie pairs as synthesis wrote them. The flow's tie repair,
+# which comes next, would otherwise give each load a tie of its own, and the scan
+# stitch would remove the idle tie of every pair.
+set revision_ties 0
+foreach inst [$block getInsts] {
+    if {[string match *u_metal_revision* [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr revision_ties
+    }
+}
+if {$revision_ties != 16} {
+    error "floorplan: $revision_ties metal revision ties, not 16"
+}
+puts "floorplan: $revision_ties metal revision ties held"
+
 source [file join [file dirname [info script]] pins.tcl]

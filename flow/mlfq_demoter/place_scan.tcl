@@ -105,10 +105,10 @@ foreach {clock first chains} $plan {
     }
 }
 
-# Remove tie cells left without a load
+# Remove tie cells left without a load, but the held metal revision ties
 set removed 0
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set used 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
