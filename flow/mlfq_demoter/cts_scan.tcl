@@ -101,13 +101,14 @@ foreach entry $tails {
 }
 
 # Remove the buffers that placement repair put on scan inputs alone, and that
-# now drive nothing
+# now drive nothing. The spare islands' buffers are dont_touch and stay.
 set removed 0
 set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
         if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match clock_* [$inst getName]]} continue
+        if {[$inst isDoNotTouch]} continue
         set out [[$inst findITerm Y] getNet]
         if {$out in $heads} continue
         if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} continue
