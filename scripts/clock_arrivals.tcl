@@ -31,12 +31,19 @@ foreach pattern $::env(CHECK_MACRO_CLOCK_PINS) {
     }
 }
 
-# Count the register clock pins that no clock of the check reaches
+# Count the register clock pins that no clock of the check reaches. The spare
+# islands' flops are left out: their clock pins are tied low on purpose, so that
+# they stay off the tree until a metal change uses them.
+set spares 0
 foreach pin [all_registers -clock_pins] {
-    if {![dict exists $clocked [get_full_name $pin]]} {
-        lappend unclocked [get_full_name $pin]
+    if {[dict exists $clocked [get_full_name $pin]]} continue
+    if {[string match *spare_island*_dff_* [get_full_name [get_cells -of_objects $pin]]]} {
+        incr spares
+        continue
     }
+    lappend unclocked [get_full_name $pin]
 }
+puts "flat: $spares spare flop clock pins tied low"
 puts "flat: [llength $unclocked] register clock pins on no clock [lrange $unclocked 0 4]"
 
 # Write the late and the early arrival of the rising edge at each pin
