@@ -91,6 +91,50 @@ if {[llength $cells] == 0} {
 }
 puts "spares: [llength $cells] standard cells to cover, $off_rows off the rows, $above north of the ceiling"
 
+# Islands of an earlier pass, which a second pass after placement repair tops up:
+# only the cells beyond the reach of every island cell are covered again
+set prior [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_island(\d+)_} [$inst getName] -> number]} continue
+    set box [$inst getBBox]
+    dict lappend prior $number [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set prior_centres {}
+set prior_cells {}
+dict for {number members} $prior {
+    set x [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / [llength $members]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    lappend prior_centres [list $x $y]
+    lappend prior_cells $members
+}
+set first_index [expr {[dict size $prior] ? [tcl::mathfunc::max {*}[dict keys $prior]] + 1 : 0}]
+if {[dict size $prior]} {
+    set limit [expr {$reach * $dbu}]
+    set beyond {}
+    foreach entry $cells {
+        lassign $entry cx cy
+        set near 0
+        foreach centre $prior_centres members $prior_cells {
+            if {abs($cx - [lindex $centre 0]) + abs($cy - [lindex $centre 1]) > $limit + 4 * $dbu} continue
+            foreach member $members {
+                if {abs($cx - [lindex $member 0]) + abs($cy - [lindex $member 1]) <= $limit} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} break
+        }
+        if {!$near} {
+            lappend beyond $entry
+        }
+    }
+    puts "spares: [dict size $prior] islands of an earlier pass, [llength $beyond] cells beyond their reach"
+    set all_cells $cells
+    set cells $beyond
+} else {
+    set all_cells $cells
+}
+
 # Count the cells in bins of 1 um
 set counts [dict create]
 foreach entry $cells {
@@ -136,9 +180,11 @@ proc cover_bins {counts coveredName key ball} {
     return $gained
 }
 
-# Candidate centres: the occupied bins whose centre lies on a row
+# Candidate centres: the bins of any standard cell whose centre lies on a row
 set candidates {}
-foreach key [dict keys $counts] {
+foreach entry $all_cells {
+    set key [list [expr {[lindex $entry 0] / $bin}] [expr {[lindex $entry 1] / $bin}]]
+    if {[dict exists $candidates $key]} continue
     if {[on_rows [expr {[lindex $key 0] * $bin + $bin / 2}] [expr {[lindex $key 1] * $bin + $bin / 2}]]} {
         dict set candidates $key 1
     }
@@ -206,7 +252,7 @@ puts "spares: greedy cover [llength $greedy] islands, sweep [llength $sweep]"
 set centres [expr {[llength $sweep] < [llength $greedy] ? $sweep : $greedy}]
 set chosen [llength $centres]
 
-# Drop islands, the latest first, whose every bin another island also covers
+# Drop islands, the latest first, whose every bin another new island also covers
 proc island_bins {counts key ball} {
     lassign $key bx by
     set bins {}
@@ -265,9 +311,9 @@ proc snap {value origin step} {
 # inverters, NAND2, AOI22 and OAI22), and the flops' clocks and data are still. An AO22
 # or AOI22 becomes an AND gate in a metal change by moving its A pair alone.
 set high_roles {nor2}
-set island_centres {}
-set island_cells {}
-set index 0
+set island_centres $prior_centres
+set island_cells $prior_cells
+set index $first_index
 foreach key $centres {
     set prefix spare_island$index
     lassign $key bx by
@@ -327,7 +373,7 @@ foreach key $centres {
 set margin [expr {4 * $dbu}]
 set farthest 0
 set farthest_name ""
-foreach entry $cells {
+foreach entry $all_cells {
     lassign $entry cx cy inst
     set by_centre {}
     foreach centre $island_centres {

@@ -62,6 +62,10 @@ puts "place: $moved result port buffers moved under their partition pins, [lleng
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Top up the spare islands for the buffers that repair put beyond their reach,
+# before the last legalization
+source [file join [file dirname [info script]] .. common spare_islands.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
