@@ -1187,6 +1187,99 @@ both banks in adjacent rows of column 5. Four columns of five would have set
 the partition 166 um tall and left it at 42% utilization in a 2:1 block. The
 macros block M1 to M4, so signals cross them on M5 and M6.
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a later release can change
+the logic with metal alone. Release 2.2 is planned as such a change. An island
+is a tight cluster of sixteen RVT cells, which are listed by role in
+SPARE_ISLAND_CELLS of each level's config.mk:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Roles
+     - Cells
+   * - inv_a, inv_b
+     - INVx2
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+   * - and2_a, and2_b, or2
+     - AND2x2, AND2x2, OR2x2
+   * - ao22, aoi22, oai22, xor2
+     - AO22x1, AOI22x1, OAI22x1, XOR2x1
+   * - buf
+     - BUFx4
+   * - dff_a, dff_b
+     - DFFHQNx1
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1
+
+Release 2.2 needs one NAND2 and three AND-type gates from one island. The two
+AND2 cells give two of them, and the AO22 gives the third with its B pair left
+on TIELO. The AOI22 serves the same way as a NAND. Island k's cells are named
+spare_island<k>_<role>, and its tie nets spare_island<k>_high and
+spare_island<k>_low. Every spare input is tied to the island's own TIELO,
+except the NOR2's, which go to its TIEHI, so every output is a constant and no
+spare switches. The outputs are left open. The combinational spares and the
+ties are dont_touch, so that timing repair leaves them alone. The flops are
+not, because a dont_touch flop stops the tree builder. Their clock pins are
+tied low, which keeps them off the clock tree and off the scan chains, and the
+own clock check counts them apart.
+
+The islands are placed right after global placement and the scan stitch. The
+step bins the placed standard cells by 1 um and takes the smaller of a greedy
+cover and a cover swept from the south-west corner, in which every cell lies
+within 16.5 um (SPARE_ISLAND_REACH) of an island centre. It then drops islands
+that the others cover whole. The 3.5 um left to the 20 um that a metal change
+may reach is for the legalizer and the router. At the top, a second pass after
+the placement repair adds islands for the buffers that the repair put beyond
+that reach. The top covers only the strip, with the register file and the
+broadcast logic, because the band north of the partitions holds only the
+descriptor port buffers. Distances below are Manhattan, from a cell's centre to
+the centre of the nearest island cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - mlfq_partition
+     - mlfq_demoter (strip)
+   * - Islands
+     - 26
+     - 55 (48, then 7 after the repair)
+   * - Farthest cell, placed and routed
+     - 16.15 um and 16.15 um
+     - 15.82 um and 44.31 um (see below)
+   * - Spare area
+     - 50.0 um2, 1.8% of 2,706 um2 of cells
+     - 105.9 um2, 2.8% of 3,819 um2 of cells
+   * - Spare leakage
+     - 50.8 nW
+     - 107.5 nW
+
+An island takes 1.92 um2. Its leakage is 1.95 nW, summed from the kit's RVT
+Liberty leakage of each master in its tied input state at the typical corner
+(the flops averaged over their stored value). That is under one part in a
+million of either level's power. The figures come from the build of this flow at commit
+a0cac47 (make final-mlfq_partition abstract-mlfq_partition and make
+final-mlfq_demoter), read from the placed and final DEF files.
+
+Note that the top does not yet meet the 20 um reach in its routed layout. The
+clock tree's hold repair and the routed timing ECO add hold and slew buffers
+after the islands are placed, and 51 of them, 33 hold and 18 slew buffers on
+the result3 nets beside the result3 pins (x = 342 to 356 um, y = 2.3 um), lie
+21 to 44 um from the nearest island cell. Every other cell of the strip lies
+within 17.6 um. The partition's repair buffers all stay within 16.15 um.
+
+The sixteen metal revision ties of u_regfile.u_metal_revision stand in two rows
+of four TIEHI and TIELO pairs at the centre of the cells that drive the
+register file's read_data flops. They are dont_touch from synthesis on, so the
+flow's tie repair and the scan stitch keep both cells of every pair, and the
+placement step checks them by name.
+
 Clock plan
 ==========
 
