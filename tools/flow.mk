@@ -72,8 +72,11 @@ fill_args = $(if $(call level_setting,$(1),FLOW_FILL_CELLS),\
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The flags
 # replace the flow's own, so those are given again, followed by the level's CTS_TREE_ARGS.
+# A level with CTS_SKEW_ON_PURPOSE = 0 gets -may_skew 0, so that the builder keeps to a
+# balanced tree and spends no skew on the level's own paths.
 cts_args = $(if $(call level_setting,$(1),CTS_SKEW_LIMIT),\
 	CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew $(call level_setting,$(1),CTS_SKEW_LIMIT) \
+	$(if $(filter 0,$(call level_setting,$(1),CTS_SKEW_ON_PURPOSE)),-may_skew 0) \
 	$(call level_setting,$(1),CTS_TREE_ARGS)")
 
 # $(call orfs_stage,LEVEL,TARGETS,FIRST RESULT): run flow targets afresh from one step
