@@ -50,24 +50,9 @@ proc on_rows {x y} {
 
 # Collect the function's standard cells at their placed centres. Cells that global
 # placement left off the rows are counted but not covered, as the legalizer moves
-# them. SPARE_ISLAND_BELOW names a macro master, and keeps the cover to the cells
-# south of its instances.
-set ceiling ""
-if {[info exists ::env(SPARE_ISLAND_BELOW)] && $::env(SPARE_ISLAND_BELOW) ne ""} {
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $::env(SPARE_ISLAND_BELOW)} continue
-        set bottom [[$inst getBBox] yMin]
-        if {$ceiling eq "" || $bottom < $ceiling} {
-            set ceiling $bottom
-        }
-    }
-    if {$ceiling eq ""} {
-        error "spares: no $::env(SPARE_ISLAND_BELOW) to stay below"
-    }
-}
+# them.
 set cells {}
 set off_rows 0
-set above 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isCore]} continue
@@ -76,10 +61,6 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$ceiling ne "" && $y > $ceiling} {
-        incr above
-        continue
-    }
     if {![on_rows $x $y]} {
         incr off_rows
         continue
@@ -89,7 +70,21 @@ foreach inst [$block getInsts] {
 if {[llength $cells] == 0} {
     error "spares: no standard cells to cover"
 }
-puts "spares: [llength $cells] standard cells to cover, $off_rows off the rows, $above north of the ceiling"
+
+# Cover the row beside each signal pin too, because the clock tree and routing stages
+# add hold and slew buffers at the ports after this stage
+set ports 0
+set half_row [expr {$row_height / 2}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $site_width), [$core xMax] - $site_width)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $half_row), [$core yMax] - $half_row)}]
+    if {![on_rows $x $y]} continue
+    lappend cells [list $x $y $bterm pin]
+    incr ports
+}
+puts "spares: [expr {[llength $cells] - $ports}] standard cells and $ports pins to cover, $off_rows cells off the rows"
 
 # Islands of an earlier pass, which a second pass after placement repair tops up:
 # only the cells beyond the reach of every island cell are covered again
@@ -180,12 +175,15 @@ proc cover_bins {counts coveredName key ball} {
     return $gained
 }
 
-# Candidate centres: the bins of any standard cell whose centre lies on a row
+# Candidate centres: the bins of the cells and pins to cover, where the bin's centre
+# lies on a row. A pin beside the core's edge may leave its bin's centre off the rows,
+# so its own bin is taken all the same.
 set candidates {}
 foreach entry $all_cells {
     set key [list [expr {[lindex $entry 0] / $bin}] [expr {[lindex $entry 1] / $bin}]]
     if {[dict exists $candidates $key]} continue
-    if {[on_rows [expr {[lindex $key 0] * $bin + $bin / 2}] [expr {[lindex $key 1] * $bin + $bin / 2}]]} {
+    if {[on_rows [expr {[lindex $key 0] * $bin + $bin / 2}] [expr {[lindex $key 1] * $bin + $bin / 2}]]
+        || [lindex $entry 3] eq "pin"} {
         dict set candidates $key 1
     }
 }
@@ -215,7 +213,14 @@ while {$left > 0 && [llength $queue]} {
     incr left -[cover_bins $counts covered $key $ball]
 }
 if {$left > 0} {
-    error "spares: $left cells out of reach of any candidate centre"
+    set examples {}
+    foreach entry $cells {
+        set key [list [expr {[lindex $entry 0] / $bin}] [expr {[lindex $entry 1] / $bin}]]
+        if {[dict exists $covered $key] || [llength $examples] >= 5} continue
+        lappend examples [format "%s at (%.2f, %.2f)" [[lindex $entry 2] getName] \
+            [expr {[lindex $entry 0] / double($dbu)}] [expr {[lindex $entry 1] / double($dbu)}]]
+    }
+    error "spares: $left cells out of reach of any candidate centre, such as [join $examples {, }]"
 }
 
 # Second cover: a sweep from the south-west, each time taking the first bin still

@@ -62,10 +62,8 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_repair.tcl
 
-# Spare islands for metal-only changes, role:master, with every cell of the strip
-# within SPARE_ISLAND_REACH um of an island cell. The band north of the partitions
-# holds only the descriptor port buffers, which a metal change has no cause to
-# rework, so it is left out.
+# Spare islands for metal-only changes, role:master, with every standard cell and
+# the row beside every signal pin within SPARE_ISLAND_REACH um of an island cell
 export SPARE_ISLAND_CELLS = inv_a:INVx2_ASAP7_75t_R inv_b:INVx2_ASAP7_75t_R \
 	nand2:NAND2x1_ASAP7_75t_R nor2:NOR2x1_ASAP7_75t_R \
 	and2_a:AND2x2_ASAP7_75t_R and2_b:AND2x2_ASAP7_75t_R or2:OR2x2_ASAP7_75t_R \
@@ -74,7 +72,6 @@ export SPARE_ISLAND_CELLS = inv_a:INVx2_ASAP7_75t_R inv_b:INVx2_ASAP7_75t_R \
 	dff_a:DFFHQNx1_ASAP7_75t_R dff_b:DFFHQNx1_ASAP7_75t_R \
 	tiehi:TIEHIx1_ASAP7_75t_R tielo:TIELOx1_ASAP7_75t_R
 export SPARE_ISLAND_REACH = 16.5
-export SPARE_ISLAND_BELOW = mlfq_partition
 
 ## Clock tree
 # The builder makes the register tree alone, and cts.tcl adds the trunk to

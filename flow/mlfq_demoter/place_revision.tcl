@@ -29,28 +29,25 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
 }
 
-# Find the read mux: the cells that drive the D pins of the register file's
-# read_data flops
+# Find the end of the read mux: the register file's read_data flops of the bits that
+# the ties feed. The cells that drive their D pins spread over the whole mux, so
+# their centre can lie 30 um from the flops.
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
-    if {![string match {u_regfile.read_data*} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set box [[$iterm getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
+    if {![regexp {^u_regfile\.read_data\\?\[(\d+)\\?\]} [$inst getName] -> bit] || $bit > 7} continue
+    if {![[$inst getMaster] isSequential]} continue
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-if {[llength $xs] == 0} {
-    error "revision: no driver of the read_data flops"
+if {[llength $xs] != 8} {
+    error "revision: [llength $xs] read_data flops of bits 7 to 0, not 8"
 }
 set centre_x [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}$xs] / double([llength $xs])}]]}]
 set centre_y [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}$ys] / double([llength $ys])}]]}]
 
-# Place two rows of four pairs at the mux's centre, each bit's high tie west of its low tie
+# Place two rows of four pairs at the flops' centre, each bit's high tie west of its low tie
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
@@ -68,5 +65,5 @@ for {set bit 0} {$bit < 8} {incr bit} {
         set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
 }
-puts [format "revision: %d ties in two rows at %.2f %.2f, beside the %d cells that drive read_data" \
+puts [format "revision: %d ties in two rows at %.2f %.2f, beside the %d read_data flops of bits 7 to 0" \
     $count [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [llength $xs]]

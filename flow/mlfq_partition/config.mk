@@ -111,6 +111,12 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # Skew inside the partition, in ps, within the specification's 60 ps
 CTS_SKEW_LIMIT = 50
 
+# No skew on purpose. The partition's inputs are timed at the top against the flat
+# descriptor budget, and a tree that the builder shaped around the spare islands for
+# skew on purpose put the intake registers 23 ps later, which one more hold buffer on
+# each descriptor input then followed, 3.7 ps over the flat setup budget.
+CTS_SKEW_ON_PURPOSE = 0
+
 # A strong root buffer and leaf clusters of up to 40 sinks within 60 um make a shallower
 # tree. Most of the skew at the slow corner is the 5% derates on the latency, so the
 # shorter tree also has less skew.
