@@ -1106,7 +1106,7 @@ Release 2.1 is a new base, for two reasons found in the review of release 2.0's
 layouts (design review, M1 and M2). Neither level holds a spare cell, so any late
 change needs new base layers, as release 1.1's did, and software cannot read which
 base and metal revision it runs on. Release 2.1 therefore adds spare cell islands
-(`Spare cell islands`_) and the read-only REVISION register at 0x0018 (interface,
+(`Spare cells`_) and the read-only REVISION register at 0x0018 (interface,
 register map), whose bits 15:8 give the base revision, 1, as a constant of the RTL and
 whose bits 7:0 give the metal revision, 0, from eight pairs of TIEHI and TIELO cells in
 the metal_revision wrapper. Release 1.1's ECO cannot be applied again to such a top,
