@@ -10,6 +10,7 @@ THREADS ?= 8
 FLOW_THREADS := 8
 LEVELS := mlfq_partition mlfq_demoter
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 # Kit copy, without the withdrawn two-clock register file
 PLATFORM := asap7
@@ -70,7 +71,7 @@ level_views_mlfq_demoter := $(BUILD)/mlfq_partition/done/abstract
 # cts*.tcl and route*.tcl for later steps, and the other flow/LEVEL/*.tcl for the floorplan.
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) picture-$(1) \
-	picture-routed-$(1) timing-$(1) equiv-$(1)
+	picture-routed-$(1) picture-spares-$(1) timing-$(1) equiv-$(1)
 
 # Synthesis, from a copy of the RTL that the equivalence reference is also written from
 $(BUILD)/$(1)/keys/synth.key: FORCE $(PLATFORM_DIR)/.ready $(level_views_$(1))
@@ -191,6 +192,13 @@ $(BUILD)/$(1)/$(1)_routed.png: $(BUILD)/$(1)/done/final flow/common/picture.tcl
 	$$(call picture,$(1),6_final,$$@)
 
 picture-routed-$(1): $(BUILD)/$(1)/$(1)_routed.png
+
+# The routed level's instances with its spare islands in red and the revision ties in blue
+$(BUILD)/$(1)/$(1)_spares.png: $(BUILD)/$(1)/done/final scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(BUILD)/$(1)/final/$(1).def --out $$@ \
+		--lef $$(call level_setting,$(1),TECH_LEF) $$(call level_setting,$(1),SC_LEF) $$(call level_setting,$(1),ADDITIONAL_LEFS)
+
+picture-spares-$(1): $(BUILD)/$(1)/$(1)_spares.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
