@@ -84,7 +84,25 @@ foreach bterm [$block getBTerms] {
     lappend cells [list $x $y $bterm pin]
     incr ports
 }
-puts "spares: [expr {[llength $cells] - $ports}] standard cells and $ports pins to cover, $off_rows cells off the rows"
+
+# SPARE_ISLAND_ROW_PITCH covers every row, sampled at that pitch in um along the row
+# and every fourth row, not only the rows that hold cells. A sparse level gets buffers
+# from the clock tree and routing stages on long nets across its empty rows.
+set points 0
+if {[info exists ::env(SPARE_ISLAND_ROW_PITCH)] && $::env(SPARE_ISLAND_ROW_PITCH) ne ""} {
+    set pitch [expr {round($::env(SPARE_ISLAND_ROW_PITCH) * $dbu)}]
+    dict for {row_y spans} $::spare_row_spans {
+        if {(($row_y - $::spare_row_origin) / $row_height) % 4 != 0} continue
+        foreach span $spans {
+            lassign $span x0 x1
+            for {set x [expr {$x0 + $pitch / 2}]} {$x < $x1} {incr x $pitch} {
+                lappend cells [list $x [expr {$row_y + $half_row}] "" row]
+                incr points
+            }
+        }
+    }
+}
+puts "spares: [expr {[llength $cells] - $ports - $points}] standard cells, $ports pins and $points row points to cover, $off_rows cells off the rows"
 
 # Islands of an earlier pass, which a second pass after placement repair tops up:
 # only the cells beyond the reach of every island cell are covered again
@@ -217,7 +235,8 @@ if {$left > 0} {
     foreach entry $cells {
         set key [list [expr {[lindex $entry 0] / $bin}] [expr {[lindex $entry 1] / $bin}]]
         if {[dict exists $covered $key] || [llength $examples] >= 5} continue
-        lappend examples [format "%s at (%.2f, %.2f)" [[lindex $entry 2] getName] \
+        set name [expr {[lindex $entry 3] eq "row" ? "row point" : [[lindex $entry 2] getName]}]
+        lappend examples [format "%s at (%.2f, %.2f)" $name \
             [expr {[lindex $entry 0] / double($dbu)}] [expr {[lindex $entry 1] / double($dbu)}]]
     }
     error "spares: $left cells out of reach of any candidate centre, such as [join $examples {, }]"
@@ -397,7 +416,11 @@ foreach entry $all_cells {
     }
     if {$nearest > $farthest} {
         set farthest $nearest
-        set farthest_name [$inst getName]
+        if {[lindex $entry 3] eq "row"} {
+            set farthest_name [format "row point (%.2f, %.2f)" [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+        } else {
+            set farthest_name [$inst getName]
+        }
     }
 }
 puts [format "spares: %d islands of %d cells, farthest cell %.2f um from an island cell (%s)" \

@@ -72,6 +72,9 @@ export SPARE_ISLAND_CELLS = inv_a:INVx2_ASAP7_75t_R inv_b:INVx2_ASAP7_75t_R \
 	dff_a:DFFHQNx1_ASAP7_75t_R dff_b:DFFHQNx1_ASAP7_75t_R \
 	tiehi:TIEHIx1_ASAP7_75t_R tielo:TIELOx1_ASAP7_75t_R
 export SPARE_ISLAND_REACH = 16.5
+# The strip is mostly empty rows, which the repair stages fill with buffers on the
+# result nets and other long wires, so the islands cover every row of the top
+export SPARE_ISLAND_ROW_PITCH = 2
 
 ## Clock tree
 # The builder makes the register tree alone, and cts.tcl adds the trunk to
@@ -151,6 +154,9 @@ export POST_FILLCELL_TCL = $(LEVEL_DIR)/route_fill_eco.tcl
 export ECO_HOLD_MARGIN = -0.5
 # Setup margin of the routed ECO, in ps, for the result and descriptor paths
 export ECO_SETUP_MARGIN = 10
+# Hold margin of the routed ECO on the core scan inputs, in ps, against the flat
+# block's earlier reference
+export ECO_SCAN_HOLD_MARGIN = 80
 
 ## Final
 # The SRAMs have no layout. The partition's GDS is merged once it exists, and

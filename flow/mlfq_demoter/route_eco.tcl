@@ -56,6 +56,21 @@ foreach scene $::env(CORNERS) {
 # clock, a setup miss only at full speed. Then repair setup to a margin, since
 # the port paths meet by a few ps once the tree is set.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -verbose
+
+# The own flat check times the scan inputs from the mean register arrival of the
+# whole block, partitions included, which lies about 50 ps before the top's, and a
+# chain's head can stand late in the strip's tree. Their hold is therefore repaired
+# as if they launched ECO_SCAN_HOLD_MARGIN ps earlier, and the constraint is then
+# put back. Shift leaves them nanoseconds of setup.
+set scan_reference [at_mean_arrival core_clk]
+set scan_names {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend scan_names "scan_in\[$chain\]"
+}
+set scan_inputs [get_ports $scan_names]
+set_input_delay {*}$scan_reference -min -$::env(ECO_SCAN_HOLD_MARGIN) $scan_inputs
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations -verbose
+set_input_delay {*}$scan_reference -min 0 $scan_inputs
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 foreach scene $::env(CORNERS) {
     puts [format "eco: %s after, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $scene \
