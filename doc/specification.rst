@@ -1248,56 +1248,68 @@ tied low, which keeps them off the clock tree and off the scan chains, and the
 own clock check counts them apart.
 
 The islands are placed right after global placement and the scan stitch. The
-step bins the placed standard cells by 1 um and takes the smaller of a greedy
-cover and a cover swept from the south-west corner, in which every cell lies
-within 16.5 um (SPARE_ISLAND_REACH) of an island centre. It then drops islands
-that the others cover whole. The 3.5 um left to the 20 um that a metal change
-may reach is for the legalizer and the router. At the top, a second pass after
-the placement repair adds islands for the buffers that the repair put beyond
-that reach. The top covers only the strip, with the register file and the
-broadcast logic, because the band north of the partitions holds only the
-descriptor port buffers. Distances below are Manhattan, from a cell's centre to
+step bins the placed standard cells by 1 um, together with a point on the row
+beside each signal pin, and takes the smaller of a greedy cover and a cover
+swept from the south-west corner, in which every cell and point lies within
+16.5 um (SPARE_ISLAND_REACH) of an island centre. It then drops islands that the
+others cover whole. The 3.5 um left to the 20 um that a metal change may reach is
+for the legalizer and the router. The pins are covered because the clock tree and
+routing stages add hold and slew buffers at the ports after the islands stand. At
+the top the step also covers a point every 2 um on every fourth row
+(SPARE_ISLAND_ROW_PITCH), because the strip is mostly empty rows and the repair
+stages put buffers on the result nets and other long wires across them, and a
+second pass after the placement repair adds islands for any buffer that the
+repair put beyond the reach. Distances are Manhattan, from a cell's centre to
 the centre of the nearest island cell.
+
+The figures below come from the build of commit 5377af5 (make final-mlfq_partition
+and make final-mlfq_demoter), the placed figures from the island step's own report
+and the routed ones from the own island check (make check-islands-LEVEL), which
+measures from cell box to cell box.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 34 33 33
 
    * - Figure
      - mlfq_partition
-     - mlfq_demoter (strip)
+     - mlfq_demoter
    * - Islands
-     - 26
-     - 55 (48, then 7 after the repair)
-   * - Farthest cell, placed and routed
-     - 16.15 um and 16.15 um
-     - 15.82 um and 44.31 um (see below)
+     - 28
+     - 91
+   * - Spare cells
+     - 448
+     - 1,456
+   * - Farthest cell from an island, placed (centres)
+     - 16.09 um
+     - 15.79 um
+   * - Farthest cell from an island, routed (boxes)
+     - 19.06 um
+     - 14.96 um
    * - Spare area
-     - 50.0 um2, 1.8% of 2,706 um2 of cells
-     - 105.9 um2, 2.8% of 3,819 um2 of cells
-   * - Spare leakage
-     - 50.8 nW
-     - 107.5 nW
+     - 53.9 um2, 2.1% of the function's 2,579 um2
+     - 175.1 um2, 4.8% of the function's 3,623 um2
+   * - Spare leakage at the typical corner
+     - 55 nW
+     - 177 nW
 
 An island takes 1.92 um2. Its leakage is 1.95 nW, summed from the kit's RVT
 Liberty leakage of each master in its tied input state at the typical corner
 (the flops averaged over their stored value). That is under one part in a
-million of either level's power. The figures come from the build of this flow at commit
-a0cac47 (make final-mlfq_partition abstract-mlfq_partition and make
-final-mlfq_demoter), read from the placed and final DEF files.
+million of either level's power.
 
-Note that the top does not yet meet the 20 um reach in its routed layout. The
-clock tree's hold repair and the routed timing ECO add hold and slew buffers
-after the islands are placed, and 51 of them, 33 hold and 18 slew buffers on
-the result3 nets beside the result3 pins (x = 342 to 356 um, y = 2.3 um), lie
-21 to 44 um from the nearest island cell. Every other cell of the strip lies
-within 17.6 um. The partition's repair buffers all stay within 16.15 um.
+The islands change the placement around them, and the partition's tree builder
+first answered them with a deeper tree shaped for skew on purpose, which put the
+intake registers 23 ps later and cost the flat descriptor setup a hold buffer.
+The partition's tree is therefore built balanced (CTS_SKEW_ON_PURPOSE = 0), as
+release 2.0's was.
 
 The sixteen metal revision ties of u_regfile.u_metal_revision stand in two rows
-of four TIEHI and TIELO pairs at the centre of the cells that drive the
-register file's read_data flops. They are dont_touch from synthesis on, so the
-flow's tie repair and the scan stitch keep both cells of every pair, and the
-placement step checks them by name.
+of four TIEHI and TIELO pairs at the centre of the register file's read_data
+flops of bits 7 to 0, the end of the read mux that the ties feed. They are
+dont_touch from synthesis on, so the flow's tie repair and the scan stitch keep
+both cells of every pair, and the placement step checks them by name. The own
+island check holds each tie within 20 um of a read_data flop.
 
 Clock plan
 ==========
