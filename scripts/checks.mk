@@ -71,7 +71,7 @@ check_lefs = $(call level_setting,$(1),TECH_LEF) $(call level_setting,$(1),SC_LE
 .PHONY: checks
 checks: check-scan-mlfq_partition check-scan-mlfq_demoter check-xprop-mlfq_partition check-xprop-mlfq_demoter \
 	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter check-clock-edges check-clock-edges-held \
-	check-islands-mlfq_partition check-islands-mlfq_demoter
+	check-islands-mlfq_partition check-islands-mlfq_demoter bank-activity
 
 define check_level_rules
 .PHONY: check-views-$(1) check-scan-$(1) check-xprop-$(1) check-xprop-rtl-$(1) check-xprop-netlist-$(1) check-vt-$(1) \
