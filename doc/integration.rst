@@ -766,109 +766,51 @@ tool's model writer leaves the derates out of its clock-to-output tables,
 writes some setup arcs of the partition's interface inputs 4.6 ps too tight
 and gives the resets setup arcs, so ``make handoff`` writes every port table
 but the resets' again from the same timer at its own index points. The
-earlier release views, which still have the writer's tables, are listed under
-Open items.
+views of releases 1.0 and 1.1 as first handed off still have the writer's
+tables (see Release 1.1).
 
 Release 1.1
 ===========
 
-Release 1.1 adds the threshold hold, CONTROL bit 1 and STATUS bit 18 (Kumara-MLFQ
-demoter specification, Threshold hold), to release 1.0's routed block by a
-functional ECO. ``make handoff`` writes its views into
-``build/handoff/mlfq_demoter_eco/``, under the block's own names
-(``mlfq_demoter.gds``, ``mlfq_demoter.lef`` and so on), from the ECO's final
-database in the same sessions as for release 1.0. The ECO adds 24 cells in the
-block's strip and moves, removes or resizes none, so the outline, the pins, the
-pin order, the obstructions, the supplies and the partitions are those of
-release 1.0, and the LEF abstracts of the two releases are equal byte for
-byte (compared on the hand-off views of the release run). You can
-therefore swap the views of release 1.1 for those of release 1.0 without moving
-anything in the chip.
+Release 1.1 added the threshold hold, CONTROL bit 1 and STATUS bit 18
+(Kumara-MLFQ demoter specification, Threshold hold), to release 1.0's routed
+block by a functional ECO of 24 cells in the strip, so its outline, pins and
+LEF abstract were those of release 1.0 (runs/release_1_1.rst). Its views were
+handed off from ``build/handoff/mlfq_demoter_eco/``. As first handed off, its
+Liberty views and release 1.0's left the derates out of their clock-to-output
+arcs and wrote some setup arcs of the partition 4.6 ps under its timing
+(runs/liberty_check.rst), so use release 1.2's views for that layout.
 
-The port figures of release 1.1 are those of release 1.0 within a few ps, as
-runs/release_1_1.rst tables. The register port's crossing bound from the address
-register to the held read data keeps 36.0 ps at the slow corner, against 87.6 ps
-in release 1.0, because the new read decode loads the address register. Its
-Liberty views as first handed off leave the derates out of their
-clock-to-output arcs, as release 1.0's do. Release 1.2 replaces them.
-
-Software sees two changes. A driver that writes 1 to CONTROL bit 1 now holds
-the thresholds, so drivers must write CONTROL by read-modify-write, and STATUS
-bit 18 is 1 for most of each epoch, so a driver that compares whole STATUS
-words must mask it.
+The hold brought two rules for drivers, and both still apply. Write CONTROL by
+read-modify-write, because a 1 in bit 1 holds the thresholds, and mask STATUS
+bit 18 when you compare whole STATUS words, because it is 1 for most of each
+epoch.
 
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1's layout with timing models that agree with it. The
-GDS, DEF and netlists of both levels are those of release 1.1
-(runs/release_1_2.rst), so the LEF, the pins, the supplies and the power
-figures do not change. Only the Liberty views differ. Every setup, hold and
-clock-to-output arc of the partition's and the block's models now carries the
-derates, and each level's models lie within 2 ps of that level's own timing
-of its layout at both corners (Port timing of the block's Liberty). When you
-take release 1.2's views in place of release 1.1's, remove any 5% derate
-that you put on the block's instance for release 1.1's clock-to-output arcs,
-and leave the instance out of your derates as described in How the views
-were made and what they leave out. Read a clock-to-output table at the total
-capacitance of the net, pin included, as your timer does by itself. The
-9.2 ps by which release 1.1's results and read data were listed as early came
-from reading its tables at the external load alone. Read at the total load,
-they were right within 1.1 ps, apart from the missing derate.
+Release 1.2 changed no layout (runs/release_1_2.rst). It replaced the Liberty
+views of both levels with models in which every setup, hold and
+clock-to-output arc carries the derates and lies within 2 ps of the level's
+own timing of its layout, and every later release's models are made the same
+way. If you still put a derate on the block's instance for release 1.1's
+views, remove it, and read a clock-to-output table at the total capacitance of
+the net, pin included, as How the views were made and what they leave out
+describes.
 
 Release 2.0
 ===========
 
-Release 2.0 gates the read and write clocks of the register files, two clock
-gates for each fakeregfile_64x64 and 40 in each partition (Kumara-MLFQ demoter
-specification, Register file clock gates). The partition and the block were
-built again from release 2.0's RTL with release 1.2's outlines, pins and macro
-placement, and release 1.1's ECO was applied to the new block with its patches
-unchanged (runs/release_2_0.rst). The block that release 2.0 hands off is the
-ECO's, so it contains the threshold hold, CONTROL bit 1 and STATUS bit 18, as
-releases 1.1 and 1.2 do, and software sees no change. Take release 2.0's views
-from ``build/handoff/mlfq_demoter_eco/``. The views in
-``build/handoff/mlfq_demoter/`` are those of the block before the ECO, without
-the threshold hold.
-
-The LEF abstracts of the block and of the partition equal release 1.2's byte
-for byte (compared on the hand-off views of the two release runs). The
-outline, the pins, the pin order, the obstructions and the supply straps are
-therefore those of release 1.2, and you can put release 2.0's block where
-release 1.2's stood without moving anything in the chip. The GDS, the
-netlists, the SPEF, the SDC and the Liberty views are new, because both levels
-were routed again, so the chip must be timed again with them. The worst bits
-of the port groups moved by up to 57.2 ps (the latest reg_ack and reg_rdata at
-the slow corner, 503.2 against 560.4 ps), and the latest result at the slow
-corner now comes 963.9 ps after the block's clock pin against 938.1 ps. The
-models are made as release 1.2's are, with the derates in every arc and each
-arc within 2 ps of the block's own timing (Port timing of the block's
-Liberty), so use them at the chip level as described for release 1.2.
-
-Power at the sign-off workload falls from 145.6 to 62.43 mW a partition and
-from 621.2 to 288.6 mW for the block, at the typical corner (partition and
-block sign-off, release run). The supplies are those of release 1.2. The
-static drop at the top falls from 0.95% to 0.65% on the worse rail, and inside
-a partition from 0.61% to 0.50% (Supplies). The saving rests on the register
-file model's clock pin energy (Open items).
-
-Inside the block the clock tree was built again for the gated partition. At
-the slow corner the partition pins arrive at 356.7 to 358.1 ps against 354.1 to
-358.4 ps, the partition's own tree takes at most 191.7 ps against 207.1 ps,
-and the latest sink comes at 585.3 ps against 584.0 ps (own clock check). The
-mean register arrival M falls from 556.1 to 548.8 ps at the slow corner, from
-401.6 to 398.0 ps at the typical one and from 313.0 to 311.4 ps at the fast
-one, so the offsets grow from 93.9 to 101.2 ps, from 71.0 to 74.6 ps and from
-58.8 to 60.4 ps (block sign-off, clocks). The neighbours' figures do not
-change, and the port budgets follow the new M as Port budgets gives them.
-
-The hold margins are thinner. Sign-off of the ECO's block reads +3.6 ps of
-hold at the fast corner on desc3_valid (+3.7 ps before the ECO), where release
-1.2 read +9.9 ps, and +8.2 ps at the slow corner on a scan path inside the
-top, where it read +31.4 ps. The flat timing check reads +2.6 ps of setup on
-desc1_data[61] at the slow corner, against +3.5 ps in release 1.2, and +6.0 ps
-of hold at the fast corner, against +10.2 ps. All of them pass, and Open items
-lists them.
+Release 2.0 gated the register files' read and write clocks, two gates for
+each fakeregfile_64x64 (Kumara-MLFQ demoter specification, Register file clock
+gates). Both levels were built again with release 1.2's outlines, pins and
+macro placement, and release 1.1's ECO was applied again to the new block
+(runs/release_2_0.rst). Its LEF abstracts equal release 1.2's byte for byte.
+Power at the sign-off workload fell from 145.6 to 62.43 mW a partition and
+from 621.2 to 288.6 mW for the block (sign-off of releases 1.2 and 2.0 in their
+release runs). The block that it handed off was the
+ECO's, in ``build/handoff/mlfq_demoter_eco/``, while the views in
+``build/handoff/mlfq_demoter/`` of that release lack the threshold hold.
 
 Open items
 ==========
