@@ -12,14 +12,17 @@ south edge. Its clocks, resets, register port and scan ports stand on its west
 edge. The rules behind the ports and registers are in the Kumara-MLFQ demoter
 specification and the Kumara-MLFQ demoter interface.
 
-Each figure below names the run that made it. The release run is release
-2.0's ``make signoff`` from a clean checkout (runs/release_2_0.rst), and its
-layout is the one that ``make handoff`` writes the views from. Its figures here
-are those of the clean run at commit d002242 that the record gives. The release
-commit 46fe4d9 changes no flow, constraint or sign-off configuration, and its
-release run built the same layouts and views byte for byte. Unless a figure
-names another level, it is that of the block after release 1.1's ECO, which is
-the block that release 2.0 hands off.
+Each figure below names the run that made it. Release 2.1's release run, its
+``make signoff`` from a clean checkout of the release commit, is not recorded
+yet, so the figures are those of the recording run of release 2.1 at commit
+5377af5 (``make signoff SIGNOFF_FLAGS=--record``). Its build folder already
+held both levels routed from the same sources, so make did not route them
+again, and the run signed off those layouts, ran the own checks on them and
+wrote the views from them. The release run is to build the same layouts byte
+for byte, and its record will say whether it did. Where a figure of release
+2.0 is given for comparison, it comes from release 2.0's release run at commit
+46fe4d9 (runs/release_2_0.rst), on the block after release 1.1's ECO, which
+was the block that release 2.0 handed off.
 
 Deliverables
 ============
@@ -29,10 +32,10 @@ Deliverables
 ``build/handoff/mlfq_partition/`` for the partition. Every view is written from
 the level's final routed database, one corner per session. The block's GDS
 contains the partitions, so the block's folder is all you need to place it.
-The partition's folder lets you check the block level by level. Since
-release 1.1 the block that a release hands off is the one after the threshold
-hold ECO, and its views go into ``build/handoff/mlfq_demoter_eco/`` under the
-same file names (see Release 1.1).
+The partition's folder lets you check the block level by level. From
+release 2.1 the threshold hold is part of the block's RTL, so the block in
+``build/handoff/mlfq_demoter/`` is the one that the release hands off, and
+there is no ``mlfq_demoter_eco`` folder any more (see Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +72,10 @@ Outline and placement
 =====================
 
 The figures are for the block in R0, with the descriptors on the north edge.
-They come from the DIEAREA and component lines of the block's routed DEF of
-run Q (Demoter block: clock tree and routing) and of the partition's routed
-DEF (Partition routing). The release run's DEF of the ECO's block has the
-same die and the same signal pins as release 1.2's, compared pin by pin.
+They come from the DIEAREA and component lines of the routed DEFs of both
+levels in the recording run. The die, the 851 pins and the places and
+orientations of the partitions and macros in those DEFs equal those of the
+block that release 2.0 handed off (see Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +114,12 @@ Pins
 
 Every signal pin is 0.024 um wide and 0.084 um deep on the block's edge.
 Positions are pin centres, x along the north and south edges and y along the
-west edge, from run Q's DEF. The descriptor pins of partition N stand straight
-above the partition's own descriptor pins, desc_valid at the west end and
-desc_data[0] to desc_data[143] after it, about 0.58 um apart. The result pins
-stand below the partition's result pins. The west pins are 0.288 um apart
-(six M4 tracks), in the order of the table from the south, with each chain's
-scan_in beside its scan_out.
+west edge, from the block's routed DEF of the recording run. The descriptor
+pins of partition N stand straight above the partition's own descriptor pins,
+desc_valid at the west end and desc_data[0] to desc_data[143] after it, about
+0.58 um apart. The result pins stand below the partition's result pins. The
+west pins are 0.288 um apart (six M4 tracks), in the order of the table from
+the south, with each chain's scan_in beside its scan_out.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +206,7 @@ scan_in beside its scan_out.
      - y 28.812 to 51.564
    * - Supplies
      - VDD, VSS
-     - 18 straps each
+     - 15 straps each
      - whole height
      - M9
      - see Supplies
@@ -264,7 +267,7 @@ Clock plan):
 
 Clock figures are late arrivals before derate, as the project's own clock check
 reads them on the extracted layout. The tree has these figures at the slow
-corner in the release run, on the ECO's layout:
+corner in the recording run:
 
 .. list-table::
    :header-rows: 1
@@ -274,37 +277,37 @@ corner in the release run, on the ECO's layout:
      - Value
      - Run
    * - Partition clock pins
-     - 356.7 to 358.1 ps (1.4 ps of spread)
+     - 356.9 to 359.1 ps (2.1 ps of spread)
      - own clock check
    * - Partition's own tree, clock pin to registers
-     - at most 191.7 ps
+     - at most 196.7 ps
      - own clock check
    * - Partition port registers (P1 and P12 and the interface)
-     - 525.7 to 543.1 ps
+     - 537.5 to 552.0 ps
      - own clock check
    * - Top's interface registers
-     - 546.9 to 566.3 ps (54.4 ps from the partitions' by early arrivals)
+     - 531.0 to 571.0 ps (54.7 ps from the partitions' by early arrivals)
      - own clock check
    * - Latest flop or macro clock pin, before derate
-     - 585.3 ps (core_clk), 233.3 ps (mgmt_clk)
+     - 582.5 ps (core_clk), 185.0 ps (mgmt_clk)
      - own clock check
    * - Skew across the block
-     - 78.1 ps
+     - 72.4 ps
      - own clock check
    * - Mean register arrival M, as the constraints measure it
-     - 548.8 ps
+     - 552.0 ps
      - block sign-off, clocks
 
 At the other corners the constraints take the neighbours' figure as 650 ps
 scaled by the block's own ratio of insertion at that corner to the slow one,
 because the neighbours are built in the same process and balanced to the same
 figure. A session of one corner, as sign-off's, takes the ratios that the
-constraints record, 0.727 (typical) and 0.572 (fast). The release layout has
-0.725 and 0.567, so sign-off holds the results about 1 ps and 3 ps longer at
-those corners than the layout needs, which errs on the safe side. The flow
-passes its measured slow insertion instead, so its ratios follow the tree that
-is built. Your parser and traffic manager must keep their boundary flops at
-these figures too.
+constraints record, 0.727 (typical) and 0.572 (fast). The recording run's
+layout has 0.723 and 0.565, so sign-off holds the results about 3 ps and 5 ps
+longer at those corners than the layout needs, which errs on the safe side.
+The flow passes its measured slow insertion instead, so its ratios follow the
+tree that is built. Your parser and traffic manager must keep their boundary
+flops at these figures too.
 
 .. list-table::
    :header-rows: 1
@@ -316,19 +319,19 @@ these figures too.
      - Offset (neighbours' figure less M)
    * - slow
      - 650 ps
-     - 548.8 ps
-     - 101.2 ps
+     - 552.0 ps
+     - 98.0 ps
    * - typical
      - 472.6 ps
-     - 398.0 ps
-     - 74.6 ps
+     - 399.0 ps
+     - 73.5 ps
    * - fast
      - 371.8 ps
-     - 311.4 ps
-     - 60.4 ps
+     - 311.9 ps
+     - 59.9 ps
 
-The figures of M and the offsets are those of the release run's sign-off
-sessions of the ECO's block, one corner each.
+The figures of M and the offsets are those of the recording run's block
+sign-off sessions, one corner each.
 
 mgmt_clk has no neighbour offset. The register port budgets count from the
 block's mean mgmt_clk arrival, and the mgmt_clk tree is held to the same
@@ -354,13 +357,13 @@ every output 10 fF.
      - Hold
    * - descN_valid, descN_data
      - core_clk
-     - input delay 380 ps + (650 ps - M), 481.2 ps at the slow corner
+     - input delay 380 ps + (650 ps - M), 478.0 ps at the slow corner
      - minimum input delay 0
    * - resultN_valid, resultN_data
      - core_clk
      - output delay 475 ps
-     - minimum output delay -(650 ps - M), -101.2 ps at the slow corner
-       and -60.4 ps at the fast corner
+     - minimum output delay -(650 ps - M), -98.0 ps at the slow corner
+       and -59.9 ps at the fast corner
    * - reg_req, reg_write, reg_addr, reg_wdata
      - mgmt_clk
      - input delay 3.6 ns
@@ -405,7 +408,7 @@ From the traffic manager the block expects the following:
 
 * It samples the results at boundary flops clocked at the neighbours' figure.
   The block's result reaches its pin at most 952 - 475 = 477 ps after M,
-  which leaves the traffic manager 475 ps + (650 ps - M), 576.2 ps at the
+  which leaves the traffic manager 475 ps + (650 ps - M), 573.0 ps at the
   slow corner, for its wire, input logic and setup.
 * Its path from the pin to each boundary flop covers that flop's hold time.
   The block holds a result at its pin until the neighbours' figure after the
@@ -417,10 +420,10 @@ The block's constraints time result setup against 475 ps from M, not against
 the traffic manager's sample, because the specification's limits hold the
 output delay to at least 475 ps (Kumara-MLFQ demoter specification, Timing
 budgets). The slack that the block's sign-off reports is therefore 650 ps - M
-smaller than the margin at your boundary flops. In the release run at commit
-d002242 the worst result setup slack of each sign-off session of the ECO's
-block and the margin at the traffic manager, which is that slack plus the
-offset tabled under Clocks, are these:
+smaller than the margin at your boundary flops. In the recording run the worst
+result setup slack of each block sign-off session and the margin at the
+traffic manager, which is that slack plus the offset tabled under Clocks, are
+these:
 
 .. list-table::
    :header-rows: 1
@@ -431,28 +434,28 @@ offset tabled under Clocks, are these:
      - Offset
      - Against the traffic manager's sample
    * - slow
-     - +75.2 ps (result2_data[22])
-     - 101.2 ps
-     - +176.4 ps
+     - +126.8 ps (result2_data[8])
+     - 98.0 ps
+     - +224.8 ps
    * - typical
-     - +182.0 ps (result2_data[22])
-     - 74.6 ps
-     - +256.6 ps
+     - +213.2 ps (result2_data[0])
+     - 73.5 ps
+     - +286.7 ps
    * - fast
-     - +240.1 ps (result2_data[22])
-     - 60.4 ps
-     - +300.4 ps
+     - +259.5 ps (result2_data[19])
+     - 59.9 ps
+     - +319.4 ps
 
 The typical and fast offsets rest on the ratios that the constraints record.
-With the release layout's own ratios the neighbours' figure comes about 1 ps
-and 3 ps earlier, and the margins at the traffic manager are +255.4 ps and
-+297.5 ps.
+With the layout's own ratios the neighbours' figure comes 2.7 ps and 4.5 ps
+earlier, and the margins at the traffic manager are +284.0 ps and +314.9 ps.
 
 Supplies
 ========
 
 The block's supply pins are its M9 straps. They run the whole height of the
-block and carry its VDD and VSS. The figures are from the release run's DEF.
+block and carry its VDD and VSS. The figures are from the block's LEF
+abstract of the recording run.
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +487,8 @@ M6 straps in the strip, M7 straps at a 10.8 um pitch that join the partitions'
 M6 pins to M8, M8 straps at a 5.4 um pitch, a pair on each pair of the
 partitions' M6 pins, and the M9 straps at a quarter of the partition pitch,
 with a pair astride each partition's centre line. The register files draw
-most of the block's current, 57.0 mW of each partition's 62.4 mW (partition
-sign-off, release run), and the drop analysis takes it from the midpoints of
+most of the block's current, 57.0 mW of each partition's 62.37 mW (partition
+sign-off, recording run), and the drop analysis takes it from the midpoints of
 the partition's M6 pins, on its centre line (Kumara-MLFQ demoter
 specification, Power plan).
 
@@ -509,27 +512,27 @@ figures below and must be budgeted by the chip.
      - Run
    * - Inside a partition, from its M6 pins
      - 1.0%
-     - 0.50%
-     - partition sign-off, release run
+     - 0.50% (3.5 mV, VSS)
+     - partition sign-off, recording run
    * - Top, from the M9 straps, VDD
      - 2.0%
-     - 0.65% (4.6 mV)
-     - block sign-off, release run
+     - 0.70% (4.9 mV)
+     - block sign-off, recording run
    * - Top, from the M9 straps, VSS
      - 2.0%
-     - 0.63% (4.4 mV)
-     - block sign-off, release run
+     - 0.72% (5.0 mV)
+     - block sign-off, recording run
 
 The drop is computed with 1.2 mW for each fakeregfile_64x64 and 1.6 mW for
 each fakeram7_256x32 added to the power that the macros' Liberty views give.
 The block draws 288.6 mW at the sign-off workload, almost all of it in the
-macros and the partitions (block sign-off, release run). Both rest on the
+macros and the partitions (block sign-off, recording run). Both rest on the
 macros' typical-only views and are estimates. The worst point of both rails
-lies at a fakeram7_256x32 in the strip, because the partitions now draw less
-than half of release 1.2's current. In an analysis of release 1.0's grid at
-621 mW, a shift of one M7 strap by 40 to 48 nm moved one rail's figure from
-0.85% to 1.47%. That was not measured again for release 2.0, so read the
-margin to the 2.0% as about 0.5% still.
+lies at the clock buffer clkbuf_leaf_1_core_clk in the strip, at x = 254.8 um
+and y = 37.0 to 37.3 um. In an analysis of release 1.0's grid at 621 mW, a
+shift of one M7 strap by 40 to 48 nm moved one rail's figure from 0.85% to
+1.47%. That was not measured again for release 2.0 or 2.1, so read the margin
+to the 2.0% as about 0.5% still.
 
 Layers and routing over the block
 =================================
@@ -607,8 +610,10 @@ gate, and scan_mode holds every synchronized reset inactive. The chains are
 stitched after placement in the order of placement, and the top's core_clk
 chains are ordered again by clock leaf once the tree is built. No chain ends on
 the first stage of a synchronizer, and none may exceed 1,200 flops. The flop
-counts are from the scan check of Own checks on the ECO's routed layout in the
-release run (4,872 scan flops in the top, 3,399 in each partition).
+counts are from the scan check of Own checks on the routed layouts in the
+recording run (4,872 scan flops in the top, 3,399 in each partition). The
+spare flip-flops of the islands have their clock pins tied low and lie on no
+chain.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +632,7 @@ release run (4,872 scan flops in the top, 3,399 in each partition).
    * - 32 to 38
      - scan_in[38:32], scan_out[38:32]
      - core_clk
-     - 680 to 686
+     - 683 or 684
      - the top
    * - 39
      - scan_in[39], scan_out[39]
@@ -647,7 +652,9 @@ and after a read reg_rdata is valid while reg_ack is high. Every access is
 acknowledged, unmapped ones included. The request crosses into core_clk and
 the acknowledge back through two-stage synchronizers, so the number of cycles
 to reg_ack is not part of the interface. The protocol and the register map are
-in the Kumara-MLFQ demoter interface (Register port).
+in the Kumara-MLFQ demoter interface (Register port). From release 2.1 the map
+includes REVISION at 0x0018, which is read only and tells software which
+layout it runs on (see Release 2.1).
 
 How the views were made and what they leave out
 ===============================================
@@ -698,17 +705,15 @@ Port timing of the block's Liberty
 ==================================
 
 The models were compared arc by arc with the block's own timing of its
-layout by ``make check-liberty-mlfq_demoter_eco`` for the views of the ECO's
-block and by ``make check-liberty-mlfq_demoter`` for those of the block before
-the ECO (Own checks, Hand-off Liberty). The check times the hand-off netlist
-on the hand-off SPEF with the functional constraints, one corner a session,
-with ramps of 60 ps on the data pins and 30 ps on the clocks and 10 fF on each
-output, counts every arc from the block's pins, and reads the models at the
-slews and loads of that timing.
-The table gives the worst bit of each group of release 2.0's views in ps, from
-the models that the release run's hand-off writes on the ECO's layout, and the
-largest difference of any bit in the group, model minus timer. Arcs count from
-the block's clock pins and carry the derates.
+layout by ``make check-liberty-mlfq_demoter`` (Own checks, Hand-off
+Liberty). The check times the hand-off netlist on the hand-off SPEF with the
+functional constraints, one corner a session, with ramps of 60 ps on the data
+pins and 30 ps on the clocks and 10 fF on each output, counts every arc from
+the block's pins, and reads the models at the slews and loads of that timing.
+The table gives the worst bit of each group of release 2.1's views in ps, from
+the models that the recording run's hand-off wrote, and the largest difference
+of any bit in the group, model minus timer. Arcs count from the block's clock
+pins and carry the derates.
 
 .. list-table::
    :header-rows: 1
@@ -720,54 +725,53 @@ the block's clock pins and carry the derates.
      - Largest difference, slow
      - Largest difference, fast
    * - Descriptor setup
-     - -159.8 / -159.8
-     - -150.6 / -150.6
+     - -161.2 / -161.2
+     - -149.0 / -149.0
      - 0.0
      - 0.0
    * - Descriptor hold
-     - 381.2 / 381.2
-     - 272.8 / 272.8
+     - 383.5 / 383.5
+     - 277.5 / 277.5
      - 0.0
      - 0.0
    * - Register port setup
-     - 133.5 / 133.5
-     - 53.7 / 53.7
-     - -0.1
-     - 0.0
+     - 200.4 / 200.6
+     - 101.6 / 102.5
+     - +0.3
+     - -0.9
    * - Register port hold
-     - 191.0 / 191.0
-     - 106.1 / 106.1
-     - 0.0
-     - 0.0
+     - 133.1 / 133.5
+     - 69.6 / 69.7
+     - -0.4
+     - -0.4
    * - Result clock-to-output, latest
-     - 963.9 / 964.6
-     - 542.6 / 542.8
-     - -1.1
-     - -0.3
+     - 913.8 / 914.5
+     - 523.0 / 523.2
+     - -1.2
+     - -0.5
    * - Result clock-to-output, earliest
-     - 771.3 / 772.1
-     - 442.5 / 442.7
+     - 720.1 / 720.7
+     - 423.2 / 423.4
      - -1.0
-     - -0.3
+     - -0.4
    * - reg_ack and reg_rdata, latest
-     - 503.2 / 503.3
-     - 261.1 / 261.1
-     - -0.3
-     - -0.2
+     - 424.0 / 424.5
+     - 212.3 / 212.9
+     - -0.7
+     - -0.5
    * - reg_ack and reg_rdata, earliest
-     - 372.2 / 372.4
-     - 198.8 / 199.0
-     - -0.3
-     - -0.2
+     - 295.6 / 295.9
+     - 156.9 / 157.3
+     - -0.5
+     - -0.5
 
 Every arc of both corners lies within the check's 2 ps, so the check passes,
-and so do the partition's and that of the block before the ECO. The layout
-tool's model writer leaves the derates out of its clock-to-output tables,
-writes some setup arcs of the partition's interface inputs 4.6 ps too tight
-and gives the resets setup arcs, so ``make handoff`` writes every port table
-but the resets' again from the same timer at its own index points. The
-views of releases 1.0 and 1.1 as first handed off still have the writer's
-tables (see Release 1.1).
+and so does the partition's (recording run). The layout tool's model writer
+leaves the derates out of its clock-to-output tables, writes some setup arcs
+of the partition's interface inputs 4.6 ps too tight and gives the resets
+setup arcs, so ``make handoff`` writes every port table but the resets' again
+from the same timer at its own index points. The views of releases 1.0 and
+1.1 as first handed off still have the writer's tables (see Release 1.1).
 
 Release 1.1
 ===========
@@ -812,14 +816,224 @@ release runs). The block that it handed off was the
 ECO's, in ``build/handoff/mlfq_demoter_eco/``, while the views in
 ``build/handoff/mlfq_demoter/`` of that release lack the threshold hold.
 
+Release 2.1
+===========
+
+Release 2.1 is a new base. Both levels were built again from release 2.1's
+RTL, which adds spare cell islands at both levels, the read-only REVISION
+register and the threshold hold (Kumara-MLFQ demoter specification, RTL freeze
+and Spare cells). The reasons are findings M1 and M2 of the Kumara-MLFQ
+demoter design review. The outlines, the pins and their order, the macro
+placement, the supply grid and the clock plan are those of release 2.0.
+
+REVISION and the threshold hold
+-------------------------------
+
+REVISION at 0x0018 tells software which layout it runs on. You read it as any
+other register, with reg_addr = 0x0018 and reg_write = 0, and release 2.1
+returns 0x00000100 on reg_rdata.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Release 2.1
+   * - [31:16]
+     - unused
+     - 0
+   * - [15:8]
+     - base revision
+     - 1. A release with new base layers has a new value.
+   * - [7:0]
+     - metal revision
+     - 0. A release made in metal and via layers alone has a new value.
+
+The base revision is a constant of the RTL, and each metal revision bit comes
+from one of a pair of tie cells, so no reset or write changes the value. The
+own island check of the recording run found the TIELO of each of the eight
+pairs driving its read data bit on the routed block. The testbench reads
+REVISION in its workload, register port and reset runs, which passed in the
+recording run's block sign-off on the RTL and on the routed netlist. Releases
+before 2.1 read 0 at 0x0018, which was unmapped there, so a driver that reads
+0 runs on release 2.0 or earlier and cannot tell which.
+
+The threshold hold (CONTROL bit 1, STATUS bit 18) is now built from the RTL,
+not added by an ECO, so every block that release 2.1 hands off contains it and
+there is no view of the block without it. It behaves as in releases 1.1 to
+2.0 (Kumara-MLFQ demoter specification, Threshold hold), and the driver rules
+under Release 1.1 still apply. Apart from REVISION, software sees no change
+from release 2.0.
+
+Spare cells
+-----------
+
+Each island holds sixteen RVT cells, two inverters, nine logic gates, a
+buffer, two flip-flops and a TIEHI and TIELO pair (Kumara-MLFQ demoter
+specification, Spare cells). The own island check of the recording run read
+these figures on the routed layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - Islands
+     - 28
+     - 91
+   * - Spare cells
+     - 448
+     - 1,456
+   * - Spare area
+     - 53.9 um2, 2.09% of the function cells
+     - 175.1 um2, 4.83% of the function cells
+   * - Farthest function cell from a spare cell (limit 20 um)
+     - 19.06 um
+     - 14.96 um
+
+The block therefore holds 91 islands in its top and 28 in each of its four
+partitions. Every spare input is tied to its island's TIEHI or TIELO and every
+output is open, so no spare switches. The spare flip-flops have their clock
+pins tied low, so they are on no clock tree and no scan chain. The
+specification gives the spares' leakage at the typical corner as 55 nW a
+partition and 177 nW at the top.
+
+The islands let a later release change the logic in metal and via layers
+alone, and release 2.2 is planned as such a change. A metal-only release keeps
+every cell and every layer below M1 of release 2.1, and the project checks
+that against a base digest of each level, which is to be written from release
+2.1's release run. Its outline, pins and LEF abstract are to stay those of
+release 2.1, so it will not move anything in the chip. It brings a new GDS,
+new netlists, SPEF, SDC and Liberty views and a new metal revision in
+REVISION, and the chip must be timed again with them.
+
+Views
+-----
+
+The LEF abstracts of both levels equal release 2.0's byte for byte. The
+recording run's ``build/handoff/mlfq_demoter/mlfq_demoter.lef`` was compared
+with ``build/handoff/mlfq_demoter_eco/mlfq_demoter.lef`` of release 2.0's
+release run, which is the LEF of the block that release 2.0 handed off, and
+its ``build/handoff/mlfq_partition/mlfq_partition.lef`` with that run's
+partition LEF. The block's routed DEF of the recording run was also compared
+with the routed DEF of release 2.0's handed-off block. Its DIEAREA, its 851
+PINS entries (layer, shape, position, orientation and direction, with the net
+names left out) and the positions and orientations of the four partitions and
+the eight fakeram7_256x32 are equal. The outline, the pins, the pin order, the
+obstructions and the supply straps are therefore those of release 2.0, and you
+can put release 2.1's block where release 2.0's stood without moving anything
+in the chip.
+
+The GDS, the netlists, the SPEF, the SDC and the Liberty views are new,
+because both levels were built again, so the chip must be timed again with
+them. The models are made as release 1.2's are, with the derates in every arc
+and each arc within 2 ps of the block's own timing (Port timing of the block's
+Liberty). The worst bits of the port groups moved by up to 79.2 ps (the latest
+reg_ack and reg_rdata at the slow corner, 424.0 against 503.2 ps), and the
+latest result at the slow corner now comes 913.8 ps after the block's clock
+pin against 963.9 ps. The register port's arcs moved most, and the mgmt_clk
+tree's latest sink comes at 185.0 ps against 233.3 ps at the slow corner (own
+clock check).
+
+Figures before and after
+------------------------
+
+Release 2.0's figures are those of its release run on the block after release
+1.1's ECO, and release 2.1's those of the recording run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 20 24
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Source
+   * - Power at the workload, partition
+     - 62.43 mW
+     - 62.37 mW
+     - partition sign-off
+   * - Power at the workload, block
+     - 288.6 mW
+     - 288.6 mW
+     - block sign-off
+   * - Static drop, partition
+     - 0.50%
+     - 0.50%
+     - partition sign-off
+   * - Static drop, top, worse rail
+     - 0.65% (VDD)
+     - 0.72% (VSS)
+     - block sign-off
+   * - M at the slow, typical and fast corners
+     - 548.8, 398.0 and 311.4 ps
+     - 552.0, 399.0 and 311.9 ps
+     - block sign-off, clocks
+   * - Offsets at the slow, typical and fast corners
+     - 101.2, 74.6 and 60.4 ps
+     - 98.0, 73.5 and 59.9 ps
+     - block sign-off, clocks
+   * - Latest core_clk sink
+     - 585.3 ps
+     - 582.5 ps
+     - own clock check
+   * - Latest mgmt_clk sink
+     - 233.3 ps
+     - 185.0 ps
+     - own clock check
+   * - Partition clock pins
+     - 356.7 to 358.1 ps
+     - 356.9 to 359.1 ps
+     - own clock check
+   * - Partition's own tree
+     - 191.7 ps
+     - 196.7 ps
+     - own clock check
+   * - Skew across the block
+     - 78.1 ps
+     - 72.4 ps
+     - own clock check
+   * - Setup, slow corner
+     - +8.6 ps (desc0_valid)
+     - +11.6 ps (desc3_valid)
+     - block sign-off
+   * - Hold, fast corner
+     - +3.6 ps (desc3_valid)
+     - +4.3 ps (a fakeram7_256x32 address)
+     - block sign-off
+   * - Descriptor hold, fast corner
+     - +3.6 ps (desc3_valid)
+     - +8.8 ps (desc0_valid)
+     - block sign-off
+   * - Result setup against the constraint, slow corner
+     - +75.2 ps
+     - +126.8 ps
+     - block sign-off
+   * - Flat setup, slow corner
+     - +2.6 ps (desc1_data[61])
+     - +1.6 ps (desc3_data[4])
+     - own flat timing check
+   * - Flat hold, fast corner
+     - +6.0 ps
+     - +5.1 ps
+     - own flat timing check
+   * - Scan flops in the top, longest chain
+     - 4,872, 686 flops
+     - 4,872, 684 flops
+     - own scan check
+
 Open items
 ==========
 
-None from sign-off or from the project's own checks. Release 2.0's release
-run signed off the partition, the block and release 1.1's ECO on it, every own
-check passed on the block before and after the ECO, and all three Liberty
-checks passed (runs/release_2_0.rst). ``signoff/pending`` lists nothing. These
-weaknesses are known:
+Release 2.1's release run has not been made yet. Its recording run at commit
+5377af5 gave ``SIGNOFF PASS`` at the partition (28 checks) and at the block
+(29 checks), without the release bars and with ``record`` writing
+``runs/signoff.csv`` rather than comparing with it. Every own check passed,
+the island checks of both levels among them, and both Liberty checks passed.
+``signoff/pending`` lists nothing. These weaknesses are known:
 
 .. list-table::
    :header-rows: 1
@@ -827,42 +1041,57 @@ weaknesses are known:
 
    * - Item
      - Figure and cause
-   * - Thin hold and port margins
-     - Hold +3.6 ps at the fast corner on desc3_valid in the sign-off of the
-       ECO's block (+3.7 ps before the ECO, +9.9 ps in release 1.2), and
-       +6.0 ps on the next path, a scan input inside the top. Setup +8.6 ps
-       on desc0_valid at the slow corner in sign-off, and +2.6 ps on
-       desc1_data[61] in the flat timing check after the ECO (+3.8 ps
-       before). The results keep +75.2 ps at the slow corner. The
-       descriptors want the partition pins late for setup and early for
-       hold, and the clock plan's 360 ps bounds the pins. The descriptors'
-       hold is timed with a minimum input delay of 0 at M, so it counts
-       neither the offset nor the parser's clock-to-output time.
+   * - Thin descriptor setup
+     - +1.6 ps at the slow corner on desc3_data[4] into u_partition3 in the
+       flat timing check, against +2.6 ps in release 2.0. Block sign-off,
+       which times the partitions through their models, reads +11.6 ps on
+       desc3_valid. The descriptors want the partition pins late for setup
+       and early for hold, and the clock plan's 360 ps bounds the pins, of
+       which the latest now comes at 359.1 ps.
+   * - Thin hold margins
+     - +4.3 ps at the fast corner in block sign-off and +5.1 ps in the flat
+       check, both from a histogram SRAM's address register to its
+       fakeram7_256x32 (u_histogram.g_class[3].g_bank[1], addr_in[2]), a
+       path that rests on the macro's typical-only view. +6.0 ps on
+       reg_wdata[9] and +8.8 ps on desc0_valid at the fast corner in
+       sign-off, +12.2 ps on desc0_valid in the flat check. The descriptors'
+       and the register port's hold is timed with a minimum input delay of 0
+       from the mean register arrival of their clock, so it counts neither
+       the offset nor the sender's clock-to-output time.
    * - Recorded corner ratios
-     - The constraints record 0.727 and 0.572, the release layout has 0.725
-       and 0.567, so sign-off's one-corner sessions hold the results about
-       1 and 3 ps longer than needed.
+     - The constraints record 0.727 and 0.572, the recording run's layout
+       has 0.723 and 0.565, so sign-off's one-corner sessions hold the
+       results about 3 and 5 ps longer than needed.
    * - IR drop margin
-     - 0.65% and 0.63% against 2.0% at the top, 0.50% against 1.0% in a
-       partition. A shift of one M7 strap by 40 to 48 nm moved one rail to
-       1.47% in an analysis of release 1.0's grid at 621 mW, which was not
-       repeated for release 2.0.
+     - 0.70% and 0.72% against 2.0% at the top, 0.50% against 1.0% in a
+       partition. The top's worst point moved from a fakeram7_256x32
+       (0.65% in release 2.0) to a clock buffer of the strip. A shift of one
+       M7 strap by 40 to 48 nm moved one rail to 1.47% in an analysis of
+       release 1.0's grid at 621 mW, which was measured on that grid only
+       and not repeated for release 2.0 or 2.1.
    * - Typical-only macro views
      - Every figure on a path through a fakeregfile_64x64 or a
-       fakeram7_256x32 is an estimate.
+       fakeram7_256x32 is an estimate, the block's worst hold path
+       included.
    * - Register file power
-     - A register file draws 2.85 mW at the workload against 6.98 mW in
-       release 1.2, 1.65 mW of it from its typical Liberty view and 1.2 mW
-       that sign-off adds for each fakeregfile_64x64. The model charges the
-       same energy for every rclk and wclk edge whatever the enables do, and
-       the gates save power only by removing edges, so the partition's
-       62.4 mW and the block's 288.6 mW are only as good as that clock pin
-       energy.
-   * - Liberty views of releases 1.0 and 1.1
-     - As first handed off, their clock-to-output arcs leave out the 5%
-       derates and some setup arcs of the partition lie 4.6 ps under its
-       timing (runs/liberty_check.rst). Use release 1.2's views, which
-       describe the same layout.
+     - A register file draws 2.85 mW at the workload (57.0 mW for a
+       partition's 20 in partition sign-off), 1.65 mW of it from its
+       typical Liberty view and 1.2 mW that sign-off adds for each
+       fakeregfile_64x64. The model charges the same energy for every rclk
+       and wclk edge whatever the enables do, and the gates save power only
+       by removing edges, so the partition's 62.37 mW and the block's
+       288.6 mW rest on the model's clock pin energy.
    * - Reset arcs of the models
      - The resets' arcs are the model writer's and are not compared with
        the layout. Time the resets by the hand-off SDC's set_max_delay.
+   * - What the Liberty checks leave out
+     - They compare the setup, hold and clock-to-output arcs of the slow and
+       fast models. The typical models, the transition tables, the pin
+       capacitances and the scan and reset arcs are not compared.
+   * - DRC on a sample
+     - Sign-off's DRC ran on 36 of the partition's 126 windows and 156 of
+       the block's 780 in the recording run, as in every run.
+   * - Recording run, not release run
+     - Every figure of release 2.1 above is the recording run's. The base
+       digests that a metal-only release checks against are written from
+       the release run, so none is committed yet.
