@@ -1115,6 +1115,8 @@ threshold hold joins the RTL, the model and the testbench from release 1.1's pat
 and the ECO leaves make signoff. Releases 1.1 to 2.0 are rebuilt from their own
 commits. The outlines, the partition's pins and their order, the macro placement, the
 grid and the clock plan stay as they are, and so do the power bounds of release 2.0.
+Release 2.1's RTL is frozen at commit 00a08fe, which adds REVISION after the threshold
+hold joined at e04f7f7.
 
 The strip is sparse because the SRAM height sets it.
 The partition, too, is set by its macros rather than its cells. Each way adds
