@@ -12,17 +12,15 @@ south edge. Its clocks, resets, register port and scan ports stand on its west
 edge. The rules behind the ports and registers are in the Kumara-MLFQ demoter
 specification and the Kumara-MLFQ demoter interface.
 
-Each figure below names the run that made it. Release 2.1's release run, its
-``make signoff`` from a clean checkout of the release commit, is not recorded
-yet, so the figures are those of the recording run of release 2.1 at commit
-5377af5 (``make signoff SIGNOFF_FLAGS=--record``). Its build folder already
-held both levels routed from the same sources, so make did not route them
-again, and the run signed off those layouts, ran the own checks on them and
-wrote the views from them. The release run is to build the same layouts byte
-for byte, and its record will say whether it did. Where a figure of release
-2.0 is given for comparison, it comes from release 2.0's release run at commit
-46fe4d9 (runs/release_2_0.rst), on the block after release 1.1's ECO, which
-was the block that release 2.0 handed off.
+Each figure below names the run that made it. The release run is release
+2.1's ``make signoff`` with the release bars from a clean checkout of commit
+16e0824 (runs/release_2_1.rst), and its layout is the one that ``make
+handoff`` writes the views from. The figures here were read from the
+recording run of release 2.1 at commit 5377af5, whose DEF files, netlists,
+LEF and Liberty views the release run built again byte for byte. Where a
+figure of release 2.0 is given for comparison, it comes from release 2.0's
+release run at commit 46fe4d9 (runs/release_2_0.rst), on the block after
+release 1.1's ECO, which was the block that release 2.0 handed off.
 
 Deliverables
 ============
@@ -1028,12 +1026,12 @@ Release 2.0's figures are those of its release run on the block after release
 Open items
 ==========
 
-Release 2.1's release run has not been made yet. Its recording run at commit
-5377af5 gave ``SIGNOFF PASS`` at the partition (28 checks) and at the block
-(29 checks), without the release bars and with ``record`` writing
-``runs/signoff.csv`` rather than comparing with it. Every own check passed,
-the island checks of both levels among them, and both Liberty checks passed.
-``signoff/pending`` lists nothing. These weaknesses are known:
+None from sign-off or from the project's own checks. Release 2.1's release run
+at commit 16e0824 gave ``SIGNOFF PASS`` at the partition (29 checks) and at
+the block (30 checks) with the release bars, ``record`` judged, every own check
+passed, the island checks of both levels among them, and both Liberty checks
+passed (runs/release_2_1.rst). ``signoff/pending`` lists nothing. These
+weaknesses are known:
 
 .. list-table::
    :header-rows: 1

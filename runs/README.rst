@@ -4,12 +4,14 @@ Runs
 Each row is a run of the flow that decided something, with the record that gives its
 worst paths, the cause and the change that followed. You can repeat a partition row with
 ``make place-mlfq_partition`` at the RTL commit named in its record. The routed pictures
-``mlfq_partition_routed.png`` and ``mlfq_demoter_routed.png`` are drawn from release 2.0's
-final DEFs by ``make picture-routed-LEVEL``, and ``mlfq_demoter_small.png`` by
-``make picture-routed-mlfq_demoter PICTURE_ROUTED_RESOLUTION=0.8`` (runs/release_2_0.rst,
-Pictures). ``mlfq_demoter_eco_cells.png`` shows release 1.1's ECO cells on release 1.0's
-block and ``release_2_0_eco_cells.png`` the same cells on release 2.0's, both drawn by
-``make eco-picture``.
+``mlfq_partition_routed.png`` and ``mlfq_demoter_routed.png`` are drawn from release 2.1's
+final DEFs by ``make picture-routed-LEVEL``, ``mlfq_demoter_small.png`` by
+``make picture-routed-mlfq_demoter PICTURE_ROUTED_RESOLUTION=0.8``, and
+``mlfq_partition_spares.png`` and ``mlfq_demoter_spares.png``, with the spare islands in
+red, by ``make picture-spares-LEVEL`` (runs/release_2_1.rst, Pictures).
+``mlfq_demoter_eco_cells.png`` shows release 1.1's ECO cells on release 1.0's block and
+``release_2_0_eco_cells.png`` the same cells on release 2.0's, both drawn by that
+release's ``make eco-picture``, which left main with the ECO.
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation, 10% on the
 register files, and 30 ps setup and 8 ps hold uncertainty. Before the clock tree it rests on
@@ -511,6 +513,26 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - 62.43 mW partition, 288.6 mW block, ECO 77 nets rerouted
+   * - `spare_islands`_ A to E
+     - both
+     - 10
+     - spare islands placed after global placement, five builds to GDS
+     - flat -3.7 to +7.1
+     - 0
+     - flat -6.0 (slow, D) to +8.6 (fast)
+     - 0
+     - 0
+     - islands 26 to 28 and 55 to 91, farthest cell 44.31 um (A) to 14.96 um (E)
+   * - `release_2_1`_
+     - both
+     - 10
+     - new base with spare islands and REVISION, SIGNOFF PASS with the release bars
+     - +11.6 (block), +31.2 (partition)
+     - 0
+     - +4.3 (fast)
+     - 0
+     - 0
+     - 62.37 mW partition, 288.55 mW block, 28 and 91 islands
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
@@ -536,3 +558,5 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _mlfq_demoter_clock_gates: mlfq_demoter_clock_gates.rst
 .. _register_file_clock_lead: register_file_clock_lead.rst
 .. _release_2_0: release_2_0.rst
+.. _spare_islands: spare_islands.rst
+.. _release_2_1: release_2_1.rst
