@@ -650,7 +650,10 @@ class 3, so the AND gates pass every other queue unchanged; the latency stays
 the P8 registers and keeps most of the period even with a spare 60 um away;
 scan shift, power, IR drop, utilization and the cell ceilings do not move; and
 the partition's change needs about 12 to 15 rerouted nets against its goal
-of 40. Rows M3 to M6 are covered only once release 2.2 is built.
+of 40. Release 2.1's release run covers M1 and M2, the island check's tie distance
+covers part of M5, and the committed base digests and their compare target cover
+the release 2.1 half of M3 (runs/release_2_1.rst). The rest of M3 to M6 is covered only
+once release 2.2 is built.
 
 .. list-table::
    :header-rows: 1
