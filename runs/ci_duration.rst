@@ -144,3 +144,11 @@ again set the wall clock.
 A run on a clean clone at commit d37085b, which records release 2.0 and changes no check
 since a38de16, passed all 18 steps in 27 min 44 s (1,664 s) with nothing else running on the
 machine.
+
+Release 2.1 retires release 1.1's ECO, so CI has 17 steps. A run on a clean clone at
+commit 9606a50, during release 2.1's recording run, passed all 17 in 26 min 17 s
+(1,577 s). A run on a clean clone at commit 1e39afb, which records release 2.1, passed
+all 17 steps in 25 min 11 s (1,511 s) with nothing else running on the machine. Its flows
+took 260 s (partition) and the block's constraint checks 876 s, which still set the wall
+clock. The island checks, the base digest and the bank activity check run in
+``make signoff`` and not in CI, and their unit tests run in CI's model test step.
