@@ -206,19 +206,21 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Simulation of the testbench
 include tools/sim.mk
 
-# Floorplan targets of a placed level
+# Floorplan targets of a placed level, or of another layout of it
+FLOORPLAN_DEF_mlfq_partition ?= $(call results,mlfq_partition)/3_place.def
+FLOORPLAN_DEF_mlfq_demoter ?= $(call results,mlfq_demoter)/3_place.def
 FLOORPLAN_LEFS = $(wildcard $(PLATFORM_DIR)/lef/*.lef) $(wildcard $(BUILD)/mlfq_partition/abstract/mlfq_partition.lef)
 
 .PHONY: check-floorplan-mlfq_partition check-floorplan-mlfq_demoter ci
 check-floorplan-mlfq_partition: $(BUILD)/mlfq_partition/done/place
-	python3 scripts/check_floorplan.py --level mlfq_partition --def $(call results,mlfq_partition)/3_place.def \
+	python3 scripts/check_floorplan.py --level mlfq_partition --def $(FLOORPLAN_DEF_mlfq_partition) \
 		--lef $(FLOORPLAN_LEFS) --config flow/mlfq_partition/config.mk \
 		--columns 5 --ways $(shell sed -n 's/.*localparam int WAYS = \([0-9]*\);.*/\1/p' rtl/mlfq_pkg.sv)
 
 # The partitions sit below a band of rows for the descriptor port buffers, so their tops may lie
 # up to 8 um under the die's north edge.
 check-floorplan-mlfq_demoter: $(BUILD)/mlfq_demoter/done/place
-	python3 scripts/check_floorplan.py --level mlfq_demoter --def $(call results,mlfq_demoter)/3_place.def \
+	python3 scripts/check_floorplan.py --level mlfq_demoter --def $(FLOORPLAN_DEF_mlfq_demoter) \
 		--lef $(FLOORPLAN_LEFS) --config flow/mlfq_demoter/config.mk --north-margin 8
 
 # Free area of the block's strip, at placement and in the final layout. The spans are the
@@ -262,3 +264,6 @@ include flow/common/handoff.mk
 # Hand-off views of every level
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# Metal-only ECO of release 2.2 on the routed levels of release 2.1
+include flow/metal/layout.mk

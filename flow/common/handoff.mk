@@ -7,8 +7,9 @@ handoff_dir = $(BUILD)/handoff/$(1)
 # A level above the partition is timed after its layout on the partition's hand-off models,
 # whose arcs carry the derates, and on its own constraints with $(1)_models.sdc, which keeps
 # the block from derating those models again. The layout flow keeps the abstract views.
+# HANDOFF_PARTITION_DIR names other partition models, such as those of a metal ECO.
 HANDOFF_PARTITION := mlfq_partition
-handoff_libs = $(subst $(BUILD)/$(HANDOFF_PARTITION)/abstract/,$(call handoff_dir,$(HANDOFF_PARTITION))/,\
+handoff_libs = $(subst $(BUILD)/$(HANDOFF_PARTITION)/abstract/,$(or $(HANDOFF_PARTITION_DIR),$(call handoff_dir,$(HANDOFF_PARTITION)))/,\
 	$(call level_setting,$(1),$(2)_LIB_FILES))
 handoff_lib_settings = $(foreach corner,SLOW FAST TYPICAL,$(corner)_LIB_FILES="$(call handoff_libs,$(1),$(corner))")
 handoff_models_sdc = $(wildcard $(ROOT)/constraints/$(1)_models.sdc)
