@@ -147,21 +147,25 @@ def compare(args, lines):
         if group(names[key]) is None:
             raise ValueError(f"layer {key[0]}/{key[1]} {names[key]} is neither a base layer nor above it")
 
-    problems = []
-    only = {side.label: sorted(set(side.cells) - set(other.cells)) for side, other in ((base, new), (new, base))}
-    for label, cells in only.items():
-        for name in cells[:args.show]:
-            lines.append(f"cell {name}: in the {label} GDS only")
-        if len(cells) > args.show:
-            lines.append(f"and {len(cells) - args.show} more cells in the {label} GDS only")
-        if cells:
-            problems.append(f"{len(cells)} cells in the {label} GDS only ({cells[0]})")
-
     # compare each cell's own shapes and instances
     start = time.time()
     print(f"mask_list: comparing {len(base.cells)} and {len(new.cells)} cells layer by layer", flush=True)
     for side in sides:
         side.read_hierarchy()
+
+    # A cell in one file only, such as a via array of the router, counts through the
+    # instances that place it; it fails only where it holds base layer shapes
+    problems = []
+    only = {side.label: sorted(set(side.cells) - set(other.cells)) for side, other in ((base, new), (new, base))}
+    for side in sides:
+        cells = only[side.label]
+        for name in cells[:args.show]:
+            lines.append(f"cell {name}: in the {side.label} GDS only")
+        if len(cells) > args.show:
+            lines.append(f"and {len(cells) - args.show} more cells in the {side.label} GDS only")
+        based = [name for name in cells if any(group(names[key]) == "base" for key in side.flat[name])]
+        if based:
+            problems.append(f"{len(based)} cells with base layers in the {side.label} GDS only ({based[0]})")
     removed = Counter()
     added = Counter()
     reshaped = []

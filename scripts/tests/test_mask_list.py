@@ -25,7 +25,8 @@ def layer_map():
     return "<?xml version=\"1.0\" encoding=\"utf-8\"?>\n<layer-properties>\n" + "\n".join(entries) + "\n</layer-properties>\n"
 
 
-def write_gds(path, cell_shapes=INVERTER, placements=PLACEMENTS, top_shapes=ROUTE, top_first=False, spare=False):
+def write_gds(path, cell_shapes=INVERTER, placements=PLACEMENTS, top_shapes=ROUTE, top_first=False, spare=False,
+              via=False):
     """A top that places one inverter cell a few times and routes over it."""
     layout = db.Layout()
     layout.dbu = 0.001
@@ -43,8 +44,14 @@ def write_gds(path, cell_shapes=INVERTER, placements=PLACEMENTS, top_shapes=ROUT
     top.shapes(layout.layer(19, 0)).insert(db.Text("out", db.Trans(db.Vector(10, 510))))
     if spare:
         tie = layout.create_cell("TIEHIx1")
+        tie.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 162, 270))
         tie.shapes(layout.layer(19, 0)).insert(db.Box(60, 90, 100, 130))
         top.insert(db.CellInstArray(tie.cell_index(), db.Trans(db.Vector(2000, 0))))
+    if via:
+        cut = layout.create_cell("VIA_VIA12")
+        for layer in (19, 20, 21):
+            cut.shapes(layout.layer(layer, 0)).insert(db.Box(-9, -9, 9, 9))
+        top.insert(db.CellInstArray(cut.cell_index(), db.Trans(db.Vector(890, 700))))
     path.parent.mkdir(parents=True, exist_ok=True)
     layout.write(str(path))
     return path
@@ -155,8 +162,19 @@ def test_cell_in_one_file_only_fails(tmp_path):
     code, text = run(tmp_path, base, new)
     assert code == 1
     assert "cell TIEHIx1: in the new GDS only" in text
-    assert layer_lines(text) == ["layer M1 drawing (19/0): 1 shapes differ, 0 in the base only and 1 in the new only"]
-    assert text.splitlines()[-1] == "mask_list: FAIL, 1 cells in the new GDS only (TIEHIx1)"
+    assert layer_lines(text) == ["base layer well drawing (1/0): 1 shapes differ, 0 in the base only and 1 in the new only",
+                                 "layer M1 drawing (19/0): 1 shapes differ, 0 in the base only and 1 in the new only"]
+    assert text.splitlines()[-1] == ("mask_list: FAIL, 1 cells with base layers in the new GDS only (TIEHIx1); "
+                                     "base layer well differs")
+
+
+def test_new_via_cell_passes(tmp_path):
+    base = write_gds(tmp_path / "base" / "small.gds")
+    new = write_gds(tmp_path / "new" / "small.gds", via=True)
+    code, text = run(tmp_path, base, new)
+    assert code == 0
+    assert "cell VIA_VIA12: in the new GDS only" in text
+    assert text.splitlines()[-1] == "mask_list: PASS, 3 layers changed: M1 M2 V1"
 
 
 def test_layer_outside_the_map_fails(tmp_path):
