@@ -234,6 +234,7 @@ strip-free-area: $(BUILD)/mlfq_demoter/done/final
 
 # The project's own checks of what sign-off does not measure
 include scripts/checks.mk
+include scripts/mask_list.mk
 
 # The test command of continuous integration
 ci:
