@@ -1,9 +1,16 @@
 # Timing of the nets that a metal ECO changed, at one corner
 
+# Read the routed level and its own constraints on the built tree, since the written
+# constraints name a driving cell's library that a one-corner session lacks
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join $::env(PROJECT_ROOT) flow common extract_load.tcl]
 load_extracted 6_final_changed_$::env(CORNERS)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 set corner $::env(CORNERS)
 set nets [get_nets -quiet $::env(ECO_CHANGED_NETS)]
