@@ -205,6 +205,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Simulation of the testbench
 include tools/sim.mk
+include flow/metal/source.mk
 
 # Floorplan targets of a placed level
 FLOORPLAN_LEFS = $(wildcard $(PLATFORM_DIR)/lef/*.lef) $(wildcard $(BUILD)/mlfq_partition/abstract/mlfq_partition.lef)
