@@ -260,9 +260,9 @@
 +   * - control_class
 +     - Fails the run at a class 3 result in a queue other than 0 and at a
 +       result whose latency is not exactly 12 cycles, whatever the vectors
-+       expect, and when a partition gives no class 3 result or no result of
-+       another class above queue 0. Prints each partition's class 3 results
-+       and the highest queue of its other results.
++       expect, and when a partition gives no class 3 result or no result
++       above queue 0 in one of classes 0 to 2. Prints each partition's class
++       3 results and the highest queue of each other class.
     * - reset_both
       - A mgmt reset together with every core reset of the stimulus, each
         cutting a write that started 0, 1, 2 and more mgmt cycles before it,
@@ -337,7 +337,7 @@
    int revision_reads = 0;
 +  int control_results [PARTITIONS];
 +  int other_results [PARTITIONS];
-+  int other_queue_max [PARTITIONS];
++  int queue_max [PARTITIONS][CLASSES];
  
    // end of run
    task automatic finish_run(input bit pass);
@@ -347,7 +347,7 @@
        old_flows_second[p] = 0;
 +      control_results[p] = 0;
 +      other_results[p] = 0;
-+      other_queue_max[p] = 0;
++      foreach (queue_max[p][c]) queue_max[p][c] = 0;
      end
    end
  
@@ -373,24 +373,27 @@
 +        fail($sformatf("result%0d for handle 0x%04h of class 3 in queue %0d", p, data[15:0], data[18:16]));
 +    end else begin
 +      other_results[p]++;
-+      if (int'(data[18:16]) > other_queue_max[p]) other_queue_max[p] = int'(data[18:16]);
++      if (int'(data[18:16]) > queue_max[p][data[20:19]]) queue_max[p][data[20:19]] = int'(data[18:16]);
 +    end
 +  endtask
 +
    // register port rules at the management edge
    always @(posedge mgmt_clk) begin
      mgmt_edge++;
-@@ -1015,6 +1041,15 @@
+@@ -1015,6 +1041,18 @@
        end
        note($sformatf("FIGURE capacity_pct %0.2f", 100.0 * lowest / flow_count));
      end
 +
 +    if (run_kind == KIND_CONTROL) begin
 +      for (int p = 0; p < PARTITIONS; p++) begin
-+        note($sformatf("partition %0d: %0d class 3 results, all in queue 0; %0d results of other classes, queues up to %0d",
-+                       p, control_results[p], other_results[p], other_queue_max[p]));
++        note($sformatf("partition %0d: %0d class 3 results, all in queue 0; %0d results of classes 0 to 2, queues up to %0d, %0d and %0d",
++                       p, control_results[p], other_results[p], queue_max[p][0], queue_max[p][1], queue_max[p][2]));
 +        if (control_results[p] == 0) fail($sformatf("partition %0d gave no class 3 result", p));
-+        if (other_queue_max[p] == 0) fail($sformatf("partition %0d demoted no result of another class", p));
++        for (int c = 0; c < CLASSES; c++) begin
++          if (c != int'(CONTROL_CLASS) && queue_max[p][c] == 0)
++            fail($sformatf("partition %0d demoted no result of class %0d", p, c));
++        end
 +      end
 +    end
    endtask
