@@ -1,0 +1,81 @@
+# Mutants of release 2.2's patched RTL, each in the change itself, for scripts/eco_mutants.py
+
+name: class_compare_true
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = 1'b1 ? 3'd0 : queue;
+
+name: class_compare_false
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = 1'b0 ? 3'd0 : queue;
+
+name: class_bit_0_only
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = p8_class[0] ? 3'd0 : queue;
+
+name: class_bit_1_only
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = p8_class[1] ? 3'd0 : queue;
+
+name: class_2_kept
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = (p8_class == 2'd2) ? 3'd0 : queue;
+
+name: class_1_kept
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = (p8_class == 2'd1) ? 3'd0 : queue;
+
+name: class_of_next_packet
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = (p7_class == 2'd3) ? 3'd0 : queue;
+
+name: queue_bit_0_ungated
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = (p8_class == 2'd3) ? {2'b00, queue[0]} : queue;
+
+name: queue_bit_1_ungated
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = (p8_class == 2'd3) ? {1'b0, queue[1], 1'b0} : queue;
+
+name: queue_bit_2_ungated
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = (p8_class == 2'd3) ? {queue[2], 2'b00} : queue;
+
+name: forced_to_queue_1
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = (p8_class == 2'd3) ? 3'd1 : queue;
+
+name: forced_to_queue_7
+file: rtl/mlfq_result_pipe.sv
+from: assign p9_queue = (p8_class == 2'd3) ? 3'd0 : queue;
+to: assign p9_queue = (p8_class == 2'd3) ? 3'd7 : queue;
+
+name: revision_back_to_0
+file: rtl/metal_revision.sv
+from: localparam logic [7:0] METAL = 8'h01;
+to: localparam logic [7:0] METAL = 8'h00;
+
+name: revision_bit_1_instead
+file: rtl/metal_revision.sv
+from: localparam logic [7:0] METAL = 8'h01;
+to: localparam logic [7:0] METAL = 8'h02;
+
+name: revision_bit_1_also
+file: rtl/metal_revision.sv
+from: localparam logic [7:0] METAL = 8'h01;
+to: localparam logic [7:0] METAL = 8'h03;
+
+name: revision_bit_7_also
+file: rtl/metal_revision.sv
+from: localparam logic [7:0] METAL = 8'h01;
+to: localparam logic [7:0] METAL = 8'h81;
