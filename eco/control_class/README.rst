@@ -58,6 +58,12 @@ the copy in Verilator in ``build/metal/sim/`` and runs every run of
 runs ``scripts/eco_mutants.py`` on ``mutants.txt`` against the runs of
 ``runs.txt``, two at a time on three threads each, in ``build/metal/mutants/``.
 
+Sign-off reads the design descriptions from the project root, and the
+testbench then takes its vectors from the copy, two folders above its own
+source. A Verilator build from the root with the file list of
+``build/metal/mlfq_demoter.json`` ran control_class and regport on the copy's
+vectors and passed both.
+
 The patched model's unit tests run in the copy with ``python3 -m pytest -q
 model``. The bank count test reads ``scripts/activity/workload_counts.txt``,
 which the copy does not hold, so it fails there unless you link ``scripts/``
