@@ -205,6 +205,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Simulation of the testbench
 include tools/sim.mk
+include flow/metal/source.mk
 
 # Floorplan targets of a placed level, or of another layout of it
 FLOORPLAN_DEF_mlfq_partition ?= $(call results,mlfq_partition)/3_place.def
