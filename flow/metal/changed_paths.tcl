@@ -12,10 +12,21 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Find every net that the ECO routed again
 set corner $::env(CORNERS)
-set nets [get_nets -quiet $::env(ECO_CHANGED_NETS)]
+set channel [open $::env(RESULTS_DIR)/6_1_fill_nets.txt]
+set names [split [string trim [read $channel]] "\n"]
+close $channel
+set nets {}
+foreach name $names {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+        error "metal: changed net $name not found"
+    }
+    lappend nets $net
+}
 if {[llength $nets] == 0} {
-    error "metal: no net matches $::env(ECO_CHANGED_NETS)"
+    error "metal: no changed net listed"
 }
 set report $::env(REPORTS_DIR)/6_final_changed_$corner.rpt
 report_checks -through $nets -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $report

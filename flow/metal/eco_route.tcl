@@ -102,6 +102,9 @@ proc eco_route {} {
         }
     }
     puts "eco: [dict size $::touched] nets to route: [join [lsort [dict keys $::touched]] { }]"
+    set channel [open $::env(RESULTS_DIR)/$::env(ECO_OUT)_nets.txt w]
+    puts $channel [join [lsort [dict keys $::touched]] "\n"]
+    close $channel
     global_route -end_incremental
 
     set held {}
