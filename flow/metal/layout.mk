@@ -1,17 +1,12 @@
 # Metal-only ECO of release 2.2 on the routed levels of release 2.1
 
-METAL_BUILD ?= $(BUILD)/metal
-METAL_SRC ?= $(METAL_BUILD)/src
-METAL_LEVELS := mlfq_partition mlfq_demoter
 metal_work = $(METAL_BUILD)/$(1)
 metal_results = $(call metal_work,$(1))/results/$(PLATFORM)/$(1)/base
 metal_handoff = $(BUILD)/handoff/$(1)_metal
 
-# Change script, changed nets and settings of each level
+# Change script and settings of each level
 METAL_SCRIPT_mlfq_partition := flow/metal/control_class.tcl
 METAL_SCRIPT_mlfq_demoter := flow/metal/revision.tcl
-METAL_NETS_mlfq_partition := eco_control_class_*
-METAL_NETS_mlfq_demoter := u_regfile.u_metal_revision*
 METAL_REVISION := 1
 METAL_SETTINGS_mlfq_partition :=
 METAL_SETTINGS_mlfq_demoter := ECO_METAL_REVISION=$(METAL_REVISION)
@@ -94,7 +89,7 @@ metal-final-$(1): $(call metal_work,$(1))/done/final
 metal-timing-$(1): $(call metal_work,$(1))/done/final
 	$(foreach corner,slow fast,
 	$$(call pnr_script_work,$(1),$(call metal_work,$(1)),$(ROOT)/flow/metal/changed_paths.tcl,metal_timing_$(corner),\
-		CORNERS=$(corner) ECO_CHANGED_NETS="$(METAL_NETS_$(1))"))
+		CORNERS=$(corner)))
 	@grep -h '^metal:' $(foreach corner,slow fast,$(call metal_work,$(1))/metal_timing_$(corner).log)
 
 # Hand-off views of the changed level
@@ -164,3 +159,12 @@ $(call metal_work,$(1))/$(1)_metal.png: $(call metal_work,$(1))/done/final flow/
 endef
 
 $(foreach level,$(METAL_LEVELS),$(eval $(call metal_picture_rules,$(level))))
+
+# Liberty checks of the changed levels' hand-off models, the block's on the changed partition's
+.PHONY: metal-check-liberty metal-check-liberty-mlfq_partition metal-check-liberty-mlfq_demoter
+metal-check-liberty-mlfq_partition:
+	$(call check_liberty,mlfq_partition,$(call metal_handoff,mlfq_partition),$(METAL_CHECKS_BUILD)/mlfq_partition/liberty)
+metal-check-liberty-mlfq_demoter: HANDOFF_PARTITION_DIR = $(call metal_handoff,mlfq_partition)
+metal-check-liberty-mlfq_demoter:
+	$(call check_liberty,mlfq_demoter,$(call metal_handoff,mlfq_demoter),$(METAL_CHECKS_BUILD)/mlfq_demoter/liberty)
+metal-check-liberty: metal-check-liberty-mlfq_partition metal-check-liberty-mlfq_demoter

@@ -11,7 +11,7 @@ METAL_PATCHES := $(foreach part,rtl model tb,eco/$(METAL_NAME)/$(part).patch)
 METAL_RUNS := $(shell cat eco/$(METAL_NAME)/runs.txt 2>/dev/null)
 
 # Sources copied before patching
-METAL_COPIED := rtl model tb models designs tests/cases tools/sim.mk
+METAL_COPIED := rtl model tb models designs tests/cases tools/sim.mk scripts/activity
 METAL_LEVELS := mlfq_partition mlfq_demoter
 
 .PHONY: metal-src metal-sim metal-mutants
@@ -24,9 +24,10 @@ $(METAL_BUILD)/keys/src.key: FORCE
 $(METAL_BUILD)/done/src: $(METAL_BUILD)/keys/src.key
 	@echo "metal-src: $(METAL_NAME) patched into $(METAL_SRC)"
 	@test -n "$(METAL_RUNS)" || { echo "metal-src: eco/$(METAL_NAME)/runs.txt names no run"; exit 1; }
-	rm -rf $(METAL_SRC) $(@D) && mkdir -p $(METAL_SRC)/tests $(METAL_SRC)/tools
+	rm -rf $(METAL_SRC) $(@D) && mkdir -p $(METAL_SRC)/tests $(METAL_SRC)/tools $(METAL_SRC)/scripts
 	cp -r rtl model tb models designs $(METAL_SRC)/
 	cp -r tests/cases $(METAL_SRC)/tests/
+	cp -r scripts/activity $(METAL_SRC)/scripts/
 	cp tools/sim.mk $(METAL_SRC)/tools/
 	for patch in $(METAL_PATCHES); do \
 		echo "metal-src: $$patch"; \
@@ -47,6 +48,11 @@ metal-sim: $(METAL_BUILD)/done/src
 		SIM_THREADS=$(SIM_THREADS) SIM_TESTS="$(METAL_SIM_TESTS)"
 	@grep -H '^FIGURE' $(addprefix $(METAL_BUILD)/sim/verilator/,$(addsuffix .log,$(METAL_SIM_TESTS))) \
 		| sed 's|^$(METAL_BUILD)/sim/verilator/||'
+
+# The patched model's own tests
+.PHONY: metal-model-tests
+metal-model-tests: $(METAL_BUILD)/done/src
+	cd $(METAL_SRC) && python3 -m pytest -q model
 
 # Mutants in the change itself, each against the runs that the change rewrites
 metal-mutants: $(METAL_BUILD)/done/src
