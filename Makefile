@@ -241,9 +241,11 @@ include scripts/mask_list.mk
 ci:
 	THREADS=$(THREADS) scripts/ci_steps.sh
 
-# Every level to GDS, then sign-off of each level, the own checks and the base digest, and
-# last the hand-off views of every level with their Liberty checks. The block is signed off
-# on the partition's hand-off models.
+# Release 2.1: every level to GDS, then sign-off of each level, the own checks and the base
+# digest, and the hand-off views of every level with their Liberty checks. The block is signed
+# off on the partition's hand-off models. Release 2.2: the metal ECO of each level on those
+# routed levels, its sign-off, the own checks and mask lists, the mutants of the change and
+# the changed levels' hand-off views with their Liberty checks.
 .PHONY: signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -256,6 +258,11 @@ signoff: setup
 	$(MAKE) base-digest
 	$(MAKE) THREADS=$(THREADS) handoff
 	$(MAKE) -k check-liberty
+	$(MAKE) THREADS=$(THREADS) metal-handoff-mlfq_partition
+	signoff run signoff/mlfq_partition_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) THREADS=$(THREADS) metal-handoff-mlfq_demoter
+	signoff run signoff/mlfq_demoter_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -k metal-checks metal-mutants metal-check-liberty
 
 # The block's routed timing a corner a session
 include flow/mlfq_demoter/level.mk
