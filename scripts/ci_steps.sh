@@ -103,6 +103,16 @@ layout_checks() {
 }
 layout_checks mlfq_partition
 background equiv-partition make THREADS="$THREADS" equiv-mlfq_partition
+
+# release 2.2: the patched copy and its model tests, then the partition's metal ECO and
+# its frozen items, equivalence and bench; the block's ECO waits for its views
+metal_partition() {
+    make metal-src metal-model-tests && make THREADS="$THREADS" metal-handoff-mlfq_partition || return 1
+    touch "$LOGS/metal-partition.ready"
+    signoff run signoff/mlfq_partition_metal.toml --only lock,design,bench,frozen,equiv \
+        -j "$THREADS" --out build/signoff/ci_metal_mlfq_partition
+}
+background metal-partition metal_partition
 background floorplan-partition make check-floorplan-mlfq_partition
 
 # the partition's hand-off models, which the block's sign-off reads, and their Liberty check
@@ -118,6 +128,16 @@ done
 layout_checks mlfq_demoter
 background equiv-demoter make THREADS="$THREADS" equiv-mlfq_demoter
 background floorplan-demoter make check-floorplan-mlfq_demoter
+
+# the block's metal ECO on the changed partition, once that is written
+until [ -f "$LOGS/metal-partition.ready" ] || [ -f "$LOGS/metal-partition.seconds" ]; do
+    sleep 5
+done
+metal_demoter() {
+    make THREADS="$THREADS" metal-final-mlfq_demoter && signoff run signoff/mlfq_demoter_metal.toml \
+        --only lock,design,bench,frozen,equiv -j "$THREADS" --out build/signoff/ci_metal_mlfq_demoter
+}
+background metal-demoter metal_demoter
 
 settle
 
