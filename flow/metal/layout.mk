@@ -12,7 +12,7 @@ METAL_SETTINGS_mlfq_partition :=
 METAL_SETTINGS_mlfq_demoter := ECO_METAL_REVISION=$(METAL_REVISION)
 
 # The block is rebuilt on the changed partition's GDS, and its views are timed on the
-# changed partition's hand-off models. The partition's LEF is checked equal to release 2.1's.
+# changed partition's hand-off models. Each level's LEF is checked equal to release 2.1's.
 METAL_FINAL_SETTINGS_mlfq_partition :=
 METAL_FINAL_SETTINGS_mlfq_demoter := ADDITIONAL_GDS=$(call metal_work,mlfq_partition)/final/mlfq_partition.gds
 metal_level_views_mlfq_demoter := $(METAL_BUILD)/mlfq_partition/done/handoff
@@ -100,8 +100,8 @@ $(call metal_handoff,$(1))/manifest.txt: $(call metal_work,$(1))/done/final $(ha
 	ls -l $(call metal_handoff,$(1))
 
 $(METAL_BUILD)/$(1)/done/handoff: $(call metal_handoff,$(1))/manifest.txt
-	$(if $(filter mlfq_partition,$(1)),cmp $(call metal_handoff,$(1))/$(1).lef $(call handoff_dir,$(1))/$(1).lef \
-		&& echo "metal-handoff-$(1): LEF equal to release 2.1's")
+	cmp $(call metal_handoff,$(1))/$(1).lef $(call handoff_dir,$(1))/$(1).lef
+	@echo "metal-handoff-$(1): LEF equal to release 2.1's"
 	mkdir -p $$(@D) && touch $$@
 
 metal-handoff-$(1): $(METAL_BUILD)/$(1)/done/handoff
