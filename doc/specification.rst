@@ -239,7 +239,8 @@ init writes after reset do not travel the pipeline.
        at this edge.
    * - P9 to P11
      - k+8 to k+10
-     - Result stages toward the south edge.
+     - Result stages toward the south edge. From release 2.2 the queue of a
+       class 3 packet is forced to 0 on its way into P9.
    * - P12
      - k+11
      - Drives result_valid and result_data.
@@ -518,6 +519,13 @@ new count >= t. Queue 0 has the highest priority. The comparison uses the
 active set as held while the operation is in P7, and the queue is registered
 into P8.
 
+From release 2.2, every packet of class 3 gets queue 0, whatever its count.
+Class 3 carries the switch's network control traffic, which must never be
+demoted, and no register setting can keep it in queue 0, because its thresholds
+come from its own histogram. The queue is forced to 0 between P8 and P9, so
+class 3's thresholds are still computed, broadcast and readable in THRESHOLD,
+but they decide no queue. Releases up to 2.1 demote class 3 as any other class.
+
 When the thr_valid input register is 1, thr_value is written into
 shadow[thr_index] at the next edge. When the epoch_swap input register is 1,
 the next edge copies the shadow set to the active set and loads the
@@ -533,7 +541,8 @@ Results
 The result carries the packet's handle, its queue, its class, new_flow, the
 finished bit of the entry that the packet wrote, and the table error flag. The
 table error flag is 1 when some way of the packet's set had a parity error in
-the word read at P5 and no overlay at P6 or P7 replaced that way.
+the word read at P5 and no overlay at P6 or P7 replaced that way. From release
+2.2 a class 3 result always carries queue 0 (`Demote`_).
 
 Parity and injection
 --------------------
@@ -1118,6 +1127,12 @@ grid and the clock plan stay as they are, and so do the power bounds of release 
 Release 2.1's RTL is frozen at commit 00a08fe, which adds REVISION after the threshold
 hold joined at e04f7f7.
 
+Release 2.2 keeps class 3 in queue 0, a function asked for after release 2.1.
+It changes metal and via layers alone (`Release 2.2`_), so release 2.1's RTL
+stays frozen as it is. The RTL change, with those of the reference model and
+the testbench, is held as patches in eco/control_class/, which make applies to
+a copy of the sources in the build folder.
+
 The strip is sparse because the SRAM height sets it.
 The partition, too, is set by its macros rather than its cells. Each way adds
 about 630 cells and two register files (468 um2). At WAYS = 4 a partition
@@ -1212,7 +1227,7 @@ Spare cells
 -----------
 
 Both levels carry islands of spare cells, so that a later release can change
-the logic with metal alone. Release 2.2 is planned as such a change. An island
+the logic with metal alone. Release 2.2 is such a change (`Release 2.2`_). An island
 is a tight cluster of sixteen RVT cells, which are listed by role in
 SPARE_ISLAND_CELLS of each level's config.mk:
 
@@ -1312,6 +1327,99 @@ flops of bits 7 to 0, the end of the read mux that the ties feed. They are
 dont_touch from synthesis on, so the flow's tie repair and the scan stitch keep
 both cells of every pair, and the placement step checks them by name. The own
 island check holds each tie within 20 um of a read_data flop.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps class 3 in queue 0 (`Demote`_). Every class 3 packet gets
+queue 0 in result bits [18:16] whatever its count, and every other class and
+every other result field is as in release 2.1. The latency stays exactly 12
+cycles, and the result pins still come straight from P12 registers. REVISION
+reads 0x00000101 (base revision 1, metal revision 1), where release 2.1 reads
+0x00000100. Nothing else that software sees changes, and no register setting
+is involved.
+
+The change is made in metal and via layers alone, on the routed partition and
+block of release 2.1 that the same make signoff run rebuilds. No cell is added,
+removed, moved or resized, and the fill stays as it is. Before it patches a
+level, make writes the base digest of the rebuilt start and compares it with
+the digest committed at release 2.1 in runs/base_digest/, and it stops at any
+difference, so that the new metal is made for the base that was released and
+not only for the one just built. Release 2.1's RTL stays frozen (`RTL
+freeze`_).
+
+In the partition a NAND2 of the two class bits, taken at the inputs of the P9
+class registers (u_result.stage_data[19] and [20]), gives the net
+eco_control_class_keep, which is low for class 3 alone. Three AND-type gates
+combine each queue bit with it ahead of the P9 queue registers
+(u_result.stage_data[16] to [18]), so a class 3 queue becomes 0 and every other
+queue passes unchanged. All four cells come from one island, the one nearest
+the queue registers and their drivers, which the ECO finds by query. The roles
+are those of the table in `Spare cells`_:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 42 30
+
+   * - Role
+     - Cell
+     - Inputs
+     - Output
+   * - nand2
+     - NAND2x1
+     - the class bits at the P9 class registers' inputs
+     - eco_control_class_keep
+   * - and2_a
+     - AND2x2
+     - queue bit 0 and keep
+     - D of u_result.stage_data[16]
+   * - and2_b
+     - AND2x2
+     - queue bit 1 and keep
+     - D of u_result.stage_data[17]
+   * - ao22
+     - AO22x1
+     - queue bit 2 and keep on the A pair, the B pair left on the island's
+       TIELO
+     - D of u_result.stage_data[18]
+
+At the top, the read mux input of REVISION bit 0 moves from the TIELO of
+u_regfile.u_metal_revision.g_bit[0] to its TIEHI. The other seven pairs keep
+their TIELO, so the metal revision reads 1.
+
+Only the changed nets are routed. Every other net is held as a special net
+during detailed routing, so no neighbour and no clock net moves. One partition
+GDS serves all four copies, and the block's GDS merges it.
+
+In the development build of release 2.2, which ran the change on release 2.1's
+release build, the ECO took island 19 of the partition, at about x = 52 to 54
+um and y = 10 to 11 um and 0.77 um from the queue logic, and routed 10 nets in
+the partition and 2 at the top. The changed-path timing of that build (make
+metal-timing-LEVEL) gave +254.1 ps of setup at the slow corner, from
+p8_reached[5] to u_result.stage_data[17], and +61.4 ps of hold at the fast
+corner, from p8_class[1] to u_result.stage_data[16]. The top's change is on tie
+nets and carries no timed path. Its TIEHI net runs from the tie at about
+(51.5, 18.4) um to the read mux gate at about (100.4, 47.3) um, because the
+revision pairs stand at the read_data flops while synthesis put the bit's mux
+gate elsewhere. The release run's figures are in runs/release_2_2.rst.
+
+Each changed level has a sign-off configuration of its own,
+mlfq_partition_metal and mlfq_demoter_metal in signoff/, which shares the
+level's limits and common settings. Its frozen check keeps base layers, pins,
+pin order and outline against the level's release 2.1 DEF of the same build,
+and its goals allow no cell added, removed, moved or resized and at most 40
+rerouted nets in the partition and 20 at the top. Equivalence is checked
+against synthesis of the patched RTL, and the testbench runs its 13 runs,
+control_class among them, on the patched copy. The block's configuration reads
+the changed partition's GDS, hand-off Liberty views and sign-off report.
+
+The own checks run again on both changed levels (make metal-checks): scan
+shift, reset from X on the RTL and the routed netlists, the clock budgets and
+flat timing, Vt share, the floorplan targets, the mask list and the changed
+paths. make metal-mutants runs 16 mutants of the change against the patched
+testbench, and make metal-check-liberty checks the changed levels' hand-off
+models. The island check is not run on the changed levels, because the four
+spares of the island that the change uses are no longer spare.
 
 Clock plan
 ==========
