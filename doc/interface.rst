@@ -327,6 +327,12 @@ Result
 The result of a descriptor sampled at edge k is on the result pins in the
 cycle after edge k+11 and is seen at edge k+12.
 
+The queue is the number of its class's seven active thresholds that the flow's
+new count has reached. From release 2.2 a result of class 3 (bits [20:19] = 3)
+always carries queue 0, whatever the count, while classes 0 to 2 are demoted
+as before. Releases up to 2.1 demote class 3 as any other class. The
+specification gives the rule under Demote.
+
 Flow table entry
 ----------------
 
@@ -439,7 +445,7 @@ as 0 and ignore writes.
    * - 0x0018
      - REVISION
      - RO
-     - 0x00000100, fixed
+     - fixed, see below
      - [15:8] base revision, [7:0] metal revision (release 2.1)
    * - 0x0020 + 4p
      - DROP_COUNT[p]
@@ -486,7 +492,7 @@ procedure for software. Release 1.0 reads 0 in STATUS bit 18 and CONTROL
 bit 1.
 
 REVISION tells software which layout it runs on. Its value is fixed by the
-layout, not by a reset, and release 2.1 reads 0x00000100.
+layout, not by a reset.
 
 .. list-table::
    :header-rows: 1
@@ -500,14 +506,30 @@ layout, not by a reset, and release 2.1 reads 0x00000100.
      - Read 0
    * - [15:8]
      - Base revision
-     - 1 in release 2.1. A release with new base layers has a new value.
+     - A release with new base layers has a new value.
    * - [7:0]
      - Metal revision
-     - 0 in release 2.1. A change made in metal and via layers alone sets a
-       new value, because each bit is taken from one of a pair of tie cells.
+     - A change made in metal and via layers alone sets a new value, because
+       each bit is taken from one of a pair of tie cells.
 
-Releases before 2.1 read 0 at 0x0018, which was unmapped there, so their
-revision cannot be read from the block.
+Each release reads REVISION as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Release
+     - REVISION
+     - Layout
+   * - 1.0 to 2.0
+     - 0x00000000
+     - 0x0018 was unmapped, so the revision cannot be read from the block
+   * - 2.1
+     - 0x00000100
+     - base revision 1, metal revision 0
+   * - 2.2
+     - 0x00000101
+     - base revision 1, metal revision 1 (class 3 kept in queue 0)
 
 CONTROL's fields go to all partitions as cfg_sweep_enable and
 cfg_idle_epochs. A write to INJECT gives a one-cycle pulse on
