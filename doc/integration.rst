@@ -12,6 +12,12 @@ south edge. Its clocks, resets, register port and scan ports stand on its west
 edge. The rules behind the ports and registers are in the Kumara-MLFQ demoter
 specification and the Kumara-MLFQ demoter interface.
 
+Release 2.2 is the current release. It changes release 2.1's layouts in metal
+and via layers alone and keeps class 3 in queue 0 (see Release 2.2), so the
+sections before Release 1.1 describe release 2.1's block, which release 2.2
+keeps below M1, and give release 2.1's figures. Release 2.2's own figures are
+in runs/release_2_2.rst.
+
 Each figure below names the run that made it. The release run is release
 2.1's ``make signoff`` with the release bars from a clean checkout of commit
 16e0824 (runs/release_2_1.rst), and its layout is the one that ``make
@@ -32,8 +38,10 @@ the level's final routed database, one corner per session. The block's GDS
 contains the partitions, so the block's folder is all you need to place it.
 The partition's folder lets you check the block level by level. From
 release 2.1 the threshold hold is part of the block's RTL, so the block in
-``build/handoff/mlfq_demoter/`` is the one that the release hands off, and
-there is no ``mlfq_demoter_eco`` folder any more (see Release 2.1).
+``build/handoff/mlfq_demoter/`` is the one that release 2.1 hands off, and
+there is no ``mlfq_demoter_eco`` folder any more (see Release 2.1). Release
+2.2's views have the same files and stand in ``build/handoff/mlfq_demoter_metal/``
+and ``build/handoff/mlfq_partition_metal/`` (see Release 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -1023,8 +1031,180 @@ Release 2.0's figures are those of its release run on the block after release
      - 4,872, 684 flops
      - own scan check
 
+Release 2.2
+===========
+
+Release 2.2 keeps class 3, the switch's network control traffic, in queue 0.
+The change is made in metal and via layers alone, with four spare cells of one
+island in the partition and the metal revision ties at the top, on the routed
+partition and block of release 2.1 (Kumara-MLFQ demoter specification,
+Release 2.2). No cell is added, removed, moved or resized, so the outline, the
+pins and their order, the macro placement, the supply grid and the clock plan
+are release 2.1's.
+
+What software sees
+------------------
+
+Two things change, and nothing else:
+
+* Every result of class 3 carries queue 0 in bits [18:16], whatever its flow's
+  count. Classes 0 to 2, every other result field, the latency of exactly 12
+  cycles and the P12 registers that drive the result pins are as in release
+  2.1.
+* REVISION (0x0018) reads 0x00000101, base revision 1 and metal revision 1,
+  where release 2.1 reads 0x00000100.
+
+No register setting is involved, and the driver rules of Release 1.1 still
+apply. Class 3's thresholds are still computed and can be read in THRESHOLD,
+but they decide no queue. A driver that needs to know whether class 3 can be
+demoted reads REVISION.
+
+Masks
+-----
+
+The mask list (``make mask-list-LEVEL``, ``scripts/mask_list.py``) compares a
+changed level's GDS with release 2.1's GDS of the same build, and it fails if
+a layer below M1 differs. In the development build of release 2.2, which ran
+the change on release 2.1's release build, it listed these layers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Level
+     - Layers that differ from release 2.1
+   * - mlfq_partition
+     - M1, M2, M3, M4, M5, M6 and V1, V2, V3, V4, V5
+   * - mlfq_demoter
+     - M1, M2, M3, M4, M5, M6 and V1, V2, V3, V4, V5
+
+No layer below M1 differs at either level, so release 2.1's base masks stay in
+use, and the list names no layer above M6. One partition GDS serves all four
+copies, and the block's GDS merges it, so the block's list covers the
+partition's change as well as the top's own. The release run's lists are in
+runs/release_2_2.rst.
+
+Views and what stays equal
+--------------------------
+
+``make metal-handoff-mlfq_partition`` and ``make metal-handoff-mlfq_demoter``
+write the views of the changed levels into
+``build/handoff/mlfq_partition_metal/`` and ``build/handoff/mlfq_demoter_metal/``,
+with the same files as release 2.1's (see Deliverables). These are the views
+that release 2.2 hands off. The block's GDS contains the changed partition, and
+the block's views are timed on the changed partition's hand-off Liberty views.
+``build/handoff/mlfq_partition/`` and ``build/handoff/mlfq_demoter/`` of the
+same run hold release 2.1's views, the base of the change, so take care not to
+hand those off as release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Item
+     - Against release 2.1
+     - Checked by
+   * - Partition LEF abstract
+     - equal byte for byte
+     - ``make metal-handoff-mlfq_partition``, which stops on a difference
+   * - Pins, pin order, outline and base layers of both levels
+     - equal to the level's release 2.1 DEF of the same build
+     - sign-off's frozen check in the metal configuration of each level
+   * - Cells of both levels
+     - none added, removed, moved or resized
+     - sign-off's goals in the same configurations
+   * - Routed start of the change
+     - equal to the base digest committed at release 2.1
+     - ``make metal-layout-LEVEL``, before it changes anything
+   * - Block LEF abstract
+     - not compared byte for byte
+     - none (see Open items)
+
+The block's pins and outline are therefore release 2.1's, and you can put
+release 2.2's block where release 2.1's stood without moving anything in the
+chip.
+
+The change has no port path. The queue gate stands between the P8 and P9
+registers inside each partition, and the top's change is on tie nets that carry
+no timed path. Every other net keeps its route, because only the changed nets
+are routed. The GDS, the netlists, the SPEF, the SDC and the Liberty views are
+new all the same, because routes changed, so time the chip again with them.
+The models are made as release 2.1's are, and ``make metal-check-liberty``
+holds every setup, hold and clock-to-output arc of the slow and fast models of
+both changed levels within 2 ps of the level's own timing, the block's on the
+changed partition's models. Its figures are in runs/release_2_2.rst.
+
+Building release 2.2
+--------------------
+
+``make signoff`` builds release 2.2 in a clean checkout of its release commit,
+with a copy of the locked limits beside it. It first builds, signs off and
+hands off release 2.1's levels, as for release 2.1, and then makes the change:
+
+1. ``make metal-handoff-mlfq_partition`` patches a copy of the sources with
+   eco/control_class/, synthesizes the patched RTL, compares the rebuilt
+   partition with its committed base digest, makes the change, writes the
+   final views and the hand-off views and compares the LEF with release 2.1's.
+2. ``signoff`` runs the partition's metal configuration.
+3. ``make metal-handoff-mlfq_demoter`` does the same for the block, on the
+   changed partition's GDS and hand-off views.
+4. ``signoff`` runs the block's metal configuration.
+5. ``make metal-checks``, ``make metal-mutants`` and ``make
+   metal-check-liberty`` run the own checks, the mutants of the change and
+   the Liberty checks of both changed levels.
+
+If a rebuilt level differs from its committed base digest, the run stops
+before that level is changed, and no view of release 2.2 is written for it.
+What the sign-off configurations and the own checks hold the changed levels to
+is in the Kumara-MLFQ demoter specification (Release 2.2).
+
 Open items
 ==========
+
+Release 2.2's release run, with its sign-off verdicts and the results of its
+own checks, is recorded in runs/release_2_2.rst. The items below were found in
+the development build of release 2.2 and in release 2.1's release run, whose
+layouts release 2.2 keeps below M1.
+
+Items of release 2.2
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Figure and cause
+   * - Development build figures
+     - The figures of release 2.2 in these documents come from the
+       development build, which ran the change on release 2.1's release
+       build. The release run gives its own in runs/release_2_2.rst.
+   * - Long revision net at the top
+     - The TIEHI net of REVISION bit 0 runs from the tie at about
+       (51.5, 18.4) um to the read mux gate at about (100.4, 47.3) um. The
+       revision pairs were placed at the read_data flops, which the island
+       check measures, while synthesis put the bit's mux gate elsewhere. It
+       is one net within the top's goal of 20 rerouted nets.
+   * - Island check not run on the changed levels
+     - The island check expects every spare of every island tied and
+       unloaded, and the four spares that the change uses (island 19 of the
+       partition in the development build) now carry logic, so the check is
+       left out of ``make metal-checks``. No cell moved, so release 2.1's
+       distances stand, but that island has no NAND2, AND2 or AO22 left for a
+       later fix near the P9 queue logic.
+   * - Block LEF not compared
+     - The run compares the partition's LEF with release 2.1's byte for byte,
+       but not the block's. Sign-off's frozen check holds the block's pins,
+       pin order and outline against release 2.1's DEF.
+   * - Seed of the regport run
+     - The threshold hold part of regport uses seed 2428 in the patched
+       testbench. With 2427, one class of one swap in partition 3 was told
+       apart by a single result once class 3 no longer told the threshold
+       sets apart, so release 2.2's regport stimulus differs from release
+       2.1's.
+
+Items that stand from release 2.1
+---------------------------------
 
 None from sign-off or from the project's own checks. Release 2.1's release run
 at commit 16e0824 gave ``SIGNOFF PASS`` at the partition (29 checks) and at
@@ -1091,5 +1271,5 @@ weaknesses are known:
        the block's 780 in the recording run, as in every run.
    * - Recording run, not release run
      - Every figure of release 2.1 above is the recording run's. The base
-       digests that a metal-only release checks against are written from
-       the release run, so none is committed yet.
+       digests that release 2.2 checks against were written by the release
+       run and are committed in runs/base_digest/.
