@@ -652,8 +652,18 @@ scan shift, power, IR drop, utilization and the cell ceilings do not move; and
 the partition's change needs about 12 to 15 rerouted nets against its goal
 of 40. Release 2.1's release run covers M1 and M2, the island check's tie distance
 covers part of M5, and the committed base digests and their compare target cover
-the release 2.1 half of M3 (runs/release_2_1.rst). The rest of M3 to M6 is covered only
-once release 2.2 is built.
+the release 2.1 half of M3 (runs/release_2_1.rst). The release 2.2 steps of make
+signoff cover the rest of M3 to M6 and the release 2.2 part of M1, and their
+results are in runs/release_2_2.rst. The release 2.2 entries below name what
+those steps run.
+
+The fix of M5 holds only in part. The revision pairs stand at the read_data
+flops, which the island check measures, while synthesis put the read mux gate
+of bit 0 elsewhere. In the development build of release 2.2, which ran the
+change on release 2.1's release build, the TIEHI net of bit 0 runs from the tie
+at about (51.5, 18.4) um to the gate at about (100.4, 47.3) um. It is one of
+the top's two rerouted nets in that build, within the goal of 20, but no check
+measures a tie's distance from the gate that it drives.
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +684,9 @@ once release 2.2 is built.
        metal field comes from TIEHI and TIELO pairs. Release 2.2 shows both
        at work in a metal-only change.
      - the own island check of both routed levels (make checks), the bench's
-       REVISION reads, and release 2.2's sign-off
+       REVISION reads, and release 2.2's sign-off of both changed levels, whose
+       bench runs the 13 runs of the patched testbench, control_class and the
+       reads of REVISION as 0x00000101 among them (see runs/release_2_2.rst)
    * - M2
      - serious
      - Release 1.1's ECO applied again to release 2.1's top meets a changed
@@ -700,7 +712,10 @@ once release 2.2 is built.
        release 2.1, and release 2.2's run compares its rebuilt start with it
        before it patches.
      - the digest written by make signoff and its compare target, seen
-       failing on a base with one cell moved
+       failing on a base with one cell moved (the base digest's tests). In
+       release 2.2's run, make metal-layout-LEVEL writes the digest of each
+       rebuilt start and compares it with the committed one before it patches,
+       and stops at any difference (see runs/release_2_2.rst)
    * - M4
      - serious
      - An island held one AND2, so the three gated queue bits came from three
@@ -709,15 +724,21 @@ once release 2.2 is built.
      - Each island stocks two AND2, and an AO22 and an AOI22 that can serve as
        AND gates with their other inputs on TIELO, and the change maps into
        the one island nearest the P9 queue logic.
-     - release 2.2's ECO log, and sign-off's frozen check and goals on
-       rerouted nets
+     - release 2.2's ECO log (make metal-layout-mlfq_partition), which
+       names the one island taken and its NAND2, two AND2 and AO22, sign-off's
+       frozen check and its goals of no cell added, removed, moved or resized
+       and at most 40 rerouted nets in the partition's metal configuration,
+       and the changed-path timing of make metal-checks (see
+       runs/release_2_2.rst)
    * - M5
      - minor
      - A revision pair's unused tie has no load, so the placer could leave it
        anywhere, and the metal change would route far.
      - The pairs are placed by script beside the register file's read mux.
      - the own island check's distance of each pair from the read data
-       registers, and release 2.2's top change within its goal of 20 nets
+       registers (release 2.1), and release 2.2's top change within its goal
+       of 20 rerouted nets in the block's metal configuration (see
+       runs/release_2_2.rst). The fix holds only in part (see above).
    * - M6
      - minor
      - The router moves neighbours and clock trunks, and the partition's
@@ -726,4 +747,8 @@ once release 2.2 is built.
      - Only the changed nets are routed, with every other net held as in
        release 2.0's ECO, and the own clock checks run again on both patched
        levels.
-     - the own clock checks of release 2.2's layouts
+     - release 2.2's ECO, which routes only the changed nets with every other
+       routed net held as a special net in detailed routing, sign-off's goals
+       on rerouted nets at both levels (at most 40 and 20), and the own clock
+       checks and flat timing of make metal-checks on both changed levels
+       (see runs/release_2_2.rst)
