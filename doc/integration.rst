@@ -1104,9 +1104,9 @@ hand those off as release 2.2.
    * - Item
      - Against release 2.1
      - Checked by
-   * - Partition LEF abstract
+   * - LEF abstracts of both levels
      - equal byte for byte
-     - ``make metal-handoff-mlfq_partition``, which stops on a difference
+     - ``make metal-handoff-LEVEL``, which stops on a difference
    * - Pins, pin order, outline and base layers of both levels
      - equal to the level's release 2.1 DEF of the same build
      - sign-off's frozen check in the metal configuration of each level
@@ -1116,9 +1116,6 @@ hand those off as release 2.2.
    * - Routed start of the change
      - equal to the base digest committed at release 2.1
      - ``make metal-layout-LEVEL``, before it changes anything
-   * - Block LEF abstract
-     - not compared byte for byte
-     - none (see Open items)
 
 The block's pins and outline are therefore release 2.1's, and you can put
 release 2.2's block where release 2.1's stood without moving anything in the
@@ -1192,10 +1189,6 @@ Items of release 2.2
        left out of ``make metal-checks``. No cell moved, so release 2.1's
        distances stand, but that island has no NAND2, AND2 or AO22 left for a
        later fix near the P9 queue logic.
-   * - Block LEF not compared
-     - The run compares the partition's LEF with release 2.1's byte for byte,
-       but not the block's. Sign-off's frozen check holds the block's pins,
-       pin order and outline against release 2.1's DEF.
    * - Seed of the regport run
      - The threshold hold part of regport uses seed 2428 in the patched
        testbench. With 2427, one class of one swap in partition 3 was told
