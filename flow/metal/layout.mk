@@ -140,6 +140,8 @@ metal-checks: $(foreach level,$(METAL_LEVELS),$(call metal_work,$(level))/done/f
 # Pictures of each level's change: the cells on the changed nets highlighted
 METAL_PICTURE_AREA_mlfq_partition ?= 46 4 66 17
 METAL_PICTURE_AREA_mlfq_demoter ?= 46 14 104 50
+METAL_PICTURE_RESOLUTION_mlfq_partition ?= 0.03
+METAL_PICTURE_RESOLUTION_mlfq_demoter ?= 0.06
 METAL_PICTURE_NETS_mlfq_partition := eco_control_class_*
 METAL_PICTURE_CELLS_mlfq_partition :=
 METAL_PICTURE_NETS_mlfq_demoter :=
@@ -151,7 +153,7 @@ metal-picture-$(1): $(call metal_work,$(1))/$(1)_metal.png
 
 $(call metal_work,$(1))/$(1)_metal.png: $(call metal_work,$(1))/done/final flow/metal/picture.tcl
 	cd $(ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call metal_work,$(1))/final/$(1).def PICTURE_PNG=$$@ \
-		PICTURE_RESOLUTION=0.04 PICTURE_AREA="$(METAL_PICTURE_AREA_$(1))" \
+		PICTURE_RESOLUTION=$(METAL_PICTURE_RESOLUTION_$(1)) PICTURE_AREA="$(METAL_PICTURE_AREA_$(1))" \
 		PICTURE_NETS="$(METAL_PICTURE_NETS_$(1))" PICTURE_CELLS="$(METAL_PICTURE_CELLS_$(1))" \
 		PICTURE_LEFS="$$(call level_setting,$(1),TECH_LEF) $$(call level_setting,$(1),SC_LEF) $$(call level_setting,$(1),ADDITIONAL_LEFS)" \
 		openroad -gui -no_init flow/metal/picture.tcl > $(call metal_work,$(1))/picture.log 2>&1 \
