@@ -8,6 +8,5 @@ parity
 heavymiss
 regport
 reset_core
-reset_mgmt
 reset_both
 control_class

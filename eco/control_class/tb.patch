@@ -1,9 +1,10 @@
 --- a/designs/mlfq_demoter.json
 +++ b/designs/mlfq_demoter.json
-@@ -78,7 +78,8 @@
+@@ -77,8 +77,8 @@
+       "+test=heavymiss",
        "+test=regport",
        "+test=reset_core",
-       "+test=reset_mgmt",
+-      "+test=reset_mgmt",
 -      "+test=reset_both"
 +      "+test=reset_both",
 +      "+test=control_class"
@@ -12,10 +13,11 @@
    },
 --- a/designs/mlfq_partition.json
 +++ b/designs/mlfq_partition.json
-@@ -67,7 +67,8 @@
+@@ -66,8 +66,8 @@
+       "+test=heavymiss",
        "+test=regport",
        "+test=reset_core",
-       "+test=reset_mgmt",
+-      "+test=reset_mgmt",
 -      "+test=reset_both"
 +      "+test=reset_both",
 +      "+test=control_class"
@@ -80,7 +82,48 @@
  
  # core cycles a transfer may take to land after its start, and a whole transfer
  LAND_SLACK = 40
-@@ -1868,7 +1869,9 @@
+@@ -1246,20 +1247,31 @@
+ 
+ 
+ # management reset
+-def run_reset_mgmt(ways):
+-    run = Run("reset_mgmt", KIND_RESET_MGMT, 2111, ways)
+-    start(run)
+-    first = FIRST_LINE
+-    end = 5200
++MGMT_SEED = 2111
++
++
++def mgmt_reset_part(run, offset):
++    """Traffic with evictions around the bench's mgmt reset window, from line 'offset' on."""
++    first = offset + FIRST_LINE
++    end = offset + 5200
+     for p in range(m.PARTITIONS):
+         background(run, p, first + p, end, 0.5, classes=TRAFFIC_CLASSES)
+         evicting(run, p, 90 + p, first, end, 11)
+-    place_quiet_reads(run, [m.REG_ID, m.REG_STATUS, m.REG_REVISION], 400)
+-    run.windows.append((700, 4000))
+-    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_EPOCH_COUNT, m.REG_REVISION], 4800)
++    place_quiet_reads(run, [m.REG_ID, m.REG_STATUS, m.REG_REVISION], offset + 400)
++    run.windows.append((offset + 700, 4000))
++    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_EPOCH_COUNT, m.REG_REVISION], offset + 4800)
+     landing_windows(run)
+     run.extend(max(op.high for op in run.registers) + 100)
+-    run.require("evictions in mid-traffic", lambda r: r.count("evict") > 100)
++    # a partition's event index counts edges from the run's first reset, so it is at least the
++    # line less the reset lines
++    run.require("evictions in mid-traffic", lambda r: sum(
++        1 for n, f in r.events if n == "evict" and f["index"] >= offset) > 100)
++
++
++def run_reset_mgmt(ways):
++    run = Run("reset_mgmt", KIND_RESET_MGMT, MGMT_SEED, ways)
++    start(run)
++    mgmt_reset_part(run, 0)
+     return run
+ 
+ 
+@@ -1868,7 +1880,9 @@
  
  
  # threshold hold, the second part of the register port run
@@ -91,7 +134,7 @@
  HOLD_RESET = 4
  HOLD_SETS = 5
  HOLD_LOAD = 0.14
-@@ -1936,6 +1939,8 @@
+@@ -1936,6 +1950,8 @@
  
  
  def queue_of(count, thresholds, cls):
@@ -100,7 +143,7 @@
      base = cls * m.THRESHOLDS
      return sum(count >= t for t in thresholds[base:base + m.THRESHOLDS])
  
-@@ -2020,6 +2025,8 @@
+@@ -2020,6 +2036,8 @@
      if swap["other"] is None or swap["distinct"] < HOLD_DISTINCT:
          return False
      for cls in range(m.CLASSES):
@@ -109,7 +152,7 @@
          base = cls * m.THRESHOLDS
          chosen = slice(base, base + m.THRESHOLDS)
          if (swap["active"][chosen] != swap["other"][chosen]
-@@ -2241,6 +2248,121 @@
+@@ -2241,6 +2259,127 @@
                  "the set to the edge, in every partition", pinned)
  
  
@@ -193,6 +236,12 @@
 +        background(run, p, swap - CONTROL_QUIET, swap + CONTROL_TAIL, 0.9, avoid=eviction_sets)
 +    run.extend(swap + CONTROL_TAIL + 100)
 +
++    # The mgmt reset case follows with the traffic, reads and window of reset_mgmt. The
++    # testbench's cut writes go to QUANTILE[3][0] from then on, so they change no set that
++    # class 3 traffic sees.
++    run.rng = random.Random(MGMT_SEED)
++    mgmt_reset_part(run, len(run.lines))
++
 +    def demotes(r, p, cls):
 +        return [f for n, f in r.events if n == "demote" and f["partition"] == p and f["cls"] == cls]
 +
@@ -231,7 +280,7 @@
  RUNS = {
      "workload": run_workload,
      "capacity": run_capacity,
-@@ -2254,6 +2376,7 @@
+@@ -2254,6 +2393,7 @@
      "reset_core": run_reset_core,
      "reset_mgmt": run_reset_mgmt,
      "reset_both": run_reset_both,
@@ -239,6 +288,15 @@
  }
  
  
+@@ -2264,7 +2404,7 @@
+         run = RUNS[name](ways)
+         stim, expect = build(run)
+         run.params[0] = len(stim)
+-        if run.kind in (KIND_RESET_CORE, KIND_RESET_MGMT, KIND_RESET_BOTH):
++        if run.kind in (KIND_RESET_CORE, KIND_RESET_MGMT, KIND_RESET_BOTH, KIND_CONTROL):
+             run.params.append(len(run.windows))
+             for first, length in run.windows:
+                 run.params += [first, length]
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -8,8 +8,9 @@
@@ -331,7 +389,15 @@
  
    typedef enum int {CUT_NONE, CUT_MGMT, CUT_CORE, CUT_BOTH, CUT_STIM} cut_t;
  
-@@ -156,6 +161,9 @@
+@@ -114,6 +119,7 @@
+   int second_last = 0;
+   int flow_count = 0;
+   int window_count = 0;
++  bit mgmt_windows = 1'b0;
+   int window_line [MAX_WINDOWS];
+   int window_length [MAX_WINDOWS];
+   logic [15:0] scratch_address = '0;
+@@ -156,6 +162,9 @@
    int offered_in_mgmt_reset = 0;
    int checked_in_mgmt_reset = 0;
    int revision_reads = 0;
@@ -341,7 +407,29 @@
  
    // end of run
    task automatic finish_run(input bit pass);
-@@ -364,6 +372,9 @@
+@@ -320,8 +329,10 @@
+       end
+     end
+ 
+-    // reset runs: reset windows and the register that cut transfers may write
+-    if (run_kind == KIND_RESET_CORE || run_kind == KIND_RESET_MGMT || run_kind == KIND_RESET_BOTH) begin
++    // Reset windows and the register that cut transfers may write. control_class carries the
++    // mgmt reset case after its class 3 traffic, so its windows are mgmt resets as well.
++    mgmt_windows = run_kind == KIND_RESET_MGMT || run_kind == KIND_CONTROL;
++    if (run_kind == KIND_RESET_CORE || run_kind == KIND_RESET_BOTH || mgmt_windows) begin
+       window_count = int'(params_mem[4]);
+       if (window_count < 1 || window_count > MAX_WINDOWS) begin
+         fail($sformatf("params.hex gives %0d reset windows", window_count));
+@@ -336,7 +347,7 @@
+         end
+         for (int line = window_line[i] - 1; line <= window_line[i] + window_length[i]; line++) begin
+           bit in_reset;
+-          in_reset = line >= window_line[i] && line < window_line[i] + window_length[i] && run_kind != KIND_RESET_MGMT;
++          in_reset = line >= window_line[i] && line < window_line[i] + window_length[i] && !mgmt_windows;
+           if (stim_mem[line][STIM_BITS-1] !== !in_reset) begin
+             fail($sformatf("stim.hex line %0d has core_rst_n %b, which does not match reset window %0d", line, stim_mem[line][STIM_BITS-1], i));
+             return;
+@@ -364,6 +375,9 @@
        offered_window[p] = 0;
        results_window[p] = 0;
        old_flows_second[p] = 0;
@@ -351,7 +439,7 @@
      end
    end
  
-@@ -459,6 +470,7 @@
+@@ -459,6 +473,7 @@
                if (sampled - 1 >= window_first && sampled - 1 <= window_last) results_window[p]++;
                if (sampled - 1 >= second_first && sampled - 1 <= second_last && !result_data[p][RESULT_NEW_FLOW])
                  old_flows_second[p]++;
@@ -359,7 +447,7 @@
              end
            end
          end
-@@ -471,6 +483,20 @@
+@@ -471,6 +486,20 @@
      end
    end
  
@@ -380,7 +468,42 @@
    // register port rules at the management edge
    always @(posedge mgmt_clk) begin
      mgmt_edge++;
-@@ -1015,6 +1041,18 @@
+@@ -818,14 +847,14 @@
+ 
+   // first mgmt cycle of a window's bench item
+   function automatic int window_start(input int index);
+-    if (run_kind == KIND_RESET_MGMT) return mgmt_cycle_before(line_time(window_line[index])) + 1;
++    if (mgmt_windows) return mgmt_cycle_before(line_time(window_line[index])) + 1;
+     return mgmt_cycle_before(line_time(window_line[index])) - stim_cut_offset(index);
+   endfunction
+ 
+   // Leave out a reset_core window cut that would delay the next operation of the list, because
+   // the list's writes must land where the vectors expect them.
+   task automatic run_window(input int index, input int next_op);
+-    if (run_kind == KIND_RESET_MGMT) begin
++    if (mgmt_windows) begin
+       wait_mgmt_cycle(window_start(index));
+       mgmt_items(line_time(window_line[index] + window_length[index]));
+       if (mgmt_item == 0) fail("the mgmt reset window is too short for one reset in mid-traffic");
+@@ -965,7 +994,7 @@
+                    mgmt_edge, reg_transfers, reg_checks, latest_start));
+ 
+     // resets that the stimulus leaves to the bench, after its last line
+-    if (run_kind == KIND_RESET_CORE || run_kind == KIND_RESET_MGMT || run_kind == KIND_RESET_BOTH) begin
++    if (run_kind == KIND_RESET_CORE || run_kind == KIND_RESET_BOTH || mgmt_windows) begin
+       wait (stim_done);
+       repeat (DRAIN_CYCLES) @(posedge core_clk);
+       @(negedge mgmt_clk);
+@@ -973,7 +1002,7 @@
+         cut_writes_core();
+         for (int k = 0; k < PHASE_STEPS && !bench_over; k++) revision_after_core_reset(k);
+       end
+-      if (run_kind == KIND_RESET_MGMT) mgmt_items(1.0e12);
++      if (mgmt_windows) mgmt_items(1.0e12);
+       if (run_kind == KIND_RESET_BOTH) cut_writes_both();
+       note($sformatf("bench-driven resets done: %0d transfers cut, %0d reads checked, %0d of them REVISION", cut_transfers, reg_checks, revision_reads));
+     end
+@@ -1015,6 +1044,18 @@
        end
        note($sformatf("FIGURE capacity_pct %0.2f", 100.0 * lowest / flow_count));
      end

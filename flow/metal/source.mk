@@ -40,8 +40,10 @@ $(METAL_BUILD)/done/src: $(METAL_BUILD)/keys/src.key
 	done
 	mkdir -p $(@D) && cp $< $@
 
-# Every run of the testbench on the patched copy, in Verilator as sign-off builds it
-METAL_SIM_TESTS := $(filter-out $(METAL_NAME),$(SIM_TESTS)) $(METAL_NAME)
+# Every run of the testbench on the patched copy, in Verilator as sign-off builds it. The
+# patched control_class run carries the mgmt reset case, so reset_mgmt is not run on its own.
+METAL_MERGED := reset_mgmt
+METAL_SIM_TESTS := $(filter-out $(METAL_NAME) $(METAL_MERGED),$(SIM_TESTS)) $(METAL_NAME)
 
 metal-sim: $(METAL_BUILD)/done/src
 	$(MAKE) -s -C $(METAL_SRC) -f tools/sim.mk sim-verilator SIM_BUILD=$(METAL_BUILD)/sim \
