@@ -26,12 +26,12 @@
      "instance": "dut.u_partition0"
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -193,6 +193,19 @@
+@@ -193,6 +193,21 @@
         cycles in 20. Epochs and thresholds go on while epoch_id waits, sizes
         are dropped, and an expired flow in the next set is swept under the
         hold override. Idle epochs are written as 0, which behaves as 1.
 +   * - control_class
-+     - 3,070
++     - 8,303
 +     - In every partition a ladder flow of each class and a second one of
 +       class 3 take their counts 64 bytes below each of the seven reset
 +       thresholds and then exactly onto it, interleaved with same-flow
@@ -42,11 +42,23 @@
 +       at 1 byte, and after the swap at the second boundary, mixed traffic
 +       of every class and one more packet of each ladder flow follow, so
 +       every class 3 packet reaches all seven thresholds. REVISION and ID
-+       are read during the ladders.
++       are read during the ladders. From line 3,070 the run carries the
++       mgmt reset case: reset_mgmt's traffic, evictions, reads and 4,000-line
++       window, drawn from its own seed and moved on by 3,070 lines.
     * - reset_core
       - 6,801
       - A 4-cycle core reset in mid-traffic, descriptors one edge before and
-@@ -226,6 +239,15 @@
+@@ -202,7 +217,8 @@
+    * - reset_mgmt
+      - 5,236
+      - Traffic throughout, with a window in which the testbench applies its
+-       own mgmt resets and transfers.
++       own mgmt resets and transfers. Release 2.2 runs it as the second part
++       of control_class and not on its own.
+    * - reset_both
+      - 6,001
+      - Ten 4-cycle core resets in traffic, each with descriptors one edge
+@@ -226,6 +242,21 @@
  REVISION reads lengthen regport and reset_mgmt and shift the threshold hold
  part of regport by 252 cycles. The stimulus of every other run is unchanged.
  
@@ -59,16 +71,23 @@
 +2427 one class of one swap in partition 3 was told apart by one result where
 +two are needed. The stimulus of every other run is unchanged.
 +
++The release 2.2 bench has twelve runs, so control_class carries the mgmt reset
++case after its class 3 part, and reset_mgmt is not run on its own. The class 3
++part keeps its stimulus and results line for line. The testbench's cut
++writes to QUANTILE[3][0] come after the swap that sets class 3's thresholds to
++1 byte, and no class 3 traffic follows them.
++
  Bank counts
  -----------
  
-@@ -285,6 +307,9 @@
+@@ -285,6 +316,10 @@
         register (QUANTILE[3][0]) in the transfers that it cuts, because
         these runs send no class 3 traffic and its value cannot change a
         result.
 +   * - 7
 +     - control_class
-+     - none
++     - As for reset_mgmt, with one window of mgmt resets in the part after
++       the class 3 traffic.
  
  A stim line's descriptors are sampled at the edge that ends that line's cycle,
  so the result of the descriptor on line c is on expect line c + 12. Bit 93 of
@@ -311,7 +330,7 @@
  
  Every core cycle the testbench drives core_rst_n and the four descriptor ports
  from ``stim.hex`` just after the falling edge. At the rising edge that ends the
-@@ -77,6 +78,12 @@
+@@ -77,6 +78,14 @@
       - Inside the window that the vectors leave free, a mgmt reset of 4 cycles
         in mid-traffic, then at each mgmt cycle of a write and of a read.
         Whatever does not fit in the window runs after the last stim line.
@@ -320,11 +339,13 @@
 +       result whose latency is not exactly 12 cycles, whatever the vectors
 +       expect, and when a partition gives no class 3 result or no result
 +       above queue 0 in one of classes 0 to 2. Prints each partition's class
-+       3 results and the highest queue of each other class.
++       3 results and the highest queue of each other class. The run also
++       carries the mgmt reset case, and its window in ``params.hex`` is
++       handled as reset_mgmt's, so a control_class run without one fails.
     * - reset_both
       - A mgmt reset together with every core reset of the stimulus, each
         cutting a write that started 0, 1, 2 and more mgmt cycles before it,
-@@ -88,7 +95,7 @@
+@@ -88,7 +97,7 @@
  testbench starts an access in the first mgmt cycle after the reset ends (or,
  for a core reset, as soon as the cut transfer has completed) and checks:
  
@@ -333,7 +354,7 @@
    0x4D4C4651,
  - that the written register reads the value before the cut or the written
    value after a mgmt reset, and its reset value or the written value after a
-@@ -106,13 +113,13 @@
+@@ -106,15 +115,16 @@
  REVISION reads
  --------------
  
@@ -346,11 +367,15 @@
 -  second core reset, in the middle of the workload window and with the other
 -  reads of the three reset runs,
 +  second core reset, in the middle of the workload window, in the ladders of
-+  control_class and with the other reads of the three reset runs,
++  control_class and with the other reads of the reset runs and of
++  control_class's mgmt reset part,
  - by the testbench as the first access after each reset of the reset runs
-   (the checks above), which puts a read in the first mgmt cycle after every
+-  (the checks above), which puts a read in the first mgmt cycle after every
++  and of control_class's mgmt reset window (the checks above), which puts a read in the first mgmt cycle after every
    mgmt reset, the one in mid-traffic included, and after both resets
-@@ -129,9 +136,10 @@
+   together,
+ - after nine core resets of reset_core's own, with no transfer in flight,
+@@ -129,9 +139,11 @@
  the runs the reads were acknowledged 68.8 to 75.6 core cycles after it. With
  the hold-off cut to 36 cycles in a copy of the RTL one of the nine reads came
  at 55.4 ns and reset_core failed, while a cut to 40 cycles passed, because the
@@ -358,9 +383,10 @@
 -copy failed workload, regport, reset_core, reset_mgmt and reset_both with
 -``REVISION expected 0x00000100, got 0x00000101``.
 +interface leaves the crossing's exact length open. Release 2.1's RTL, whose
-+metal revision is 0, fails regport, reset_core, reset_mgmt and reset_both of
-+release 2.2 with ``expected 0x00000101, got 0x00000100`` at their first
-+REVISION read, and every other run at its first class 3 result above queue 0.
++metal revision is 0, fails regport, reset_core and reset_both of release 2.2
++with ``expected 0x00000101, got 0x00000100`` at their first REVISION read, and
++every other run, control_class included, at its first class 3 result above
++queue 0.
  
  Edge-exact operations
  ---------------------
