@@ -233,35 +233,35 @@ metal-mutants``:
      - control_class's first error
    * - class_compare_true
      - the class compare stuck true
-     - all 13
+     - all 12
      - partition 0 demoted no result of class 0
    * - class_compare_false
      - the class compare stuck false
-     - every run but reset_core, reset_mgmt and reset_both
+     - every run but reset_core and reset_both
      - class 3 in queue 1 (cycle 89)
    * - class_bit_0_only
      - only class bit 0 compared
-     - all 13
+     - all 12
      - partition 0 demoted no result of class 1
    * - class_bit_1_only
      - only class bit 1 compared
-     - all 13
+     - all 12
      - partition 0 demoted no result of class 2
    * - class_2_kept
      - class 2 instead of 3
-     - all 13
+     - all 12
      - class 3 in queue 1 (cycle 89)
    * - class_1_kept
      - class 1 instead of 3
-     - all 13
+     - all 12
      - class 3 in queue 1 (cycle 89)
    * - class_of_next_packet
      - the P7 class instead of the P8 class
-     - every run but reset_core, reset_mgmt and reset_both
+     - every run but reset_core and reset_both
      - class 3 in queue 1 (cycle 89)
    * - queue_bit_0_ungated
      - queue bit 0 left ungated
-     - every run but reset_core, reset_mgmt and reset_both
+     - every run but reset_core and reset_both
      - class 3 in queue 1 (cycle 89)
    * - queue_bit_1_ungated
      - queue bit 1 left ungated
@@ -273,31 +273,32 @@ metal-mutants``:
      - class 3 in queue 4 (cycle 132)
    * - forced_to_queue_1
      - class 3 forced to queue 1
-     - every run but reset_core, reset_mgmt and reset_both
+     - every run but reset_core and reset_both
      - class 3 in queue 1 (cycle 89)
    * - forced_to_queue_7
      - class 3 forced to queue 7
-     - every run but reset_core, reset_mgmt and reset_both
+     - every run but reset_core and reset_both
      - class 3 in queue 7 (cycle 89)
    * - revision_back_to_0
      - METAL 8'h00, the bit back to 0
-     - workload, regport, the three reset runs, control_class
+     - workload, regport, reset_core, reset_both, control_class
      - REVISION read 0x00000100
    * - revision_bit_1_instead
      - METAL 8'h02
-     - workload, regport, the three reset runs, control_class
+     - workload, regport, reset_core, reset_both, control_class
      - REVISION read 0x00000102
    * - revision_bit_1_also
      - METAL 8'h03
-     - workload, regport, the three reset runs, control_class
+     - workload, regport, reset_core, reset_both, control_class
      - REVISION read 0x00000103
    * - revision_bit_7_also
      - METAL 8'h81
-     - workload, regport, the three reset runs, control_class
+     - workload, regport, reset_core, reset_both, control_class
      - REVISION read 0x00000181
 
-The unmutated copy passed all 13 runs, and all 16 mutants were caught
-(``eco_mutants: PASS, 16 of 16 mutants caught``). The last column comes from
+``make metal-mutants`` on commit e9119cc built each mutant and ran the 12
+runs of ``runs.txt`` on it. The unmutated copy passed all 12 runs, and all 16
+mutants were caught (``eco_mutants: PASS, 16 of 16 mutants caught``). The last column comes from
 control_class run alone on each mutant's build with ``+max_mismatches``
 set high, so that the comparison with the vectors does not stop it first.
 Every mutant of the queue gate then fails on the testbench's own class checks,
@@ -313,8 +314,17 @@ class 3's thresholds to 1 byte through quantile 0. Class 3 thresholds from a
 spread of class 3 sizes come from the other runs with epochs: in the model's
 events, aging swaps in 5 and heavymiss 6 such sets in partition 0, and 2,375
 and 5,040 of their class 3 results reach at least one threshold, all expected
-in queue 0. The reset runs carry no class 3 traffic, because the testbench
-writes QUANTILE[3][0] in the transfers that it cuts.
+in queue 0. The reset runs and the management reset part of control_class
+carry no class 3 traffic, because the testbench writes QUANTILE[3][0] in the
+transfers that it cuts.
+
+The management reset case no longer starts from a reset block. Its part of
+control_class begins with the class 3 part's flows in the table and epochs of
+1,280 cycles running, which reset_mgmt did not write, so scans now fall in its
+window. A run stops at its first error, so a fault that fails the class 3 part
+hides whatever the management reset part would have found, and sign-off sees
+both cases as one run. The generator's reset_mgmt run still exists, but no
+make target of release 2.2 runs it.
 
 The specification and the interface description still give release 2.1's
 demote rule and REVISION value, and this folder does not change them.
