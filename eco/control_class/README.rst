@@ -62,9 +62,11 @@ runs ``scripts/eco_mutants.py`` on ``mutants.txt`` against the runs of
 
 Sign-off reads the design descriptions from the project root, and the
 testbench then takes its vectors from the copy, two folders above its own
-source. A Verilator build from the root with the file list of
-``build/metal/mlfq_demoter.json`` ran control_class and regport on the copy's
-vectors and passed both.
+source. Before the merge of the management reset case, a Verilator build
+from the root with the file list of ``build/metal/mlfq_demoter.json`` ran
+control_class and regport on the copy's vectors and passed both. After it, the
+same build ran the merged control_class on the copy's vectors and passed, and
+the bench plusargs of that description list the 12 runs.
 
 The patched model's unit tests run in the copy with ``python3 -m pytest -q
 model``. The bank count test reads ``scripts/activity/workload_counts.txt``,
@@ -188,7 +190,9 @@ run's own build included in none of them:
        lines checked while it was low, 14 transfers cut, 46 reads checked
        (15 of them REVISION)
 
-Before the merge, the same command on the 13-run bench took 20.2 s, of which
+The same command on the final patches of this folder, whose control_class vectors are
+byte for byte those above, passed all 12 runs again in 17.3 s. Before the
+merge, it took 20.2 s on the 13-run bench, of which
 control_class took 0.47 s and reset_mgmt 0.62 s. reset_mgmt then reported a
 mgmt reset at core cycle 737 with 61 descriptors offered and 33 lines checked,
 and the same 14 cut transfers and 15 REVISION reads. The 13 runs of commit
