@@ -1,9 +1,10 @@
 --- a/designs/mlfq_demoter.json
 +++ b/designs/mlfq_demoter.json
-@@ -78,7 +78,8 @@
+@@ -77,8 +77,8 @@
+       "+test=heavymiss",
        "+test=regport",
        "+test=reset_core",
-       "+test=reset_mgmt",
+-      "+test=reset_mgmt",
 -      "+test=reset_both"
 +      "+test=reset_both",
 +      "+test=control_class"
@@ -12,10 +13,11 @@
    },
 --- a/designs/mlfq_partition.json
 +++ b/designs/mlfq_partition.json
-@@ -67,7 +67,8 @@
+@@ -66,8 +66,8 @@
+       "+test=heavymiss",
        "+test=regport",
        "+test=reset_core",
-       "+test=reset_mgmt",
+-      "+test=reset_mgmt",
 -      "+test=reset_both"
 +      "+test=reset_both",
 +      "+test=control_class"
@@ -24,12 +26,12 @@
      "instance": "dut.u_partition0"
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -193,6 +193,19 @@
+@@ -193,6 +193,21 @@
         cycles in 20. Epochs and thresholds go on while epoch_id waits, sizes
         are dropped, and an expired flow in the next set is swept under the
         hold override. Idle epochs are written as 0, which behaves as 1.
 +   * - control_class
-+     - 3,070
++     - 8,303
 +     - In every partition a ladder flow of each class and a second one of
 +       class 3 take their counts 64 bytes below each of the seven reset
 +       thresholds and then exactly onto it, interleaved with same-flow
@@ -40,11 +42,23 @@
 +       at 1 byte, and after the swap at the second boundary, mixed traffic
 +       of every class and one more packet of each ladder flow follow, so
 +       every class 3 packet reaches all seven thresholds. REVISION and ID
-+       are read during the ladders.
++       are read during the ladders. From line 3,070 the run carries the
++       mgmt reset case: reset_mgmt's traffic, evictions, reads and 4,000-line
++       window, drawn from its own seed and moved on by 3,070 lines.
     * - reset_core
       - 6,801
       - A 4-cycle core reset in mid-traffic, descriptors one edge before and
-@@ -226,6 +239,15 @@
+@@ -202,7 +217,8 @@
+    * - reset_mgmt
+      - 5,236
+      - Traffic throughout, with a window in which the testbench applies its
+-       own mgmt resets and transfers.
++       own mgmt resets and transfers. Release 2.2 runs it as the second part
++       of control_class and not on its own.
+    * - reset_both
+      - 6,001
+      - Ten 4-cycle core resets in traffic, each with descriptors one edge
+@@ -226,6 +242,21 @@
  REVISION reads lengthen regport and reset_mgmt and shift the threshold hold
  part of regport by 252 cycles. The stimulus of every other run is unchanged.
  
@@ -57,16 +71,23 @@
 +2427 one class of one swap in partition 3 was told apart by one result where
 +two are needed. The stimulus of every other run is unchanged.
 +
++The release 2.2 bench has twelve runs, so control_class carries the mgmt reset
++case after its class 3 part, and reset_mgmt is not run on its own. The class 3
++part keeps its stimulus and results line for line. The testbench's cut
++writes to QUANTILE[3][0] come after the swap that sets class 3's thresholds to
++1 byte, and no class 3 traffic follows them.
++
  Bank counts
  -----------
  
-@@ -285,6 +307,9 @@
+@@ -285,6 +316,10 @@
         register (QUANTILE[3][0]) in the transfers that it cuts, because
         these runs send no class 3 traffic and its value cannot change a
         result.
 +   * - 7
 +     - control_class
-+     - none
++     - As for reset_mgmt, with one window of mgmt resets in the part after
++       the class 3 traffic.
  
  A stim line's descriptors are sampled at the edge that ends that line's cycle,
  so the result of the descriptor on line c is on expect line c + 12. Bit 93 of
@@ -80,7 +101,48 @@
  
  # core cycles a transfer may take to land after its start, and a whole transfer
  LAND_SLACK = 40
-@@ -1868,7 +1869,9 @@
+@@ -1246,20 +1247,31 @@
+ 
+ 
+ # management reset
+-def run_reset_mgmt(ways):
+-    run = Run("reset_mgmt", KIND_RESET_MGMT, 2111, ways)
+-    start(run)
+-    first = FIRST_LINE
+-    end = 5200
++MGMT_SEED = 2111
++
++
++def mgmt_reset_part(run, offset):
++    """Traffic with evictions around the bench's mgmt reset window, from line 'offset' on."""
++    first = offset + FIRST_LINE
++    end = offset + 5200
+     for p in range(m.PARTITIONS):
+         background(run, p, first + p, end, 0.5, classes=TRAFFIC_CLASSES)
+         evicting(run, p, 90 + p, first, end, 11)
+-    place_quiet_reads(run, [m.REG_ID, m.REG_STATUS, m.REG_REVISION], 400)
+-    run.windows.append((700, 4000))
+-    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_EPOCH_COUNT, m.REG_REVISION], 4800)
++    place_quiet_reads(run, [m.REG_ID, m.REG_STATUS, m.REG_REVISION], offset + 400)
++    run.windows.append((offset + 700, 4000))
++    place_quiet_reads(run, [m.REG_ID, m.REG_CONTROL, m.REG_EPOCH_COUNT, m.REG_REVISION], offset + 4800)
+     landing_windows(run)
+     run.extend(max(op.high for op in run.registers) + 100)
+-    run.require("evictions in mid-traffic", lambda r: r.count("evict") > 100)
++    # a partition's event index counts edges from the run's first reset, so it is at least the
++    # line less the reset lines
++    run.require("evictions in mid-traffic", lambda r: sum(
++        1 for n, f in r.events if n == "evict" and f["index"] >= offset) > 100)
++
++
++def run_reset_mgmt(ways):
++    run = Run("reset_mgmt", KIND_RESET_MGMT, MGMT_SEED, ways)
++    start(run)
++    mgmt_reset_part(run, 0)
+     return run
+ 
+ 
+@@ -1868,7 +1880,9 @@
  
  
  # threshold hold, the second part of the register port run
@@ -91,7 +153,7 @@
  HOLD_RESET = 4
  HOLD_SETS = 5
  HOLD_LOAD = 0.14
-@@ -1936,6 +1939,8 @@
+@@ -1936,6 +1950,8 @@
  
  
  def queue_of(count, thresholds, cls):
@@ -100,7 +162,7 @@
      base = cls * m.THRESHOLDS
      return sum(count >= t for t in thresholds[base:base + m.THRESHOLDS])
  
-@@ -2020,6 +2025,8 @@
+@@ -2020,6 +2036,8 @@
      if swap["other"] is None or swap["distinct"] < HOLD_DISTINCT:
          return False
      for cls in range(m.CLASSES):
@@ -109,7 +171,7 @@
          base = cls * m.THRESHOLDS
          chosen = slice(base, base + m.THRESHOLDS)
          if (swap["active"][chosen] != swap["other"][chosen]
-@@ -2241,6 +2248,121 @@
+@@ -2241,6 +2259,127 @@
                  "the set to the edge, in every partition", pinned)
  
  
@@ -193,6 +255,12 @@
 +        background(run, p, swap - CONTROL_QUIET, swap + CONTROL_TAIL, 0.9, avoid=eviction_sets)
 +    run.extend(swap + CONTROL_TAIL + 100)
 +
++    # The mgmt reset case follows with the traffic, reads and window of reset_mgmt. The
++    # testbench's cut writes go to QUANTILE[3][0] from then on, so they change no set that
++    # class 3 traffic sees.
++    run.rng = random.Random(MGMT_SEED)
++    mgmt_reset_part(run, len(run.lines))
++
 +    def demotes(r, p, cls):
 +        return [f for n, f in r.events if n == "demote" and f["partition"] == p and f["cls"] == cls]
 +
@@ -231,7 +299,7 @@
  RUNS = {
      "workload": run_workload,
      "capacity": run_capacity,
-@@ -2254,6 +2376,7 @@
+@@ -2254,6 +2393,7 @@
      "reset_core": run_reset_core,
      "reset_mgmt": run_reset_mgmt,
      "reset_both": run_reset_both,
@@ -239,6 +307,15 @@
  }
  
  
+@@ -2264,7 +2404,7 @@
+         run = RUNS[name](ways)
+         stim, expect = build(run)
+         run.params[0] = len(stim)
+-        if run.kind in (KIND_RESET_CORE, KIND_RESET_MGMT, KIND_RESET_BOTH):
++        if run.kind in (KIND_RESET_CORE, KIND_RESET_MGMT, KIND_RESET_BOTH, KIND_CONTROL):
+             run.params.append(len(run.windows))
+             for first, length in run.windows:
+                 run.params += [first, length]
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -8,8 +8,9 @@
@@ -253,7 +330,7 @@
  
  Every core cycle the testbench drives core_rst_n and the four descriptor ports
  from ``stim.hex`` just after the falling edge. At the rising edge that ends the
-@@ -77,6 +78,12 @@
+@@ -77,6 +78,14 @@
       - Inside the window that the vectors leave free, a mgmt reset of 4 cycles
         in mid-traffic, then at each mgmt cycle of a write and of a read.
         Whatever does not fit in the window runs after the last stim line.
@@ -262,11 +339,13 @@
 +       result whose latency is not exactly 12 cycles, whatever the vectors
 +       expect, and when a partition gives no class 3 result or no result
 +       above queue 0 in one of classes 0 to 2. Prints each partition's class
-+       3 results and the highest queue of each other class.
++       3 results and the highest queue of each other class. The run also
++       carries the mgmt reset case, and its window in ``params.hex`` is
++       handled as reset_mgmt's, so a control_class run without one fails.
     * - reset_both
       - A mgmt reset together with every core reset of the stimulus, each
         cutting a write that started 0, 1, 2 and more mgmt cycles before it,
-@@ -88,7 +95,7 @@
+@@ -88,7 +97,7 @@
  testbench starts an access in the first mgmt cycle after the reset ends (or,
  for a core reset, as soon as the cut transfer has completed) and checks:
  
@@ -275,7 +354,7 @@
    0x4D4C4651,
  - that the written register reads the value before the cut or the written
    value after a mgmt reset, and its reset value or the written value after a
-@@ -106,13 +113,13 @@
+@@ -106,15 +115,16 @@
  REVISION reads
  --------------
  
@@ -288,11 +367,15 @@
 -  second core reset, in the middle of the workload window and with the other
 -  reads of the three reset runs,
 +  second core reset, in the middle of the workload window, in the ladders of
-+  control_class and with the other reads of the three reset runs,
++  control_class and with the other reads of the reset runs and of
++  control_class's mgmt reset part,
  - by the testbench as the first access after each reset of the reset runs
-   (the checks above), which puts a read in the first mgmt cycle after every
+-  (the checks above), which puts a read in the first mgmt cycle after every
++  and of control_class's mgmt reset window (the checks above), which puts a read in the first mgmt cycle after every
    mgmt reset, the one in mid-traffic included, and after both resets
-@@ -129,9 +136,10 @@
+   together,
+ - after nine core resets of reset_core's own, with no transfer in flight,
+@@ -129,9 +139,11 @@
  the runs the reads were acknowledged 68.8 to 75.6 core cycles after it. With
  the hold-off cut to 36 cycles in a copy of the RTL one of the nine reads came
  at 55.4 ns and reset_core failed, while a cut to 40 cycles passed, because the
@@ -300,9 +383,10 @@
 -copy failed workload, regport, reset_core, reset_mgmt and reset_both with
 -``REVISION expected 0x00000100, got 0x00000101``.
 +interface leaves the crossing's exact length open. Release 2.1's RTL, whose
-+metal revision is 0, fails regport, reset_core, reset_mgmt and reset_both of
-+release 2.2 with ``expected 0x00000101, got 0x00000100`` at their first
-+REVISION read, and every other run at its first class 3 result above queue 0.
++metal revision is 0, fails regport, reset_core and reset_both of release 2.2
++with ``expected 0x00000101, got 0x00000100`` at their first REVISION read, and
++every other run, control_class included, at its first class 3 result above
++queue 0.
  
  Edge-exact operations
  ---------------------
@@ -331,7 +415,15 @@
  
    typedef enum int {CUT_NONE, CUT_MGMT, CUT_CORE, CUT_BOTH, CUT_STIM} cut_t;
  
-@@ -156,6 +161,9 @@
+@@ -114,6 +119,7 @@
+   int second_last = 0;
+   int flow_count = 0;
+   int window_count = 0;
++  bit mgmt_windows = 1'b0;
+   int window_line [MAX_WINDOWS];
+   int window_length [MAX_WINDOWS];
+   logic [15:0] scratch_address = '0;
+@@ -156,6 +162,9 @@
    int offered_in_mgmt_reset = 0;
    int checked_in_mgmt_reset = 0;
    int revision_reads = 0;
@@ -341,7 +433,29 @@
  
    // end of run
    task automatic finish_run(input bit pass);
-@@ -364,6 +372,9 @@
+@@ -320,8 +329,10 @@
+       end
+     end
+ 
+-    // reset runs: reset windows and the register that cut transfers may write
+-    if (run_kind == KIND_RESET_CORE || run_kind == KIND_RESET_MGMT || run_kind == KIND_RESET_BOTH) begin
++    // Reset windows and the register that cut transfers may write. control_class carries the
++    // mgmt reset case after its class 3 traffic, so its windows are mgmt resets as well.
++    mgmt_windows = run_kind == KIND_RESET_MGMT || run_kind == KIND_CONTROL;
++    if (run_kind == KIND_RESET_CORE || run_kind == KIND_RESET_BOTH || mgmt_windows) begin
+       window_count = int'(params_mem[4]);
+       if (window_count < 1 || window_count > MAX_WINDOWS) begin
+         fail($sformatf("params.hex gives %0d reset windows", window_count));
+@@ -336,7 +347,7 @@
+         end
+         for (int line = window_line[i] - 1; line <= window_line[i] + window_length[i]; line++) begin
+           bit in_reset;
+-          in_reset = line >= window_line[i] && line < window_line[i] + window_length[i] && run_kind != KIND_RESET_MGMT;
++          in_reset = line >= window_line[i] && line < window_line[i] + window_length[i] && !mgmt_windows;
+           if (stim_mem[line][STIM_BITS-1] !== !in_reset) begin
+             fail($sformatf("stim.hex line %0d has core_rst_n %b, which does not match reset window %0d", line, stim_mem[line][STIM_BITS-1], i));
+             return;
+@@ -364,6 +375,9 @@
        offered_window[p] = 0;
        results_window[p] = 0;
        old_flows_second[p] = 0;
@@ -351,7 +465,7 @@
      end
    end
  
-@@ -459,6 +470,7 @@
+@@ -459,6 +473,7 @@
                if (sampled - 1 >= window_first && sampled - 1 <= window_last) results_window[p]++;
                if (sampled - 1 >= second_first && sampled - 1 <= second_last && !result_data[p][RESULT_NEW_FLOW])
                  old_flows_second[p]++;
@@ -359,7 +473,7 @@
              end
            end
          end
-@@ -471,6 +483,20 @@
+@@ -471,6 +486,20 @@
      end
    end
  
@@ -380,7 +494,42 @@
    // register port rules at the management edge
    always @(posedge mgmt_clk) begin
      mgmt_edge++;
-@@ -1015,6 +1041,18 @@
+@@ -818,14 +847,14 @@
+ 
+   // first mgmt cycle of a window's bench item
+   function automatic int window_start(input int index);
+-    if (run_kind == KIND_RESET_MGMT) return mgmt_cycle_before(line_time(window_line[index])) + 1;
++    if (mgmt_windows) return mgmt_cycle_before(line_time(window_line[index])) + 1;
+     return mgmt_cycle_before(line_time(window_line[index])) - stim_cut_offset(index);
+   endfunction
+ 
+   // Leave out a reset_core window cut that would delay the next operation of the list, because
+   // the list's writes must land where the vectors expect them.
+   task automatic run_window(input int index, input int next_op);
+-    if (run_kind == KIND_RESET_MGMT) begin
++    if (mgmt_windows) begin
+       wait_mgmt_cycle(window_start(index));
+       mgmt_items(line_time(window_line[index] + window_length[index]));
+       if (mgmt_item == 0) fail("the mgmt reset window is too short for one reset in mid-traffic");
+@@ -965,7 +994,7 @@
+                    mgmt_edge, reg_transfers, reg_checks, latest_start));
+ 
+     // resets that the stimulus leaves to the bench, after its last line
+-    if (run_kind == KIND_RESET_CORE || run_kind == KIND_RESET_MGMT || run_kind == KIND_RESET_BOTH) begin
++    if (run_kind == KIND_RESET_CORE || run_kind == KIND_RESET_BOTH || mgmt_windows) begin
+       wait (stim_done);
+       repeat (DRAIN_CYCLES) @(posedge core_clk);
+       @(negedge mgmt_clk);
+@@ -973,7 +1002,7 @@
+         cut_writes_core();
+         for (int k = 0; k < PHASE_STEPS && !bench_over; k++) revision_after_core_reset(k);
+       end
+-      if (run_kind == KIND_RESET_MGMT) mgmt_items(1.0e12);
++      if (mgmt_windows) mgmt_items(1.0e12);
+       if (run_kind == KIND_RESET_BOTH) cut_writes_both();
+       note($sformatf("bench-driven resets done: %0d transfers cut, %0d reads checked, %0d of them REVISION", cut_transfers, reg_checks, revision_reads));
+     end
+@@ -1015,6 +1044,18 @@
        end
        note($sformatf("FIGURE capacity_pct %0.2f", 100.0 * lowest / flow_count));
      end
