@@ -313,7 +313,8 @@ Limits
 
 The testbench sees only the block's ports, and the checks above are made at
 the RTL. Whether the routed netlists carry the change is left to the ECO's
-sign-off and equivalence check, which were not run here. control_class sets
+sign-off and equivalence check (``signoff/mlfq_partition_metal.toml`` and
+``signoff/mlfq_demoter_metal.toml``). control_class sets
 class 3's thresholds to 1 byte through quantile 0. Class 3 thresholds from a
 spread of class 3 sizes come from the other runs with epochs: in the model's
 events, aging swaps in 5 and heavymiss 6 such sets in partition 0, and 2,375
@@ -330,5 +331,6 @@ hides whatever the management reset part would have found, and sign-off sees
 both cases as one run. The generator's reset_mgmt run still exists, but no
 make target of release 2.2 runs it.
 
-The specification and the interface description still give release 2.1's
-demote rule and REVISION value, and this folder does not change them.
+The specification and the interface description give the demote rule and the
+REVISION value of both releases (Kumara-MLFQ demoter specification, Demote
+and Release 2.2).
