@@ -219,6 +219,29 @@ set high, so that the comparison with the vectors does not stop it first.
 Every mutant of the queue gate then fails on the testbench's own class checks,
 and every mutant of the revision on the REVISION read of the vectors.
 
+The flows run also carries the record tie case of ``victim.patch``, which
+``make metal-src`` applies after ``tb.patch``. It checks how the victim rank
+breaks a tie between the way that op k-2 wrote, which P6 ranks from the write
+register's record, and another way of equal key. In a full set of every
+partition one way is finished. A FIN to the flow of another way at k-2 makes
+both ways rank 2, and at k-1 a packet of the same flow (or, in every second
+case with the other way first, of another set) follows. The miss at k must
+then evict the other finished way, as second best when the record's way comes
+first in the rotation and as best when the other way does, and the next
+packets of the record's flow and of the newcomer must hit. A walk over every
+ordered pair of ways gives 90 such misses per partition. The record's way
+comes first in even partitions when it is the higher way and in odd ones when
+it is the lower, so the partitions together meet every ``in_turn`` bit in both
+record branches of the rank. flows grows from 7,116 to 8,057 cycles and its
+stimulus changes. The mutants ``record_tie_*`` and ``partner_tie_*`` of
+``mutants.txt`` each drop one ``in_turn`` bit from one branch. In ``make
+metal-mutants`` on the patches of commit 16ea81d all 23 mutants were caught
+(``eco_mutants: PASS, 23 of 23 mutants caught``). flows alone caught six of
+them, and partner_tie_9_0 also failed workload, capacity, heavymiss and
+regport. Each stopped first at a one-hot assertion of the overlay. With every
+RTL assertion removed, record_tie_4_8 and partner_tie_8_4 still failed flows
+at a newcomer's next packet reported as a new flow.
+
 Limits
 ------
 

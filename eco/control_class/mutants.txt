@@ -79,3 +79,41 @@ name: revision_bit_7_also
 file: rtl/metal_revision.sv
 from: localparam logic [7:0] METAL = 8'h01;
 to: localparam logic [7:0] METAL = 8'h81;
+
+# Tie breaks of the victim rank between the write register's record and a way of equal key.
+# The RTL of the rank is not part of the change, and these mutants stand for the mutation check
+# of the patched partition.
+name: record_tie_4_8
+file: rtl/mlfq_victim_rank.sv
+from: ahead[i][j] = record_before[j] | (record_equal[j] & in_turn[i][j]);
+to: ahead[i][j] = record_before[j] | (record_equal[j] & in_turn[i][j] & !(i == 4 && j == 8));
+
+name: record_tie_8_4
+file: rtl/mlfq_victim_rank.sv
+from: ahead[i][j] = record_before[j] | (record_equal[j] & in_turn[i][j]);
+to: ahead[i][j] = record_before[j] | (record_equal[j] & in_turn[i][j] & !(i == 8 && j == 4));
+
+name: record_tie_0_9
+file: rtl/mlfq_victim_rank.sv
+from: ahead[i][j] = record_before[j] | (record_equal[j] & in_turn[i][j]);
+to: ahead[i][j] = record_before[j] | (record_equal[j] & in_turn[i][j] & !(i == 0 && j == 9));
+
+name: record_tie_6_5
+file: rtl/mlfq_victim_rank.sv
+from: ahead[i][j] = record_before[j] | (record_equal[j] & in_turn[i][j]);
+to: ahead[i][j] = record_before[j] | (record_equal[j] & in_turn[i][j] & !(i == 6 && j == 5));
+
+name: partner_tie_8_4
+file: rtl/mlfq_victim_rank.sv
+from: ahead[i][j] = (~record_before[i] & ~record_equal[i]) | (record_equal[i] & in_turn[i][j]);
+to: ahead[i][j] = (~record_before[i] & ~record_equal[i]) | (record_equal[i] & in_turn[i][j] & !(i == 8 && j == 4));
+
+name: partner_tie_4_8
+file: rtl/mlfq_victim_rank.sv
+from: ahead[i][j] = (~record_before[i] & ~record_equal[i]) | (record_equal[i] & in_turn[i][j]);
+to: ahead[i][j] = (~record_before[i] & ~record_equal[i]) | (record_equal[i] & in_turn[i][j] & !(i == 4 && j == 8));
+
+name: partner_tie_9_0
+file: rtl/mlfq_victim_rank.sv
+from: ahead[i][j] = (~record_before[i] & ~record_equal[i]) | (record_equal[i] & in_turn[i][j]);
+to: ahead[i][j] = (~record_before[i] & ~record_equal[i]) | (record_equal[i] & in_turn[i][j] & !(i == 9 && j == 0));
