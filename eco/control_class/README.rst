@@ -11,8 +11,8 @@ via layers alone, on the routed databases of release 2.1.
 
 The RTL, model and testbench of release 2.1 stay as they are. This folder holds
 the change as patches, which ``make metal-src`` applies in this order to a copy
-of ``rtl``, ``model``, ``tb``, ``models``, ``designs``, ``tests/cases`` and
-``tools/sim.mk`` in ``build/metal/src/``:
+of ``rtl``, ``model``, ``tb``, ``models``, ``designs``, ``tests/cases``,
+``tools/sim.mk`` and ``scripts/activity`` in ``build/metal/src/``:
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +39,10 @@ of ``rtl``, ``model``, ``tb``, ``models``, ``designs``, ``tests/cases`` and
        part of regport draws its traffic from seed 2428, because with 2427
        one class of one swap in partition 3 was told apart by one result
        where two are needed, once class 3 results no longer tell swaps apart.
+   * - victim.patch
+     - The record tie case in the flows run (below), which checks the victim
+       rank's tie breaks between the newest record's way and another way of
+       equal key. It applies after ``tb.patch``.
 
 Running
 -------
@@ -82,8 +86,8 @@ management reset case after its own. Every run's expected results or register
 reads change, so ``runs.txt`` names all 12. Every run but reset_core and
 reset_both carries class 3 traffic whose queue changes, and workload, regport,
 reset_core, reset_both and control_class read REVISION. Every run but regport
-keeps its stimulus, and the management reset part keeps reset_mgmt's, with handles
-numbered on from the class 3 part.
+and flows keeps its stimulus, and the management reset part keeps reset_mgmt's, with
+handles numbered on from the class 3 part. flows gains the record tie case.
 
 The control_class run (8,303 cycles) gives in its first 3,070 lines every partition a flow of each
 class and a second class 3 flow, whose packets take the count 64 bytes below
