@@ -1394,10 +1394,12 @@ GDS serves all four copies, and the block's GDS merges it.
 In the development build of release 2.2, which ran the change on release 2.1's
 release build, the ECO took island 19 of the partition, at about x = 52 to 54
 um and y = 10 to 11 um and 0.77 um from the queue logic, and routed 10 nets in
-the partition and 2 at the top. The changed-path timing of that build (make
-metal-timing-LEVEL) gave +254.1 ps of setup at the slow corner, from
-p8_reached[5] to u_result.stage_data[17], and +61.4 ps of hold at the fast
-corner, from p8_class[1] to u_result.stage_data[16]. The top's change is on tie
+the partition and 2 at the top. The timing of the paths through every
+rerouted net in that build (make metal-timing-LEVEL) gave +254.1 ps of setup
+at the slow corner, from p8_reached[5] to u_result.stage_data[17], and
++43.8 ps of hold at the fast corner, from p8_class[1] to
+u_result.stage_data[20], whose class net now also runs to the island's NAND2.
+The top's change is on tie
 nets and carries no timed path. Its TIEHI net runs from the tie at about
 (51.5, 18.4) um to the read mux gate at about (100.4, 47.3) um, because the
 revision pairs stand at the read_data flops while synthesis put the bit's mux
