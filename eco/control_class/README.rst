@@ -43,6 +43,10 @@ of ``rtl``, ``model``, ``tb``, ``models``, ``designs``, ``tests/cases``,
      - The record tie case in the flows run (below), which checks the victim
        rank's tie breaks between the newest record's way and another way of
        equal key. It applies after ``tb.patch``.
+   * - reads.patch
+     - The aging run reads the four class 3 thresholds that its every-third
+       reads leave out, so that all seven are read after a computed set. It
+       applies last.
 
 Running
 -------
@@ -361,3 +365,12 @@ make target of release 2.2 runs it.
 The specification and the interface description give the demote rule and the
 REVISION value of both releases (Kumara-MLFQ demoter specification, Demote
 and Release 2.2).
+
+Class 3's thresholds decide no queue from release 2.2 on, so a fault in their
+computation shows only in a THRESHOLD read. Sign-off's mutation check of the
+changed block drew one such mutant (``mlfq_epoch_scan.sv``, class 3 slot 1's
+reached term inverted), which every run passed while the aging run read every
+third slot alone. ``reads.patch`` adds the other class 3 slots to the aging
+run's final reads, and the mutant (control_slot_1_reached_inverted in
+``mutants.txt``) then failed aging, in a run of ``scripts/eco_mutants.py`` on it
+with aging, workload, stamps and heavymiss.

@@ -117,3 +117,10 @@ name: partner_tie_9_0
 file: rtl/mlfq_victim_rank.sv
 from: ahead[i][j] = (~record_before[i] & ~record_equal[i]) | (record_equal[i] & in_turn[i][j]);
 to: ahead[i][j] = (~record_before[i] & ~record_equal[i]) | (record_equal[i] & in_turn[i][j] & !(i == 9 && j == 0));
+
+# Mutant of the top's threshold scan that drew in sign-off's mutation check of release 2.2's
+# block and survived until the aging run read every class 3 threshold
+name: control_slot_1_reached_inverted
+file: rtl/mlfq_epoch_scan.sv
+from: assign update = compare_valid && !found[class_index][slot_index] && reached;
+to: assign update = compare_valid && !found[class_index][slot_index] && (reached ^ (class_index == 3 && slot_index == 1));

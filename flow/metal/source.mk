@@ -6,7 +6,7 @@ METAL_SRC := $(METAL_BUILD)/src
 
 # Patches in the order they apply: RTL, model, testbench, then the record tie case of the
 # generator, which is made against the copy after the testbench patch
-METAL_PATCHES := $(foreach part,rtl model tb victim,eco/$(METAL_NAME)/$(part).patch)
+METAL_PATCHES := $(foreach part,rtl model tb victim reads,eco/$(METAL_NAME)/$(part).patch)
 
 # Runs whose vectors the patched generator writes into the copy
 METAL_RUNS := $(shell cat eco/$(METAL_NAME)/runs.txt 2>/dev/null)
