@@ -685,7 +685,7 @@ measures a tie's distance from the gate that it drives.
        at work in a metal-only change.
      - the own island check of both routed levels (make checks), the bench's
        REVISION reads, and release 2.2's sign-off of both changed levels, whose
-       bench runs the 13 runs of the patched testbench, control_class and the
+       bench runs the 12 runs of the patched testbench, control_class and the
        reads of REVISION as 0x00000101 among them (see runs/release_2_2.rst)
    * - M2
      - serious

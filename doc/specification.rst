@@ -1411,15 +1411,18 @@ level's limits and common settings. Its frozen check keeps base layers, pins,
 pin order and outline against the level's release 2.1 DEF of the same build,
 and its goals allow no cell added, removed, moved or resized and at most 40
 rerouted nets in the partition and 20 at the top. Equivalence is checked
-against synthesis of the patched RTL, and the testbench runs its 13 runs,
-control_class among them, on the patched copy. The block's configuration reads
+against synthesis of the patched RTL, and the testbench runs its 12 runs on
+the patched copy. The sign-off bench allows twelve, so control_class, the
+directed class 3 case, also carries release 2.1's management reset case, and
+flows and aging carry two cases that sign-off's mutation check of the changed
+levels asked for (eco/control_class/). The block's configuration reads
 the changed partition's GDS, hand-off Liberty views and sign-off report.
 
 The own checks run again on both changed levels (make metal-checks): scan
 shift, reset from X on the RTL and the routed netlists, the clock budgets and
 flat timing, Vt share, the floorplan targets, the mask list and the changed
-paths. make metal-mutants runs 16 mutants of the change against the patched
-testbench, and make metal-check-liberty checks the changed levels' hand-off
+paths. make metal-mutants runs 24 mutants against the patched testbench, 16 of
+them in the change and 8 in the logic that those two cases reach, and make metal-check-liberty checks the changed levels' hand-off
 models. The island check is not run on the changed levels, because the four
 spares of the island that the change uses are no longer spare.
 
