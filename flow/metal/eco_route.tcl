@@ -1,4 +1,4 @@
-# Metal-only ECO helpers
+# Metal-only ECO procedures
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START).odb $::env(ECO_START).sdc
