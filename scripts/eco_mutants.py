@@ -85,6 +85,16 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     mutants = read_mutants(args.mutants)
 
+    # Every mutant's folder shares the source's tb folder, where make writes the bench's file
+    # list when the design description is newer than it. Write it once here, or the first two
+    # builds write it together and one of them reads it half written.
+    listing = subprocess.run(["make", "-s", "-f", "tools/sim.mk", "tb/mlfq_tb.f"], cwd=source,
+                             capture_output=True, text=True)
+    if listing.returncode != 0:
+        print(f"eco_mutants: FAIL, the bench's file list was not written in {source}: "
+              f"{(listing.stdout + listing.stderr).strip()}")
+        return 1
+
     # The unmutated copy must pass, or no mutant can be judged
     baseline = {"name": "unmutated", "file": "-", "from": "", "to": ""}
     print(f"eco_mutants: {len(mutants)} mutants of {source}, runs {' '.join(args.runs)}", flush=True)

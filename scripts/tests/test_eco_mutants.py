@@ -42,3 +42,14 @@ def test_unmatched_text_is_an_error(tmp_path):
     _, verdict, detail = eco_mutants.run_mutant(mutant, source, tmp_path / "work", ["regport"], 1, 10)
     assert verdict == "error"
     assert "2 times" in detail
+
+
+# a source whose bench file list cannot be written fails before any mutant is built
+def test_source_without_bench_fails(tmp_path, monkeypatch, capsys):
+    source = tmp_path / "src"
+    (source / "rtl").mkdir(parents=True)
+    listed = write(tmp_path / "mutants.txt", "name: a\nfile: rtl/x.sv\nfrom: x <= 1;\nto: x <= 0;\n")
+    monkeypatch.setattr(sys, "argv", ["eco_mutants.py", "--source", str(source), "--mutants", str(listed),
+                                      "--runs", "regport", "--out", str(tmp_path / "work")])
+    assert eco_mutants.main() == 1
+    assert "file list was not written" in capsys.readouterr().out
