@@ -12,7 +12,9 @@ south edge. Its clocks, resets, register port and scan ports stand on its west
 edge. The rules behind the ports and registers are in the Kumara-MLFQ demoter
 specification and the Kumara-MLFQ demoter interface.
 
-Release 2.2 is the current release. It changes release 2.1's layouts in metal
+Release 2.2 is built and signed off at every level, and its release run is to
+be made again clean (runs/release_2_2.rst), so release 2.1 is the last release
+handed off. Release 2.2 changes release 2.1's layouts in metal
 and via layers alone and keeps class 3 in queue 0 (see Release 2.2), so the
 sections before Release 1.1 describe release 2.1's block, which release 2.2
 keeps below M1, and give release 2.1's figures. Release 2.2's own figures are
@@ -1064,8 +1066,8 @@ Masks
 
 The mask list (``make mask-list-LEVEL``, ``scripts/mask_list.py``) compares a
 changed level's GDS with release 2.1's GDS of the same build, and it fails if
-a layer below M1 differs. In the development build of release 2.2, which ran
-the change on release 2.1's release build, it listed these layers:
+a layer below M1 differs. In release 2.2's release run (runs/release_2_2.rst),
+as in the development build before it, it listed these layers:
 
 .. list-table::
    :header-rows: 1
@@ -1172,10 +1174,18 @@ Items of release 2.2
 
    * - Item
      - Figure and cause
-   * - Development build figures
-     - The figures of release 2.2 in these documents come from the
-       development build, which ran the change on release 2.1's release
-       build. The release run gives its own in runs/release_2_2.rst.
+   * - Release run not clean
+     - The release run at commit 6854140 gave ``SIGNOFF PASS`` at all four
+       configurations and passed every own check but one mutant of the
+       change, whose bench build lost a race in the mutant script, so
+       ``make signoff`` ended with exit code 2. The script is fixed at
+       commit 66fb5fc and the step passed when run again on that build. A
+       clean run of ``make signoff`` with the release bars is still to be made.
+   * - Figures of the development build
+     - Some figures of release 2.2 in these documents were first taken from
+       the development build, which ran the change on release 2.1's release
+       build. The release run's changed DEFs and netlists equal that build's
+       byte for byte, and its figures are in runs/release_2_2.rst.
    * - Long revision net at the top
      - The TIEHI net of REVISION bit 0 runs from the tie at about
        (51.5, 18.4) um to the read mux gate at about (100.4, 47.3) um. The

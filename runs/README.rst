@@ -9,7 +9,9 @@ final DEFs by ``make picture-routed-LEVEL``, ``mlfq_demoter_small.png`` by
 ``make picture-routed-mlfq_demoter PICTURE_ROUTED_RESOLUTION=0.8``, and
 ``mlfq_partition_spares.png`` and ``mlfq_demoter_spares.png``, with the spare islands in
 red, by ``make picture-spares-LEVEL`` (runs/release_2_1.rst, Pictures).
-``mlfq_demoter_eco_cells.png`` shows release 1.1's ECO cells on release 1.0's block and
+``mlfq_partition_metal.png`` and ``mlfq_demoter_metal.png`` show release 2.2's change
+with the cells on its nets highlighted, by ``make metal-picture-LEVEL``
+(runs/release_2_2.rst, Pictures). ``mlfq_demoter_eco_cells.png`` shows release 1.1's ECO cells on release 1.0's block and
 ``release_2_0_eco_cells.png`` the same cells on release 2.0's, both drawn by that
 release's ``make eco-picture``, which left main with the ECO.
 
@@ -533,6 +535,17 @@ that of global placement until a level is routed, and the DRC count is the route
      - 0
      - 0
      - 62.37 mW partition, 288.55 mW block, 28 and 91 islands
+   * - `release_2_2`_
+     - both
+     - 10
+     - metal-only ECO on release 2.1, class 3 in queue 0, SIGNOFF PASS with the release
+       bars at both levels and both changed levels
+     - +11.6 (block), +31.2 (partition), +254.1 (changed path)
+     - 0
+     - +4.3 (fast), +43.8 (changed nets, fast)
+     - 0
+     - 0
+     - 62.37 mW partition, 288.55 mW block, 10 and 2 nets rerouted, M1 to M6 and V1 to V5
 
 .. _mlfq_partition_cell_count: mlfq_partition_cell_count.rst
 .. _mlfq_partition_placement: mlfq_partition_placement.rst
@@ -560,3 +573,4 @@ that of global placement until a level is routed, and the DRC count is the route
 .. _release_2_0: release_2_0.rst
 .. _spare_islands: spare_islands.rst
 .. _release_2_1: release_2_1.rst
+.. _release_2_2: release_2_2.rst

@@ -152,3 +152,31 @@ all 17 steps in 25 min 11 s (1,511 s) with nothing else running on the machine. 
 took 260 s (partition) and the block's constraint checks 876 s, which still set the wall
 clock. The island checks, the base digest and the bank activity check run in
 ``make signoff`` and not in CI, and their unit tests run in CI's model test step.
+
+Release 2.2's metal ECO in CI
+-----------------------------
+
+Release 2.2 adds two steps. ``metal-partition`` starts beside the partition's layout
+checks: it writes the patched copy of the sources with its vectors, runs the patched
+model's tests, makes the partition's metal ECO with its final and hand-off views, and runs
+sign-off's lock, design, bench, frozen and equiv checks on the changed partition.
+``metal-demoter`` starts once the block is routed and the changed partition is written,
+and runs the same checks on the changed block. A run on a clean clone at commit 5037d60
+passed all 19 steps in 36 min 49 s (2,209 s), beside release 2.2's release run, whose
+block sign-off shared the machine with it for its first half hour. Its steps took:
+
+==========================================  =============
+Step                                        Seconds
+==========================================  =============
+flow of the partition                       327
+flow of the block                           548
+block's constraint checks                   1,328
+block's other layout checks                 378
+partition's metal ECO and its checks        474
+block's metal ECO and its checks            258
+function sign-off, partition and block      205 and 394
+==========================================  =============
+
+Both metal steps end inside the block's constraint checks, which still set the wall
+clock, so they add nothing to it. The metal configurations' coverage, mutants, gate
+simulation, layout, timing, power, IR drop, DRC and LVS checks run in ``make signoff``.
