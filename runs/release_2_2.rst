@@ -62,7 +62,11 @@ patches leave it. The first two builds, this mutant's and the unmutated copy's, 
 list together, and this one read it half written. In the development build the list had
 been written before by ``make metal-sim``, so the race did not show there. The script now
 writes the list once before any mutant is built (commit 66fb5fc), and
-``make metal-mutants`` run again with it on the release run's build RERUN_RESULT
+``make metal-mutants`` run again with it on the release run's build (12 minutes 16
+seconds) caught every mutant::
+
+    eco_mutants: class_compare_true           caught    44 s, failed: workload, capacity, flows, aging, stamps, drain, parity, heavymiss, regport, reset_core, reset_both, control_class
+    eco_mutants: PASS, 24 of 24 mutants caught
 
 The release run is therefore not clean: its design and layouts passed every sign-off and
 own check, but ``make signoff`` did not end with exit code 0 at commit 6854140. A clean run
