@@ -180,3 +180,10 @@ function sign-off, partition and block      205 and 394
 Both metal steps end inside the block's constraint checks, which still set the wall
 clock, so they add nothing to it. The metal configurations' coverage, mutants, gate
 simulation, layout, timing, power, IR drop, DRC and LVS checks run in ``make signoff``.
+
+A run on a clean clone at commit c478fe1, the record of release 2.2's release run, passed
+all 19 steps in 32 min 41 s (1,961 s) with no open item and nothing else running on the
+machine. Its flows took 304 s (partition) and 507 s (block), the partition's metal step
+434 s and the block's 178 s, and the block's constraint checks 1,142 s, which set the wall
+clock as before. The metal steps stay in CI, since they end inside that step and CI stays
+near 30 minutes with them.
