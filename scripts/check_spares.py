@@ -138,8 +138,10 @@ def loads(design, net, instance, pin):
     return [entry for entry in design["nets"].get(net, []) if entry != (instance, pin)]
 
 
-def check_distance(report, design, masters, islands, limit):
-    spares = {name for members in islands.values() for name in members.values()}
+def check_distance(report, design, masters, islands, limit, used=()):
+    """Every function cell within the limit of a spare. Cells that a metal change took from
+    an island count as function cells, no longer as spares."""
+    spares = {name for members in islands.values() for name in members.values()} - set(used)
     function = [name for name, component in design["components"].items()
                 if name not in spares and not physical_only(component["master"], masters)]
     skipped = len(design["components"]) - len(function) - len(spares)
@@ -165,11 +167,48 @@ def check_distance(report, design, masters, islands, limit):
     report.item("distance", not far, detail)
 
 
-def check_islands(report, design, masters, islands, roles):
+def driving_roles(design, masters, members):
+    """Roles of an island whose outputs drive a load."""
+    where = pin_nets(design)
+    found = set()
+    for role, name in members.items():
+        if role in ("tiehi", "tielo"):
+            continue
+        master = masters[design["components"][name]["master"]]
+        for pin, (direction, _) in master["pins"].items():
+            net = where.get((name, pin))
+            if direction == "OUTPUT" and net is not None and loads(design, net, name, pin):
+                found.add(role)
+    return found
+
+
+def find_in_use(report, design, masters, islands, in_use):
+    """The one island whose cells a metal change took: exactly the given roles drive loads
+    there. Returns its number, or None."""
+    wanted = set(in_use)
+    matches = [number for number in sorted(islands) if driving_roles(design, masters, islands[number]) == wanted]
+    partial = [number for number in sorted(islands)
+               if number not in matches and driving_roles(design, masters, islands[number]) & wanted]
+    if len(matches) == 1 and not partial:
+        number = matches[0]
+        report.item("islands/in_use", True, f"island{number}: {' '.join(sorted(wanted))} in use by the change, "
+                    "judged as function cells")
+        return number
+    detail = f"{len(matches)} islands with exactly {' '.join(sorted(wanted))} in use, one expected"
+    if matches:
+        detail += f": {', '.join(f'island{number}' for number in matches[:5])}"
+    if partial:
+        detail += f"; some of them in use at {', '.join(f'island{number}' for number in partial[:5])}"
+    report.item("islands/in_use", False, detail)
+    return None
+
+
+def check_islands(report, design, masters, islands, roles, used_island=None, in_use=()):
     where = pin_nets(design)
     for number in sorted(islands):
         members = islands[number]
         problems = []
+        taken = set(in_use) if number == used_island else set()
         high, low = f"spare_island{number}_high", f"spare_island{number}_low"
 
         # roles and masters
@@ -200,7 +239,7 @@ def check_islands(report, design, masters, islands, roles):
 
         # pins of every spare
         for role, name in sorted(members.items()):
-            if role in ("tiehi", "tielo") or role not in roles:
+            if role in ("tiehi", "tielo") or role not in roles or role in taken:
                 continue
             for pin, (direction, use) in masters[design["components"][name]["master"]]["pins"].items():
                 if use in ("POWER", "GROUND"):
@@ -214,8 +253,9 @@ def check_islands(report, design, masters, islands, roles):
                         problems.append(f"{role}/{pin} clock on {net}, not {low}")
                 elif net not in (high, low):
                     problems.append(f"{role}/{pin} on {net}")
-        report.item(f"island{number}", not problems,
-                    f"{len(members)} cells, complete" if not problems else "; ".join(problems[:6]))
+        whole = f"{len(members)} cells, complete" if not taken else \
+            f"{len(members)} cells, {len(members) - len(taken)} of them spare and complete"
+        report.item(f"island{number}", not problems, whole if not problems else "; ".join(problems[:6]))
 
 
 def reach(design, masters, net, limit=40):
@@ -320,6 +360,9 @@ def main():
     parser.add_argument("--revision-distance", type=float, default=20.0)
     parser.add_argument("--tie-high", default="TIEHIx1_ASAP7_75t_R")
     parser.add_argument("--tie-low", default="TIELOx1_ASAP7_75t_R")
+    parser.add_argument("--in-use", nargs="+", default=[],
+                        help="roles that a metal change took from one island; that island must be the only one "
+                             "with cells in use, and exactly these")
     args = parser.parse_args()
 
     report = Report()
@@ -340,6 +383,9 @@ def main():
         missing = sorted(set(roles.values()) - set(masters))
         if missing:
             raise ValueError(f"island masters not in the LEFs: {missing}")
+        unknown_roles = sorted(set(args.in_use) - set(roles))
+        if unknown_roles or {"tiehi", "tielo"} & set(args.in_use):
+            raise ValueError(f"--in-use names roles that are not island gates: {unknown_roles or args.in_use}")
     except (OSError, ValueError) as error:
         print(f"FAIL  inputs: {error}")
         print("check_spares: FAIL, 0 passed, 1 failed")
@@ -352,8 +398,10 @@ def main():
         found = ISLAND.match(name)
         if found:
             islands.setdefault(int(found[1]), {})[found[2]] = name
-    check_distance(report, design, masters, islands, args.distance)
-    check_islands(report, design, masters, islands, roles)
+    used_island = find_in_use(report, design, masters, islands, args.in_use) if args.in_use else None
+    used = [islands[used_island][role] for role in args.in_use] if used_island is not None else []
+    check_distance(report, design, masters, islands, args.distance, used)
+    check_islands(report, design, masters, islands, roles, used_island, args.in_use if used_island is not None else ())
     if args.revision:
         check_revision(report, design, masters, args)
     verdict = "FAIL" if report.failed else "PASS"

@@ -35,6 +35,10 @@ CHECK_SPEF_mlfq_demoter ?= $(call step_views,mlfq_demoter).spef
 check_file = $(if $(call from_final,$(1)),$(CHECK_FINAL_$(1))/$(1).$(2),$(call results,$(1))/$(CHECK_FROM_$(1)).$(2))
 check_parasitics = $(if $(call from_final,$(1)),extracted,placement estimate from $(CHECK_FROM_$(1)))
 
+# Island cells that a metal change took, by role; every island must be whole when empty
+CHECK_ISLANDS_IN_USE_mlfq_partition ?=
+CHECK_ISLANDS_IN_USE_mlfq_demoter ?=
+
 # Island cells of each level, role:MASTER, from its flow configuration
 CHECK_ISLAND_CELLS_mlfq_partition ?= $(call level_setting,mlfq_partition,SPARE_ISLAND_CELLS)
 CHECK_ISLAND_CELLS_mlfq_demoter ?= $(call level_setting,mlfq_demoter,SPARE_ISLAND_CELLS)
@@ -120,7 +124,8 @@ check-vt-$(1):
 # Spare islands of the layout: distance from every function cell, and each island whole
 check-islands-$(1):
 	python3 scripts/check_spares.py --def $$(CHECK_DEF_$(1)) --lef $$(call check_lefs,$(1)) \
-		--cells "$$(CHECK_ISLAND_CELLS_$(1))" --distance $(CHECK_ISLAND_DISTANCE) $$(check_islands_$(1))
+		--cells "$$(CHECK_ISLAND_CELLS_$(1))" --distance $(CHECK_ISLAND_DISTANCE) $$(check_islands_$(1)) \
+		$$(if $$(CHECK_ISLANDS_IN_USE_$(1)),--in-use $$(CHECK_ISLANDS_IN_USE_$(1)))
 endef
 
 $(foreach level,$(CHECK_BLOCK) $(CHECK_TOP),$(eval $(call check_level_rules,$(level))))
@@ -214,12 +219,17 @@ gate-mutants:
 # another run needs ACTIVITY_EXPECTED= to leave them out.
 ACTIVITY_TEST ?= workload
 ACTIVITY_EXPECTED ?= tests/cases/$(ACTIVITY_TEST)/banks.txt
+# Counter modules, the workload's pin counts and the package with the way count: a patched
+# copy of the sources points these at its own
+ACTIVITY_DIR ?= scripts/activity
+CHECK_PKG ?= rtl/mlfq_pkg.sv
+activity_ways = $(shell sed -n 's/.*localparam int WAYS = \([0-9]*\);.*/\1/p' $(CHECK_PKG))
 
 .PHONY: bank-activity
 bank-activity:
-	python3 scripts/bank_activity.py --design designs/mlfq_demoter.json --counters scripts/activity/bank_counters.sv \
+	python3 scripts/bank_activity.py --design $(CHECK_DESIGN_$(CHECK_TOP)) --counters $(ACTIVITY_DIR)/bank_counters.sv \
 		--models $(SIM_MODELS) --cells $(SIM_CELLS) --simulator "$(CHECK_SIM)" --test $(ACTIVITY_TEST) \
-		--period-ns $(SIM_PERIOD_NS) --ways $(shell sed -n 's/.*localparam int WAYS = \([0-9]*\);.*/\1/p' rtl/mlfq_pkg.sv) \
+		--period-ns $(SIM_PERIOD_NS) --ways $(activity_ways) \
 		$(if $(ACTIVITY_EXPECTED),--expected $(ACTIVITY_EXPECTED)) --out $(CHECKS_BUILD)/bank_activity
 
 # Clock edges at every register file pin of the routed block in the workload run, against the
@@ -227,14 +237,13 @@ bank-activity:
 CLOCK_EDGES_NETLIST_TOP ?= $(CHECK_FINAL_$(CHECK_TOP))/$(CHECK_TOP).v
 CLOCK_EDGES_NETLIST_PARTITION ?= $(CHECK_FINAL_$(CHECK_BLOCK))/$(CHECK_BLOCK).v
 CLOCK_EDGES_BUILD ?= $(CHECKS_BUILD)/clock_edges
-clock_edges_args = --design designs/mlfq_demoter.json --counters scripts/activity/pin_counters.sv \
-	--expected scripts/activity/workload_counts.txt --models $(SIM_MODELS) --cells $(CHECK_SIM_CELLS) \
-	--simulator "$(CHECK_SIM)" --test $(ACTIVITY_TEST) --period-ns $(SIM_PERIOD_NS) \
-	--ways $(shell sed -n 's/.*localparam int WAYS = \([0-9]*\);.*/\1/p' rtl/mlfq_pkg.sv)
+clock_edges_args = --design $(CHECK_DESIGN_$(CHECK_TOP)) --counters $(ACTIVITY_DIR)/pin_counters.sv \
+	--expected $(ACTIVITY_DIR)/workload_counts.txt --models $(SIM_MODELS) --cells $(CHECK_SIM_CELLS) \
+	--simulator "$(CHECK_SIM)" --test $(ACTIVITY_TEST) --period-ns $(SIM_PERIOD_NS) --ways $(activity_ways)
 
 .PHONY: check-clock-edges check-clock-edges-rtl
 check-clock-edges:
-	python3 scripts/clock_edges.py rtl/mlfq_pkg.sv $(CLOCK_EDGES_NETLIST_TOP) $(CLOCK_EDGES_NETLIST_PARTITION) --netlist \
+	python3 scripts/clock_edges.py $(CHECK_PKG) $(CLOCK_EDGES_NETLIST_TOP) $(CLOCK_EDGES_NETLIST_PARTITION) --netlist \
 		$(clock_edges_args) --out $(CLOCK_EDGES_BUILD)
 
 # The same count on the RTL

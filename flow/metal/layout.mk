@@ -122,14 +122,21 @@ metal-final: $(foreach level,$(METAL_LEVELS),metal-final-$(level))
 metal-handoff: $(foreach level,$(METAL_LEVELS),metal-handoff-$(level))
 
 # Own checks of the changed levels: scan shift, reset from X on the routed netlists, the
-# clock budgets and flat timing, Vt share, floorplan and the changed paths' timing.
-# The island check is left out, since the ECO wires one island's spares into the logic.
+# clock budgets and flat timing, Vt share, floorplan, the changed paths' timing, the spare
+# islands, the register file clock edges of the routed block and the bank activity of the
+# patched RTL in the patched workload run. At the partition the island check expects the one
+# island whose NAND2, two AND2 and AO22 the ECO took, and every other spare whole.
 METAL_CHECKS_BUILD := $(BUILD)/checks_metal
+METAL_ISLANDS_IN_USE_mlfq_partition := nand2 and2_a and2_b ao22
 METAL_CHECK_SETTINGS := CHECKS_BUILD=$(METAL_CHECKS_BUILD) \
 	$(foreach level,$(METAL_LEVELS),CHECK_FINAL_$(level)=$(call metal_work,$(level))/final \
-		CHECK_DESIGN_$(level)=$(METAL_BUILD)/$(level).json CHECK_SYNTH_$(level)=$(call metal_work,$(level))/final/$(level).v)
+		CHECK_DESIGN_$(level)=$(METAL_BUILD)/$(level).json CHECK_SYNTH_$(level)=$(call metal_work,$(level))/final/$(level).v) \
+	CHECK_ISLANDS_IN_USE_mlfq_partition="$(METAL_ISLANDS_IN_USE_mlfq_partition)" \
+	ACTIVITY_DIR=$(METAL_SRC)/scripts/activity ACTIVITY_EXPECTED=$(METAL_SRC)/tests/cases/workload/banks.txt \
+	CHECK_PKG=$(METAL_SRC)/rtl/mlfq_pkg.sv
 METAL_CHECKS := check-scan-mlfq_partition check-scan-mlfq_demoter check-xprop-mlfq_partition check-xprop-mlfq_demoter \
-	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter
+	check-clocks check-flat-timing check-vt-mlfq_partition check-vt-mlfq_demoter \
+	check-islands-mlfq_partition check-islands-mlfq_demoter check-clock-edges bank-activity
 
 .PHONY: metal-checks
 metal-checks: $(foreach level,$(METAL_LEVELS),$(call metal_work,$(level))/done/final)

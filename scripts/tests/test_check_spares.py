@@ -28,7 +28,7 @@ LEF = "".join([
 
 
 def layout(far=None, drop=(), both_loaded=None, unrouted_bit=None, clock_high=False, driven_output=False,
-           revision=True, tie_far_bit=None):
+           revision=True, tie_far_bit=None, in_use=None):
     """DEF of a small level: a row of function cells, two islands and, at the top, eight revision pairs."""
     units = 1000
     components = []
@@ -66,6 +66,9 @@ def layout(far=None, drop=(), both_loaded=None, unrouted_bit=None, clock_high=Fa
         if driven_output:
             connect("n_logic", cells["nand2"], "Y")
             connect("n_logic", "u_logic0", "A")
+        if number == in_use:
+            connect("n_change", cells["nand2"], "Y")
+            connect("n_change", "u_logic3", "A")
 
     # revision pairs: the low tie feeds an inverter pair into read_data[i], the high one is open
     if revision:
@@ -98,13 +101,14 @@ def layout(far=None, drop=(), both_loaded=None, unrouted_bit=None, clock_high=Fa
         f"NETS {len(net_lines)} ;", *net_lines, "END NETS", "END DESIGN", ""])
 
 
-def run(tmp_path, text, cells=ROLES, revision=True):
+def run(tmp_path, text, cells=ROLES, revision=True, extra=()):
     (tmp_path / "cells.lef").write_text(LEF)
     (tmp_path / "small.def").write_text(text)
     command = [sys.executable, str(SCRIPT), "--def", str(tmp_path / "small.def"), "--lef", str(tmp_path / "cells.lef"),
                "--cells", cells, "--tie-high", "TIEHIx1", "--tie-low", "TIELOx1"]
     if revision:
         command += ["--revision", "u_regfile.u_metal_revision"]
+    command += list(extra)
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result.returncode, result.stdout
@@ -195,3 +199,36 @@ def test_def_without_nets_fails(tmp_path):
     code, out = run(tmp_path, text)
     assert code == 1
     assert "has no NETS section" in out
+
+
+def test_island_in_use_by_a_change_passes(tmp_path):
+    code, out = run(tmp_path, layout(in_use=1), extra=["--in-use", "nand2"])
+    assert code == 0
+    assert "pass  islands/in_use: island1: nand2 in use by the change" in out
+    assert "pass  island1: 5 cells, 4 of them spare and complete" in out
+    assert "islands: 2, 9 spare cells" in out
+
+
+def test_in_use_without_the_change_fails(tmp_path):
+    code, out = run(tmp_path, layout(), extra=["--in-use", "nand2"])
+    assert code == 1
+    assert "FAIL  islands/in_use: 0 islands with exactly nand2 in use, one expected" in out
+
+
+def test_in_use_at_two_islands_fails(tmp_path):
+    code, out = run(tmp_path, layout(driven_output=True), extra=["--in-use", "nand2"])
+    assert code == 1
+    assert "FAIL  islands/in_use: 2 islands with exactly nand2 in use, one expected: island0, island1" in out
+
+
+def test_in_use_of_another_role_fails(tmp_path):
+    code, out = run(tmp_path, layout(in_use=0), extra=["--in-use", "inv_a"])
+    assert code == 1
+    assert "FAIL  islands/in_use: 0 islands with exactly inv_a in use" in out
+    assert "nand2/Y drives n_change" in out
+
+
+def test_in_use_of_a_tie_fails(tmp_path):
+    code, out = run(tmp_path, layout(), extra=["--in-use", "tiehi"])
+    assert code == 1
+    assert "--in-use names roles that are not island gates" in out
