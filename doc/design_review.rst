@@ -725,11 +725,13 @@ measures a tie's distance from the gate that it drives.
        AND gates with their other inputs on TIELO, and the change maps into
        the one island nearest the P9 queue logic.
      - release 2.2's ECO log (make metal-layout-mlfq_partition), which
-       names the one island taken and its NAND2, two AND2 and AO22, sign-off's
-       frozen check and its goals of no cell added, removed, moved or resized
-       and at most 40 rerouted nets in the partition's metal configuration,
-       and the changed-path timing of make metal-checks (see
-       runs/release_2_2.rst)
+       names the one island taken and its NAND2, two AND2 and AO22, the own
+       island check of the changed partition in make metal-checks, which
+       passes only if exactly one island has exactly those four cells in use
+       and every other spare is whole, sign-off's frozen check and its goals
+       of no cell added, removed, moved or resized and at most 40 rerouted
+       nets in the partition's metal configuration, and the changed-path
+       timing of make metal-checks (see runs/release_2_2.rst)
    * - M5
      - minor
      - A revision pair's unused tie has no load, so the placer could leave it
@@ -750,5 +752,6 @@ measures a tie's distance from the gate that it drives.
      - release 2.2's ECO, which routes only the changed nets with every other
        routed net held as a special net in detailed routing, sign-off's goals
        on rerouted nets at both levels (at most 40 and 20), and the own clock
-       checks and flat timing of make metal-checks on both changed levels
+       checks (clock budgets and the register file clock edges of the routed
+       block) and flat timing of make metal-checks on both changed levels
        (see runs/release_2_2.rst)

@@ -12,9 +12,8 @@ south edge. Its clocks, resets, register port and scan ports stand on its west
 edge. The rules behind the ports and registers are in the Kumara-MLFQ demoter
 specification and the Kumara-MLFQ demoter interface.
 
-Release 2.2 is built and signed off at every level, and its release run is to
-be made again clean (runs/release_2_2.rst), so release 2.1 is the last release
-handed off. Release 2.2 changes release 2.1's layouts in metal
+Release 2.2 is the last release, made by a clean release run at commit
+2a99b40 (runs/release_2_2.rst). Release 2.2 changes release 2.1's layouts in metal
 and via layers alone and keeps class 3 in queue 0 (see Release 2.2), so the
 sections before Release 1.1 describe release 2.1's block, which release 2.2
 keeps below M1, and give release 2.1's figures. Release 2.2's own figures are
@@ -1149,7 +1148,8 @@ hands off release 2.1's levels, as for release 2.1, and then makes the change:
    changed partition's GDS and hand-off views.
 4. ``signoff`` runs the block's metal configuration.
 5. ``make metal-checks``, ``make metal-mutants`` and ``make
-   metal-check-liberty`` run the own checks, the mutants of the change and
+   metal-check-liberty`` run the own checks (the island, register file clock
+   edge and bank activity checks among them), the mutants of the change and
    the Liberty checks of both changed levels.
 
 If a rebuilt level differs from its committed base digest, the run stops
@@ -1160,10 +1160,12 @@ is in the Kumara-MLFQ demoter specification (Release 2.2).
 Open items
 ==========
 
-Release 2.2's release run, with its sign-off verdicts and the results of its
-own checks, is recorded in runs/release_2_2.rst. The items below were found in
-the development build of release 2.2 and in release 2.1's release run, whose
-layouts release 2.2 keeps below M1.
+Release 2.2's release run at commit 2a99b40, with its sign-off verdicts and
+the results of its own checks, is recorded in runs/release_2_2.rst. It gave
+``SIGNOFF PASS`` at all four configurations, and every own check passed. The
+items below were found in the development build and the release runs of
+release 2.2 and in release 2.1's release run, whose layouts release 2.2 keeps
+below M1.
 
 Items of release 2.2
 --------------------
@@ -1174,13 +1176,6 @@ Items of release 2.2
 
    * - Item
      - Figure and cause
-   * - Release run not clean
-     - The release run at commit 6854140 gave ``SIGNOFF PASS`` at all four
-       configurations and passed every own check but one mutant of the
-       change, whose bench build lost a race in the mutant script, so
-       ``make signoff`` ended with exit code 2. The script is fixed at
-       commit 66fb5fc and the step passed when run again on that build. A
-       clean run of ``make signoff`` with the release bars is still to be made.
    * - Figures of the development build
      - Some figures of release 2.2 in these documents were first taken from
        the development build, which ran the change on release 2.1's release
@@ -1192,13 +1187,12 @@ Items of release 2.2
        revision pairs were placed at the read_data flops, which the island
        check measures, while synthesis put the bit's mux gate elsewhere. It
        is one net within the top's goal of 20 rerouted nets.
-   * - Island check not run on the changed levels
-     - The island check expects every spare of every island tied and
-       unloaded, and the four spares that the change uses (island 19 of the
-       partition in the development build) now carry logic, so the check is
-       left out of ``make metal-checks``. No cell moved, so release 2.1's
-       distances stand, but that island has no NAND2, AND2 or AO22 left for a
-       later fix near the P9 queue logic.
+   * - Island 19 in use
+     - The change takes the NAND2, both AND2 and the AO22 of the partition's
+       island 19, so that island has none of these left for a later fix near
+       the P9 queue logic. The island check of the changed partition holds
+       the island's other 12 cells and the other 27 islands whole; which
+       island was nearest is given by the ECO's log alone.
    * - Seed of the regport run
      - The threshold hold part of regport uses seed 2428 in the patched
        testbench. With 2427, one class of one swap in partition 3 was told

@@ -1420,11 +1420,14 @@ the changed partition's GDS, hand-off Liberty views and sign-off report.
 
 The own checks run again on both changed levels (make metal-checks): scan
 shift, reset from X on the RTL and the routed netlists, the clock budgets and
-flat timing, Vt share, the floorplan targets, the mask list and the changed
-paths. make metal-mutants runs 24 mutants against the patched testbench, 16 of
-them in the change and 8 in the logic that those two cases reach, and make metal-check-liberty checks the changed levels' hand-off
-models. The island check is not run on the changed levels, because the four
-spares of the island that the change uses are no longer spare.
+flat timing, Vt share, the floorplan targets, the mask list, the changed
+paths, the register file clock edges of the routed block and the bank activity
+of the patched RTL in the patched workload run, and the island check. At the
+partition the island check expects exactly one island with exactly its NAND2,
+two AND2 and AO22 in use, and every other spare whole. make metal-mutants runs
+24 mutants against the patched testbench, 16 of them in the change and 8 in the
+logic that those two cases reach, and make metal-check-liberty checks the
+changed levels' hand-off models.
 
 Clock plan
 ==========

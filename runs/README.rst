@@ -539,7 +539,7 @@ that of global placement until a level is routed, and the DRC count is the route
      - both
      - 10
      - metal-only ECO on release 2.1, class 3 in queue 0, SIGNOFF PASS with the release
-       bars at both levels and both changed levels
+       bars at both levels and both changed levels, release run at 2a99b40
      - +11.6 (block), +31.2 (partition), +254.1 (changed path)
      - 0
      - +4.3 (fast), +43.8 (changed nets, fast)

@@ -27,7 +27,7 @@ the layouts, which these changes leave as they are.
 The release run
 ---------------
 
-Release 2.2 is built from commit 6854140. A clean clone of the repository at that
+Release 2.2 is built from commit 2a99b40. A clean clone of the repository at that
 commit, with a fresh ``build/`` link beside a copy of the locked limits and a fresh
 ``HOME``, ran::
 
@@ -38,8 +38,8 @@ hand-off views and Liberty checks, and then made release 2.2: the patched copy a
 synthesis, the base digest compare of each routed level, the change, the final and
 hand-off views of both changed levels, their sign-off, the own checks, mask lists and
 changed paths of both, the mutants of the change and both Liberty checks. No database
-was copied in, and nothing stopped it. It took 162 minutes 37 seconds, with a CI run beside it from
-its 46th to its 83rd minute, and gave::
+was copied in, and nothing stopped it. It took 160 minutes 25 seconds, with no other flow
+or CI run beside it, ended with exit code 0, and gave::
 
     SIGNOFF PASS mlfq_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mlfq_demoter: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -48,9 +48,30 @@ its 46th to its 83rd minute, and gave::
 
 with ``record`` judged at all four. Every own check of release 2.1 passed, as did the
 base digests, both levels' hand-off views and Liberty checks, and on the changed levels
-every own check, both mask lists, both Liberty checks and 23 of the 24 mutants of ``make
-metal-mutants``. The 24th, class_compare_true, did not build, so ``make signoff`` ended
-with exit code 2::
+every own check, the island, clock edge and bank activity checks among them, both mask
+lists, both Liberty checks and the 24 mutants of ``make metal-mutants`` (six of its 27
+lines)::
+
+    eco_mutants: unmutated                    passes    66 s, failed: none
+    eco_mutants: class_compare_true           caught    47 s, failed: workload, capacity, flows, aging, stamps, drain, parity, heavymiss, regport, reset_core, reset_both, control_class
+    eco_mutants: revision_back_to_0           caught    59 s, failed: workload, regport, reset_core, reset_both, control_class
+    eco_mutants: record_tie_4_8               caught    59 s, failed: flows
+    eco_mutants: control_slot_1_reached_inverted caught    73 s, failed: aging
+    eco_mutants: PASS, 24 of 24 mutants caught
+
+Every sign-off figure of the four configurations equals the first release run's (below).
+The changed DEFs and netlists of both levels equal the first release run's byte for byte,
+which equalled the development build's, and release 2.1's final DEFs in this run equal
+release 2.1's release run's.
+
+Earlier release runs
+--------------------
+
+The first release run, from a clean clone of commit 6854140 with the same command, took
+162 minutes 37 seconds, with a CI run beside it from its 46th to its 83rd minute. It gave
+``SIGNOFF PASS`` at all four configurations with ``record`` judged, and every own check
+passed but one mutant of the change, class_compare_true, whose bench did not build, so
+``make signoff`` ended with exit code 2::
 
     eco_mutants: class_compare_true           error     the bench did not build
     eco_mutants: FAIL, 23 of 24 caught, not caught: class_compare_true
@@ -61,20 +82,126 @@ writes the bench's file list when the design description is newer than it, as th
 patches leave it. The first two builds, this mutant's and the unmutated copy's, wrote the
 list together, and this one read it half written. In the development build the list had
 been written before by ``make metal-sim``, so the race did not show there. The script now
-writes the list once before any mutant is built (commit 66fb5fc), and
-``make metal-mutants`` run again with it on the release run's build (12 minutes 16
-seconds) caught every mutant::
+writes the list once before any mutant is built (commit 66fb5fc), and ``make
+metal-mutants`` run again with it on that run's build (12 minutes 16 seconds) caught all
+24 mutants. That run's own checks of the changed levels did not yet hold the island,
+clock edge and bank activity checks.
 
-    eco_mutants: class_compare_true           caught    44 s, failed: workload, capacity, flows, aging, stamps, drain, parity, heavymiss, regport, reset_core, reset_both, control_class
-    eco_mutants: PASS, 24 of 24 mutants caught
+A second release run, from a clean clone of commit 9cad69d, was stopped after 7 minutes,
+during the partition's floorplan, so that the release would carry those three checks on
+the changed levels (commit 2a99b40). Their scripts had passed on the first release run's
+build before the stop.
 
-The release run is therefore not clean: its design and layouts passed every sign-off and
-own check, but ``make signoff`` did not end with exit code 0 at commit 6854140. A clean run
-of ``make signoff`` with the release bars at a commit with the fixed script is still to
-be made, and release 2.2 is not released until it passes.
+Sign-off reports
+----------------
 
-The changed DEFs and netlists of both levels equal the development build's byte for
-byte, and release 2.1's final DEFs in this run equal release 2.1's release run's.
+The check lines of the two metal configurations in the release run's log, in the order
+they ended, and the items of their frozen and goals checks from each report
+(``build/signoff/LEVEL_metal/report.json``). The partition's::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 58 s
+    PASS  placement    4 of 4 items passed, 73 s
+    PASS  equiv        6 of 6 items passed, 90 s
+    PASS  grid         7 of 7 items passed, 100 s
+    PASS  frozen       4 of 4 items passed, 102 s
+    PASS  design       14 of 14 items passed, 105 s
+    PASS  crossings    2 of 2 items passed, 122 s
+    PASS  macros       7 of 7 items passed, 127 s
+    PASS  lvs          7 of 7 items passed, 162 s
+    PASS  parasitics   3 of 3 items passed, 177 s
+    PASS  electrical   13 of 13 items passed, 178 s
+    PASS  slack        36 of 36 items passed, 178 s
+    PASS  corners      11 of 11 items passed, 178 s
+    PASS  rtl          7 of 7 items passed, 213 s
+    PASS  exceptions   3 of 3 items passed, 369 s
+    PASS  clocks       10 of 10 items passed, 369 s
+    PASS  constrained  19 of 19 items passed, 370 s
+    PASS  sdc          20 of 20 items passed, 370 s
+    PASS  routing      6 of 6 items passed, 373 s
+    PASS  coverage     3 of 3 items passed, 454 s
+    PASS  bench        15 of 15 items passed, 495 s
+    PASS  power        3 of 3 items passed, 751 s
+    PASS  gatesim      24 of 24 items passed, 773 s
+    PASS  drc          3 of 3 items passed, 774 s
+    PASS  ir           2 of 2 items passed, 808 s
+    PASS  mutants      2 of 2 items passed, 823 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+
+    frozen  pass  base_layers: 0 changes
+    frozen  pass  pins: 0 changes
+    frozen  pass  pin_order: 0 changes
+    frozen  pass  outline: 0 changes
+    goals   pass  bench_mdesc_per_s: 1050.4 (at least 1000)
+    goals   pass  bench_accept_pct: 100 (at least 100)
+    goals   pass  bench_capacity_pct: 100 (at least 100)
+    goals   pass  die_area_um2: 11488 (at most 11500)
+    goals   pass  power_mw: 62.375 (at most 85)
+    goals   pass  cells_added: 0 (at most 0)
+    goals   pass  cells_removed: 0 (at most 0)
+    goals   pass  cells_moved: 0 (at most 0)
+    goals   pass  cells_resized: 0 (at most 0)
+    goals   pass  nets_rerouted: 10 (at most 40)
+
+and the block's::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    6 of 6 items passed, 50 s
+    PASS  frozen       4 of 4 items passed, 110 s
+    PASS  design       14 of 14 items passed, 117 s
+    PASS  grid         7 of 7 items passed, 164 s
+    PASS  equiv        6 of 6 items passed, 168 s
+    PASS  parasitics   3 of 3 items passed, 294 s
+    PASS  electrical   13 of 13 items passed, 302 s
+    PASS  slack        42 of 42 items passed, 306 s
+    PASS  placement    4 of 4 items passed, 311 s
+    PASS  corners      11 of 11 items passed, 311 s
+    PASS  crossings    7 of 7 items passed, 314 s
+    PASS  routing      6 of 6 items passed, 436 s
+    PASS  bench        16 of 16 items passed, 466 s
+    PASS  rtl          6 of 6 items passed, 480 s
+    PASS  lvs          7 of 7 items passed, 549 s
+    PASS  macros       11 of 11 items passed, 568 s
+    PASS  power        4 of 4 items passed, 647 s
+    PASS  coverage     3 of 3 items passed, 677 s
+    PASS  ir           2 of 2 items passed, 784 s
+    PASS  gatesim      24 of 24 items passed, 1127 s
+    PASS  clocks       13 of 13 items passed, 1205 s
+    PASS  constrained  19 of 19 items passed, 1205 s
+    PASS  exceptions   3 of 3 items passed, 1206 s
+    PASS  sdc          23 of 23 items passed, 1207 s
+    PASS  mutants      2 of 2 items passed, 2011 s
+    PASS  drc          3 of 3 items passed, 2493 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        12 of 12 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+
+    frozen  pass  base_layers: 0 changes
+    frozen  pass  pins: 0 changes
+    frozen  pass  pin_order: 0 changes
+    frozen  pass  outline: 0 changes
+    goals   pass  bench_mdesc_per_s: 1050.4 (at least 1000)
+    goals   pass  bench_accept_pct: 100 (at least 100)
+    goals   pass  bench_min_latency_min_cycles: 12 (at least 12)
+    goals   pass  bench_max_latency_max_cycles: 12 (at most 12)
+    goals   pass  bench_capacity_pct: 100 (at least 100)
+    goals   pass  die_area_um2: 76117 (at most 76200)
+    goals   pass  power_mw: 288.55 (at most 380)
+    goals   pass  cells_added: 0 (at most 0)
+    goals   pass  cells_removed: 0 (at most 0)
+    goals   pass  cells_moved: 0 (at most 0)
+    goals   pass  cells_resized: 0 (at most 0)
+    goals   pass  nets_rerouted: 2 (at most 20)
 
 The start
 ---------
@@ -280,8 +407,28 @@ netlists and extracted parasitics, and every one passed::
     flat: PASS, no negative setup or hold slack in 4 mode and corner runs, across the block boundaries included
     vt: PASS, 812 of 16569 cells are SLVT (4.9%), limit 25%
     vt: PASS, 3248 of 90716 cells are SLVT (3.6%), limit 25%
+    check_spares: PASS, 31 passed, 0 failed
+    check_spares: PASS, 102 passed, 0 failed
+    clock_edges: PASS, netlist run workload: 80 macros, every rclk and wclk edge with its enable high, reads and writes as the specification derives
+    bank_activity: PASS, 80 banks, every macro clock edge at an enabled edge and every read and write count as the model's
 
-with the floorplan targets of both levels passed on the changed DEFs. The clock check
+with the floorplan targets of both levels passed on the changed DEFs.
+
+The island check of the changed partition, with ``--in-use nand2 and2_a and2_b ao22``,
+found island 19 the one island with exactly those cells in use (``pass  islands/in_use:
+island19: and2_a and2_b ao22 nand2 in use by the change``), its other 12 cells and the
+other 27 islands whole, and the farthest function cell 19.06 um from a spare, as in
+release 2.1. At the top every island is whole, the farthest cell is 14.96 um from one,
+and REVISION bit 0's TIEHI drives its read data bit (``pass  revision/bit0: u_high
+drives _16571_ to u_regfile.read_data[0]$_DFF_P_``) while bits 1 to 7 stay on their
+TIELO. The clock edge check ran the patched workload run on the changed netlists of
+both levels and counted 6,291 core clock edges and, in each partition, 60,310 reads and
+7,280 writes with every macro clock edge at an enabled edge; the bank activity check
+gave the same counts on the patched RTL against the patched model's counts. These three
+checks first ran on the changed levels in this run; at commit 6854140 they ran on release
+2.1's levels only.
+
+The clock check
 read the latest core_clk sink at 582.6 ps (release 2.1: 582.5 ps), the partition pins at
 356.9 to 359.1 ps, the partition tree at 196.7 ps and the skews at 72.5, 26.8 and 54.7 ps
 (72.4, 26.8 and 54.7 ps). The held routing moved no clock wire, so the 0.1 ps come from
@@ -314,12 +461,10 @@ What was not run, and what is open
 
 ``signoff/pending`` lists nothing. These were not run, or stand as known weaknesses:
 
-* The island check does not run on the changed levels, because island 19's NAND2, AND2
-  and AO22 now carry logic. No cell moved, so release 2.1's island distances stand, but
-  that island has none of these cells left for a later fix near the P9 queue logic.
-* The bank activity and clock edge checks ran on release 2.1's levels in ``make checks``
-  and not on the changed ones. The change joins no register file clock, enable or
-  address.
+* Island 19 has no NAND2, AND2 or AO22 left for a later fix near the P9 queue logic. The
+  island check of the changed partition judges the other 12 cells of island 19 and the
+  other 27 islands whole, but not that the island taken was the nearest one, which
+  only the ECO's log gives.
 * Mutant 27 of the partition's draw, a read enable held at 1 for bubbles, survives as in
   release 2.1, and only the project's bank activity check sees it (``runs/mutants.rst``).
   In the changed partition sign-off judged three mutants of class 3's threshold logic

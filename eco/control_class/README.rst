@@ -339,9 +339,10 @@ regport. Each stopped first at a one-hot assertion of the overlay. With every
 RTL assertion removed, record_tie_4_8 and partner_tie_8_4 still failed flows
 at a newcomer's next packet reported as a new flow.
 
-On the final patches (release commit 6854140, with the 12-run bench and the
-aging reads), ``make metal-mutants`` caught all 24 mutants (``eco_mutants:
-PASS, 24 of 24 mutants caught``). The 16 of the change failed the same runs as
+On the final patches (commit 6854140, with the 12-run bench and the aging
+reads, unchanged at release commit 2a99b40), ``make metal-mutants`` caught all
+24 mutants (``eco_mutants: PASS, 24 of 24 mutants caught``), and so it did in
+release 2.2's release run (runs/release_2_2.rst). The 16 of the change failed the same runs as
 in the table above with control_class in place of reset_mgmt, the seven tie
 mutants failed flows (partner_tie_9_0 also workload, capacity, heavymiss,
 regport and control_class), and control_slot_1_reached_inverted failed aging.
