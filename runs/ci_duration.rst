@@ -187,3 +187,9 @@ machine. Its flows took 304 s (partition) and 507 s (block), the partition's met
 434 s and the block's 178 s, and the block's constraint checks 1,142 s, which set the wall
 clock as before. The metal steps stay in CI, since they end inside that step and CI stays
 near 30 minutes with them.
+
+A run on a clean clone at commit 9727cd7, the record of release 2.2's clean release run
+at 2a99b40, passed all 19 steps in 32 min 13 s (1,933 s) with nothing else running on the
+machine. Its flows took 391 s (partition) and 504 s (block), the partition's metal step
+448 s and the block's 166 s, and the block's constraint checks 1,029 s. The model tests
+ran 210 tests with 2 skipped, the new tests of the island check's ``--in-use`` among them.
