@@ -657,9 +657,9 @@ The register port is a four-phase handshake on mgmt_clk. You hold reg_write,
 reg_addr and reg_wdata stable while reg_req is high, the block raises reg_ack,
 and after a read reg_rdata is valid while reg_ack is high. Every access is
 acknowledged, unmapped ones included. The request crosses into core_clk and
-the acknowledge back through two-stage synchronizers, so the number of cycles
-to reg_ack is not part of the interface. The protocol and the register map are
-in the Kumara-MLFQ demoter interface (Register port). From release 2.1 the map
+the acknowledge back through two-stage synchronizers. The protocol, the bound
+on the number of mgmt_clk cycles to reg_ack and the register map are in the
+Kumara-MLFQ demoter interface (Register port). From release 2.1 the map
 includes REVISION at 0x0018, which is read only and tells software which
 layout it runs on (see Release 2.1).
 

@@ -385,11 +385,12 @@ A transfer is a four-phase handshake on mgmt_clk:
 All accesses are acknowledged, unmapped ones included. The inputs are sampled
 and the outputs launched at rising edges of mgmt_clk, with 3.6 ns of the 8 ns
 period outside the block in each direction. The request crosses into the core
-domain and the acknowledge back through two-stage synchronizers, so the
-number of mgmt cycles from reg_req to reg_ack depends on the phase of the
-clocks. It is a few cycles (about 3 to 5) while the core domain runs, and it
-is not part of the interface. While the core domain is in reset no transfer is
-acknowledged, and a pending transfer completes after the core reset ends.
+domain and the acknowledge back through two-stage synchronizers. While
+neither domain is in reset, reg_ack rises within 6 mgmt_clk cycles of the
+first edge that samples reg_req high. A request that meets a core reset is
+acknowledged within 6 mgmt_clk cycles of edge e51. While the core domain is
+in reset no transfer is acknowledged, and a pending transfer completes after
+the core reset ends.
 
 Register map
 ------------
@@ -677,8 +678,9 @@ Registers
    * - A write to EPOCH_LENGTH below the timer's count
      - A boundary at the next edge, then epochs of the new length.
    * - A write to CONTROL or INJECT while traffic runs
-     - The partitions see the change a few core cycles after the register
-       file applies it. The cycle is not part of the interface.
+     - The partitions' input registers take a CONTROL write at the second
+       core edge after the register file applies it, and an INJECT pulse at
+       the first, so the change has reached them before reg_ack rises.
    * - A CONTROL write that changes the threshold hold, applied at edge
        B+629 or earlier in the scan (release 1.1). The apply edge is not
        seen at the ports, so near B+630 a testbench accepts each outcome of
@@ -731,7 +733,8 @@ Resets and the register port
        appears for one cycle.
    * - A core reset while the request crosses to the core, not yet applied
      - The register file waits for the reset to end and 48 core_clk cycles
-       more, and then applies it.
+       more (edges e3 to e50, so the register file applies no request before
+       e51), and then applies it.
        A write lands in the reset register file and a read returns the
        post-reset value. You see one reg_ack.
    * - A core reset after the register file applied the request, while the

@@ -553,11 +553,12 @@ registered with the operation into P7, for each packet or sweep whose P5 read
 found a parity error in a way that no overlay replaced.
 
 To let the testbench reach this case, a pulse on cfg_inject_parity arms an
-injection flag. The next packet write (hit or miss, never a sweep write) then
-stores its parity bit inverted and disarms the flag. A second pulse while the
-flag is armed changes nothing. The injected word is seen as an error only by
-operations that read it from the macro, which are those loaded into P1 five or
-more edges after the packet that wrote it.
+injection flag. The first packet (hit or miss, never a sweep) loaded into P7
+at an edge before which the flag is set stores its parity bit inverted and
+clears the flag. A pulse at that edge sets the flag again, and any other pulse
+while the flag is set changes nothing. The injected word is seen as an error
+only by operations that read it from the macro, which are those loaded into P1
+five or more edges after the packet that wrote it.
 The overlays and the forwarding path carry the written entry as a good one.
 
 Top
@@ -581,8 +582,10 @@ wd_in when we_in is high, and rd_out holds while ce_in is low.
 
 After each core reset the top writes 0 to address a (a = 0 to 255) of all
 eight SRAMs at once, sampled at e4+a, so the last write lands at e259.
-top_ready is 1 from e260 on. While the top initializes, final_hold is 1 to
-all partitions and the binner and scan are idle. The block is ready (STATUS
+top_ready is 1 from e260 on. The top initializes up to edge e260 included, so
+final_hold loads 1 at every edge up to e260 and the first binner issue edge is
+e261. While the top initializes, final_hold is 1 to all partitions and the
+binner and scan are idle. The block is ready (STATUS
 bit 0) when top_ready and the four captured stat_ready bits are all 1, which
 is from e260 on. Scan shift writes the SRAMs at random, so functional use
 after shift must start with a core reset.
@@ -732,10 +735,9 @@ the section Threshold hold describes. The scan keeps this timeline:
 
 The whole scan and broadcast thus ends within 700 cycles of B, below the
 1,024-cycle floor of an epoch, so a threshold write never meets an
-epoch_swap. Only the 700-cycle bound is part of the interface, and in release
-1.1 the rule that the threshold hold is sampled once in each scan, at the
-broadcast's first edge. The edges of the table hold at the nominal clocks, where
-the testbench checks them. A register read within 700 cycles of a boundary can
+epoch_swap. The edges of the table are part of the interface, and in release
+1.1 so is the rule that the threshold hold is sampled once in each scan, at the
+broadcast's first edge. A register read within 700 cycles of a boundary can
 find STATUS, BINNED and THRESHOLD at any point of the timeline.
 
 Threshold hold
@@ -941,7 +943,8 @@ histograms, BINNED, the thresholds (back to 2^(10+2i)) and any scan under way.
 
 A register transfer in flight when the core reset arrives is not lost. The
 front end keeps its req high and the register file takes no action while in
-reset or for 48 core_clk cycles after it, so the transfer completes after the
+reset or for 48 core_clk cycles after it (edges e3 to e50, so the register
+file applies no request before e51), so the transfer completes after the
 reset ends and its write lands in the freshly reset register file. The 48
 cycles outlast the mgmt side's capture of read data on an acknowledge that the
 reset cut short, so the held read data is never reloaded while it is taken. A transfer that the register file had
